@@ -1,0 +1,602 @@
+Varkaus-DCMP specification
+==========================
+
+Varkaus-DCMP expands our swizzled Deflate stream from the storage DMA
+straight into GPU memory. Compressed 32-bit words arrive eight to a
+256-bit beat and are dealt to 32 decode lanes. Each lane decodes its own
+bit stream, a prefix sum places every round of 32 symbols in the tile,
+copy engines write the bytes into a 32 KB history spread over eight lane
+groups, and an output packer streams each finished tile to the L2 fabric
+at up to 32 bytes a cycle.
+
+The design runs on one clock, ``clk``, at 900 MHz (1.111 ns) on ASAP7
+at the slow corner (SS, 0.63 V, 100 C). It has two levels: the top
+``dcmp`` and the hardened partition ``lane_group``, placed eight times
+as ``u_group0`` to ``u_group7``. Lanes 4g to 4g+3 live in group g.
+
+The port-level behaviour, every message format and the outcome of every
+collision are in the interface specification (Varkaus-DCMP interface,
+all sections). This document gives the format, the units, the sizes and
+the physical plan.
+
+Stream format
+-------------
+
+The input is a sequence of packets. A packet starts on a beat boundary
+with a header beat and is followed by the number of payload beats given
+in the header. Bit 0 of a beat is bit 0 of ``in_data``.
+
+.. list-table:: Header beat fields common to every packet
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - packet type: 1 tile configuration, 2 block header, 3 word run;
+       any other type is skipped together with its payload
+   * - 15:4
+     - payload beats that follow the header beat (0 to 4095)
+
+.. list-table:: Tile configuration (type 1, no payload)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:16
+     - tile id, returned in the tile's status
+   * - 47:32
+     - uncompressed tile size in bytes, 1 to 32768
+   * - 63:48
+     - compressed word count of the tile, over all lanes
+   * - 106:64
+     - destination base address, bits 47:5 (the tile starts on a
+       32-byte boundary)
+   * - 107
+     - error policy: 0 halts until reset, 1 drops the rest of the tile
+
+.. list-table:: Block header (type 2)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 16
+     - final block of its tile
+   * - 18:17
+     - block type as in Deflate: 1 fixed Huffman, 2 dynamic Huffman;
+       0 and 3 are the error "bad block type"
+   * - payload
+     - dynamic blocks only: the Deflate header bits from HLIT onwards,
+       first bit in bit 0 of the first payload beat
+
+.. list-table:: Word run (type 3)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:16
+     - tile id of the tile that the words belong to
+   * - 47:32
+     - exact word count n, 1 to 32760
+   * - payload
+     - ceil(n/8) beats; word i is in beat i/8 at bits 32(i mod 8)+31
+       down to 32(i mod 8); pad words after word n-1 are skipped
+
+Header fields not listed are written as zero and ignored.
+
+Lane bit streams
+~~~~~~~~~~~~~~~~
+
+Every lane has its own bit stream in each tile: the concatenation of the
+words dealt to it, bit 0 of each word first. Inside that stream the
+Deflate conventions hold unchanged: a Huffman code is sent from its most
+significant bit, and extra bits are sent as a value, least significant
+bit first. Literal/length symbols 286 and 287 and distance symbols 30
+and 31 are the error "unused code", and so is any bit pattern that is
+not a code of the current code set.
+
+The symbols of a block are the literals and length-distance pairs in
+output order. Symbol n of the block goes to lane n mod 32, so round r of
+the block holds symbols 32r to 32r+31. After its last symbol of the
+block, every lane sends its own end-of-block code (symbol 256) in the
+next round that it takes part in. A lane takes no part in the remaining
+rounds of a block once it has sent its end-of-block code, so the last
+round of a block is usually partial. Rounds are numbered from zero at
+each tile start and continue across the blocks of the tile. The tile's
+output is the output of its symbols in (round, lane) order, which is the
+order of the original Deflate symbols.
+
+Word dealing
+~~~~~~~~~~~~
+
+The words of a tile are dealt to lanes in one fixed order, and the
+encoder lays them out in the word runs in exactly that order.
+
+1. At the tile start every lane is dealt K = 4 words, lane by lane, four
+   times round the 32 lanes (word i of the tile goes to lane i mod 32).
+2. After that, a lane asks for one word each time its count of consumed
+   bits crosses a multiple of 32. The bits of a symbol are its code, its
+   extra bits and, for a pair, the distance code and its extra bits. A
+   lane can ask for 0, 1 or 2 words in one round, since a pair takes at
+   most 15+5+15+13 = 48 bits.
+3. Requests are served in (round, lane) order, and the requests of one
+   lane in one round in the order that they were made.
+4. Once the tile's word count has been dealt, every further request of
+   the tile is answered with the no-word code. A request is also
+   answered with no-word when the stream has moved on to a word run of
+   another tile before the count was reached (a truncated tile).
+
+A lane decodes a symbol as soon as at least 28 bits lie ahead of its bit
+pointer. Once one of its requests has been answered with no-word, it
+decodes with the bits that it has; a symbol whose bits run past them
+stops the tile with "input ended". A word dealt past the end of a lane's
+stream is written by the encoder as zero.
+
+Block header placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+Blocks are numbered on across tiles. The header of block j+1 follows in
+the stream the last word dealt for the round in which block j-1 ends;
+the headers of the first two blocks of the stream come first. A tile
+configuration packet immediately precedes the header of its tile's first
+block. The table builder buffers one header, so it builds block j+1
+while the lanes decode block j, and the stream never blocks while a lane
+still needs a word to finish block j-1. A word run holds words of one
+tile only, and is split wherever a header falls among its words.
+
+Errors and policies
+~~~~~~~~~~~~~~~~~~~
+
+A tile stops at its first error in (round, lane) order. Errors found by
+the table builder belong to the first round of the block whose code set
+is bad; a CRC mismatch (CRC revision only) is found after the tile's last
+round.
+
+.. list-table:: Error codes (``st_data`` bits 19:16)
+   :header-rows: 1
+
+   * - code
+     - error
+     - found by
+   * - 0
+     - none
+     -
+   * - 1
+     - unused code
+     - lane
+   * - 2
+     - input ended
+     - lane
+   * - 3
+     - distance before the start of the tile
+     - prefix-sum unit
+   * - 4
+     - output past the tile size
+     - prefix-sum unit
+   * - 5
+     - output short of the tile size at the final end-of-block
+     - prefix-sum unit
+   * - 6
+     - bad block type
+     - table builder
+   * - 7
+     - over-subscribed code set
+     - table builder
+   * - 8
+     - no end-of-block code (literal/length symbol 256 has length 0)
+     - table builder
+   * - 9
+     - more than 286 literal/length or 30 distance codes
+     - table builder
+   * - 10
+     - repeat code overruns the code lengths, or repeats a length
+       before the first one
+     - table builder
+   * - 11
+     - CRC-32C mismatch of a lane (CRC revision; spare in the base)
+     - lane group
+   * - 12 to 15
+     - unused
+     -
+
+Incomplete code sets are accepted; a code that they leave unused is the
+error "unused code" only if it is met in the stream. A distance code set
+with no codes is accepted for a block without pairs.
+
+Under the halt policy the tile's status reports the error and the block
+then stops until reset: ``in_ready`` stays low and nothing more is
+written or reported. Under the drop policy the rest of the tile is
+dropped, its status reports the error, and the next tile is decoded
+normally. In both cases the L2 stream holds a prefix (possibly empty) of
+the tile's 32-byte beats, each complete and correct, and the status byte
+count is the number of bytes written.
+
+Units and pipeline
+------------------
+
+Lane group
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - lane decoder (x4)
+     - ``lane_decoder``
+     - bit buffer of K words with bit pointer, window select, length
+       finder, table address, entry decode, extra-bit extraction, round
+       report, symbol queue of SYMQ_DEPTH entries
+   * - table copy (x2)
+     - ``table_copy``
+     - current and next table macro, limit and base registers for the
+       current and next code sets, the address multiplexer for its two
+       lanes, and the table write port
+   * - copy engine
+     - ``copy_engine``
+     - the group's symbols of each round in order, literal writes,
+       copies through the crossbar, the 64-byte repeat buffer
+   * - history unit
+     - ``history_unit``
+     - two history banks, the write-combining window, one read queue per
+       requesting group, retire
+
+Lanes 0 and 1 of a group share table copy A, lanes 2 and 3 table copy B.
+The current macro of a copy is read every cycle, by its first lane on
+even cycles and its second lane on odd ones, so a lane completes one
+lookup every two cycles. A literal or an end-of-block takes one lookup
+and a pair two.
+
+The lane loop is two cycles. In the first, the bit pointer selects a
+15-bit window from the 128-bit buffer (the first stream bit becomes the
+window's most significant bit), the window is compared with the 15 limit
+registers of the alphabet in use, the shortest length L whose limit lies
+above the window is chosen, and the table address is formed from the
+top L window bits plus the base register of L. In the second, the macro
+data (218 ps access, typical view only, so 10% derate) passes the
+4-to-1 entry select, and the code length plus the entry's extra-bit
+count advances the bit pointer. The extra-bit values are taken from the
+buffer one stage later, so the loop carries only the pointer advance.
+
+Each decoded symbol is pushed into the lane's symbol queue, and at the
+same time its round report (output length, distance, refill count,
+end-of-block flag, error) leaves the group through a port register. A
+report needs a credit from the router; the lane holds up to four. The
+symbol waits in the queue until its round's offset returns on ``ro_``
+and the copy engine takes it.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - stream parser
+     - ``stream_parser``
+     - input register and FIFO at the west edge, packet decode, tile
+       configuration queue, header buffer, word FIFO
+   * - table builder
+     - ``table_builder``
+     - code length decode from the buffered header, code set checks,
+       canonical codes, table and register writes on ``tw_``
+   * - refill router
+     - ``refill_router``
+     - one report FIFO per lane with credits, the deal frontier,
+       dealing up to eight words a cycle, round completion
+   * - prefix-sum unit
+     - ``prefix_sum``
+     - each round's 32 lengths to offsets, one base offset per group,
+       distance and size checks
+   * - tile control
+     - ``tile_control``
+     - tile sequence, swaps, tile starts, abort and drain, status
+   * - history crossbar
+     - ``history_crossbar``
+     - write, read-request and read-reply networks between the groups
+   * - output packer
+     - ``output_packer``
+     - retired words in tile order, four a cycle, the retire pointer
+   * - L2 output stage
+     - ``l2_skid``
+     - two-entry skid stage at the east edge behind a credit-counted
+       FIFO
+
+Refill timing
+~~~~~~~~~~~~~
+
+The router deals a request as soon as every report before it in
+(round, lane) order has arrived. A request reaches its lane's bit
+buffer within 6 cycles of the cycle in which the last report that it
+waits for leaves its lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - work
+   * - 1
+     - lane group
+     - report registered at the group's output port
+   * - 2
+     - spine
+     - registered in the router's report FIFO
+   * - 3
+     - router
+     - frontier advanced, requests ranked by a prefix count over the
+       lanes it passes
+   * - 4
+     - router
+     - eight words and the per-lane slot selects registered
+   * - 5
+     - lane group
+     - registered at the group's input port
+   * - 6
+     - lane
+     - word written into the bit buffer
+
+The frontier passes, in one cycle, every consecutive lane of the
+current round whose report is present (or which takes no part in the
+round) while the words that it asks for fit into the eight slots. A
+lane whose two requests do not both fit waits for the next cycle. The
+mean request rate is about five words a cycle, so the bound is missed
+only behind a burst of more than eight requests; the testbench counts
+those.
+
+History, copies and retire
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's output lives in 16 banks of 256 words of 8 bytes. Word w
+(bytes 8w to 8w+7 of the tile) is owned by group w mod 8, in its bank
+(w/8) mod 2, row w/16. A copy engine sends each destination word's bytes
+(word, byte mask, data) to the owner, and the owner merges them in its
+write-combining window, one slot per word, slot (w/8) mod 8. No producer
+writes a word at or beyond the retire pointer plus 64 words (W = 512
+bytes, eight slots per owner), so two live words never share a slot.
+
+An owner retires its words in order. Its next word retires once all of
+its bytes are valid (bytes past the tile's last byte index count as
+valid) and it lies less than 16 words past the retire pointer. Retiring
+writes the word to its bank, frees the slot and sends the word to the
+packer on ``ht_``. An owner retires all of its words up to the end of
+the tile's last beat, so the words of that beat past the tile's end
+retire as zeros. A bank serves one access a cycle, and a retire write
+goes first.
+
+A read names a word and the bytes that it needs. The owner answers from
+its bank once the word has retired, and from the window once those
+bytes are valid; otherwise the read waits at the head of its queue.
+Each owner keeps one read queue of two entries per requesting group and
+serves, once a cycle, any queue head that can be answered, in
+round-robin order. A copy engine issues its reads in its own symbol
+order, at most two outstanding to each owner and at most eight in all,
+and reserves the reply's slot before it asks. With that, the oldest
+unfinished byte of the tile can always be produced, so the history
+cannot deadlock.
+
+A copy whose length is above its distance and whose distance is at most
+64 bytes reads its first D source bytes once and repeats them from the
+copy engine's 64-byte repeat buffer.
+
+Tiles do not mix in the history. A copy engine starts writing tile t+1
+only once tile t has fully retired and the history tile start for t+1
+has arrived on ``tw_``. Every crossbar message and the retire pointer
+carry the tile parity, and owners drop writes and void reads of the
+other parity.
+
+Tile sequence
+~~~~~~~~~~~~~
+
+Tile control runs the lane side and the history side of the tiles
+separately. On the lane side, tile t+1 starts (lane tile start, swap into
+its first code set, then the initial deal) once the frontier has passed
+the final end-of-block of tile t and every group has reported tile done
+on ``er_``. On the history side, the history tile start for t+1 is sent
+once the last beat of tile t has left the packer. A tile's status is
+sent after its last beat has been accepted on ``l2_``.
+
+When the frontier meets an error, it stops, and no further round offset
+or word of the tile is sent. Tile control waits until the history side
+has reached the failing tile, broadcasts abort on ``tw_``, waits 64
+cycles for the crossbar and the spine to drain, and sends the status.
+Under the drop policy it then starts the next tile; the parser and the
+router drop the failed tile's remaining words and the builder its
+remaining headers. Under the halt policy it stops.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - K, bit buffer depth
+     - 4 words
+     - a pair takes at most 48 bits and a window needs 28 more; with
+       the 6-cycle refill a lane at the frontier consumes at most
+       3 lookups (72 bits) before the word lands, so 28 + 72 + 31
+       partial bits ask for just over four words; a power of two keeps
+       the pointer a plain 7-bit counter, and bursts of maximum pairs
+       stall for a cycle or two
+   * - W, combining window
+     - 512 bytes (64 words, 8 slots an owner)
+     - the copy engines run at most a few rounds apart; 64 words cover
+       two full rounds of 32 literals and the write path latency
+   * - retire lead
+     - 16 words past the retire pointer
+     - two words an owner; with a 6-cycle loop from retire to the new
+       pointer that sustains 16/6 = 2.7 words (21 bytes) a cycle
+   * - report FIFO
+     - 4 entries a lane
+     - the credit loop is about four cycles at one report every two
+       cycles
+   * - SYMQ_DEPTH
+     - 8 (4 to 16 allowed)
+     - set at the first synthesis to bring the lane group nearest
+       24,000 cells
+   * - read credits
+     - 8 a copy engine, 2 an owner
+     - a crossbar round trip is about 10 cycles
+   * - scan chains
+     - 12 a group, 32 at the top (128 in all)
+     - under 1,000 flops a chain at up to 12,000 flops a group
+
+Clocks, reset, modes and test
+-----------------------------
+
+There is one clock, ``clk``: 1.111 ns in mode ``func`` and 10 ns in
+mode ``shift``, with 30 ps setup and 8 ps hold uncertainty in both.
+``rst_n`` is active low and synchronous. The top registers it once
+(first reset stage), each group registers it again at its port, and
+pipeline registers fan it out. ``in_ready``, ``st_valid`` and
+``l2_valid`` are cleared by the first reset stage, and every ready and
+valid stays low until the last stage has released, at most 8 cycles
+after ``rst_n`` rises.
+
+The design has full scan with mux-D flops (ASAP7 SDFH, output QN, so
+chains invert), swapped and stitched by the flow after the floorplan and
+the first global placement. Every register bank with an enable is
+clock-gated through ``dcmp_clock_gate``, whose test enable is
+``scan_en``. The SRAMs are instantiated only through
+``dcmp_sram_256x64``. The scan ports stand in the RTL from the first
+netlist: ``scan_out`` is tied low there and ``scan_in`` is unused until
+the chains are stitched.
+
+Floorplan
+---------
+
+The lane group is a rectangle of about 2:1 with every pin on the long
+edge that faces the spine (the north edge of the group as drawn). Its
+core is the macro area (6 x 702 um2) plus twice the standard-cell area,
+so that utilization, cell area over the core area not covered by
+macros, is 50% on the base netlist. The six macros stand upright (R0 or
+MY) in one row along the south edge, in three facing pairs with a pin
+channel of about 12 um inside each pair: table copy A (current and
+next), the history banks, and table copy B, west to east. Lanes 0 and 1
+sit in front of copy A, the history unit and copy engine in front of the
+banks, lanes 2 and 3 in front of copy B, and the port registers in a
+band along the north edge. The outline and every pin stay fixed for the
+CRC revision.
+
+The top has two rows of four groups on either side of a horizontal
+spine; the north row is mirrored about the x axis so that its pins face
+down, and the channels between groups are at most 12 um. The refill
+router, prefix-sum unit, crossbar and packer sit at the spine's centre,
+the parser and table builder in its west half, and the L2 skid stage
+against the east edge. Over the groups the top routes only on M7, which
+runs north-south, so every east-west top wire is in the spine. The
+spine's busiest cut, just west of the central units, carries about 2,900
+wires; at 40% of the M2, M4 and M6 tracks that needs about 115 um, so
+the die is about 650 x 280 um.
+
+Power
+~~~~~
+
+Each group has M1 rails with M2 followpins, M5 straps across the whole
+core, which cross the macros' M4 supply stripes, and M6 straps that are
+its supply pins. The top has M7 straps over the groups to reach those
+pins and an M8 and M9 mesh. We feed the mesh from an assumed flip-chip
+bump array of 16 um pads at a 50 um pitch per rail, VDD and VSS
+alternating, and give those points to sign-off as the power sources.
+The 3% static drop is shared as 1.0% in the group and 2.0% at the top,
+since the drops add. Each SRAM macro is counted at 3 mW.
+
+Top internal interfaces
+-----------------------
+
+The top's units meet at these signals. A tile's sequence number
+(``seq``, 2 bits) counts tiles modulo 4 in stream order from reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``wf_count[3:0]``, ``wf_words[255:0]``, ``wf_seq[1:0]``
+     - parser, router
+     - 0 to 8 words at the head of the word FIFO, oldest in slot 0, all
+       of tile ``wf_seq``; the parser never shows words of two tiles at
+       once
+   * - ``wf_pop[3:0]``
+     - router, parser
+     - words taken from the head in this cycle
+   * - ``cfg_valid``, ``cfg_seq``, ``cfg_tile_id``, ``cfg_size``,
+       ``cfg_words``, ``cfg_base``, ``cfg_policy``
+     - parser, tile control
+     - the next tile configuration; ``cfg_ready`` takes it
+   * - ``drop_valid``, ``drop_seq``
+     - tile control, parser and builder
+     - tile ``drop_seq`` was aborted: the parser drops its remaining
+       words and the builder its remaining headers and code sets
+   * - ``halt``
+     - tile control, parser
+     - the halt policy has stopped the block: ``in_ready`` stays low
+   * - ``set_valid``, ``set_seq``, ``set_final``, ``set_error[3:0]``
+     - builder, tile control
+     - the next code set is complete (``set_error`` 0) or was found bad
+       (``set_error`` is its error code); the builder writes nothing
+       more until ``set_taken``
+   * - ``set_taken``
+     - tile control, builder
+     - the set was swapped in, or its error reported; the old current
+       macro and registers are now the next ones
+   * - ``bw_valid``, ``bw_op``, ``bw_addr``, ``bw_data``
+     - builder, tile control
+     - a table word or register write for ``tw_``; ``bw_ready`` takes
+       it, and tile control's own commands go first
+
+The router, prefix-sum unit and tile control share one module boundary
+each, with the frontier's events (block end, tile end, error with its
+round) passed from router and prefix-sum unit to tile control.
+
+Lane group internal interfaces
+------------------------------
+
+Inside the group, the copy engine reads the four symbol queues through
+these signals (lane i at the fields' slice i).
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``symq_valid[3:0]``
+     - lane decoders, copy engine
+     - the queue's head entry is valid
+   * - ``symq_kind[7:0]`` (2 a lane)
+     - lane decoders, copy engine
+     - 0 literal, 1 pair, 2 end-of-block
+   * - ``symq_byte[31:0]`` (8)
+     - lane decoders, copy engine
+     - the literal's byte
+   * - ``symq_len[35:0]`` (9)
+     - lane decoders, copy engine
+     - output bytes: 1 literal, 3 to 258 pair, 0 end-of-block
+   * - ``symq_dist[59:0]`` (15)
+     - lane decoders, copy engine
+     - distance minus one of a pair
+   * - ``symq_pop[3:0]``
+     - copy engine, lane decoders
+     - the head entry is taken in this cycle
+
+The copy engine takes the registered ``ro_`` fields, and both it and
+the history unit take the decoded history tile start (last byte index
+and parity) and abort from the registered ``tw_`` command. Each of the
+group's lanes takes the symbols of a round from its own queue only when
+its bit in ``ro_mask`` is set, in lane order, and lane i's symbol starts
+at ``ro_base`` plus the lengths of the round's symbols of the
+participating lanes below i.
+
+Group number
+~~~~~~~~~~~~
+
+All eight groups are the same hardened block, so a group learns its
+number from the input ``ht_owner[2:0]``, tied at the top and registered
+at the port. The history unit needs it to know which tile words it owns.
