@@ -1,0 +1,341 @@
+// Unit testbench for the history crossbar
+`timescale 1ns / 1ps
+
+module crossbar_tb;
+
+    localparam CYCLES = 20000;
+
+    reg clk = 1'b0;
+    reg rst_n = 1'b0;
+
+    always #0.5 clk = ~clk;
+
+    reg  [7:0]   hw_out_valid;
+    reg  [95:0]  hw_out_word;
+    reg  [63:0]  hw_out_mask;
+    reg  [511:0] hw_out_data;
+    reg  [7:0]   hw_out_parity;
+    wire [7:0]   hw_out_credit;
+    wire [7:0]   hw_in_valid;
+    wire [95:0]  hw_in_word;
+    wire [63:0]  hw_in_mask;
+    wire [511:0] hw_in_data;
+    wire [7:0]   hw_in_parity;
+
+    reg  [7:0]   hr_req_out_valid;
+    reg  [95:0]  hr_req_out_word;
+    reg  [63:0]  hr_req_out_mask;
+    reg  [23:0]  hr_req_out_tag;
+    reg  [7:0]   hr_req_out_parity;
+    wire [7:0]   hr_req_out_credit;
+    wire [7:0]   hr_req_in_valid;
+    wire [95:0]  hr_req_in_word;
+    wire [63:0]  hr_req_in_mask;
+    wire [23:0]  hr_req_in_source;
+    wire [23:0]  hr_req_in_tag;
+    wire [7:0]   hr_req_in_parity;
+
+    reg  [7:0]   hr_rep_out_valid;
+    reg  [23:0]  hr_rep_out_dest;
+    reg  [23:0]  hr_rep_out_tag;
+    reg  [7:0]   hr_rep_out_void;
+    reg  [7:0]   hr_rep_out_parity;
+    reg  [511:0] hr_rep_out_data;
+    wire [7:0]   hr_rep_out_credit;
+    wire [7:0]   hr_rep_in_valid;
+    wire [23:0]  hr_rep_in_tag;
+    wire [7:0]   hr_rep_in_void;
+    wire [7:0]   hr_rep_in_parity;
+    wire [511:0] hr_rep_in_data;
+
+    history_crossbar dut (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (1'b0),
+        .hw_out_valid      (hw_out_valid),
+        .hw_out_word       (hw_out_word),
+        .hw_out_mask       (hw_out_mask),
+        .hw_out_data       (hw_out_data),
+        .hw_out_parity     (hw_out_parity),
+        .hw_out_credit     (hw_out_credit),
+        .hw_in_valid       (hw_in_valid),
+        .hw_in_word        (hw_in_word),
+        .hw_in_mask        (hw_in_mask),
+        .hw_in_data        (hw_in_data),
+        .hw_in_parity      (hw_in_parity),
+        .hr_req_out_valid  (hr_req_out_valid),
+        .hr_req_out_word   (hr_req_out_word),
+        .hr_req_out_mask   (hr_req_out_mask),
+        .hr_req_out_tag    (hr_req_out_tag),
+        .hr_req_out_parity (hr_req_out_parity),
+        .hr_req_out_credit (hr_req_out_credit),
+        .hr_req_in_valid   (hr_req_in_valid),
+        .hr_req_in_word    (hr_req_in_word),
+        .hr_req_in_mask    (hr_req_in_mask),
+        .hr_req_in_source  (hr_req_in_source),
+        .hr_req_in_tag     (hr_req_in_tag),
+        .hr_req_in_parity  (hr_req_in_parity),
+        .hr_rep_out_valid  (hr_rep_out_valid),
+        .hr_rep_out_dest   (hr_rep_out_dest),
+        .hr_rep_out_tag    (hr_rep_out_tag),
+        .hr_rep_out_void   (hr_rep_out_void),
+        .hr_rep_out_parity (hr_rep_out_parity),
+        .hr_rep_out_data   (hr_rep_out_data),
+        .hr_rep_out_credit (hr_rep_out_credit),
+        .hr_rep_in_valid   (hr_rep_in_valid),
+        .hr_rep_in_tag     (hr_rep_in_tag),
+        .hr_rep_in_void    (hr_rep_in_void),
+        .hr_rep_in_parity  (hr_rep_in_parity),
+        .hr_rep_in_data    (hr_rep_in_data)
+    );
+
+    // Messages are kept as the packed fields that the destination must see,
+    // plus the send cycle for the latency check.
+    typedef struct packed {
+        logic [11:0] word;
+        logic [7:0]  mask;
+        logic [63:0] data;
+        logic        parity;
+        logic [2:0]  tag;
+        logic        void_flag;
+        logic [31:0] cycle;
+    } message_t;
+
+    message_t write_sent [8][$];
+    message_t request_sent [8][$];
+    message_t reply_sent [8][$];
+
+    integer write_credit [8];
+    integer request_credit [8];
+    integer reply_credit [8];
+    integer write_sequence [8];
+    integer reply_sequence [8];
+
+    integer cycle;
+    integer errors;
+    integer delivered;
+    integer max_latency;
+    integer rate;
+    integer hot_dest;
+    bit     sending;
+
+    task automatic fail(input string what);
+        errors = errors + 1;
+        if (errors <= 10)
+            $display("ERROR cycle %0d: %s", cycle, what);
+    endtask
+
+    // traffic phases
+    // Even thousands of cycles spread the destinations at random, odd ones
+    // send most traffic to one destination to load its arbiter.
+    function automatic [2:0] pick_dest();
+        if ((cycle / 1000) % 2 == 1 && $urandom_range(0, 3) != 0)
+            return hot_dest[2:0];
+        return $urandom_range(0, 7);
+    endfunction
+
+    // sources
+    always @(posedge clk) begin : sources
+        integer s;
+        message_t m;
+        reg [2:0] dest;
+
+        if (!rst_n) begin
+            hw_out_valid <= 8'd0;
+            hr_req_out_valid <= 8'd0;
+            hr_rep_out_valid <= 8'd0;
+        end else begin
+            for (s = 0; s < 8; s = s + 1) begin
+                write_credit[s] = write_credit[s] + hw_out_credit[s];
+                request_credit[s] = request_credit[s] + hr_req_out_credit[s];
+                reply_credit[s] = reply_credit[s] + hr_rep_out_credit[s];
+                if (write_credit[s] > 2 || request_credit[s] > 2 || reply_credit[s] > 2)
+                    fail($sformatf("source %0d holds more than 2 credits", s));
+
+                hw_out_valid[s] <= 1'b0;
+                if (sending && write_credit[s] > 0 && $urandom_range(0, 99) < rate) begin
+                    dest = pick_dest();
+                    m = '0;
+                    m.word = {$urandom_range(0, 511), dest};
+                    m.mask = $urandom;
+                    m.data = {s[7:0], write_sequence[s][23:0], $urandom};
+                    m.parity = $urandom;
+                    m.cycle = cycle;
+                    write_sent[s].push_back(m);
+                    write_sequence[s] = write_sequence[s] + 1;
+                    write_credit[s] = write_credit[s] - 1;
+                    hw_out_valid[s] <= 1'b1;
+                    hw_out_word[12*s +: 12] <= m.word;
+                    hw_out_mask[8*s +: 8] <= m.mask;
+                    hw_out_data[64*s +: 64] <= m.data;
+                    hw_out_parity[s] <= m.parity;
+                end
+
+                hr_req_out_valid[s] <= 1'b0;
+                if (sending && request_credit[s] > 0 && $urandom_range(0, 99) < rate) begin
+                    dest = pick_dest();
+                    m = '0;
+                    m.word = {$urandom_range(0, 511), dest};
+                    m.mask = $urandom;
+                    m.tag = $urandom;
+                    m.parity = $urandom;
+                    m.cycle = cycle;
+                    request_sent[s].push_back(m);
+                    request_credit[s] = request_credit[s] - 1;
+                    hr_req_out_valid[s] <= 1'b1;
+                    hr_req_out_word[12*s +: 12] <= m.word;
+                    hr_req_out_mask[8*s +: 8] <= m.mask;
+                    hr_req_out_tag[3*s +: 3] <= m.tag;
+                    hr_req_out_parity[s] <= m.parity;
+                end
+
+                hr_rep_out_valid[s] <= 1'b0;
+                if (sending && reply_credit[s] > 0 && $urandom_range(0, 99) < rate) begin
+                    dest = pick_dest();
+                    m = '0;
+                    m.word = dest;
+                    m.data = {s[7:0], reply_sequence[s][23:0], $urandom};
+                    m.tag = $urandom;
+                    m.void_flag = $urandom;
+                    m.parity = $urandom;
+                    m.cycle = cycle;
+                    reply_sent[s].push_back(m);
+                    reply_sequence[s] = reply_sequence[s] + 1;
+                    reply_credit[s] = reply_credit[s] - 1;
+                    hr_rep_out_valid[s] <= 1'b1;
+                    hr_rep_out_dest[3*s +: 3] <= dest;
+                    hr_rep_out_tag[3*s +: 3] <= m.tag;
+                    hr_rep_out_void[s] <= m.void_flag;
+                    hr_rep_out_parity[s] <= m.parity;
+                    hr_rep_out_data[64*s +: 64] <= m.data;
+                end
+            end
+        end
+    end
+
+    task automatic note_latency(input message_t m);
+        if (cycle - m.cycle > max_latency)
+            max_latency = cycle - m.cycle;
+    endtask
+
+    // destinations
+    // Each delivered message must be the oldest undelivered one of its
+    // source, which checks order, content and loss at once.
+    always @(posedge clk) begin : destinations
+        integer d;
+        integer s;
+        message_t m;
+
+        if (rst_n) begin
+            for (d = 0; d < 8; d = d + 1) begin
+                if (hw_in_valid[d]) begin
+                    s = hw_in_data[64*d + 56 +: 8];
+                    if (s > 7 || write_sent[s].size() == 0) begin
+                        fail($sformatf("write at %0d from no known source", d));
+                    end else begin
+                        m = write_sent[s].pop_front();
+                        note_latency(m);
+                        if (m.word[2:0] != d)
+                            fail($sformatf("write for %0d delivered to %0d", m.word[2:0], d));
+                        if (hw_in_word[12*d +: 12] != m.word || hw_in_mask[8*d +: 8] != m.mask
+                            || hw_in_data[64*d +: 64] != m.data || hw_in_parity[d] != m.parity)
+                            fail($sformatf("write from %0d to %0d out of order or changed", s, d));
+                        delivered = delivered + 1;
+                    end
+                end
+
+                if (hr_req_in_valid[d]) begin
+                    s = hr_req_in_source[3*d +: 3];
+                    if (request_sent[s].size() == 0) begin
+                        fail($sformatf("request at %0d from idle source %0d", d, s));
+                    end else begin
+                        m = request_sent[s].pop_front();
+                        note_latency(m);
+                        if (m.word[2:0] != d)
+                            fail($sformatf("request for %0d delivered to %0d", m.word[2:0], d));
+                        if (hr_req_in_word[12*d +: 12] != m.word || hr_req_in_mask[8*d +: 8] != m.mask
+                            || hr_req_in_tag[3*d +: 3] != m.tag || hr_req_in_parity[d] != m.parity)
+                            fail($sformatf("request from %0d to %0d out of order or changed", s, d));
+                        delivered = delivered + 1;
+                    end
+                end
+
+                if (hr_rep_in_valid[d]) begin
+                    s = hr_rep_in_data[64*d + 56 +: 8];
+                    if (s > 7 || reply_sent[s].size() == 0) begin
+                        fail($sformatf("reply at %0d from no known source", d));
+                    end else begin
+                        m = reply_sent[s].pop_front();
+                        note_latency(m);
+                        if (m.word[2:0] != d)
+                            fail($sformatf("reply for %0d delivered to %0d", m.word[2:0], d));
+                        if (hr_rep_in_data[64*d +: 64] != m.data || hr_rep_in_tag[3*d +: 3] != m.tag
+                            || hr_rep_in_void[d] != m.void_flag || hr_rep_in_parity[d] != m.parity)
+                            fail($sformatf("reply from %0d to %0d out of order or changed", s, d));
+                        delivered = delivered + 1;
+                    end
+                end
+            end
+        end
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    initial begin : run
+        integer s;
+        integer left;
+
+        cycle = 0;
+        errors = 0;
+        delivered = 0;
+        max_latency = 0;
+        rate = 100;
+        hot_dest = 0;
+        sending = 1'b0;
+        for (s = 0; s < 8; s = s + 1) begin
+            write_credit[s] = 2;
+            request_credit[s] = 2;
+            reply_credit[s] = 2;
+            write_sequence[s] = 0;
+            reply_sequence[s] = 0;
+        end
+
+        repeat (4) @(posedge clk);
+        rst_n <= 1'b1;
+        sending = 1'b1;
+
+        // load steps from full rate to light traffic
+        while (cycle < CYCLES) begin
+            @(posedge clk);
+            if (cycle % 1000 == 0) begin
+                rate = $urandom_range(5, 100);
+                hot_dest = $urandom_range(0, 7);
+            end
+        end
+        sending = 1'b0;
+
+        // drain
+        repeat (100) @(posedge clk);
+        left = 0;
+        for (s = 0; s < 8; s = s + 1) begin
+            left = left + write_sent[s].size() + request_sent[s].size() + reply_sent[s].size();
+            if (write_credit[s] != 2 || request_credit[s] != 2 || reply_credit[s] != 2)
+                fail($sformatf("source %0d ends with credits %0d %0d %0d", s,
+                               write_credit[s], request_credit[s], reply_credit[s]));
+        end
+        if (left != 0)
+            fail($sformatf("%0d messages never delivered", left));
+
+        $display("crossbar_tb: %0d messages delivered, longest wait %0d cycles", delivered, max_latency);
+        if (max_latency > 20)
+            fail("a message waited longer than two full round-robin turns");
+        if (errors != 0) begin
+            $error("crossbar_tb: FAIL, %0d errors", errors);
+            $finish;
+        end
+        $display("crossbar_tb: PASS");
+        $finish;
+    end
+
+endmodule
