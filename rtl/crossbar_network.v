@@ -25,33 +25,52 @@ module crossbar_network #(
     wire [7:0]         pop;
 
     // source queues
-    // The destination is decoded before the queue, so the arbiters see a
-    // one-hot request straight from the queue head.
+    // The destination is decoded before the queue and kept in a queue of its
+    // own, so the arbiters see a one-hot request from a lightly loaded head
+    // select rather than the one that steers the whole payload.
     genvar s;
     generate
         for (s = 0; s < 8; s = s + 1) begin : g_source
-            wire [7:0] dest_onehot;
-            wire       queue_full;
-            wire [1:0] queue_count;
-
-            assign dest_onehot = 8'd1 << in_dest[3*s +: 3];
+            wire       dest_full;
+            wire [1:0] dest_count;
+            wire       payload_valid;
+            wire       payload_full;
+            wire [1:0] payload_count;
 
             dcmp_fifo #(
-                .WIDTH      (WIDTH + 8),
+                .WIDTH      (8),
                 .DEPTH      (2),
                 .COUNT_BITS (2)
-            ) u_queue (
+            ) u_dest_queue (
                 .clk       (clk),
                 .rst_n     (rst_n),
                 .scan_en   (scan_en),
                 .clear     (1'b0),
                 .push      (in_valid[s]),
-                .push_data ({dest_onehot, in_payload[WIDTH*s +: WIDTH]}),
+                .push_data (8'd1 << in_dest[3*s +: 3]),
                 .pop       (pop[s]),
-                .head_data ({head_dest[8*s +: 8], head_payload[WIDTH*s +: WIDTH]}),
+                .head_data (head_dest[8*s +: 8]),
                 .not_empty (head_valid[s]),
-                .full      (queue_full),
-                .count     (queue_count)
+                .full      (dest_full),
+                .count     (dest_count)
+            );
+
+            dcmp_fifo #(
+                .WIDTH      (WIDTH),
+                .DEPTH      (2),
+                .COUNT_BITS (2)
+            ) u_payload_queue (
+                .clk       (clk),
+                .rst_n     (rst_n),
+                .scan_en   (scan_en),
+                .clear     (1'b0),
+                .push      (in_valid[s]),
+                .push_data (in_payload[WIDTH*s +: WIDTH]),
+                .pop       (pop[s]),
+                .head_data (head_payload[WIDTH*s +: WIDTH]),
+                .not_empty (payload_valid),
+                .full      (payload_full),
+                .count     (payload_count)
             );
 
             assign pop[s] = grant[s] | grant[8+s] | grant[16+s] | grant[24+s]

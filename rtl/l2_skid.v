@@ -33,10 +33,13 @@ module l2_skid #(
     localparam BEAT_BITS = 43 + 32 + 256 + 1 + 6;
 
     wire [BEAT_BITS-1:0] head;
-    wire                 head_valid;
+    wire                 beat_valid;
     wire                 head_marker;
     wire                 fifo_full;
     wire [2:0]           fifo_count;
+    wire                 marker_valid;
+    wire                 marker_full;
+    wire [2:0]           marker_count;
     wire                 pop_beat;
     wire                 pop_marker;
     wire                 clear_now;
@@ -52,6 +55,11 @@ module l2_skid #(
     reg  [BEAT_BITS-1:0] skid_beat;
 
     // beat FIFO
+    // A zero byte count marks the end of an aborted tile and carries no
+    // beat. The marker bit has a FIFO of its own so that the pop decision,
+    // which feeds the output clock gate, does not wait on the wide head
+    // select. A marker leaves only once the skid stage is empty, so it is
+    // reported after every beat in front of it.
     dcmp_fifo #(
         .WIDTH      (BEAT_BITS),
         .DEPTH      (DEPTH),
@@ -65,17 +73,31 @@ module l2_skid #(
         .push_data ({push_bytes, push_end, push_data, push_strb, push_addr}),
         .pop       (pop_beat | pop_marker),
         .head_data (head),
-        .not_empty (head_valid),
+        .not_empty (beat_valid),
         .full      (fifo_full),
         .count     (fifo_count)
     );
 
-    // A zero byte count marks the end of an aborted tile and carries no
-    // beat. It leaves the FIFO only once the skid stage is empty, so it is
-    // reported after every beat in front of it.
-    assign head_marker = (head[BEAT_BITS-1 -: 6] == 6'd0);
-    assign pop_beat = head_valid & ~head_marker & ~skid_valid & ~clear_now;
-    assign pop_marker = head_valid & head_marker & ~out_valid & ~skid_valid & ~clear_now;
+    dcmp_fifo #(
+        .WIDTH      (1),
+        .DEPTH      (DEPTH),
+        .COUNT_BITS (3)
+    ) u_marker_fifo (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .clear     (1'b0),
+        .push      (push_valid),
+        .push_data (push_bytes == 6'd0),
+        .pop       (pop_beat | pop_marker),
+        .head_data (head_marker),
+        .not_empty (marker_valid),
+        .full      (marker_full),
+        .count     (marker_count)
+    );
+
+    assign pop_beat = marker_valid & ~head_marker & ~skid_valid & ~clear_now;
+    assign pop_marker = marker_valid & head_marker & ~out_valid & ~skid_valid & ~clear_now;
 
     always @(posedge clk) begin
         if (!rst_n)
