@@ -62,6 +62,7 @@ module lane_decoder #(
     localparam ERROR_UNUSED_CODE = 2'd1;
     localparam ERROR_INPUT_ENDED = 2'd2;
 
+    reg          control_rst_n;
     reg  [2:0]   state;
     reg          distance_next;
     reg          last_block;
@@ -72,6 +73,9 @@ module lane_decoder #(
     reg  [2:0]   credits;
     reg  [RESERVE_BITS-1:0] reserved;
     wire [127:0] buffer;
+
+    always @(posedge clk)
+        control_rst_n <= rst_n;
 
     // refill words
     wire [3:0] first_code;
@@ -123,7 +127,7 @@ module lane_decoder #(
 
             dcmp_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (first_here | second_here | ~rst_n),
+                .enable      (first_here | second_here | ~control_rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
@@ -131,7 +135,7 @@ module lane_decoder #(
             // Cleared at reset so that a lane whose input ends early never
             // looks at unknown bits in simulation.
             always @(posedge slot_clk) begin
-                if (!rst_n)
+                if (!control_rst_n)
                     slot_word <= 32'd0;
                 else if (first_here)
                     slot_word <= first_word;
@@ -220,7 +224,7 @@ module lane_decoder #(
     reg [1:0] lookup_position;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!control_rst_n)
             lookup_valid <= 1'b0;
         else
             lookup_valid <= lookup_go;
@@ -286,7 +290,7 @@ module lane_decoder #(
 
     // lane state
     always @(posedge clk) begin
-        if (!rst_n || abort) begin
+        if (!control_rst_n || abort) begin
             state <= STATE_IDLE;
             distance_next <= 1'b0;
         end else if (tile_start) begin
@@ -308,7 +312,7 @@ module lane_decoder #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!control_rst_n)
             last_block <= 1'b0;
         else if (swap)
             last_block <= swap_final;
@@ -320,7 +324,7 @@ module lane_decoder #(
     assign fill_base = tile_start ? 8'd0 : fill;
 
     always @(posedge clk) begin
-        if (!rst_n || abort) begin
+        if (!control_rst_n || abort) begin
             pointer <= 7'd0;
             fill <= 8'd0;
             write_slot <= 2'd0;
@@ -349,7 +353,7 @@ module lane_decoder #(
     assign start_taken = lookup_go && !distance_next;
 
     always @(posedge clk) begin
-        if (!rst_n || abort) begin
+        if (!control_rst_n || abort) begin
             credits <= 3'd4;
         end else if (state != STATE_IDLE) begin
             credits <= credits - {2'd0, start_taken} + {2'd0, report_credit};
@@ -360,7 +364,7 @@ module lane_decoder #(
     assign reserve_remove = (queue_pop ? 1 : 0) + (error_finish ? 1 : 0);
 
     always @(posedge clk) begin
-        if (!rst_n || abort)
+        if (!control_rst_n || abort)
             reserved <= 0;
         else
             reserved <= reserved + reserve_add - reserve_remove;
@@ -377,7 +381,7 @@ module lane_decoder #(
     reg       extract_last_block;
 
     always @(posedge clk) begin
-        if (!rst_n || abort)
+        if (!control_rst_n || abort)
             extract_valid <= 1'b0;
         else
             extract_valid <= lookup_valid;
@@ -393,20 +397,49 @@ module lane_decoder #(
         extract_last_block <= last_block;
     end
 
-    // extra bits, lengths and distances
+    // extra bits
     wire [12:0]  extra_rotated;
     wire [12:0]  extra_mask;
-    wire [12:0]  extra_value;
-    wire [8:0]   symbol_length;
-    wire [14:0]  symbol_distance;
 
     assign extra_rotated = buffer_twice[{1'b0, extract_position} +: 13];
     assign extra_mask = ~(13'h1fff << extract_count);
-    assign extra_value = extra_rotated & extra_mask;
-    assign symbol_length = length_base(extract_symbol[4:0]) + {4'd0, extra_value[4:0]};
-    assign symbol_distance = distance_base_minus_one(extract_symbol[4:0]) + {2'd0, extra_value};
 
-    assign error_finish = extract_valid && extract_type == TYPE_ERROR;
+    // finish stage registers
+    reg        finish_valid;
+    reg [2:0]  finish_type;
+    reg [8:0]  finish_symbol;
+    reg [12:0] finish_extra;
+    reg        finish_crossing;
+    reg [1:0]  finish_error;
+    reg        finish_last_block;
+
+    always @(posedge clk) begin
+        if (!control_rst_n || abort)
+            finish_valid <= 1'b0;
+        else
+            finish_valid <= extract_valid;
+    end
+
+    always @(posedge clk) begin
+        finish_type <= extract_type;
+        finish_symbol <= extract_symbol;
+        finish_extra <= extra_rotated & extra_mask;
+        finish_crossing <= extract_crossing;
+        finish_error <= extract_error;
+        finish_last_block <= extract_last_block;
+    end
+
+    // lengths and distances
+    //
+    // Deflate's bases leave the extra-bit field clear, so the extra bits are
+    // ORed in rather than added.
+    wire [8:0]  symbol_length;
+    wire [14:0] symbol_distance;
+
+    assign symbol_length = (length_base_minus_three(finish_symbol[4:0]) | {4'd0, finish_extra[4:0]}) + 9'd3;
+    assign symbol_distance = distance_base_minus_one(finish_symbol[4:0]) | {2'd0, finish_extra};
+
+    assign error_finish = finish_valid && finish_type == TYPE_ERROR;
 
     // length of a pair, held for its distance
     reg  [8:0] pair_length;
@@ -415,46 +448,46 @@ module lane_decoder #(
 
     dcmp_clock_gate u_pair_gate (
         .clk         (clk),
-        .enable      (extract_valid && extract_type == TYPE_LENGTH),
+        .enable      (finish_valid && finish_type == TYPE_LENGTH),
         .test_enable (scan_en),
         .gated_clk   (pair_clk)
     );
 
     always @(posedge pair_clk) begin
         pair_length <= symbol_length;
-        pair_crossing <= extract_crossing;
+        pair_crossing <= finish_crossing;
     end
 
     // round report
     wire report_now;
 
-    assign report_now = extract_valid && extract_type != TYPE_LENGTH && !abort;
+    assign report_now = finish_valid && finish_type != TYPE_LENGTH && !abort;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!control_rst_n)
             report_valid <= 1'b0;
         else
             report_valid <= report_now;
     end
 
     always @(posedge clk) begin
-        report_eob <= (extract_type == TYPE_EOB);
-        report_error <= extract_error;
-        case (extract_type)
+        report_eob <= (finish_type == TYPE_EOB);
+        report_error <= finish_error;
+        case (finish_type)
             TYPE_LITERAL: begin
                 report_length <= 9'd1;
                 report_distance <= 15'd0;
-                report_refill <= {1'b0, extract_crossing};
+                report_refill <= {1'b0, finish_crossing};
             end
             TYPE_DISTANCE: begin
                 report_length <= pair_length;
                 report_distance <= symbol_distance;
-                report_refill <= {1'b0, pair_crossing} + {1'b0, extract_crossing};
+                report_refill <= {1'b0, pair_crossing} + {1'b0, finish_crossing};
             end
             TYPE_EOB: begin
                 report_length <= 9'd0;
                 report_distance <= 15'd0;
-                report_refill <= {1'b0, extract_crossing};
+                report_refill <= {1'b0, finish_crossing};
             end
             default: begin
                 report_length <= 9'd0;
@@ -465,9 +498,9 @@ module lane_decoder #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n || abort || tile_start)
+        if (!control_rst_n || abort || tile_start)
             tile_done <= 1'b0;
-        else if (extract_valid && extract_type == TYPE_EOB && extract_last_block)
+        else if (finish_valid && finish_type == TYPE_EOB && finish_last_block)
             tile_done <= 1'b1;
     end
 
@@ -479,10 +512,10 @@ module lane_decoder #(
     wire        queue_full;
     wire [RESERVE_BITS-1:0] queue_count;
 
-    assign queue_push = report_now && extract_type != TYPE_ERROR;
+    assign queue_push = report_now && finish_type != TYPE_ERROR;
 
     always @(*) begin
-        case (extract_type)
+        case (finish_type)
             TYPE_DISTANCE:
                 push_kind = 2'd1;
             TYPE_EOB:
@@ -493,11 +526,11 @@ module lane_decoder #(
     end
 
     assign push_data[1:0] = push_kind;
-    assign push_data[9:2] = (extract_type == TYPE_LITERAL) ? extract_symbol[7:0] : 8'd0;
-    assign push_data[18:10] = (extract_type == TYPE_LITERAL) ? 9'd1
-                            : (extract_type == TYPE_DISTANCE) ? pair_length
+    assign push_data[9:2] = (finish_type == TYPE_LITERAL) ? finish_symbol[7:0] : 8'd0;
+    assign push_data[18:10] = (finish_type == TYPE_LITERAL) ? 9'd1
+                            : (finish_type == TYPE_DISTANCE) ? pair_length
                             : 9'd0;
-    assign push_data[33:19] = (extract_type == TYPE_DISTANCE) ? symbol_distance : 15'd0;
+    assign push_data[33:19] = (finish_type == TYPE_DISTANCE) ? symbol_distance : 15'd0;
 
     dcmp_fifo #(
         .WIDTH      (34),
@@ -505,7 +538,7 @@ module lane_decoder #(
         .COUNT_BITS (RESERVE_BITS)
     ) u_symq (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (control_rst_n),
         .scan_en   (scan_en),
         .clear     (abort),
         .push      (queue_push),
@@ -524,39 +557,39 @@ module lane_decoder #(
     assign symq_distance = head_data[33:19];
 
     // Deflate length and distance bases
-    function [8:0] length_base;
+    function [8:0] length_base_minus_three;
         input [4:0] code;
         case (code)
-            5'd1: length_base = 9'd3;
-            5'd2: length_base = 9'd4;
-            5'd3: length_base = 9'd5;
-            5'd4: length_base = 9'd6;
-            5'd5: length_base = 9'd7;
-            5'd6: length_base = 9'd8;
-            5'd7: length_base = 9'd9;
-            5'd8: length_base = 9'd10;
-            5'd9: length_base = 9'd11;
-            5'd10: length_base = 9'd13;
-            5'd11: length_base = 9'd15;
-            5'd12: length_base = 9'd17;
-            5'd13: length_base = 9'd19;
-            5'd14: length_base = 9'd23;
-            5'd15: length_base = 9'd27;
-            5'd16: length_base = 9'd31;
-            5'd17: length_base = 9'd35;
-            5'd18: length_base = 9'd43;
-            5'd19: length_base = 9'd51;
-            5'd20: length_base = 9'd59;
-            5'd21: length_base = 9'd67;
-            5'd22: length_base = 9'd83;
-            5'd23: length_base = 9'd99;
-            5'd24: length_base = 9'd115;
-            5'd25: length_base = 9'd131;
-            5'd26: length_base = 9'd163;
-            5'd27: length_base = 9'd195;
-            5'd28: length_base = 9'd227;
-            5'd29: length_base = 9'd258;
-            default: length_base = 9'd0;
+            5'd1: length_base_minus_three = 9'd0;
+            5'd2: length_base_minus_three = 9'd1;
+            5'd3: length_base_minus_three = 9'd2;
+            5'd4: length_base_minus_three = 9'd3;
+            5'd5: length_base_minus_three = 9'd4;
+            5'd6: length_base_minus_three = 9'd5;
+            5'd7: length_base_minus_three = 9'd6;
+            5'd8: length_base_minus_three = 9'd7;
+            5'd9: length_base_minus_three = 9'd8;
+            5'd10: length_base_minus_three = 9'd10;
+            5'd11: length_base_minus_three = 9'd12;
+            5'd12: length_base_minus_three = 9'd14;
+            5'd13: length_base_minus_three = 9'd16;
+            5'd14: length_base_minus_three = 9'd20;
+            5'd15: length_base_minus_three = 9'd24;
+            5'd16: length_base_minus_three = 9'd28;
+            5'd17: length_base_minus_three = 9'd32;
+            5'd18: length_base_minus_three = 9'd40;
+            5'd19: length_base_minus_three = 9'd48;
+            5'd20: length_base_minus_three = 9'd56;
+            5'd21: length_base_minus_three = 9'd64;
+            5'd22: length_base_minus_three = 9'd80;
+            5'd23: length_base_minus_three = 9'd96;
+            5'd24: length_base_minus_three = 9'd112;
+            5'd25: length_base_minus_three = 9'd128;
+            5'd26: length_base_minus_three = 9'd160;
+            5'd27: length_base_minus_three = 9'd192;
+            5'd28: length_base_minus_three = 9'd224;
+            5'd29: length_base_minus_three = 9'd255;
+            default: length_base_minus_three = 9'd0;
         endcase
     endfunction
 

@@ -221,16 +221,48 @@ module lane_group #(
     end
 
     // table copies
+    //
+    // Table commands take one more register stage per copy to split the
+    // fan-out of tw_data into 60 register entries. The lanes of a copy see the
+    // swap from the same stage, so they change to the new set together.
     wire [7:0]   lane_address [0:3];
     wire [63:0]  copy_data [0:1];
     wire [239:0] literal_limit [0:1];
     wire [149:0] literal_base [0:1];
     wire [239:0] distance_limit [0:1];
     wire [149:0] distance_base [0:1];
+    wire [1:0]   copy_swap;
+    wire [1:0]   copy_swap_final;
 
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : g_copy
+            reg        staged_table_write;
+            reg        staged_register_write;
+            reg        staged_swap;
+            reg [7:0]  staged_address;
+            reg [63:0] staged_data;
+
+            always @(posedge clk) begin
+                if (!table_rst_n[c]) begin
+                    staged_table_write <= 1'b0;
+                    staged_register_write <= 1'b0;
+                    staged_swap <= 1'b0;
+                end else begin
+                    staged_table_write <= table_write;
+                    staged_register_write <= register_write;
+                    staged_swap <= swap;
+                end
+            end
+
+            always @(posedge clk) begin
+                staged_address <= tw_addr_q;
+                staged_data <= tw_data_q;
+            end
+
+            assign copy_swap[c] = staged_swap;
+            assign copy_swap_final[c] = staged_data[0];
+
             table_copy u_table_copy (
                 .clk            (clk),
                 .rst_n          (table_rst_n[c]),
@@ -238,11 +270,11 @@ module lane_group #(
                 .phase          (phase),
                 .first_address  (lane_address[2*c]),
                 .second_address (lane_address[2*c+1]),
-                .table_write    (table_write),
-                .register_write (register_write),
-                .swap           (swap),
-                .command_address(tw_addr_q),
-                .command_data   (tw_data_q),
+                .table_write    (staged_table_write),
+                .register_write (staged_register_write),
+                .swap           (staged_swap),
+                .command_address(staged_address),
+                .command_data   (staged_data),
                 .read_data      (copy_data[c]),
                 .literal_limit  (literal_limit[c]),
                 .literal_base   (literal_base[c]),
@@ -274,8 +306,8 @@ module lane_group #(
                 .refill_word     (rf_word_q),
                 .refill_select   (rf_sel_q[8*i +: 8]),
                 .tile_start      (lane_tile_start),
-                .swap            (swap),
-                .swap_final      (tw_data_q[0]),
+                .swap            (copy_swap[i/2]),
+                .swap_final      (copy_swap_final[i/2]),
                 .abort           (abort),
                 .table_address   (lane_address[i]),
                 .table_data      (copy_data[i/2]),
