@@ -442,6 +442,11 @@ Sizes and margins
    * - read credits
      - 8 a copy engine, 2 an owner
      - a crossbar round trip is about 10 cycles
+   * - L2 beat FIFO
+     - 4 beats
+     - a beat's credit returns four cycles after the beat is sent (beat
+       register, FIFO entry, skid stage, credit register), so four
+       credits keep one beat a cycle
    * - scan chains
      - 12 a group, 32 at the top (128 in all)
      - under 1,000 flops a chain at up to 12,000 flops a group
@@ -550,10 +555,32 @@ The top's units meet at these signals. A tile's sequence number
      - builder, tile control
      - a table word or register write for ``tw_``; ``bw_ready`` takes
        it, and tile control's own commands go first
+   * - ``pk_start``, ``pk_base``, ``pk_size``, ``pk_parity``
+     - tile control, packer
+     - pulse: a tile's output starts at ``pk_base``, ``ht_ptr`` returns
+       to zero and ``ht_parity`` takes ``pk_parity``
+   * - ``pk_taken``
+     - packer, tile control
+     - pulse: the tile's last beat has been formed
+   * - ``pk_done``, ``pk_bytes``
+     - packer, tile control
+     - pulse, once a tile: the last beat formed for the tile has
+       transferred on ``l2_``, and ``pk_bytes`` holds the strobed bytes
+       transferred for it
+   * - ``pk_abort``
+     - tile control, packer
+     - pulse: the packer drops the tile's waiting words, ignores
+       ``ht_out`` until the next ``pk_start`` and gives the tile's
+       ``pk_done`` once the beats already formed have transferred
 
 The router, prefix-sum unit and tile control share one module boundary
 each, with the frontier's events (block end, tile end, error with its
 round) passed from router and prefix-sum unit to tile control.
+
+An abort that arrives after the tile's ``pk_taken`` changes nothing on
+the L2 side, since the tile's last beat already carries its ``pk_done``.
+Tile control may send the next ``pk_start`` as soon as ``pk_taken`` has
+pulsed, and the beats of both tiles then share the L2 FIFO in order.
 
 Lane group internal interfaces
 ------------------------------
