@@ -509,8 +509,6 @@ module lane_decoder #(
     reg  [1:0]  push_kind;
     wire [33:0] push_data;
     wire [33:0] head_data;
-    wire        queue_full;
-    wire [RESERVE_BITS-1:0] queue_count;
 
     assign queue_push = report_now && finish_type != TYPE_ERROR;
 
@@ -546,8 +544,8 @@ module lane_decoder #(
         .pop       (symq_pop),
         .head_data (head_data),
         .not_empty (symq_valid),
-        .full      (queue_full),
-        .count     (queue_count)
+        .full      (),
+        .count     ()
     );
 
     assign queue_pop = symq_pop && symq_valid;
