@@ -302,7 +302,7 @@ module lane_group #(
                 .clk             (clk),
                 .rst_n           (lane_rst_n[i]),
                 .scan_en         (scan_en),
-                .lookup_slot     (phase == i[0]),
+                .lookup_slot     (phase == i % 2),
                 .refill_word     (rf_word_q),
                 .refill_select   (rf_sel_q[8*i +: 8]),
                 .tile_start      (lane_tile_start),
