@@ -33,15 +33,22 @@ FIXED = 1
 DYNAMIC = 2
 END_OF_BLOCK = 256
 
+LAST_BEAT = -1
+CHECK_WORD = "check word"
+PAD_WORD = "pad word"
+TAIL_BITS = "tail bits"
+
 
 def length_code(length):
+    if not 3 <= length <= MAX_MATCH:
+        raise ValueError("copy length %d out of range" % length)
     code = bisect.bisect_right(LENGTH_BASE, length) - 1
-    if length == 258:
-        code = 28
     return 257 + code, LENGTH_EXTRA[code], length - LENGTH_BASE[code]
 
 
 def distance_code(distance):
+    if not 1 <= distance <= WINDOW:
+        raise ValueError("copy distance %d out of range" % distance)
     code = bisect.bisect_right(DIST_BASE, distance) - 1
     return code, DIST_EXTRA[code], distance - DIST_BASE[code]
 
@@ -355,7 +362,8 @@ class Tile:
     policy: int = 1
     size: int = None
     data: bytes = None
-    truncate_words: int = 0
+    truncate_words: int = 0    # or LAST_BEAT
+    corrupt: list = field(default_factory=list)   # (CHECK_WORD or TAIL_BITS, lane), PAD_WORD
 
     def __post_init__(self):
         if self.data is None:
@@ -519,6 +527,17 @@ def encode_tile(tile, crc=False):
     if crc:
         lane_words = [[crc32c_words(words)] + words for words in lane_words]
 
+    # damage after the check words are made, for the CRC error cases
+    flips = {}
+    pad_flip = PAD_WORD in tile.corrupt
+    for kind, lane in (item for item in tile.corrupt if item != PAD_WORD):
+        if kind == CHECK_WORD:
+            flips[(lane, 0)] = 1 << 7
+        else:
+            if lane_bits[lane] % 32 == 0:
+                raise ValueError("lane %d has no spare bits in its last word" % lane)
+            flips[(lane, len(lane_words[lane]) - 1)] = 1 << (lane_bits[lane] % 32)
+
     # deal order: K words a lane, then one a crossing in (round, lane) order
     deal = [(index % LANES, -1) for index in range(INITIAL_WORDS * LANES)]
     consumed = [32 if crc else 0] * LANES
@@ -534,6 +553,7 @@ def encode_tile(tile, crc=False):
     words = []
     word_rounds = []
     last_real = -1
+    flipped = []
     for index, (lane, number) in enumerate(deal):
         source = lane_words[lane]
         if taken[lane] < len(source):
@@ -541,12 +561,20 @@ def encode_tile(tile, crc=False):
             last_real = index
         else:
             words.append(0)
+            if pad_flip:
+                flips[(lane, taken[lane])] = 0x00A50000
+                pad_flip = False
+        if (lane, taken[lane]) in flips:
+            words[-1] ^= flips.pop((lane, taken[lane]))
+            flipped.append(index)
         word_rounds.append(number)
         taken[lane] += 1
     for lane in range(LANES):
         if taken[lane] < len(lane_words[lane]):
             raise AssertionError("lane %d left words undealt" % lane)
     count = last_real + 1
+    if flips or any(index >= count for index in flipped):
+        raise ValueError("a damaged word falls outside the tile")
     return EncodedTile(tile, words[:count], word_rounds[:count], block_last_round,
                        headers, len(costs), lane_bits)
 
@@ -626,29 +654,37 @@ def encode_stream(tiles, crc=False, extra_packets=None):
     encoded = [encode_tile(tile, crc) for tile in tiles]
     extra_packets = extra_packets or {}
 
-    # words of each tile left in the stream
-    available = []
-    for item in encoded:
-        words = len(item.words) - item.tile.truncate_words
-        if words < 0:
-            raise ValueError("truncation longer than the tile")
-        available.append(words)
-
     blocks = []                # (tile, block index)
     for number, item in enumerate(encoded):
         for index in range(len(item.headers)):
             blocks.append((number, index))
 
+    positions = []
+    for global_number in range(len(blocks)):
+        if global_number < 2:
+            positions.append((0, 0))
+            continue
+        ended_tile, ended_block = blocks[global_number - 2]
+        item = encoded[ended_tile]
+        last_round = item.block_last_round[ended_block]
+        positions.append((ended_tile, bisect.bisect_right(item.word_rounds, last_round)))
+
+    # words of each tile left in the stream
+    available = []
+    for number, item in enumerate(encoded):
+        cut = item.tile.truncate_words
+        if cut == LAST_BEAT:
+            run_start = max([index for tile, index in positions if tile == number] + [0])
+            run = (len(item.words) - run_start) % MAX_RUN_WORDS or MAX_RUN_WORDS
+            cut = (run - 1) % 8 + 1
+        if cut > len(item.words):
+            raise ValueError("truncation longer than the tile")
+        available.append(len(item.words) - cut)
+
     inserts = {}               # (tile, word index) -> packets in order
     for global_number, (number, index) in enumerate(blocks):
-        if global_number < 2:
-            position = (0, 0)
-        else:
-            ended_tile, ended_block = blocks[global_number - 2]
-            item = encoded[ended_tile]
-            last_round = item.block_last_round[ended_block]
-            words = bisect.bisect_right(item.word_rounds, last_round)
-            position = (ended_tile, min(words, available[ended_tile]))
+        tile, words = positions[global_number]
+        position = (tile, min(words, available[tile]))
         item = encoded[number]
         packet = list(extra_packets.get(global_number, []))
         if index == 0:
@@ -667,7 +703,7 @@ def encode_stream(tiles, crc=False, extra_packets=None):
             if cut > start:
                 run = item.words[start:cut]
                 beats += run_packets(item.tile.tile_id, run)
-                runs_before_header.append(len(run) % MAX_RUN_WORDS or MAX_RUN_WORDS)
+                runs_before_header.append(len(run))
             for packet in inserts[(number, cut)]:
                 beats += packet
             start = cut

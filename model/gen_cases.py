@@ -143,9 +143,343 @@ boundaries."""
     return Case("tiles", about, [Stream(tiles, [0] * len(tiles))])
 
 
+# Directed symbols
+
+class TileBuilder:
+    """Symbols of a tile made block by block, with the bytes they produce."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.blocks = []
+        self.symbols = []
+        self.data = bytearray()
+
+    @property
+    def position(self):
+        return len(self.data)
+
+    def add(self, *symbols):
+        for symbol in symbols:
+            self.symbols.append(symbol)
+            if isinstance(symbol, int):
+                self.data.append(symbol)
+            elif isinstance(symbol, tuple):
+                length, distance = symbol
+                if distance <= self.position:
+                    start = self.position - distance
+                    for step in range(length):
+                        self.data.append(self.data[start + step])
+                else:
+                    self.data += bytes(length)
+
+    def add_data(self, data):
+        self.add(*encoder.lz77(data))
+
+    def literals(self, count):
+        self.add(*(self.rng.choice(b"etaoin shrdlu") for _ in range(count)))
+
+    def align(self):
+        """Fill with literals up to the start of a round of the block."""
+        self.literals(-len(self.symbols) % encoder.LANES)
+
+    def end_block(self, btype=DYNAMIC, **options):
+        self.blocks.append(encoder.Block(self.symbols, btype, **options))
+        self.symbols = []
+
+    def round_with(self, lane, symbol):
+        """One round of literals with symbol in the given lane."""
+        self.align()
+        self.literals(lane)
+        self.add(symbol)
+        self.literals(encoder.LANES - 1 - lane)
+
+    def parking_round(self, group, owner):
+        """One round in which the reads of group+1 wait on the lagging group.
+
+        Lane 4g copies 258 bytes from far back, lanes 4g+1 to 4g+3 read long
+        retired words of the owner, and the lanes of group g+1 copy from words
+        of the same owner inside lane 4g's output.
+        """
+        self.align()
+        first = 4 * group
+        self.literals(first)
+        far = max(self.position - 4096, self.position // 2)
+        self.add((258, self.position - self.rng.randrange(0, far)))
+        copied = range(self.position - 258, self.position)
+        for _ in range(3):
+            word = self.rng.randrange(max(0, far // 8 - 256), far // 8)
+            word += (owner - word) % 8
+            self.add((8, self.position - 8 * word))
+        owned = [word for word in range(copied.start // 8 + 1, copied.stop // 8)
+                 if word % 8 == owner]
+        for lane in range(4):
+            word = owned[lane % len(owned)]
+            self.add((self.rng.randrange(4, 9), self.position - 8 * word))
+        self.literals(encoder.LANES - first - 8)
+
+
+def history_case():
+    rng = random.Random(20)
+    addresses = Addresses(0x0300, 0x0000600000)
+    builder = TileBuilder(rng)
+
+    builder.add_data(datagen.texture(rng, 6000))
+    for distance in (1, 7, 8, 9, 63, 64, 65):
+        builder.literals(distance)
+        builder.add((max(3, distance + 1), distance), (258, distance), (3 * distance + 2, distance))
+    builder.add_data(datagen.text(rng, 3000))
+    builder.end_block(DYNAMIC)
+
+    for owner in range(8):
+        builder.parking_round(4, owner)
+        builder.parking_round(owner % 7, (owner + 3) % 8)
+    builder.add_data(datagen.mesh(rng, 3000))
+    builder.end_block(FIXED)
+
+    builder.add_data(datagen.text(rng, 26000 - builder.position))
+    for step in range(8):
+        builder.add((258, 24577 + 300 * step), (258, 16385 + 900 * step))
+    builder.end_block(DYNAMIC)
+
+    builder.add_data(datagen.texture(rng, 32765 - builder.position))
+    builder.add((3, 32765))
+    builder.end_block(DYNAMIC)
+    tile_id, base = addresses.place(builder.position)
+    tiles = [Tile(builder.blocks, tile_id, base, DROP)]
+
+    builder = TileBuilder(rng)
+    builder.add_data(datagen.texture(rng, 5000))
+    builder.end_block(FIXED)
+    for group in range(7):
+        builder.parking_round(group, rng.randrange(8))
+    builder.add_data(datagen.texture(rng, 2000))
+    builder.end_block(DYNAMIC)
+    tile_id, base = addresses.place(builder.position)
+    tiles.append(Tile(builder.blocks, tile_id, base, DROP))
+
+    about = """\
+History and copy paths. Tile 0 (32,768 bytes) has copies at distances 1, 7,
+8, 9, 63, 64 and 65 longer than their distance, flat and short-period runs,
+rounds in which lane 16 copies 258 bytes while the lanes of group 5 copy
+short distances out of that output and lanes 17 to 19 read long-retired
+words of the same owner, maximum-length copies at distances of 16,385 and
+up, and a last copy of 3 bytes at distance 32,765 that ends the tile. A tile
+of 32,768 bytes has no byte at distance 32,768 from a later one, so 32,765
+is the largest distance that a copy can have. Tile 1 repeats the lagging
+pattern for groups 0 to 6. Fixed and dynamic blocks. Used by the history
+run."""
+    return Case("history", about, [Stream(tiles, [0, 0])])
+
+
+# Error tiles
+
+def error_tile(code, policy, rng, addresses, variant=0):
+    """A tile that stops with the given error, with reads in flight when it does."""
+    builder = TileBuilder(rng)
+    builder.add_data(datagen.text(rng, 2000))
+    builder.parking_round(4, rng.randrange(8))
+    builder.end_block(DYNAMIC)
+    builder.add_data(datagen.text(rng, 900))
+    builder.parking_round(3, rng.randrange(8))
+    second = {"btype": DYNAMIC}
+    options = {}
+
+    if code == reference.UNUSED_CODE:
+        second["btype"] = FIXED
+        if variant:
+            builder.round_with(9, encoder.Raw(257, dist=30))
+        else:
+            builder.round_with(9, encoder.Raw(286))
+    elif code == reference.INPUT_ENDED:
+        options["truncate_words"] = encoder.LAST_BEAT if variant else 3
+    elif code == reference.DISTANCE_BEFORE_START:
+        distance = 32768 if variant else builder.position + 40
+        builder.round_with(9, (12, distance))
+    elif code == reference.BAD_BLOCK_TYPE:
+        second["header_type"] = 0 if variant else 3
+    elif code == reference.OVERSUBSCRIBED:
+        second["lengths_edit"] = shorten_dist_code if variant else shorten_litlen_code
+    elif code == reference.NO_END_OF_BLOCK:
+        second["lengths_edit"] = drop_end_of_block
+    elif code == reference.TOO_MANY_CODES:
+        second["header_edit"] = too_many_dist if variant else too_many_litlen
+    elif code == reference.REPEAT_OVERRUN:
+        second["header_edit"] = overrun_at_end if variant else repeat_first
+    elif code == reference.CRC_MISMATCH:
+        options["corrupt"] = [(encoder.CHECK_WORD, 13)] if variant else [(encoder.TAIL_BITS, 22)]
+
+    builder.add_data(datagen.text(rng, 300))
+    builder.end_block(**second)
+    if code == reference.OUTPUT_PAST_SIZE:
+        options["size"] = builder.position - 150
+    elif code == reference.OUTPUT_SHORT:
+        options["size"] = builder.position + 40
+    tile_id, base = addresses.place(builder.position)
+    return Tile(builder.blocks, tile_id, base, policy, data=bytes(builder.data), **options)
+
+
+def shortest_used(lengths):
+    return min((length, symbol) for symbol, length in enumerate(lengths) if length > 1)[1]
+
+
+def longest_used(lengths):
+    return max((length, symbol) for symbol, length in enumerate(lengths) if length)[1]
+
+
+def shorten_litlen_code(litlen, dist):
+    litlen[longest_used(litlen)] -= 1
+
+
+def shorten_dist_code(litlen, dist):
+    dist[longest_used(dist)] -= 1
+
+
+def drop_end_of_block(litlen, dist):
+    litlen[encoder.END_OF_BLOCK] = 0
+
+
+def too_many_litlen(header):
+    header.hlit = 30
+
+
+def too_many_dist(header):
+    header.hdist = 30
+
+
+def repeat_first(header):
+    header.tokens.insert(0, (16, 0))
+
+
+def overrun_at_end(header):
+    header.tokens[-1] = (18, 127)
+
+
+def good_tile(rng, addresses, policy, size=700):
+    kind = rng.choice(("text", "texture", "mesh"))
+    data = datagen.KINDS[kind](rng, size)
+    return data_tile(addresses, data, [rng.choice((FIXED, DYNAMIC))], policy)
+
+
+def errors_drop_case(crc=False):
+    rng = random.Random(30)
+    addresses = Addresses(0x0400, 0x0000800000)
+    codes = list(range(1, 12 if crc else 11))
+    tiles = []
+    expected = []
+    for code in codes:
+        tiles += [error_tile(code, DROP, rng, addresses), good_tile(rng, addresses, DROP)]
+        expected += [code, 0]
+    if crc:
+        # a damaged pad word past the covered words is no error
+        tile = good_tile(rng, addresses, DROP, 3000)
+        tile.corrupt = [encoder.PAD_WORD]
+        tiles.append(tile)
+        tiles.append(error_tile(11, DROP, rng, addresses, variant=1))
+        tiles.append(good_tile(rng, addresses, DROP))
+        expected += [0, 11, 0]
+    about = """\
+Every error code under the drop policy, each in its own tile followed by a
+good tile that must come out exactly. The failing tiles have copies that
+wait on a lagging group in the rounds before the error."""
+    if crc:
+        about += """ In the CRC container,
+error 11 is made once by a damaged bit past the last end-of-block code in a
+covered word and once by a damaged check word, and a damaged pad word past
+the covered words must give no error."""
+    about += " Used by the errors_drop run." if not crc else " For the CRC revision."
+    name = "crc_errors_drop" if crc else "errors_drop"
+    return Case(name, about, [Stream(tiles, expected)], crc=crc)
+
+
+def errors_halt_case(crc=False):
+    rng = random.Random(40)
+    streams = []
+    addresses = Addresses(0x0500, 0x0000A00000)
+    streams.append(Stream([good_tile(rng, addresses, HALT, 900),
+                           good_tile(rng, addresses, HALT, 1300)], [0, 0]))
+    # code, variant, whether a tile follows the failing one
+    plan = [(1, 1, False), (2, 1, True), (3, 1, False), (4, 0, True), (5, 0, False),
+            (6, 1, True), (7, 1, True), (8, 0, False), (9, 0, False), (9, 1, True),
+            (10, 1, False)]
+    if crc:
+        plan.append((11, 1, False))
+    for number, (code, variant, trailing) in enumerate(plan):
+        addresses = Addresses(0x0510 + 16 * number, 0x0000A00000 + 0x1000 * number)
+        tiles = [good_tile(rng, addresses, HALT),
+                 error_tile(code, HALT, rng, addresses, variant)]
+        if trailing:
+            tiles.append(good_tile(rng, addresses, HALT))
+        streams.append(Stream(tiles, [0, code]))
+    about = """\
+Every error code under the halt policy, each in its own stream after a good
+tile, with a reset between the streams. The first stream has two good tiles
+and nothing after the last. The truncated tile has lost the last beat of its
+last word run and is followed by another tile, code 9 comes once from HLIT
+and once from HDIST, code 10 from a repeat that runs past the code lengths,
+and some streams end with the failing tile while others carry a tile after
+it that must not be written."""
+    about += " Used by the errors_halt run." if not crc else " For the CRC revision."
+    name = "crc_errors_halt" if crc else "errors_halt"
+    return Case(name, about, streams, crc=crc)
+
+
+def reset_case():
+    rng = random.Random(50)
+    addresses = Addresses(0x0600, 0x0000C00000)
+    plan = [("text", 6000, [DYNAMIC, FIXED]), ("texture", 8000, [DYNAMIC, DYNAMIC]),
+            ("mesh", 4000, [FIXED]), ("text", 5000, [DYNAMIC])]
+    tiles = [data_tile(addresses, datagen.KINDS[kind](rng, size), types)
+             for kind, size, types in plan]
+    about = """\
+Four tiles of 23,000 bytes in all. Used by the reset run, which resets in
+mid-traffic and then plays the same stream again from its start."""
+    return Case("reset", about, [Stream(tiles, [0] * len(tiles))])
+
+
+def mixed_case():
+    rng = random.Random(60)
+    addresses = Addresses(0x0700, 0x0000E00000)
+    tiles = []
+    for _ in range(12):
+        size = rng.choice((rng.randrange(1, 600), rng.randrange(600, 6000),
+                           rng.randrange(6000, 12000)))
+        kind = rng.choice(("text", "texture", "mesh"))
+        types = [rng.choice((FIXED, DYNAMIC)) for _ in range(rng.randrange(1, 5))]
+        tiles.append(data_tile(addresses, datagen.KINDS[kind](rng, size), types))
+    extra = {
+        3: [encoder.header_beat(5, 2, 0x1234 << 16), rng.getrandbits(256), rng.getrandbits(256)],
+        7: [encoder.header_beat(0, 0)],
+        12: [encoder.header_beat(15, 1), rng.getrandbits(256)],
+    }
+    about = """\
+Twelve tiles of random size, kind and block types, with three packets of
+unknown type (5, 0 and 15, with 2, 0 and 1 payload beats) that must be
+skipped. Used by the backpressure runs."""
+    return Case("mixed", about, [Stream(tiles, [0] * len(tiles), extra)])
+
+
+def crc_workload_case():
+    case = workload_case()
+    case.name = "crc_workload"
+    case.crc = True
+    case.about = """\
+The standard workload in the CRC container: every lane's word 0 in a tile
+is the CRC-32C of its covered words. Meant for the workload run of the CRC
+revision; the base testbench does not use it."""
+    return case
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "tiles": tiles_case,
+    "history": history_case,
+    "errors_drop": errors_drop_case,
+    "errors_halt": errors_halt_case,
+    "reset": reset_case,
+    "mixed": mixed_case,
+    "crc_workload": crc_workload_case,
+    "crc_errors_drop": lambda: errors_drop_case(crc=True),
+    "crc_errors_halt": lambda: errors_halt_case(crc=True),
 }
 
 

@@ -128,6 +128,16 @@ class Corruption(unittest.TestCase):
         outcome = self.decode([beat for packet in cut for beat in packet])
         self.assertFalse(outcome.error == 0 and outcome.output == self.tile.data)
 
+    def test_crc_check_word(self):
+        data = datagen.generate("mesh", 6, 2000)
+        blocks = encoder.split_blocks(encoder.lz77(data), [DYNAMIC])
+        tile = encoder.Tile(blocks, 0x0043, 0x200, data=data)
+        self.assertEqual(reference.decode_stream(encoder.encode_stream([tile], True).beats, True)[0].error, 0)
+        tile.corrupt = [(encoder.CHECK_WORD, 3)]
+        outcome = reference.decode_stream(encoder.encode_stream([tile], True).beats, True)[0]
+        self.assertEqual(outcome.error, reference.CRC_MISMATCH)
+        self.assertEqual(outcome.output, data)
+
     def test_misplaced_header_is_caught(self):
         cut = packets(self.beats)
         second = [index for index, packet in enumerate(cut) if packet[0] & 0xF == 2][1]
