@@ -1,0 +1,167 @@
+Varkaus-DCMP design review
+==========================
+
+The architecture plan was reviewed before any design work, against the
+requirements alone, by working concrete cases through it. Each finding
+below keeps its number. The fix column says what the specification now
+does, and the last column names the test or run that covers it and
+whether that has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - Group 5 reads bytes that lane 16 (group 4) has not written yet.
+       The read waits at the head of owner 0's only read queue, and
+       group 4's own read of a long-retired word queues behind it, so
+       group 4 can never write the bytes and the tile deadlocks.
+     - Each owner keeps one read queue per requesting group and serves
+       any queue head that it can answer. A reader holds a credit per
+       outstanding read and reserves the reply's slot before it asks.
+     - Bench run ``history`` (a 258-byte copy in group 4 ahead of short
+       copies of group 5 into its output, and reads of retired words to
+       the same owner); run ``backpressure``.
+   * - DR-2
+     - serious
+     - A word run ends 7 words into a beat before a block header. With
+       only a length in beats, the pad word is dealt to the next request
+       and every later lane stream is off by one word.
+     - Word-run headers carry an exact word count, and pad words are
+       skipped.
+     - Bench run ``tiles``: word runs ending at every residue 0 to 7
+       before a header.
+   * - DR-3
+     - serious
+     - Tile t is still retiring under L2 backpressure when tile t+1's
+       copy writes word 8, which shares a window slot with a word of
+       tile t; a read is then answered with tile t's data.
+     - Copy engines write tile t+1 only after tile t has fully retired.
+       Every crossbar message and the retire pointer carry the tile
+       parity, which owners check.
+     - Bench run ``tiles`` with ``l2_ready`` held low across each tile
+       boundary.
+   * - DR-4
+     - serious
+     - A flat texture region of 8 literals and copies of distance 8 and
+       length 258 needs a crossbar round trip per destination word,
+       about 1.3 bytes a cycle, and stalls the window for every group.
+     - A copy longer than its distance, with a distance of at most 64
+       bytes, reads its first D bytes once and repeats them from a
+       64-byte buffer in the copy engine.
+     - Bench run ``history`` (distances 1, 7, 8, 9, 63, 64 and 65) and
+       the throughput figure of run ``workload``.
+   * - DR-5
+     - serious
+     - Lane 31 finishes round r last with one request while lanes 0 to
+       30 hold ten; ranked eleventh, its word is dealt in a second batch
+       and lands in cycle 7.
+     - The router deals along a frontier in (round, lane) order as soon
+       as every earlier report has arrived, so the report that moves the
+       frontier heads the next deal.
+     - An assertion in the refill router, active in every bench run,
+       that each request not behind a burst of more than eight is dealt
+       within two cycles of its last report's arrival. The bench sees
+       only the ports, so it cannot print the latency itself.
+   * - DR-6
+     - minor
+     - Tile t+1's first table is built only after tile t's last swap,
+       so every tile starts with several hundred idle cycles.
+     - Blocks are numbered across tiles, so the next tile's
+       configuration and first header follow the round in which the
+       current tile's second-to-last block ends.
+     - Throughput of run ``workload`` over eight tiles.
+   * - DR-7
+     - serious
+     - A tile whose last word-run beat is missing, or whose code set has
+       no end-of-block code, leaves lanes waiting for words that never
+       come, and no status is sent. The last valid tile of a job hangs
+       the same way.
+     - The tile configuration carries the compressed word count.
+       Requests past it, or past a truncated tile, get the no-word code,
+       and a lane that needs missing bits reports "input ended". The
+       table builder rejects code sets without an end-of-block code,
+       with too many codes or with a repeat overrun.
+     - Bench runs ``errors_halt`` and ``errors_drop`` (truncated tile,
+       no symbol 256, HLIT and HDIST out of range, repeat overrun, a
+       last tile with nothing after it).
+   * - DR-8
+     - serious
+     - Under the drop policy a copy with a distance before the tile
+       start writes nothing, and another lane's read of those bytes is
+       parked forever; clearing the groups at once lets late messages of
+       the old tile land in the new tile's window.
+     - Abort sequence: abort on ``tw_``, parked reads answered void,
+       windows and copy engines cleared, lanes stopped, a 64-cycle
+       drain, then the next tile. Messages carry the tile parity.
+     - Bench run ``errors_drop``: every error under the drop policy
+       followed by a good tile that must come out exact.
+   * - DR-9
+     - serious
+     - With K = 4 a lane is dealt three words past its final
+       end-of-block. A CRC over every dealt word also covers the check
+       word and the prefetch, so a correct container fails.
+     - The CRC covers words 2 up to the word holding the last bit of
+       the final end-of-block, and is compared there. The group holds
+       its tile-done on ``er_`` until its four compares are in. The base
+       revision already carries the final-block flag and the no-word
+       code.
+     - CRC revision bench cases (generated, ``crc_*``); the CRC revision
+       itself is not built yet.
+   * - DR-10
+     - serious
+     - A last tile of 1,697 bytes leaves word 212 with one valid byte,
+       so it never retires and beat 53 and the status never leave.
+     - Every group gets the tile's last byte index at the history tile
+       start, owners count bytes past it as valid, and the packer ends
+       on the beat that holds it, with the strobes marking the real
+       bytes.
+     - Bench run ``tiles`` with tiles of 1, 7, 8, 9, 33, 1,697 and
+       32,768 bytes.
+   * - DR-11
+     - serious
+     - The router's report FIFOs as deep as the symbol queues bring the
+       top to about 11,000 flops, and raising SYMQ_DEPTH to size the
+       group pushes the top further past its estimate.
+     - Report FIFOs are four deep with credits, so SYMQ_DEPTH sizes only
+       the group. Both levels are counted at the first synthesis.
+     - Cell counts per level and unit in the run records.
+   * - DR-12
+     - serious
+     - With M5 straps only over the macros, most standard-cell rails
+       meet no via to the M6 straps; rotated history banks put their M4
+       stripes parallel to M5.
+     - M2 followpins, M5 straps across the whole core, M6 straps as the
+       group's supply pins, and every macro upright.
+     - Supply check at the floorplan stage of the flow and the early
+       sign-off of the placed group.
+   * - DR-13
+     - minor
+     - The spine's busiest cut carries about 2,900 wires, not 2,000; at
+       80 um that is 58% of the tracks before the central logic routes.
+     - Spine height derived from the full port list, about 115 um, and
+       a die of about 650 x 280 um.
+     - Global route of the top: overflow and congestion map (not yet
+       run).
+   * - DR-14
+     - minor
+     - Counting macros in utilization, 8% more logic moves 50% only to
+       about 52%, not the required 54%.
+     - Utilization is standard-cell area over the core area not covered
+       by macros, and the outline is derived with that reading.
+     - The floorplan check prints this utilization for each placed
+       group.
+   * - DR-15
+     - minor
+     - If ``in_ready`` falls only when the pipelined reset reaches the
+       parser, a beat can be accepted in the first cycles of a reset.
+     - ``in_ready``, ``st_valid`` and ``l2_valid`` are cleared at the
+       first edge that samples reset low.
+     - Bench run ``reset``: reset in mid-traffic, a beat offered in the
+       first cycle of reset and in the first cycle after it.
