@@ -1,12 +1,4 @@
-"""Swizzled Deflate encoder: tiles of bytes to a Varkaus-DCMP input stream.
-
-We run our own LZ77 over each tile, cut the symbols into blocks, code every
-block with fixed or length-limited dynamic Huffman codes, deal the symbols
-round-robin to the 32 lanes and pack each lane's bits into words. The deal
-order of the decoder is simulated exactly, so the words can be laid out in
-word runs in that order, with block headers and tile configurations placed
-where the decoder expects them.
-"""
+"""Swizzled Deflate encoder: tiles of bytes to a Varkaus-DCMP input stream."""
 
 import bisect
 import heapq
@@ -482,10 +474,11 @@ def _write_symbol(writer, codes, symbol):
 
 def encode_tile(tile, crc=False):
     lanes = [LaneWriter() for _ in range(LANES)]
-    costs = []                  # per round, bits of each lane or None
+    costs = []                 # per round, bits of each lane or None
     headers = []
     block_last_round = []
 
+    # code sets and lane bit streams
     for block in tile.blocks:
         if block.btype == FIXED:
             codes = CodeSet.fixed()
@@ -505,6 +498,7 @@ def encode_tile(tile, crc=False):
         btype_field = block.btype if block.header_type is None else block.header_type
         headers.append((btype_field, payload[0], payload[1]))
 
+        # symbol n to lane n mod 32, then every lane's own end-of-block
         count = len(block.symbols)
         first_round = len(costs)
         block_rounds = (count + LANES - 1) // LANES + 1
@@ -539,6 +533,8 @@ def encode_tile(tile, crc=False):
             flips[(lane, len(lane_words[lane]) - 1)] = 1 << (lane_bits[lane] % 32)
 
     # deal order: K words a lane, then one a crossing in (round, lane) order
+    # The check word counts as consumed from the tile start, so it makes no
+    # request of its own and the first one comes at 64 bits.
     deal = [(index % LANES, -1) for index in range(INITIAL_WORDS * LANES)]
     consumed = [32 if crc else 0] * LANES
     for number, round_costs in enumerate(costs):

@@ -1,10 +1,4 @@
-"""Reference decoder of a Varkaus-DCMP input stream.
-
-It parses the packets, deals each tile's words to the lanes in (round, lane)
-order, decodes every lane with its own bit pointer and stops a tile at its
-first error in (round, lane) order. From that it writes the L2 beats and the
-statuses that the ports must show, in the test case file formats.
-"""
+"""Reference decoder of a Varkaus-DCMP input stream, written from the specification."""
 
 import argparse
 import sys
