@@ -74,7 +74,10 @@ comments.
 
 A case may hold several independent streams, separated in
 ``stream.hex`` by a line ``R`` at which the bench applies a reset; the
-expected files are then split the same way.
+expected files are then split the same way. Tile numbers start again from 0
+in each stream. For a tile that stops with an error, ``l2.hex`` lists
+every complete beat of the output made before the error, each marked 0,
+and the bench takes any prefix of them.
 
 CRC revision
 ------------
@@ -83,5 +86,7 @@ In the CRC revision, word 0 of every lane's stream in a tile is the
 CRC-32C (Castagnoli, reflected, initial value and final XOR all ones)
 of that lane's words from word 1 up to the word that holds the last bit
 of its final end-of-block code. The lane's bit stream starts at word 1.
-Words dealt after that word are not covered. A mismatch stops the tile
-with error 11 after its last round. The encoder writes both containers.
+Its bit pointer and its count of consumed bits start at 32, so word 0
+makes no request of its own and the first request comes when the count
+crosses 64. Words dealt after that word are not covered. A mismatch
+stops the tile with error 11 after its last round. The encoder writes both containers.
