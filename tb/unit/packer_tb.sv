@@ -240,15 +240,18 @@ module packer_tb;
     // tile control
     int measured_cycles = 0;
 
+    // Stimulus from this block changes on the falling edge, away from the
+    // edge that the gated flops sample, so that Verilator sees it as the
+    // simulator does.
     task automatic start_tile(input int t);
-        @(posedge clk);
-        pk_start <= 1'b1;
-        pk_base <= tiles[t].base;
-        pk_size <= tiles[t].size;
-        pk_parity <= tile_parity[t];
+        @(negedge clk);
+        pk_start = 1'b1;
+        pk_base = tiles[t].base;
+        pk_size = tiles[t].size;
+        pk_parity = tile_parity[t];
         ready_mode = tiles[t].ready_mode;
-        @(posedge clk);
-        pk_start <= 1'b0;
+        @(negedge clk);
+        pk_start = 1'b0;
         // the owners see the history tile start two cycles later
         repeat (2) @(posedge clk);
         owner_tile = t;
@@ -266,9 +269,10 @@ module packer_tb;
         if (tiles[t].abort_after >= 0) begin
             while (ht_ptr < 4 * tiles[t].abort_after)
                 @(posedge clk);
-            pk_abort <= 1'b1;
-            @(posedge clk);
-            pk_abort <= 1'b0;
+            @(negedge clk);
+            pk_abort = 1'b1;
+            @(negedge clk);
+            pk_abort = 1'b0;
             // owners keep retiring for two more cycles
             repeat (2) @(posedge clk);
             owner_run = 1'b0;
@@ -342,8 +346,8 @@ module packer_tb;
         add_tile(1697, 100, 1, -1);
         add_tile(40, 100, 0, -1);
 
-        repeat (3) @(posedge clk);
-        rst_raw_n <= 1'b1;
+        repeat (3) @(negedge clk);
+        rst_raw_n = 1'b1;
         repeat (4) @(posedge clk);
 
         for (t = 0; t < tile_count; t++)
@@ -358,16 +362,20 @@ module packer_tb;
         ready_mode = 3;
         while (ht_ptr < 40)
             @(posedge clk);
-        while (!l2_valid)
-            @(posedge clk);
-        rst_raw_n <= 1'b0;
+        do
+            @(negedge clk);
+        while (!l2_valid);
+        rst_raw_n = 1'b0;
         @(posedge clk);
-        rst_raw_n <= 1'b1;
-        owner_run = 1'b0;
         #0.1;
         expect_quiet = 1'b1;
         if (l2_valid)
             fail("l2_valid still high after the reset edge");
+        @(negedge clk);
+        rst_raw_n = 1'b1;
+        owner_run = 1'b0;
+        while (rst_stage2_n)
+            @(posedge clk);
         while (!rst_stage2_n)
             @(posedge clk);
         @(posedge clk);
