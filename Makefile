@@ -1,0 +1,156 @@
+# Varkaus-DCMP build: synthesis, layout through placement, the lane group's views and the checks.
+# The commands of the team's tools are in tools/tools.mk.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+LEVELS := lane_group dcmp
+export NUM_CORES := 8
+
+include tools/tools.mk
+
+# kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+RAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# DFFHQx4, DFFLQx4 and DFFASRHQNx1 have no scan twin; the weakest sizes are the platform's own choice against congestion.
+export DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*
+RAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
+
+# Liberty of one corner (SS, TT or FF) for RVT, LVT and SLVT. RVT comes first, because the first file sets the units.
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call corner_libs,SS)
+
+# RTL file lists of the two levels
+json_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1) 2>/dev/null)
+lane_group_RTL = $(call json_key,designs/lane_group.json,["files"])
+dcmp_RTL = $(call json_key,design.json,["files"])
+
+# The top takes the placed lane group as a hard macro.
+VIEWS := $(BUILD)/lane_group/views
+lane_group_LEFS := $(RAM_LEF)
+lane_group_LIBS := $(SLOW_LIBS) $(RAM_LIB)
+lane_group_BLACKBOXES :=
+dcmp_LEFS := $(RAM_LEF) $(VIEWS)/lane_group.lef
+dcmp_LIBS := $(SLOW_LIBS) $(RAM_LIB) $(VIEWS)/lane_group_slow.lib
+dcmp_BLACKBOXES := lane_group
+
+FLOW_COMMON := flow/load.tcl flow/checks.tcl tools/stage.tcl tools/tools.mk
+
+# A stamp holds the hashes of a step's inputs and its settings, and is rewritten only when they change,
+# so a step is redone when its inputs' content changes, not their dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+define synth_rules
+$(BUILD)/$(1)/1_synth.inputs: STAMP_SETTINGS = $$($(1)_LIBS) $$($(1)_BLACKBOXES) $(DONT_USE_CELLS) $(NUM_CORES)
+$(BUILD)/$(1)/1_synth.inputs: tools/synth.tcl $$($(1)_RTL) $(wildcard constraints/$(1)_*.sdc) $(if $(filter dcmp,$(1)),$(VIEWS)/lane_group_slow.lib) FORCE
+	@test -n "$$($(1)_RTL)" || { echo "no RTL files listed for $(1)"; false; }
+	$$(stamp)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.inputs
+	@echo "synthesis of $(1)"
+	@TOP=$(1) OUT=$(BUILD)/$(1) THREADS=$(NUM_CORES) LIBS="$$($(1)_LIBS)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  RTL="$$($(1)_RTL)" SDC=constraints/$(1)_func.sdc $(RUN_SYNTH) > $(BUILD)/$(1)/1_synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/1_synth.log; false; }
+	@grep -h -A3 'FLOW-040' $(BUILD)/$(1)/1_synth.log | head -4
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# layout stages, each from the checkpoint of the one before
+STAGES := 2_floorplan 3_pdn 4_scan 5_global 6_stitch 7_place
+2_floorplan_SCRIPT = flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl
+3_pdn_SCRIPT = flow/$(1)/pdn.tcl flow/$(1)/settings.tcl
+4_scan_SCRIPT = flow/scan_swap.tcl
+5_global_SCRIPT = flow/global_place.tcl flow/$(1)/settings.tcl
+6_stitch_SCRIPT = flow/scan_stitch.tcl flow/$(1)/settings.tcl
+7_place_SCRIPT = flow/detail_place.tcl flow/$(1)/settings.tcl
+2_floorplan_FROM = 1_synth.v
+3_pdn_FROM = 2_floorplan.odb
+4_scan_FROM = 3_pdn.odb
+5_global_FROM = 4_scan.odb
+6_stitch_FROM = 5_global.odb
+7_place_FROM = 6_stitch.odb
+
+define stage_rules
+$(BUILD)/$(1)/$(2).inputs: STAMP_SETTINGS = $$($(1)_LEFS) $$($(1)_LIBS) $(DONT_USE_CELLS) $(NUM_CORES) $$($(2)_CHECKS)
+$(BUILD)/$(1)/$(2).inputs: $(call $(2)_SCRIPT,$(1)) $(BUILD)/$(1)/$($(2)_FROM) $(FLOW_COMMON) $(wildcard constraints/$(1)_*.sdc) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
+	@echo "$(2) of $(1)"
+	@DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1)_flow.sdc \
+	  ADDITIONAL_LEFS="$$($(1)_LEFS)" LIB_FILES="$$($(1)_LIBS)" \
+	  STAGE=$(firstword $(call $(2)_SCRIPT,$(1))) STAGE_CHECKS="$$($(2)_CHECKS)" \
+	  $(RUN_STAGE) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; false; }
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) global-$(level) place-$(level))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/3_pdn.odb))
+$(foreach level,$(LEVELS),$(eval global-$(level): $(BUILD)/$(level)/6_stitch.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/7_place.odb))
+
+# lane group views, one session a corner
+slow_LIBS := $(SLOW_LIBS) $(RAM_LIB)
+typical_LIBS := $(call corner_libs,TT) $(RAM_LIB)
+fast_LIBS := $(call corner_libs,FF) $(RAM_LIB)
+
+define view_rules
+$(VIEWS)/$(1).inputs: STAMP_SETTINGS = $$($(1)_LIBS) $(NUM_CORES)
+$(VIEWS)/$(1).inputs: flow/views.tcl flow/load.tcl constraints/lane_group_views.sdc $(wildcard constraints/lane_group_*.sdc) $(BUILD)/lane_group/7_place.odb FORCE
+	$$(stamp)
+
+$(VIEWS)/lane_group_$(1).lib: $(VIEWS)/$(1).inputs
+	@echo "$(1) views of lane_group"
+	@CORNER=$(1) DESIGN_NAME=lane_group RESULTS_DIR=$(BUILD)/lane_group ADDITIONAL_LEFS="$(RAM_LEF)" LIB_FILES="$$($(1)_LIBS)" \
+	  $(RUN_OPENROAD) flow/views.tcl > $(VIEWS)/$(1).log 2>&1 || { tail -20 $(VIEWS)/$(1).log; false; }
+endef
+$(foreach corner,slow typical fast,$(eval $(call view_rules,$(corner))))
+$(VIEWS)/lane_group.lef: $(VIEWS)/lane_group_slow.lib
+
+.PHONY: views-lane_group
+views-lane_group: $(VIEWS)/lane_group.lef $(foreach corner,slow typical fast,$(VIEWS)/lane_group_$(corner).lib)
+
+# test cases and the top testbench
+.PHONY: cases
+cases:
+	python3 model/gen_cases.py
+
+# early sign-off on each level's placed layout, or the top's netlist while it is not placed
+.PHONY: early early-lane_group early-dcmp
+early: early-lane_group early-dcmp
+early-lane_group: $(BUILD)/lane_group/7_place.odb
+	signoff run signoff/lane_group.toml --early $(BUILD)/lane_group/7_place.def --out $(BUILD)/signoff/lane_group.early
+early-dcmp: $(if $(wildcard $(BUILD)/dcmp/7_place.def),$(BUILD)/dcmp/7_place.odb,$(BUILD)/dcmp/1_synth.v)
+	signoff run signoff/dcmp.toml --early $(if $(filter %.odb,$<),$(BUILD)/dcmp/7_place.def,$<) --out $(BUILD)/signoff/dcmp.early
+
+# what CI runs on every landing
+.PHONY: ci
+ci:
+	signoff run signoff/dcmp.toml --only lock,design,bench --out $(BUILD)/signoff/dcmp.ci
+	$(MAKE) place-lane_group
+	$(MAKE) eqcheck-lane_group
+	$(MAKE) early-lane_group
+	$(MAKE) synth-dcmp
+	$(MAKE) early-dcmp

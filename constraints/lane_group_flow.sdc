@@ -1,0 +1,7 @@
+# Lane group for placement and repair: the functional clock with scan_en left free, so that shift paths get hold repair too
+
+set clock_period 1111
+set port_budget 400
+source [file join [file dirname [info script]] lane_group_base.sdc]
+source [file join [file dirname [info script]] lane_group_drivers.sdc]
+source [file join [file dirname [info script]] lane_group_budgets.sdc]

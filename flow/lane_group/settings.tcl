@@ -1,0 +1,25 @@
+# Lane group settings by stage
+
+# floorplan
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set core_aspect 2.0
+set core_margin 1.08
+set macro_channel 12.0
+set macro_halo 1.0
+set pin_order {rf_ rr_ ro_ tw_ clk rst_n scan_ hw_ hr_ ht_ er_}
+set pin_layers {M3 M5}
+set pin_corner_gap 2.0
+set signal_layers M2-M6
+
+# taps and power grid
+set tap_distance 25
+set strap_pitch 5.4
+
+# placement
+set place_density 0.72
+
+# scan
+set scan_chains 12
+set scan_first_chain 0
