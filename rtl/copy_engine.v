@@ -146,6 +146,8 @@ module copy_engine #(
     reg  [2:0]  literal_count;
     reg  [31:0] literal_bytes;
     reg  [8:0]  pair_len;
+    wire [8:0]  pair_len_less;
+    wire        pair_repeat;
     reg  [14:0] pair_dist;
     wire        first_pair;
     wire [3:0]  take;
@@ -198,6 +200,8 @@ module copy_engine #(
     assign symq_pop = can_take ? take : 4'd0;
     assign push_item = can_take & (first_pair | (literal_count != 3'd0));
     assign item_position = head_base + {5'd0, round_offset};
+    assign pair_len_less = pair_len - 9'd1;
+    assign pair_repeat = (pair_dist[14:6] == 9'd0) & (pair_len_less > {3'd0, pair_dist[5:0]});
 
     always @(posedge clk) begin
         if (!rst_n || abort) begin
@@ -220,6 +224,7 @@ module copy_engine #(
 
     // Item queue. The front writes at item_write, the issuer loads at item_issue and the
     // assembler at item_read; an entry is free again once the assembler has loaded it.
+    // Items keep their size less one, and a copy its repeat flag.
     reg  [50:0] item [0:7];
     reg  [3:0]  item_write;
     reg  [3:0]  item_issue;
@@ -230,7 +235,7 @@ module copy_engine #(
     wire        assemble_load;
 
     assign item_full = (item_write[3] != item_read[3]) & (item_write[2:0] == item_read[2:0]);
-    assign item_payload = first_pair ? {11'd0, pair_len, pair_dist} : {literal_count, literal_bytes};
+    assign item_payload = first_pair ? {10'd0, pair_repeat, pair_len_less, pair_dist} : {literal_count - 3'd1, literal_bytes};
     assign item_new = {first_pair, item_position[14:0], item_payload};
 
     generate
@@ -268,9 +273,8 @@ module copy_engine #(
     wire [50:0] issue_entry;
     wire        issue_copy;
     wire [14:0] issue_position;
-    wire [8:0]  issue_len;
+    wire [8:0]  issue_len_less;
     wire [14:0] issue_dist;
-    wire [15:0] issue_distance;
     wire        issue_repeat;
     wire [14:0] issue_source;
     wire [14:0] issue_source_last;
@@ -278,12 +282,11 @@ module copy_engine #(
     assign issue_entry = item[item_issue[2:0]];
     assign issue_copy = issue_entry[50];
     assign issue_position = issue_entry[49:35];
-    assign issue_len = issue_entry[23:15];
+    assign issue_repeat = issue_entry[24];
+    assign issue_len_less = issue_entry[23:15];
     assign issue_dist = issue_entry[14:0];
-    assign issue_distance = {1'b0, issue_dist} + 16'd1;
-    assign issue_repeat = (issue_dist[14:6] == 9'd0) & ({7'd0, issue_len} > issue_distance);
     assign issue_source = issue_position + ~issue_dist;
-    assign issue_source_last = issue_repeat ? issue_position - 15'd1 : issue_source + {6'd0, issue_len} - 15'd1;
+    assign issue_source_last = issue_repeat ? issue_position - 15'd1 : issue_position + ~issue_dist + {6'd0, issue_len_less};
 
     reg        issue_busy;
     reg [11:0] read_word;
@@ -439,9 +442,9 @@ module copy_engine #(
     wire [50:0] load_entry;
     wire        load_copy;
     wire [14:0] load_position;
-    wire [8:0]  load_len;
+    wire [8:0]  load_len_less;
     wire [14:0] load_dist;
-    wire [2:0]  load_count;
+    wire [2:0]  load_count_less;
     wire [15:0] load_distance;
     wire        load_repeat;
     wire [14:0] load_end;
@@ -449,12 +452,12 @@ module copy_engine #(
     assign load_entry = item[item_read[2:0]];
     assign load_copy = load_entry[50];
     assign load_position = load_entry[49:35];
-    assign load_count = load_entry[34:32];
-    assign load_len = load_entry[23:15];
+    assign load_count_less = load_entry[34:32];
+    assign load_len_less = load_entry[23:15];
     assign load_dist = load_entry[14:0];
     assign load_distance = {1'b0, load_dist} + 16'd1;
-    assign load_repeat = load_copy & (load_dist[14:6] == 9'd0) & ({7'd0, load_len} > load_distance);
-    assign load_end = load_position + (load_copy ? {6'd0, load_len} : {12'd0, load_count}) - 15'd1;
+    assign load_repeat = load_copy & load_entry[24];
+    assign load_end = load_position + (load_copy ? {6'd0, load_len_less} : {12'd0, load_count_less});
 
     reg        asm_busy;
     reg        asm_copy;

@@ -211,11 +211,16 @@ module history_unit (
         end
     endgenerate
 
-    // which heads can be answered
+    // Which heads can be answered next cycle. A head that stays at its queue can only gain
+    // bytes, and a bank word only leaves the window, so the flags hold for the cycle after.
+    // The bank written next cycle is the one that retires now.
     reg  [7:0] head_void;
     reg  [7:0] head_window;
     reg  [7:0] head_bank;
+    reg  [7:0] answer_next;
     reg  [7:0] answerable;
+    reg  [7:0] answer_void;
+    reg  [7:0] answer_bank;
     reg  [8:0] head_index;
     reg  [9:0] head_offset;
     reg  [7:0] head_mask;
@@ -232,9 +237,21 @@ module history_unit (
                            & (head_offset < 10'd8)
                            & ((head_mask & ~head_written) == 8'd0);
             head_bank[i] = ({1'b0, head_index} < retire_index)
-                         & ~(bank_write_valid & (head_index[0] == bank_write_bank));
-            answerable[i] = queue_ready[i] & (head_void[i] | head_window[i] | head_bank[i]);
+                         & ~(retire & (head_index[0] == retire_index[0]));
+            answer_next[i] = queue_ready[i] & ~queue_pop[i] & (head_void[i] | head_window[i] | head_bank[i]);
         end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || hist_start)
+            answerable <= 8'd0;
+        else
+            answerable <= answer_next;
+    end
+
+    always @(posedge clk) begin
+        answer_void <= head_void;
+        answer_bank <= ~head_void & head_bank;
     end
 
     // round-robin choice
@@ -287,8 +304,8 @@ module history_unit (
     wire [8:0]  grant_index;
 
     assign grant_head = queue_head[grant];
-    assign grant_void = head_void[grant];
-    assign grant_bank = ~grant_void & head_bank[grant];
+    assign grant_void = answer_void[grant];
+    assign grant_bank = answer_bank[grant];
     assign grant_index = grant_head[11:3];
 
     // banks, retire write first
