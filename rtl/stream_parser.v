@@ -311,6 +311,11 @@ module stream_parser (
         end
     end
 
+    // The beat is rotated once by the write pointer, so that entry e takes
+    // word e mod 8 of the rotated beat.
+    wire [511:0] head_twice = {head, head};
+    wire [255:0] head_rotated = head_twice[256 - 32*word_write[2:0] +: 256];
+
     generate
         for (g = 0; g < WORD_DEPTH; g = g + 1) begin : g_word
             wire [3:0] offset = g - word_write;
@@ -324,7 +329,7 @@ module stream_parser (
             );
 
             always @(posedge entry_clk)
-                word_entry[g] <= head[32*offset[2:0] +: 32];
+                word_entry[g] <= head_rotated[32*(g%8) +: 32];
         end
 
         for (g = 0; g < 8; g = g + 1) begin : g_head

@@ -43,6 +43,13 @@ module table_builder (
     localparam ERR_COUNT = 4'd9;
     localparam ERR_REPEAT = 4'd10;
 
+    localparam LOAD_NONE = 3'd0;
+    localparam LOAD_CLEAR = 3'd1;
+    localparam LOAD_8 = 3'd2;
+    localparam LOAD_9 = 3'd3;
+    localparam LOAD_7 = 3'd4;
+    localparam LOAD_5 = 3'd5;
+
     localparam ST_IDLE = 4'd0;
     localparam ST_HEAD = 4'd1;
     localparam ST_CLL = 4'd2;
@@ -58,7 +65,6 @@ module table_builder (
     integer i;
     integer j;
     genvar g;
-    genvar h;
 
     // code length code order
     function [4:0] cl_order;
@@ -88,20 +94,18 @@ module table_builder (
         end
     endfunction
 
-    // fixed code lengths by array index
-    function [3:0] fixed_length;
+    // load step that writes an entry's fixed length
+    function [2:0] fixed_step;
         input [8:0] index;
         begin
             if (index >= DIST_BASE)
-                fixed_length = 4'd5;
-            else if (index < 9'd144)
-                fixed_length = 4'd8;
+                fixed_step = LOAD_5;
+            else if (index < 9'd144 || index >= 9'd280)
+                fixed_step = LOAD_8;
             else if (index < 9'd256)
-                fixed_length = 4'd9;
-            else if (index < 9'd280)
-                fixed_length = 4'd7;
+                fixed_step = LOAD_9;
             else
-                fixed_length = 4'd8;
+                fixed_step = LOAD_7;
         end
     endfunction
 
@@ -226,44 +230,59 @@ module table_builder (
     // ---------------------------------------------------------------
     // Bit reader over the buffered payload
 
-    reg  [63:0] bits;
-    reg  [6:0]  bit_fill;
-    reg  [6:0]  word_index;
-    reg  [31:0] next_word;
+    // Two payload words are held with a bit offset into the lower one. A
+    // step takes at most 14 bits, so at least 18 bits always lie ahead of
+    // the offset, and the next word is fetched once the offset passes 31.
+    reg  [31:0] word_low;
+    reg  [31:0] word_high;
+    reg  [4:0]  bit_offset;
+    reg  [6:0]  fetch_index;
+    reg  [1:0]  prime;
     reg  [3:0]  consume;
+    reg  [31:0] fetch_word;
 
-    wire reading = state == ST_HEAD | state == ST_CLL | state == ST_LENS;
-    wire refill = reading & bit_fill < 7'd32;
-    wire bits_ready = bit_fill >= 7'd14;
-    wire start = state == ST_IDLE & buffer_state == BUF_FULL & ~buffer_drop;
+    wire        reading = state == ST_HEAD | state == ST_CLL | state == ST_LENS;
+    wire        bits_ready = prime == 2'd0;
+    wire        start = state == ST_IDLE & buffer_state == BUF_FULL & ~buffer_drop;
+    wire [63:0] bits_joined = {word_high, word_low} >> bit_offset;
+    wire [13:0] bits = bits_joined[13:0];
+    wire [5:0]  offset_sum = {1'b0, bit_offset} + {2'b00, consume};
+    wire        word_shift = reading & (~bits_ready | offset_sum[5]);
 
-    function [31:0] payload_word;
-        input [6:0] index;
-        reg   [255:0] beat;
-        begin
-            beat = payload[index[6:3]];
-            if (index[6:3] < buffer_beats)
-                payload_word = beat[32*index[2:0] +: 32];
-            else
-                payload_word = 32'd0;
+    always @(*) begin
+        fetch_word = 32'd0;
+        for (i = 0; i < PAYLOAD_BEATS; i = i + 1) begin
+            if (fetch_index[6:3] == i && i < buffer_beats)
+                fetch_word = payload[i][32*fetch_index[2:0] +: 32];
         end
-    endfunction
-
-    wire [63:0] bits_merged = bits | (refill ? {32'd0, next_word} << bit_fill : 64'd0);
-    wire [6:0]  next_index = start ? 7'd0 : word_index + 7'd1;
+    end
 
     always @(posedge clk) begin
         if (start) begin
-            bits <= 64'd0;
-            bit_fill <= 7'd0;
+            bit_offset <= 5'd0;
+            fetch_index <= 7'd0;
+            prime <= 2'd2;
         end else if (reading) begin
-            bits <= bits_merged >> consume;
-            bit_fill <= bit_fill + (refill ? 7'd32 : 7'd0) - consume;
+            bit_offset <= offset_sum[4:0];
+            if (word_shift)
+                fetch_index <= fetch_index + 7'd1;
+            if (!bits_ready)
+                prime <= prime - 2'd1;
         end
-        if (start | refill) begin
-            word_index <= next_index;
-            next_word <= payload_word(next_index);
-        end
+    end
+
+    wire word_clk;
+
+    dcmp_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_shift),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        word_low <= word_high;
+        word_high <= fetch_word;
     end
 
     // ---------------------------------------------------------------
@@ -331,17 +350,26 @@ module table_builder (
 
     // Codes are kept bit-reversed, since the stream sends a code from its
     // most significant bit and the reader's bit 0 is the next stream bit.
-    wire [2:0] assign_length = cl_length[cl_symbol];
-    wire [7:0] assign_code = cl_next[assign_length];
-    reg  [6:0] assign_reversed;
+    reg  [2:0] assign_length;
+    reg  [7:0] assign_code;
+    reg  [6:0] assign_mirror;
 
     always @(*) begin
-        assign_reversed = 7'd0;
-        for (i = 0; i < 7; i = i + 1) begin
-            if (i < assign_length)
-                assign_reversed[i] = assign_code[assign_length - 1 - i];
+        assign_length = 3'd0;
+        assign_code = 8'd0;
+        for (i = 0; i < 19; i = i + 1) begin
+            if (cl_symbol == i)
+                assign_length = cl_length[i];
         end
+        for (j = 1; j < 8; j = j + 1) begin
+            if (assign_length == j)
+                assign_code = cl_next[j];
+        end
+        for (i = 0; i < 7; i = i + 1)
+            assign_mirror[i] = assign_code[6 - i];
     end
+
+    wire [6:0] assign_reversed = assign_mirror >> (3'd7 - assign_length);
 
     wire cl_next_load = state == ST_CLC | (state == ST_CLA & assign_length != 3'd0);
     wire cl_next_clk;
@@ -387,45 +415,34 @@ module table_builder (
     reg  [2:0] repeat_left;
     wire [8:0] length_total = literal_total + distance_total;
 
+    // Every code-length symbol is matched in parallel with its own bit
+    // count and extra field, so the step size never waits for the encoder.
     reg  [18:0] cl_match;
     reg  [4:0]  cl_hit;
-    reg  [2:0]  cl_bits;
+    reg  [3:0]  symbol_bits;
+    reg  [7:0]  run_length;
+    wire [13:0] extra_16 = bits >> cl_length[16];
+    wire [13:0] extra_17 = bits >> cl_length[17];
+    wire [13:0] extra_18 = bits >> cl_length[18];
 
     always @(*) begin
         cl_hit = 5'd0;
-        cl_bits = 3'd0;
+        symbol_bits = 4'd0;
         for (i = 0; i < 19; i = i + 1) begin
             cl_match[i] = cl_length[i] != 3'd0 && (bits[6:0] & ~(7'h7f << cl_length[i])) == cl_code[i];
             if (cl_match[i]) begin
                 cl_hit = cl_hit | i[4:0];
-                cl_bits = cl_bits | cl_length[i];
+                symbol_bits = symbol_bits | ({1'b0, cl_length[i]} + (i == 16 ? 4'd2 : i == 17 ? 4'd3 : i == 18 ? 4'd7 : 4'd0));
             end
         end
-    end
-
-    wire [13:0] extra_bits = bits[13:0] >> cl_bits;
-    reg  [7:0]  run_length;
-    reg  [3:0]  symbol_bits;
-
-    always @(*) begin
-        case (cl_hit)
-            5'd16: begin
-                run_length = 8'd3 + extra_bits[1:0];
-                symbol_bits = {1'b0, cl_bits} + 4'd2;
-            end
-            5'd17: begin
-                run_length = 8'd3 + extra_bits[2:0];
-                symbol_bits = {1'b0, cl_bits} + 4'd3;
-            end
-            5'd18: begin
-                run_length = 8'd11 + extra_bits[6:0];
-                symbol_bits = {1'b0, cl_bits} + 4'd7;
-            end
-            default: begin
-                run_length = 8'd1;
-                symbol_bits = {1'b0, cl_bits};
-            end
-        endcase
+        if (cl_match[16])
+            run_length = 8'd3 + extra_16[1:0];
+        else if (cl_match[17])
+            run_length = 8'd3 + extra_17[2:0];
+        else if (cl_match[18])
+            run_length = 8'd11 + extra_18[6:0];
+        else
+            run_length = 8'd1;
     end
 
     wire       lens_decode = state == ST_LENS & repeat_left == 3'd0 & length_index != length_total & bits_ready;
@@ -433,15 +450,25 @@ module table_builder (
     wire       run_over = {1'b0, length_index} + run_length > {1'b0, length_total};
     wire       repeat_first = cl_hit == 5'd16 & length_index == 9'd0;
     wire       lens_error = cl_missing | (cl_hit >= 5'd16 & run_over) | repeat_first;
-    wire       lens_done = state == ST_LENS & repeat_left == 3'd0 & length_index == length_total;
 
-    // one length written a cycle, zero runs only move the index
+    // One length is written a cycle, a cycle after its decode. Zero runs
+    // only move the index, since the array is cleared at the start.
     wire       write_single = lens_decode & ~lens_error & cl_hit <= 5'd16;
     wire       write_repeat = state == ST_LENS & repeat_left != 3'd0;
-    wire       length_write = write_single | write_repeat;
-    wire [3:0] write_value = (write_repeat | cl_hit == 5'd16) ? previous : cl_hit[3:0];
     wire       write_distance = length_index >= literal_total;
-    wire [8:0] write_position = write_distance ? length_index - literal_total + DIST_BASE : length_index;
+    reg        write_valid;
+    reg  [3:0] write_value;
+    reg        write_alpha;
+    reg  [8:0] write_position;
+
+    always @(posedge clk) begin
+        write_valid <= rst_n & ~abort & (write_single | write_repeat);
+        write_value <= (write_repeat | cl_hit == 5'd16) ? previous : cl_hit[3:0];
+        write_alpha <= write_distance;
+        write_position <= write_distance ? length_index - literal_total + DIST_BASE : length_index;
+    end
+
+    wire       lens_done = state == ST_LENS & repeat_left == 3'd0 & length_index == length_total & ~write_valid;
 
     always @(*) begin
         consume = 4'd0;
@@ -459,29 +486,48 @@ module table_builder (
     reg  [3:0] lengths [0:SLICES*16-1];
     reg  [8:0] lit_count [1:15];
     reg  [5:0] dist_count [1:15];
+    reg  [2:0] load_step;
+    reg  [3:0] load_value;
     wire       fixed_start = start & buffer_type == 2'd1;
-    wire       dynamic_start = start & buffer_type == 2'd2;
-    wire       array_load = fixed_start | dynamic_start;
+    wire       count_load = start & (buffer_type == 2'd1 | buffer_type == 2'd2);
+
+    // Fixed lengths go in over four cycles, one value a cycle, so every
+    // entry shares one data input.
+    always @(posedge clk) begin
+        if (!rst_n)
+            load_step <= LOAD_NONE;
+        else if (start)
+            load_step <= fixed_start ? LOAD_8 : (buffer_type == 2'd2) ? LOAD_CLEAR : LOAD_NONE;
+        else if (load_step == LOAD_CLEAR || load_step == LOAD_5)
+            load_step <= LOAD_NONE;
+        else if (load_step != LOAD_NONE)
+            load_step <= load_step + 3'd1;
+    end
+
+    always @(*) begin
+        case (load_step)
+            LOAD_CLEAR: load_value = 4'd0;
+            LOAD_8: load_value = 4'd8;
+            LOAD_9: load_value = 4'd9;
+            LOAD_7: load_value = 4'd7;
+            LOAD_5: load_value = 4'd5;
+            default: load_value = write_value;
+        endcase
+    end
 
     generate
-        for (g = 0; g < SLICES; g = g + 1) begin : g_slice
-            wire slice_clk;
+        for (g = 0; g < SLICES * 16; g = g + 1) begin : g_length
+            wire entry_clk;
 
             dcmp_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (array_load || (length_write && write_position[8:4] == g)),
+                .enable      ((write_valid && write_position == g) || load_step == LOAD_CLEAR || load_step == fixed_step(g)),
                 .test_enable (scan_en),
-                .gated_clk   (slice_clk)
+                .gated_clk   (entry_clk)
             );
 
-            for (h = 0; h < 16; h = h + 1) begin : g_entry
-                always @(posedge slice_clk) begin
-                    if (array_load)
-                        lengths[16*g+h] <= fixed_start ? fixed_length(16*g+h) : 4'd0;
-                    else if (write_position[3:0] == h)
-                        lengths[16*g+h] <= write_value;
-                end
-            end
+            always @(posedge entry_clk)
+                lengths[g] <= load_value;
         end
     endgenerate
 
@@ -489,20 +535,20 @@ module table_builder (
 
     dcmp_clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (array_load || (length_write && write_value != 4'd0)),
+        .enable      (count_load || (write_valid && write_value != 4'd0)),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
     );
 
     always @(posedge count_clk) begin
         for (j = 1; j < 16; j = j + 1) begin
-            if (array_load) begin
+            if (count_load) begin
                 lit_count[j] <= (fixed_start && j == 7) ? 9'd24 :
                                 (fixed_start && j == 8) ? 9'd152 :
                                 (fixed_start && j == 9) ? 9'd112 : 9'd0;
                 dist_count[j] <= (fixed_start && j == 5) ? 6'd32 : 6'd0;
             end else if (write_value == j) begin
-                if (write_distance)
+                if (write_alpha)
                     dist_count[j] <= dist_count[j] + 6'd1;
                 else
                     lit_count[j] <= lit_count[j] + 9'd1;
@@ -517,7 +563,15 @@ module table_builder (
     reg  [3:0]  kraft_length;
     reg  [16:0] kraft_first;
     reg  [9:0]  kraft_shorter;
-    wire [8:0]  kraft_count = kraft_alpha ? {3'd0, dist_count[kraft_length]} : lit_count[kraft_length];
+    reg  [8:0]  kraft_count;
+
+    always @(*) begin
+        kraft_count = 9'd0;
+        for (j = 1; j < 16; j = j + 1) begin
+            if (kraft_length == j)
+                kraft_count = kraft_alpha ? {3'd0, dist_count[j]} : lit_count[j];
+        end
+    end
     wire [16:0] kraft_sum = kraft_first + kraft_count;
     wire        kraft_over = kraft_sum > (17'd1 << kraft_length);
     wire [31:0] kraft_limit = {15'd0, kraft_sum} << (4'd15 - kraft_length);
@@ -588,11 +642,19 @@ module table_builder (
     wire [3:0]  scan_next = next_used(scan_used, scan_length);
     wire [4:0]  scan_array_slice = scan_alpha ? scan_slice + LIT_SLICES : scan_slice;
 
+    reg  [63:0] slice_lengths;
     reg  [15:0] slice_hits;
 
     always @(*) begin
+        slice_lengths = 64'd0;
+        for (i = 0; i < SLICES; i = i + 1) begin
+            if (scan_array_slice == i) begin
+                for (j = 0; j < 16; j = j + 1)
+                    slice_lengths[4*j +: 4] = lengths[16*i + j];
+            end
+        end
         for (j = 0; j < 16; j = j + 1)
-            slice_hits[j] = lengths[16*scan_array_slice + j] == scan_length;
+            slice_hits[j] = slice_lengths[4*j +: 4] == scan_length;
     end
 
     reg         s1_valid;
