@@ -196,6 +196,9 @@ module parser_builder_tb;
     int write_mark = 0;
     int set_delay = -1;
     logic set_checked = 1'b0;
+    int cycle = 0;
+    int taken_cycle = 0;
+    int write_start = -1;
     logic running = 1'b0;
     logic holding = 1'b1;
 
@@ -224,7 +227,7 @@ module parser_builder_tb;
             if (!set_valid) begin
                 set_delay = -1;
             end else if (set_checked && set_delay == -1) begin
-                set_delay = $urandom_range(20);
+                set_delay = (set_index % 3 == 1) ? $urandom_range(400, 200) : $urandom_range(20);
             end else if (set_checked && set_delay > 0) begin
                 set_delay--;
             end else if (set_checked && set_delay == 0) begin
@@ -265,6 +268,12 @@ module parser_builder_tb;
                 config_index++;
             end
 
+            cycle++;
+            if (set_taken || drop_valid)
+                taken_cycle = cycle;
+            if (bw_valid && write_start < 0)
+                write_start = cycle;
+
             if (bw_valid && bw_ready) begin
                 if (write_index >= writes.size())
                     fail($sformatf("extra write op %0d addr %02x data %016x", bw_op, bw_addr, bw_data));
@@ -289,6 +298,10 @@ module parser_builder_tb;
                         fail($sformatf("set %0d: seq %0d final %0d error %0d, expected seq %0d final %0d error %0d",
                                        set_index, set_seq, set_final, set_error, sets[set_index][1:0],
                                        sets[set_index][2], sets[set_index][6:3]));
+                    $display("set %0d: seq %0d error %0d, %0d writes, raised %0d cycles after the previous set was taken, %0d after its first write",
+                             set_index, set_seq, set_error, sets[set_index][15:7], cycle - taken_cycle,
+                             write_start < 0 ? 0 : cycle - write_start);
+                    write_start = -1;
                     write_mark += sets[set_index][15:7];
                     if (write_index != write_mark)
                         fail($sformatf("set %0d raised after %0d writes, expected %0d", set_index, write_index, write_mark));
@@ -308,6 +321,8 @@ module parser_builder_tb;
         if ($value$plusargs("case=%s", dir))
             case_dir = dir;
         load_case();
+        if (beats.size() == 0 || words.size() == 0 || configs.size() == 0 || sets.size() == 0 || writes.size() == 0)
+            $fatal(1, "case %s is missing expected values", case_dir);
         $display("case %s: %0d beats, %0d configurations, %0d words, %0d sets, %0d writes", case_dir,
                  beats.size(), configs.size(), words.size(), sets.size(), writes.size());
 
