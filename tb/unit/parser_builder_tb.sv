@@ -112,8 +112,7 @@ module parser_builder_tb;
     logic [33:0]  words [$];
     logic [15:0]  sets [$];
     logic [74:0]  writes [$];
-    int           drop_set;
-    int           hold_seq;
+    logic [31:0]  drops [$];
     int           errors = 0;
 
     function automatic int open_case(string name);
@@ -176,8 +175,10 @@ module parser_builder_tb;
         $fclose(fd);
 
         fd = open_case("control.hex");
-        void'(next_line(fd, line));
-        void'($sscanf(line, "%h %h", drop_set, hold_seq));
+        while (next_line(fd, line)) begin
+            void'($sscanf(line, "%h %h %h", a, b, c));
+            drops.push_back({a[1:0], c[1:0], b[27:0]});
+        end
         $fclose(fd);
     endtask
 
@@ -200,7 +201,30 @@ module parser_builder_tb;
     int taken_cycle = 0;
     int write_start = -1;
     logic running = 1'b0;
-    logic holding = 1'b1;
+    logic [3:0] holding = '0;
+    int header_count = 0;
+    int drop_timer = -1;
+    logic [1:0] timer_seq;
+    logic decode_armed = 1'b0;
+
+    // A tile that is dropped at its set has its words held from the start,
+    // one dropped at a header from that header on, so that none is taken
+    // before the drop.
+    function automatic int drop_index(logic [1:0] kind, int index);
+        foreach (drops[k]) begin
+            if (drops[k][31:30] == kind && drops[k][27:0] == index)
+                return k;
+        end
+        return -1;
+    endfunction
+
+    initial begin
+        #0.1;
+        foreach (drops[k]) begin
+            if (drops[k][31:30] == 2'd0)
+                holding[drops[k][29:28]] = 1'b1;
+        end
+    end
 
     // input beats with random gaps
     always @(posedge clk) begin
@@ -220,10 +244,23 @@ module parser_builder_tb;
         set_taken <= 1'b0;
         drop_valid <= 1'b0;
         if (running) begin
-            if (!(holding && wf_seq == hold_seq[1:0]))
+            if (!holding[wf_seq])
                 wf_pop <= 4'($urandom_range(wf_count));
             cfg_ready <= $urandom_range(3) != 0;
             bw_ready <= $urandom_range(3) != 0;
+            if (drop_timer == 0) begin
+                drop_valid <= 1'b1;
+                drop_seq <= timer_seq;
+                holding[timer_seq] = 1'b0;
+            end
+            if (drop_timer >= 0)
+                drop_timer--;
+            if (decode_armed && u_builder.state == u_builder.ST_LENS) begin
+                drop_valid <= 1'b1;
+                drop_seq <= timer_seq;
+                holding[timer_seq] = 1'b0;
+                decode_armed = 1'b0;
+            end
             if (!set_valid) begin
                 set_delay = -1;
             end else if (set_checked && set_delay == -1) begin
@@ -231,10 +268,10 @@ module parser_builder_tb;
             end else if (set_checked && set_delay > 0) begin
                 set_delay--;
             end else if (set_checked && set_delay == 0) begin
-                if (set_index == drop_set + 1) begin
+                if (drop_index(2'd0, set_index - 1) >= 0) begin
                     drop_valid <= 1'b1;
                     drop_seq <= set_seq;
-                    holding = 1'b0;
+                    holding[set_seq] = 1'b0;
                 end else begin
                     set_taken <= 1'b1;
                 end
@@ -269,6 +306,19 @@ module parser_builder_tb;
             end
 
             cycle++;
+            if (hb_valid && hb_ready && hb_last) begin
+                if (drop_index(2'd1, header_count) >= 0) begin
+                    timer_seq = hb_seq;
+                    holding[hb_seq] = 1'b1;
+                    drop_timer = 5;
+                end
+                if (drop_index(2'd2, header_count) >= 0) begin
+                    timer_seq = hb_seq;
+                    holding[hb_seq] = 1'b1;
+                    decode_armed = 1'b1;
+                end
+                header_count++;
+            end
             if (set_taken || drop_valid)
                 taken_cycle = cycle;
             if (bw_valid && write_start < 0)

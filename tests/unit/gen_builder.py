@@ -14,6 +14,10 @@ TYPE_CONFIG = 1
 TYPE_HEADER = 2
 TYPE_RUN = 3
 
+DROP_AT_SET = 0
+DROP_AFTER_HEADER = 1
+DROP_IN_DECODE = 2
+
 
 class BitReader:
     def __init__(self, data, start=0):
@@ -232,6 +236,8 @@ class Stream:
         self.sets = []
         self.writes = []
         self.tile_ids = []
+        self.headers = 0
+        self.drops = []
 
     def packet(self, header, payload):
         self.beats.append(header)
@@ -252,6 +258,7 @@ class Stream:
             payload.append((bits >> (256 * k)) & ((1 << 256) - 1))
         header = TYPE_HEADER | (len(payload) << 4) | (final << 16) | (block_type << 17)
         self.packet(header, payload)
+        self.headers += 1
 
     def expect_set(self, seq, final, error, lit=None, dist=None):
         writes = set_writes(lit, dist) if error == 0 else []
@@ -362,7 +369,7 @@ def build(rng):
         sparse[symbol] = 3
     sparse[258] = 2
     dynamic_set(stream, seq, 0, *crafted(sparse, [1] + [0] * 29))
-    drop_set = len(stream.sets) - 1
+    stream.drops.append((DROP_AT_SET, len(stream.sets) - 1, seq))
     stream.run(0x0103, [word() for _ in range(24)], 0)
     bits, count = zlib_header(text_data(rng, 2000))
     stream.header(2, 1, bits, count)
@@ -374,14 +381,46 @@ def build(rng):
     last = [word() for _ in range(8)]
     stream.run(0x0104, last, 0)
     stream.expect_words(seq, last)
-    return stream, drop_set, 3
+
+    # tile 5: dropped while its first header is decoded
+    seq = stream.config(0x0105, 32768, 16, 0x40, 1)
+    data = bytes(range(256)) * 2 + text_data(rng, 2000)
+    bits, count = zlib_header(data)
+    stream.header(2, 0, bits, count)
+    stream.drops.append((DROP_AFTER_HEADER, stream.headers - 1, seq))
+    stream.run(0x0105, [word() for _ in range(16)], 0)
+    stream.header(1, 1)
+
+    # tile 6: normal again
+    seq = stream.config(0x0106, 100, 9, 0x41, 0)
+    bits, count = zlib_header(text_data(rng, 1500))
+    dynamic_set(stream, seq, 1, bits, count)
+    last = [word() for _ in range(9)]
+    stream.run(0x0106, last, 0)
+    stream.expect_words(seq, last)
+
+    # tile 7: dropped while the builder reads the code lengths of its header
+    seq = stream.config(0x0107, 2000, 12, 0x42, 1)
+    bits, count = zlib_header(text_data(rng, 2500) + bytes(range(0, 256, 3)))
+    stream.header(2, 1, bits, count)
+    stream.drops.append((DROP_IN_DECODE, stream.headers - 1, seq))
+    stream.run(0x0107, [word() for _ in range(12)], 0)
+
+    # tile 8: fixed block to finish
+    seq = stream.config(0x0108, 32, 3, 0x43, 0)
+    stream.header(1, 1)
+    stream.expect_set(seq, 1, 0, *fixed_lengths())
+    last = [word() for _ in range(3)]
+    stream.run(0x0108, last, 0)
+    stream.expect_words(seq, last)
+    return stream
 
 
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
         os.path.dirname(os.path.abspath(__file__)), "..", "cases", "unit_builder")
     os.makedirs(folder, exist_ok=True)
-    stream, drop_set, hold_seq = build(random.Random(1))
+    stream = build(random.Random(1))
 
     def write(name, comment, lines):
         with open(os.path.join(folder, name), "w") as out:
@@ -395,8 +434,9 @@ def main():
     write("words.hex", "seq word", ["%x %08x" % w for w in stream.words])
     write("sets.hex", "seq final error writes", ["%x %x %x %x" % s for s in stream.sets])
     write("writes.hex", "op addr data", ["%x %02x %016x" % w for w in stream.writes])
-    write("control.hex", "set index to drop, sequence number whose words are held",
-          ["%x %x" % (drop_set, hold_seq)])
+    write("control.hex", "drops: 0 when set N is raised, 1 five cycles after header N is taken, "
+          "2 once header N is being decoded; N; tile seq",
+          ["%x %x %x" % drop for drop in stream.drops])
 
 
 if __name__ == "__main__":
