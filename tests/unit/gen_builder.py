@@ -288,6 +288,15 @@ def dynamic_set(stream, seq, final, bits, bit_count, expected_error=0):
     stream.expect_set(seq, final, error, lit, dist)
 
 
+def zlib_set(stream, seq, final, data):
+    dynamic_set(stream, seq, final, *zlib_header(data))
+
+
+def fixed_set_packet(stream, seq, final):
+    stream.header(1, final)
+    stream.expect_set(seq, final, 0, *fixed_lengths())
+
+
 def crafted(lit, dist, **changes):
     symbols = rle(lit + dist)
     return encode_header(changes.get("hlit", len(lit) - 257), changes.get("hdist", len(dist) - 1),
@@ -296,40 +305,38 @@ def crafted(lit, dist, **changes):
 
 def build(rng):
     stream = Stream()
-    word = lambda: rng.getrandbits(32)
+
+    def run(tile_id, seq, count, kept=None, pad=0):
+        """A run of fresh words, of which the first kept are expected."""
+        words = [rng.getrandbits(32) for _ in range(count)]
+        stream.run(tile_id, words, pad)
+        if seq is not None:
+            stream.expect_words(seq, words[:count if kept is None else kept])
 
     # tile 0: fixed block, then a dynamic block from zlib, 20 words
     seq = stream.config(0x0100, 4096, 20, 0x123456789AB, 0)
-    stream.header(1, 0)
-    stream.expect_set(seq, 0, 0, *fixed_lengths())
-    first = [word() for _ in range(12)]
-    stream.run(0x0100, first, 0xDEADBEEF)
-    stream.expect_words(seq, first)
-    bits, count = zlib_header(text_data(rng, 3000))
-    dynamic_set(stream, seq, 1, bits, count)
+    fixed_set_packet(stream, seq, 0)
+    run(0x0100, seq, 12, pad=0xDEADBEEF)
+    zlib_set(stream, seq, 1, text_data(rng, 3000))
 
     # tile 1 is configured and its header sent before tile 0's last words
     next_seq = stream.config(0x0101, 32768, 30, 0x00000001000, 1)
-    data = bytes(rng.choice([0, 0, 0, 1, 2, 255, 128, 64]) ^ (k & 0x0F) for k in range(6000))
-    bits, count = zlib_header(data)
-    dynamic_set(stream, next_seq, 1, bits, count)
+    zlib_set(stream, next_seq, 1, bytes(rng.choice([0, 0, 0, 1, 2, 255, 128, 64]) ^ (k & 0x0F)
+                                        for k in range(6000)))
 
     # 13 words for the last 8 of tile 0, then a stale run of tile 0
-    second = [word() for _ in range(13)]
-    stream.run(0x0100, second, 0xDEADBEEF)
-    stream.expect_words(seq, second[:8])
-    stream.run(0x0100, [word() for _ in range(3)], 0)
+    run(0x0100, seq, 13, kept=8, pad=0xDEADBEEF)
+    run(0x0100, None, 3)
 
     # packets of unknown type are skipped with their payload
     stream.packet(5 | (2 << 4), [rng.getrandbits(256), rng.getrandbits(256)])
     stream.packet(0, [])
 
     # tile 1 is truncated to 10 of 30 words by tile 2's run
-    truncated = [word() for _ in range(10)]
-    stream.run(0x0101, truncated, 0)
-    stream.expect_words(next_seq, truncated)
+    run(0x0101, next_seq, 10)
 
-    # tile 2: every builder error, then a dynamic block with all byte values
+    # tile 2: every builder error, then a dynamic block with all byte values,
+    # its 40 words split around that header
     seq = stream.config(0x0102, 1697, 40, 0x7FFFFFFFFFF, 1)
     stream.header(0, 0)
     stream.expect_set(seq, 0, 6)
@@ -353,13 +360,9 @@ def build(rng):
     cl_missing = [0] * 19
     cl_missing[8] = 1
     dynamic_set(stream, seq, 0, *crafted(lit, dist, cl_lengths=cl_missing), expected_error=7)
-    words = [word() for _ in range(40)]
-    stream.run(0x0102, words[:17], 0)
-    data = bytes(range(256)) * 4 + bytes(rng.getrandbits(8) for _ in range(3000))
-    bits, count = zlib_header(data)
-    dynamic_set(stream, seq, 1, bits, count)
-    stream.run(0x0102, words[17:], 0)
-    stream.expect_words(seq, words)
+    run(0x0102, seq, 17)
+    zlib_set(stream, seq, 1, bytes(range(256)) * 4 + bytes(rng.getrandbits(8) for _ in range(3000)))
+    run(0x0102, seq, 23)
 
     # tile 3: dropped once its first set is raised; its words and its next
     # header must disappear
@@ -370,49 +373,37 @@ def build(rng):
     sparse[258] = 2
     dynamic_set(stream, seq, 0, *crafted(sparse, [1] + [0] * 29))
     stream.drops.append((DROP_AT_SET, len(stream.sets) - 1, seq))
-    stream.run(0x0103, [word() for _ in range(24)], 0)
-    bits, count = zlib_header(text_data(rng, 2000))
-    stream.header(2, 1, bits, count)
+    run(0x0103, None, 24)
+    stream.header(2, 1, *zlib_header(text_data(rng, 2000)))
 
     # tile 4: fixed block after the drop, sequence number wraps to 0
     seq = stream.config(0x0104, 64, 8, 0x55, 0)
-    stream.header(1, 1)
-    stream.expect_set(seq, 1, 0, *fixed_lengths())
-    last = [word() for _ in range(8)]
-    stream.run(0x0104, last, 0)
-    stream.expect_words(seq, last)
+    fixed_set_packet(stream, seq, 1)
+    run(0x0104, seq, 8)
 
-    # tile 5: dropped while its first header is decoded
+    # tile 5: dropped five cycles after its first header has gone to the
+    # builder, while that header still waits in the buffer
     seq = stream.config(0x0105, 32768, 16, 0x40, 1)
-    data = bytes(range(256)) * 2 + text_data(rng, 2000)
-    bits, count = zlib_header(data)
-    stream.header(2, 0, bits, count)
+    stream.header(2, 0, *zlib_header(bytes(range(256)) * 2 + text_data(rng, 2000)))
     stream.drops.append((DROP_AFTER_HEADER, stream.headers - 1, seq))
-    stream.run(0x0105, [word() for _ in range(16)], 0)
+    run(0x0105, None, 16)
     stream.header(1, 1)
 
     # tile 6: normal again
     seq = stream.config(0x0106, 100, 9, 0x41, 0)
-    bits, count = zlib_header(text_data(rng, 1500))
-    dynamic_set(stream, seq, 1, bits, count)
-    last = [word() for _ in range(9)]
-    stream.run(0x0106, last, 0)
-    stream.expect_words(seq, last)
+    zlib_set(stream, seq, 1, text_data(rng, 1500))
+    run(0x0106, seq, 9)
 
     # tile 7: dropped while the builder reads the code lengths of its header
     seq = stream.config(0x0107, 2000, 12, 0x42, 1)
-    bits, count = zlib_header(text_data(rng, 2500) + bytes(range(0, 256, 3)))
-    stream.header(2, 1, bits, count)
+    stream.header(2, 1, *zlib_header(text_data(rng, 2500) + bytes(range(0, 256, 3))))
     stream.drops.append((DROP_IN_DECODE, stream.headers - 1, seq))
-    stream.run(0x0107, [word() for _ in range(12)], 0)
+    run(0x0107, None, 12)
 
     # tile 8: fixed block to finish
     seq = stream.config(0x0108, 32, 3, 0x43, 0)
-    stream.header(1, 1)
-    stream.expect_set(seq, 1, 0, *fixed_lengths())
-    last = [word() for _ in range(3)]
-    stream.run(0x0108, last, 0)
-    stream.expect_words(seq, last)
+    fixed_set_packet(stream, seq, 1)
+    run(0x0108, seq, 3)
     return stream
 
 
