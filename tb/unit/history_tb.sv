@@ -84,11 +84,11 @@ module history_tb;
     int errors = 0;
     longint cycle = 0;
 
-    task automatic fail(string text);
+    function automatic void fail(string text);
         errors++;
         if (errors <= 20)
             $error("cycle %0d: %s", cycle, text);
-    endtask
+    endfunction
 
     // devices under test
     genvar g;
