@@ -387,6 +387,15 @@ has arrived on ``tw_``. Every crossbar message and the retire pointer
 carry the tile parity, and owners drop writes and void reads of the
 other parity.
 
+An abort leaves the crossbar credits as they are, because messages
+already in the crossbar still return theirs. After an abort an owner
+answers the reads parked in its queues with void replies, as its reply
+credits allow, and drops every new write and read until the next
+history tile start. A copy engine keeps taking ``ro_`` after an abort,
+since any round that arrives then belongs to the next tile, and holds
+that tile's first round until the history tile start. Bytes outside a
+message's mask carry no meaning, in writes and in read replies.
+
 Tile sequence
 ~~~~~~~~~~~~~
 
