@@ -68,6 +68,10 @@ in the header. Bit 0 of a beat is bit 0 of ``in_data``.
      - dynamic blocks only: the Deflate header bits from HLIT onwards,
        first bit in bit 0 of the first payload beat
 
+The table builder keeps at most nine payload beats of a header, which is
+enough for the longest dynamic header (2,283 bits), and ignores any
+further beats. Header bits past the last payload beat read as zero.
+
 .. list-table:: Word run (type 3)
    :header-rows: 1
 
@@ -124,6 +128,13 @@ encoder lays them out in the word runs in exactly that order.
    the tile is answered with the no-word code. A request is also
    answered with no-word when the stream has moved on to a word run of
    another tile before the count was reached (a truncated tile).
+
+The parser counts the words of a run against the oldest configured tile
+whose count has not been reached. Words past that count are dropped, and
+so is a whole run that names the tile whose count was reached last. A
+run that names any other tile ends the oldest tile as truncated and is
+compared with the next tile in turn, and a run that matches no pending
+tile is dropped.
 
 A lane decodes a symbol as soon as at least 28 bits lie ahead of its bit
 pointer. Once one of its requests has been answered with no-word, it
@@ -201,6 +212,13 @@ round.
 Incomplete code sets are accepted; a code that they leave unused is the
 error "unused code" only if it is met in the stream. A distance code set
 with no codes is accepted for a block without pairs.
+
+The code-length code of a dynamic header is checked in the same way. If
+it is over-subscribed, or if the header holds a bit pattern that is none
+of its codes, the set is error 7. A header with several faults reports
+the first one in header order: error 9 from HLIT and HDIST, then the
+code-length code, then error 10 while the lengths are read, then error
+8, and last error 7 for the literal/length set and the distance set.
 
 Under the halt policy the tile's status reports the error and the block
 then stops until reset: ``in_ready`` stays low and nothing more is
