@@ -164,7 +164,7 @@ module table_builder (
     wire hb_take = hb_valid & hb_ready;
     wire hb_dropped = dropped[hb_seq] | (drop_valid & drop_seq == hb_seq);
 
-    assign hb_ready = buffer_state != BUF_FULL;
+    assign hb_ready = rst_n & buffer_state != BUF_FULL;
 
     always @(posedge clk) begin
         if (!rst_n) begin
