@@ -19,6 +19,24 @@ DROP_AFTER_HEADER = 1
 DROP_IN_DECODE = 2
 
 
+CASE_TEXT = """\
+Stream parser and table builder unit case, run by tb/unit/parser_builder_tb.sv.
+
+Nine tiles: fixed sets and dynamic sets whose headers come from zlib, a
+header of every builder error (6 to 10, and 7 for a bad code-length code),
+a tile whose last words come after the next tile's configuration, words
+past a tile's count, a stale run, packets of unknown type, a truncated
+tile, and three drops (at a raised set, while a header waits in the
+buffer, and while the builder reads code lengths).
+
+The files other than stream.hex list what the parser and builder must
+show: cfg.hex the configurations, words.hex the words taken from the word
+FIFO with their tile seq, sets.hex each set with its number of writes,
+writes.hex the bw_ writes in order, and control.hex the drops the bench
+makes.
+"""
+
+
 class BitReader:
     def __init__(self, data, start=0):
         self.data = data
@@ -419,6 +437,8 @@ def main():
             for line in lines:
                 out.write(line + "\n")
 
+    with open(os.path.join(folder, "case.txt"), "w") as out:
+        out.write(CASE_TEXT)
     write("stream.hex", "input beats", ["%064x" % beat for beat in stream.beats])
     write("cfg.hex", "seq tile_id size words base policy",
           ["%x %04x %04x %04x %011x %x" % c for c in stream.configs])
