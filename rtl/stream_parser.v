@@ -1,9 +1,9 @@
-// Stream parser. Beats pass an input register and a four-beat FIFO, then
-// each packet is split by type: tile configurations go to the cfg_ queue,
-// block headers go beat by beat to the table builder, and word runs go into
-// a 16-word FIFO for the router. Words are counted against the word tile
-// (the oldest tile whose words are not complete), so words past its count,
-// of an aborted tile, or of a run that names no pending tile are dropped.
+// Stream parser. Beats pass an input register and a four-beat FIFO, and we
+// split each packet by type: tile configurations go to the cfg_ queue, block
+// headers go beat by beat to the table builder, and word runs go into a
+// 16-word FIFO for the router. Words count against the word tile, the oldest
+// tile whose count is not reached, and words past that count, of an aborted
+// tile or of a run that names no pending tile are dropped.
 module stream_parser (
     input  wire         clk,
     input  wire         rst_n,
@@ -191,7 +191,7 @@ module stream_parser (
     wire payload_beat = head_valid & in_packet;
 
     // Word runs bind to the word tile when the ids match. A run of the tile
-    // that was just completed is dropped whole; any other id ends the word
+    // that was just completed is dropped whole. Any other id ends the word
     // tile as truncated, one tile a cycle, until a match or an empty queue.
     wire run_header = header_beat & head_type == TYPE_RUN;
     wire run_match = tile_valid & tile_id == head_tile_id;
@@ -205,7 +205,9 @@ module stream_parser (
     wire [3:0] take = ~run_bound ? 4'd0 : tile_ends ? tile_left[3:0] : beat_words;
     wire       run_complete = run_beat & tile_ends;
 
-    // word FIFO state
+    // The word FIFO holds one tile at a time. The first words of the next
+    // tile wait at the input until the router has taken the last words of
+    // the previous one, so the head never mixes tiles.
     reg  [31:0] word_entry [0:WORD_DEPTH-1];
     reg  [3:0]  word_write;
     reg  [3:0]  word_read;

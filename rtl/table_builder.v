@@ -1,9 +1,9 @@
-// Table builder. One block header is buffered; its code lengths are decoded
-// into a length array (or the fixed lengths loaded), the set is checked, and
-// once the previous set has been taken we write the 30 limit and base
-// registers followed by the canonical entry table on bw_. Entries are sorted
-// by scanning the length array in slices of 16 symbols per code length and
-// taking up to four hits a cycle, then packed four to a table word.
+// Table builder. We buffer one block header, decode its code lengths into a
+// length array (or load the fixed ones) and check the set while the lanes
+// still work on the previous block. Once that set has been taken we write
+// the 30 limit and base registers and then the canonical entry table on
+// bw_, sorting entries by scanning 16-symbol slices per code length and
+// taking up to four hits a cycle.
 module table_builder (
     input  wire         clk,
     input  wire         rst_n,
@@ -144,9 +144,7 @@ module table_builder (
     reg  [3:0] current_error;
     wire       abort = state != ST_IDLE & drop_valid & drop_seq == current_seq;
 
-    // ---------------------------------------------------------------
     // Header buffer
-
     reg  [1:0]   buffer_state;
     reg  [3:0]   buffer_beats;
     reg  [1:0]   buffer_seq;
@@ -227,9 +225,6 @@ module table_builder (
         end
     endgenerate
 
-    // ---------------------------------------------------------------
-    // Bit reader over the buffered payload
-
     // Two payload words are held with a bit offset into the lower one. A
     // step takes at most 14 bits, so at least 18 bits always lie ahead of
     // the offset, and the next word is fetched once the offset passes 31.
@@ -285,9 +280,7 @@ module table_builder (
         word_high <= fetch_word;
     end
 
-    // ---------------------------------------------------------------
     // Code length code
-
     reg  [4:0]  cl_total;
     reg  [2:0]  cl_group;
     reg  [2:0]  cl_stream [0:18];
@@ -405,9 +398,7 @@ module table_builder (
         end
     end
 
-    // ---------------------------------------------------------------
     // Code length decode
-
     reg  [8:0] length_index;
     reg  [8:0] literal_total;
     reg  [5:0] distance_total;
@@ -416,7 +407,8 @@ module table_builder (
     wire [8:0] length_total = literal_total + distance_total;
 
     // Every code-length symbol is matched in parallel with its own bit
-    // count and extra field, so the step size never waits for the encoder.
+    // count and extra field, so the step size does not wait for the symbol
+    // number to be encoded.
     reg  [18:0] cl_match;
     reg  [4:0]  cl_hit;
     reg  [3:0]  symbol_bits;
@@ -480,9 +472,7 @@ module table_builder (
             consume = symbol_bits;
     end
 
-    // ---------------------------------------------------------------
-    // Length array and counts, 20 slices of 16 lengths
-
+    // Length array and counts
     reg  [3:0] lengths [0:SLICES*16-1];
     reg  [8:0] lit_count [1:15];
     reg  [5:0] dist_count [1:15];
@@ -556,9 +546,7 @@ module table_builder (
         end
     end
 
-    // ---------------------------------------------------------------
-    // Kraft sequence: first codes, limits, bases, over-subscription
-
+    // Kraft sequence
     reg         kraft_alpha;
     reg  [3:0]  kraft_length;
     reg  [16:0] kraft_first;
@@ -600,9 +588,7 @@ module table_builder (
         end
     end
 
-    // ---------------------------------------------------------------
-    // Entry scan: slice compare, selection of four hits, packing
-
+    // Entry scan
     reg         scan_active;
     reg         scan_flush;
     reg         scan_alpha;
@@ -790,9 +776,7 @@ module table_builder (
         end
     end
 
-    // ---------------------------------------------------------------
-    // Write queue towards bw_
-
+    // Write queue
     wire        reg_push = state == ST_REGS & advance;
     wire [74:0] reg_command = {3'd1, 3'd0, kraft_alpha, kraft_length, 38'd0, kraft_base, kraft_limit[15:0]};
     wire [74:0] table_command = {3'd0, word_address, joined[63:0]};
@@ -822,9 +806,7 @@ module table_builder (
     assign bw_addr = bw_head[71:64];
     assign bw_data = bw_head[63:0];
 
-    // ---------------------------------------------------------------
     // Sets
-
     reg  set_pending;
     reg  [1:0] set_seq_q;
     reg        set_final_q;
@@ -854,9 +836,7 @@ module table_builder (
         end
     end
 
-    // ---------------------------------------------------------------
     // Control
-
     wire head_error = bits[4:0] > 5'd29 | bits[9:5] > 5'd29;
     wire decoding = state >= ST_HEAD & state <= ST_LENS;
     wire buffer_skip = state == ST_IDLE & buffer_state == BUF_FULL & buffer_drop;
