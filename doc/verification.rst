@@ -90,3 +90,106 @@ Its bit pointer and its count of consumed bits start at 32, so word 0
 makes no request of its own and the first request comes when the count
 crosses 64. Words dealt after that word are not covered. A mismatch
 stops the tile with error 11 after its last round. The encoder writes both containers.
+
+Top-level testbench
+-------------------
+
+``tb/dcmp_tb.sv`` drives ``dcmp`` and judges it at its ports only, so the
+same bench runs on the RTL and on every netlist. It reads a case folder
+from the repository root, resets the design for three cycles before each
+stream, and offers the stream's beats with ``in_valid`` high from the
+first cycle of reset on. Inputs change on the falling edge and outputs are
+sampled a quarter period later. A run is chosen with ``+test=NAME``,
+``+case=NAME`` reads another case folder (for example ``crc_workload``),
+and ``+seed=N`` seeds the random patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - stimulus
+   * - ``workload``
+     - ``workload``
+     - the ``l2_ready`` pattern of the standard workload; prints the
+       output rate and fails below 12
+   * - ``history``
+     - ``history``
+     - the same pattern
+   * - ``tiles``
+     - ``tiles``
+     - the same pattern, and ``l2_ready`` held low for 500 cycles from
+       four beats before the end of every tile but the last
+   * - ``errors_drop``
+     - ``errors_drop``
+     - the same pattern
+   * - ``errors_halt``
+     - ``errors_halt``
+     - the same pattern, and 200 cycles of silence checked after each
+       halt before the reset at ``R``
+   * - ``reset``
+     - ``reset``
+     - five resets in mid-traffic (below), then the whole stream
+   * - ``backpressure``
+     - ``mixed``
+     - random ``l2_ready`` and ``st_ready``, in phases of 1 to 300 cycles
+       that are high, low, or high with a chance of 25, 50 or 85%
+   * - ``gaps``
+     - ``mixed``
+     - random ``in_valid`` in the same kind of phases, with other data on
+       ``in_data`` while it is low
+
+Every run checks the following at the ports:
+
+- Every L2 beat matches the next beat of ``l2.hex`` in address, strobes
+  and data. A failing tile may stop after any prefix of its listed beats,
+  and each beat it writes must have all strobes high.
+- Every status matches the next line of ``status.hex``. Where the bytes
+  are ``x``, and for every failing tile, they must equal 32 times the
+  beats written. A status may only be offered once every required beat of
+  its tile has been accepted.
+- ``l2_`` and ``st_`` hold their valid and fields until accepted.
+- Under the halt policy, nothing is offered on ``l2_`` or ``st_`` and
+  ``in_ready`` stays low after the failing tile's status, until the reset.
+  After the last status of a stream, nothing is offered for 64 cycles.
+- ``in_ready``, ``st_valid`` and ``l2_valid`` are low from R0 until R1 and
+  in the first cycle after R1, ``in_ready`` is high by the ninth cycle
+  after R1, and none of the three is unknown outside reset.
+- A run fails if no beat or status transfers for 10,000 cycles.
+
+The workload pattern counts cycles from 0 in the first cycle after R1,
+and holds ``l2_ready`` low where that count modulo 16 is 3 or 11. The
+output rate is the sum of the strobes of all L2 beats divided by the
+cycles from R1 to the edge at which the last status transfers. The first
+beat is offered during reset already, so we count from R1, the first edge
+after which it can be taken.
+
+The reset run resets at these points of the ``reset`` stream. In the
+cycle that ends at R0 a beat is always offered, and beat 0 of the stream
+is offered from the first cycle after R1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - point
+     - cycles low
+   * - 1
+     - two input beats accepted
+     - 1
+   * - 2
+     - ten cycles after the first L2 beat
+     - 3
+   * - 3
+     - the first status offered for 20 cycles with ``st_ready`` low
+     - 2
+   * - 4
+     - half the tile beats written, then 30 cycles into a 40-cycle hold
+       of ``l2_ready``
+     - 5
+   * - 5
+     - the whole stream accepted
+     - 1
+
+Each reset must abandon the old stream, so the beats and statuses after
+it are checked against the stream from its start.
