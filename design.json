@@ -52,8 +52,7 @@
       "+test=errors_halt",
       "+test=reset",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=gaps +seed=3"
+      "+test=backpressure +seed=2 +gaps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -133,11 +133,9 @@ and ``+seed=N`` seeds the random patterns.
    * - ``backpressure``
      - ``mixed``
      - random ``l2_ready`` and ``st_ready``, in phases of 1 to 300 cycles
-       that are high, low, or high with a chance of 25, 50 or 85%
-   * - ``gaps``
-     - ``mixed``
-     - random ``in_valid`` in the same kind of phases, with other data on
-       ``in_data`` while it is low
+       that are high, low, or high with a chance of 25, 50 or 85%. With
+       ``+gaps`` ``in_valid`` is random too, and ``in_data`` carries other
+       data while it is low.
 
 Every run checks the following at the ports:
 

@@ -718,10 +718,11 @@ module dcmp_tb;
       "errors_halt":  case_name = "errors_halt";
       "reset":        case_name = "reset";
       "backpressure": begin case_name = "mixed"; l2_mode = READY_RANDOM; st_mode = READY_RANDOM; end
-      "gaps":         begin case_name = "mixed"; in_gaps = 1'b1; end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
+    if ($test$plusargs("gaps"))
+      in_gaps = 1'b1;
     $display("test %s, seed %0d, period %.3f ns", test_name, seed, period_ns);
 
     if (error_count == 0)
