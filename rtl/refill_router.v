@@ -1,9 +1,9 @@
-// Refill router. Each lane's round reports wait in a four-entry FIFO, and
-// every cycle the frontier passes the lanes of the current round whose
-// reports are in, ranks their word requests and deals up to eight words
-// from the parser's word FIFO in (round, lane) order. A finished round goes
-// to the prefix-sum unit as one bundle, and block and tile ends go to tile
-// control. At a tile start it first deals the K = 4 initial words a lane.
+// Refill router. Each lane's round reports wait in a four-entry FIFO. Every
+// cycle the frontier passes, in (round, lane) order, the lanes whose reports
+// are in, up to eight requests, and hands them to the dealer as one ranked
+// batch; the dealer serves the batch in the next cycle from the parser's word
+// FIFO. Finished rounds go to the prefix-sum unit as bundles, block and tile
+// ends go to tile control, and a tile starts with K = 4 words a lane.
 module refill_router (
     input  wire         clk,
     input  wire         rst_n,
@@ -58,18 +58,14 @@ module refill_router (
     localparam INIT_WORDS = 8'd128;
 
     reg  [1:0]   state;
-    reg  [1:0]   tile_seq;
-    reg  [15:0]  words_left;
     reg  [6:0]   init_index;
+    reg          init_loaded;
+    reg  [1:0]   start_seq;
+    reg  [15:0]  start_words;
     reg  [31:0]  active;
     reg  [31:0]  passed;
     reg  [31:0]  ended;
     reg          first_pending;
-    reg          bank;
-    reg          rb_bank;
-    reg  [31:0]  half;
-    reg          drop_hold;
-    reg  [1:0]   dropped_seq;
 
     wire [31:0]  pass;
     wire [31:0]  head_valid;
@@ -78,19 +74,20 @@ module refill_router (
     wire [63:0]  head_err;
     wire [287:0] head_len;
     wire [479:0] head_dist;
+    wire [31:0]  lane_reports_error;
 
     // report FIFOs
+    // Length, distance and error wait in the shared FIFO. The fields that the
+    // frontier reads every cycle (refill count, end-of-block, error) also go
+    // through a small shift register per lane whose head is a flop, to keep
+    // the read mux out of the frontier's path.
     genvar l;
     generate
         for (l = 0; l < 32; l = l + 1) begin : g_report
-            wire [28:0] push_data;
-            wire [28:0] head_data;
-
-            assign push_data = {rr_err[2*l+1:2*l], rr_eob[l], rr_refill[2*l+1:2*l],
-                                rr_dist[15*l+14:15*l], rr_len[9*l+8:9*l]};
+            wire [25:0] head_data;
 
             dcmp_fifo #(
-                .WIDTH      (29),
+                .WIDTH      (26),
                 .DEPTH      (4),
                 .COUNT_BITS (3)
             ) u_fifo (
@@ -99,82 +96,144 @@ module refill_router (
                 .scan_en   (scan_en),
                 .clear     (tc_flush),
                 .push      (rr_valid[l]),
-                .push_data (push_data),
+                .push_data ({rr_err[2*l+1:2*l], rr_dist[15*l+14:15*l], rr_len[9*l+8:9*l]}),
                 .pop       (pass[l]),
                 .head_data (head_data),
-                .not_empty (head_valid[l]),
+                .not_empty (),
                 .full      (),
                 .count     ()
             );
 
             assign head_len[9*l+8:9*l] = head_data[8:0];
             assign head_dist[15*l+14:15*l] = head_data[23:9];
-            assign head_refill[2*l+1:2*l] = head_data[25:24];
-            assign head_eob[l] = head_data[26];
-            assign head_err[2*l+1:2*l] = head_data[28:27];
+            assign head_err[2*l+1:2*l] = head_data[25:24];
+
+            // frontier fields: refill count, end-of-block and any error
+            // The gate opens whenever the lane may pop, as pass comes too late
+            // for a clock gate's enable.
+            reg  [3:0] control [0:3];
+            reg  [3:0] filled;
+            wire [3:0] incoming;
+            wire       control_clk;
+
+            assign incoming = {|rr_err[2*l+1:2*l], rr_eob[l], rr_refill[2*l+1:2*l]};
+
+            dcmp_clock_gate u_control_gate (
+                .clk         (clk),
+                .enable      (rr_valid[l] || filled[0] || tc_flush || !rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (control_clk)
+            );
+
+            // both outcomes are formed ahead of pass, which picks one last
+            genvar e;
+            for (e = 0; e < 4; e = e + 1) begin : g_entry
+                wire [3:0] moved;
+                wire       moved_valid;
+                wire       write_moved;
+                wire       write_kept;
+                wire [3:0] next_moved;
+                wire [3:0] next_kept;
+
+                if (e == 3) begin : g_top
+                    assign moved = 4'd0;
+                    assign moved_valid = 1'b0;
+                end else begin : g_low
+                    assign moved = control[e+1];
+                    assign moved_valid = filled[e+1];
+                end
+
+                if (e == 0) begin : g_bottom
+                    assign write_moved = rr_valid[l] && !moved_valid;
+                    assign write_kept = rr_valid[l] && !filled[e];
+                end else begin : g_above
+                    assign write_moved = rr_valid[l] && !moved_valid && filled[e];
+                    assign write_kept = rr_valid[l] && !filled[e] && filled[e-1];
+                end
+
+                assign next_moved = write_moved ? incoming : moved;
+                assign next_kept = write_kept ? incoming : control[e];
+
+                always @(posedge control_clk) begin
+                    if (!rst_n || tc_flush) begin
+                        filled[e] <= 1'b0;
+                    end else begin
+                        filled[e] <= pass[l] ? moved_valid || write_moved : filled[e] || write_kept;
+                        control[e] <= pass[l] ? next_moved : next_kept;
+                    end
+                end
+            end
+
+            assign head_valid[l] = filled[0];
+            assign head_refill[2*l+1:2*l] = control[0][1:0];
+            assign head_eob[l] = control[0][2];
+            assign lane_reports_error[l] = control[0][3];
         end
     endgenerate
 
-    // head of the word FIFO
-    wire [1:0]  previous_seq;
-    wire        view_any;
-    wire        head_current;
-    wire        head_ahead;
-    wire        head_stale;
-
-    assign previous_seq = tile_seq - 2'd1;
-    assign view_any = (wf_count != 4'd0);
-    assign head_current = view_any && wf_seq == tile_seq;
-    assign head_ahead = view_any && wf_seq != tile_seq && wf_seq != previous_seq;
-    assign head_stale = view_any && wf_seq == previous_seq && !(drop_hold && wf_seq == dropped_seq);
-
-    // request limit of this cycle
-    // Requests past the tile's word count, or after the head has moved on to
-    // the next tile, are answered with no-word and need no word from the FIFO.
-    wire [3:0]  count_left;
-    wire [3:0]  word_limit;
-    wire [3:0]  request_limit;
-
-    assign count_left = (words_left > 16'd8) ? 4'd8 : words_left[3:0];
-    assign word_limit = head_current ? wf_count : (head_ahead ? 4'd8 : 4'd0);
-    assign request_limit = (count_left <= word_limit) ? 4'd8 : word_limit;
-
     // lanes of the current and the next round
-    // A lane whose two requests do not both fit takes the last slot with its
-    // first request and stays at the frontier with the second (half). Waiting
-    // with both would deadlock on a truncated tile whose last word is the only
-    // one shown, since no-word is known only once the next tile shows.
-    // The frontier finishes the current round (segment A: participating lanes
+    // The frontier finishes the current round (segment 0: participating lanes
     // not yet passed) and, once that round is complete, goes straight on into
-    // the next one (segment B: lanes already passed that have not ended), so
-    // the report that completes a round heads the same deal as the requests
+    // the next one (segment 1: lanes already passed that have not ended), so
+    // the report that completes a round heads the same batch as the requests
     // behind it. Each lane passes at most once a cycle, from its FIFO head.
+    reg  [1:0]  queue_count;
     wire        running;
     wire [31:0] segment [0:1];
-    wire [31:0] lane_reports_error;
     wire [63:0] lane_refill;
 
-    assign running = (state == STATE_RUN) && !tc_stop && !tc_flush;
+    assign running = state == STATE_RUN && queue_count != 2'd2 && !tc_stop && !tc_flush;
     assign segment[0] = active & ~passed;
     assign segment[1] = passed & ~ended;
 
     generate
         for (l = 0; l < 32; l = l + 1) begin : g_request
-            assign lane_reports_error[l] = |head_err[2*l+1:2*l];
-            assign lane_refill[2*l+1:2*l] = head_valid[l] ? head_refill[2*l+1:2*l] - {1'b0, half[l]} : 2'd0;
+            assign lane_refill[2*l+1:2*l] = head_valid[l] ? head_refill[2*l+1:2*l] : 2'd0;
         end
     endgenerate
 
-    // running request counts
-    // Kogge-Stone over the lanes of each segment, saturating at 15 since only
-    // counts up to eight can pass.
+    // request counts
+    // Counts are capped at nine and kept as thermometers (bit i set for a
+    // count above i), so the eight-slot test is a single bit. Lanes are summed
+    // in binary within each group of four, groups as thermometers.
+    function [8:0] level_of;
+        input [3:0] value;
+        integer i;
+        for (i = 0; i < 9; i = i + 1)
+            level_of[i] = value > i;
+    endfunction
+
+    function [8:0] level_sum;
+        input [8:0] a;
+        input [8:0] b;
+        integer i;
+        integer m;
+        begin
+            level_sum = a | b;
+            for (m = 2; m <= 9; m = m + 1)
+                for (i = 1; i < m; i = i + 1)
+                    level_sum[m-1] = level_sum[m-1] | (a[i-1] & b[m-i-1]);
+        end
+    endfunction
+
+    function [3:0] value_of;
+        input [8:0] t;
+        value_of = {t[7],
+                    t[3] & ~t[7],
+                    (t[1] & ~t[3]) | (t[5] & ~t[7]),
+                    (t[0] & ~t[1]) | (t[2] & ~t[3]) | (t[4] & ~t[5]) | (t[6] & ~t[7]) | t[8]};
+    endfunction
+
     wire [31:0]  lane_ok [0:1];
     wire [31:0]  lane_error [0:1];
     wire [31:0]  gate [0:1];
-    wire [127:0] segment_count [0:1];
+    wire [127:0] lane_local [0:1];
+    wire [71:0]  group_before [0:1];
+    wire [8:0]   current_level;
 
     genvar k;
     genvar s;
+    genvar g;
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_segment
             assign lane_ok[s] = ~segment[s] | head_valid;
@@ -187,104 +246,143 @@ module refill_router (
                 assign gate[s][l] = ~|(~lane_ok[s] & UP_TO) && ~|(lane_error[s] & BELOW);
             end
 
-            for (k = 0; k < 6; k = k + 1) begin : g_level
-                wire [127:0] count;
+            // within a group, inclusive and exact
+            wire [71:0] group_level;
 
-                for (l = 0; l < 32; l = l + 1) begin : g_lane
+            for (g = 0; g < 8; g = g + 1) begin : g_group
+                wire [1:0] r0;
+                wire [1:0] r1;
+                wire [1:0] r2;
+                wire [1:0] r3;
+                wire [2:0] low;
+                wire [2:0] high;
+
+                assign r0 = segment[s][4*g] ? lane_refill[8*g+1:8*g] : 2'd0;
+                assign r1 = segment[s][4*g+1] ? lane_refill[8*g+3:8*g+2] : 2'd0;
+                assign r2 = segment[s][4*g+2] ? lane_refill[8*g+5:8*g+4] : 2'd0;
+                assign r3 = segment[s][4*g+3] ? lane_refill[8*g+7:8*g+6] : 2'd0;
+                assign low = r0 + r1;
+                assign high = r2 + r3;
+
+                assign lane_local[s][16*g+3:16*g] = {2'd0, r0};
+                assign lane_local[s][16*g+7:16*g+4] = {1'b0, low};
+                assign lane_local[s][16*g+11:16*g+8] = {1'b0, low} + {2'd0, r2};
+                assign lane_local[s][16*g+15:16*g+12] = {1'b0, low} + {1'b0, high};
+                assign group_level[9*g+8:9*g] = level_of({1'b0, low} + {1'b0, high});
+            end
+
+            // across groups, Kogge-Stone on thermometers
+            for (k = 0; k < 4; k = k + 1) begin : g_step
+                wire [71:0] level;
+
+                for (g = 0; g < 8; g = g + 1) begin : g_group
                     if (k == 0) begin : g_in
-                        assign count[4*l+3:4*l] = segment[s][l] ? {2'd0, lane_refill[2*l+1:2*l]} : 4'd0;
-                    end else if (l < (1 << (k - 1))) begin : g_copy
-                        assign count[4*l+3:4*l] = g_level[k-1].count[4*l+3:4*l];
+                        assign level[9*g+8:9*g] = group_level[9*g+8:9*g];
+                    end else if (g < (1 << (k - 1))) begin : g_copy
+                        assign level[9*g+8:9*g] = g_step[k-1].level[9*g+8:9*g];
                     end else begin : g_add
-                        localparam OTHER = l - (1 << (k - 1));
-                        wire [4:0] sum;
+                        localparam OTHER = g - (1 << (k - 1));
 
-                        assign sum = g_level[k-1].count[4*l+3:4*l] + g_level[k-1].count[4*OTHER+3:4*OTHER];
-                        assign count[4*l+3:4*l] = sum[4] ? 4'd15 : sum[3:0];
+                        assign level[9*g+8:9*g] = level_sum(g_step[k-1].level[9*g+8:9*g],
+                                                            g_step[k-1].level[9*OTHER+8:9*OTHER]);
                     end
                 end
             end
 
-            assign segment_count[s] = g_level[5].count;
+            assign group_before[s] = {g_step[3].level[62:0], 9'd0};
         end
     endgenerate
 
+    assign current_level = g_segment[0].g_step[3].level[71:63];
+
     // frontier
-    wire [127:0] current_count;
-    wire [127:0] next_count;
+    // A lane whose requests do not all fit into the eight slots waits for the
+    // next cycle.
     wire [31:0]  current_fits;
     wire [31:0]  next_fits;
     wire [31:0]  current_pass;
     wire [31:0]  next_pass;
-    wire [31:0]  last_fit;
-    wire [127:0] request_count;
-    wire [127:0] request_rank;
-    wire [3:0]   round_requests;
+    wire [255:0] reach_level;
+    wire [127:0] request_reach;
+    wire [7:0]   batch_level;
     wire         round_complete;
     wire         error_passed;
     wire         round_done;
     wire [31:0]  round_ended;
     wire [31:0]  still_active;
+    wire         block_end;
     wire         go_on;
-    wire         use_next;
-    wire [31:0]  split;
 
-    assign current_count = segment_count[0];
     assign error_passed = |(current_pass & lane_error[0]);
-    assign round_complete = running && current_fits[31] && !error_passed;
+    assign round_complete = running && current_fits[31] && !(|lane_error[0]);
     assign round_done = round_complete || error_passed;
     assign round_ended = ended | (current_pass & head_eob);
-    assign still_active = active & ~round_ended;
-    assign go_on = round_complete && still_active != 32'd0;
-    assign use_next = go_on && next_fits[0];
+
+    // A complete round passes all of segment 0, so what stays active after
+    // it is known from the heads alone, ahead of the frontier.
+    assign still_active = active & ~ended & ~(segment[0] & head_valid & head_eob);
+    assign block_end = still_active == 32'd0;
+    // Lanes of the next round exist only if some lane goes on, so the next
+    // round needs no test of still_active here.
+    assign go_on = round_complete;
 
     generate
-        for (l = 0; l < 32; l = l + 1) begin : g_frontier
-            wire [4:0] behind;
+        for (g = 0; g < 8; g = g + 1) begin : g_frontier_group
+            wire [8:0] before_current;
+            wire [8:0] before_next;
 
-            assign behind = current_count[127:124] + segment_count[1][4*l+3:4*l];
-            assign next_count[4*l+3:4*l] = behind[4] ? 4'd15 : behind[3:0];
+            assign before_current = group_before[0][9*g+8:9*g];
+            assign before_next = group_before[1][9*g+8:9*g];
 
-            assign current_fits[l] = gate[0][l] && current_count[4*l+3:4*l] <= request_limit;
-            assign next_fits[l] = go_on && gate[1][l] && next_count[4*l+3:4*l] <= request_limit;
-            assign current_pass[l] = running && segment[0][l] && current_fits[l];
-            assign next_pass[l] = segment[1][l] && next_fits[l];
-            assign pass[l] = current_pass[l] || next_pass[l];
-            assign split[l] = lane_refill[2*l+1:2*l] == 2'd2 && request_count[4*l+3:4*l] == request_limit + 4'd1 &&
-                              (segment[0][l] ? running && gate[0][l] : go_on && gate[1][l] && segment[1][l]);
+            for (l = 4 * g; l < 4 * g + 4; l = l + 1) begin : g_lane
+                wire [8:0] reach_current;
+                wire [8:0] within_next;
+                wire [8:0] reach_next;
 
-            assign request_count[4*l+3:4*l] = segment[1][l] ? next_count[4*l+3:4*l] : current_count[4*l+3:4*l];
-            assign request_rank[4*l+3:4*l] = request_count[4*l+3:4*l] - {2'd0, lane_refill[2*l+1:2*l]};
+                // the current round's total is added last, since it comes last
+                assign reach_current = level_sum(before_current, level_of(lane_local[0][4*l+3:4*l]));
+                assign within_next = level_sum(before_next, level_of(lane_local[1][4*l+3:4*l]));
+                assign reach_next = level_sum(current_level, within_next);
 
-            if (l == 31) begin : g_end
-                assign last_fit[l] = use_next ? next_fits[l] : current_fits[l];
-            end else begin : g_inner
-                assign last_fit[l] = use_next ? next_fits[l] && !next_fits[l+1] : current_fits[l] && !current_fits[l+1];
+                assign current_fits[l] = gate[0][l] && !reach_current[8];
+                assign next_fits[l] = go_on && gate[1][l] && !reach_next[8];
+                assign current_pass[l] = running && segment[0][l] && current_fits[l];
+                assign next_pass[l] = segment[1][l] && next_fits[l];
+                assign pass[l] = current_pass[l] || next_pass[l];
+
+                assign reach_level[8*l+7:8*l] = segment[1][l] ? reach_next[7:0] : reach_current[7:0];
+                assign request_reach[4*l+3:4*l] = value_of({1'b0, reach_level[8*l+7:8*l]});
             end
         end
 
-        for (k = 0; k < 4; k = k + 1) begin : g_round_requests
-            wire [31:0] bit_k;
+        // batch size as a thermometer: bit j is set when some passing lane's
+        // last request has rank j or more
+        for (k = 0; k < 8; k = k + 1) begin : g_batch_level
+            wire [31:0] reaches;
 
-            for (l = 0; l < 32; l = l + 1) begin : g_bit
-                assign bit_k[l] = use_next ? next_count[4*l+k] : current_count[4*l+k];
+            for (l = 0; l < 32; l = l + 1) begin : g_lane
+                assign reaches[l] = pass[l] && reach_level[8*l+k];
             end
 
-            assign round_requests[k] = running && (|split ? request_limit[k] : |(last_fit & bit_k));
+            assign batch_level[k] = |reaches;
         end
     endgenerate
 
     // initial deal
     // Word i of the tile goes to lane i mod 32 until every lane holds four.
+    // It starts once the batches of the previous tile have been dealt, since
+    // the dealer's word count and tile seq change with it.
     wire [7:0]   init_room;
     wire [3:0]   init_deal;
     wire [31:0]  init_hit;
-    wire [127:0] init_rank;
+    wire [127:0] init_reach;
+    wire         init_push;
     wire         init_done;
 
     assign init_room = INIT_WORDS - {1'b0, init_index};
-    assign init_deal = (init_room < {4'd0, request_limit}) ? init_room[3:0] : request_limit;
-    assign init_done = (state == STATE_INIT) && init_room == {4'd0, init_deal};
+    assign init_deal = (init_room < 8'd8) ? init_room[3:0] : 4'd8;
+    assign init_push = state == STATE_INIT && queue_count != 2'd2 && (init_loaded || queue_count == 2'd0);
+    assign init_done = init_push && init_room == {4'd0, init_deal};
 
     generate
         for (l = 0; l < 32; l = l + 1) begin : g_init
@@ -292,60 +390,42 @@ module refill_router (
             wire [4:0] offset;
 
             assign offset = LANE - init_index[4:0];
-            assign init_hit[l] = (state == STATE_INIT) && offset < {1'b0, init_deal};
-            assign init_rank[4*l+3:4*l] = offset[3:0];
+            assign init_hit[l] = init_push && offset < {1'b0, init_deal};
+            assign init_reach[4*l+3:4*l] = offset[3:0] + 4'd1;
         end
     endgenerate
-
-    // words taken this cycle
-    wire [3:0] deal_requests;
-    wire [3:0] deal_words;
-
-    assign deal_requests = (state == STATE_INIT) ? init_deal : (running ? round_requests : 4'd0);
-    assign deal_words = !head_current ? 4'd0 : (deal_requests < count_left ? deal_requests : count_left);
-
-    // Words leave the parser's FIFO in the cycle they are ranked, so that the
-    // next cycle sees a full head again. Stale words of an older tile go too.
-    assign wf_pop = tc_flush ? 4'd0 : (head_stale ? wf_count : deal_words);
 
     // frontier and tile state
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            tile_seq <= 2'd0;
-            words_left <= 16'd0;
             init_index <= 7'd0;
+            init_loaded <= 1'b0;
+            start_seq <= 2'd0;
+            start_words <= 16'd0;
             active <= 32'hffffffff;
             passed <= 32'd0;
             ended <= 32'd0;
             first_pending <= 1'b0;
-            bank <= 1'b0;
-            half <= 32'd0;
         end else if (tc_flush) begin
-            half <= 32'd0;
             state <= STATE_IDLE;
-            words_left <= 16'd0;
             active <= 32'hffffffff;
             passed <= 32'd0;
             ended <= 32'd0;
-            if (drop_valid)
-                tile_seq <= drop_seq + 2'd1;
         end else if (tc_deal_start) begin
             state <= STATE_INIT;
-            tile_seq <= tc_deal_seq;
-            words_left <= tc_deal_words;
-            half <= 32'd0;
             init_index <= 7'd0;
+            init_loaded <= 1'b0;
+            start_seq <= tc_deal_seq;
+            start_words <= tc_deal_words;
             active <= 32'hffffffff;
             passed <= 32'd0;
             ended <= 32'd0;
             first_pending <= 1'b1;
         end else begin
-            words_left <= words_left - {12'd0, deal_words};
-            half <= (half | split) & ~pass;
-
-            if (state == STATE_INIT) begin
+            if (init_push) begin
                 init_index <= init_index + {3'd0, init_deal};
+                init_loaded <= 1'b1;
                 if (init_done)
                     state <= STATE_RUN;
             end
@@ -354,21 +434,292 @@ module refill_router (
                 passed <= next_pass;
                 ended <= next_pass & head_eob;
                 first_pending <= 1'b0;
-                bank <= ~bank;
                 if (error_passed) begin
                     state <= STATE_STOP;
-                end else if (still_active == 32'd0) begin
+                end else if (block_end) begin
                     active <= 32'hffffffff;
-                    if (tc_final_block) begin
+                    if (tc_final_block)
                         state <= STATE_IDLE;
-                        tile_seq <= tile_seq + 2'd1;
-                    end
                 end else begin
                     active <= still_active;
                 end
             end else begin
                 passed <= passed | current_pass;
                 ended <= round_ended;
+            end
+        end
+    end
+
+    // frontier events and credits
+    always @(posedge clk) begin
+        if (!rst_n || tc_flush) begin
+            rb_valid <= 1'b0;
+            rb_first <= 1'b0;
+            rb_final <= 1'b0;
+            rb_mask <= 32'd0;
+            rt_block_end <= 1'b0;
+            rt_tile_end <= 1'b0;
+            ro_credit <= 32'd0;
+        end else begin
+            rb_valid <= round_done;
+            rb_first <= first_pending;
+            rb_final <= round_complete && block_end && tc_final_block;
+            rb_mask <= active & (passed | current_pass);
+            rt_block_end <= round_complete && block_end;
+            rt_tile_end <= round_complete && block_end && tc_final_block;
+            ro_credit <= pass;
+        end
+    end
+
+    // round bundle, captured lane by lane as the frontier passes
+    // A lane that passes into the next round in the cycle that completes the
+    // current one is held aside for a cycle and copied in after, while the
+    // prefix-sum unit takes the completed round.
+    reg [31:0] copy_pending;
+
+    always @(posedge clk) begin
+        if (!rst_n || tc_flush)
+            copy_pending <= 32'd0;
+        else
+            copy_pending <= next_pass;
+    end
+
+    generate
+        for (l = 0; l < 32; l = l + 1) begin : g_bundle
+            wire       held_clk;
+            wire       round_clk;
+            wire [25:0] report;
+            reg  [25:0] held;
+            reg  [25:0] round_report;
+
+            assign report = {head_err[2*l+1:2*l], head_dist[15*l+14:15*l], head_len[9*l+8:9*l]};
+
+            // The gates open for any lane that may pass, since pass itself
+            // comes too late for a clock gate's enable.
+            dcmp_clock_gate u_held_gate (
+                .clk         (clk),
+                .enable      (segment[1][l] && head_valid[l]),
+                .test_enable (scan_en),
+                .gated_clk   (held_clk)
+            );
+
+            always @(posedge held_clk)
+                if (next_pass[l])
+                    held <= report;
+
+            dcmp_clock_gate u_round_gate (
+                .clk         (clk),
+                .enable      ((segment[0][l] && head_valid[l]) || copy_pending[l]),
+                .test_enable (scan_en),
+                .gated_clk   (round_clk)
+            );
+
+            always @(posedge round_clk)
+                if (copy_pending[l])
+                    round_report <= held;
+                else if (current_pass[l])
+                    round_report <= report;
+
+            assign rb_len[9*l+8:9*l] = round_report[8:0];
+            assign rb_dist[15*l+14:15*l] = round_report[23:9];
+            assign rb_err[2*l+1:2*l] = round_report[25:24];
+        end
+    endgenerate
+
+    // batch queue
+    // A batch holds each lane's request count and reach (its last request's
+    // rank plus one) and the batch size as a thermometer. The head is served
+    // by the dealer and keeps what it could not serve for want of words. An
+    // empty queue holds an empty head, which the dealer reads unmuxed.
+    wire [7:0]   init_level;
+    wire [63:0]  push_request;
+    wire [127:0] push_reach;
+    wire [7:0]   push_level;
+    wire         batch_push;
+
+    generate
+        for (l = 0; l < 32; l = l + 1) begin : g_push
+            assign push_request[2*l+1:2*l] = init_hit[l] ? 2'd1 : (pass[l] ? lane_refill[2*l+1:2*l] : 2'd0);
+        end
+
+        for (k = 0; k < 8; k = k + 1) begin : g_init_level
+            assign init_level[k] = init_push && init_deal > k;
+        end
+    endgenerate
+
+    assign push_reach = (state == STATE_INIT) ? init_reach : request_reach;
+    assign push_level = (state == STATE_INIT) ? init_level : batch_level;
+    assign batch_push = running || init_push;
+
+    reg  [63:0]  queue_request [0:1];
+    reg  [127:0] queue_reach [0:1];
+    reg  [7:0]   queue_level [0:1];
+
+    // dealer
+    // Requests ranked past the tile's word count, or met once the parser shows
+    // the next tile (a truncated tile), get the no-word code and take no word.
+    // While the head shows too few words, the first ranks are served and the
+    // rest wait. Counts are thermometers here to keep wf_pop short.
+    reg  [1:0]  tile_seq;
+    reg  [15:0] words_left;
+    reg  [7:0]  count_left;
+    reg         tile_closing;
+    reg         drop_hold;
+    reg  [1:0]  dropped_seq;
+
+    wire [1:0]  previous_seq;
+    wire        head_current;
+    wire        head_ahead;
+    wire        head_stale;
+    wire [7:0]  head_level;
+    wire [7:0]  shown_level;
+    wire [7:0]  needed_level;
+    wire        enough;
+    wire [7:0]  served_level;
+    wire [7:0]  word_level;
+    wire [3:0]  served;
+    wire [3:0]  served_words;
+    wire        batch_done;
+
+    assign previous_seq = tile_seq - 2'd1;
+    assign head_current = wf_count != 4'd0 && wf_seq == tile_seq;
+    assign head_ahead = wf_count != 4'd0 && wf_seq != tile_seq && wf_seq != previous_seq;
+    assign head_stale = wf_count != 4'd0 && wf_seq == previous_seq && !(drop_hold && wf_seq == dropped_seq);
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_shown
+            assign shown_level[k] = wf_count > k;
+        end
+    endgenerate
+
+    assign head_level = queue_level[0];
+    assign needed_level = head_level & count_left;
+    assign enough = ~|(needed_level & ~shown_level);
+    assign served_level = head_current ? (enough ? head_level : shown_level) :
+                          (head_ahead || !needed_level[0]) ? head_level : 8'd0;
+    assign word_level = head_current ? (enough ? needed_level : shown_level) : 8'd0;
+    assign batch_done = queue_count != 2'd0 && served_level == head_level;
+
+    assign served = {served_level[7],
+                     served_level[3] & ~served_level[7],
+                     (served_level[1] & ~served_level[3]) | (served_level[5] & ~served_level[7]),
+                     (served_level[0] & ~served_level[1]) | (served_level[2] & ~served_level[3]) |
+                     (served_level[4] & ~served_level[5]) | (served_level[6] & ~served_level[7])};
+    assign served_words = {word_level[7],
+                           word_level[3] & ~word_level[7],
+                           (word_level[1] & ~word_level[3]) | (word_level[5] & ~word_level[7]),
+                           (word_level[0] & ~word_level[1]) | (word_level[2] & ~word_level[3]) |
+                           (word_level[4] & ~word_level[5]) | (word_level[6] & ~word_level[7])};
+
+    assign wf_pop = tc_flush ? 4'd0 : (head_stale ? wf_count : served_words);
+
+    wire [255:0] select_code;
+    wire [63:0]  rest_request;
+    wire [127:0] rest_reach;
+
+    generate
+        for (l = 0; l < 32; l = l + 1) begin : g_deal
+            wire [1:0] count;
+            wire [3:0] reach;
+            wire [3:0] first_rank;
+            wire [3:0] second_rank;
+            wire       first_served;
+            wire       second_served;
+            wire [3:0] first_code;
+            wire [3:0] second_code;
+
+            assign count = queue_request[0][2*l+1:2*l];
+            assign reach = queue_reach[0][4*l+3:4*l];
+            assign first_rank = reach - {2'd0, count};
+            assign second_rank = reach - 4'd1;
+            assign first_served = count != 2'd0 && !first_rank[3] && served_level[first_rank[2:0]];
+            assign second_served = count == 2'd2 && !second_rank[3] && served_level[second_rank[2:0]];
+            assign first_code = word_level[first_rank[2:0]] ? first_rank + 4'd1 : 4'd15;
+            assign second_code = word_level[second_rank[2:0]] ? second_rank + 4'd1 : 4'd15;
+
+            // Only the first request is ever served alone, so it heads the
+            // lane's selects either way.
+            assign select_code[8*l+3:8*l] = first_served ? first_code : 4'd0;
+            assign select_code[8*l+7:8*l+4] = second_served ? second_code : 4'd0;
+
+            assign rest_request[2*l+1:2*l] = count - {1'b0, first_served} - {1'b0, second_served};
+            assign rest_reach[4*l+3:4*l] = reach - served;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n || tc_flush) begin
+            queue_count <= 2'd0;
+        end else begin
+            queue_count <= queue_count + {1'b0, batch_push} - {1'b0, batch_done};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || tc_flush) begin
+            queue_request[0] <= 64'd0;
+            queue_level[0] <= 8'd0;
+        end else if (batch_done) begin
+            queue_request[0] <= (queue_count == 2'd2) ? queue_request[1] : push_request;
+            queue_reach[0] <= (queue_count == 2'd2) ? queue_reach[1] : push_reach;
+            queue_level[0] <= (queue_count == 2'd2) ? queue_level[1] : push_level;
+        end else if (queue_count != 2'd0) begin
+            queue_request[0] <= rest_request;
+            queue_reach[0] <= rest_reach;
+            queue_level[0] <= queue_level[0] >> served;
+        end else begin
+            queue_request[0] <= push_request;
+            queue_reach[0] <= push_reach;
+            queue_level[0] <= push_level;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (queue_count == 2'd2 && batch_done || queue_count == 2'd1 && !batch_done) begin
+            queue_request[1] <= push_request;
+            queue_reach[1] <= push_reach;
+            queue_level[1] <= push_level;
+        end
+    end
+
+
+    // dealer's tile
+    // The tile seq moves on once the finished tile's last batch is dealt, so
+    // that words it left over count as stale.
+    wire [15:0] words_after;
+    wire [15:0] words_next;
+
+    assign words_after = words_left - {12'd0, served_words};
+    assign words_next = tc_flush ? 16'd0 : (init_push && !init_loaded) ? start_words : words_after;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            count_left <= 8'd0;
+        else
+            count_left <= {words_next > 16'd7, words_next > 16'd6, words_next > 16'd5, words_next > 16'd4,
+                           words_next > 16'd3, words_next > 16'd2, words_next > 16'd1, words_next > 16'd0};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tile_seq <= 2'd0;
+            words_left <= 16'd0;
+            tile_closing <= 1'b0;
+        end else if (tc_flush) begin
+            words_left <= 16'd0;
+            tile_closing <= 1'b0;
+            if (drop_valid)
+                tile_seq <= drop_seq + 2'd1;
+        end else if (init_push && !init_loaded) begin
+            tile_seq <= start_seq;
+            words_left <= start_words;
+        end else begin
+            words_left <= words_after;
+            if (tile_closing && queue_count == 2'd0) begin
+                tile_closing <= 1'b0;
+                tile_seq <= tile_seq + 2'd1;
+            end else if (round_complete && block_end && tc_final_block) begin
+                tile_closing <= 1'b1;
             end
         end
     end
@@ -381,109 +732,12 @@ module refill_router (
         end else if (drop_valid) begin
             drop_hold <= 1'b1;
             dropped_seq <= drop_seq;
-        end else if (view_any && wf_seq != dropped_seq) begin
+        end else if (wf_count != 4'd0 && wf_seq != dropped_seq) begin
             drop_hold <= 1'b0;
         end
     end
 
-    // frontier events and credits
-    always @(posedge clk) begin
-        if (!rst_n || tc_flush) begin
-            rb_valid <= 1'b0;
-            rb_first <= 1'b0;
-            rb_final <= 1'b0;
-            rb_mask <= 32'd0;
-            rb_bank <= 1'b0;
-            rt_block_end <= 1'b0;
-            rt_tile_end <= 1'b0;
-            ro_credit <= 32'd0;
-        end else begin
-            rb_valid <= round_done;
-            rb_first <= first_pending;
-            rb_final <= round_complete && still_active == 32'd0 && tc_final_block;
-            rb_mask <= active & (passed | current_pass);
-            rb_bank <= bank;
-            rt_block_end <= round_complete && still_active == 32'd0;
-            rt_tile_end <= round_complete && still_active == 32'd0 && tc_final_block;
-            ro_credit <= pass;
-        end
-    end
-
-    // round bundle, captured lane by lane as the frontier passes
-    // Two banks, one per round parity, because lanes of the next round can
-    // pass in the cycle that completes the current one.
-    generate
-        for (l = 0; l < 32; l = l + 1) begin : g_bundle
-            wire [25:0] held [0:1];
-
-            for (k = 0; k < 2; k = k + 1) begin : g_bank
-                wire       bank_clk;
-                reg [25:0] report_q;
-
-                dcmp_clock_gate u_gate (
-                    .clk         (clk),
-                    .enable      (bank == k ? current_pass[l] : next_pass[l]),
-                    .test_enable (scan_en),
-                    .gated_clk   (bank_clk)
-                );
-
-                always @(posedge bank_clk)
-                    report_q <= {head_err[2*l+1:2*l], head_dist[15*l+14:15*l], head_len[9*l+8:9*l]};
-
-                assign held[k] = report_q;
-            end
-
-            assign rb_len[9*l+8:9*l] = held[rb_bank][8:0];
-            assign rb_dist[15*l+14:15*l] = held[rb_bank][23:9];
-            assign rb_err[2*l+1:2*l] = held[rb_bank][25:24];
-        end
-    endgenerate
-
-    // ranked requests
-    wire [63:0] next_request;
-
-    generate
-        for (l = 0; l < 32; l = l + 1) begin : g_next_request
-            assign next_request[2*l+1:2*l] = (init_hit[l] || split[l]) ? 2'd1 : (pass[l] ? lane_refill[2*l+1:2*l] : 2'd0);
-        end
-    endgenerate
-
-    reg [63:0]  ranked_request;
-    reg [127:0] ranked_slot;
-    reg [3:0]   ranked_words;
-
-    always @(posedge clk) begin
-        if (!rst_n || tc_flush) begin
-            ranked_request <= 64'd0;
-            ranked_slot <= 128'd0;
-            ranked_words <= 4'd0;
-        end else begin
-            ranked_words <= deal_words;
-            ranked_slot <= (state == STATE_INIT) ? init_rank : request_rank;
-            ranked_request <= next_request;
-        end
-    end
-
     // deal registers
-    // A request whose rank lies past the words taken gets the no-word code.
-    wire [255:0] select_code;
-
-    generate
-        for (l = 0; l < 32; l = l + 1) begin : g_select
-            wire [1:0] count;
-            wire [3:0] first_slot;
-            wire [3:0] second_slot;
-
-            assign count = ranked_request[2*l+1:2*l];
-            assign first_slot = ranked_slot[4*l+3:4*l] + 4'd1;
-            assign second_slot = ranked_slot[4*l+3:4*l] + 4'd2;
-            assign select_code[8*l+3:8*l] = (count == 2'd0) ? 4'd0 :
-                                            (first_slot <= ranked_words) ? first_slot : 4'd15;
-            assign select_code[8*l+7:8*l+4] = (count != 2'd2) ? 4'd0 :
-                                              (second_slot <= ranked_words) ? second_slot : 4'd15;
-        end
-    endgenerate
-
     always @(posedge clk) begin
         if (!rst_n)
             rf_sel <= 256'd0;
@@ -491,30 +745,17 @@ module refill_router (
             rf_sel <= select_code;
     end
 
-    // words taken, then the deal register
-    reg [255:0] taken_word;
-    wire        taken_clk;
-    wire        word_clk;
-
-    dcmp_clock_gate u_taken_gate (
-        .clk         (clk),
-        .enable      (deal_words != 4'd0),
-        .test_enable (scan_en),
-        .gated_clk   (taken_clk)
-    );
-
-    always @(posedge taken_clk)
-        taken_word <= wf_words;
+    wire word_clk;
 
     dcmp_clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (ranked_words != 4'd0),
+        .enable      (served_words != 4'd0),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
     );
 
     always @(posedge word_clk)
-        rf_word <= taken_word;
+        rf_word <= wf_words;
 
 `ifndef SYNTHESIS
     // refill bound
@@ -522,7 +763,7 @@ module refill_router (
     // waited for arrived, which puts it into the lane's bit buffer within six
     // cycles. A lane is exempt when its last request had eight or more ahead
     // of it, when it lay two or more rounds past the frontier, or when the
-    // frontier also waited for the initial deal or for words from the parser.
+    // router also waited for the initial deal or for words from the parser.
     integer now;
     integer frontier_arrival;
     integer frontier_round;
@@ -539,18 +780,14 @@ module refill_router (
     integer refill_burst = 0;
     integer refill_rounds_ahead = 0;
 
-    wire [31:0] slot_fit;
-    wire        word_short;
+    // A batch waits in the queue only while the dealer lacks words, so the
+    // check is made where the frontier passes the lane.
+    wire waiting;
 
-    generate
-        for (l = 0; l < 32; l = l + 1) begin : g_slot_fit
-            assign slot_fit[l] = request_count[4*l+3:4*l] <= 4'd8;
-        end
-    endgenerate
+    assign waiting = state == STATE_INIT || (state == STATE_RUN && queue_count == 2'd2) ||
+                     (queue_count != 2'd0 && !batch_done);
 
-    assign word_short = running && request_limit < 4'd8 &&
-                        |(((gate[0] & segment[0] & ~current_fits) | (gate[1] & segment[1] & ~next_fits & {32{go_on}})) & slot_fit);
-
+    integer batch_size;
     integer lane;
     integer order;
     integer waited_for;
@@ -572,6 +809,10 @@ module refill_router (
                 arrival_read[lane] <= 2'd0;
             end
         end else begin
+            batch_size = 0;
+            for (lane = 0; lane < 8; lane = lane + 1)
+                batch_size = batch_size + (running && batch_level[lane] ? 1 : 0);
+
             // the current round's lanes come before the next round's
             waited_for = frontier_arrival;
             for (order = 0; order < 64; order = order + 1) begin
@@ -580,7 +821,7 @@ module refill_router (
                     if (report_arrival[4*lane+arrival_read[lane]] > waited_for)
                         waited_for = report_arrival[4*lane+arrival_read[lane]];
                     if (lane_refill[2*lane+:2] != 2'd0) begin
-                        last_rank = requests_ranked + request_rank[4*lane+:4] + lane_refill[2*lane+:2];
+                        last_rank = requests_ranked + request_reach[4*lane+:4];
                         refill_checked = refill_checked + 1;
                         if (now - waited_for > 1) begin
                             if (last_hold >= waited_for || now - waited_for >= 256 ||
@@ -600,14 +841,14 @@ module refill_router (
             end
 
             now <= now + 1;
-            if (state == STATE_INIT || word_short)
+            if (waiting)
                 last_hold <= now;
             if (|pass)
                 frontier_arrival <= waited_for;
             frontier_round <= frontier_round + (round_done ? 1 : 0);
             round_at[now % 256] <= frontier_round + (round_done ? 1 : 0);
-            requests_ranked <= requests_ranked + (running ? round_requests : 0);
-            ranked_by[now % 256] <= requests_ranked + (running ? round_requests : 0);
+            requests_ranked <= requests_ranked + batch_size;
+            ranked_by[now % 256] <= requests_ranked + batch_size;
             for (lane = 0; lane < 32; lane = lane + 1) begin
                 if (tc_flush) begin
                     arrival_write[lane] <= 2'd0;
