@@ -76,6 +76,20 @@ module refill_router (
     wire [479:0] head_dist;
     wire [31:0]  lane_reports_error;
 
+    // Reports are taken only from the fifth cycle after reset, since each
+    // group registers the reset again and its report flops clear later.
+    reg  [2:0]  settle;
+    wire [31:0] report_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            settle <= 3'd0;
+        else if (settle != 3'd4)
+            settle <= settle + 3'd1;
+    end
+
+    assign report_valid = (settle == 3'd4) ? rr_valid : 32'd0;
+
     // report FIFOs
     // Length, distance and error wait in the shared FIFO. The fields that the
     // frontier reads every cycle (refill count, end-of-block, error) also go
@@ -95,7 +109,7 @@ module refill_router (
                 .rst_n     (rst_n),
                 .scan_en   (scan_en),
                 .clear     (tc_flush),
-                .push      (rr_valid[l]),
+                .push      (report_valid[l]),
                 .push_data ({rr_err[2*l+1:2*l], rr_dist[15*l+14:15*l], rr_len[9*l+8:9*l]}),
                 .pop       (pass[l]),
                 .head_data (head_data),
@@ -120,7 +134,7 @@ module refill_router (
 
             dcmp_clock_gate u_control_gate (
                 .clk         (clk),
-                .enable      (rr_valid[l] || filled[0] || tc_flush || !rst_n),
+                .enable      (report_valid[l] || filled[0] || tc_flush || !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (control_clk)
             );
@@ -144,11 +158,11 @@ module refill_router (
                 end
 
                 if (e == 0) begin : g_bottom
-                    assign write_moved = rr_valid[l] && !moved_valid;
-                    assign write_kept = rr_valid[l] && !filled[e];
+                    assign write_moved = report_valid[l] && !moved_valid;
+                    assign write_kept = report_valid[l] && !filled[e];
                 end else begin : g_above
-                    assign write_moved = rr_valid[l] && !moved_valid && filled[e];
-                    assign write_kept = rr_valid[l] && !filled[e] && filled[e-1];
+                    assign write_moved = report_valid[l] && !moved_valid && filled[e];
+                    assign write_kept = report_valid[l] && !filled[e] && filled[e-1];
                 end
 
                 assign next_moved = write_moved ? incoming : moved;
@@ -854,7 +868,7 @@ module refill_router (
                     arrival_write[lane] <= 2'd0;
                     arrival_read[lane] <= 2'd0;
                 end else begin
-                    if (rr_valid[lane]) begin
+                    if (report_valid[lane]) begin
                         report_arrival[4*lane+arrival_write[lane]] <= now;
                         arrival_write[lane] <= arrival_write[lane] + 2'd1;
                     end
