@@ -359,7 +359,9 @@ module refill_router (
                 assign reach_next = level_sum(current_level, within_next);
 
                 assign current_fits[l] = gate[0][l] && !reach_current[8];
-                assign next_fits[l] = go_on && gate[1][l] && !reach_next[8];
+                // An error report waits until its round is the current one,
+                // where the error ends the round and stops the frontier.
+                assign next_fits[l] = go_on && gate[1][l] && !lane_error[1][l] && !reach_next[8];
                 assign current_pass[l] = running && segment[0][l] && current_fits[l];
                 assign next_pass[l] = segment[1][l] && next_fits[l];
                 assign pass[l] = current_pass[l] || next_pass[l];
@@ -625,7 +627,7 @@ module refill_router (
                            (word_level[0] & ~word_level[1]) | (word_level[2] & ~word_level[3]) |
                            (word_level[4] & ~word_level[5]) | (word_level[6] & ~word_level[7])};
 
-    assign wf_pop = tc_flush ? 4'd0 : (head_stale ? wf_count : served_words);
+    assign wf_pop = (tc_flush || settle != 3'd4) ? 4'd0 : (head_stale ? wf_count : served_words);
 
     wire [255:0] select_code;
     wire [63:0]  rest_request;
@@ -846,8 +848,8 @@ module refill_router (
                             end else begin
                                 refill_late = refill_late + 1;
                                 late_request <= 1'b1;
-                                $display("refill_router: lane %0d ranked %0d cycles after its last report", lane,
-                                         now - waited_for);
+                                $display("refill_router: lane %0d ranked %0d cycles after its last report (cycle %0d)",
+                                         lane, now - waited_for, now);
                             end
                         end
                     end

@@ -129,7 +129,14 @@ module tile_control (
     reg  [3:0]   entry_error [0:3];
     wire        cfg_take;
 
-    assign cfg_ready = !busy[cfg_seq];
+    // The handshakes stay closed while our own reset stage still holds, since
+    // the parser and the builder may leave reset a cycle earlier.
+    reg live;
+
+    always @(posedge clk)
+        live <= rst_n;
+
+    assign cfg_ready = live && !busy[cfg_seq];
     assign cfg_take = cfg_valid && cfg_ready;
 
     genvar e;
@@ -224,7 +231,7 @@ module tile_control (
     assign issue_swap = lane_state == LANE_SET && set_here && set_error == 4'd0 && !ps_err_valid;
     assign set_failed = lane_state == LANE_SET && set_here && set_error != 4'd0 && !ps_busy;
     assign issue_abort = lane_state == LANE_ERROR && abort_ready;
-    assign set_taken = set_stale || issue_swap || set_failed;
+    assign set_taken = live && (set_stale || issue_swap || set_failed);
 
     // errors in (round, lane) order: the prefix-sum verdict of an earlier
     // round always comes before a bad code set or a failed lane check
@@ -417,7 +424,7 @@ module tile_control (
 
     assign own_command = lane_command || issue_history_start;
     assign writes_held = lane_state == LANE_ERROR || lane_state == LANE_DRAIN || lane_state == LANE_HALT;
-    assign bw_ready = !own_command && !writes_held;
+    assign bw_ready = live && !own_command && !writes_held;
 
     always @(posedge clk) begin
         if (!rst_n)

@@ -250,6 +250,9 @@ module router_tb;
     integer  tile_error [MAX_TILES];
     integer  tile_set_error [MAX_TILES][MAX_BLOCKS];
     integer  tile_requests [MAX_TILES];
+    integer  tile_rounds_ok [MAX_TILES];
+    integer  tile_bundles [MAX_TILES];
+    integer  tile_error_lane [MAX_TILES];
 
     report_t lane_reports [MAX_TILES][32][$];
     integer  expected_deal [MAX_TILES][32][$];
@@ -294,6 +297,7 @@ module router_tb;
 
         tile_kind[t] = kind;
         tile_policy[t] = policy;
+        tile_error_lane[t] = -1;
         tile_blocks[t] = 1 + pick(MAX_BLOCKS);
         for (b = 0; b < MAX_BLOCKS; b = b + 1)
             tile_set_error[t][b] = 0;
@@ -363,6 +367,7 @@ module router_tb;
                 r.eob = 1'b0;
                 order_report[pick_index] = r;
                 stopped_lane = order_lane[pick_index];
+                tile_error_lane[t] = stopped_lane;
                 for (i = order_report.size() - 1; i > pick_index; i = i - 1) begin
                     if (order_lane[i] == stopped_lane) begin
                         order_report.delete(i);
@@ -476,6 +481,9 @@ module router_tb;
                 expected_ro_first[t].push_back(expected_ro_mask[t].size() == 1);
             end
         end
+
+        tile_rounds_ok[t] = expected_ro_mask[t].size();
+        tile_bundles[t] = 0;
 
         // deal order: the initial words, then requests in (round, lane) order
         requests = 128;
@@ -896,6 +904,25 @@ module router_tb;
                 void'(expected_ro_first[ro_tile].pop_front());
                 rounds_checked = rounds_checked + 1;
             end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // a lane's error report ends the frontier: its round stops at that lane
+    // and no round follows
+
+    always @(posedge clk) begin
+        if (rst_n && rb_valid && lane_tile >= 0) begin
+            if ((tile_error[lane_tile] == 1 || tile_error[lane_tile] == 2) &&
+                tile_bundles[lane_tile] >= tile_rounds_ok[lane_tile] &&
+                (tile_bundles[lane_tile] > tile_rounds_ok[lane_tile] ||
+                 (rb_mask >> tile_error_lane[lane_tile]) != 32'd1)) begin
+                $error("tile %0d: round %0d with mask %h completed after or past the lane error (lane %0d, round %0d)",
+                       lane_tile, tile_bundles[lane_tile], rb_mask, tile_error_lane[lane_tile],
+                       tile_rounds_ok[lane_tile]);
+                errors = errors + 1;
+            end
+            tile_bundles[lane_tile] = tile_bundles[lane_tile] + 1;
         end
     end
 
