@@ -359,10 +359,23 @@ waits for leaves its lane.
 The frontier passes, in one cycle, every consecutive lane of the
 current round whose report is present (or which takes no part in the
 round) while the words that it asks for fit into the eight slots. A
-lane whose two requests do not both fit waits for the next cycle. The
-mean request rate is about five words a cycle, so the bound is missed
-only behind a burst of more than eight requests; the testbench counts
-those.
+lane whose two requests do not both fit waits for the next cycle. Once
+the current round is complete, the frontier goes on in the same cycle
+into the next round with the lanes that have already passed it, so the
+report that completes a round heads the same deal as the requests behind
+it. The mean request rate is about five words a cycle, so the bound is
+missed only behind a burst of more than eight requests, or for a lane
+two or more rounds ahead of the frontier; the router's own assertion
+counts both.
+
+The requests that the frontier passes in a cycle form one ranked batch.
+In cycle 4 the dealer takes the batch's words from the parser's head
+(``wf_pop`` in the same cycle, so the next cycle sees a full head
+again). When the head shows fewer words than the batch needs, the first
+ranks are served and the rest wait in a two-entry batch queue, and the
+frontier stops while that queue is full. Waiting this way also ends a
+truncated tile whose last word is alone at the head, because no-word is
+known only once the next tile shows.
 
 History, copies and retire
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,6 +445,17 @@ cycles for the crossbar and the spine to drain, and sends the status.
 Under the drop policy it then starts the next tile; the parser and the
 router drop the failed tile's remaining words and the builder its
 remaining headers. Under the halt policy it stops.
+
+Tile control keeps up to four tiles, one per seq, and the history tile
+parity is bit 0 of the seq. The history side starts a tile only once
+the lane side has finished the tile before it, so an abort never meets a
+history side that has moved past the failing tile. The abort goes out
+at least four cycles after the frontier stopped, since a report credit
+still on its way would otherwise land after the lanes have reset theirs
+to four. ``halt`` rises as soon as a tile under the halt policy fails,
+and builder writes wait from the error until the drain ends. A status
+leaves only when the lane side has also finished the tile, because a
+failed lane check (error 11) can come after the tile's last beat.
 
 Sizes and margins
 -----------------
@@ -601,8 +625,53 @@ The top's units meet at these signals. A tile's sequence number
        ``pk_done`` once the beats already formed have transferred
 
 The router, prefix-sum unit and tile control share one module boundary
-each, with the frontier's events (block end, tile end, error with its
-round) passed from router and prefix-sum unit to tile control.
+each, with the frontier's events passed from router and prefix-sum unit
+to tile control through these signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``rb_valid``, ``rb_first``, ``rb_final``, ``rb_mask[31:0]``
+     - router, prefix-sum unit
+     - pulse: a round is complete; it is the first round of its tile, or
+       the one that holds the tile's final end-of-block; ``rb_mask`` has
+       the lanes that took part (up to an error lane)
+   * - ``rb_len[287:0]``, ``rb_dist[479:0]``, ``rb_err[63:0]``
+     - router, prefix-sum unit
+     - the reports of the round, lane by lane, valid in the cycle of
+       ``rb_valid``
+   * - ``tc_deal_start``, ``tc_deal_seq[1:0]``, ``tc_deal_words[15:0]``
+     - tile control, router
+     - pulse: deal the initial words of tile ``tc_deal_seq``, whose word
+       count is ``tc_deal_words``
+   * - ``tc_final_block``
+     - tile control, router
+     - the block swapped in last is its tile's final block
+   * - ``tc_stop``
+     - tile control, router
+     - the frontier passes nothing more
+   * - ``tc_flush``
+     - tile control, router and prefix-sum unit
+     - the 64-cycle drain after an abort: report FIFOs, batches and the
+       prefix-sum pipeline are cleared
+   * - ``tc_size[15:0]``
+     - tile control, prefix-sum unit
+     - size of the tile on the lane side
+   * - ``rt_block_end``, ``rt_tile_end``
+     - router, tile control
+     - pulse: the frontier has passed the block's last end-of-block, and
+       that block was the tile's final one
+   * - ``ps_err_valid``, ``ps_err_code[3:0]``
+     - prefix-sum unit, tile control
+     - pulse: the tile's first error in (round, lane) order, with its
+       code (1 to 5)
+   * - ``ps_busy``
+     - prefix-sum unit, tile control
+     - a round is still in the prefix-sum pipeline, so its verdict is
+       still to come
 
 An abort that arrives after the tile's ``pk_taken`` changes nothing on
 the L2 side, since the tile's last beat already carries its ``pk_done``.
