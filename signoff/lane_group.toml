@@ -1,0 +1,47 @@
+# Lane group partition
+include = "signoff/lane_group.limits.toml"
+design = "designs/lane_group.json"
+
+[files]
+synth = "build/lane_group/1_synth.v"
+def = "build/lane_group/final.def"
+gds = "build/lane_group/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_group_shift.sdc"]
+
+# group ports, the spine registers take the wire
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.020, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.020, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["er_fail"]
+reason = "the CRC mismatch flag is driven only in the CRC revision; the pin stays so that the outline and pins never change"
