@@ -11,3 +11,23 @@ RUN_OPENROAD = laypnr -threads $(NUM_CORES) -exit
 5_global_CHECKS =
 6_stitch_CHECKS = clocked timed
 7_place_CHECKS = placement clocked timed
+
+# The lane group's last netlist against its RTL. The checker refuses paths through a link and inputs in its
+# working folder, so it runs in the real build folder with its inputs one folder below. The RTL ties scan_out
+# low and the netlist drives it from the chains, so that port is taken off both sides.
+EQ_DIR = $(realpath $(BUILD))/lane_group/eq
+.PHONY: eqcheck-lane_group
+eqcheck-lane_group: $(BUILD)/lane_group/7_place.odb
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	@gatesyn ref --top lane_group $(foreach lib,$(lane_group_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(lane_group_RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; false; }
+	@python3 tools/drop_port.py $(BUILD)/lane_group/7_place.v $(EQ_DIR)/in/net.v scan_out
+	@cp -r $(BUILD)/lane_group/synth_stages $(EQ_DIR)/in/stages
+	@libs=$$(echo $(lane_group_LIBS) | sed 's/ /, /g'); sed "s|@LIBS@|$$libs|" tools/equivalence.yaml > $(EQ_DIR)/job.yaml
+	@cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -h 'Verdict' eqcheck.log; exit $$status
+
+# the top testbench over all its runs
+.PHONY: bench
+bench:
+	python3 tools/run_bench.py
