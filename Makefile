@@ -45,7 +45,7 @@ dcmp_LEFS := $(RAM_LEF) $(VIEWS)/lane_group.lef
 dcmp_LIBS := $(SLOW_LIBS) $(RAM_LIB) $(VIEWS)/lane_group_slow.lib
 dcmp_BLACKBOXES := lane_group
 
-FLOW_COMMON := flow/load.tcl flow/checks.tcl tools/stage.tcl tools/tools.mk
+FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/reports.tcl tools/stage.tcl
 
 # A stamp holds the hashes of a step's inputs and its settings, and is rewritten only when they change,
 # so a step is redone when its inputs' content changes, not their dates.
@@ -60,7 +60,7 @@ FORCE:
 
 # synthesis
 define synth_rules
-$(BUILD)/$(1)/1_synth.inputs: STAMP_SETTINGS = $$($(1)_LIBS) $$($(1)_BLACKBOXES) $(DONT_USE_CELLS) $(NUM_CORES)
+$(BUILD)/$(1)/1_synth.inputs: STAMP_SETTINGS = $$($(1)_LIBS) $$($(1)_BLACKBOXES) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_SYNTH)
 $(BUILD)/$(1)/1_synth.inputs: tools/synth.tcl $$($(1)_RTL) $(wildcard constraints/$(1)_*.sdc) $(if $(filter dcmp,$(1)),$(VIEWS)/lane_group_slow.lib) FORCE
 	@test -n "$$($(1)_RTL)" || { echo "no RTL files listed for $(1)"; false; }
 	$$(stamp)
@@ -93,7 +93,7 @@ STAGES := 2_floorplan 3_pdn 4_scan 5_global 6_stitch 7_place
 7_place_FROM = 6_stitch.odb
 
 define stage_rules
-$(BUILD)/$(1)/$(2).inputs: STAMP_SETTINGS = $$($(1)_LEFS) $$($(1)_LIBS) $(DONT_USE_CELLS) $(NUM_CORES) $$($(2)_CHECKS)
+$(BUILD)/$(1)/$(2).inputs: STAMP_SETTINGS = $$($(1)_LEFS) $$($(1)_LIBS) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_STAGE) $$($(2)_CHECKS)
 $(BUILD)/$(1)/$(2).inputs: $(call $(2)_SCRIPT,$(1)) $(BUILD)/$(1)/$($(2)_FROM) $(FLOW_COMMON) $(wildcard constraints/$(1)_*.sdc) FORCE
 	$$(stamp)
 
@@ -117,7 +117,7 @@ typical_LIBS := $(call corner_libs,TT) $(RAM_LIB)
 fast_LIBS := $(call corner_libs,FF) $(RAM_LIB)
 
 define view_rules
-$(VIEWS)/$(1).inputs: STAMP_SETTINGS = $$($(1)_LIBS) $(NUM_CORES)
+$(VIEWS)/$(1).inputs: STAMP_SETTINGS = $$($(1)_LIBS) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_OPENROAD)
 $(VIEWS)/$(1).inputs: flow/views.tcl flow/load.tcl constraints/lane_group_views.sdc $(wildcard constraints/lane_group_*.sdc) $(BUILD)/lane_group/7_place.odb FORCE
 	$$(stamp)
 
