@@ -58,7 +58,8 @@
   "spec": "doc/plan.rst",
   "model": "model/reference.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "lane_group"
   ],
   "platform": "asap7",
   "flow": {

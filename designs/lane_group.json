@@ -42,7 +42,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 10,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "instance": "dut.u_group0",
     "plusargs": [

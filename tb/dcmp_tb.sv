@@ -60,10 +60,16 @@ module dcmp_tb;
   // Clock
   real period_ns = 1.111;
 
+  // The low phase takes the odd picosecond, so that 1.111 ns stays exact.
   initial begin
+    real high_ns;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
-    forever #(period_ns / 2.0) clk = ~clk;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
   end
 
   // Run options
@@ -110,17 +116,17 @@ module dcmp_tb;
   bit           ready_rose = 1'b0;
   int           release_cycle = 0;
   bit           l2_waiting = 1'b0;
-  logic [330:0] l2_held;
+  logic [330:0] l2_held = '0;
   bit           st_waiting = 1'b0;
-  logic [35:0]  st_held;
+  logic [35:0]  st_held = '0;
 
   // Stimulus controls
   bit          force_offer = 1'b0;
   bit          st_hold = 1'b0;
   int          l2_hold_left = 0;
   int unsigned rng_state = 32'h1;
-  int          phase_left[3];
-  int          phase_percent[3];
+  int          phase_left[3] = '{0, 0, 0};
+  int          phase_percent[3] = '{0, 0, 0};
 
   // Counters
   longint      cycle = 0;
