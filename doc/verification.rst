@@ -153,6 +153,8 @@ Every run checks the following at the ports:
 - ``in_ready``, ``st_valid`` and ``l2_valid`` are low from R0 until R1 and
   in the first cycle after R1, ``in_ready`` is high by the ninth cycle
   after R1, and none of the three is unknown outside reset.
+- With ``+gaps``, ``in_valid`` is flipped for an eighth of a period in
+  every cycle, and ``in_ready`` must not follow it.
 - A run fails if no beat or status transfers for 10,000 cycles.
 
 The workload pattern counts cycles from 0 in the first cycle after R1,

@@ -576,8 +576,23 @@ module dcmp_tb;
   endfunction
 
   task automatic step();
+    logic ready_probe;
     drive();
-    #(period_ns / 4.0);
+
+    // With gaps, in_valid is flipped for an eighth of a period to see that
+    // in_ready does not follow it within the cycle.
+    if (in_gaps) begin
+      in_valid = !in_valid;
+      #(period_ns / 8.0);
+      ready_probe = in_ready;
+      in_valid = !in_valid;
+      #(period_ns / 8.0);
+      if (ready_probe !== in_ready && reset_seen && edge_rst)
+        fail("in_ready follows in_valid within the cycle");
+    end else begin
+      #(period_ns / 4.0);
+    end
+
     sample();
     @(posedge clk);
     cycle++;
