@@ -35,6 +35,7 @@ module dcmp (
     reg       reset_crossbar_n;
     reg       reset_packer_n;
     reg [7:0] reset_group_n;
+    wire      reset_early_n;
 
     always @(posedge clk) begin
         reset_first_n <= rst_n;
@@ -47,6 +48,12 @@ module dcmp (
         reset_packer_n <= reset_first_n;
         reset_group_n <= {8{reset_first_n}};
     end
+
+    // The parser, tile control and the L2 stage close their handshakes on the
+    // raw reset, ahead of their own stage. We keep that early reset low until
+    // the first stage releases, because after a one-cycle reset the raw pin is
+    // high again one edge before the second stage has gone low.
+    assign reset_early_n = rst_n & reset_first_n;
 
     // parser to router, builder and tile control
     wire [3:0]   wf_count;
@@ -179,7 +186,7 @@ module dcmp (
     stream_parser u_parser (
         .clk         (clk),
         .rst_n       (reset_parser_n),
-        .reset_in_n  (rst_n),
+        .reset_in_n  (reset_early_n),
         .scan_en     (scan_en),
         .in_valid    (in_valid),
         .in_ready    (in_ready),
@@ -292,7 +299,7 @@ module dcmp (
     tile_control u_control (
         .clk            (clk),
         .rst_n          (reset_control_n),
-        .reset_in_n     (rst_n),
+        .reset_in_n     (reset_early_n),
         .scan_en        (scan_en),
         .cfg_valid      (cfg_valid),
         .cfg_seq        (cfg_seq),
@@ -390,7 +397,7 @@ module dcmp (
     output_packer u_packer (
         .clk          (clk),
         .rst_n        (reset_packer_n),
-        .reset_in_n   (rst_n),
+        .reset_in_n   (reset_early_n),
         .scan_en      (scan_en),
         .ht_out_valid (ht_out_valid),
         .ht_out_data  (ht_out_data),
