@@ -61,7 +61,7 @@ FORCE:
 # synthesis
 define synth_rules
 $(BUILD)/$(1)/1_synth.inputs: STAMP_SETTINGS = $$($(1)_LIBS) $$($(1)_BLACKBOXES) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_SYNTH)
-$(BUILD)/$(1)/1_synth.inputs: tools/synth.tcl $$($(1)_RTL) $(wildcard constraints/$(1)_*.sdc) $(if $(filter dcmp,$(1)),$(VIEWS)/lane_group_slow.lib) FORCE
+$(BUILD)/$(1)/1_synth.inputs: tools/synth.tcl $$($(1)_RTL) $(wildcard constraints/*.sdc) $(if $(filter dcmp,$(1)),$(VIEWS)/lane_group_slow.lib) FORCE
 	@test -n "$$($(1)_RTL)" || { echo "no RTL files listed for $(1)"; false; }
 	$$(stamp)
 
@@ -79,8 +79,8 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # layout stages, each from the checkpoint of the one before
 STAGES := 2_floorplan 3_pdn 4_scan 5_global 6_stitch 7_place
-2_floorplan_SCRIPT = flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl
-3_pdn_SCRIPT = flow/$(1)/pdn.tcl flow/$(1)/settings.tcl
+2_floorplan_SCRIPT = flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl
+3_pdn_SCRIPT = flow/pdn.tcl flow/$(1)/grid.tcl flow/$(1)/settings.tcl
 4_scan_SCRIPT = flow/scan_swap.tcl
 5_global_SCRIPT = flow/global_place.tcl flow/$(1)/settings.tcl
 6_stitch_SCRIPT = flow/scan_stitch.tcl flow/$(1)/settings.tcl
@@ -94,7 +94,7 @@ STAGES := 2_floorplan 3_pdn 4_scan 5_global 6_stitch 7_place
 
 define stage_rules
 $(BUILD)/$(1)/$(2).inputs: STAMP_SETTINGS = $$($(1)_LEFS) $$($(1)_LIBS) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_STAGE) $$($(2)_CHECKS)
-$(BUILD)/$(1)/$(2).inputs: $(call $(2)_SCRIPT,$(1)) $(BUILD)/$(1)/$($(2)_FROM) $(FLOW_COMMON) $(wildcard constraints/$(1)_*.sdc) FORCE
+$(BUILD)/$(1)/$(2).inputs: $(call $(2)_SCRIPT,$(1)) $(BUILD)/$(1)/$($(2)_FROM) $(FLOW_COMMON) $(wildcard constraints/*.sdc) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
@@ -118,7 +118,7 @@ fast_LIBS := $(call corner_libs,FF) $(RAM_LIB)
 
 define view_rules
 $(VIEWS)/$(1).inputs: STAMP_SETTINGS = $$($(1)_LIBS) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_OPENROAD)
-$(VIEWS)/$(1).inputs: flow/views.tcl flow/load.tcl constraints/lane_group_views.sdc $(wildcard constraints/lane_group_*.sdc) $(BUILD)/lane_group/7_place.odb FORCE
+$(VIEWS)/$(1).inputs: flow/views.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(BUILD)/lane_group/7_place.odb FORCE
 	$$(stamp)
 
 $(VIEWS)/lane_group_$(1).lib: $(VIEWS)/$(1).inputs

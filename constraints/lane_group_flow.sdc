@@ -2,6 +2,7 @@
 
 set clock_period 1111
 set port_budget 400
-source [file join [file dirname [info script]] lane_group_base.sdc]
-source [file join [file dirname [info script]] lane_group_drivers.sdc]
+source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] lane_group_sram.sdc]
+source [file join [file dirname [info script]] drivers.sdc]
 source [file join [file dirname [info script]] lane_group_budgets.sdc]

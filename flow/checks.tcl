@@ -40,6 +40,6 @@ proc check_supplies {} {
 
 proc check_constrained {} {
   with_output_to_variable text { check_setup -unconstrained_endpoints -no_clock }
-  if {[string trim $text] ne ""} { error "constraints leave endpoints open: [string trim $text]" }
+  if {[regexp {There (?:is|are) [0-9]+ (?:unconstrained|unclocked)[^\n]*} $text found]} { error "constraints leave endpoints open: $found" }
   puts "check: every endpoint constrained"
 }

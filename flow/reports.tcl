@@ -22,6 +22,7 @@ proc report_cell_counts {file} {
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} { dict incr flavours ${flavour}VT }
     incr total
   }
+  file mkdir [file dirname $file]
   set report [open $file w]
   puts $report [format "%-20s %7d" cells $total]
   foreach unit [lsort [dict keys $units]] { puts $report [format "%-20s %7d" $unit [dict get $units $unit]] }

@@ -1,15 +1,5 @@
-# Lane group floorplan
+# Lane group outline, macros and pins
 
-source flow/load.tcl
-source flow/lane_group/settings.tcl
-source flow/checks.tcl
-source flow/reports.tcl
-read_verilog $::env(RESULTS_DIR)/1_synth.v
-link_design $::env(DESIGN_NAME)
-read_sdc $::env(SDC_FILE)
-
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 # core from the macro area and twice the cell area of the synthesized netlist, about 2:1
 set macros {}
 set macro_area 0.0
@@ -37,8 +27,6 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-file mkdir $::env(RESULTS_DIR)/reports
-report_cell_counts $::env(RESULTS_DIR)/reports/synth_cells.rpt
 set_routing_layers -signal $signal_layers
 
 # macros: table copy A, the history banks and table copy B from west to east
@@ -62,7 +50,6 @@ foreach pair $pairs x [list $core_margin $middle_pair $east_pair] {
   place_macro -macro_name $east -location [list [expr {$x + $macro_width + $macro_channel}] $core_margin] -orientation R0 -exact
 }
 foreach name $macros { [$block findInst $name] setPlacementStatus FIRM }
-check_macros
 
 # pins: every port on the north edge, grouped by prefix in data-flow order
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
@@ -75,6 +62,3 @@ foreach prefix $pin_order {
   set start $end
 }
 place_pins -hor_layers M4 -ver_layers $pin_layers -corner_avoidance $pin_corner_gap
-
-write_db $::env(RESULTS_DIR)/2_floorplan.odb
-write_def $::env(RESULTS_DIR)/2_floorplan.def

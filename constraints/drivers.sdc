@@ -1,3 +1,3 @@
-# Lane group port drivers
+# Port drivers of both levels
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,10 +1,10 @@
-# Lane group clock, loads and derates, shared by every mode
+# Clock, loads and derates of both levels in every mode
 
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# spine register pin and a short stub
+# a register pin and a short stub on the far side
 set_load 5 [all_outputs]
 
 # on-chip variation
@@ -12,7 +12,3 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-
-# The table and history macros have a typical view only, so they get twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]

@@ -1,0 +1,10 @@
+# Top for placement and repair: the functional clock with scan_en left free, so that shift paths get hold repair too
+
+set clock_period 1111
+set in_budget 500
+set status_budget 555
+set l2_budget 720
+set test_budget 300
+source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] drivers.sdc]
+source [file join [file dirname [info script]] dcmp_budgets.sdc]

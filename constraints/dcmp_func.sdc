@@ -1,0 +1,14 @@
+# Top, functional mode
+
+set clock_period 1111
+set in_budget 500
+set status_budget 555
+set l2_budget 720
+set test_budget 300
+source [file join [file dirname [info script]] common.sdc]
+
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] drivers.sdc]
+source [file join [file dirname [info script]] dcmp_budgets.sdc]

@@ -1,0 +1,56 @@
+# Top outline: two rows of four lane groups on either side of the spine, and the pins
+
+set groups [lsort -dictionary [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]]
+if {[llength $groups] != 8} { error "floorplan: expected eight lane groups, found $groups" }
+
+# die from the group outline: four groups and three channels wide, two groups and the spine high
+set group_master [[$block findInst [lindex $groups 0]] getMaster]
+set group_width [expr {double([$group_master getWidth]) / $dbu}]
+set group_height [expr {double([$group_master getHeight]) / $dbu}]
+set core_width [expr {ceil((4 * $group_width + 3 * $group_channel) / $site_width) * $site_width}]
+set core_height [expr {ceil((2 * $group_height + $spine_height) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: groups %.3f x %.3f um, die %.3f x %.3f um" $group_width $group_height $die_width $die_height]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+
+# groups 0 to 3 west to east in the south row, 4 to 7 above them in the north row, mirrored so that their pins face the spine
+set north_row [expr {$core_margin + $core_height - $group_height}]
+foreach name $groups {
+  regexp {([0-9]+)$} $name -> number
+  set column [expr {$number % 4}]
+  set x [expr {$core_margin + $column * ($group_width + $group_channel)}]
+  set x [expr {$core_margin + round(($x - $core_margin) / $site_width) * $site_width}]
+  if {$number < 4} {
+    place_macro -macro_name $name -location [list $x $core_margin] -orientation R0 -exact
+  } else {
+    place_macro -macro_name $name -location [list $x $north_row] -orientation MX -exact
+  }
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# The top's own cells go in the spine alone, so the rows over the groups and their channels are removed.
+set spine_bottom [expr {$core_margin + $group_height + $macro_halo}]
+set spine_top [expr {$north_row - $macro_halo}]
+foreach row [$block getRows] {
+  set y [expr {double([lindex [$row getOrigin] 1]) / $dbu}]
+  if {$y < $spine_bottom || $y + $row_height > $spine_top} { odb::dbRow_destroy $row }
+}
+
+# pins: input, status and scan on the west edge and the L2 stream on the east edge, all within the spine
+set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
+foreach {side prefixes} [list left $west_pins right $east_pins] {
+  set names [concat {*}[lmap prefix $prefixes { lsearch -all -inline -glob $ports $prefix* }]]
+  set start $spine_top
+  foreach prefix $prefixes {
+    set group [lsearch -all -inline -glob $ports $prefix*]
+    set end [expr {$start - ($spine_top - $spine_bottom) * [llength $group] / [llength $names]}]
+    set_io_pin_constraint -pin_names $group -region $side:[format %.3f $end]-[format %.3f $start]
+    set start $end
+  }
+}
+place_pins -hor_layers $pin_layers -ver_layers M5

@@ -1,0 +1,28 @@
+# Top settings by stage
+
+# floorplan
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set core_margin 1.08
+set spine_height 115.0
+set group_channel 10.0
+set west_pins {in_ st_ clk rst_n scan_}
+set east_pins {l2_}
+set pin_layers {M4 M6}
+set signal_layers M2-M7
+
+# taps and power grid
+set tap_distance 25
+set macro_halo 1.0
+set strap_pitch 5.4
+set group_strap_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 12.5
+
+# placement
+set place_density 0.72
+
+# scan
+set scan_chains 32
+set scan_first_chain 96
