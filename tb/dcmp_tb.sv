@@ -114,7 +114,7 @@ module dcmp_tb;
   bit           reset_seen = 1'b0;
   int           since_release = 0;
   bit           ready_rose = 1'b0;
-  int           release_cycle = 0;
+  longint       release_cycle = 0;
   bit           l2_waiting = 1'b0;
   logic [330:0] l2_held = '0;
   bit           st_waiting = 1'b0;
@@ -186,7 +186,7 @@ module dcmp_tb;
 
   function automatic bit next_line(int fd, output string text);
     string raw;
-    while ($fgets(raw, fd)) begin
+    while ($fgets(raw, fd) != 0) begin
       text = trim(raw);
       if (text.len() != 0 && text.getc(0) != "#")
         return 1'b1;
@@ -605,7 +605,7 @@ module dcmp_tb;
       since_release = 0;
     end else begin
       if (!edge_rst)
-        release_cycle = int'(cycle);
+        release_cycle = cycle;
       since_release = edge_rst ? since_release + 1 : 1;
       edge_rst = 1'b1;
     end
