@@ -111,8 +111,8 @@ and ``+seed=N`` seeds the random patterns.
      - stimulus
    * - ``workload``
      - ``workload``
-     - the ``l2_ready`` pattern of the standard workload; prints the
-       output rate and fails below 12
+     - the ``l2_ready`` pattern of the standard workload. The run prints
+       the output rate and fails below 12.
    * - ``history``
      - ``history``
      - the same pattern
