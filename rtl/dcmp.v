@@ -26,6 +26,12 @@ module dcmp (
     // Every unit and every group gets its own second-stage flop so that the
     // fan-out is placed beside its loads. These flops are equal by design,
     // and synthesis must keep them apart.
+    //
+    // The first stage stays low for at least three cycles. The groups clear
+    // their port flops two stages later than the top units, and after a
+    // shorter reset the crossbar would come out of reset in time to take a
+    // message from a copy engine that has not yet been cleared.
+    reg [1:0] reset_stretch_n;
     reg       reset_first_n;
     reg       reset_parser_n;
     reg       reset_builder_n;
@@ -38,7 +44,8 @@ module dcmp (
     wire      reset_early_n;
 
     always @(posedge clk) begin
-        reset_first_n <= rst_n;
+        reset_stretch_n <= {reset_stretch_n[0], rst_n};
+        reset_first_n <= rst_n & (&reset_stretch_n);
         reset_parser_n <= reset_first_n;
         reset_builder_n <= reset_first_n;
         reset_router_n <= reset_first_n;
