@@ -505,14 +505,17 @@ Sizes and margins
 Clocks, reset, modes and test
 -----------------------------
 
-There is one clock, ``clk``: 1.111 ns in mode ``func`` and 10 ns in
-mode ``shift``, with 30 ps setup and 8 ps hold uncertainty in both.
-``rst_n`` is active low and synchronous. The top registers it once
-(first reset stage), each group registers it again at its port, and
-pipeline registers fan it out. ``in_ready``, ``st_valid`` and
-``l2_valid`` are cleared by the first reset stage, and every ready and
-valid stays low until the last stage has released, at most 8 cycles
-after ``rst_n`` rises.
+There is one clock, ``clk``: 1.111 ns in mode ``func`` and 10 ns in mode
+``shift``, with 30 ps setup and 8 ps hold uncertainty in both. ``rst_n``
+is active low and synchronous. The top registers it once (first reset
+stage), each group registers it again at its port, and pipeline
+registers fan it out. The first stage holds the reset for at least three
+cycles, however short the pulse on ``rst_n``, because the groups clear
+their port flops two stages after the top's units and a shorter reset
+would let the crossbar take a message from a group that is still running
+the old stream. ``in_ready``, ``st_valid`` and ``l2_valid`` are cleared
+by the first reset stage, and every ready and valid stays low until the
+last stage has released, at most 8 cycles after ``rst_n`` rises.
 
 The design has full scan with mux-D flops (ASAP7 SDFH, output QN, so
 chains invert), swapped and stitched by the flow after the floorplan and
