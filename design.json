@@ -63,7 +63,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/dcmp/settings.tcl",
     "sdc": [
       "constraints/dcmp_func.sdc"
     ]

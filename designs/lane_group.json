@@ -56,7 +56,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/lane_group/settings.tcl",
     "sdc": [
       "constraints/lane_group_func.sdc"
     ]
