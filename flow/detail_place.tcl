@@ -1,4 +1,4 @@
-# Design repair, detailed placement and the placed timing
+# Repair, detailed placement and the placed timing
 
 source flow/load.tcl
 source flow/$::env(DESIGN_NAME)/settings.tcl
@@ -10,6 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 global_connect
 optimize_mirroring
@@ -25,6 +26,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
 report_wns -digits 1
 report_tns -digits 1
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 report_design_area

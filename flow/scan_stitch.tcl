@@ -13,15 +13,24 @@ puts "scan stitch: [llength $flops] flops in $scan_chains chains of up to $lengt
 proc by_x {a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }
 proc by_y {a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }
 
-# Each chain takes a band of flops from west to east, runs south down its west half and north up its east half, so that it starts and ends near the pins on the north edge.
-set flops [lsort -command by_x $flops]
+# Each chain takes a band of flops across the edge that holds the scan pins, runs away from that edge through one half
+# of its band and back through the other, so that it starts and ends near its pins.
+if {$scan_pin_edge eq "north"} {
+  set across by_x
+  set along by_y
+} else {
+  set across by_y
+  set along by_x
+}
+set flops [lsort -command $across $flops]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set half [expr {[llength $band] / 2}]
-  set down [lreverse [lsort -command by_y [lrange $band 0 [expr {$half - 1}]]]]
-  set up [lsort -command by_y [lrange $band $half end]]
-  lappend chains [concat $down $up]
+  set out [lsort -command $along [lrange $band 0 [expr {$half - 1}]]]
+  set back [lsort -command $along [lrange $band $half end]]
+  if {$scan_pin_edge eq "north"} { set out [lreverse $out] } else { set back [lreverse $back] }
+  lappend chains [concat $out $back]
 }
 
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]

@@ -41,6 +41,21 @@ foreach row [$block getRows] {
   if {$y < $spine_bottom || $y + $row_height > $spine_top} { odb::dbRow_destroy $row }
 }
 
+# The parser with its input register sits at the west end of the spine and the L2 skid stage at the east end, so that
+# the port paths see short wires. Each goes into an inclusive region there.
+foreach {unit side width} $edge_regions {
+  set x0 [expr {$side eq "west" ? $core_margin : $core_margin + $core_width - $width}]
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
+    [expr {round(($x0 + $width) * $dbu)}] [expr {round($spine_top * $dbu)}]
+  set group [odb::dbGroup_create $region $unit]
+  foreach inst [$block getInsts] {
+    if {[string match $unit.* [$inst getName]]} { $group addInst $inst }
+  }
+  puts "floorplan: [llength [$group getInsts]] cells of $unit at the $side end of the spine"
+}
+
 # pins: input, status and scan on the west edge and the L2 stream on the east edge, all within the spine
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
 foreach {side prefixes} [list left $west_pins right $east_pins] {

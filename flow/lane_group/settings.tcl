@@ -21,5 +21,6 @@ set strap_pitch 5.4
 set place_density 0.72
 
 # scan
+set scan_pin_edge north
 set scan_chains 12
 set scan_first_chain 0
