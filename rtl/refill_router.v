@@ -94,7 +94,11 @@ module refill_router (
     // Length, distance and error wait in the shared FIFO. The fields that the
     // frontier reads every cycle (refill count, end-of-block, error) also go
     // through a small shift register per lane whose head is a flop, to keep
-    // the read mux out of the frontier's path.
+    // the read mux out of the frontier's path. A lane that passes into the
+    // next round leaves its FIFO entry a cycle later (see the round bundle),
+    // so the FIFO head may trail the shift register by one report.
+    wire [31:0] take;
+
     genvar l;
     generate
         for (l = 0; l < 32; l = l + 1) begin : g_report
@@ -111,7 +115,7 @@ module refill_router (
                 .clear     (tc_flush),
                 .push      (report_valid[l]),
                 .push_data ({rr_err[2*l+1:2*l], rr_dist[15*l+14:15*l], rr_len[9*l+8:9*l]}),
-                .pop       (pass[l]),
+                .pop       (take[l]),
                 .head_data (head_data),
                 .not_empty (),
                 .full      (),
@@ -483,14 +487,15 @@ module refill_router (
             rb_mask <= active & (passed | current_pass);
             rt_block_end <= round_complete && block_end;
             rt_tile_end <= round_complete && block_end && tc_final_block;
-            ro_credit <= pass;
+            ro_credit <= take;
         end
     end
 
     // round bundle, captured lane by lane as the frontier passes
     // A lane that passes into the next round in the cycle that completes the
-    // current one is held aside for a cycle and copied in after, while the
-    // prefix-sum unit takes the completed round.
+    // current one keeps its report in the FIFO for one more cycle, while the
+    // prefix-sum unit takes the completed round, and is copied in after.
+    // Its credit returns with that copy.
     reg [31:0] copy_pending;
 
     always @(posedge clk) begin
@@ -500,29 +505,15 @@ module refill_router (
             copy_pending <= next_pass;
     end
 
+    assign take = current_pass | copy_pending;
+
     generate
         for (l = 0; l < 32; l = l + 1) begin : g_bundle
-            wire       held_clk;
             wire       round_clk;
-            wire [25:0] report;
-            reg  [25:0] held;
-            reg  [25:0] round_report;
+            reg [25:0] round_report;
 
-            assign report = {head_err[2*l+1:2*l], head_dist[15*l+14:15*l], head_len[9*l+8:9*l]};
-
-            // The gates open for any lane that may pass, since pass itself
+            // The gate opens for any lane that may pass, since pass itself
             // comes too late for a clock gate's enable.
-            dcmp_clock_gate u_held_gate (
-                .clk         (clk),
-                .enable      (segment[1][l] && head_valid[l]),
-                .test_enable (scan_en),
-                .gated_clk   (held_clk)
-            );
-
-            always @(posedge held_clk)
-                if (next_pass[l])
-                    held <= report;
-
             dcmp_clock_gate u_round_gate (
                 .clk         (clk),
                 .enable      ((segment[0][l] && head_valid[l]) || copy_pending[l]),
@@ -531,10 +522,8 @@ module refill_router (
             );
 
             always @(posedge round_clk)
-                if (copy_pending[l])
-                    round_report <= held;
-                else if (current_pass[l])
-                    round_report <= report;
+                if (take[l])
+                    round_report <= {head_err[2*l+1:2*l], head_dist[15*l+14:15*l], head_len[9*l+8:9*l]};
 
             assign rb_len[9*l+8:9*l] = round_report[8:0];
             assign rb_dist[15*l+14:15*l] = round_report[23:9];
