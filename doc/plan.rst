@@ -319,8 +319,7 @@ Top
      - retired words in tile order, four a cycle, the retire pointer
    * - L2 output stage
      - ``l2_skid``
-     - two-entry skid stage at the east edge behind a credit-counted
-       FIFO
+     - output register at the east edge behind a credit-counted FIFO
 
 Refill timing
 ~~~~~~~~~~~~~
@@ -494,10 +493,11 @@ Sizes and margins
      - 8 a copy engine, 2 an owner
      - a crossbar round trip is about 10 cycles
    * - L2 beat FIFO
-     - 4 beats
-     - a beat's credit returns four cycles after the beat is sent (beat
-       register, FIFO entry, skid stage, credit register), so four
-       credits keep one beat a cycle
+     - 3 beats
+     - a beat is written into the FIFO in the cycle it is formed, and its
+       credit returns three cycles after that (FIFO entry, pop into the
+       output register, credit register), so three credits keep one beat
+       a cycle
    * - scan chains
      - 12 a group, 32 at the top (128 in all)
      - under 1,000 flops a chain at up to 12,000 flops a group

@@ -1,10 +1,10 @@
 // L2 output stage at the east edge. Beats from the packer land in a
-// credit-counted FIFO and move into a two-entry skid stage (output register
-// plus skid register) whose flops drive the l2_ ports directly. l2_ready
-// reaches only the load enables of that stage, and every transfer is
-// reported back to the packer a cycle later with the beat's byte count.
+// credit-counted FIFO, and the output register behind it drives the l2_
+// ports. l2_ready reaches only this stage: the output register's load, the
+// FIFO's pop and the transfer report, which goes back to the packer a cycle
+// later with the beat's byte count.
 module l2_skid #(
-    parameter DEPTH = 4
+    parameter DEPTH = 3
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -13,15 +13,14 @@ module l2_skid #(
 
     input  wire         push_valid,
     input  wire [42:0]  push_addr,
-    input  wire [31:0]  push_strb,
     input  wire [255:0] push_data,
     input  wire         push_end,
     input  wire [5:0]   push_bytes,
     output reg          push_credit,
 
-    output wire         sent_valid,
-    output wire         sent_end,
-    output wire [5:0]   sent_bytes,
+    output reg          sent_valid,
+    output reg          sent_end,
+    output reg  [5:0]   sent_bytes,
 
     output wire         l2_valid,
     input  wire         l2_ready,
@@ -30,74 +29,51 @@ module l2_skid #(
     output wire [255:0] l2_data
 );
 
-    localparam BEAT_BITS = 43 + 32 + 256 + 1 + 6;
+    localparam BEAT_BITS = 6 + 1 + 256 + 43;
 
     wire [BEAT_BITS-1:0] head;
-    wire                 beat_valid;
+    wire                 head_valid;
     wire                 head_marker;
-    wire                 fifo_full;
-    wire [2:0]           fifo_count;
-    wire                 marker_valid;
-    wire                 marker_full;
-    wire [2:0]           marker_count;
     wire                 pop_beat;
     wire                 pop_marker;
     wire                 clear_now;
     wire                 out_take;
-    wire                 out_fill;
     wire                 out_clk;
-    wire                 skid_clk;
 
     reg                  hold;
     reg                  out_valid;
-    reg  [BEAT_BITS-1:0] out_beat;
-    reg                  skid_valid;
-    reg  [BEAT_BITS-1:0] skid_beat;
+    reg                  out_end;
+    reg  [5:0]           out_bytes;
+    reg  [31:0]          out_strb;
+    reg  [42:0]          out_addr;
+    reg  [255:0]         out_data;
 
     // beat FIFO
     // A zero byte count marks the end of an aborted tile and carries no
-    // beat. The marker bit has a FIFO of its own so that the pop decision,
-    // which feeds the output clock gate, does not wait on the wide head
-    // select. A marker leaves only once the skid stage is empty, so it is
-    // reported after every beat in front of it.
+    // beat. A marker leaves only once the output register is empty, so it
+    // is reported after every beat in front of it.
     dcmp_fifo #(
         .WIDTH      (BEAT_BITS),
         .DEPTH      (DEPTH),
-        .COUNT_BITS (3)
+        .COUNT_BITS (2)
     ) u_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .clear     (1'b0),
         .push      (push_valid),
-        .push_data ({push_bytes, push_end, push_data, push_strb, push_addr}),
+        .push_data ({push_bytes, push_end, push_data, push_addr}),
         .pop       (pop_beat | pop_marker),
         .head_data (head),
-        .not_empty (beat_valid),
-        .full      (fifo_full),
-        .count     (fifo_count)
+        .not_empty (head_valid),
+        .full      (),
+        .count     ()
     );
 
-    dcmp_fifo #(
-        .WIDTH      (1),
-        .DEPTH      (DEPTH),
-        .COUNT_BITS (3)
-    ) u_marker_fifo (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .clear     (1'b0),
-        .push      (push_valid),
-        .push_data (push_bytes == 6'd0),
-        .pop       (pop_beat | pop_marker),
-        .head_data (head_marker),
-        .not_empty (marker_valid),
-        .full      (marker_full),
-        .count     (marker_count)
-    );
-
-    assign pop_beat = marker_valid & ~head_marker & ~skid_valid & ~clear_now;
-    assign pop_marker = marker_valid & head_marker & ~out_valid & ~skid_valid & ~clear_now;
+    assign head_marker = head[BEAT_BITS-1 -: 6] == 6'd0;
+    assign out_take = l2_ready | ~out_valid;
+    assign pop_beat = head_valid & ~head_marker & out_take & ~clear_now;
+    assign pop_marker = head_valid & head_marker & ~out_valid & ~clear_now;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -119,74 +95,45 @@ module l2_skid #(
 
     assign clear_now = ~reset_in_n | ~rst_n | hold;
 
-    // skid stage
-    assign out_take = l2_ready | ~out_valid;
-    assign out_fill = skid_valid | pop_beat;
-
+    // output register
     always @(posedge clk) begin
-        if (clear_now) begin
+        if (clear_now)
             out_valid <= 1'b0;
-            skid_valid <= 1'b0;
-        end else begin
-            if (out_take)
-                out_valid <= out_fill;
-            skid_valid <= ~out_take & out_fill;
-        end
+        else if (out_take)
+            out_valid <= pop_beat;
     end
 
     dcmp_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (out_take & out_fill),
+        .enable      (pop_beat),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
-    always @(posedge out_clk)
-        out_beat <= skid_valid ? skid_beat : head;
-
-    dcmp_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (pop_beat),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
-
-    always @(posedge skid_clk)
-        skid_beat <= head;
-
-    assign l2_valid = out_valid;
-    assign {l2_data, l2_strb, l2_addr} = out_beat[BEAT_BITS-8:0];
-
-    // transfer reports
-    // l2_ready goes nowhere else, so a transfer is recovered a cycle later:
-    // the stage held one beat less than it had plus what it took in.
-    reg       active_last;
-    reg [1:0] occupancy_last;
-    reg       pop_beat_last;
-    reg       pop_marker_last;
-    reg       end_last;
-    reg [5:0] bytes_last;
-
-    wire [1:0] occupancy;
-    wire [1:0] drained;
-    wire       transferred;
-
-    assign occupancy = {1'b0, out_valid} + {1'b0, skid_valid};
-
-    always @(posedge clk) begin
-        active_last <= ~clear_now;
-        occupancy_last <= occupancy;
-        pop_beat_last <= pop_beat;
-        pop_marker_last <= pop_marker;
-        end_last <= out_beat[BEAT_BITS-7];
-        bytes_last <= out_beat[BEAT_BITS-1 -: 6];
+    // Every beat but a tile's last is full, so the strobes follow from the
+    // byte count.
+    always @(posedge out_clk) begin
+        out_end <= head[BEAT_BITS-7];
+        out_bytes <= head[BEAT_BITS-1 -: 6];
+        out_strb <= head[BEAT_BITS-1] ? 32'hffff_ffff : ((32'd1 << head[BEAT_BITS-2 -: 5]) - 32'd1);
+        out_data <= head[298:43];
+        out_addr <= head[42:0];
     end
 
-    assign drained = occupancy_last + {1'b0, pop_beat_last} - occupancy;
-    assign transferred = active_last & (drained == 2'd1);
+    assign l2_valid = out_valid;
+    assign l2_addr = out_addr;
+    assign l2_strb = out_strb;
+    assign l2_data = out_data;
 
-    assign sent_valid = transferred | (active_last & pop_marker_last);
-    assign sent_end = transferred ? end_last : 1'b1;
-    assign sent_bytes = transferred ? bytes_last : 6'd0;
+    // transfer reports
+    always @(posedge clk) begin
+        if (clear_now) begin
+            sent_valid <= 1'b0;
+        end else begin
+            sent_valid <= (out_valid & l2_ready) | pop_marker;
+        end
+        sent_end <= pop_marker | out_end;
+        sent_bytes <= pop_marker ? 6'd0 : out_bytes;
+    end
 
 endmodule

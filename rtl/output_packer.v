@@ -3,6 +3,8 @@
 // 32-byte beat from owners 0 to 3 or 4 to 7 in turn. Beats go through a
 // credit-counted FIFO to the skid stage at the east edge, and each tile's
 // end comes back from there as pk_done once its last beat has transferred.
+// A formed beat is written straight into that FIFO, with no register of its
+// own in between.
 module output_packer (
     input  wire         clk,
     input  wire         rst_n,
@@ -30,7 +32,7 @@ module output_packer (
     output wire [255:0] l2_data
 );
 
-    localparam BEAT_CREDITS = 4;
+    localparam BEAT_CREDITS = 3;
 
     wire [7:0]   head_valid;
     wire [511:0] head_data;
@@ -49,26 +51,18 @@ module output_packer (
     wire [5:0]   sent_bytes;
     wire         tile_clk;
     wire         address_clk;
-    wire         beat_clk;
 
     reg          accepting;
     reg          active;
     reg          side;
     reg          end_pending;
     reg  [10:0]  beats_left;
-    reg  [2:0]   credits;
+    reg  [1:0]   credits;
     reg  [42:0]  address;
     reg  [31:0]  last_strb;
     reg  [5:0]   last_bytes;
     reg  [12:2]  pointer;
     reg          parity;
-
-    reg          beat_valid;
-    reg  [42:0]  beat_addr_q;
-    reg  [31:0]  beat_strb_q;
-    reg  [255:0] beat_data_q;
-    reg          beat_end_q;
-    reg  [5:0]   beat_bytes_q;
 
     reg          taken_q;
     reg          done_q;
@@ -108,8 +102,8 @@ module output_packer (
 
     // beat formation
     assign heads_ready = side ? (&head_valid[7:4]) : (&head_valid[3:0]);
-    assign form = active & ~end_pending & (credits != 3'd0) & heads_ready;
-    assign send_marker = end_pending & (credits != 3'd0);
+    assign form = active & ~end_pending & (credits != 2'd0) & heads_ready;
+    assign send_marker = end_pending & (credits != 2'd0);
     assign send = form | send_marker;
     assign is_last = (beats_left == 11'd1);
 
@@ -194,30 +188,7 @@ module output_packer (
         if (!rst_n)
             credits <= BEAT_CREDITS;
         else
-            credits <= credits - {2'b00, send} + {2'b00, beat_credit};
-    end
-
-    // beat register
-    always @(posedge clk) begin
-        if (!rst_n)
-            beat_valid <= 1'b0;
-        else
-            beat_valid <= send;
-    end
-
-    dcmp_clock_gate u_beat_gate (
-        .clk         (clk),
-        .enable      (send),
-        .test_enable (scan_en),
-        .gated_clk   (beat_clk)
-    );
-
-    always @(posedge beat_clk) begin
-        beat_addr_q <= address;
-        beat_strb_q <= beat_strb;
-        beat_data_q <= beat_data;
-        beat_end_q <= send_marker | is_last;
-        beat_bytes_q <= send_marker ? 6'd0 : (is_last ? last_bytes : 6'd32);
+            credits <= credits - {1'b0, send} + {1'b0, beat_credit};
     end
 
     l2_skid #(
@@ -227,12 +198,11 @@ module output_packer (
         .rst_n       (rst_n),
         .reset_in_n  (reset_in_n),
         .scan_en     (scan_en),
-        .push_valid  (beat_valid),
-        .push_addr   (beat_addr_q),
-        .push_strb   (beat_strb_q),
-        .push_data   (beat_data_q),
-        .push_end    (beat_end_q),
-        .push_bytes  (beat_bytes_q),
+        .push_valid  (send),
+        .push_addr   (address),
+        .push_data   (beat_data),
+        .push_end    (send_marker | is_last),
+        .push_bytes  (send_marker ? 6'd0 : (is_last ? last_bytes : 6'd32)),
         .push_credit (beat_credit),
         .sent_valid  (sent_valid),
         .sent_end    (sent_end),
