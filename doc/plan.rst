@@ -294,8 +294,8 @@ Top
      - contents
    * - stream parser
      - ``stream_parser``
-     - input register and FIFO at the west edge, packet decode, tile
-       configuration queue, header buffer, word FIFO
+     - input FIFO at the west edge, packet decode, tile configuration
+       queue, header buffer, word FIFO
    * - table builder
      - ``table_builder``
      - code length decode from the buffered header, code set checks,
@@ -492,6 +492,11 @@ Sizes and margins
    * - read credits
      - 8 a copy engine, 2 an owner
      - a crossbar round trip is about 10 cycles
+   * - input FIFO
+     - 3 beats
+     - ``in_ready`` is registered and counts the beat that may arrive in
+       its own cycle, so a beat every cycle leaves one in the FIFO and one
+       on its way, and the third entry keeps ``in_ready`` high
    * - L2 beat FIFO
      - 3 beats
      - a beat is written into the FIFO in the cycle it is formed, and its

@@ -1,4 +1,4 @@
-// Stream parser. Beats pass an input register and a four-beat FIFO, and we
+// Stream parser. Beats land straight in a three-beat input FIFO, and we
 // split each packet by type: tile configurations go to the cfg_ queue, block
 // headers go beat by beat to the table builder, and word runs go into a
 // 16-word FIFO for the router. Words count against the word tile, the oldest
@@ -40,7 +40,7 @@ module stream_parser (
     input  wire         halt
 );
 
-    localparam INPUT_DEPTH = 4;
+    localparam INPUT_DEPTH = 3;
     localparam WORD_DEPTH = 16;
 
     localparam TYPE_CONFIG = 4'd1;
@@ -50,43 +50,28 @@ module stream_parser (
     integer e;
     genvar g;
 
-    // input register
+    // input FIFO
     reg          in_ready_q;
-    reg          beat_valid_q;
-    reg  [255:0] beat_q;
     wire         beat_accept;
-    wire         beat_clk;
+    wire [255:0] head;
+    wire         head_valid;
+    wire [1:0]   input_count;
+    wire         head_pop;
 
     assign in_ready = in_ready_q;
     assign beat_accept = in_valid & in_ready_q;
 
-    dcmp_clock_gate u_beat_gate (
-        .clk         (clk),
-        .enable      (beat_accept),
-        .test_enable (scan_en),
-        .gated_clk   (beat_clk)
-    );
-
-    always @(posedge beat_clk)
-        beat_q <= in_data;
-
-    // input FIFO
-    wire [255:0] head;
-    wire         head_valid;
-    wire [2:0]   input_count;
-    wire         head_pop;
-
     dcmp_fifo #(
         .WIDTH      (256),
         .DEPTH      (INPUT_DEPTH),
-        .COUNT_BITS (3)
+        .COUNT_BITS (2)
     ) u_input_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .clear     (1'b0),
-        .push      (beat_valid_q),
-        .push_data (beat_q),
+        .push      (beat_accept & reset_in_n & rst_n),
+        .push_data (in_data),
         .pop       (head_pop),
         .head_data (head),
         .not_empty (head_valid),
@@ -95,16 +80,15 @@ module stream_parser (
     );
 
     // Ready is decided a cycle ahead without looking at in_valid or at this
-    // cycle's pop, so every beat that may still be on its way is counted as
-    // arriving. The raw reset drops it at the first edge that samples it.
-    wire [3:0] input_committed;
+    // cycle's pop, so a beat that may still arrive is counted as arriving.
+    // The raw reset drops ready, and a beat taken at that same edge, at the
+    // first edge that samples it.
+    wire [2:0] input_committed;
 
-    assign input_committed = {1'b0, input_count} + beat_valid_q + in_ready_q;
+    assign input_committed = {1'b0, input_count} + in_ready_q;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         in_ready_q <= reset_in_n & rst_n & ~halt & (input_committed < INPUT_DEPTH);
-        beat_valid_q <= reset_in_n & rst_n & beat_accept;
-    end
 
     // header fields
     wire [3:0]  head_type = head[3:0];
