@@ -8,3 +8,8 @@ set test_budget 300
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] drivers.sdc]
 source [file join [file dirname [info script]] dcmp_budgets.sdc]
+
+# scan_en is held low in functional mode and has 8 ns in shift, so its paths get the shift period of nine functional
+# cycles for setup, while hold stays at the launch edge.
+set_multicycle_path -setup 9 -from [get_ports scan_en]
+set_multicycle_path -hold 8 -from [get_ports scan_en]

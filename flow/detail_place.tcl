@@ -8,6 +8,8 @@ read_db $::env(RESULTS_DIR)/6_stitch.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Each port gets its own buffer, so that a port path's wire does not load the register behind it.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

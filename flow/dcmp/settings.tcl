@@ -7,7 +7,7 @@ set row_height 0.27
 set core_margin 1.08
 set spine_height 115.0
 set group_channel 10.0
-set edge_regions {u_parser west 60.0 u_packer.u_l2 east 60.0}
+set edge_regions {u_parser west 60.0 u_packer.u_l2 east 100.0}
 set west_pins {in_ st_ clk rst_n scan_}
 set east_pins {l2_}
 set pin_layers {M4 M6}
