@@ -154,3 +154,12 @@ ci:
 	$(MAKE) early-lane_group
 	$(MAKE) synth-dcmp
 	$(MAKE) early-dcmp
+
+# pictures of the placed levels, by OpenROAD's viewer without a display
+$(BUILD)/%/reports/place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
+	@RESULTS_DIR=$(BUILD)/$* PICTURE_WIDTH=1600 ADDITIONAL_LEFS="$($*_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -gui flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail $(BUILD)/$*/picture.log; false; }
+	@echo $@
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/place.png)
