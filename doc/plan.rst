@@ -364,8 +364,26 @@ into the next round with the lanes that have already passed it, so the
 report that completes a round heads the same deal as the requests behind
 it. The mean request rate is about five words a cycle, so the bound is
 missed only behind a burst of more than eight requests, or for a lane
-two or more rounds ahead of the frontier; the router's own assertion
-counts both.
+two or more rounds ahead of the frontier.
+
+The router's own assertion checks the bound as follows. Let A be the
+cycle in which the last report that a request waits for arrives in the
+router's report FIFO. The request must be ranked in cycle A+1 (cycle 3
+of the table above), unless one of these holds at the end of cycle A:
+
+1. A burst: the requests ahead of it that are not yet ranked, together
+   with its own, are more than eight.
+2. Its round is two or more rounds past the round the frontier is in.
+3. Its own lane still holds an earlier report that the frontier has not
+   passed. A lane passes one report a cycle, so a lane that has run two
+   rounds ahead while the frontier catches up drains one round a cycle.
+
+The bound also assumes that the dealer finds its words at the parser's
+head, so a request is not checked when the dealer waited for words, or
+dealt the initial words, in any cycle from A on. For example, if lane 9
+has reported rounds 4 and 5 while the frontier still waits in round 4
+for lane 3, the report of lane 3 ranks lane 9's round 4 request in the
+next cycle, and its round 5 request a cycle later under rule 3.
 
 The requests that the frontier passes in a cycle form one ranked batch.
 In cycle 4 the dealer takes the batch's words from the parser's head

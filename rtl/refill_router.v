@@ -765,113 +765,87 @@ module refill_router (
 `ifndef SYNTHESIS
     // refill bound
     // A request must be ranked in the cycle after the last report that it
-    // waited for arrived, which puts it into the lane's bit buffer within six
-    // cycles. A lane is exempt when its last request had eight or more ahead
-    // of it, when it lay two or more rounds past the frontier, or when the
-    // router also waited for the initial deal or for words from the parser.
-    integer now;
-    integer frontier_arrival;
-    integer frontier_round;
-    integer requests_ranked;
-    integer last_hold;
-    integer report_arrival [0:127];
-    integer ranked_by [0:255];
-    integer round_at [0:255];
-    reg [1:0] arrival_write [0:31];
-    reg [1:0] arrival_read [0:31];
+    // waits for arrived. Each report is stamped on arrival with the cycle,
+    // the requests ranked and the rounds completed by the end of that cycle.
+    // All three only grow, so the stamp of the last awaited arrival is the
+    // element-wise maximum over the reports passed so far.
+    reg [31:0] now;
+    reg [31:0] ranked;
+    reg [31:0] rounds;
+    reg [31:0] held_at;
+    reg [95:0] horizon;
+    reg [95:0] stamp [0:127];
+    reg [31:0] last_pass [0:31];
+    reg [1:0]  arrival_write [0:31];
+    reg [1:0]  arrival_read [0:31];
+    reg        late_request;
 
     integer refill_checked = 0;
     integer refill_late = 0;
     integer refill_burst = 0;
     integer refill_rounds_ahead = 0;
 
-    // A batch waits in the queue only while the dealer lacks words, so the
-    // check is made where the frontier passes the lane.
-    wire waiting;
+    // Cycles in which the dealer waits for words, or deals the initial words,
+    // hold the frontier and do not count.
+    wire waiting = state == STATE_INIT || (state == STATE_RUN && queue_count == 2'd2) ||
+                   (queue_count != 2'd0 && !batch_done);
 
-    assign waiting = state == STATE_INIT || (state == STATE_RUN && queue_count == 2'd2) ||
-                     (queue_count != 2'd0 && !batch_done);
+    function [95:0] later;
+        input [95:0] a;
+        input [95:0] b;
+        later = {(a[95:64] > b[95:64]) ? a[95:64] : b[95:64],
+                 (a[63:32] > b[63:32]) ? a[63:32] : b[63:32],
+                 (a[31:0] > b[31:0]) ? a[31:0] : b[31:0]};
+    endfunction
 
-    integer batch_size;
-    integer lane;
-    integer order;
-    integer waited_for;
-    integer last_rank;
-    reg     late_request = 1'b0;
+    reg [95:0] awaited;
+    reg [31:0] batch_size;
+    reg        due;
+    reg        burst;
+    reg        ahead;
+    integer    order;
+    integer    lane;
 
-    // The check runs at the clock edge on the values before it, since a
-    // combinational block would not see the arrival arrays change.
     always @(posedge clk) begin
+        batch_size = 0;
+        for (order = 0; order < 8; order = order + 1)
+            batch_size = batch_size + (running && batch_level[order]);
+
+        // the current round's lanes come before the next round's
+        awaited = horizon;
         late_request <= 1'b0;
-        if (!rst_n) begin
-            now <= 0;
-            frontier_arrival <= 0;
-            frontier_round <= 0;
-            requests_ranked <= 0;
-            last_hold <= 0;
-            for (lane = 0; lane < 32; lane = lane + 1) begin
-                arrival_write[lane] <= 2'd0;
-                arrival_read[lane] <= 2'd0;
+        for (order = 0; order < 64; order = order + 1) begin
+            lane = order % 32;
+            if (pass[lane] && segment[order / 32][lane]) begin
+                awaited = later(awaited, stamp[4*lane+arrival_read[lane]]);
+                due = lane_refill[2*lane+:2] != 2'd0 && now - awaited[95:64] > 1;
+                burst = ranked + request_reach[4*lane+:4] - awaited[63:32] > 8 || held_at >= awaited[95:64];
+                ahead = rounds + order / 32 - awaited[31:0] > 1 || last_pass[lane] > awaited[95:64];
+                refill_checked = refill_checked + (lane_refill[2*lane+:2] != 2'd0);
+                refill_burst = refill_burst + (due && burst);
+                refill_rounds_ahead = refill_rounds_ahead + (due && !burst && ahead);
+                refill_late = refill_late + (due && !burst && !ahead);
+                late_request <= late_request || (due && !burst && !ahead);
+                last_pass[lane] <= now;
             end
-        end else begin
-            batch_size = 0;
-            for (lane = 0; lane < 8; lane = lane + 1)
-                batch_size = batch_size + (running && batch_level[lane] ? 1 : 0);
+        end
 
-            // the current round's lanes come before the next round's
-            waited_for = frontier_arrival;
-            for (order = 0; order < 64; order = order + 1) begin
-                lane = order % 32;
-                if (pass[lane] && segment[order / 32][lane]) begin
-                    if (report_arrival[4*lane+arrival_read[lane]] > waited_for)
-                        waited_for = report_arrival[4*lane+arrival_read[lane]];
-                    if (lane_refill[2*lane+:2] != 2'd0) begin
-                        last_rank = requests_ranked + request_reach[4*lane+:4];
-                        refill_checked = refill_checked + 1;
-                        if (now - waited_for > 1) begin
-                            if (last_hold >= waited_for || now - waited_for >= 256 ||
-                                last_rank - ranked_by[waited_for % 256] > 8) begin
-                                refill_burst = refill_burst + 1;
-                            end else if (frontier_round + order / 32 - round_at[waited_for % 256] > 1) begin
-                                refill_rounds_ahead = refill_rounds_ahead + 1;
-                            end else begin
-                                refill_late = refill_late + 1;
-                                late_request <= 1'b1;
-                                $display("refill_router: lane %0d ranked %0d cycles after its last report (cycle %0d)",
-                                         lane, now - waited_for, now);
-                            end
-                        end
-                    end
-                end
-            end
+        horizon <= (!rst_n || tc_flush) ? 96'd0 : awaited;
+        now <= rst_n ? now + 1 : 32'd0;
+        ranked <= rst_n ? ranked + batch_size : 32'd0;
+        rounds <= rst_n ? rounds + round_done : 32'd0;
+        held_at <= (waiting || !rst_n) ? now : held_at;
 
-            now <= now + 1;
-            if (waiting)
-                last_hold <= now;
-            if (|pass)
-                frontier_arrival <= waited_for;
-            frontier_round <= frontier_round + (round_done ? 1 : 0);
-            round_at[now % 256] <= frontier_round + (round_done ? 1 : 0);
-            requests_ranked <= requests_ranked + batch_size;
-            ranked_by[now % 256] <= requests_ranked + batch_size;
-            for (lane = 0; lane < 32; lane = lane + 1) begin
-                if (tc_flush) begin
-                    arrival_write[lane] <= 2'd0;
-                    arrival_read[lane] <= 2'd0;
-                end else begin
-                    if (report_valid[lane]) begin
-                        report_arrival[4*lane+arrival_write[lane]] <= now;
-                        arrival_write[lane] <= arrival_write[lane] + 2'd1;
-                    end
-                    if (pass[lane])
-                        arrival_read[lane] <= arrival_read[lane] + 2'd1;
-                end
-            end
+        for (lane = 0; lane < 32; lane = lane + 1) begin
+            if (report_valid[lane])
+                stamp[4*lane+arrival_write[lane]] <= {now, ranked + batch_size, rounds + round_done};
+            arrival_write[lane] <= (!rst_n || tc_flush) ? 2'd0 : arrival_write[lane] + report_valid[lane];
+            arrival_read[lane] <= (!rst_n || tc_flush) ? 2'd0 : arrival_read[lane] + pass[lane];
         end
     end
 
-    refill_bound: assert property (@(posedge clk) !late_request)
-        else $error("refill_router: refill bound missed");
+    refill_bound: assert property (@(posedge clk) disable iff (!rst_n) !late_request)
+        else $error("refill_router: refill bound missed at cycle %0d", now - 1);
 `endif
 
 endmodule
