@@ -33,6 +33,7 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
 report_design_area
 report_cell_counts $reports/place_cells.rpt
+report_key_paths $reports/place_paths.rpt $key_paths
 
 write_db $::env(RESULTS_DIR)/7_place.odb
 write_def $::env(RESULTS_DIR)/7_place.def

@@ -34,3 +34,19 @@ proc report_cell_counts {file} {
   close $report
   puts [format "%s: %d cells, SLVT %.1f%%, utilization %.1f%%" [file tail $file] $total [expr {100.0 * [dict get $flavours SLVT] / $total}] $utilization]
 }
+
+# The worst path for each named start and end, where a pattern may name ports, pins or instances.
+proc report_key_paths {file paths} {
+  set report [open $file w]
+  foreach {name from to} $paths {
+    set starts [concat [get_ports -quiet $from] [get_pins -quiet $from] [get_cells -quiet $from]]
+    set ends [concat [get_ports -quiet $to] [get_pins -quiet $to] [get_cells -quiet $to]]
+    if {![llength $starts] || ![llength $ends]} { error "key path '$name' finds no start or no end" }
+    set slack none
+    with_output_to_variable text { report_checks -from $starts -to $ends -path_delay max -format full -digits 1 }
+    regexp {(-?[0-9.]+)\s+slack} $text -> slack
+    puts $report "== $name: slack $slack ps\n$text"
+    puts [format "%-34s %8s ps" $name $slack]
+  }
+  close $report
+}

@@ -24,6 +24,14 @@ set mesh_pitch 12.5
 # placement
 set place_density 0.72
 
+# paths of the placed timing report: name, start and end patterns
+set key_paths {
+  {refill, router to the groups}   u_router*        u_group*/rf_*
+  {reports, groups to the router}  u_group*/rr_*    u_router*
+  {l2_ready into the skid stage}   l2_ready         u_packer.u_l2*
+  {skid stage to the L2 outputs}   u_packer.u_l2*   l2_*
+}
+
 # scan
 set scan_pin_edge west
 set scan_chains 32

@@ -20,6 +20,15 @@ set strap_pitch 5.4
 # placement
 set place_density 0.72
 
+# paths of the placed timing report: name, start and end patterns
+set key_paths {
+  {lane loop, cycle 1}             g_lane*pointer*  *u_macro/addr_in*
+  {lane loop, cycle 2}             *u_macro/rd_out* g_lane*pointer*
+  {refill, port to port register}  rf_*             rf_*_q*
+  {refill, into the bit buffer}    rf_*_q*          g_lane*slot_word*
+  {round reports out}              g_lane*          rr_*
+}
+
 # scan
 set scan_pin_edge north
 set scan_chains 12
