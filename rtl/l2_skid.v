@@ -44,9 +44,9 @@ module l2_skid #(
     reg                  out_valid;
     reg                  out_end;
     reg  [5:0]           out_bytes;
-    reg  [31:0]          out_strb;
-    reg  [42:0]          out_addr;
-    reg  [255:0]         out_data;
+    reg  [31:0]          out_strb_n;
+    reg  [42:0]          out_addr_n;
+    reg  [255:0]         out_data_n;
 
     // beat FIFO
     // A zero byte count marks the end of an aborted tile and carries no
@@ -111,19 +111,21 @@ module l2_skid #(
     );
 
     // Every beat but a tile's last is full, so the strobes follow from the
-    // byte count.
+    // byte count. The port flops hold the beat inverted, since the kit's
+    // flops have only a QN output and no inverter may sit between them and
+    // the pins.
     always @(posedge out_clk) begin
         out_end <= head[BEAT_BITS-7];
         out_bytes <= head[BEAT_BITS-1 -: 6];
-        out_strb <= head[BEAT_BITS-1] ? 32'hffff_ffff : ((32'd1 << head[BEAT_BITS-2 -: 5]) - 32'd1);
-        out_data <= head[298:43];
-        out_addr <= head[42:0];
+        out_strb_n <= head[BEAT_BITS-1] ? 32'd0 : ~((32'd1 << head[BEAT_BITS-2 -: 5]) - 32'd1);
+        out_data_n <= ~head[298:43];
+        out_addr_n <= ~head[42:0];
     end
 
     assign l2_valid = out_valid;
-    assign l2_addr = out_addr;
-    assign l2_strb = out_strb;
-    assign l2_data = out_data;
+    assign l2_addr = ~out_addr_n;
+    assign l2_strb = ~out_strb_n;
+    assign l2_data = ~out_data_n;
 
     // transfer reports
     always @(posedge clk) begin

@@ -27,8 +27,8 @@ module prefix_sum (
     // round offsets to the lane groups
     output reg  [7:0]   ro_valid,
     output reg  [7:0]   ro_first,
-    output reg  [31:0]  ro_mask,
-    output reg  [127:0] ro_base
+    output wire [31:0]  ro_mask,
+    output wire [127:0] ro_base
 );
 
     genvar l;
@@ -224,10 +224,18 @@ module prefix_sum (
         .gated_clk   (send_clk)
     );
 
+    // Mask and bases are held inverted, since the kit's flops have only a
+    // QN output and these drive the groups' pins directly.
+    reg [31:0]  ro_mask_n;
+    reg [127:0] ro_base_n;
+
     always @(posedge send_clk) begin
         ro_first <= {8{first_q}};
-        ro_mask <= mask_q;
-        ro_base <= base_q;
+        ro_mask_n <= ~mask_q;
+        ro_base_n <= ~base_q;
     end
+
+    assign ro_mask = ~ro_mask_n;
+    assign ro_base = ~ro_base_n;
 
 endmodule

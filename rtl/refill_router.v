@@ -26,7 +26,7 @@ module refill_router (
 
     // deal to the lane groups
     output reg  [255:0] rf_word,
-    output reg  [255:0] rf_sel,
+    output wire [255:0] rf_sel,
 
     // completed rounds to the prefix-sum unit
     output reg          rb_valid,
@@ -510,10 +510,12 @@ module refill_router (
     generate
         for (l = 0; l < 32; l = l + 1) begin : g_bundle
             wire       round_clk;
-            reg [25:0] round_report;
+            reg [25:0] round_report_n;
 
             // The gate opens for any lane that may pass, since pass itself
-            // comes too late for a clock gate's enable.
+            // comes too late for a clock gate's enable. The report is held
+            // inverted because the kit's flops have only a QN output, which
+            // saves an inverter on each bit here and one at the FIFO head.
             dcmp_clock_gate u_round_gate (
                 .clk         (clk),
                 .enable      ((segment[0][l] && head_valid[l]) || copy_pending[l]),
@@ -523,11 +525,11 @@ module refill_router (
 
             always @(posedge round_clk)
                 if (take[l])
-                    round_report <= {head_err[2*l+1:2*l], head_dist[15*l+14:15*l], head_len[9*l+8:9*l]};
+                    round_report_n <= ~{head_err[2*l+1:2*l], head_dist[15*l+14:15*l], head_len[9*l+8:9*l]};
 
-            assign rb_len[9*l+8:9*l] = round_report[8:0];
-            assign rb_dist[15*l+14:15*l] = round_report[23:9];
-            assign rb_err[2*l+1:2*l] = round_report[25:24];
+            assign rb_len[9*l+8:9*l] = ~round_report_n[8:0];
+            assign rb_dist[15*l+14:15*l] = ~round_report_n[23:9];
+            assign rb_err[2*l+1:2*l] = ~round_report_n[25:24];
         end
     endgenerate
 
@@ -743,12 +745,17 @@ module refill_router (
     end
 
     // deal registers
+    // The selects are held inverted, like the round bundle.
+    reg [255:0] rf_sel_n;
+
     always @(posedge clk) begin
         if (!rst_n)
-            rf_sel <= 256'd0;
+            rf_sel_n <= {256{1'b1}};
         else
-            rf_sel <= select_code;
+            rf_sel_n <= ~select_code;
     end
+
+    assign rf_sel = ~rf_sel_n;
 
     wire word_clk;
 
