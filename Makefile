@@ -141,19 +141,21 @@ cases:
 .PHONY: early early-lane_group early-dcmp
 early: early-lane_group early-dcmp
 early-lane_group: $(BUILD)/lane_group/7_place.odb
-	signoff run signoff/lane_group.toml --early $(BUILD)/lane_group/7_place.def --out $(BUILD)/signoff/lane_group.early
-early-dcmp: $(if $(wildcard $(BUILD)/dcmp/7_place.def),$(BUILD)/dcmp/7_place.odb,$(BUILD)/dcmp/1_synth.v)
-	signoff run signoff/dcmp.toml --early $(if $(filter %.odb,$<),$(BUILD)/dcmp/7_place.def,$<) --out $(BUILD)/signoff/dcmp.early
+	signoff run -j $(NUM_CORES) signoff/lane_group.toml --early $(BUILD)/lane_group/7_place.def --out $(BUILD)/signoff/lane_group.early
+early-dcmp: $(if $(wildcard $(BUILD)/dcmp/7_place.def),$(BUILD)/dcmp/7_place.odb,$(BUILD)/dcmp/1_synth.v) views-lane_group
+	signoff run -j $(NUM_CORES) signoff/dcmp.toml --early $(if $(filter %.odb,$<),$(BUILD)/dcmp/7_place.def,$<) --out $(BUILD)/signoff/dcmp.early
 
-# what CI runs on every landing
+# what CI runs on every landing: every part runs, and the target fails if any part did
 .PHONY: ci
 ci:
-	signoff run signoff/dcmp.toml --only lock,design,bench --out $(BUILD)/signoff/dcmp.ci
-	$(MAKE) place-lane_group
-	$(MAKE) eqcheck-lane_group
-	$(MAKE) early-lane_group
-	$(MAKE) synth-dcmp
-	$(MAKE) early-dcmp
+	@failed=""; \
+	signoff run -j $(NUM_CORES) signoff/dcmp.toml --only lock,design,bench --out $(BUILD)/signoff/dcmp.ci || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory place-lane_group || failed="$$failed lane_group"; \
+	$(MAKE) --no-print-directory eqcheck-lane_group || failed="$$failed eqcheck"; \
+	$(MAKE) --no-print-directory early-lane_group || failed="$$failed early-lane_group"; \
+	$(MAKE) --no-print-directory synth-dcmp || failed="$$failed synth-dcmp"; \
+	$(MAKE) --no-print-directory early-dcmp || failed="$$failed early-dcmp"; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi
 
 # pictures of the placed levels, by OpenROAD's viewer without a display
 $(BUILD)/%/reports/place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
