@@ -1,6 +1,7 @@
 """Runs the top testbench of design.json in the simulator, once for each of its plusargs entries."""
 import glob
 import json
+import os
 import subprocess
 import sys
 
@@ -16,7 +17,7 @@ period = design["clocks"][0]["period_ns"]
 
 passed = failed = 0
 for plusargs in bench["plusargs"]:
-    command = ["poppy", "sim", *options, *files, "--top", bench["top"], "--seed", "1", *plusargs.split(), "+period_ns=%s" % period]
+    command = ["poppy", "sim", "--threads", os.environ.get("NUM_CORES", "8"), *options, *files, "--top", bench["top"], "--seed", "1", *plusargs.split(), "+period_ns=%s" % period]
     run = subprocess.run(command, capture_output=True, text=True)
     lines = run.stdout.strip().splitlines()
     ok = run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS"
