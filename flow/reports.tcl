@@ -17,7 +17,7 @@ proc report_cell_counts {file} {
     }
     set cell_area [expr {$cell_area + $area}]
     if {[string match TAPCELL* $master]} continue
-    set name [$inst getName]
+    set name [string map {\\ ""} [$inst getName]]
     dict incr units [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} { dict incr flavours ${flavour}VT }
     incr total
