@@ -19,6 +19,9 @@ set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
 set sites [expr {round($core_aspect * $rows * $row_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+
+# The CRC revision keeps the base revision's outline, so a frozen core in the settings wins over the derived one.
+if {[llength $frozen_core]} { lassign $frozen_core core_width core_height }
 puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.3f x %.3f um" $macro_area $cell_area $core_width $core_height]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -51,14 +54,36 @@ foreach pair $pairs x [list $core_margin $middle_pair $east_pair] {
 }
 foreach name $macros { [$block findInst $name] setPlacementStatus FIRM }
 
-# pins: every port on the north edge, grouped by prefix in data-flow order
-set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
-set edge_length [expr {$die_width - 2 * $pin_corner_gap}]
-set start $pin_corner_gap
-foreach prefix $pin_order {
-  set group [lsearch -all -inline -glob $ports $prefix*]
-  set end [expr {$start + $edge_length * [llength $group] / [llength $ports]}]
-  set_io_pin_constraint -pin_names $group -region top:[format %.3f $start]-[format %.3f $end]
-  set start $end
+# pins: every port on the north edge, grouped by prefix in data-flow order, unless the settings keep a frozen placement
+if {[file exists $frozen_pins]} {
+  set tech [ord::get_db_tech]
+  set file [open $frozen_pins]
+  foreach {name layer x0 y0 x1 y1} [read $file] {
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+  }
+  close $file
+} else {
+  set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
+  set edge_length [expr {$die_width - 2 * $pin_corner_gap}]
+  set start $pin_corner_gap
+  foreach prefix $pin_order {
+    set group [lsearch -all -inline -glob $ports $prefix*]
+    set end [expr {$start + $edge_length * [llength $group] / [llength $ports]}]
+    set_io_pin_constraint -pin_names $group -region top:[format %.3f $start]-[format %.3f $end]
+    set start $end
+  }
+  place_pins -hor_layers M4 -ver_layers $pin_layers -corner_avoidance $pin_corner_gap
 }
-place_pins -hor_layers M4 -ver_layers $pin_layers -corner_avoidance $pin_corner_gap
+
+# The pins as placed, one a line with layer and box in database units; a copy at the settings' path freezes them.
+set record [open $::env(RESULTS_DIR)/pins.txt w]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $record [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+close $record
