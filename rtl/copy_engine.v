@@ -1,8 +1,10 @@
 // The copy engine turns the group's symbols, round by round, into history writes. A front
-// stage takes each round's lanes in order and queues one item a cycle, either a run of
-// literals or one copy. The issuer reads every copy's source words through the crossbar
-// into eight reserved reply slots, and the assembler shifts replies, or for a short-period
-// copy its 64-byte repeat buffer, into destination words that leave one a cycle on hw_out.
+// stage queues one item a cycle in symbol order, either a run of literals or one copy, and
+// the issuer reads each copy's source words through the crossbar in that same order into
+// reply slots that it reserves first. Up to sixteen items are in flight, and each cycle the
+// picker takes the oldest one whose next step is ready, so a copy that waits on a parked
+// read no longer holds up the copies behind it. The word stage then shifts the reply slots,
+// the literal bytes or the 64-byte repeat buffer into one destination word for hw_out.
 module copy_engine #(
     parameter SYMQ_DEPTH = 8
 ) (
@@ -48,6 +50,7 @@ module copy_engine #(
 
     localparam ROUND_DEPTH = SYMQ_DEPTH + 2;
     localparam ROUND_COUNT_BITS = $clog2(ROUND_DEPTH + 1);
+    localparam ITEMS = 16;
 
     integer i;
     integer k;
@@ -222,55 +225,89 @@ module copy_engine #(
         end
     end
 
-    // Item queue. The front writes at item_write, the issuer loads at item_issue and the
-    // assembler at item_read; an entry is free again once the assembler has loaded it.
-    // Items keep their size less one, and a copy its repeat flag.
-    reg  [50:0] item [0:7];
-    reg  [3:0]  item_write;
-    reg  [3:0]  item_issue;
-    reg  [3:0]  item_read;
-    wire [50:0] item_new;
-    wire [34:0] item_payload;
-    wire        issue_advance;
-    wire        assemble_load;
+    // item shape, worked out once at the front
+    wire [8:0] push_len_less;
+    wire [5:0] pair_distance;
+    wire [8:0] push_span;
+    wire [2:0] push_shift;
+    wire       push_prime;
+    wire       push_small;
+    wire [34:0] push_payload;
 
-    assign item_full = (item_write[3] != item_read[3]) & (item_write[2:0] == item_read[2:0]);
-    assign item_payload = first_pair ? {10'd0, pair_repeat, pair_len_less, pair_dist} : {literal_count - 3'd1, literal_bytes};
-    assign item_new = {first_pair, item_position[14:0], item_payload};
+    assign push_len_less = first_pair ? pair_len_less : {6'd0, literal_count - 3'd1};
+    assign pair_distance = pair_dist[5:0] + 6'd1;
+    assign push_span = {6'd0, item_position[2:0]} + push_len_less;
+    assign push_shift = first_pair ? pair_distance[2:0] : item_position[2:0];
+    assign push_prime = first_pair & ~pair_repeat & (item_position[2:0] < pair_distance[2:0]);
+    assign push_small = first_pair & pair_repeat & (pair_dist < 15'd7);
+    assign push_payload = first_pair ? {11'd0, pair_len_less, pair_dist} : {3'd0, literal_bytes};
+
+    // Item ring. The front writes at item_write and the issuer walks it at item_issue; an
+    // entry is freed at item_read once it is done, so entries finish out of order but
+    // leave in order.
+    reg  [4:0]  item_write;
+    reg  [4:0]  item_issue;
+    reg  [4:0]  item_read;
+    reg         item_copy [0:ITEMS-1];
+    reg         item_repeat [0:ITEMS-1];
+    reg  [14:0] item_place [0:ITEMS-1];
+    reg  [34:0] item_payload [0:ITEMS-1];
+    reg  [2:0]  item_end [0:ITEMS-1];
+    reg  [2:0]  item_shift [0:ITEMS-1];
+    reg  [2:0]  item_back [0:ITEMS-1];
+    reg         item_prime [0:ITEMS-1];
+    reg         item_small [0:ITEMS-1];
+    wire [3:0]  write_index;
+    wire [3:0]  read_index;
+    wire        head_free;
+    reg  [3:0]  repeat_next;
+
+    assign write_index = item_write[3:0];
+    assign read_index = item_read[3:0];
+    assign item_full = (item_write[4] != item_read[4]) & (write_index == read_index);
 
     generate
-        for (g = 0; g < 8; g = g + 1) begin : g_item
+        for (g = 0; g < ITEMS; g = g + 1) begin : g_item
             wire item_clk;
 
             dcmp_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push_item && item_write[2:0] == g),
+                .enable      (push_item && write_index == g),
                 .test_enable (scan_en),
                 .gated_clk   (item_clk)
             );
 
-            always @(posedge item_clk)
-                item[g] <= item_new;
+            always @(posedge item_clk) begin
+                item_copy[g] <= first_pair;
+                item_repeat[g] <= first_pair & pair_repeat;
+                item_place[g] <= item_position[14:0];
+                item_payload[g] <= push_payload;
+                item_end[g] <= push_span[2:0];
+                item_shift[g] <= push_shift;
+                item_back[g] <= pair_distance[5:3];
+                item_prime[g] <= push_prime;
+                item_small[g] <= push_small;
+            end
         end
     endgenerate
 
     always @(posedge clk) begin
         if (!rst_n || abort) begin
-            item_write <= 4'd0;
-            item_issue <= 4'd0;
-            item_read <= 4'd0;
+            item_write <= 5'd0;
+            item_read <= 5'd0;
+            repeat_next <= 4'd0;
         end else begin
             if (push_item)
-                item_write <= item_write + 4'd1;
-            if (issue_advance)
-                item_issue <= item_issue + 4'd1;
-            if (assemble_load)
-                item_read <= item_read + 4'd1;
+                item_write <= item_write + 5'd1;
+            if (head_free)
+                item_read <= item_read + 5'd1;
+            if (push_item & first_pair & pair_repeat)
+                repeat_next <= repeat_next + 4'd1;
         end
     end
 
     // issuer: source range of the copy at item_issue
-    wire [50:0] issue_entry;
+    wire [3:0]  issue_index;
     wire        issue_copy;
     wire [14:0] issue_position;
     wire [8:0]  issue_len_less;
@@ -278,17 +315,20 @@ module copy_engine #(
     wire        issue_repeat;
     wire [14:0] issue_source;
     wire [14:0] issue_source_last;
+    wire        issue_advance;
 
-    assign issue_entry = item[item_issue[2:0]];
-    assign issue_copy = issue_entry[50];
-    assign issue_position = issue_entry[49:35];
-    assign issue_repeat = issue_entry[24];
-    assign issue_len_less = issue_entry[23:15];
-    assign issue_dist = issue_entry[14:0];
+    assign issue_index = item_issue[3:0];
+    assign issue_copy = item_copy[issue_index];
+    assign issue_position = item_place[issue_index];
+    assign issue_repeat = item_repeat[issue_index];
+    assign issue_len_less = item_payload[issue_index][23:15];
+    assign issue_dist = item_payload[issue_index][14:0];
     assign issue_source = issue_position + ~issue_dist;
     assign issue_source_last = issue_repeat ? issue_position - 15'd1 : issue_position + ~issue_dist + {6'd0, issue_len_less};
 
     reg        issue_busy;
+    reg [3:0]  issue_entry;
+    reg [5:0]  issue_count;
     reg [11:0] read_word;
     reg [11:0] read_last_word;
     reg [2:0]  read_first_byte;
@@ -296,9 +336,8 @@ module copy_engine #(
     reg        read_at_first;
     reg [1:0]  request_credit;
     reg [1:0]  owner_count [0:7];
-    reg [3:0]  slot_alloc;
-    reg [3:0]  slot_head;
-    wire       slot_free;
+    reg [2:0]  slot_alloc;
+    reg [7:0]  slot_busy;
     wire       read_go;
     wire       read_last;
     wire [2:0] read_low;
@@ -306,8 +345,8 @@ module copy_engine #(
     reg  [7:0] read_mask;
     wire       issue_done;
 
-    assign slot_free = ~(slot_alloc[3] != slot_head[3] && slot_alloc[2:0] == slot_head[2:0]);
-    assign read_go = issue_busy & slot_free & (request_credit != 2'd0) & (owner_count[read_word[2:0]] != 2'd2) & ~abort;
+    assign read_go = issue_busy & ~slot_busy[slot_alloc] & (request_credit != 2'd0)
+                   & (owner_count[read_word[2:0]] != 2'd2) & ~abort;
     assign read_last = (read_word == read_last_word);
     assign read_low = read_at_first ? read_first_byte : 3'd0;
     assign read_high = read_last ? read_last_byte : 3'd7;
@@ -322,17 +361,27 @@ module copy_engine #(
 
     always @(posedge clk) begin
         if (!rst_n || abort) begin
+            item_issue <= 5'd0;
             issue_busy <= 1'b0;
         end else if (issue_advance) begin
+            item_issue <= item_issue + 5'd1;
             issue_busy <= issue_copy;
+        end else if (read_go & read_last) begin
+            issue_busy <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue_advance) begin
+            issue_entry <= issue_index;
+            issue_count <= 6'd0;
             read_word <= issue_source[14:3];
             read_last_word <= issue_source_last[14:3];
             read_first_byte <= issue_source[2:0];
             read_last_byte <= issue_source_last[2:0];
             read_at_first <= 1'b1;
         end else if (read_go) begin
-            if (read_last)
-                issue_busy <= 1'b0;
+            issue_count <= issue_count + 6'd1;
             read_word <= read_word + 12'd1;
             read_at_first <= 1'b0;
         end
@@ -351,7 +400,7 @@ module copy_engine #(
     always @(posedge request_clk) begin
         hr_req_out_word <= read_word;
         hr_req_out_mask <= read_mask;
-        hr_req_out_tag <= slot_alloc[2:0];
+        hr_req_out_tag <= slot_alloc;
         hr_req_out_parity <= tile_parity;
     end
 
@@ -365,24 +414,20 @@ module copy_engine #(
         end
     end
 
-    // reply slots, reserved in issue order and consumed in the same order
+    // Reply slots are reserved in a ring, one read each, so a copy's source words sit in
+    // consecutive slots from its base. They are released out of order as their copies use
+    // them, and the issuer waits while the next slot of the ring is still held.
     reg  [63:0] slot_data [0:7];
     reg  [7:0]  slot_ready;
     reg  [2:0]  slot_owner [0:7];
     reg  [7:0]  slot_mask [0:7];
     reg  [7:0]  slot_last;
+    reg  [7:0]  slot_release;
     wire        reply_hit;
     wire        reply_store;
-    wire        slot_pop;
-    wire [2:0]  head_slot;
-    wire        head_ready;
-    wire [63:0] head_data;
 
     assign reply_hit = hr_rep_in_valid & tile_active & (hr_rep_in_parity == tile_parity);
     assign reply_store = reply_hit & ~hr_rep_in_void;
-    assign head_slot = slot_head[2:0];
-    assign head_ready = slot_ready[head_slot];
-    assign head_data = slot_data[head_slot];
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_reply
@@ -402,18 +447,20 @@ module copy_engine #(
 
     always @(posedge clk) begin
         if (!rst_n || abort) begin
-            slot_alloc <= 4'd0;
-            slot_head <= 4'd0;
+            slot_alloc <= 3'd0;
+            slot_busy <= 8'd0;
             slot_ready <= 8'd0;
         end else begin
             if (read_go)
-                slot_alloc <= slot_alloc + 4'd1;
-            if (slot_pop)
-                slot_head <= slot_head + 4'd1;
+                slot_alloc <= slot_alloc + 3'd1;
             for (i = 0; i < 8; i = i + 1) begin
+                if (read_go && slot_alloc == i)
+                    slot_busy[i] <= 1'b1;
+                else if (slot_release[i])
+                    slot_busy[i] <= 1'b0;
                 if (reply_store && hr_rep_in_tag == i)
                     slot_ready[i] <= 1'b1;
-                else if (slot_pop && head_slot == i)
+                else if (slot_release[i])
                     slot_ready[i] <= 1'b0;
             end
         end
@@ -421,9 +468,9 @@ module copy_engine #(
 
     always @(posedge clk) begin
         if (read_go) begin
-            slot_owner[slot_alloc[2:0]] <= read_word[2:0];
-            slot_mask[slot_alloc[2:0]] <= read_mask;
-            slot_last[slot_alloc[2:0]] <= read_last;
+            slot_owner[slot_alloc] <= read_word[2:0];
+            slot_mask[slot_alloc] <= read_mask;
+            slot_last[slot_alloc] <= read_last;
         end
     end
 
@@ -438,110 +485,289 @@ module copy_engine #(
         end
     end
 
-    // assembler: item at item_read
-    wire [50:0] load_entry;
-    wire        load_copy;
-    wire [14:0] load_position;
-    wire [8:0]  load_len_less;
-    wire [14:0] load_dist;
-    wire [2:0]  load_count_less;
-    wire [15:0] load_distance;
-    wire        load_repeat;
-    wire [14:0] load_end;
+    // item progress: next destination word, words left after it, and for a streamed copy
+    // the source word that the next destination word takes its high bytes from
+    reg  [ITEMS-1:0] item_live;
+    reg  [ITEMS-1:0] item_done;
+    reg  [ITEMS-1:0] item_started;
+    reg  [ITEMS-1:0] item_first;
+    reg  [11:0]      item_word [0:ITEMS-1];
+    reg  [5:0]       item_left [0:ITEMS-1];
+    reg  [5:0]       item_source [0:ITEMS-1];
+    reg  [2:0]       item_base [0:ITEMS-1];
+    reg  [3:0]       item_turn [0:ITEMS-1];
 
-    assign load_entry = item[item_read[2:0]];
-    assign load_copy = load_entry[50];
-    assign load_position = load_entry[49:35];
-    assign load_count_less = load_entry[34:32];
-    assign load_len_less = load_entry[23:15];
-    assign load_dist = load_entry[14:0];
-    assign load_distance = {1'b0, load_dist} + 16'd1;
-    assign load_repeat = load_copy & load_entry[24];
-    assign load_end = load_position + (load_copy ? {6'd0, load_len_less} : {12'd0, load_count_less});
+    // The repeat buffer serves one repeat copy at a time, in symbol order: the copy whose
+    // turn has come first loads its source words, then forms its words from the buffer.
+    reg  [3:0]  repeat_turn;
+    reg  [3:0]  repeat_fill;
+    reg         repeat_filled;
 
-    reg        asm_busy;
-    reg        asm_copy;
-    reg        asm_repeat;
-    reg        asm_small;
-    reg        asm_loading;
-    reg        asm_prime;
-    reg        asm_first;
-    reg [11:0] asm_word;
-    reg [11:0] asm_end_word;
-    reg [2:0]  asm_start;
-    reg [2:0]  asm_end;
-    reg [2:0]  asm_shift;
-    reg [2:0]  asm_back;
-    reg [31:0] asm_bytes;
-    wire       asm_stream;
-    wire       last_word;
-    wire       needs_hi;
-    wire       fill_step;
-    wire       word_valid;
-    wire       word_accept;
-    wire       word_done;
+    // write window
+    wire [12:0] pointer;
+    wire [13:0] write_limit;
 
-    assign asm_stream = asm_copy & ~asm_repeat;
-    assign last_word = (asm_word == asm_end_word);
-    assign needs_hi = ~last_word | (asm_end >= asm_shift);
-    assign fill_step = asm_busy & ((asm_stream & asm_prime) | (asm_repeat & asm_loading)) & head_ready;
-    assign word_valid = asm_busy
-                      & (~asm_copy
-                         | (asm_repeat & ~asm_loading)
-                         | (asm_stream & ~asm_prime & (head_ready | ~needs_hi)));
-    assign word_done = word_accept & last_word;
-    assign slot_pop = fill_step | (word_accept & asm_stream & needs_hi);
-    assign assemble_load = (~asm_busy | word_done) & (item_read != item_issue) & ~abort;
+    assign pointer = (ht_parity == tile_parity) ? ht_ptr : 13'd0;
+    assign write_limit = {1'b0, pointer} + 14'd64;
 
-    wire load_clk;
+    // readiness of each entry's next step
+    wire [ITEMS-1:0] ready;
+    wire [ITEMS-1:0] fill_step;
+    wire [ITEMS-1:0] item_last;
+    wire [ITEMS-1:0] fill_last;
+    wire [2:0]       high_slot [0:ITEMS-1];
+    wire [2:0]       low_slot [0:ITEMS-1];
+    wire [2:0]       fill_slot [0:ITEMS-1];
+    wire [7:0]       release_mask [0:ITEMS-1];
 
-    dcmp_clock_gate u_load_gate (
-        .clk         (clk),
-        .enable      (assemble_load),
-        .test_enable (scan_en),
-        .gated_clk   (load_clk)
-    );
+    generate
+        for (g = 0; g < ITEMS; g = g + 1) begin : g_ready
+            wire needs_high;
+            wire in_progress;
+            wire reads_out;
+            wire stream_ready;
+            wire turn;
+            wire fill_ready;
+            wire in_window;
+            wire word_ready;
 
-    always @(posedge load_clk) begin
-        asm_copy <= load_copy;
-        asm_repeat <= load_repeat;
-        asm_small <= load_repeat & (load_dist < 15'd7);
-        asm_end_word <= load_end[14:3];
-        asm_start <= load_position[2:0];
-        asm_end <= load_end[2:0];
-        asm_shift <= load_copy ? load_distance[2:0] : load_position[2:0];
-        asm_back <= load_distance[5:3];
-        asm_bytes <= load_entry[31:0];
+            assign item_last[g] = (item_left[g] == 6'd0);
+            assign high_slot[g] = item_base[g] + item_source[g][2:0];
+            assign low_slot[g] = high_slot[g] - 3'd1;
+            assign fill_slot[g] = item_base[g] + repeat_fill[2:0];
+            assign fill_last[g] = slot_last[fill_slot[g]];
+            assign needs_high = ~item_last[g] | (item_end[g] >= item_shift[g]);
+            assign in_progress = issue_busy & (issue_entry == g);
+            assign reads_out = ~in_progress | (item_source[g] < issue_count);
+            assign stream_ready = item_started[g] & reads_out
+                                & (~needs_high | slot_ready[high_slot[g]])
+                                & (~(item_first[g] & item_prime[g]) | slot_ready[low_slot[g]]);
+            assign turn = item_repeat[g] & item_started[g] & (item_turn[g] == repeat_turn);
+            assign fill_ready = turn & ~repeat_filled & slot_ready[fill_slot[g]]
+                              & (~in_progress | ({2'd0, repeat_fill} < issue_count));
+            assign in_window = {2'd0, item_word[g]} < write_limit;
+            assign word_ready = in_window & (~item_copy[g] | (item_repeat[g] ? turn & repeat_filled : stream_ready));
+            assign ready[g] = item_live[g] & ~item_done[g] & (fill_ready | word_ready);
+            assign fill_step[g] = fill_ready;
+
+            // A streamed copy gives up the slot of its low bytes with every word after the
+            // first, and at its last word the slot of the high bytes too.
+            assign release_mask[g] = fill_ready ? (8'd1 << fill_slot[g])
+                                   : (item_copy[g] & ~item_repeat[g])
+                                     ? (((item_source[g] != 6'd0) ? (8'd1 << low_slot[g]) : 8'd0)
+                                        | ((item_last[g] & needs_high) ? (8'd1 << high_slot[g]) : 8'd0))
+                                     : 8'd0;
+        end
+    endgenerate
+
+    // pick the oldest ready entry, counting from item_read
+    reg  [ITEMS-1:0] from_read;
+    wire [ITEMS-1:0] ready_from_read;
+    wire [ITEMS-1:0] first_from_read;
+    wire [ITEMS-1:0] first_any;
+    wire [ITEMS-1:0] pick;
+    wire             step_free;
+    wire             advance;
+
+    always @(*) begin
+        for (i = 0; i < ITEMS; i = i + 1)
+            from_read[i] = (i >= read_index);
+    end
+
+    assign ready_from_read = ready & from_read;
+    assign first_from_read = ready_from_read & (~ready_from_read + 1'b1);
+    assign first_any = ready & (~ready + 1'b1);
+    assign pick = (|ready_from_read) ? first_from_read : first_any;
+    assign advance = (|ready) & step_free & ~abort;
+
+    reg        pick_fill;
+    reg        pick_fill_last;
+    reg        pick_repeat_end;
+    reg        pick_copy;
+    reg        pick_repeat;
+    reg        pick_first;
+    reg        pick_last;
+    reg        pick_small;
+    reg [11:0] pick_word;
+    reg [2:0]  pick_start;
+    reg [2:0]  pick_end;
+    reg [2:0]  pick_shift;
+    reg [2:0]  pick_back;
+    reg [31:0] pick_bytes;
+    reg [2:0]  pick_high;
+    reg [2:0]  pick_low;
+    reg [2:0]  pick_fill_slot;
+
+    always @(*) begin
+        pick_fill = 1'b0;
+        pick_fill_last = 1'b0;
+        pick_repeat_end = 1'b0;
+        pick_copy = 1'b0;
+        pick_repeat = 1'b0;
+        pick_first = 1'b0;
+        pick_last = 1'b0;
+        pick_small = 1'b0;
+        pick_word = 12'd0;
+        pick_start = 3'd0;
+        pick_end = 3'd0;
+        pick_shift = 3'd0;
+        pick_back = 3'd0;
+        pick_bytes = 32'd0;
+        pick_high = 3'd0;
+        pick_low = 3'd0;
+        pick_fill_slot = 3'd0;
+        slot_release = 8'd0;
+        for (i = 0; i < ITEMS; i = i + 1) begin
+            if (pick[i]) begin
+                pick_fill = pick_fill | fill_step[i];
+                pick_fill_last = pick_fill_last | (fill_step[i] & fill_last[i]);
+                pick_repeat_end = pick_repeat_end | (~fill_step[i] & item_repeat[i] & item_last[i]);
+                pick_copy = pick_copy | item_copy[i];
+                pick_repeat = pick_repeat | item_repeat[i];
+                pick_first = pick_first | item_first[i];
+                pick_last = pick_last | item_last[i];
+                pick_small = pick_small | item_small[i];
+                pick_word = pick_word | item_word[i];
+                pick_start = pick_start | item_place[i][2:0];
+                pick_end = pick_end | item_end[i];
+                pick_shift = pick_shift | item_shift[i];
+                pick_back = pick_back | item_back[i];
+                pick_bytes = pick_bytes | item_payload[i][31:0];
+                pick_high = pick_high | high_slot[i];
+                pick_low = pick_low | low_slot[i];
+                pick_fill_slot = pick_fill_slot | fill_slot[i];
+                if (advance)
+                    slot_release = slot_release | release_mask[i];
+            end
+        end
+    end
+
+    assign head_free = item_live[read_index] & item_done[read_index];
+
+    always @(posedge clk) begin
+        if (!rst_n || abort) begin
+            item_live <= {ITEMS{1'b0}};
+            item_done <= {ITEMS{1'b0}};
+            item_started <= {ITEMS{1'b0}};
+        end else begin
+            for (i = 0; i < ITEMS; i = i + 1) begin
+                if (push_item && write_index == i) begin
+                    item_live[i] <= 1'b1;
+                    item_done[i] <= 1'b0;
+                    item_started[i] <= 1'b0;
+                end else begin
+                    if (head_free && read_index == i)
+                        item_live[i] <= 1'b0;
+                    if (advance && pick[i] && !fill_step[i] && item_last[i])
+                        item_done[i] <= 1'b1;
+                    if (issue_advance && issue_index == i)
+                        item_started[i] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < ITEMS; i = i + 1) begin
+            if (push_item && write_index == i) begin
+                item_first[i] <= 1'b1;
+                item_word[i] <= item_position[14:3];
+                item_left[i] <= push_span[8:3];
+                item_source[i] <= {5'd0, push_prime};
+                item_turn[i] <= repeat_next;
+            end else if (advance && pick[i] && !fill_step[i]) begin
+                item_first[i] <= 1'b0;
+                item_word[i] <= item_word[i] + 12'd1;
+                item_left[i] <= item_left[i] - 6'd1;
+                item_source[i] <= item_source[i] + 6'd1;
+            end
+            if (issue_advance && issue_index == i)
+                item_base[i] <= slot_alloc + {2'd0, read_go};
+        end
     end
 
     always @(posedge clk) begin
         if (!rst_n || abort) begin
-            asm_busy <= 1'b0;
-        end else if (assemble_load) begin
-            asm_busy <= 1'b1;
-            asm_loading <= load_repeat;
-            asm_prime <= load_copy & ~load_repeat & (load_position[2:0] < load_distance[2:0]);
-            asm_first <= 1'b1;
-            asm_word <= load_position[14:3];
-        end else begin
-            if (word_done)
-                asm_busy <= 1'b0;
-            if (word_accept) begin
-                asm_word <= asm_word + 12'd1;
-                asm_first <= 1'b0;
+            repeat_turn <= 4'd0;
+            repeat_fill <= 4'd0;
+            repeat_filled <= 1'b0;
+        end else if (advance) begin
+            if (pick_fill) begin
+                repeat_fill <= repeat_fill + 4'd1;
+                if (pick_fill_last)
+                    repeat_filled <= 1'b1;
+            end else if (pick_repeat_end) begin
+                repeat_turn <= repeat_turn + 4'd1;
+                repeat_fill <= 4'd0;
+                repeat_filled <= 1'b0;
             end
-            if (fill_step & asm_stream)
-                asm_prime <= 1'b0;
-            if (fill_step & asm_repeat & slot_last[head_slot])
-                asm_loading <= 1'b0;
         end
+    end
+
+    // word stage, loaded with the picked step
+    reg        step_valid;
+    reg        step_fill;
+    reg        step_copy;
+    reg        step_repeat;
+    reg        step_first;
+    reg        step_last;
+    reg        step_small;
+    reg [11:0] step_word;
+    reg [2:0]  step_start;
+    reg [2:0]  step_end;
+    reg [2:0]  step_shift;
+    reg [2:0]  step_back;
+    reg [31:0] step_bytes;
+    reg [2:0]  step_high;
+    reg [2:0]  step_low;
+    reg [2:0]  step_fill_slot;
+    wire       word_valid;
+    wire       word_accept;
+
+    assign word_valid = step_valid & ~step_fill;
+    assign step_free = ~step_valid | step_fill | word_accept;
+
+    always @(posedge clk) begin
+        if (!rst_n || abort)
+            step_valid <= 1'b0;
+        else if (advance)
+            step_valid <= 1'b1;
+        else if (step_free)
+            step_valid <= 1'b0;
+    end
+
+    wire step_clk;
+
+    dcmp_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always @(posedge step_clk) begin
+        step_fill <= pick_fill;
+        step_copy <= pick_copy;
+        step_repeat <= pick_repeat;
+        step_first <= pick_first;
+        step_last <= pick_last;
+        step_small <= pick_small;
+        step_word <= pick_word;
+        step_start <= pick_start;
+        step_end <= pick_end;
+        step_shift <= pick_shift;
+        step_back <= pick_back;
+        step_bytes <= pick_bytes;
+        step_high <= pick_high;
+        step_low <= pick_low;
+        step_fill_slot <= pick_fill_slot;
     end
 
     // repeat buffer, the last 64 bytes by tile offset mod 64
     reg  [63:0] repeat_data [0:7];
     wire [2:0]  repeat_high;
     wire [2:0]  repeat_low;
-    wire        repeat_fill;
+    wire        repeat_load;
     wire        repeat_put;
     wire [2:0]  repeat_index;
     wire [63:0] repeat_new;
@@ -550,13 +776,13 @@ module copy_engine #(
     wire [7:0]  word_mask;
     reg  [63:0] word_data;
 
-    assign repeat_high = asm_word[2:0] - asm_back;
+    assign repeat_high = step_word[2:0] - step_back;
     assign repeat_low = repeat_high - 3'd1;
-    assign repeat_fill = fill_step & asm_repeat;
-    assign repeat_put = word_accept & asm_repeat;
-    assign repeat_index = repeat_fill ? slot_owner[head_slot] : asm_word[2:0];
-    assign repeat_new = repeat_fill ? head_data : word_data;
-    assign repeat_mask = repeat_fill ? slot_mask[head_slot] : word_mask;
+    assign repeat_load = step_valid & step_fill;
+    assign repeat_put = word_accept & step_repeat;
+    assign repeat_index = repeat_load ? slot_owner[step_fill_slot] : step_word[2:0];
+    assign repeat_new = repeat_load ? slot_data[step_fill_slot] : word_data;
+    assign repeat_mask = repeat_load ? slot_mask[step_fill_slot] : word_mask;
 
     always @(*) begin
         for (k = 0; k < 8; k = k + 1)
@@ -569,7 +795,7 @@ module copy_engine #(
 
             dcmp_clock_gate u_gate (
                 .clk         (clk),
-                .enable      ((repeat_fill | repeat_put) && repeat_index == g),
+                .enable      ((repeat_load | repeat_put) && repeat_index == g),
                 .test_enable (scan_en),
                 .gated_clk   (repeat_clk)
             );
@@ -578,20 +804,6 @@ module copy_engine #(
                 repeat_data[g] <= repeat_merged;
         end
     endgenerate
-
-    // last source word of a streamed copy
-    reg  [63:0] hold;
-    wire        hold_clk;
-
-    dcmp_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (slot_pop & asm_stream),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
-
-    always @(posedge hold_clk)
-        hold <= head_data;
 
     // Byte shifter. Output byte k takes byte 8+k-shift of {high, low}; a repeat with a
     // period under 8 bytes instead folds k back into the period, since its source bytes
@@ -603,18 +815,18 @@ module copy_engine #(
     reg  [3:0]   byte_select;
     reg  [2:0]   byte_lane;
 
-    assign shift_high = asm_repeat ? repeat_data[repeat_high] : (asm_copy ? head_data : {32'd0, asm_bytes});
-    assign shift_low = asm_repeat ? repeat_data[repeat_low] : (asm_copy ? hold : {32'd0, asm_bytes});
+    assign shift_high = step_repeat ? repeat_data[repeat_high] : (step_copy ? slot_data[step_high] : {32'd0, step_bytes});
+    assign shift_low = step_repeat ? repeat_data[repeat_low] : (step_copy ? slot_data[step_low] : {32'd0, step_bytes});
     assign shift_bytes = {shift_high, shift_low};
-    assign fold_start = asm_first ? asm_start : 3'd0;
+    assign fold_start = step_first ? step_start : 3'd0;
 
     always @(*) begin
         for (k = 0; k < 8; k = k + 1) begin
             byte_lane = k[2:0];
-            if (asm_small)
-                byte_select = 4'd8 + {1'b0, fold_start} - {1'b0, asm_shift} + {1'b0, small_mod(byte_lane - fold_start, asm_shift)};
+            if (step_small)
+                byte_select = 4'd8 + {1'b0, fold_start} - {1'b0, step_shift} + {1'b0, small_mod(byte_lane - fold_start, step_shift)};
             else
-                byte_select = 4'd8 + {1'b0, byte_lane} - {1'b0, asm_shift};
+                byte_select = 4'd8 + {1'b0, byte_lane} - {1'b0, step_shift};
             word_data[8*k +: 8] = shift_bytes[8*byte_select +: 8];
         end
     end
@@ -622,32 +834,26 @@ module copy_engine #(
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_word_mask
-            assign word_mask[b] = (~asm_first | (b >= asm_start)) & (~last_word | (b <= asm_end));
+            assign word_mask[b] = (~step_first | (b >= step_start)) & (~step_last | (b <= step_end));
         end
     endgenerate
 
-    // Write combining. A word is held only while the very next word from the assembler
+    // Write combining. A word is held only while the very next word from the word stage
     // lands in it, so a stalled engine never sits on bytes that another group waits for.
     reg         pend_valid;
     reg  [11:0] pend_word;
     reg  [7:0]  pend_mask;
     reg  [63:0] pend_data;
     reg  [1:0]  write_credit;
-    wire [12:0] pointer;
-    wire [13:0] write_limit;
     wire        window_ok;
     wire        merge;
     wire        send;
-    wire        pend_take;
     reg  [63:0] pend_merged;
 
-    assign pointer = (ht_parity == tile_parity) ? ht_ptr : 13'd0;
-    assign write_limit = {1'b0, pointer} + 14'd64;
     assign window_ok = {2'b0, pend_word} < write_limit;
-    assign merge = pend_valid & word_valid & (asm_word == pend_word);
+    assign merge = pend_valid & word_valid & (step_word == pend_word);
     assign send = pend_valid & ~merge & (write_credit != 2'd0) & window_ok & ~abort;
     assign word_accept = word_valid & (merge | ~pend_valid | send) & ~abort;
-    assign pend_take = word_accept;
 
     always @(*) begin
         for (k = 0; k < 8; k = k + 1)
@@ -658,13 +864,13 @@ module copy_engine #(
 
     dcmp_clock_gate u_pend_gate (
         .clk         (clk),
-        .enable      (pend_take),
+        .enable      (word_accept),
         .test_enable (scan_en),
         .gated_clk   (pend_clk)
     );
 
     always @(posedge pend_clk) begin
-        pend_word <= asm_word;
+        pend_word <= step_word;
         pend_mask <= merge ? (pend_mask | word_mask) : word_mask;
         pend_data <= pend_merged;
     end
@@ -672,7 +878,7 @@ module copy_engine #(
     always @(posedge clk) begin
         if (!rst_n || abort)
             pend_valid <= 1'b0;
-        else if (pend_take)
+        else if (word_accept)
             pend_valid <= 1'b1;
         else if (send)
             pend_valid <= 1'b0;
