@@ -40,6 +40,7 @@ module history_unit (
     integer i;
     integer j;
     genvar g;
+    genvar e;
 
     // tile state
     reg        tile_active;
@@ -181,64 +182,123 @@ module history_unit (
         end
     end
 
-    // read queues, one per requesting group
+    // Read queues, one of two entries per requesting group. The head is entry[read_pointer]
+    // and the entry behind it is the other one.
     wire [7:0]  queue_ready;
     wire [23:0] queue_head [0:7];
+    wire [23:0] queue_second [0:7];
+    wire [1:0]  queue_count [0:7];
+    wire [7:0]  queue_push;
     reg  [7:0]  queue_pop;
+    wire [23:0] request_in;
+
+    assign request_in = {hr_req_in_parity, hr_req_in_tag, hr_req_in_mask, hr_req_in_word};
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_queue
-            wire       queue_full;
-            wire [1:0] queue_count;
+            reg  [23:0] entry [0:1];
+            reg         read_pointer;
+            reg         write_pointer;
+            reg  [1:0]  count;
+            wire        queue_full;
 
-            dcmp_fifo #(
-                .WIDTH      (24),
-                .DEPTH      (2),
-                .COUNT_BITS (2)
-            ) u_queue (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .scan_en   (scan_en),
-                .clear     (hist_start),
-                .push      (hr_req_in_valid & tile_active & (hr_req_in_source == g)),
-                .push_data ({hr_req_in_parity, hr_req_in_tag, hr_req_in_mask, hr_req_in_word}),
-                .pop       (queue_pop[g]),
-                .head_data (queue_head[g]),
-                .not_empty (queue_ready[g]),
-                .full      (queue_full),
-                .count     (queue_count)
-            );
+            assign queue_full = (count == 2'd2);
+            assign queue_push[g] = hr_req_in_valid & tile_active & (hr_req_in_source == g) & ~queue_full;
+            assign queue_ready[g] = (count != 2'd0);
+            assign queue_head[g] = entry[read_pointer];
+            assign queue_second[g] = entry[~read_pointer];
+            assign queue_count[g] = count;
+
+            always @(posedge clk) begin
+                if (!rst_n || hist_start) begin
+                    read_pointer <= 1'b0;
+                    write_pointer <= 1'b0;
+                    count <= 2'd0;
+                end else begin
+                    if (queue_push[g])
+                        write_pointer <= ~write_pointer;
+                    if (queue_pop[g])
+                        read_pointer <= ~read_pointer;
+                    count <= count + {1'b0, queue_push[g]} - {1'b0, queue_pop[g]};
+                end
+            end
+
+            for (e = 0; e < 2; e = e + 1) begin : g_entry
+                wire entry_clk;
+
+                dcmp_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (queue_push[g] && write_pointer == e),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk)
+                    entry[e] <= request_in;
+            end
         end
     endgenerate
 
-    // Which heads can be answered next cycle. A head that stays at its queue can only gain
-    // bytes, and a bank word only leaves the window, so the flags hold for the cycle after.
-    // The bank written next cycle is the one that retires now.
-    reg  [7:0] head_void;
-    reg  [7:0] head_window;
-    reg  [7:0] head_bank;
-    reg  [7:0] answer_next;
-    reg  [7:0] answerable;
-    reg  [7:0] answer_void;
-    reg  [7:0] answer_bank;
-    reg  [8:0] head_index;
-    reg  [9:0] head_offset;
-    reg  [7:0] head_mask;
-    reg  [7:0] head_written;
+    // Which requests can be answered, worked out a cycle ahead for whatever will head each
+    // queue next cycle: the head that stays, the entry behind a head served now, or the
+    // request arriving now. A request that waits can only gain bytes, and a bank word only
+    // leaves the window, so the answer holds a cycle later. The bytes of the write arriving
+    // now count as written, and the bank written next cycle is the one that retires now.
+    reg  [7:0]  next_written [0:7];
+    reg  [7:0]  answerable;
+    reg  [7:0]  answer_void;
+    reg  [7:0]  answer_bank;
+    reg  [7:0]  next_answerable;
+    reg  [7:0]  next_void;
+    reg  [7:0]  next_bank;
+    wire [2:0]  head_answer [0:7];
+    wire [2:0]  second_answer [0:7];
+    wire [2:0]  request_answer;
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1)
+            next_written[i] = slot_written[i] | (slot_write[i] ? hw_in_mask : 8'd0);
+    end
+
+    // {answerable, void, bank} of one request
+    function [2:0] answer;
+        input [23:0] request;
+        input [7:0]  written;
+        reg   [8:0]  index;
+        reg   [9:0]  offset;
+        reg          is_void;
+        reg          in_window;
+        reg          in_bank;
+        begin
+            index = request[11:3];
+            offset = {1'b0, index} - retire_index;
+            is_void = flushing | (request[23] != tile_parity);
+            in_window = ({1'b0, index} >= retire_index) & (offset < 10'd8)
+                      & ((request[19:12] & ~written) == 8'd0);
+            in_bank = ({1'b0, index} < retire_index) & ~(retire & (index[0] == retire_index[0]));
+            answer = {is_void | in_window | in_bank, is_void, ~is_void & in_bank};
+        end
+    endfunction
+
+    assign request_answer = answer(request_in, next_written[request_in[5:3]]);
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_answer
+            assign head_answer[g] = answer(queue_head[g], next_written[queue_head[g][5:3]]);
+            assign second_answer[g] = answer(queue_second[g], next_written[queue_second[g][5:3]]);
+        end
+    endgenerate
 
     always @(*) begin
         for (i = 0; i < 8; i = i + 1) begin
-            head_index = queue_head[i][11:3];
-            head_mask = queue_head[i][19:12];
-            head_written = slot_written[queue_head[i][5:3]];
-            head_offset = {1'b0, head_index} - retire_index;
-            head_void[i] = flushing | (queue_head[i][23] != tile_parity);
-            head_window[i] = ({1'b0, head_index} >= retire_index)
-                           & (head_offset < 10'd8)
-                           & ((head_mask & ~head_written) == 8'd0);
-            head_bank[i] = ({1'b0, head_index} < retire_index)
-                         & ~(retire & (head_index[0] == retire_index[0]));
-            answer_next[i] = queue_ready[i] & ~queue_pop[i] & (head_void[i] | head_window[i] | head_bank[i]);
+            if (!queue_pop[i] && queue_ready[i])
+                {next_answerable[i], next_void[i], next_bank[i]} = head_answer[i];
+            else if (queue_pop[i] && queue_count[i] == 2'd2)
+                {next_answerable[i], next_void[i], next_bank[i]} = second_answer[i];
+            else if (queue_push[i])
+                {next_answerable[i], next_void[i], next_bank[i]} = request_answer;
+            else
+                {next_answerable[i], next_void[i], next_bank[i]} = 3'b000;
         end
     end
 
@@ -246,12 +306,12 @@ module history_unit (
         if (!rst_n || hist_start)
             answerable <= 8'd0;
         else
-            answerable <= answer_next;
+            answerable <= next_answerable;
     end
 
     always @(posedge clk) begin
-        answer_void <= head_void;
-        answer_bank <= ~head_void & head_bank;
+        answer_void <= next_void;
+        answer_bank <= next_bank;
     end
 
     // round-robin choice

@@ -174,7 +174,7 @@ module history_tb;
 
             for (genvar s = 0; s < GROUPS; s++) begin : g_queue_check
                 always @(posedge clk) begin
-                    if (rst_n && hr_req_in_valid[g] && hr_req_in_source[g] == s && u_owner.g_queue[s].u_queue.full)
+                    if (rst_n && hr_req_in_valid[g] && hr_req_in_source[g] == s && u_owner.g_queue[s].queue_full)
                         fail($sformatf("read queue %0d of owner %0d overflows", s, g));
                 end
             end
