@@ -334,7 +334,7 @@ module copy_engine #(
     reg [2:0]  read_first_byte;
     reg [2:0]  read_last_byte;
     reg        read_at_first;
-    reg [1:0]  request_credit;
+    reg [2:0]  request_credit;
     reg [1:0]  owner_count [0:7];
     reg [2:0]  slot_alloc;
     reg [7:0]  slot_busy;
@@ -345,7 +345,7 @@ module copy_engine #(
     reg  [7:0] read_mask;
     wire       issue_done;
 
-    assign read_go = issue_busy & ~slot_busy[slot_alloc] & (request_credit != 2'd0)
+    assign read_go = issue_busy & ~slot_busy[slot_alloc] & (request_credit != 3'd0)
                    & (owner_count[read_word[2:0]] != 2'd2) & ~abort;
     assign read_last = (read_word == read_last_word);
     assign read_low = read_at_first ? read_first_byte : 3'd0;
@@ -407,10 +407,10 @@ module copy_engine #(
     always @(posedge clk) begin
         if (!rst_n) begin
             hr_req_out_valid <= 1'b0;
-            request_credit <= 2'd2;
+            request_credit <= 3'd4;
         end else begin
             hr_req_out_valid <= read_go;
-            request_credit <= request_credit + {1'b0, hr_req_out_credit} - {1'b0, read_go};
+            request_credit <= request_credit + {2'd0, hr_req_out_credit} - {2'd0, read_go};
         end
     end
 
@@ -844,7 +844,7 @@ module copy_engine #(
     reg  [11:0] pend_word;
     reg  [7:0]  pend_mask;
     reg  [63:0] pend_data;
-    reg  [1:0]  write_credit;
+    reg  [2:0]  write_credit;
     wire        window_ok;
     wire        merge;
     wire        send;
@@ -852,7 +852,7 @@ module copy_engine #(
 
     assign window_ok = {2'b0, pend_word} < write_limit;
     assign merge = pend_valid & word_valid & (step_word == pend_word);
-    assign send = pend_valid & ~merge & (write_credit != 2'd0) & window_ok & ~abort;
+    assign send = pend_valid & ~merge & (write_credit != 3'd0) & window_ok & ~abort;
     assign word_accept = word_valid & (merge | ~pend_valid | send) & ~abort;
 
     always @(*) begin
@@ -904,10 +904,10 @@ module copy_engine #(
     always @(posedge clk) begin
         if (!rst_n) begin
             hw_out_valid <= 1'b0;
-            write_credit <= 2'd2;
+            write_credit <= 3'd4;
         end else begin
             hw_out_valid <= send;
-            write_credit <= write_credit + {1'b0, hw_out_credit} - {1'b0, send};
+            write_credit <= write_credit + {2'd0, hw_out_credit} - {2'd0, send};
         end
     end
 

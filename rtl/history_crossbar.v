@@ -1,7 +1,7 @@
 // History crossbar between the eight lane groups: writes and read requests
 // go to the owner of their tile word (word mod 8), replies to the group in
 // their dest field. The three networks are independent and identical apart
-// from their payloads.
+// from their payloads and queue depths.
 module history_crossbar (
     input  wire         clk,
     input  wire         rst_n,
@@ -85,7 +85,8 @@ module history_crossbar (
     endgenerate
 
     crossbar_network #(
-        .WIDTH (WRITE_BITS)
+        .WIDTH (WRITE_BITS),
+        .DEPTH (4)
     ) u_write (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -100,7 +101,8 @@ module history_crossbar (
     );
 
     crossbar_network #(
-        .WIDTH (REQUEST_BITS)
+        .WIDTH (REQUEST_BITS),
+        .DEPTH (4)
     ) u_request (
         .clk         (clk),
         .rst_n       (rst_n),

@@ -4,6 +4,9 @@
 module crossbar_tb;
 
     localparam CYCLES = 20000;
+    localparam WRITE_CREDITS = 4;
+    localparam REQUEST_CREDITS = 4;
+    localparam REPLY_CREDITS = 2;
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
@@ -115,6 +118,7 @@ module crossbar_tb;
     integer errors;
     integer delivered;
     integer max_latency;
+    integer min_latency;
     integer rate;
     integer hot_dest;
     bit     sending;
@@ -149,8 +153,9 @@ module crossbar_tb;
                 write_credit[s] = write_credit[s] + hw_out_credit[s];
                 request_credit[s] = request_credit[s] + hr_req_out_credit[s];
                 reply_credit[s] = reply_credit[s] + hr_rep_out_credit[s];
-                if (write_credit[s] > 2 || request_credit[s] > 2 || reply_credit[s] > 2)
-                    fail($sformatf("source %0d holds more than 2 credits", s));
+                if (write_credit[s] > WRITE_CREDITS || request_credit[s] > REQUEST_CREDITS
+                    || reply_credit[s] > REPLY_CREDITS)
+                    fail($sformatf("source %0d holds more credits than its queue has entries", s));
 
                 hw_out_valid[s] <= 1'b0;
                 if (sending && write_credit[s] > 0 && $urandom_range(0, 99) < rate) begin
@@ -216,6 +221,8 @@ module crossbar_tb;
     task automatic note_latency(input message_t m);
         if (cycle - m.cycle > max_latency)
             max_latency = cycle - m.cycle;
+        if (cycle - m.cycle < min_latency)
+            min_latency = cycle - m.cycle;
     endtask
 
     // destinations
@@ -290,13 +297,14 @@ module crossbar_tb;
         errors = 0;
         delivered = 0;
         max_latency = 0;
+        min_latency = 1000;
         rate = 100;
         hot_dest = 0;
         sending = 1'b0;
         for (s = 0; s < 8; s = s + 1) begin
-            write_credit[s] = 2;
-            request_credit[s] = 2;
-            reply_credit[s] = 2;
+            write_credit[s] = WRITE_CREDITS;
+            request_credit[s] = REQUEST_CREDITS;
+            reply_credit[s] = REPLY_CREDITS;
             write_sequence[s] = 0;
             reply_sequence[s] = 0;
         end
@@ -320,16 +328,21 @@ module crossbar_tb;
         left = 0;
         for (s = 0; s < 8; s = s + 1) begin
             left = left + write_sent[s].size() + request_sent[s].size() + reply_sent[s].size();
-            if (write_credit[s] != 2 || request_credit[s] != 2 || reply_credit[s] != 2)
+            if (write_credit[s] != WRITE_CREDITS || request_credit[s] != REQUEST_CREDITS
+                || reply_credit[s] != REPLY_CREDITS)
                 fail($sformatf("source %0d ends with credits %0d %0d %0d", s,
                                write_credit[s], request_credit[s], reply_credit[s]));
         end
         if (left != 0)
             fail($sformatf("%0d messages never delivered", left));
 
-        $display("crossbar_tb: %0d messages delivered, longest wait %0d cycles", delivered, max_latency);
-        if (max_latency > 20)
-            fail("a message waited longer than two full round-robin turns");
+        $display("crossbar_tb: %0d messages delivered, waits from %0d to %0d cycles", delivered, min_latency,
+                 max_latency);
+        if (max_latency > 8 * WRITE_CREDITS + 4)
+            fail("a message waited longer than one full round-robin turn per queue entry");
+        // one cycle in the source queue, then straight to the destination's port register
+        if (min_latency != 2)
+            fail($sformatf("the shortest wait is %0d cycles, not 2", min_latency));
         if (errors != 0) begin
             $error("crossbar_tb: FAIL, %0d errors", errors);
             $finish;

@@ -6,7 +6,7 @@ module history_tb;
     localparam int GROUPS = 8;
     localparam int LANES = 32;
     localparam int SYMQ_DEPTH = 8;
-    localparam int HOP = 3;
+    localparam int HOP = 1;
     localparam int RO_DELAY = 4;
     localparam int TILES = 4;
     localparam int ABORT_TILE = 2;
@@ -347,7 +347,8 @@ module history_tb;
         $display("tile %0d: %0d bytes, %0d symbols, %0d rounds", t, size, gen_count, round);
     endfunction
 
-    // crossbar: a two-entry buffer per source, one message a cycle per destination
+    // Crossbar: a buffer per source of four entries for writes and requests and two for replies,
+    // one message a cycle per destination.
     typedef struct packed {
         logic [2:0]  source;
         logic [2:0]  dest;
@@ -411,7 +412,7 @@ module history_tb;
     endfunction
 
     function automatic void enter(int network, message_t message);
-        if (net_in[network * GROUPS + message.source].size() >= 2)
+        if (net_in[network * GROUPS + message.source].size() >= ((network == REPLIES) ? 2 : 4))
             fail($sformatf("network %0d: source %0d sent without a credit", network, message.source));
         net_in[network * GROUPS + message.source].push_back(message);
     endfunction
