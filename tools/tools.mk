@@ -34,3 +34,7 @@ eqcheck-lane_group: $(BUILD)/lane_group/7_place.odb
 .PHONY: bench
 bench:
 	python3 tools/run_bench.py
+
+# Gate-level runs of the netlist checks: four states from an unknown start, the cell models without their
+# timing, and the netlists' missing time unit taken as the kit's. The check adds its file list.
+GATE_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify -f
