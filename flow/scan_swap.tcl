@@ -7,7 +7,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 
-# An odb edit, because the swap adds the SE and SI pins that a master swap can't take.
+# An odb edit, because the swap adds the SE and SI pins that a master swap can't take. A flop keeps its placement group.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -16,12 +16,14 @@ foreach inst [$block getInsts] {
   if {$twin eq "NULL"} { error "scan swap: $master has no scan twin" }
 
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $twin $name]
   dict for {pin net} $nets { if {$net ne "NULL"} { [$scan findITerm $pin] connect $net } }
   [$scan findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} { $group addInst $scan }
   incr swapped
 }
 global_connect

@@ -7,7 +7,7 @@ set row_height 0.27
 set core_margin 1.08
 set spine_height 115.0
 set group_channel 10.0
-set edge_regions {u_parser west 60.0 u_packer.u_l2 east 100.0}
+set edge_regions {u_parser west 60.0 u_packer.u_l2 east 40.0}
 set west_pins {in_ st_ clk rst_n scan_}
 set east_pins {l2_}
 set pin_layers {M4 M6}
@@ -22,7 +22,7 @@ set mesh_width 1.6
 set mesh_pitch 12.5
 
 # placement
-set place_density 0.72
+set place_density 0.85
 
 # paths of the placed timing report: name, start and end patterns
 set key_paths {

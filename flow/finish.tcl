@@ -1,0 +1,18 @@
+# Filler cells and the final database, DEF and netlist
+
+source flow/corners.tcl
+source flow/checks.tcl
+read_db $::env(RESULTS_DIR)/10_route.odb
+
+# Plain fillers only, because decap cells carry M1 that can break spacing to the routed wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+
+write_db $::env(RESULTS_DIR)/11_final.odb
+write_def $::env(RESULTS_DIR)/11_final.def
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog $::env(RESULTS_DIR)/final.v
