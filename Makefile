@@ -165,3 +165,4 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
 
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/place.png)
+include mk/checks.mk

@@ -193,3 +193,53 @@ is offered from the first cycle after R1.
 
 Each reset must abandon the old stream, so the beats and statuses after
 it are checked against the stream from its start.
+
+Netlist checks
+--------------
+
+Sign-off traces no scan chain, runs no four-state simulation and does
+not count Vt flavours, so we check these on the netlist of each level
+ourselves. ``make netlist-checks`` runs all six targets below. They read
+``build/LEVEL/7_place.v``, and another netlist, such as the routed one,
+is given with ``NETLIST_lane_group=`` and ``NETLIST_dcmp=``. The top is
+always checked with the lane group's own netlist in each of its eight
+groups, so the whole chip is simulated flat at gate level. Every check
+ends with a PASS or FAIL line and exits non-zero on failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what must hold
+   * - ``scan-shift-LEVEL``
+     - Each chain is traced from ``scan_in[c]`` to ``scan_out[c]``
+       through buffers, inverters and, at the top, the groups' own
+       chains. Every scan flop lies on a chain, and chains 12g to 12g+11
+       run through ``u_group<g>``. With ``scan_en`` high, a PRBS-31
+       pattern 32 bits longer than the longest chain is shifted into all
+       chains at once, and every ``scan_out`` bit must equal the pattern
+       delayed by the chain's flops and inverted once for each flop and
+       inverter on the way.
+   * - ``reset-xcheck-LEVEL``
+     - From an unknown start, ``rst_n`` is low for three edges, as the
+       top's first reset stage holds it at the least, and the inputs
+       then stay idle (valids, credits and data low, readies high). Every
+       output of the level's port table whose name ends in ``valid``,
+       ``ready``, ``done`` or ``fail`` must be known at each sample from
+       R1 on, for 128 cycles.
+   * - ``vt-share-LEVEL``
+     - SLVT cells are at most 32% of the standard cells of each level
+       and of the whole chip (the top's cells plus eight times the
+       group's). Tap, fill and decap cells are not counted.
+
+The control outputs are ``in_ready``, ``st_valid`` and ``l2_valid`` at
+the top, and ``rr_valid``, ``hw_out_valid``, ``hr_req_out_valid``,
+``hr_rep_out_valid``, ``ht_out_valid``, ``er_done`` and ``er_fail`` in
+the group. The check reads them from the port tables of the interface
+specification, so a new port of that kind is watched without a change.
+
+Both simulations run in four states with the kit's cell models and
+their timing switched off, and with our SRAM model from ``tb/models/``.
+The kit models only its RVT cells, so the checks write LVT and SLVT
+copies of those models, with the module names changed, into
+``build/checks/``. The simulator command is set in ``tools/``.
