@@ -419,15 +419,19 @@ module copy_engine #(
     // them, and the issuer waits while the next slot of the ring is still held.
     reg  [63:0] slot_data [0:7];
     reg  [7:0]  slot_ready;
+    wire [7:0]  slot_filled;
     reg  [2:0]  slot_owner [0:7];
     reg  [7:0]  slot_mask [0:7];
     reg  [7:0]  slot_last;
-    reg  [7:0]  slot_release;
+    wire [7:0]  slot_release;
     wire        reply_hit;
     wire        reply_store;
 
     assign reply_hit = hr_rep_in_valid & tile_active & (hr_rep_in_parity == tile_parity);
     assign reply_store = reply_hit & ~hr_rep_in_void;
+
+    // A reply at the port counts at once: the word stage reads the slot a cycle later.
+    assign slot_filled = slot_ready | (reply_store ? (8'd1 << hr_rep_in_tag) : 8'd0);
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_reply
@@ -458,10 +462,10 @@ module copy_engine #(
                     slot_busy[i] <= 1'b1;
                 else if (slot_release[i])
                     slot_busy[i] <= 1'b0;
-                if (reply_store && hr_rep_in_tag == i)
-                    slot_ready[i] <= 1'b1;
-                else if (slot_release[i])
+                if (slot_release[i])
                     slot_ready[i] <= 1'b0;
+                else if (reply_store && hr_rep_in_tag == i)
+                    slot_ready[i] <= 1'b1;
             end
         end
     end
@@ -540,10 +544,10 @@ module copy_engine #(
             assign in_progress = issue_busy & (issue_entry == g);
             assign reads_out = ~in_progress | (item_source[g] < issue_count);
             assign stream_ready = item_started[g] & reads_out
-                                & (~needs_high | slot_ready[high_slot[g]])
-                                & (~(item_first[g] & item_prime[g]) | slot_ready[low_slot[g]]);
+                                & (~needs_high | slot_filled[high_slot[g]])
+                                & (~(item_first[g] & item_prime[g]) | slot_filled[low_slot[g]]);
             assign turn = item_repeat[g] & item_started[g] & (item_turn[g] == repeat_turn);
-            assign fill_ready = turn & ~repeat_filled & slot_ready[fill_slot[g]]
+            assign fill_ready = turn & ~repeat_filled & slot_filled[fill_slot[g]]
                               & (~in_progress | ({2'd0, repeat_fill} < issue_count));
             assign in_window = {2'd0, item_word[g]} < write_limit;
             assign word_ready = in_window & (~item_copy[g] | (item_repeat[g] ? turn & repeat_filled : stream_ready));
@@ -597,6 +601,7 @@ module copy_engine #(
     reg [2:0]  pick_high;
     reg [2:0]  pick_low;
     reg [2:0]  pick_fill_slot;
+    reg [7:0]  pick_release;
 
     always @(*) begin
         pick_fill = 1'b0;
@@ -616,7 +621,7 @@ module copy_engine #(
         pick_high = 3'd0;
         pick_low = 3'd0;
         pick_fill_slot = 3'd0;
-        slot_release = 8'd0;
+        pick_release = 8'd0;
         for (i = 0; i < ITEMS; i = i + 1) begin
             if (pick[i]) begin
                 pick_fill = pick_fill | fill_step[i];
@@ -636,8 +641,7 @@ module copy_engine #(
                 pick_high = pick_high | high_slot[i];
                 pick_low = pick_low | low_slot[i];
                 pick_fill_slot = pick_fill_slot | fill_slot[i];
-                if (advance)
-                    slot_release = slot_release | release_mask[i];
+                pick_release = pick_release | release_mask[i];
             end
         end
     end
@@ -721,6 +725,7 @@ module copy_engine #(
     reg [2:0]  step_high;
     reg [2:0]  step_low;
     reg [2:0]  step_fill_slot;
+    reg [7:0]  step_release;
     wire       word_valid;
     wire       word_accept;
 
@@ -761,7 +766,12 @@ module copy_engine #(
         step_high <= pick_high;
         step_low <= pick_low;
         step_fill_slot <= pick_fill_slot;
+        step_release <= pick_release;
     end
+
+    // A step gives up its reply slots only once it is done, since it may wait for the
+    // write port with the slot data still to be read.
+    assign slot_release = (step_valid & (step_fill | word_accept)) ? step_release : 8'd0;
 
     // repeat buffer, the last 64 bytes by tile offset mod 64
     reg  [63:0] repeat_data [0:7];
@@ -839,7 +849,9 @@ module copy_engine #(
     endgenerate
 
     // Write combining. A word is held only while the very next word from the word stage
-    // lands in it, so a stalled engine never sits on bytes that another group waits for.
+    // lands in it, so a stalled engine never sits on bytes that another group waits for. A
+    // word that reaches its last byte while nothing is held goes straight to the write port,
+    // since no younger item can add to it.
     reg         pend_valid;
     reg  [11:0] pend_word;
     reg  [7:0]  pend_mask;
@@ -848,12 +860,16 @@ module copy_engine #(
     wire        window_ok;
     wire        merge;
     wire        send;
+    wire        direct;
+    wire        pend_take;
     reg  [63:0] pend_merged;
 
     assign window_ok = {2'b0, pend_word} < write_limit;
     assign merge = pend_valid & word_valid & (step_word == pend_word);
     assign send = pend_valid & ~merge & (write_credit != 3'd0) & window_ok & ~abort;
+    assign direct = word_valid & ~pend_valid & word_mask[7] & (write_credit != 3'd0) & ~abort;
     assign word_accept = word_valid & (merge | ~pend_valid | send) & ~abort;
+    assign pend_take = word_accept & ~direct;
 
     always @(*) begin
         for (k = 0; k < 8; k = k + 1)
@@ -864,7 +880,7 @@ module copy_engine #(
 
     dcmp_clock_gate u_pend_gate (
         .clk         (clk),
-        .enable      (word_accept),
+        .enable      (pend_take),
         .test_enable (scan_en),
         .gated_clk   (pend_clk)
     );
@@ -878,7 +894,7 @@ module copy_engine #(
     always @(posedge clk) begin
         if (!rst_n || abort)
             pend_valid <= 1'b0;
-        else if (word_accept)
+        else if (pend_take)
             pend_valid <= 1'b1;
         else if (send)
             pend_valid <= 1'b0;
@@ -889,15 +905,15 @@ module copy_engine #(
 
     dcmp_clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (send),
+        .enable      (send | direct),
         .test_enable (scan_en),
         .gated_clk   (write_clk)
     );
 
     always @(posedge write_clk) begin
-        hw_out_word <= pend_word;
-        hw_out_mask <= pend_mask;
-        hw_out_data <= pend_data;
+        hw_out_word <= direct ? step_word : pend_word;
+        hw_out_mask <= direct ? word_mask : pend_mask;
+        hw_out_data <= direct ? word_data : pend_data;
         hw_out_parity <= tile_parity;
     end
 
@@ -906,8 +922,8 @@ module copy_engine #(
             hw_out_valid <= 1'b0;
             write_credit <= 3'd4;
         end else begin
-            hw_out_valid <= send;
-            write_credit <= write_credit + {2'd0, hw_out_credit} - {2'd0, send};
+            hw_out_valid <= send | direct;
+            write_credit <= write_credit + {2'd0, hw_out_credit} - {2'd0, send | direct};
         end
     end
 

@@ -100,7 +100,16 @@ module history_unit (
         end
     endgenerate
 
-    // retire
+    // bytes valid once the write arriving now has landed
+    reg  [7:0]  next_written [0:7];
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1)
+            next_written[i] = slot_written[i] | (slot_write[i] ? hw_in_mask : 8'd0);
+    end
+
+    // Retire. The write arriving now counts, so a word that it completes retires in the same
+    // cycle, with the merged bytes.
     reg  [9:0]  retire_index;
     wire [12:0] retire_word;
     wire [12:0] tile_end_word;
@@ -125,11 +134,13 @@ module history_unit (
             past_end[j] = (retire_word > last_byte_word) | ((retire_word == last_byte_word) & (j > tile_last[2:0]));
     end
 
-    assign retire_bytes = slot_written[retire_slot];
+    assign retire_bytes = next_written[retire_slot];
 
     always @(*) begin
         for (j = 0; j < 8; j = j + 1)
-            retire_data[8*j +: 8] = retire_bytes[j] ? slot_data[retire_slot][8*j +: 8] : 8'd0;
+            retire_data[8*j +: 8] = ~retire_bytes[j] ? 8'd0
+                                  : (slot_write[retire_slot] & hw_in_mask[j]) ? hw_in_data[8*j +: 8]
+                                  : slot_data[retire_slot][8*j +: 8];
     end
 
     assign retire = tile_active
@@ -244,8 +255,8 @@ module history_unit (
     // request arriving now. A request that waits can only gain bytes, and a bank word only
     // leaves the window, so the answer holds a cycle later. The bytes of the write arriving
     // now count as written, and the bank written next cycle is the one that retires now.
-    reg  [7:0]  next_written [0:7];
     reg  [7:0]  answerable;
+    wire        staged;
     reg  [7:0]  answer_void;
     reg  [7:0]  answer_bank;
     reg  [7:0]  next_answerable;
@@ -254,11 +265,6 @@ module history_unit (
     wire [2:0]  head_answer [0:7];
     wire [2:0]  second_answer [0:7];
     wire [2:0]  request_answer;
-
-    always @(*) begin
-        for (i = 0; i < 8; i = i + 1)
-            next_written[i] = slot_written[i] | (slot_write[i] ? hw_in_mask : 8'd0);
-    end
 
     // {answerable, void, bank} of one request
     function [2:0] answer;
@@ -302,11 +308,13 @@ module history_unit (
         end
     end
 
+    // While the stage holds a bank reply, which takes the reply port next, only bank reads
+    // may be chosen, so the others are masked here already.
     always @(posedge clk) begin
         if (!rst_n || hist_start)
             answerable <= 8'd0;
         else
-            answerable <= next_answerable;
+            answerable <= next_answerable & (staged ? next_bank : 8'hff);
     end
 
     always @(posedge clk) begin
@@ -323,6 +331,8 @@ module history_unit (
     reg         found;
     wire [2:0]  grant;
     wire        serve;
+
+    reg         stage_valid;
 
     assign request_twice = {answerable, answerable} >> rr_next;
     assign request_rotated = request_twice[7:0];
@@ -395,33 +405,31 @@ module history_unit (
         end
     endgenerate
 
-    // Window data is taken a cycle after the choice. The bytes asked for cannot change in
-    // that cycle, and a freed slot keeps its data until the packer has taken the word.
-    reg        stage_valid;
+    // A bank read goes through a stage while the macro reads; window and void replies leave
+    // from the choice. The bytes asked for cannot change once answerable, and a freed slot
+    // keeps its data until the packer has taken the word.
     reg [2:0]  stage_dest;
     reg [2:0]  stage_tag;
-    reg        stage_void;
     reg        stage_parity;
-    reg        stage_bank;
     reg        stage_bank_select;
-    reg [2:0]  stage_slot;
+    wire       direct;
+
+    assign staged = serve & grant_bank;
+    assign direct = serve & ~grant_bank;
 
     always @(posedge clk) begin
         if (!rst_n)
             stage_valid <= 1'b0;
         else
-            stage_valid <= serve;
+            stage_valid <= staged;
     end
 
     always @(posedge clk) begin
-        if (serve) begin
+        if (staged) begin
             stage_dest <= grant;
             stage_tag <= grant_head[22:20];
-            stage_void <= grant_void;
             stage_parity <= grant_head[23];
-            stage_bank <= grant_bank;
             stage_bank_select <= grant_index[0];
-            stage_slot <= grant_head[5:3];
         end
     end
 
@@ -430,21 +438,22 @@ module history_unit (
         if (!rst_n)
             hr_rep_out_valid <= 1'b0;
         else
-            hr_rep_out_valid <= stage_valid;
+            hr_rep_out_valid <= stage_valid | direct;
     end
 
     always @(posedge clk) begin
         if (stage_valid) begin
             hr_rep_out_dest <= stage_dest;
             hr_rep_out_tag <= stage_tag;
-            hr_rep_out_void <= stage_void;
+            hr_rep_out_void <= 1'b0;
             hr_rep_out_parity <= stage_parity;
-            if (stage_void)
-                hr_rep_out_data <= 64'd0;
-            else if (stage_bank)
-                hr_rep_out_data <= bank_read_data[stage_bank_select];
-            else
-                hr_rep_out_data <= slot_data[stage_slot];
+            hr_rep_out_data <= bank_read_data[stage_bank_select];
+        end else if (direct) begin
+            hr_rep_out_dest <= grant;
+            hr_rep_out_tag <= grant_head[22:20];
+            hr_rep_out_void <= grant_void;
+            hr_rep_out_parity <= grant_head[23];
+            hr_rep_out_data <= grant_void ? 64'd0 : slot_data[grant_head[5:3]];
         end
     end
 
