@@ -22,7 +22,7 @@ set mesh_width 1.6
 set mesh_pitch 12.5
 
 # placement
-set place_density 0.85
+set place_density 0.72
 
 # paths of the placed timing report: name, start and end patterns
 set key_paths {
