@@ -165,3 +165,17 @@ whether that has run.
        first edge that samples reset low.
      - Bench run ``reset``: reset in mid-traffic, a beat offered in the
        first cycle of reset and in the first cycle after it.
+   * - DR-16
+     - serious
+     - The copy engine takes its symbols strictly in order and blocks on
+       a read parked at an owner, waiting for bytes that another group
+       has not written yet, while the literals and copies behind it
+       could go ahead. The standard workload reaches 3.4 output bytes a
+       cycle.
+     - Up to 16 items in flight in each copy engine, reads still issued
+       in symbol order into reserved slots, and each copy's words formed
+       as soon as its own source words are back. One cycle less in each
+       crossbar network, in the owner's answer and reply, and in the
+       engine's reply and write paths.
+     - The figure of bench run ``workload``: 7.35 bytes a cycle, still
+       short of 12.

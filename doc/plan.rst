@@ -252,8 +252,10 @@ Lane group
        lanes, and the table write port
    * - copy engine
      - ``copy_engine``
-     - the group's symbols of each round in order, literal writes,
-       copies through the crossbar, the 64-byte repeat buffer
+     - the group's symbols of each round in order, a ring of 16 items,
+       source reads in symbol order into 8 reply slots, the picker and
+       word stage that form destination words out of order, write
+       combining, the 64-byte repeat buffer
    * - history unit
      - ``history_unit``
      - two history banks, the write-combining window, one read queue per
@@ -282,6 +284,22 @@ end-of-block flag, error) leaves the group through a port register. A
 report needs a credit from the router; the lane holds up to four. The
 symbol waits in the queue until its round's offset returns on ``ro_``
 and the copy engine takes it.
+
+The copy engine turns the symbols into items, one a cycle: a run of up to
+four literals from consecutive lanes, or one copy. Items enter a ring of
+16 entries in symbol order. The issuer walks the ring in the same order
+and sends each copy's source reads, one word a cycle. Every cycle the
+picker takes the oldest item whose next step is ready and loads it into
+the word stage, which forms one destination word and passes it to the
+write port. A literal run is always ready. A copy is ready for its next
+word once the source words under it are back, and a repeat copy once its
+turn at the repeat buffer has come and the buffer is loaded. So a copy
+that waits on a read parked at an owner holds up only itself, and the
+literals and copies behind it go ahead. For example, if lane 1's copy
+reads bytes that group 3 has not written yet, lane 2's literal and lane
+3's copy of old bytes are written meanwhile, and lane 1's words follow
+when the reply comes. Items still leave the ring in order, so an entry
+is free again only once every older item is done.
 
 Top
 ~~~
@@ -421,13 +439,74 @@ Each owner keeps one read queue of two entries per requesting group and
 serves, once a cycle, any queue head that can be answered, in
 round-robin order. A copy engine issues its reads in its own symbol
 order, at most two outstanding to each owner and at most eight in all,
-and reserves the reply's slot before it asks. With that, the oldest
-unfinished byte of the tile can always be produced, so the history
-cannot deadlock.
+and reserves the reply's slot before it asks. The eight reply slots form
+a ring, so a copy's source words sit in consecutive slots, and the issuer
+waits while the next slot of the ring is still held. A younger copy
+issues its first read only after every read of the older copies.
+
+The copy engine forms each copy's words as soon as that copy's own source
+words are back, in any order among copies, and a word gives up its reply
+slots once it has left the word stage. Only a word below the retire
+pointer plus 64 words is picked, so a word waiting at the write port is
+never one that the window holds back. With reads in symbol order, the
+oldest unfinished byte of the tile can always be produced: its copy's
+older items are all done, every slot and owner queue entry of its group
+is held by reads of that copy or younger ones that it does not wait for,
+and its source bytes are all written. So the history cannot deadlock.
 
 A copy whose length is above its distance and whose distance is at most
 64 bytes reads its first D source bytes once and repeats them from the
-copy engine's 64-byte repeat buffer.
+copy engine's 64-byte repeat buffer. The buffer serves one such copy at
+a time, in symbol order: the copy loads its source words into the
+buffer, then forms all its words from it, and the next repeat copy waits
+until then. Other items go on meanwhile.
+
+An owner counts the bytes of the write arriving at its port in the same
+cycle, both for the next word to retire and for the reads it can answer
+next cycle. Replies from the window, and void replies, leave in the cycle
+after the choice; a bank read takes one cycle more, and while it does,
+only bank reads are chosen. The crossbar grants each destination a cycle
+ahead, from the queue heads after that cycle's pushes and pops, so a
+message spends one cycle in its source queue and reaches the lane
+group's port register in the next. Without contention a read round trip
+runs as follows, counted from the cycle in which the read is issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - work
+   * - 1
+     - copy engine
+     - read issued, slot reserved, request registered at the port
+   * - 2
+     - spine
+     - request in the crossbar's source queue, granted for cycle 3
+   * - 3
+     - spine
+     - request registered at the owner's port
+   * - 4
+     - owner
+     - request found answerable for the next cycle
+   * - 5
+     - owner
+     - request chosen, window data registered at the reply port
+   * - 6, 7
+     - spine
+     - reply through the crossbar into the group's port register
+   * - 8
+     - copy engine
+     - reply counts as back, destination word picked
+   * - 9
+     - copy engine
+     - word formed and registered at the write port
+
+A write takes cycles 10 and 11 through the crossbar in the same way, and
+in cycle 11 the owner can retire the word and count it for reads. A word
+is held back from the write port only while the next word from the word
+stage lands in the same destination word, and a word that reaches its
+last byte while nothing is held goes to the port at once.
 
 Tiles do not mix in the history. A copy engine starts writing tile t+1
 only once tile t has fully retired and the history tile start for t+1
@@ -509,7 +588,27 @@ Sizes and margins
        24,000 cells
    * - read credits
      - 8 a copy engine, 2 an owner
-     - a crossbar round trip is about 10 cycles
+     - 8 is the most that the 3-bit reply tag at the group port names;
+       an unloaded read round trip is 9 cycles (History, copies and
+       retire), so 8 slots keep close to one read a cycle going, and a
+       copy holds a slot from its first read until its words are formed
+   * - items in flight
+     - 16 a copy engine
+     - the workload has one copy per 11.7 output bytes, so 12 bytes a
+       cycle over 8 groups asks each engine for a copy every 7.8 cycles;
+       under load a read waits about 50 cycles for bytes that other
+       groups are still forming (51 measured on the standard workload),
+       so about 6.4 copies are waiting at a time (Little's law) and the
+       8 reply slots hold them; with about 0.9 literal runs between two
+       copies that is about 12 items, and 16 leave room for bursts
+   * - crossbar queues and credits
+     - 4 writes and 4 requests a source, 2 replies
+     - a credit returns 4 cycles after its message leaves the copy
+       engine (port register, source queue, grant, credit at the group
+       port), so 4 credits let an engine send a word or a read every
+       cycle during a long copy; 2 reply credits let an owner answer
+       every other cycle, and the workload asks for under 0.1 replies a
+       cycle from each owner
    * - input FIFO
      - 3 beats
      - ``in_ready`` is registered and counts the beat that may arrive in
