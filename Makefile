@@ -145,17 +145,25 @@ early-lane_group: $(BUILD)/lane_group/7_place.odb
 early-dcmp: $(if $(wildcard $(BUILD)/dcmp/7_place.def),$(BUILD)/dcmp/7_place.odb,$(BUILD)/dcmp/1_synth.v) views-lane_group
 	signoff run -j $(NUM_CORES) signoff/dcmp.toml --early $(if $(filter %.odb,$<),$(BUILD)/dcmp/7_place.def,$<) --out $(BUILD)/signoff/dcmp.early
 
-# what CI runs on every landing: every part runs, and the target fails if any part did
+# what CI runs on every landing: every part runs, and the target fails if any part did. The two bench
+# checks run beside the lane group's flow, each on a few cores.
 .PHONY: ci
 ci:
-	@failed=""; \
-	signoff run -j $(NUM_CORES) signoff/dcmp.toml --only lock,design,bench --out $(BUILD)/signoff/dcmp.ci || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory place-lane_group || failed="$$failed lane_group"; \
+	@failed=""; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) --no-print-directory model-test > $(BUILD)/model-test.log 2>&1 || failed="$$failed model"; \
+	tail -3 $(BUILD)/model-test.log; \
+	signoff run -j 3 signoff/dcmp.toml --only lock,design,bench --out $(BUILD)/signoff/dcmp.ci > $(BUILD)/signoff/dcmp.ci.log 2>&1 & top_checks=$$!; \
+	signoff run -j 3 signoff/lane_group.toml --only lock,design,bench --out $(BUILD)/signoff/lane_group.ci > $(BUILD)/signoff/lane_group.ci.log 2>&1 & group_checks=$$!; \
+	$(MAKE) --no-print-directory NUM_CORES=8 place-lane_group || failed="$$failed lane_group"; \
 	$(MAKE) --no-print-directory eqcheck-lane_group || failed="$$failed eqcheck"; \
+	$(MAKE) --no-print-directory check-floorplan-lane_group || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory scan-shift-lane_group reset-xcheck-lane_group vt-share-lane_group || failed="$$failed netlist-checks"; \
+	wait $$top_checks || failed="$$failed top-checks"; tail -4 $(BUILD)/signoff/dcmp.ci.log; \
+	wait $$group_checks || failed="$$failed lane_group-checks"; tail -4 $(BUILD)/signoff/lane_group.ci.log; \
 	$(MAKE) --no-print-directory early-lane_group || failed="$$failed early-lane_group"; \
 	$(MAKE) --no-print-directory synth-dcmp || failed="$$failed synth-dcmp"; \
 	$(MAKE) --no-print-directory early-dcmp || failed="$$failed early-dcmp"; \
-	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
 
 # pictures of the placed levels, by OpenROAD's viewer without a display
 $(BUILD)/%/reports/place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
@@ -166,3 +174,4 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/place.png)
 include mk/checks.mk
+include mk/project.mk
