@@ -2,7 +2,7 @@
 // credit-counted FIFO, and the output register behind it drives the l2_
 // ports. l2_ready reaches only this stage: the output register's load, the
 // FIFO's pop and the transfer report, which goes back to the packer a cycle
-// later with the beat's byte count.
+// later with the tile's byte count so far.
 module l2_skid #(
     parameter DEPTH = 3
 ) (
@@ -20,7 +20,7 @@ module l2_skid #(
 
     output reg          sent_valid,
     output reg          sent_end,
-    output reg  [5:0]   sent_bytes,
+    output reg  [15:0]  sent_total,
 
     output wire         l2_valid,
     input  wire         l2_ready,
@@ -128,14 +128,27 @@ module l2_skid #(
     assign l2_data = ~out_data_n;
 
     // transfer reports
+    // The tile's byte count is summed here rather than in the packer, so
+    // that only a registered total crosses the spine from the east edge.
+    reg  [15:0] tile_sent;
+    wire [15:0] sent_after = tile_sent + {10'd0, out_bytes};
+    wire        transfer = out_valid & l2_ready;
+
     always @(posedge clk) begin
         if (clear_now) begin
             sent_valid <= 1'b0;
         end else begin
-            sent_valid <= (out_valid & l2_ready) | pop_marker;
+            sent_valid <= transfer | pop_marker;
         end
         sent_end <= pop_marker | out_end;
-        sent_bytes <= pop_marker ? 6'd0 : out_bytes;
+        sent_total <= pop_marker ? tile_sent : sent_after;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || pop_marker || (transfer && out_end))
+            tile_sent <= 16'd0;
+        else if (transfer)
+            tile_sent <= sent_after;
     end
 
 endmodule

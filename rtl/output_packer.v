@@ -48,7 +48,7 @@ module output_packer (
     wire         beat_credit;
     wire         sent_valid;
     wire         sent_end;
-    wire [5:0]   sent_bytes;
+    wire [15:0]  sent_total;
     wire         tile_clk;
     wire         address_clk;
 
@@ -67,7 +67,6 @@ module output_packer (
     reg          taken_q;
     reg          done_q;
     reg  [15:0]  bytes_q;
-    reg  [15:0]  tile_bytes;
 
     // owner FIFOs
     // An owner runs at most two words ahead of the pointer it sees, and that
@@ -206,7 +205,7 @@ module output_packer (
         .push_credit (beat_credit),
         .sent_valid  (sent_valid),
         .sent_end    (sent_end),
-        .sent_bytes  (sent_bytes),
+        .sent_total  (sent_total),
         .l2_valid    (l2_valid),
         .l2_ready    (l2_ready),
         .l2_addr     (l2_addr),
@@ -219,17 +218,14 @@ module output_packer (
         if (!rst_n) begin
             taken_q <= 1'b0;
             done_q <= 1'b0;
-            tile_bytes <= 16'd0;
         end else begin
             taken_q <= form & is_last;
             done_q <= sent_valid & sent_end;
-            if (sent_valid)
-                tile_bytes <= sent_end ? 16'd0 : tile_bytes + {10'd0, sent_bytes};
         end
     end
 
     always @(posedge clk)
-        bytes_q <= tile_bytes + {10'd0, sent_bytes};
+        bytes_q <= sent_total;
 
     assign pk_taken = taken_q;
     assign pk_done = done_q;
