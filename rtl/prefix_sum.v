@@ -129,22 +129,42 @@ module prefix_sum (
     // lane checks
     // Distances are sent minus one, so a copy reaches before the tile start
     // when its distance is at least the lane's start. A lane ends where the
-    // next lane of the round starts.
-    wire [15:0] lane_start [0:32];
+    // next lane of the round starts. Both tests compare a group offset, the
+    // deepest sum, with a signed 18-bit bound formed from the round start,
+    // the size and the offset within the group while that sum settles.
+    wire [17:0] size_room;
     wire [95:0] lane_code;
+    wire        short;
 
-    assign lane_start[32] = round_end;
+    assign size_room = {2'd0, tc_size} - {2'd0, round_start};
+    assign short = rb_final && {4'd0, round_sum} != size_room;
 
     generate
         for (l = 0; l < 32; l = l + 1) begin : g_check
-            wire       too_far;
-            wire       too_long;
-            wire [1:0] err;
+            localparam NEXT = l + 1;
 
-            assign lane_start[l] = round_start + {2'd0, group_offset[14*(l/4)+13:14*(l/4)]} +
-                                   {6'd0, lane_offset[10*l+9:10*l]};
-            assign too_far = pair[l] && {1'b0, rb_dist[15*l+14:15*l]} >= lane_start[l];
-            assign too_long = rb_mask[l] && lane_start[l+1] > tc_size;
+            wire [13:0] offset;
+            wire [17:0] reach;
+            wire [17:0] end_room;
+            wire [13:0] end_offset;
+            wire        too_far;
+            wire        too_long;
+            wire [1:0]  err;
+
+            assign offset = group_offset[14*(l/4)+13:14*(l/4)];
+            assign reach = {3'd0, rb_dist[15*l+14:15*l]} - {2'd0, round_start} -
+                           {8'd0, lane_offset[10*l+9:10*l]};
+            assign too_far = pair[l] && $signed(reach) >= $signed({4'd0, offset});
+
+            if (l == 31) begin : g_round_end
+                assign end_room = size_room;
+                assign end_offset = round_sum;
+            end else begin : g_lane_end
+                assign end_room = size_room - {8'd0, lane_offset[10*NEXT+9:10*NEXT]};
+                assign end_offset = group_offset[14*(NEXT/4)+13:14*(NEXT/4)];
+            end
+
+            assign too_long = rb_mask[l] && $signed({4'd0, end_offset}) > $signed(end_room);
             assign err = rb_mask[l] ? rb_err[2*l+1:2*l] : 2'd0;
             assign lane_code[3*l+2:3*l] = (err != 2'd0) ? {1'b0, err} :
                                           too_far ? 3'd3 :
@@ -164,7 +184,7 @@ module prefix_sum (
     // a group's base is the start of its first lane
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_base
-            assign group_base[16*g+15:16*g] = lane_start[4*g];
+            assign group_base[16*g+15:16*g] = round_start + {2'd0, group_offset[14*g+13:14*g]};
         end
     endgenerate
 
@@ -177,7 +197,7 @@ module prefix_sum (
 
     always @(posedge checked_clk) begin
         code_q <= lane_code;
-        short_q <= rb_final && round_end != tc_size;
+        short_q <= short;
         base_q <= group_base;
         mask_q <= rb_mask;
         first_q <= rb_first;
