@@ -341,6 +341,15 @@ module table_builder (
         end
     end
 
+    // The count and Kraft sums take most of a cycle, so the verdict is
+    // registered and acted on in the first cycle of code assignment.
+    reg cl_over_q;
+
+    always @(posedge clk)
+        cl_over_q <= cl_over;
+
+    wire cl_bad = state == ST_CLA & cl_symbol == 5'd0 & cl_over_q;
+
     // Codes are kept bit-reversed, since the stream sends a code from its
     // most significant bit and the reader's bit 0 is the next stream bit.
     reg  [2:0] assign_length;
@@ -845,7 +854,7 @@ module table_builder (
                             (start & buffer_type != 2'd2) |
                             (abort & decoding) |
                             (state == ST_HEAD & bits_ready & head_error) |
-                            (state == ST_CLC & cl_over) |
+                            cl_bad |
                             (lens_decode & lens_error) |
                             lens_done;
 
@@ -910,12 +919,7 @@ module table_builder (
 
                 ST_CLC: begin
                     cl_symbol <= 5'd0;
-                    if (cl_over) begin
-                        current_error <= ERR_OVER;
-                        state <= ST_WAIT;
-                    end else begin
-                        state <= ST_CLA;
-                    end
+                    state <= ST_CLA;
                 end
 
                 ST_CLA: begin
@@ -923,8 +927,12 @@ module table_builder (
                     length_index <= 9'd0;
                     previous <= 4'd0;
                     repeat_left <= 3'd0;
-                    if (cl_symbol == 5'd18)
+                    if (cl_bad) begin
+                        current_error <= ERR_OVER;
+                        state <= ST_WAIT;
+                    end else if (cl_symbol == 5'd18) begin
                         state <= ST_LENS;
+                    end
                 end
 
                 ST_LENS: begin
