@@ -807,6 +807,7 @@ module refill_router (
 
     reg [95:0] awaited;
     reg [31:0] batch_size;
+    reg        late;
     reg        due;
     reg        burst;
     reg        ahead;
@@ -820,7 +821,7 @@ module refill_router (
 
         // the current round's lanes come before the next round's
         awaited = horizon;
-        late_request <= 1'b0;
+        late = 1'b0;
         for (order = 0; order < 64; order = order + 1) begin
             lane = order % 32;
             if (pass[lane] && segment[order / 32][lane]) begin
@@ -832,10 +833,12 @@ module refill_router (
                 refill_burst = refill_burst + (due && burst);
                 refill_rounds_ahead = refill_rounds_ahead + (due && !burst && ahead);
                 refill_late = refill_late + (due && !burst && !ahead);
-                late_request <= late_request || (due && !burst && !ahead);
+                late = late || (due && !burst && !ahead);
                 last_pass[lane] <= now;
             end
         end
+
+        late_request <= rst_n && late;
 
         horizon <= (!rst_n || tc_flush) ? 96'd0 : awaited;
         now <= rst_n ? now + 1 : 32'd0;
@@ -844,6 +847,8 @@ module refill_router (
         held_at <= (waiting || !rst_n) ? now : held_at;
 
         for (lane = 0; lane < 32; lane = lane + 1) begin
+            if (!rst_n)
+                last_pass[lane] <= 32'd0;
             if (report_valid[lane])
                 stamp[4*lane+arrival_write[lane]] <= {now, ranked + batch_size, rounds + round_done};
             arrival_write[lane] <= (!rst_n || tc_flush) ? 2'd0 : arrival_write[lane] + report_valid[lane];
@@ -851,7 +856,9 @@ module refill_router (
         end
     end
 
-    refill_bound: assert property (@(posedge clk) disable iff (!rst_n) !late_request)
+    // The check waits for a known reset, because in four states the unit's
+    // reset is unknown until the reset pipeline has been clocked.
+    refill_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !late_request)
         else $error("refill_router: refill bound missed at cycle %0d", now - 1);
 `endif
 
