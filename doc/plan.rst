@@ -337,7 +337,8 @@ Top
      - retired words in tile order, four a cycle, the retire pointer
    * - L2 output stage
      - ``l2_skid``
-     - output register at the east edge behind a credit-counted FIFO
+     - output register at the east edge behind a credit-counted FIFO,
+       and each tile's count of transferred bytes
 
 Refill timing
 ~~~~~~~~~~~~~
