@@ -14,6 +14,19 @@ RUN_OPENROAD = laypnr -threads $(NUM_CORES) -exit
 5_global_CHECKS =
 6_stitch_CHECKS = clocked timed
 7_place_CHECKS = placement clocked timed
+8_cts_CHECKS = placement clocked timed
+9_groute_CHECKS = placement clocked timed
+10_route_CHECKS = routed
+10_eco_CHECKS = placement routed clocked timed
+11_final_CHECKS = placement routed
+
+# From the clock tree on, both corners are loaded. The fast Liberty has timing groups on XOR2 and XNOR2 that the
+# slow one lacks (STA-1122), and these are passed by. The end-of-run checks name no corner, and take the slow one
+# (STA-1556).
+RUN_BACK_END_STAGE = laypnr --no-guess --allow STA-9716:er_fail,STA-3793,STA-1122,STA-1556 -threads $(NUM_CORES) -exit tools/stage.tcl
+
+# The tree builder spends skew on timing unless it is bounded, and the port registers must stay near the mean arrival.
+export CTS_ARGS = -max_skew 50
 
 # The lane group's last netlist against its RTL. The checker refuses paths through a link and inputs in its
 # working folder, so it runs in the real build folder with its inputs one folder below. The RTL ties scan_out
