@@ -42,6 +42,8 @@ set pairs [list [lrange $tables 0 1] $banks [lrange $tables 2 3]]
 
 # Each pair faces its pins into a channel: the west macro is mirrored (MY), the east one upright (R0).
 # The outer pairs sit flush with the core's edges, so that no short row is left beside them without a tap.
+# place_macro then lifts each macro by half an M4 pitch (24 nm), so that its M4 pins lie on tracks. Placed
+# exactly at the core's corner they sit between tracks, and the router finds no way into them (DRT-0073).
 set macro_master [[$block findInst [lindex $macros 0]] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set pair_width [expr {2 * $macro_width + $macro_channel}]
@@ -49,8 +51,8 @@ set east_pair [expr {$core_margin + floor(($core_width - $pair_width) / $site_wi
 set middle_pair [expr {$core_margin + round(($east_pair - $core_margin) / 2 / $site_width) * $site_width}]
 foreach pair $pairs x [list $core_margin $middle_pair $east_pair] {
   lassign $pair west east
-  place_macro -macro_name $west -location [list $x $core_margin] -orientation MY -exact
-  place_macro -macro_name $east -location [list [expr {$x + $macro_width + $macro_channel}] $core_margin] -orientation R0 -exact
+  place_macro -macro_name $west -location [list $x $core_margin] -orientation MY
+  place_macro -macro_name $east -location [list [expr {$x + $macro_width + $macro_channel}] $core_margin] -orientation R0
 }
 foreach name $macros { [$block findInst $name] setPlacementStatus FIRM }
 
