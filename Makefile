@@ -173,5 +173,6 @@ $(BUILD)/%/reports/place.png: $(BUILD)/%/7_place.odb flow/picture.tcl
 
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/place.png)
+include mk/back_end.mk
 include mk/checks.mk
 include mk/project.mk

@@ -27,9 +27,9 @@ proc report_corners {stage} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/${stage}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
   foreach corner {slow fast} {
-    puts [format "%s %s: setup %s ps, hold %s ps" $stage $corner \
-      [sta::format_time [sta::worst_slack_corner [sta::find_corner $corner] max] 1] \
-      [sta::format_time [sta::worst_slack_corner [sta::find_corner $corner] min] 1]]
+    puts "$stage, $corner corner, setup and hold:"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
   }
   report_tns -digits 1
   report_clock_skew -digits 1

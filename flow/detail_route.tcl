@@ -8,7 +8,6 @@ read_constraints
 set reports $::env(RESULTS_DIR)/reports
 lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/route_drc.rpt -verbose 1
-check_antennas -report_file $reports/route_antennas.rpt
 
 write_db $::env(RESULTS_DIR)/10_route.odb
 write_def $::env(RESULTS_DIR)/10_route.def

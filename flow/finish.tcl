@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 source flow/checks.tcl
-read_db $::env(RESULTS_DIR)/10_route.odb
+read_db $::env(RESULTS_DIR)/10_eco.odb
 
 # Plain fillers only, because decap cells carry M1 that can break spacing to the routed wires.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -22,8 +22,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 
+# The kit's LEF has no antenna rules, so this finds nothing on ASAP7 and check_antennas refuses to run.
 repair_antennas -jumper_only
-check_antennas -report_file $reports/groute_antennas.rpt
 check_placement -verbose
 check_constrained
 

@@ -1,0 +1,82 @@
+# Timing repair on the routed wires, with only the nets that it touched routed again
+
+source flow/corners.tcl
+source flow/$::env(DESIGN_NAME)/settings.tcl
+source flow/checks.tcl
+read_db $::env(RESULTS_DIR)/10_route.odb
+read_constraints
+
+set spef $::env(RESULTS_DIR)/10_eco.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+report_corners 10_eco_before
+
+# master, place and signal nets of every instance before the repair
+proc instance_records {} {
+  set records {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+    }
+    dict set records [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $records
+}
+set block [ord::get_db_block]
+set before [instance_records]
+
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+# Cells that the repair left alone are held while the new and resized ones are legalized.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# The wires of every net on a new, moved, resized or removed instance go, and are routed again.
+set after [instance_records]
+set touched {}
+dict for {name record} $after {
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [lrange $record 0 1]} {
+    foreach net [lindex $record 2] { dict set touched $net 1 }
+  }
+}
+dict for {name record} $before {
+  if {![dict exists $after $name]} {
+    foreach net [lindex $record 2] { dict set touched $net 1 }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+if {[dict size $touched]} {
+  set reports $::env(RESULTS_DIR)/reports
+  lassign [split $signal_layers -] bottom top
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/eco_drc.rpt -verbose 1
+}
+check_placement -verbose
+check_macros
+
+write_db $::env(RESULTS_DIR)/10_eco.odb
+write_def $::env(RESULTS_DIR)/10_eco.def
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+report_corners 10_eco
