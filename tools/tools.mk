@@ -22,8 +22,9 @@ RUN_OPENROAD = laypnr -threads $(NUM_CORES) -exit
 
 # From the clock tree on, both corners are loaded. The fast Liberty has timing groups on XOR2 and XNOR2 that the
 # slow one lacks (STA-1122), and these are passed by. The end-of-run checks name no corner, and take the slow one
-# (STA-1556).
-RUN_BACK_END_STAGE = laypnr --no-guess --allow STA-9716:er_fail,STA-3793,STA-1122,STA-1556 -threads $(NUM_CORES) -exit tools/stage.tcl
+# (STA-1556). The technology LEF's density rules on M5 and Pad are left to metal fill, which the router does not
+# insert (DRT-9890).
+RUN_BACK_END_STAGE = laypnr --no-guess --allow STA-9716:er_fail,STA-3793,STA-1122,STA-1556,DRT-9890 -threads $(NUM_CORES) -exit tools/stage.tcl
 
 # The tree builder spends skew on timing unless it is bounded, and the port registers must stay near the mean arrival.
 export CTS_ARGS = -max_skew 50
