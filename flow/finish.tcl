@@ -4,8 +4,9 @@ source flow/corners.tcl
 source flow/checks.tcl
 read_db $::env(RESULTS_DIR)/10_eco.odb
 
-# Plain fillers only, because decap cells carry M1 that can break spacing to the routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers of every Vt, because a gap beside an LVT or SLVT cell takes a filler of that implant. Decap cells
+# are left out, since their M1 can break spacing to the routed wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 check_macros
