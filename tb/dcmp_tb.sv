@@ -545,7 +545,9 @@ module dcmp_tb;
     end else if (quiet) begin
       if (st_valid === 1'b1 || l2_valid === 1'b1)
         fail($sformatf("output after the last status: st_valid %b l2_valid %b", st_valid, l2_valid));
-    end else begin
+    end else if (reset_seen) begin
+      // Before the first reset the design's state is arbitrary, so nothing
+      // it offers is judged.
       if (st_valid === 1'b1 && !offer_checked) begin
         check_status_offer(st_data);
         offer_checked = 1'b1;
