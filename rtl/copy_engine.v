@@ -6,7 +6,8 @@
 // read no longer holds up the copies behind it. The word stage then shifts the reply slots,
 // the literal bytes or the 64-byte repeat buffer into one destination word for hw_out.
 module copy_engine #(
-    parameter SYMQ_DEPTH = 8
+    parameter SYMQ_DEPTH = 8,
+    parameter WINDOW_SLOTS = 32
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -507,12 +508,12 @@ module copy_engine #(
     reg  [3:0]  repeat_fill;
     reg         repeat_filled;
 
-    // write window
+    // write window, WINDOW_SLOTS words an owner past the retire pointer
     wire [12:0] pointer;
     wire [13:0] write_limit;
 
     assign pointer = (ht_parity == tile_parity) ? ht_ptr : 13'd0;
-    assign write_limit = {1'b0, pointer} + 14'd64;
+    assign write_limit = {1'b0, pointer} + 14'(8 * WINDOW_SLOTS);
 
     // readiness of each entry's next step
     wire [ITEMS-1:0] ready;

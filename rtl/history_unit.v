@@ -1,10 +1,12 @@
-// The history unit owns the tile words w = 8k + owner. Copy engine writes merge into an
-// eight-slot combining window (slot k mod 8), and each word retires in order, once it is
-// complete and near enough to the packer's pointer, into bank k mod 2 and out on ht_out.
-// Reads wait in one two-entry queue per requesting group, and each cycle one answerable
-// queue head is served round-robin, from the bank once its word has retired or from the
-// window once its bytes are there.
-module history_unit (
+// The history unit owns the tile words w = 8k + owner. Copy engine writes merge into a
+// combining window of WINDOW_SLOTS words (slot k mod WINDOW_SLOTS), and each word retires in
+// order, once it is complete and near enough to the packer's pointer, into bank k mod 2 and
+// out on ht_out. Reads wait in one two-entry queue per requesting group, and each cycle one
+// answerable queue head is served round-robin, from the bank once its word has retired or
+// from the window once its bytes are there.
+module history_unit #(
+    parameter WINDOW_SLOTS = 32
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -37,6 +39,8 @@ module history_unit (
     output reg  [63:0] ht_out_data
 );
 
+    localparam SLOT_BITS = $clog2(WINDOW_SLOTS);
+
     integer i;
     integer j;
     genvar g;
@@ -66,18 +70,18 @@ module history_unit (
     end
 
     // combining window
-    reg  [63:0] slot_data [0:7];
-    reg  [7:0]  slot_written [0:7];
+    reg  [63:0] slot_data [0:WINDOW_SLOTS-1];
+    reg  [7:0]  slot_written [0:WINDOW_SLOTS-1];
     wire        write_hit;
-    wire [2:0]  write_slot;
-    reg  [7:0]  slot_write;
-    reg  [63:0] slot_merged [0:7];
+    wire [SLOT_BITS-1:0] write_slot;
+    reg  [WINDOW_SLOTS-1:0] slot_write;
+    reg  [63:0] slot_merged [0:WINDOW_SLOTS-1];
 
     assign write_hit = hw_in_valid & tile_active & (hw_in_parity == tile_parity);
-    assign write_slot = hw_in_word[5:3];
+    assign write_slot = hw_in_word[3 +: SLOT_BITS];
 
     always @(*) begin
-        for (i = 0; i < 8; i = i + 1) begin
+        for (i = 0; i < WINDOW_SLOTS; i = i + 1) begin
             slot_write[i] = write_hit & (write_slot == i);
             for (j = 0; j < 8; j = j + 1)
                 slot_merged[i][8*j +: 8] = hw_in_mask[j] ? hw_in_data[8*j +: 8] : slot_data[i][8*j +: 8];
@@ -85,7 +89,7 @@ module history_unit (
     end
 
     generate
-        for (g = 0; g < 8; g = g + 1) begin : g_slot
+        for (g = 0; g < WINDOW_SLOTS; g = g + 1) begin : g_slot
             wire slot_clk;
 
             dcmp_clock_gate u_gate (
@@ -101,10 +105,10 @@ module history_unit (
     endgenerate
 
     // bytes valid once the write arriving now has landed
-    reg  [7:0]  next_written [0:7];
+    reg  [7:0]  next_written [0:WINDOW_SLOTS-1];
 
     always @(*) begin
-        for (i = 0; i < 8; i = i + 1)
+        for (i = 0; i < WINDOW_SLOTS; i = i + 1)
             next_written[i] = slot_written[i] | (slot_write[i] ? hw_in_mask : 8'd0);
     end
 
@@ -114,7 +118,7 @@ module history_unit (
     wire [12:0] retire_word;
     wire [12:0] tile_end_word;
     wire [12:0] last_byte_word;
-    wire [2:0]  retire_slot;
+    wire [SLOT_BITS-1:0] retire_slot;
     wire [12:0] pointer;
     wire [13:0] retire_limit;
     reg  [7:0]  past_end;
@@ -125,7 +129,7 @@ module history_unit (
     assign retire_word = {retire_index, owner};
     assign tile_end_word = {1'b0, tile_last[14:5], 2'b11};
     assign last_byte_word = {1'b0, tile_last[14:3]};
-    assign retire_slot = retire_index[2:0];
+    assign retire_slot = retire_index[SLOT_BITS-1:0];
     assign pointer = (ht_parity == tile_parity) ? ht_ptr : 13'd0;
     assign retire_limit = {1'b0, pointer} + 14'd16;
 
@@ -157,10 +161,10 @@ module history_unit (
 
     always @(posedge clk) begin
         if (!rst_n || hist_start || abort) begin
-            for (i = 0; i < 8; i = i + 1)
+            for (i = 0; i < WINDOW_SLOTS; i = i + 1)
                 slot_written[i] <= 8'd0;
         end else begin
-            for (i = 0; i < 8; i = i + 1) begin
+            for (i = 0; i < WINDOW_SLOTS; i = i + 1) begin
                 if (retire && retire_slot == i)
                     slot_written[i] <= 8'd0;
                 else if (slot_write[i])
@@ -279,19 +283,19 @@ module history_unit (
             index = request[11:3];
             offset = {1'b0, index} - retire_index;
             is_void = flushing | (request[23] != tile_parity);
-            in_window = ({1'b0, index} >= retire_index) & (offset < 10'd8)
+            in_window = ({1'b0, index} >= retire_index) & (offset < WINDOW_SLOTS)
                       & ((request[19:12] & ~written) == 8'd0);
             in_bank = ({1'b0, index} < retire_index) & ~(retire & (index[0] == retire_index[0]));
             answer = {is_void | in_window | in_bank, is_void, ~is_void & in_bank};
         end
     endfunction
 
-    assign request_answer = answer(request_in, next_written[request_in[5:3]]);
+    assign request_answer = answer(request_in, next_written[request_in[3 +: SLOT_BITS]]);
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_answer
-            assign head_answer[g] = answer(queue_head[g], next_written[queue_head[g][5:3]]);
-            assign second_answer[g] = answer(queue_second[g], next_written[queue_second[g][5:3]]);
+            assign head_answer[g] = answer(queue_head[g], next_written[queue_head[g][3 +: SLOT_BITS]]);
+            assign second_answer[g] = answer(queue_second[g], next_written[queue_second[g][3 +: SLOT_BITS]]);
         end
     endgenerate
 
@@ -453,7 +457,7 @@ module history_unit (
             hr_rep_out_tag <= grant_head[22:20];
             hr_rep_out_void <= grant_void;
             hr_rep_out_parity <= grant_head[23];
-            hr_rep_out_data <= grant_void ? 64'd0 : slot_data[grant_head[5:3]];
+            hr_rep_out_data <= grant_void ? 64'd0 : slot_data[grant_head[3 +: SLOT_BITS]];
         end
     end
 

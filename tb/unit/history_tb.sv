@@ -6,6 +6,7 @@ module history_tb;
     localparam int GROUPS = 8;
     localparam int LANES = 32;
     localparam int SYMQ_DEPTH = 8;
+    localparam int WINDOW_SLOTS = 32;
     localparam int HOP = 1;
     localparam int RO_DELAY = 4;
     localparam int TILES = 4;
@@ -94,7 +95,7 @@ module history_tb;
     genvar g;
     generate
         for (g = 0; g < GROUPS; g++) begin : g_group
-            copy_engine #(.SYMQ_DEPTH(SYMQ_DEPTH)) u_engine (
+            copy_engine #(.SYMQ_DEPTH(SYMQ_DEPTH), .WINDOW_SLOTS(WINDOW_SLOTS)) u_engine (
                 .clk               (clk),
                 .rst_n             (rst_n),
                 .scan_en           (scan_en),
@@ -133,7 +134,7 @@ module history_tb;
                 .hr_rep_in_data    (hr_rep_in_data[g])
             );
 
-            history_unit u_owner (
+            history_unit #(.WINDOW_SLOTS(WINDOW_SLOTS)) u_owner (
                 .clk               (clk),
                 .rst_n             (rst_n),
                 .scan_en           (scan_en),
@@ -582,7 +583,7 @@ module history_tb;
                     message.data = hw_out_data[s];
                     enter(WRITES, message);
                     if (hist_running && hw_out_parity[s] == check_parity) begin
-                        if (int'(hw_out_word[s]) >= seen_ptr + 64)
+                        if (int'(hw_out_word[s]) >= seen_ptr + 8 * WINDOW_SLOTS)
                             fail($sformatf("group %0d writes word %0d with the pointer at %0d", s, hw_out_word[s], seen_ptr));
                         for (int j = 0; j < 8; j++) begin
                             if (hw_out_mask[s][j]) begin
