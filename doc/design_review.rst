@@ -179,3 +179,17 @@ whether that has run.
        engine's reply and write paths.
      - The figure of bench run ``workload``: 7.35 bytes a cycle, still
        short of 12.
+   * - DR-17
+     - serious
+     - With W = 512 bytes the standard workload runs at 7.35 bytes a
+       cycle. Producers stall at the window while the oldest bytes of
+       the tile are still in flight, in writes on their way to the
+       owner or in copies being formed.
+     - The window size is a parameter of the history unit and the copy
+       engine (``WINDOW_SLOTS``, slots an owner), set to 32 slots for a
+       window of 2048 bytes. The retire lead stays at 16 words.
+     - The figure of bench run ``workload``: 8.23 bytes a cycle, still
+       short of 12. With no window at all it is 8.41, so the window is
+       no longer the main limit. The item ring is full in about 60% of
+       cycles, and in about half of all cycles the issuer waits for a free
+       reply slot or for an owner that already holds two of its reads.

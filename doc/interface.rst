@@ -422,6 +422,17 @@ Inputs arrive 400 ps into the cycle and outputs must leave the group by
 711 ps of each crossing path. Minimum input delay is 20 ps. The spine
 registers on the top's side of each port absorb the wire.
 
+The crossbar inputs are the exception: the messages on ``hw_in_``,
+``hr_req_in_`` and ``hr_rep_in_`` and the credits ``hw_out_credit``,
+``hr_req_out_credit`` and ``hr_rep_out_credit``. The crossbar drives them
+without an output register, so
+they reach the group pins late in the cycle, up to about 950 ps after the
+edge at placement, well past the 400 ps budget. The group still meets
+them because each of these ports goes straight to a flop, with no gate in
+between, and the rest of the cycle covers the pin-to-flop wire and the
+setup time. Any logic added between these pins and their flops would
+break this.
+
 Collisions and ordering
 -----------------------
 
@@ -445,8 +456,9 @@ Collisions and ordering
        later
    * - two producers on one window slot
      - cannot happen: a producer stalls rather than write a word at or
-       past the retire pointer plus 64; two producers never write the
-       same byte, because every byte of a tile has one producing symbol
+       past the retire pointer plus 256 (the 2048-byte window, 32 slots
+       an owner), and two producers never write the same byte, because
+       every byte of a tile has one producing symbol
    * - two writes to different bytes of one word
      - both are merged; their order is free
    * - write and read of one slot in one cycle

@@ -258,8 +258,8 @@ Lane group
        combining, the 64-byte repeat buffer
    * - history unit
      - ``history_unit``
-     - two history banks, the write-combining window, one read queue per
-       requesting group, retire
+     - two history banks, the write-combining window of 32 words, one
+       read queue per requesting group, retire
 
 Lanes 0 and 1 of a group share table copy A, lanes 2 and 3 table copy B.
 The current macro of a copy is read every cycle, by its first lane on
@@ -420,9 +420,13 @@ The tile's output lives in 16 banks of 256 words of 8 bytes. Word w
 (bytes 8w to 8w+7 of the tile) is owned by group w mod 8, in its bank
 (w/8) mod 2, row w/16. A copy engine sends each destination word's bytes
 (word, byte mask, data) to the owner, and the owner merges them in its
-write-combining window, one slot per word, slot (w/8) mod 8. No producer
-writes a word at or beyond the retire pointer plus 64 words (W = 512
-bytes, eight slots per owner), so two live words never share a slot.
+write-combining window, one slot per word, slot (w/8) mod 32. No producer
+writes a word at or beyond the retire pointer plus 256 words (W = 2048
+bytes, 32 slots an owner), so two live words never share a slot. The
+number of slots an owner is the parameter ``WINDOW_SLOTS`` of both the
+history unit and the copy engine, and the two must match, because the
+engine's stall point (the retire pointer plus 8 x ``WINDOW_SLOTS`` words)
+is what keeps two live words out of one slot.
 
 An owner retires its words in order. Its next word retires once all of
 its bytes are valid (bytes past the tile's last byte index count as
@@ -448,7 +452,7 @@ issues its first read only after every read of the older copies.
 The copy engine forms each copy's words as soon as that copy's own source
 words are back, in any order among copies, and a word gives up its reply
 slots once it has left the word stage. Only a word below the retire
-pointer plus 64 words is picked, so a word waiting at the write port is
+pointer plus 256 words is picked, so a word waiting at the write port is
 never one that the window holds back. With reads in symbol order, the
 oldest unfinished byte of the tile can always be produced: its copy's
 older items are all done, every slot and owner queue entry of its group
@@ -572,9 +576,18 @@ Sizes and margins
        the pointer a plain 7-bit counter, and bursts of maximum pairs
        stall for a cycle or two
    * - W, combining window
-     - 512 bytes (64 words, 8 slots an owner)
-     - the copy engines run at most a few rounds apart; 64 words cover
-       two full rounds of 32 literals and the write path latency
+     - 2048 bytes (256 words, 32 slots an owner)
+     - a word holds its slot from its first byte until it retires, and
+       under load the oldest missing byte sits in writes still in flight
+       or in copies being formed while younger words are written far
+       ahead of it. On the standard workload the youngest word written
+       runs on average 127 words (about 1,000 bytes) ahead of the
+       retire pointer at W = 2048. With symbol queues of 8 entries, the
+       producers stall at the window at 512 bytes and the workload gives
+       7.35 bytes a cycle. It gives 7.89 at 1024 bytes, 8.23 at 2048 and
+       8.41 with no window at all,
+       so 2048 takes most of what a wider window can bring, and the
+       remaining gap to 12 lies elsewhere
    * - retire lead
      - 16 words past the retire pointer
      - two words an owner; with a 6-cycle loop from retire to the new
