@@ -597,9 +597,11 @@ Sizes and margins
      - the credit loop is about four cycles at one report every two
        cycles
    * - SYMQ_DEPTH
-     - 8 (4 to 16 allowed)
-     - set at the first synthesis to bring the lane group nearest
-       24,000 cells
+     - 4 (4 to 16 allowed)
+     - chosen to bring the lane group nearest 24,000 cells, so the
+       smallest allowed depth. The group synthesizes to 43,916 cells at
+       4 and 46,712 at 8, and the standard workload gives 8.06 and 8.23
+       bytes a cycle
    * - read credits
      - 8 a copy engine, 2 an owner
      - 8 is the most that the 3-bit reply tag at the group port names;

@@ -4,7 +4,7 @@
 // Every output leaves straight from a flop of a lane, the copy engine, the
 // history unit or the tile-done register below.
 module lane_group #(
-    parameter SYMQ_DEPTH = 8
+    parameter SYMQ_DEPTH = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -5,7 +5,7 @@ module history_tb;
 
     localparam int GROUPS = 8;
     localparam int LANES = 32;
-    localparam int SYMQ_DEPTH = 8;
+    localparam int SYMQ_DEPTH = 4;
     localparam int WINDOW_SLOTS = 32;
     localparam int HOP = 1;
     localparam int RO_DELAY = 4;
