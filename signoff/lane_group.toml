@@ -45,3 +45,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "constant_output"
 names = ["er_fail"]
 reason = "the CRC mismatch flag is driven only in the CRC revision; the pin stays so that the outline and pins never change"
+
+[[allow]]
+what = "unread_input"
+names = ["hw_in_word", "hr_req_in_word[0]", "hr_req_in_word[1]", "hr_req_in_word[2]"]
+reason = "the crossbar delivers only the group's own words, whose index ends in the group number, and the write window is direct-mapped on the bits below its size, since no two live words share a slot"
