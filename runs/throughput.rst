@@ -1,0 +1,71 @@
+Standard workload throughput
+============================
+
+The standard workload (bench run ``+test=workload``, eight tiles, 228,304
+bytes) must sustain at least 12 output bytes a cycle. Every figure below is
+the bench's ``FIGURE out_bytes_per_cycle`` from a Verilator run of that
+commit's RTL.
+
+The first complete RTL decoded the workload exactly but reached 3.39 bytes a
+cycle. The refill router waited for reports in 87% of cycles and the lanes'
+symbol queues were full 68% of the time, so the copy engines were the
+bottleneck. A latency model of the workload's symbols (each copy waits until
+its source bytes are visible at their owner, then pays a read round trip)
+gave 3.4 bytes a cycle for an engine that takes its symbols strictly in
+order, the same as the RTL. The engine blocked on every read that was parked
+at an owner waiting for bytes that another group had not written yet. The
+same model gave 17 to 22 bytes a cycle with eight copies in flight per
+engine, reads still issued in symbol order.
+
+The copy engine was reworked to hold up to 16 items in flight, each copy
+formed as soon as its own source words are back (DR-16). The history unit now
+answers a read a cycle earlier, and the crossbar drops its output register,
+since every lane group input is registered at the group's port. That gave
+7.35 bytes a cycle. The model, extended with the write window, then put the
+limit on the window: producers stall at the retire pointer plus 512 bytes
+while the oldest bytes are still in flight. A 2048-byte window (DR-17) gave
+8.23, and 8.06 with the symbol queues cut to four entries, as the plan's
+sizing rule asks for a lane group this far above its cell estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - cycles
+     - bytes a cycle
+   * - 2ff88fc
+     - first complete RTL
+     - 67,466
+     - 3.39
+   * - ad7d234
+     - copies in flight
+     - 50,275
+     - 4.55
+   * - 44ac8a6
+     - history answers a cycle earlier
+     - 48,974
+     - 4.67
+   * - 3b3e056
+     - crossbar without output register, four credits
+     - 34,054
+     - 6.72
+   * - 716f6e3
+     - shorter write and reply paths
+     - 31,135
+     - 7.35
+   * - 6f77878
+     - 2048-byte window
+     - 27,814
+     - 8.23
+   * - d4aaa77
+     - symbol queues of four entries
+     - about 28,300
+     - 8.06
+
+The target is not met. With the window out of the way entirely the RTL
+reaches only 8.41, so the window is no longer the limit. Probes of the last
+run show the copy engine's ring full in about 60% of cycles and reads held
+back in about half of all cycles, waiting for one of the eight reply slots or
+for an owner that already holds two of the engine's reads. Raising the
+per-owner limit alone gave 8.32 before the reply slots ran out.
