@@ -42,11 +42,16 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=history",
+      "+test=tiles",
+      "+test=errors_drop",
+      "+test=errors_halt",
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",
