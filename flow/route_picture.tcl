@@ -8,5 +8,6 @@ set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 save_image -area [list 0 0 $width $height] -resolution [expr {$width / $::env(PICTURE_WIDTH)}] [file normalize $::env(PICTURE)]

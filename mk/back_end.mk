@@ -43,7 +43,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.inputs
 
 # picture of the routed level, by OpenROAD's viewer without a display
 $(BUILD)/$(1)/reports/route.png: $(BUILD)/$(1)/final.def flow/route_picture.tcl
-	@RESULTS_DIR=$(BUILD)/$(1) PICTURE=$$@ PICTURE_WIDTH=900 ADDITIONAL_LEFS="$$($(1)_LEFS)" QT_QPA_PLATFORM=offscreen \
+	@RESULTS_DIR=$(BUILD)/$(1) PICTURE=$$@ PICTURE_WIDTH=440 ADDITIONAL_LEFS="$$($(1)_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -gui flow/route_picture.tcl > $(BUILD)/$(1)/route_picture.log 2>&1 \
 	  || { tail $(BUILD)/$(1)/route_picture.log; false; }
 	@echo $$@
