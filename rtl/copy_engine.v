@@ -1,13 +1,15 @@
 // The copy engine turns the group's symbols, round by round, into history writes. A front
 // stage queues one item a cycle in symbol order, either a run of literals or one copy, and
 // the issuer reads each copy's source words through the crossbar in that same order into
-// reply slots that it reserves first. Up to sixteen items are in flight, and each cycle the
+// reply slots that it reserves first. Up to 32 items are in flight, and each cycle the
 // picker takes the oldest one whose next step is ready, so a copy that waits on a parked
 // read no longer holds up the copies behind it. The word stage then shifts the reply slots,
 // the literal bytes or the 64-byte repeat buffer into one destination word for hw_out.
 module copy_engine #(
     parameter SYMQ_DEPTH = 8,
-    parameter WINDOW_SLOTS = 32
+    parameter WINDOW_SLOTS = 32,
+    parameter TAG_BITS = 4,
+    parameter OWNER_READS = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -39,11 +41,11 @@ module copy_engine #(
     output reg         hr_req_out_valid,
     output reg  [11:0] hr_req_out_word,
     output reg  [7:0]  hr_req_out_mask,
-    output reg  [2:0]  hr_req_out_tag,
+    output reg  [TAG_BITS-1:0] hr_req_out_tag,
     output reg         hr_req_out_parity,
     input  wire        hr_req_out_credit,
     input  wire        hr_rep_in_valid,
-    input  wire [2:0]  hr_rep_in_tag,
+    input  wire [TAG_BITS-1:0] hr_rep_in_tag,
     input  wire        hr_rep_in_void,
     input  wire        hr_rep_in_parity,
     input  wire [63:0] hr_rep_in_data
@@ -51,7 +53,10 @@ module copy_engine #(
 
     localparam ROUND_DEPTH = SYMQ_DEPTH + 2;
     localparam ROUND_COUNT_BITS = $clog2(ROUND_DEPTH + 1);
-    localparam ITEMS = 16;
+    localparam ITEMS = 32;
+    localparam ITEM_BITS = $clog2(ITEMS);
+    localparam SLOTS = 1 << TAG_BITS;
+    localparam OWNER_BITS = $clog2(OWNER_READS + 1);
 
     integer i;
     integer k;
@@ -246,9 +251,9 @@ module copy_engine #(
     // Item ring. The front writes at item_write and the issuer walks it at item_issue; an
     // entry is freed at item_read once it is done, so entries finish out of order but
     // leave in order.
-    reg  [4:0]  item_write;
-    reg  [4:0]  item_issue;
-    reg  [4:0]  item_read;
+    reg  [ITEM_BITS:0] item_write;
+    reg  [ITEM_BITS:0] item_issue;
+    reg  [ITEM_BITS:0] item_read;
     reg         item_copy [0:ITEMS-1];
     reg         item_repeat [0:ITEMS-1];
     reg  [14:0] item_place [0:ITEMS-1];
@@ -258,14 +263,14 @@ module copy_engine #(
     reg  [2:0]  item_back [0:ITEMS-1];
     reg         item_prime [0:ITEMS-1];
     reg         item_small [0:ITEMS-1];
-    wire [3:0]  write_index;
-    wire [3:0]  read_index;
+    wire [ITEM_BITS-1:0] write_index;
+    wire [ITEM_BITS-1:0] read_index;
     wire        head_free;
-    reg  [3:0]  repeat_next;
+    reg  [ITEM_BITS-1:0] repeat_next;
 
-    assign write_index = item_write[3:0];
-    assign read_index = item_read[3:0];
-    assign item_full = (item_write[4] != item_read[4]) & (write_index == read_index);
+    assign write_index = item_write[ITEM_BITS-1:0];
+    assign read_index = item_read[ITEM_BITS-1:0];
+    assign item_full = (item_write[ITEM_BITS] != item_read[ITEM_BITS]) & (write_index == read_index);
 
     generate
         for (g = 0; g < ITEMS; g = g + 1) begin : g_item
@@ -294,21 +299,21 @@ module copy_engine #(
 
     always @(posedge clk) begin
         if (!rst_n || abort) begin
-            item_write <= 5'd0;
-            item_read <= 5'd0;
-            repeat_next <= 4'd0;
+            item_write <= '0;
+            item_read <= '0;
+            repeat_next <= '0;
         end else begin
             if (push_item)
-                item_write <= item_write + 5'd1;
+                item_write <= item_write + 1'b1;
             if (head_free)
-                item_read <= item_read + 5'd1;
+                item_read <= item_read + 1'b1;
             if (push_item & first_pair & pair_repeat)
-                repeat_next <= repeat_next + 4'd1;
+                repeat_next <= repeat_next + 1'b1;
         end
     end
 
     // issuer: source range of the copy at item_issue
-    wire [3:0]  issue_index;
+    wire [ITEM_BITS-1:0] issue_index;
     wire        issue_copy;
     wire [14:0] issue_position;
     wire [8:0]  issue_len_less;
@@ -318,7 +323,7 @@ module copy_engine #(
     wire [14:0] issue_source_last;
     wire        issue_advance;
 
-    assign issue_index = item_issue[3:0];
+    assign issue_index = item_issue[ITEM_BITS-1:0];
     assign issue_copy = item_copy[issue_index];
     assign issue_position = item_place[issue_index];
     assign issue_repeat = item_repeat[issue_index];
@@ -328,7 +333,7 @@ module copy_engine #(
     assign issue_source_last = issue_repeat ? issue_position - 15'd1 : issue_position + ~issue_dist + {6'd0, issue_len_less};
 
     reg        issue_busy;
-    reg [3:0]  issue_entry;
+    reg [ITEM_BITS-1:0] issue_entry;
     reg [5:0]  issue_count;
     reg [11:0] read_word;
     reg [11:0] read_last_word;
@@ -336,9 +341,9 @@ module copy_engine #(
     reg [2:0]  read_last_byte;
     reg        read_at_first;
     reg [2:0]  request_credit;
-    reg [1:0]  owner_count [0:7];
-    reg [2:0]  slot_alloc;
-    reg [7:0]  slot_busy;
+    reg [OWNER_BITS-1:0] owner_count [0:7];
+    reg [TAG_BITS-1:0] slot_alloc;
+    reg [SLOTS-1:0] slot_busy;
     wire       read_go;
     wire       read_last;
     wire [2:0] read_low;
@@ -347,7 +352,7 @@ module copy_engine #(
     wire       issue_done;
 
     assign read_go = issue_busy & ~slot_busy[slot_alloc] & (request_credit != 3'd0)
-                   & (owner_count[read_word[2:0]] != 2'd2) & ~abort;
+                   & (owner_count[read_word[2:0]] != OWNER_BITS'(OWNER_READS)) & ~abort;
     assign read_last = (read_word == read_last_word);
     assign read_low = read_at_first ? read_first_byte : 3'd0;
     assign read_high = read_last ? read_last_byte : 3'd7;
@@ -362,10 +367,10 @@ module copy_engine #(
 
     always @(posedge clk) begin
         if (!rst_n || abort) begin
-            item_issue <= 5'd0;
+            item_issue <= '0;
             issue_busy <= 1'b0;
         end else if (issue_advance) begin
-            item_issue <= item_issue + 5'd1;
+            item_issue <= item_issue + 1'b1;
             issue_busy <= issue_copy;
         end else if (read_go & read_last) begin
             issue_busy <= 1'b0;
@@ -418,13 +423,13 @@ module copy_engine #(
     // Reply slots are reserved in a ring, one read each, so a copy's source words sit in
     // consecutive slots from its base. They are released out of order as their copies use
     // them, and the issuer waits while the next slot of the ring is still held.
-    reg  [63:0] slot_data [0:7];
-    reg  [7:0]  slot_ready;
-    wire [7:0]  slot_filled;
-    reg  [2:0]  slot_owner [0:7];
-    reg  [7:0]  slot_mask [0:7];
-    reg  [7:0]  slot_last;
-    wire [7:0]  slot_release;
+    reg  [63:0] slot_data [0:SLOTS-1];
+    reg  [SLOTS-1:0] slot_ready;
+    wire [SLOTS-1:0] slot_filled;
+    reg  [2:0]  slot_owner [0:SLOTS-1];
+    reg  [7:0]  slot_mask [0:SLOTS-1];
+    reg  [SLOTS-1:0] slot_last;
+    wire [SLOTS-1:0] slot_release;
     wire        reply_hit;
     wire        reply_store;
 
@@ -432,10 +437,10 @@ module copy_engine #(
     assign reply_store = reply_hit & ~hr_rep_in_void;
 
     // A reply at the port counts at once: the word stage reads the slot a cycle later.
-    assign slot_filled = slot_ready | (reply_store ? (8'd1 << hr_rep_in_tag) : 8'd0);
+    assign slot_filled = slot_ready | (reply_store ? (SLOTS'(1) << hr_rep_in_tag) : SLOTS'(0));
 
     generate
-        for (g = 0; g < 8; g = g + 1) begin : g_reply
+        for (g = 0; g < SLOTS; g = g + 1) begin : g_reply
             wire reply_clk;
 
             dcmp_clock_gate u_gate (
@@ -452,13 +457,13 @@ module copy_engine #(
 
     always @(posedge clk) begin
         if (!rst_n || abort) begin
-            slot_alloc <= 3'd0;
-            slot_busy <= 8'd0;
-            slot_ready <= 8'd0;
+            slot_alloc <= '0;
+            slot_busy <= '0;
+            slot_ready <= '0;
         end else begin
             if (read_go)
-                slot_alloc <= slot_alloc + 3'd1;
-            for (i = 0; i < 8; i = i + 1) begin
+                slot_alloc <= slot_alloc + 1'b1;
+            for (i = 0; i < SLOTS; i = i + 1) begin
                 if (read_go && slot_alloc == i)
                     slot_busy[i] <= 1'b1;
                 else if (slot_release[i])
@@ -482,11 +487,11 @@ module copy_engine #(
     always @(posedge clk) begin
         for (i = 0; i < 8; i = i + 1) begin
             if (!rst_n || abort)
-                owner_count[i] <= 2'd0;
+                owner_count[i] <= '0;
             else
                 owner_count[i] <= owner_count[i]
-                                + {1'b0, read_go && read_word[2:0] == i}
-                                - {1'b0, reply_hit && slot_owner[hr_rep_in_tag] == i};
+                                + OWNER_BITS'(read_go && read_word[2:0] == i)
+                                - OWNER_BITS'(reply_hit && slot_owner[hr_rep_in_tag] == i);
         end
     end
 
@@ -499,12 +504,12 @@ module copy_engine #(
     reg  [11:0]      item_word [0:ITEMS-1];
     reg  [5:0]       item_left [0:ITEMS-1];
     reg  [5:0]       item_source [0:ITEMS-1];
-    reg  [2:0]       item_base [0:ITEMS-1];
-    reg  [3:0]       item_turn [0:ITEMS-1];
+    reg  [TAG_BITS-1:0] item_base [0:ITEMS-1];
+    reg  [ITEM_BITS-1:0] item_turn [0:ITEMS-1];
 
     // The repeat buffer serves one repeat copy at a time, in symbol order: the copy whose
     // turn has come first loads its source words, then forms its words from the buffer.
-    reg  [3:0]  repeat_turn;
+    reg  [ITEM_BITS-1:0] repeat_turn;
     reg  [3:0]  repeat_fill;
     reg         repeat_filled;
 
@@ -520,10 +525,10 @@ module copy_engine #(
     wire [ITEMS-1:0] fill_step;
     wire [ITEMS-1:0] item_last;
     wire [ITEMS-1:0] fill_last;
-    wire [2:0]       high_slot [0:ITEMS-1];
-    wire [2:0]       low_slot [0:ITEMS-1];
-    wire [2:0]       fill_slot [0:ITEMS-1];
-    wire [7:0]       release_mask [0:ITEMS-1];
+    wire [TAG_BITS-1:0] high_slot [0:ITEMS-1];
+    wire [TAG_BITS-1:0] low_slot [0:ITEMS-1];
+    wire [TAG_BITS-1:0] fill_slot [0:ITEMS-1];
+    wire [SLOTS-1:0] release_mask [0:ITEMS-1];
 
     generate
         for (g = 0; g < ITEMS; g = g + 1) begin : g_ready
@@ -537,9 +542,9 @@ module copy_engine #(
             wire word_ready;
 
             assign item_last[g] = (item_left[g] == 6'd0);
-            assign high_slot[g] = item_base[g] + item_source[g][2:0];
-            assign low_slot[g] = high_slot[g] - 3'd1;
-            assign fill_slot[g] = item_base[g] + repeat_fill[2:0];
+            assign high_slot[g] = item_base[g] + item_source[g][TAG_BITS-1:0];
+            assign low_slot[g] = high_slot[g] - 1'b1;
+            assign fill_slot[g] = item_base[g] + TAG_BITS'(repeat_fill);
             assign fill_last[g] = slot_last[fill_slot[g]];
             assign needs_high = ~item_last[g] | (item_end[g] >= item_shift[g]);
             assign in_progress = issue_busy & (issue_entry == g);
@@ -557,11 +562,11 @@ module copy_engine #(
 
             // A streamed copy gives up the slot of its low bytes with every word after the
             // first, and at its last word the slot of the high bytes too.
-            assign release_mask[g] = fill_ready ? (8'd1 << fill_slot[g])
+            assign release_mask[g] = fill_ready ? (SLOTS'(1) << fill_slot[g])
                                    : (item_copy[g] & ~item_repeat[g])
-                                     ? (((item_source[g] != 6'd0) ? (8'd1 << low_slot[g]) : 8'd0)
-                                        | ((item_last[g] & needs_high) ? (8'd1 << high_slot[g]) : 8'd0))
-                                     : 8'd0;
+                                     ? (((item_source[g] != 6'd0) ? (SLOTS'(1) << low_slot[g]) : SLOTS'(0))
+                                        | ((item_last[g] & needs_high) ? (SLOTS'(1) << high_slot[g]) : SLOTS'(0)))
+                                     : SLOTS'(0);
         end
     endgenerate
 
@@ -599,10 +604,10 @@ module copy_engine #(
     reg [2:0]  pick_shift;
     reg [2:0]  pick_back;
     reg [31:0] pick_bytes;
-    reg [2:0]  pick_high;
-    reg [2:0]  pick_low;
-    reg [2:0]  pick_fill_slot;
-    reg [7:0]  pick_release;
+    reg [TAG_BITS-1:0] pick_high;
+    reg [TAG_BITS-1:0] pick_low;
+    reg [TAG_BITS-1:0] pick_fill_slot;
+    reg [SLOTS-1:0] pick_release;
 
     always @(*) begin
         pick_fill = 1'b0;
@@ -619,10 +624,10 @@ module copy_engine #(
         pick_shift = 3'd0;
         pick_back = 3'd0;
         pick_bytes = 32'd0;
-        pick_high = 3'd0;
-        pick_low = 3'd0;
-        pick_fill_slot = 3'd0;
-        pick_release = 8'd0;
+        pick_high = '0;
+        pick_low = '0;
+        pick_fill_slot = '0;
+        pick_release = '0;
         for (i = 0; i < ITEMS; i = i + 1) begin
             if (pick[i]) begin
                 pick_fill = pick_fill | fill_step[i];
@@ -687,13 +692,13 @@ module copy_engine #(
                 item_source[i] <= item_source[i] + 6'd1;
             end
             if (issue_advance && issue_index == i)
-                item_base[i] <= slot_alloc + {2'd0, read_go};
+                item_base[i] <= slot_alloc + TAG_BITS'(read_go);
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n || abort) begin
-            repeat_turn <= 4'd0;
+            repeat_turn <= '0;
             repeat_fill <= 4'd0;
             repeat_filled <= 1'b0;
         end else if (advance) begin
@@ -702,7 +707,7 @@ module copy_engine #(
                 if (pick_fill_last)
                     repeat_filled <= 1'b1;
             end else if (pick_repeat_end) begin
-                repeat_turn <= repeat_turn + 4'd1;
+                repeat_turn <= repeat_turn + 1'b1;
                 repeat_fill <= 4'd0;
                 repeat_filled <= 1'b0;
             end
@@ -723,10 +728,10 @@ module copy_engine #(
     reg [2:0]  step_shift;
     reg [2:0]  step_back;
     reg [31:0] step_bytes;
-    reg [2:0]  step_high;
-    reg [2:0]  step_low;
-    reg [2:0]  step_fill_slot;
-    reg [7:0]  step_release;
+    reg [TAG_BITS-1:0] step_high;
+    reg [TAG_BITS-1:0] step_low;
+    reg [TAG_BITS-1:0] step_fill_slot;
+    reg [SLOTS-1:0] step_release;
     wire       word_valid;
     wire       word_accept;
 
@@ -772,7 +777,7 @@ module copy_engine #(
 
     // A step gives up its reply slots only once it is done, since it may wait for the
     // write port with the slot data still to be read.
-    assign slot_release = (step_valid & (step_fill | word_accept)) ? step_release : 8'd0;
+    assign slot_release = (step_valid & (step_fill | word_accept)) ? step_release : SLOTS'(0);
 
     // repeat buffer, the last 64 bytes by tile offset mod 64
     reg  [63:0] repeat_data [0:7];

@@ -22,33 +22,33 @@ module history_crossbar (
     input  wire [7:0]   hr_req_out_valid,
     input  wire [95:0]  hr_req_out_word,
     input  wire [63:0]  hr_req_out_mask,
-    input  wire [23:0]  hr_req_out_tag,
+    input  wire [31:0]  hr_req_out_tag,
     input  wire [7:0]   hr_req_out_parity,
     output wire [7:0]   hr_req_out_credit,
     output wire [7:0]   hr_req_in_valid,
     output wire [95:0]  hr_req_in_word,
     output wire [63:0]  hr_req_in_mask,
     output wire [23:0]  hr_req_in_source,
-    output wire [23:0]  hr_req_in_tag,
+    output wire [31:0]  hr_req_in_tag,
     output wire [7:0]   hr_req_in_parity,
 
     input  wire [7:0]   hr_rep_out_valid,
     input  wire [23:0]  hr_rep_out_dest,
-    input  wire [23:0]  hr_rep_out_tag,
+    input  wire [31:0]  hr_rep_out_tag,
     input  wire [7:0]   hr_rep_out_void,
     input  wire [7:0]   hr_rep_out_parity,
     input  wire [511:0] hr_rep_out_data,
     output wire [7:0]   hr_rep_out_credit,
     output wire [7:0]   hr_rep_in_valid,
-    output wire [23:0]  hr_rep_in_tag,
+    output wire [31:0]  hr_rep_in_tag,
     output wire [7:0]   hr_rep_in_void,
     output wire [7:0]   hr_rep_in_parity,
     output wire [511:0] hr_rep_in_data
 );
 
     localparam WRITE_BITS = 12 + 8 + 64 + 1;
-    localparam REQUEST_BITS = 12 + 8 + 3 + 1;
-    localparam REPLY_BITS = 3 + 1 + 1 + 64;
+    localparam REQUEST_BITS = 12 + 8 + 4 + 1;
+    localparam REPLY_BITS = 4 + 1 + 1 + 64;
 
     wire [8*WRITE_BITS-1:0]   write_in;
     wire [8*WRITE_BITS-1:0]   write_out;
@@ -71,16 +71,16 @@ module history_crossbar (
             assign {hw_in_parity[g], hw_in_data[64*g +: 64], hw_in_mask[8*g +: 8],
                     hw_in_word[12*g +: 12]} = write_out[WRITE_BITS*g +: WRITE_BITS];
 
-            assign request_in[REQUEST_BITS*g +: REQUEST_BITS] = {hr_req_out_parity[g], hr_req_out_tag[3*g +: 3],
+            assign request_in[REQUEST_BITS*g +: REQUEST_BITS] = {hr_req_out_parity[g], hr_req_out_tag[4*g +: 4],
                                                                  hr_req_out_mask[8*g +: 8], hr_req_out_word[12*g +: 12]};
             assign request_dest[3*g +: 3] = hr_req_out_word[12*g +: 3];
-            assign {hr_req_in_parity[g], hr_req_in_tag[3*g +: 3], hr_req_in_mask[8*g +: 8],
+            assign {hr_req_in_parity[g], hr_req_in_tag[4*g +: 4], hr_req_in_mask[8*g +: 8],
                     hr_req_in_word[12*g +: 12]} = request_out[REQUEST_BITS*g +: REQUEST_BITS];
 
             assign reply_in[REPLY_BITS*g +: REPLY_BITS] = {hr_rep_out_data[64*g +: 64], hr_rep_out_parity[g],
-                                                           hr_rep_out_void[g], hr_rep_out_tag[3*g +: 3]};
+                                                           hr_rep_out_void[g], hr_rep_out_tag[4*g +: 4]};
             assign {hr_rep_in_data[64*g +: 64], hr_rep_in_parity[g], hr_rep_in_void[g],
-                    hr_rep_in_tag[3*g +: 3]} = reply_out[REPLY_BITS*g +: REPLY_BITS];
+                    hr_rep_in_tag[4*g +: 4]} = reply_out[REPLY_BITS*g +: REPLY_BITS];
         end
     endgenerate
 

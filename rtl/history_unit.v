@@ -1,11 +1,13 @@
 // The history unit owns the tile words w = 8k + owner. Copy engine writes merge into a
 // combining window of WINDOW_SLOTS words (slot k mod WINDOW_SLOTS), and each word retires in
 // order, once it is complete and near enough to the packer's pointer, into bank k mod 2 and
-// out on ht_out. Reads wait in one two-entry queue per requesting group, and each cycle one
-// answerable queue head is served round-robin, from the bank once its word has retired or
-// from the window once its bytes are there.
+// out on ht_out. Reads wait in one queue of QUEUE_DEPTH entries per requesting group, and
+// each cycle one answerable queue head is served round-robin, from the bank once its word
+// has retired or from the window once its bytes are there.
 module history_unit #(
-    parameter WINDOW_SLOTS = 32
+    parameter WINDOW_SLOTS = 32,
+    parameter TAG_BITS = 4,
+    parameter QUEUE_DEPTH = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -26,11 +28,11 @@ module history_unit #(
     input  wire [11:0] hr_req_in_word,
     input  wire [7:0]  hr_req_in_mask,
     input  wire [2:0]  hr_req_in_source,
-    input  wire [2:0]  hr_req_in_tag,
+    input  wire [TAG_BITS-1:0] hr_req_in_tag,
     input  wire        hr_req_in_parity,
     output reg         hr_rep_out_valid,
     output reg  [2:0]  hr_rep_out_dest,
-    output reg  [2:0]  hr_rep_out_tag,
+    output reg  [TAG_BITS-1:0] hr_rep_out_tag,
     output reg         hr_rep_out_void,
     output reg         hr_rep_out_parity,
     output reg  [63:0] hr_rep_out_data,
@@ -40,6 +42,8 @@ module history_unit #(
 );
 
     localparam SLOT_BITS = $clog2(WINDOW_SLOTS);
+    localparam REQUEST_BITS = 21 + TAG_BITS;
+    localparam QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
     integer i;
     integer j;
@@ -197,48 +201,48 @@ module history_unit #(
         end
     end
 
-    // Read queues, one of two entries per requesting group. The head is entry[read_pointer]
-    // and the entry behind it is the other one.
+    // Read queues, one per requesting group. QUEUE_DEPTH must be at least the copy engine's
+    // OWNER_READS, because a push into a full queue is lost.
     wire [7:0]  queue_ready;
-    wire [23:0] queue_head [0:7];
-    wire [23:0] queue_second [0:7];
-    wire [1:0]  queue_count [0:7];
+    wire [REQUEST_BITS-1:0] queue_head [0:7];
+    wire [REQUEST_BITS-1:0] queue_second [0:7];
+    wire [QUEUE_BITS:0] queue_count [0:7];
     wire [7:0]  queue_push;
     reg  [7:0]  queue_pop;
-    wire [23:0] request_in;
+    wire [REQUEST_BITS-1:0] request_in;
 
     assign request_in = {hr_req_in_parity, hr_req_in_tag, hr_req_in_mask, hr_req_in_word};
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_queue
-            reg  [23:0] entry [0:1];
-            reg         read_pointer;
-            reg         write_pointer;
-            reg  [1:0]  count;
+            reg  [REQUEST_BITS-1:0] entry [0:QUEUE_DEPTH-1];
+            reg  [QUEUE_BITS-1:0] read_pointer;
+            reg  [QUEUE_BITS-1:0] write_pointer;
+            reg  [QUEUE_BITS:0] count;
             wire        queue_full;
 
-            assign queue_full = (count == 2'd2);
+            assign queue_full = (count == (QUEUE_BITS+1)'(QUEUE_DEPTH));
             assign queue_push[g] = hr_req_in_valid & tile_active & (hr_req_in_source == g) & ~queue_full;
-            assign queue_ready[g] = (count != 2'd0);
+            assign queue_ready[g] = (count != '0);
             assign queue_head[g] = entry[read_pointer];
-            assign queue_second[g] = entry[~read_pointer];
+            assign queue_second[g] = entry[read_pointer + 1'b1];
             assign queue_count[g] = count;
 
             always @(posedge clk) begin
                 if (!rst_n || hist_start) begin
-                    read_pointer <= 1'b0;
-                    write_pointer <= 1'b0;
-                    count <= 2'd0;
+                    read_pointer <= '0;
+                    write_pointer <= '0;
+                    count <= '0;
                 end else begin
                     if (queue_push[g])
-                        write_pointer <= ~write_pointer;
+                        write_pointer <= write_pointer + 1'b1;
                     if (queue_pop[g])
-                        read_pointer <= ~read_pointer;
-                    count <= count + {1'b0, queue_push[g]} - {1'b0, queue_pop[g]};
+                        read_pointer <= read_pointer + 1'b1;
+                    count <= count + (QUEUE_BITS+1)'(queue_push[g]) - (QUEUE_BITS+1)'(queue_pop[g]);
                 end
             end
 
-            for (e = 0; e < 2; e = e + 1) begin : g_entry
+            for (e = 0; e < QUEUE_DEPTH; e = e + 1) begin : g_entry
                 wire entry_clk;
 
                 dcmp_clock_gate u_gate (
@@ -272,7 +276,7 @@ module history_unit #(
 
     // {answerable, void, bank} of one request
     function [2:0] answer;
-        input [23:0] request;
+        input [REQUEST_BITS-1:0] request;
         input [7:0]  written;
         reg   [8:0]  index;
         reg   [9:0]  offset;
@@ -282,7 +286,7 @@ module history_unit #(
         begin
             index = request[11:3];
             offset = {1'b0, index} - retire_index;
-            is_void = flushing | (request[23] != tile_parity);
+            is_void = flushing | (request[REQUEST_BITS-1] != tile_parity);
             in_window = ({1'b0, index} >= retire_index) & (offset < WINDOW_SLOTS)
                       & ((request[19:12] & ~written) == 8'd0);
             in_bank = ({1'b0, index} < retire_index) & ~(retire & (index[0] == retire_index[0]));
@@ -303,7 +307,7 @@ module history_unit #(
         for (i = 0; i < 8; i = i + 1) begin
             if (!queue_pop[i] && queue_ready[i])
                 {next_answerable[i], next_void[i], next_bank[i]} = head_answer[i];
-            else if (queue_pop[i] && queue_count[i] == 2'd2)
+            else if (queue_pop[i] && queue_count[i] >= 2)
                 {next_answerable[i], next_void[i], next_bank[i]} = second_answer[i];
             else if (queue_push[i])
                 {next_answerable[i], next_void[i], next_bank[i]} = request_answer;
@@ -372,7 +376,7 @@ module history_unit #(
     end
 
     // served head
-    wire [23:0] grant_head;
+    wire [REQUEST_BITS-1:0] grant_head;
     wire        grant_void;
     wire        grant_bank;
     wire [8:0]  grant_index;
@@ -413,7 +417,7 @@ module history_unit #(
     // from the choice. The bytes asked for cannot change once answerable, and a freed slot
     // keeps its data until the packer has taken the word.
     reg [2:0]  stage_dest;
-    reg [2:0]  stage_tag;
+    reg [TAG_BITS-1:0] stage_tag;
     reg        stage_parity;
     reg        stage_bank_select;
     wire       direct;
@@ -431,8 +435,8 @@ module history_unit #(
     always @(posedge clk) begin
         if (staged) begin
             stage_dest <= grant;
-            stage_tag <= grant_head[22:20];
-            stage_parity <= grant_head[23];
+            stage_tag <= grant_head[20 +: TAG_BITS];
+            stage_parity <= grant_head[REQUEST_BITS-1];
             stage_bank_select <= grant_index[0];
         end
     end
@@ -454,9 +458,9 @@ module history_unit #(
             hr_rep_out_data <= bank_read_data[stage_bank_select];
         end else if (direct) begin
             hr_rep_out_dest <= grant;
-            hr_rep_out_tag <= grant_head[22:20];
+            hr_rep_out_tag <= grant_head[20 +: TAG_BITS];
             hr_rep_out_void <= grant_void;
-            hr_rep_out_parity <= grant_head[23];
+            hr_rep_out_parity <= grant_head[REQUEST_BITS-1];
             hr_rep_out_data <= grant_void ? 64'd0 : slot_data[grant_head[3 +: SLOT_BITS]];
         end
     end

@@ -49,7 +49,7 @@ module lane_group #(
     output wire         hr_req_out_valid,
     output wire [11:0]  hr_req_out_word,
     output wire [7:0]   hr_req_out_mask,
-    output wire [2:0]   hr_req_out_tag,
+    output wire [3:0]   hr_req_out_tag,
     output wire         hr_req_out_parity,
     input  wire         hr_req_out_credit,
 
@@ -57,19 +57,19 @@ module lane_group #(
     input  wire [11:0]  hr_req_in_word,
     input  wire [7:0]   hr_req_in_mask,
     input  wire [2:0]   hr_req_in_source,
-    input  wire [2:0]   hr_req_in_tag,
+    input  wire [3:0]   hr_req_in_tag,
     input  wire         hr_req_in_parity,
 
     output wire         hr_rep_out_valid,
     output wire [2:0]   hr_rep_out_dest,
-    output wire [2:0]   hr_rep_out_tag,
+    output wire [3:0]   hr_rep_out_tag,
     output wire         hr_rep_out_void,
     output wire         hr_rep_out_parity,
     output wire [63:0]  hr_rep_out_data,
     input  wire         hr_rep_out_credit,
 
     input  wire         hr_rep_in_valid,
-    input  wire [2:0]   hr_rep_in_tag,
+    input  wire [3:0]   hr_rep_in_tag,
     input  wire         hr_rep_in_void,
     input  wire         hr_rep_in_parity,
     input  wire [63:0]  hr_rep_in_data,
@@ -159,9 +159,9 @@ module lane_group #(
     reg [11:0]  hr_req_in_word_q;
     reg [7:0]   hr_req_in_mask_q;
     reg [2:0]   hr_req_in_source_q;
-    reg [2:0]   hr_req_in_tag_q;
+    reg [3:0]   hr_req_in_tag_q;
     reg         hr_req_in_parity_q;
-    reg [2:0]   hr_rep_in_tag_q;
+    reg [3:0]   hr_rep_in_tag_q;
     reg         hr_rep_in_void_q;
     reg         hr_rep_in_parity_q;
     reg [63:0]  hr_rep_in_data_q;

@@ -28,25 +28,25 @@ module crossbar_tb;
     reg  [7:0]   hr_req_out_valid;
     reg  [95:0]  hr_req_out_word;
     reg  [63:0]  hr_req_out_mask;
-    reg  [23:0]  hr_req_out_tag;
+    reg  [31:0]  hr_req_out_tag;
     reg  [7:0]   hr_req_out_parity;
     wire [7:0]   hr_req_out_credit;
     wire [7:0]   hr_req_in_valid;
     wire [95:0]  hr_req_in_word;
     wire [63:0]  hr_req_in_mask;
     wire [23:0]  hr_req_in_source;
-    wire [23:0]  hr_req_in_tag;
+    wire [31:0]  hr_req_in_tag;
     wire [7:0]   hr_req_in_parity;
 
     reg  [7:0]   hr_rep_out_valid;
     reg  [23:0]  hr_rep_out_dest;
-    reg  [23:0]  hr_rep_out_tag;
+    reg  [31:0]  hr_rep_out_tag;
     reg  [7:0]   hr_rep_out_void;
     reg  [7:0]   hr_rep_out_parity;
     reg  [511:0] hr_rep_out_data;
     wire [7:0]   hr_rep_out_credit;
     wire [7:0]   hr_rep_in_valid;
-    wire [23:0]  hr_rep_in_tag;
+    wire [31:0]  hr_rep_in_tag;
     wire [7:0]   hr_rep_in_void;
     wire [7:0]   hr_rep_in_parity;
     wire [511:0] hr_rep_in_data;
@@ -99,7 +99,7 @@ module crossbar_tb;
         logic [7:0]  mask;
         logic [63:0] data;
         logic        parity;
-        logic [2:0]  tag;
+        logic [3:0]  tag;
         logic        void_flag;
         logic [31:0] cycle;
     } message_t;
@@ -190,7 +190,7 @@ module crossbar_tb;
                     hr_req_out_valid[s] <= 1'b1;
                     hr_req_out_word[12*s +: 12] <= m.word;
                     hr_req_out_mask[8*s +: 8] <= m.mask;
-                    hr_req_out_tag[3*s +: 3] <= m.tag;
+                    hr_req_out_tag[4*s +: 4] <= m.tag;
                     hr_req_out_parity[s] <= m.parity;
                 end
 
@@ -209,7 +209,7 @@ module crossbar_tb;
                     reply_credit[s] = reply_credit[s] - 1;
                     hr_rep_out_valid[s] <= 1'b1;
                     hr_rep_out_dest[3*s +: 3] <= dest;
-                    hr_rep_out_tag[3*s +: 3] <= m.tag;
+                    hr_rep_out_tag[4*s +: 4] <= m.tag;
                     hr_rep_out_void[s] <= m.void_flag;
                     hr_rep_out_parity[s] <= m.parity;
                     hr_rep_out_data[64*s +: 64] <= m.data;
@@ -261,7 +261,7 @@ module crossbar_tb;
                         if (m.word[2:0] != d)
                             fail($sformatf("request for %0d delivered to %0d", m.word[2:0], d));
                         if (hr_req_in_word[12*d +: 12] != m.word || hr_req_in_mask[8*d +: 8] != m.mask
-                            || hr_req_in_tag[3*d +: 3] != m.tag || hr_req_in_parity[d] != m.parity)
+                            || hr_req_in_tag[4*d +: 4] != m.tag || hr_req_in_parity[d] != m.parity)
                             fail($sformatf("request from %0d to %0d out of order or changed", s, d));
                         delivered = delivered + 1;
                     end
@@ -276,7 +276,7 @@ module crossbar_tb;
                         note_latency(m);
                         if (m.word[2:0] != d)
                             fail($sformatf("reply for %0d delivered to %0d", m.word[2:0], d));
-                        if (hr_rep_in_data[64*d +: 64] != m.data || hr_rep_in_tag[3*d +: 3] != m.tag
+                        if (hr_rep_in_data[64*d +: 64] != m.data || hr_rep_in_tag[4*d +: 4] != m.tag
                             || hr_rep_in_void[d] != m.void_flag || hr_rep_in_parity[d] != m.parity)
                             fail($sformatf("reply from %0d to %0d out of order or changed", s, d));
                         delivered = delivered + 1;

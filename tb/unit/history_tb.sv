@@ -7,6 +7,9 @@ module history_tb;
     localparam int LANES = 32;
     localparam int SYMQ_DEPTH = 4;
     localparam int WINDOW_SLOTS = 32;
+    localparam int TAG_BITS = 4;
+    localparam int SLOTS = 1 << TAG_BITS;
+    localparam int OWNER_READS = 4;
     localparam int HOP = 1;
     localparam int RO_DELAY = 4;
     localparam int TILES = 4;
@@ -52,11 +55,11 @@ module history_tb;
     wire         hr_req_out_valid [GROUPS];
     wire  [11:0] hr_req_out_word [GROUPS];
     wire  [7:0]  hr_req_out_mask [GROUPS];
-    wire  [2:0]  hr_req_out_tag [GROUPS];
+    wire  [TAG_BITS-1:0] hr_req_out_tag [GROUPS];
     wire         hr_req_out_parity [GROUPS];
     logic        hr_req_out_credit [GROUPS];
     logic        hr_rep_in_valid [GROUPS];
-    logic [2:0]  hr_rep_in_tag [GROUPS];
+    logic [TAG_BITS-1:0] hr_rep_in_tag [GROUPS];
     logic        hr_rep_in_void [GROUPS];
     logic        hr_rep_in_parity [GROUPS];
     logic [63:0] hr_rep_in_data [GROUPS];
@@ -70,11 +73,11 @@ module history_tb;
     logic [11:0] hr_req_in_word [GROUPS];
     logic [7:0]  hr_req_in_mask [GROUPS];
     logic [2:0]  hr_req_in_source [GROUPS];
-    logic [2:0]  hr_req_in_tag [GROUPS];
+    logic [TAG_BITS-1:0] hr_req_in_tag [GROUPS];
     logic        hr_req_in_parity [GROUPS];
     wire         hr_rep_out_valid [GROUPS];
     wire  [2:0]  hr_rep_out_dest [GROUPS];
-    wire  [2:0]  hr_rep_out_tag [GROUPS];
+    wire  [TAG_BITS-1:0] hr_rep_out_tag [GROUPS];
     wire         hr_rep_out_void [GROUPS];
     wire         hr_rep_out_parity [GROUPS];
     wire  [63:0] hr_rep_out_data [GROUPS];
@@ -95,7 +98,8 @@ module history_tb;
     genvar g;
     generate
         for (g = 0; g < GROUPS; g++) begin : g_group
-            copy_engine #(.SYMQ_DEPTH(SYMQ_DEPTH), .WINDOW_SLOTS(WINDOW_SLOTS)) u_engine (
+            copy_engine #(.SYMQ_DEPTH(SYMQ_DEPTH), .WINDOW_SLOTS(WINDOW_SLOTS), .TAG_BITS(TAG_BITS),
+                          .OWNER_READS(OWNER_READS)) u_engine (
                 .clk               (clk),
                 .rst_n             (rst_n),
                 .scan_en           (scan_en),
@@ -134,7 +138,7 @@ module history_tb;
                 .hr_rep_in_data    (hr_rep_in_data[g])
             );
 
-            history_unit #(.WINDOW_SLOTS(WINDOW_SLOTS)) u_owner (
+            history_unit #(.WINDOW_SLOTS(WINDOW_SLOTS), .TAG_BITS(TAG_BITS), .QUEUE_DEPTH(OWNER_READS)) u_owner (
                 .clk               (clk),
                 .rst_n             (rst_n),
                 .scan_en           (scan_en),
@@ -355,7 +359,7 @@ module history_tb;
         logic [2:0]  dest;
         logic [11:0] word;
         logic [7:0]  mask;
-        logic [2:0]  tag;
+        logic [TAG_BITS-1:0] tag;
         logic        parity;
         logic        void_flag;
         logic [63:0] data;
@@ -442,9 +446,9 @@ module history_tb;
     int  progress_at = 0;
 
     // read tracking per copy engine
-    bit  tag_busy [GROUPS][8];
-    int  tag_word [GROUPS][8];
-    int  tag_mask [GROUPS][8];
+    bit  tag_busy [GROUPS][SLOTS];
+    int  tag_word [GROUPS][SLOTS];
+    int  tag_mask [GROUPS][SLOTS];
     int  owner_reads [GROUPS][GROUPS];
 
     function automatic logic [63:0] expected_word(int t, int w);
@@ -456,7 +460,7 @@ module history_tb;
 
     function automatic void clear_tracking();
         for (int s = 0; s < GROUPS; s++) begin
-            for (int k = 0; k < 8; k++)
+            for (int k = 0; k < SLOTS; k++)
                 tag_busy[s][k] = 1'b0;
             for (int o = 0; o < GROUPS; o++)
                 owner_reads[s][o] = 0;
@@ -614,8 +618,8 @@ module history_tb;
                         owner = int'(hr_req_out_word[s][2:0]);
                         if (tag_busy[s][hr_req_out_tag[s]])
                             fail($sformatf("group %0d reuses read tag %0d", s, hr_req_out_tag[s]));
-                        if (owner_reads[s][owner] >= 2)
-                            fail($sformatf("group %0d has a third read at owner %0d", s, owner));
+                        if (owner_reads[s][owner] >= OWNER_READS)
+                            fail($sformatf("group %0d has more than %0d reads at owner %0d", s, OWNER_READS, owner));
                         tag_busy[s][hr_req_out_tag[s]] = 1'b1;
                         tag_word[s][hr_req_out_tag[s]] = int'(hr_req_out_word[s]);
                         tag_mask[s][hr_req_out_tag[s]] = int'(hr_req_out_mask[s]);
