@@ -141,7 +141,7 @@ if {$level eq "lane_group"} {
 # buffers and inverters that repair may have put on the chain
 proc chain_step {net port} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 40 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 200 && [llength $frontier]} {incr depth} {
     set further {}
     foreach net $frontier {
       if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} { return [list end $net] }
