@@ -21,8 +21,12 @@ set_input_delay {*}$outside -min 0 [get_ports l2_ready]
 set_output_delay {*}$outside -max $l2_budget [get_ports {l2_valid l2_addr[*] l2_strb[*] l2_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {l2_valid l2_addr[*] l2_strb[*] l2_data[*]}]
 
-# reset and scan
-set_input_delay {*}$outside -max $test_budget [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $test_budget [get_ports scan_out[*]]
+# reset and scan enable
+set_input_delay {*}$outside -max $test_budget [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+
+# scan chains
+set_input_delay {*}$outside -max $chain_budget [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max $chain_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

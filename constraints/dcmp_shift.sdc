@@ -5,6 +5,7 @@ set in_budget 2000
 set status_budget 2000
 set l2_budget 2000
 set test_budget 2000
+set chain_budget 2000
 source [file join [file dirname [info script]] common.sdc]
 
 # Every flop shifts in this mode.

@@ -43,7 +43,9 @@ low for at least 8 cycles. The block stops accepting input at the first
 edge that samples the reset low and is ready again within 8 cycles of
 its release. In scan shift the clock runs at 100 MHz with ``scan_en``
 high. The chains invert (the scan flops have an inverting output), so
-the pattern generator must account for the polarity of each chain.
+the pattern generator must account for the polarity of each chain. In
+functional mode the chain outputs carry no data and the SoC must not
+sample them, since they are timed there only within the cycle.
 
 Power
 -----

@@ -103,8 +103,10 @@ Top ports (``dcmp``)
 All ports of the top are timed against ``clk``. The budgets in mode
 ``func`` are the specification's: 500 ps input and output delay on
 ``in_``, 555 ps on ``st_``, 720 ps on ``l2_``. ``rst_n`` and ``scan_en``
-arrive 300 ps into the cycle in ``func``; in ``shift`` the scan ports
-have 2 ns of input and output delay at 10 ns.
+arrive 300 ps into the cycle in ``func``. The chain ports ``scan_in``
+and ``scan_out`` carry no data in ``func``, so they are timed there with
+no outside delay; in ``shift`` every port has 2 ns of input and output
+delay at 10 ns.
 
 Input stream
 ~~~~~~~~~~~~
@@ -297,7 +299,7 @@ field of width w per lane.
    * - ``hr_req_out_valid``, ``hr_req_out_word``, ``hr_req_out_mask``,
        ``hr_req_out_tag``, ``hr_req_out_parity``
      - out
-     - 1, 12, 8, 3, 1
+     - 1, 12, 8, 4, 1
      - read request for the bytes in the mask of a tile word
    * - ``hr_req_out_credit``
      - in
@@ -306,12 +308,12 @@ field of width w per lane.
    * - ``hr_req_in_valid``, ``hr_req_in_word``, ``hr_req_in_mask``,
        ``hr_req_in_source``, ``hr_req_in_tag``, ``hr_req_in_parity``
      - in
-     - 1, 12, 8, 3, 3, 1
+     - 1, 12, 8, 3, 4, 1
      - read request to this owner from group ``hr_req_in_source``
    * - ``hr_rep_out_valid``, ``hr_rep_out_dest``, ``hr_rep_out_tag``,
        ``hr_rep_out_void``, ``hr_rep_out_parity``, ``hr_rep_out_data``
      - out
-     - 1, 3, 3, 1, 1, 64
+     - 1, 3, 4, 1, 1, 64
      - read reply to group ``hr_rep_out_dest``
    * - ``hr_rep_out_credit``
      - in
@@ -320,7 +322,7 @@ field of width w per lane.
    * - ``hr_rep_in_valid``, ``hr_rep_in_tag``, ``hr_rep_in_void``,
        ``hr_rep_in_parity``, ``hr_rep_in_data``
      - in
-     - 1, 3, 1, 1, 64
+     - 1, 4, 1, 1, 64
      - read reply to this group's copy engine
    * - ``ht_out_valid``, ``ht_out_data``
      - out

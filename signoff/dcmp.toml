@@ -27,12 +27,12 @@ name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.300]
 
-# scan ports carry no functional data, but stay timed in functional mode
+# the chain ports carry no data in functional mode, but stay timed there
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*"
