@@ -193,3 +193,21 @@ whether that has run.
        no longer the main limit. The item ring is full in about 60% of
        cycles, and in about half of all cycles the issuer waits for a free
        reply slot or for an owner that already holds two of its reads.
+   * - DR-18
+     - serious
+     - With 8 reply slots, 2 reads an owner and 16 items, the standard
+       workload runs at 8.06 bytes a cycle (SYMQ_DEPTH 4). Reads park at
+       their owners for about 25 cycles until other groups write the
+       bytes, so a slot is held for 31 cycles on average. The issuer
+       waits for the next ring slot in 20% of cycles and for an owner in
+       24%, and the item ring is full in 42%.
+     - The reply tag at the lane group port is 4 bits wide, for 16
+       reply slots a copy engine. An engine may have 4 reads at each
+       owner, and each owner queue holds 4 entries a requesting group.
+       The item ring holds 32 items. Reads are still issued in symbol
+       order into slots reserved first.
+     - The figure of bench run ``workload``: 9.07 bytes a cycle, still
+       short of 12, with the other seven bench runs passing. The lane
+       group grows from 43,916 to 58,141 cells in synthesis and meets
+       1.111 ns with 2 ps to spare. With 64 slots and 64 items the figure
+       is only 9.35, so the read path is no longer the main limit.

@@ -252,8 +252,8 @@ Lane group
        lanes, and the table write port
    * - copy engine
      - ``copy_engine``
-     - the group's symbols of each round in order, a ring of 16 items,
-       source reads in symbol order into 8 reply slots, the picker and
+     - the group's symbols of each round in order, a ring of 32 items,
+       source reads in symbol order into 16 reply slots, the picker and
        word stage that form destination words out of order, write
        combining, the 64-byte repeat buffer
    * - history unit
@@ -440,14 +440,18 @@ goes first.
 A read names a word and the bytes that it needs. The owner answers from
 its bank once the word has retired, and from the window once those
 bytes are valid; otherwise the read waits at the head of its queue.
-Each owner keeps one read queue of two entries per requesting group and
+Each owner keeps one read queue of four entries per requesting group and
 serves, once a cycle, any queue head that can be answered, in
 round-robin order. A copy engine issues its reads in its own symbol
-order, at most two outstanding to each owner and at most eight in all,
-and reserves the reply's slot before it asks. The eight reply slots form
+order, at most four outstanding to each owner and at most 16 in all,
+and reserves the reply's slot before it asks. The 16 reply slots form
 a ring, so a copy's source words sit in consecutive slots, and the issuer
 waits while the next slot of the ring is still held. A younger copy
-issues its first read only after every read of the older copies.
+issues its first read only after every read of the older copies. The
+queue depth is the parameter ``QUEUE_DEPTH`` of the history unit and the
+limit an owner is ``OWNER_READS`` of the copy engine. The depth must be
+at least the limit, because an owner drops a request that finds its
+queue full, and with the two equal a request always finds room.
 
 The copy engine forms each copy's words as soon as that copy's own source
 words are back, in any order among copies, and a word gives up its reply
@@ -457,7 +461,10 @@ never one that the window holds back. With reads in symbol order, the
 oldest unfinished byte of the tile can always be produced: its copy's
 older items are all done, every slot and owner queue entry of its group
 is held by reads of that copy or younger ones that it does not wait for,
-and its source bytes are all written. So the history cannot deadlock.
+and its source bytes are all written. Its reads find room at their
+owners, since the limit an owner equals the queue depth, and in each
+queue they stand ahead of every younger read of their group, because
+reads are issued in symbol order. So the history cannot deadlock.
 
 A copy whose length is above its distance and whose distance is at most
 64 bytes reads its first D source bytes once and repeats them from the
@@ -599,24 +606,33 @@ Sizes and margins
    * - SYMQ_DEPTH
      - 4 (4 to 16 allowed)
      - chosen to bring the lane group nearest 24,000 cells, so the
-       smallest allowed depth. The group synthesizes to 43,916 cells at
-       4 and 46,712 at 8, and the standard workload gives 8.06 and 8.23
-       bytes a cycle
+       smallest allowed depth. With the read path of 16 reply slots and
+       32 items, the group synthesizes to 58,141 cells at 4 and 60,157
+       at 8, and the standard workload gives 9.07 and 9.15 bytes a cycle
    * - read credits
-     - 8 a copy engine, 2 an owner
-     - 8 is the most that the 3-bit reply tag at the group port names;
-       an unloaded read round trip is 9 cycles (History, copies and
-       retire), so 8 slots keep close to one read a cycle going, and a
-       copy holds a slot from its first read until its words are formed
+     - 16 a copy engine (4-bit reply tag), 4 an owner, owner queues of
+       4 entries a requesting group
+     - an unloaded read round trip is 9 cycles, but under load a read
+       holds its slot far longer, because most reads park at the owner
+       until other groups write the bytes. With 8 slots and 2 an owner
+       the engine issued 0.126 reads a cycle, a slot was held for 31
+       cycles on average and the issuer waited for the next ring slot in
+       20% of cycles and for an owner in 24%. Little's law then caps the
+       reads at 8 / 31 = 0.26 a cycle even with every slot busy, and the
+       ring order leaves only 3.9 slots busy on average. At 16 slots and
+       4 an owner the engine issues 0.161 reads a cycle and holds 8.5
+       slots for 52 cycles each, since reads now go out further ahead of
+       their bytes. The owner queues must be as deep as the limit an
+       owner (History, copies and retire)
    * - items in flight
-     - 16 a copy engine
-     - the workload has one copy per 11.7 output bytes, so 12 bytes a
-       cycle over 8 groups asks each engine for a copy every 7.8 cycles;
-       under load a read waits about 50 cycles for bytes that other
-       groups are still forming (51 measured on the standard workload),
-       so about 6.4 copies are waiting at a time (Little's law) and the
-       8 reply slots hold them; with about 0.9 literal runs between two
-       copies that is about 12 items, and 16 leave room for bursts
+     - 32 a copy engine
+     - the workload has one copy per 11.7 output bytes and about 0.9
+       literal runs between two copies, so 12 bytes a cycle over 8
+       groups asks each engine for about 0.25 items a cycle; at the 52
+       cycles that a copy's read is held, that is 13 items waiting on
+       reads alone, and the items behind an unfinished one wait as well.
+       With 16 items the ring was full in 42% of cycles (11.5 items on
+       average), and with 32 it is full in 35% (24.5 on average)
    * - crossbar queues and credits
      - 4 writes and 4 requests a source, 2 replies
      - a credit returns 4 cycles after its message leaves the copy
@@ -639,6 +655,66 @@ Sizes and margins
    * - scan chains
      - 12 a group, 32 at the top (128 in all)
      - under 1,000 flops a chain at up to 12,000 flops a group
+
+The read path sizes were chosen from a sweep on the standard workload
+(bench run ``workload``, SYMQ_DEPTH 4, W = 2048 bytes). The cell counts
+are from synthesis of the lane group, which met 1.111 ns at each point
+that was synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reply slots
+     - reads an owner
+     - items
+     - bytes a cycle
+     - lane group cells
+   * - 8
+     - 2
+     - 16
+     - 8.06
+     - 43,916
+   * - 8
+     - 4
+     - 16
+     - 8.15
+     -
+   * - 16
+     - 2
+     - 16
+     - 8.32
+     -
+   * - 16
+     - 4
+     - 16
+     - 8.55
+     - 50,647
+   * - 8
+     - 2
+     - 32
+     - 8.40
+     -
+   * - 16
+     - 4
+     - 32
+     - 9.07
+     - 58,141
+   * - 32
+     - 8
+     - 32
+     - 9.23
+     -
+   * - 64
+     - 16
+     - 64
+     - 9.35
+     -
+
+We took 16 slots, 4 reads an owner and 32 items. Twice as many slots and
+items again bring only 0.28 more, because the reads then wait longer for
+bytes that are not yet written. The remaining gap to 12 is in how fast
+the dependent copies of the tile are produced, not in how many reads an
+engine can hold.
 
 Clocks, reset, modes and test
 -----------------------------
