@@ -62,10 +62,23 @@ sizing rule asks for a lane group this far above its cell estimate.
      - symbol queues of four entries
      - about 28,300
      - 8.06
+   * - 56d0057
+     - 16 reply slots (4-bit tag), 4 reads an owner, 32 items
+     - about 25,200
+     - 9.07
 
-The target is not met. With the window out of the way entirely the RTL
-reaches only 8.41, so the window is no longer the limit. Probes of the last
-run show the copy engine's ring full in about 60% of cycles and reads held
-back in about half of all cycles, waiting for one of the eight reply slots or
-for an owner that already holds two of the engine's reads. Raising the
-per-owner limit alone gave 8.32 before the reply slots ran out.
+Probes of that run showed the copy engine's ring full in about 60% of
+cycles and reads held back in about half of all cycles, waiting for one of
+the eight reply slots or for an owner that already held two of the
+engine's reads. The read path was then widened (DR-18): 16 reply slots
+behind a 4-bit tag, four reads an owner with owner queues of four, and 32
+items in flight. That gave 9.07, at 58,141 cells in the lane group's
+synthesis against 43,916. A sweep of those three sizes ran out at 9.35
+bytes a cycle with 64 slots and 64 items.
+
+The target is not met. About 25 of a read's 31 cycles are spent parked at
+its owner, waiting for bytes that other groups have not written yet, so
+what is left lies in how fast a copy that depends on another group's
+output can be formed. Three reworks (copies in flight, the window, the read
+path) each took a well-founded step and none reached 12; the figure stays
+listed as open in signoff/pending.
