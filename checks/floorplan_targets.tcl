@@ -110,7 +110,7 @@ if {$level eq "lane_group"} {
   set utilization [expr {100.0 * $cell_area / $free_area}]
   puts [format "utilization %.1f%% (cells %.0f um2 over %.0f um2)" $utilization $cell_area $free_area]
   if {$utilization > 65.0} { miss [format "utilization %.1f%% leaves no room for the clock tree and repair" $utilization] }
-  set chains_wanted 12
+  set chains_wanted 16
 } else {
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} { continue }
@@ -134,7 +134,7 @@ if {$level eq "lane_group"} {
       if {$channel > 12.0} { miss [format "channel of %.2f um between groups %d and %d" $channel $west $east] }
     }
   }
-  set chains_wanted 128
+  set chains_wanted 160
 }
 
 # scan chains: from scan_in[c] through scan flops to scan_out[c], across

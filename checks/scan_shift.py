@@ -151,7 +151,7 @@ def main():
 
     chains = trace(top, len(top.bits("scan_in")), macros, macro_chains)
 
-    # chains 12g to 12g+11 run through u_group<g>, the rest through the top's own flops
+    # chains 16g to 16g+15 run through u_group<g>, the rest through the top's own flops
     if macros:
         per_group = len(group.bits("scan_in"))
         groups = sum(master == "lane_group" for master, _ in top.instances.values())

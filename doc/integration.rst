@@ -29,7 +29,7 @@ Connections
        synchronous reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - west
-     - the SoC's scan controller, 128 chains
+     - the SoC's scan controller, 160 chains
 
 The fabric port has no flop stage to spare: ``l2_ready`` may arrive as
 late as 720 ps into the cycle and reaches only the skid stage at the

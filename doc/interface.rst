@@ -90,13 +90,13 @@ Top ports (``dcmp``)
      - scan shift enable, low in mode ``func``
    * - ``scan_in``
      - in
-     - 128
+     - 160
      - west
-     - chain inputs; chains 12g to 12g+11 run through ``u_group<g>``,
-       chains 96 to 127 through the top's own flops
+     - chain inputs; chains 16g to 16g+15 run through ``u_group<g>``,
+       chains 128 to 159 through the top's own flops
    * - ``scan_out``
      - out
-     - 128
+     - 160
      - west
      - chain outputs, inverted or not by the chain's flops
 
@@ -210,8 +210,8 @@ field of width w per lane.
      - scan shift enable and clock-gate test enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12, 12
-     - the group's 12 chains
+     - 16, 16
+     - the group's 16 chains
    * - ``rf_word``
      - in
      - 256

@@ -653,8 +653,10 @@ Sizes and margins
        output register, credit register), so three credits keep one beat
        a cycle
    * - scan chains
-     - 12 a group, 32 at the top (128 in all)
-     - under 1,000 flops a chain at up to 12,000 flops a group
+     - 16 a group, 32 at the top (160 in all)
+     - under 1,000 flops a chain at up to 16,000 flops a group; the
+       group holds about 13,400 flops since the wider read path, which
+       12 chains would have put at 1,113 a chain
 
 The read path sizes were chosen from a sweep on the standard workload
 (bench run ``workload``, SYMQ_DEPTH 4, W = 2048 bytes). The cell counts

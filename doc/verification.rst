@@ -214,7 +214,7 @@ ends with a PASS or FAIL line and exits non-zero on failure.
    * - ``scan-shift-LEVEL``
      - Each chain is traced from ``scan_in[c]`` to ``scan_out[c]``
        through buffers, inverters and, at the top, the groups' own
-       chains. Every scan flop lies on a chain, and chains 12g to 12g+11
+       chains. Every scan flop lies on a chain, and chains 16g to 16g+15
        run through ``u_group<g>``. With ``scan_en`` high, a PRBS-31
        pattern 32 bits longer than the longest chain is shifted into all
        chains at once, and every ``scan_out`` bit must equal the pattern

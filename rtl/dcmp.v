@@ -18,8 +18,8 @@ module dcmp (
     output wire [255:0] l2_data,
 
     input  wire         scan_en,
-    input  wire [127:0] scan_in,
-    output wire [127:0] scan_out
+    input  wire [159:0] scan_in,
+    output wire [159:0] scan_out
 );
 
     // reset pipeline
@@ -426,16 +426,16 @@ module dcmp (
     );
 
     // lane groups
-    // The top's own chains (96 to 127) are stitched by the flow, so their
+    // The top's own chains (128 to 159) are stitched by the flow, so their
     // outputs stay low in the RTL.
-    assign scan_out[127:96] = 32'd0;
+    assign scan_out[159:128] = 32'd0;
 
     lane_group u_group0 (
         .clk               (clk),
         .rst_n             (reset_group_n[0]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[11:0]),
-        .scan_out          (scan_out[11:0]),
+        .scan_in           (scan_in[15:0]),
+        .scan_out          (scan_out[15:0]),
         .rf_word           (rf_word),
         .rf_sel            (rf_sel[31:0]),
         .rr_valid          (rr_valid[3:0]),
@@ -501,8 +501,8 @@ module dcmp (
         .clk               (clk),
         .rst_n             (reset_group_n[1]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[23:12]),
-        .scan_out          (scan_out[23:12]),
+        .scan_in           (scan_in[31:16]),
+        .scan_out          (scan_out[31:16]),
         .rf_word           (rf_word),
         .rf_sel            (rf_sel[63:32]),
         .rr_valid          (rr_valid[7:4]),
@@ -568,8 +568,8 @@ module dcmp (
         .clk               (clk),
         .rst_n             (reset_group_n[2]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[35:24]),
-        .scan_out          (scan_out[35:24]),
+        .scan_in           (scan_in[47:32]),
+        .scan_out          (scan_out[47:32]),
         .rf_word           (rf_word),
         .rf_sel            (rf_sel[95:64]),
         .rr_valid          (rr_valid[11:8]),
@@ -635,8 +635,8 @@ module dcmp (
         .clk               (clk),
         .rst_n             (reset_group_n[3]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[47:36]),
-        .scan_out          (scan_out[47:36]),
+        .scan_in           (scan_in[63:48]),
+        .scan_out          (scan_out[63:48]),
         .rf_word           (rf_word),
         .rf_sel            (rf_sel[127:96]),
         .rr_valid          (rr_valid[15:12]),
@@ -702,8 +702,8 @@ module dcmp (
         .clk               (clk),
         .rst_n             (reset_group_n[4]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[59:48]),
-        .scan_out          (scan_out[59:48]),
+        .scan_in           (scan_in[79:64]),
+        .scan_out          (scan_out[79:64]),
         .rf_word           (rf_word),
         .rf_sel            (rf_sel[159:128]),
         .rr_valid          (rr_valid[19:16]),
@@ -769,8 +769,8 @@ module dcmp (
         .clk               (clk),
         .rst_n             (reset_group_n[5]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[71:60]),
-        .scan_out          (scan_out[71:60]),
+        .scan_in           (scan_in[95:80]),
+        .scan_out          (scan_out[95:80]),
         .rf_word           (rf_word),
         .rf_sel            (rf_sel[191:160]),
         .rr_valid          (rr_valid[23:20]),
@@ -836,8 +836,8 @@ module dcmp (
         .clk               (clk),
         .rst_n             (reset_group_n[6]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[83:72]),
-        .scan_out          (scan_out[83:72]),
+        .scan_in           (scan_in[111:96]),
+        .scan_out          (scan_out[111:96]),
         .rf_word           (rf_word),
         .rf_sel            (rf_sel[223:192]),
         .rr_valid          (rr_valid[27:24]),
@@ -903,8 +903,8 @@ module dcmp (
         .clk               (clk),
         .rst_n             (reset_group_n[7]),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[95:84]),
-        .scan_out          (scan_out[95:84]),
+        .scan_in           (scan_in[127:112]),
+        .scan_out          (scan_out[127:112]),
         .rf_word           (rf_word),
         .rf_sel            (rf_sel[255:224]),
         .rr_valid          (rr_valid[31:28]),

@@ -9,8 +9,8 @@ module lane_group #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
-    input  wire [11:0]  scan_in,
-    output wire [11:0]  scan_out,
+    input  wire [15:0]  scan_in,
+    output wire [15:0]  scan_out,
 
     input  wire [255:0] rf_word,
     input  wire [31:0]  rf_sel,
@@ -85,7 +85,7 @@ module lane_group #(
 );
 
     // The flow stitches the chains into the netlist.
-    assign scan_out = 12'd0;
+    assign scan_out = 16'd0;
 
     assign er_fail = 1'b0;
 

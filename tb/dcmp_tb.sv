@@ -28,7 +28,7 @@ module dcmp_tb;
   logic         st_ready = 1'b1;
   logic         l2_ready = 1'b1;
   logic         scan_en = 1'b0;
-  logic [127:0] scan_in = '0;
+  logic [159:0] scan_in = '0;
   wire          in_ready;
   wire          st_valid;
   wire  [35:0]  st_data;
@@ -36,7 +36,7 @@ module dcmp_tb;
   wire  [47:5]  l2_addr;
   wire  [31:0]  l2_strb;
   wire  [255:0] l2_data;
-  wire  [127:0] scan_out;
+  wire  [159:0] scan_out;
 
   dcmp dut (
     .clk      (clk),

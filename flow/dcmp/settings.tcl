@@ -35,4 +35,4 @@ set key_paths {
 # scan
 set scan_pin_edge west
 set scan_chains 32
-set scan_first_chain 96
+set scan_first_chain 128

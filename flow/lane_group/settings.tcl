@@ -34,5 +34,5 @@ set key_paths {
 
 # scan
 set scan_pin_edge north
-set scan_chains 12
+set scan_chains 16
 set scan_first_chain 0
