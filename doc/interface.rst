@@ -105,7 +105,7 @@ All ports of the top are timed against ``clk``. The budgets in mode
 ``in_``, 555 ps on ``st_``, 720 ps on ``l2_``. ``rst_n`` and ``scan_en``
 arrive 300 ps into the cycle in ``func``. The chain ports ``scan_in``
 and ``scan_out`` carry no data in ``func``, so they are timed there with
-no outside delay; in ``shift`` every port has 2 ns of input and output
+100 ps of outside delay; in ``shift`` every port has 2 ns of input and output
 delay at 10 ns.
 
 Input stream
