@@ -1,0 +1,86 @@
+# Varkaus-DCMP
+
+Varkaus-DCMP is a 32-lane Deflate decompressor for a console SoC. It takes
+our swizzled Deflate stream from the storage DMA, 256 bits a beat, decodes
+it in 32 lanes, and writes each decompressed tile of up to 32 KB to the
+GPU's L2 fabric at up to 32 bytes a cycle. It runs on one 900 MHz clock on
+ASAP7 (SS, 0.63 V, 100 C) as a top, `dcmp`, with a spine of shared units,
+and eight copies of the hardened partition `lane_group`, each with four
+decode lanes, a copy engine, its share of the tile history and six 256x64
+SRAMs.
+
+![Placed top: eight lane groups around the spine, the north row mirrored](runs/dcmp_place.png)
+
+The picture is the placed top of run P5 (runs/README.rst), drawn by
+flow/picture.tcl at 800 pixels.
+
+## Targets and results
+
+This is not signed off. Both levels are placed at full size with all 48
+SRAMs, and the lane group has been routed to GDS and through a full
+sign-off run once (run R1), but the throughput target is missed and the
+top is not yet routed. Open items stand in signoff/pending.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clock, lane group | 1.111 ns at SS | placed: met, worst setup +51.6 ps, hold +25.8 ps; routed: +55.0 ps setup, +10.1 ps hold at sign-off | P6, R1 |
+| clock, top | 1.111 ns at SS | placed: -155.3 ps, from the chain ports (since given a functional-mode budget) and the router to prefix-sum path; +6.0 ps on the earlier RTL | P5, P3 |
+| lane loop | two cycles | cycle 1 +75.4 ps, cycle 2 +151.1 ps, placed | P6 |
+| refill latency | at most 6 cycles | the router's assertion holds in every bench run | bench at a33ee78 |
+| throughput | at least 12 output bytes a cycle | 9.07 on the standard workload, missed | bench at 56d0057 |
+| SLVT share | at most 32% | lane group 6.8%, top 9.1%, placed | P6, P5 |
+| lane group outline | about 2:1, pins on the long edge | 210.6 x 106.4 um (1.98:1), every pin on the north edge | P6 |
+| lane group utilization | 50% on the base netlist | 50.1% from synthesis, 58.5% placed | P6 |
+| channels between groups | at most 12 um | met (floorplan check) | P5 |
+| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | as set in the flow; the routed group uses nothing above M6 | R1 |
+| static IR drop | 3% (1% group, 2% top) | not computed yet: the drop needs the workload to pass | R1 |
+| cells, lane group | 24,000 planned, 72,000 at most | 60,186 in synthesis | P6 |
+| cells, top | 19,000 planned, 57,000 at most | 72,470 in synthesis, over the limit | P6's CI run |
+| sign-off | SIGNOFF PASS at every level | lane group: FAIL at R1 (throughput, SRAM clock pins, clock slew); top: not run | R1 |
+
+## Status
+
+Closed: the specification, the reference model and encoder, the full RTL
+of both levels, the self-checking testbench (eight runs, all passing but
+the workload's throughput figure), constraints of both modes and levels,
+synthesis, floorplan, power grid, scan insertion and placement of both
+levels, the lane group's clock tree, routing, fill and GDS, and CI.
+
+Open, each with its figure in signoff/pending or the run records:
+
+- The standard workload runs at 9.07 bytes a cycle against 12. Three
+  reworks of the copy and history path took it from 3.39; reads now wait
+  at their owners for bytes that other groups are still forming
+  (runs/throughput.rst).
+- The top synthesizes to 72,470 cells against the size limit of 57,000
+  (runs/first_synthesis.rst).
+- The top's placed setup timing on the latest RTL.
+- The top's clock tree, routing and sign-off, the flat timing across the
+  hierarchy, IR drop at both levels, coverage and mutants. The RTL is not
+  frozen.
+
+## Using the repository
+
+The test command, which CI runs, is `make ci`. Required tools: the
+sign-off command `signoff`; the team's synthesis, place-and-route,
+simulation and equivalence tools, named with their versions, and which
+step each runs, in tools/README.rst; OpenROAD, Verilator, KLayout and
+Python 3, with the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
+
+| target | what it builds |
+|---|---|
+| `make cases` | the test cases in tests/cases, from the model in model/ |
+| `make bench` | every run of the top testbench in the simulator |
+| `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of `lane_group` or `dcmp` into build/LEVEL |
+| `make route-lane_group`, `make gds-lane_group` | the lane group's clock tree, routing, fill and GDS |
+| `make views-lane_group` | the lane group's LEF and Liberty at three corners, for the top |
+| `make early` | early sign-off of both levels |
+| `make netlist-checks` | scan shift, reset from unknown and SLVT share on both levels' netlists |
+| `make check-floorplan-LEVEL` | the placed level against the floorplan and scan targets |
+| `make ci` | what CI runs |
+
+The specification is doc/plan.rst, the behaviour at the ports
+doc/interface.rst, the verification plan doc/verification.rst, the
+review table doc/design_review.rst and the integration notes
+doc/integration.rst. Sign-off is configured in signoff/, and the runs and
+their records are in runs/.
