@@ -25,7 +25,7 @@ from its stage logs, and those of sign-off from ``build/signoff/lane_group/repor
      - 43,916
    * - 4
      - ``9ecf5fd``
-     - ``e60b811`` with uncommitted edits for the 2048-byte window
+     - ``56d0057`` (the wider read path), still uncommitted when the run was made
      - 58,141
 
 Run 2 was run 3's flow on an intermediate RTL and is not reported. The picture beside
