@@ -50,3 +50,8 @@ reason = "the CRC mismatch flag is driven only in the CRC revision; the pin stay
 what = "unread_input"
 names = ["hw_in_word", "hr_req_in_word[0]", "hr_req_in_word[1]", "hr_req_in_word[2]"]
 reason = "the crossbar delivers only the group's own words, whose index ends in the group number, and the write window is direct-mapped on the bits below its size, since no two live words share a slot"
+
+[[allow]]
+what = "unread_input"
+names = ["ro_base[15]"]
+reason = "a round offset of 32768 can only carry end-of-block codes, which write nothing, since any byte there would be output past the tile size and stop the tile first"
