@@ -756,7 +756,10 @@ next), the history banks, and table copy B, west to east. Lanes 0 and 1
 sit in front of copy A, the history unit and copy engine in front of the
 banks, lanes 2 and 3 in front of copy B, and the port registers in a
 band along the north edge. The outline and every pin stay fixed for the
-CRC revision.
+CRC revision. With the lane group at about 60,000 cells in synthesis
+(runs/first_synthesis.rst), that rule gives a core of 208.4 x 104.2 um
+and a die of 210.6 x 106.4 um (run P6 in runs/README.rst), where the
+first estimate of 24,000 cells gave about 145 x 73 um.
 
 The top has two rows of four groups on either side of a horizontal
 spine; the north row is mirrored about the x axis so that its pins face
@@ -766,8 +769,10 @@ the parser and table builder in its west half, and the L2 skid stage
 against the east edge. Over the groups the top routes only on M7, which
 runs north-south, so every east-west top wire is in the spine. The
 spine's busiest cut, just west of the central units, carries about 2,900
-wires; at 40% of the M2, M4 and M6 tracks that needs about 115 um, so
-the die is about 650 x 280 um.
+wires; at 40% of the M2, M4 and M6 tracks that needs about 115 um. With
+the groups of about 210 x 106 um the die comes to about 880 x 330 um,
+where the first estimate was about 650 x 280 um (run P5, on groups of
+190 x 96 um, had a die of 792.5 x 309.4 um).
 
 Power
 ~~~~~
