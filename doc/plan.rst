@@ -340,6 +340,21 @@ Top
      - output register at the east edge behind a credit-counted FIFO,
        and each tile's count of transferred bytes
 
+The prefix-sum unit takes a round in three cycles. In the cycle that
+``rb_valid`` is asserted it forms the lane offsets within each group,
+the group sums and their pair and quad sums, and registers them with the
+round's distances, errors and mask (936 flops). In the second cycle it
+completes the group offsets, adds the round start from the tile's
+running total, makes the distance and size checks and registers the lane
+codes and group bases. In the third it picks the first error in lane
+order, and ``ro_`` and ``ps_err_`` are registered at its end, so a
+round's offsets reach the group pins three cycles after ``rb_valid``.
+The running total is updated in the second cycle, so rounds can arrive
+back to back. ``ps_busy`` is asserted from ``rb_valid`` until the
+round's verdict has been sent. With the whole sum and check in one cycle
+the path from the router's report registers ended 2 to 8 ps inside the
+clock at placement, and 133 ps outside it on an earlier netlist.
+
 Refill timing
 ~~~~~~~~~~~~~
 

@@ -1,8 +1,10 @@
-// Prefix-sum unit. A round bundle from the router is placed in the tile in
-// the cycle it arrives: lane offsets within the round, the round's start from
-// the tile's running total, and the distance and size checks. The next cycle
-// picks the first error in lane order and sends the group bases on ro_. A
-// round with an error, and every round after it in the tile, sends no ro_.
+// Prefix-sum unit. In the cycle a round bundle arrives from the router we
+// form the lane offsets within each group, the group offsets within the
+// round and the round's sum, and register them with the round's reports. The
+// next cycle adds the round start from the tile's running total and makes the
+// distance and size checks, and the one after picks the first error in lane
+// order and sends the group bases on ro_. A round with an error, and every
+// round after it in the tile, sends no ro_.
 module prefix_sum (
     input  wire         clk,
     input  wire         rst_n,
@@ -34,21 +36,24 @@ module prefix_sum (
     genvar l;
     genvar g;
 
+    reg summed_valid;
     reg checked_valid;
     reg verdict_valid;
     reg stopped;
 
     always @(posedge clk) begin
         if (!rst_n || tc_flush) begin
+            summed_valid <= 1'b0;
             checked_valid <= 1'b0;
             verdict_valid <= 1'b0;
         end else begin
-            checked_valid <= rb_valid;
+            summed_valid <= rb_valid;
+            checked_valid <= summed_valid;
             verdict_valid <= checked_valid;
         end
     end
 
-    assign ps_busy = rb_valid | checked_valid | verdict_valid;
+    assign ps_busy = rb_valid | summed_valid | checked_valid | verdict_valid;
 
     // lane offsets within each group
     // Lanes outside the mask count as length zero, so a group's base is also
@@ -85,59 +90,114 @@ module prefix_sum (
         end
     endgenerate
 
+    // group sums as a balanced tree
+    wire [11:0] sum_01 = {1'b0, group_sum[10:0]} + {1'b0, group_sum[21:11]};
+    wire [11:0] sum_23 = {1'b0, group_sum[32:22]} + {1'b0, group_sum[43:33]};
+    wire [11:0] sum_45 = {1'b0, group_sum[54:44]} + {1'b0, group_sum[65:55]};
+    wire [11:0] sum_67 = {1'b0, group_sum[76:66]} + {1'b0, group_sum[87:77]};
+    wire [12:0] sum_0123 = {1'b0, sum_01} + {1'b0, sum_23};
+    wire [12:0] sum_4567 = {1'b0, sum_45} + {1'b0, sum_67};
+
+    // summed round
+    // The lane offsets are held only at the widths that 9-bit lengths can
+    // reach, because synthesis keeps constant registers here. The last level
+    // of the group prefix is left to the second cycle to keep this one short.
+    wire         summed_clk;
+    reg  [31:0]  summed_mask;
+    reg          summed_first;
+    reg          summed_final;
+    reg  [31:0]  summed_pair;
+    reg  [63:0]  summed_err;
+    reg  [479:0] summed_dist;
+    reg  [231:0] summed_lane;
+    reg  [43:0]  summed_even;
+    reg  [11:0]  summed_01;
+    reg  [11:0]  summed_45;
+    reg  [12:0]  summed_0123;
+    reg  [12:0]  summed_4567;
+
+    dcmp_clock_gate u_summed_gate (
+        .clk         (clk),
+        .enable      (rb_valid),
+        .test_enable (scan_en),
+        .gated_clk   (summed_clk)
+    );
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_summed_lane
+            always @(posedge summed_clk) begin
+                summed_lane[29*g+8:29*g] <= lane_offset[40*g+18:40*g+10];
+                summed_lane[29*g+18:29*g+9] <= lane_offset[40*g+29:40*g+20];
+                summed_lane[29*g+28:29*g+19] <= lane_offset[40*g+39:40*g+30];
+            end
+        end
+    endgenerate
+
+    always @(posedge summed_clk) begin
+        summed_mask <= rb_mask;
+        summed_first <= rb_first;
+        summed_final <= rb_final;
+        summed_pair <= pair;
+        summed_err <= rb_err;
+        summed_dist <= rb_dist;
+        summed_even <= {group_sum[76:66], group_sum[54:44], group_sum[32:22], group_sum[10:0]};
+        summed_01 <= sum_01;
+        summed_45 <= sum_45;
+        summed_0123 <= sum_0123;
+        summed_4567 <= sum_4567;
+    end
+
+    // lane offsets back at full width
+    wire [319:0] held_lane;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_held_lane
+            assign held_lane[40*g+39:40*g] = {summed_lane[29*g+28:29*g+19],
+                                              summed_lane[29*g+18:29*g+9],
+                                              1'b0, summed_lane[29*g+8:29*g],
+                                              10'd0};
+        end
+    endgenerate
+
     // group offsets within the round
-    wire [13:0] sum_0 = {3'd0, group_sum[10:0]};
-    wire [13:0] sum_1 = {3'd0, group_sum[21:11]};
-    wire [13:0] sum_2 = {3'd0, group_sum[32:22]};
-    wire [13:0] sum_3 = {3'd0, group_sum[43:33]};
-    wire [13:0] sum_4 = {3'd0, group_sum[54:44]};
-    wire [13:0] sum_5 = {3'd0, group_sum[65:55]};
-    wire [13:0] sum_6 = {3'd0, group_sum[76:66]};
-    wire [13:0] sum_7 = {3'd0, group_sum[87:77]};
-    wire [13:0] sum_01 = sum_0 + sum_1;
-    wire [13:0] sum_45 = sum_4 + sum_5;
-    wire [13:0] sum_0123 = sum_01 + sum_2 + sum_3;
+    wire [111:0] held_group;
+    wire [13:0]  held_round;
 
-    wire [111:0] group_offset;
-    wire [13:0]  round_sum;
-
-    assign group_offset[13:0] = 14'd0;
-    assign group_offset[27:14] = sum_0;
-    assign group_offset[41:28] = sum_01;
-    assign group_offset[55:42] = sum_01 + sum_2;
-    assign group_offset[69:56] = sum_0123;
-    assign group_offset[83:70] = sum_0123 + sum_4;
-    assign group_offset[97:84] = sum_0123 + sum_45;
-    assign group_offset[111:98] = sum_0123 + sum_45 + sum_6;
-    assign round_sum = sum_0123 + sum_45 + sum_6 + sum_7;
+    assign held_group[13:0] = 14'd0;
+    assign held_group[27:14] = {3'd0, summed_even[10:0]};
+    assign held_group[41:28] = {2'd0, summed_01};
+    assign held_group[55:42] = {2'd0, summed_01} + {3'd0, summed_even[21:11]};
+    assign held_group[69:56] = {1'b0, summed_0123};
+    assign held_group[83:70] = {1'b0, summed_0123} + {3'd0, summed_even[32:22]};
+    assign held_group[97:84] = {1'b0, summed_0123} + {2'd0, summed_45};
+    assign held_group[111:98] = {1'b0, summed_0123} + {2'd0, summed_45} + {3'd0, summed_even[43:33]};
+    assign held_round = {1'b0, summed_0123} + {1'b0, summed_4567};
 
     // round start and running total
     reg  [15:0] tile_total;
     wire [15:0] round_start;
     wire [15:0] round_end;
 
-    assign round_start = rb_first ? 16'd0 : tile_total;
-    assign round_end = round_start + {2'd0, round_sum};
+    assign round_start = summed_first ? 16'd0 : tile_total;
+    assign round_end = round_start + {2'd0, held_round};
 
     always @(posedge clk) begin
         if (!rst_n || tc_flush)
             tile_total <= 16'd0;
-        else if (rb_valid)
+        else if (summed_valid)
             tile_total <= round_end;
     end
 
     // lane checks
     // Distances are sent minus one, so a copy reaches before the tile start
     // when its distance is at least the lane's start. A lane ends where the
-    // next lane of the round starts. Both tests compare a group offset, the
-    // deepest sum, with a signed 18-bit bound formed from the round start,
-    // the size and the offset within the group while that sum settles.
+    // next lane of the round starts.
     wire [17:0] size_room;
     wire [95:0] lane_code;
     wire        short;
 
     assign size_room = {2'd0, tc_size} - {2'd0, round_start};
-    assign short = rb_final && {4'd0, round_sum} != size_room;
+    assign short = summed_final && {4'd0, held_round} != size_room;
 
     generate
         for (l = 0; l < 32; l = l + 1) begin : g_check
@@ -151,21 +211,21 @@ module prefix_sum (
             wire        too_long;
             wire [1:0]  err;
 
-            assign offset = group_offset[14*(l/4)+13:14*(l/4)];
-            assign reach = {3'd0, rb_dist[15*l+14:15*l]} - {2'd0, round_start} -
-                           {8'd0, lane_offset[10*l+9:10*l]};
-            assign too_far = pair[l] && $signed(reach) >= $signed({4'd0, offset});
+            assign offset = held_group[14*(l/4)+13:14*(l/4)];
+            assign reach = {3'd0, summed_dist[15*l+14:15*l]} - {2'd0, round_start} -
+                           {8'd0, held_lane[10*l+9:10*l]};
+            assign too_far = summed_pair[l] && $signed(reach) >= $signed({4'd0, offset});
 
             if (l == 31) begin : g_round_end
                 assign end_room = size_room;
-                assign end_offset = round_sum;
+                assign end_offset = held_round;
             end else begin : g_lane_end
-                assign end_room = size_room - {8'd0, lane_offset[10*NEXT+9:10*NEXT]};
-                assign end_offset = group_offset[14*(NEXT/4)+13:14*(NEXT/4)];
+                assign end_room = size_room - {8'd0, held_lane[10*NEXT+9:10*NEXT]};
+                assign end_offset = held_group[14*(NEXT/4)+13:14*(NEXT/4)];
             end
 
-            assign too_long = rb_mask[l] && $signed({4'd0, end_offset}) > $signed(end_room);
-            assign err = rb_mask[l] ? rb_err[2*l+1:2*l] : 2'd0;
+            assign too_long = summed_mask[l] && $signed({4'd0, end_offset}) > $signed(end_room);
+            assign err = summed_mask[l] ? summed_err[2*l+1:2*l] : 2'd0;
             assign lane_code[3*l+2:3*l] = (err != 2'd0) ? {1'b0, err} :
                                           too_far ? 3'd3 :
                                           too_long ? 3'd4 : 3'd0;
@@ -184,13 +244,13 @@ module prefix_sum (
     // a group's base is the start of its first lane
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_base
-            assign group_base[16*g+15:16*g] = round_start + {2'd0, group_offset[14*g+13:14*g]};
+            assign group_base[16*g+15:16*g] = round_start + {2'd0, held_group[14*g+13:14*g]};
         end
     endgenerate
 
     dcmp_clock_gate u_checked_gate (
         .clk         (clk),
-        .enable      (rb_valid),
+        .enable      (summed_valid),
         .test_enable (scan_en),
         .gated_clk   (checked_clk)
     );
@@ -199,8 +259,8 @@ module prefix_sum (
         code_q <= lane_code;
         short_q <= short;
         base_q <= group_base;
-        mask_q <= rb_mask;
-        first_q <= rb_first;
+        mask_q <= summed_mask;
+        first_q <= summed_first;
     end
 
     // first error in lane order, then the offsets
