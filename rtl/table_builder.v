@@ -319,9 +319,14 @@ module table_builder (
     end
 
     // counts and first codes
-    reg  [4:0] cl_count [1:7];
-    reg  [7:0] cl_first [1:7];
-    reg        cl_over;
+    // Over-subscription is decided on the Kraft sum over all lengths at once
+    // rather than at each step of the first-code chain. Once one length is
+    // over, every longer one is too, so the two tests agree, and the sum is
+    // a flat adder tree where the chain had placed 27 ps short.
+    reg  [4:0]  cl_count [1:7];
+    reg  [7:0]  cl_first [1:7];
+    reg  [10:0] cl_kraft;
+    reg         cl_over;
 
     always @(*) begin
         for (j = 1; j < 8; j = j + 1) begin
@@ -334,11 +339,10 @@ module table_builder (
         cl_first[1] = 8'd0;
         for (j = 2; j < 8; j = j + 1)
             cl_first[j] = (cl_first[j-1] + cl_count[j-1]) << 1;
-        cl_over = 1'b0;
-        for (j = 1; j < 8; j = j + 1) begin
-            if (cl_first[j] + cl_count[j] > (9'd1 << j))
-                cl_over = 1'b1;
-        end
+        cl_kraft = 11'd0;
+        for (j = 1; j < 8; j = j + 1)
+            cl_kraft = cl_kraft + ({6'd0, cl_count[j]} << (7 - j));
+        cl_over = cl_kraft > 11'd128;
     end
 
     // The count and Kraft sums take most of a cycle, so the verdict is
@@ -672,26 +676,28 @@ module table_builder (
     wire        advance = ~out_full;
 
     // prefix counts select the first four hits of the slice
-    reg  [4:0]  s2_before [0:16];
-    reg  [3:0]  s2_index [0:3];
-    reg  [15:0] s2_taken;
-    reg  [63:0] s2_entries;
+    // Every symbol of the slice is decoded beside the prefix count, and the
+    // count only steers a one-hot select of the decoded entries, because the
+    // decode behind the count missed setup at placement.
+    reg  [4:0]   s2_before [0:16];
+    reg  [255:0] s2_decoded;
+    reg  [15:0]  s2_taken;
+    reg  [63:0]  s2_entries;
 
     always @(*) begin
         s2_before[0] = 5'd0;
         for (j = 0; j < 16; j = j + 1)
             s2_before[j+1] = s2_before[j] + s2_mask[j];
-        for (i = 0; i < 4; i = i + 1)
-            s2_index[i] = 4'd0;
+        for (j = 0; j < 16; j = j + 1)
+            s2_decoded[16*j +: 16] = table_entry(s2_alpha, {s2_slice, j[3:0]});
         s2_taken = 16'd0;
+        s2_entries = 64'd0;
         for (j = 0; j < 16; j = j + 1) begin
             if (s2_mask[j] && s2_before[j] < 5'd4) begin
                 s2_taken[j] = 1'b1;
-                s2_index[s2_before[j][1:0]] = s2_index[s2_before[j][1:0]] | j[3:0];
+                s2_entries[16*s2_before[j][1:0] +: 16] = s2_entries[16*s2_before[j][1:0] +: 16] | s2_decoded[16*j +: 16];
             end
         end
-        for (i = 0; i < 4; i = i + 1)
-            s2_entries[16*i +: 16] = (i < s2_before[16]) ? table_entry(s2_alpha, {s2_slice, s2_index[i]}) : 16'd0;
     end
 
     wire       s2_more = s2_valid & s2_before[16] > 5'd4;
