@@ -1,10 +1,10 @@
 // Prefix-sum unit. In the cycle a round bundle arrives from the router we
-// form the lane offsets within each group, the group offsets within the
-// round and the round's sum, and register them with the round's reports. The
-// next cycle adds the round start from the tile's running total and makes the
-// distance and size checks, and the one after picks the first error in lane
-// order and sends the group bases on ro_. A round with an error, and every
-// round after it in the tile, sends no ro_.
+// form the lane offsets within each group and the group sums up to the quad
+// sums, and register them with the round's reports. The next cycle completes
+// the group offsets, adds the round start from the tile's running total and
+// makes the distance and size checks, and the one after picks the first error
+// in lane order and sends the group bases on ro_. A round with an error, and
+// every round after it in the tile, sends no ro_.
 module prefix_sum (
     input  wire         clk,
     input  wire         rst_n,
