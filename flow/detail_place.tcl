@@ -13,6 +13,17 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# A repair buffer joins the region group of the cell it was put beside, and
+# legalization then drags it to that region at the die's edge, so its wire
+# runs out and back (557 um on the L2 stage's byte count); release them.
+foreach group [[ord::get_db_block] getGroups] {
+  foreach inst [$group getInsts] {
+    if {[regexp {^(rebuffer|load_slew|max_length|split|wire)} [$inst getName]]} {
+      $group removeInst $inst
+    }
+  }
+}
 detailed_placement
 global_connect
 optimize_mirroring
