@@ -90,6 +90,18 @@ of the last global route, DRC the router's count. Area is the die.
      - not run
      - 210.6 x 106.4
      - 64,833
+   * - P7
+     - top, 653051c
+     - placement
+     - -14.3
+     - -67.9
+     - +24.4
+     - not run
+     - not run
+     - 874.6 x 329.9
+     - 103,153
+
+The README's picture is P7, drawn by flow/picture.tcl at 800 pixels.
 
 Records of the runs that decided something:
 
@@ -97,7 +109,7 @@ Records of the runs that decided something:
   synthesis and after the area work, and the choice of SYMQ_DEPTH.
 - runs/throughput.rst: the standard workload's figure through three
   reworks of the copy and history path.
-- runs/top_placement_timing.rst: P2 to P3, the top's placed paths and the
-  RTL fixes behind them.
+- runs/top_placement_timing.rst: P2 to P3 and on to P7, the top's placed
+  paths and the RTL and placement fixes behind them.
 - runs/lane_group_first_route.rst: R1 and the later routes of the lane
   group, with the sign-off report.

@@ -135,6 +135,9 @@ the wire runs east and back west::
 The three runs on the new RTL moved cells 233 to 557 um in legalization,
 against 86 um on the older netlist. When the repair buffers are taken out
 of the edge groups between repair and detailed placement, the largest
-move is 66 um and the top meets (last column). That step belongs in the
-top's placement script and was run only in a clone, not committed. Clock
+move is 66 um and the top meets (last column). That step is now in the
+placement script (653051c). Run P7 on that commit, with the 16-chain
+groups and the RTL above, placed the top at WNS -14.3 ps and TNS -67.9 ps,
+all of it on the builder's ``s2_mask`` to ``s3_entries`` paths, with hold
+at +24.4 ps, inside the 5% of the period asked for at placement. Clock
 tree, routing and sign-off timing of the top have not been run.

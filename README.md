@@ -11,7 +11,7 @@ SRAMs.
 
 ![Placed top: eight lane groups around the spine, the north row mirrored](runs/dcmp_place.png)
 
-The picture is the placed top of run P5 (runs/README.rst), drawn by
+The picture is the placed top of run P7 (runs/README.rst), drawn by
 flow/picture.tcl at 800 pixels.
 
 ## Targets and results
@@ -24,18 +24,18 @@ top is not yet routed. Open items stand in signoff/pending.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane group | 1.111 ns at SS | placed: met, worst setup +51.6 ps, hold +25.8 ps; routed: +55.0 ps setup, +10.1 ps hold at sign-off | P6, R1 |
-| clock, top | 1.111 ns at SS | placed: -155.3 ps, from the chain ports (since given a functional-mode budget) and the router to prefix-sum path; +6.0 ps on the earlier RTL | P5, P3 |
+| clock, top | 1.111 ns at SS | placed: WNS -14.3 ps, TNS -67.9 ps, all on the table builder's entry-select paths; hold +24.4 ps | P7 |
 | lane loop | two cycles | cycle 1 +75.4 ps, cycle 2 +151.1 ps, placed | P6 |
 | refill latency | at most 6 cycles | the router's assertion holds in every bench run | bench at a33ee78 |
 | throughput | at least 12 output bytes a cycle | 9.07 on the standard workload, missed | bench at 56d0057 |
-| SLVT share | at most 32% | lane group 6.8%, top 9.1%, placed | P6, P5 |
+| SLVT share | at most 32% | lane group 6.8%, top 12.0%, placed | P6, P7 |
 | lane group outline | about 2:1, pins on the long edge | 210.6 x 106.4 um (1.98:1), every pin on the north edge | P6 |
 | lane group utilization | 50% on the base netlist | 50.1% from synthesis, 58.5% placed | P6 |
-| channels between groups | at most 12 um | met (floorplan check) | P5 |
+| channels between groups | at most 12 um | met (floorplan check); die 874.6 x 329.9 um | P7 |
 | routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | as set in the flow; the routed group uses nothing above M6 | R1 |
 | static IR drop | 3% (1% group, 2% top) | not computed yet: the drop needs the workload to pass | R1 |
 | cells, lane group | 24,000 planned, 72,000 at most | 60,186 in synthesis | P6 |
-| cells, top | 19,000 planned, 57,000 at most | 72,470 in synthesis, over the limit | P6's CI run |
+| cells, top | 19,000 planned, 57,000 at most | 72,032 in synthesis, over the limit | P7 |
 | sign-off | SIGNOFF PASS at every level | lane group: FAIL at R1 (throughput, SRAM clock pins, clock slew); top: not run | R1 |
 
 ## Status
@@ -54,7 +54,7 @@ Open, each with its figure in signoff/pending or the run records:
   (runs/throughput.rst).
 - The top synthesizes to 72,470 cells against the size limit of 57,000
   (runs/first_synthesis.rst).
-- The top's placed setup timing on the latest RTL.
+- The top's placed setup timing, 14.3 ps short on the table builder's entry select.
 - The top's clock tree, routing and sign-off, the flat timing across the
   hierarchy, IR drop at both levels, coverage and mutants. The RTL is not
   frozen.
