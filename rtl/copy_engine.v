@@ -189,8 +189,12 @@ module copy_engine #(
             if (remaining[i]) begin
                 if (!blocked && symq_valid[i] && !lane_pair[i]) begin
                     run[i] = 1'b1;
+                    // Each literal is ORed in at a shift, because Yosys writes a part-select
+                    // store at literal_count back as a select that starts below bit 0, and
+                    // a build of that netlist in Verilator takes it from bit 0, which zeroed
+                    // every literal of the run but the first.
                     if (lane_literal[i]) begin
-                        literal_bytes[8*literal_count +: 8] = symq_byte[8*i +: 8];
+                        literal_bytes = literal_bytes | ({24'd0, symq_byte[8*i +: 8]} << (8 * literal_count));
                         literal_count = literal_count + 3'd1;
                     end
                 end else begin
