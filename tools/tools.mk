@@ -33,8 +33,8 @@ export CTS_ARGS = -max_skew 50
 # working folder, so it runs in the real build folder with its inputs one folder below. The RTL ties scan_out
 # low and the netlist drives it from the chains, so that port is taken off both sides.
 EQ_DIR = $(realpath $(BUILD))/lane_group/eq
-.PHONY: eqcheck-lane_group
-eqcheck-lane_group: $(BUILD)/lane_group/7_place.odb
+.PHONY: equiv-lane_group
+equiv-lane_group: $(BUILD)/lane_group/7_place.odb
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	@gatesyn ref --top lane_group $(foreach lib,$(lane_group_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(lane_group_RTL) > $(EQ_DIR)/ref.log 2>&1 \
