@@ -155,7 +155,7 @@ ci:
 	signoff run -j 3 signoff/dcmp.toml --only lock,design,bench --out $(BUILD)/signoff/dcmp.ci > $(BUILD)/signoff/dcmp.ci.log 2>&1 & top_checks=$$!; \
 	signoff run -j 3 signoff/lane_group.toml --only lock,design,bench --out $(BUILD)/signoff/lane_group.ci > $(BUILD)/signoff/lane_group.ci.log 2>&1 & group_checks=$$!; \
 	$(MAKE) --no-print-directory NUM_CORES=8 place-lane_group || failed="$$failed lane_group"; \
-	$(MAKE) --no-print-directory eqcheck-lane_group || failed="$$failed eqcheck"; \
+	$(MAKE) --no-print-directory equiv-lane_group || failed="$$failed equivalence"; \
 	$(MAKE) --no-print-directory check-floorplan-lane_group || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-shift-lane_group reset-xcheck-lane_group vt-share-lane_group || failed="$$failed netlist-checks"; \
 	wait $$top_checks || failed="$$failed top-checks"; tail -4 $(BUILD)/signoff/dcmp.ci.log; \
