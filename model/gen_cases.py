@@ -423,6 +423,69 @@ it that must not be written."""
     return Case(name, about, streams, crc=crc)
 
 
+def neighbours_case():
+    rng = random.Random(70)
+    addresses = Addresses(0x0800, 0x0001000000)
+
+    def good(kind, size, btype):
+        return data_tile(addresses, datagen.KINDS[kind](rng, size), [btype], DROP)
+
+    def failing(builder, **options):
+        tile_id, base = addresses.place(builder.position)
+        return Tile(builder.blocks, tile_id, base, DROP, data=bytes(builder.data), **options)
+
+    # unused code in round 1, so the lanes meet it soon after the tile start
+    def early():
+        builder = TileBuilder(rng)
+        builder.literals(encoder.LANES)
+        builder.round_with(9, encoder.Raw(286))
+        builder.add_data(datagen.text(rng, 600))
+        builder.end_block(FIXED)
+        return failing(builder)
+
+    # distance before the tile start in the final round, with reads parked ahead of it
+    def late():
+        builder = TileBuilder(rng)
+        builder.add_data(datagen.text(rng, 1500))
+        builder.parking_round(4, rng.randrange(8))
+        builder.add_data(datagen.text(rng, 200))
+        builder.round_with(9, (12, builder.position + 40))
+        builder.end_block(DYNAMIC)
+        return failing(builder)
+
+    # bad block type in the tile's first header
+    def bad_first_block():
+        builder = TileBuilder(rng)
+        builder.add_data(datagen.mesh(rng, 900))
+        builder.end_block(DYNAMIC, header_type=3)
+        return failing(builder)
+
+    # output short of the size at the final end-of-block, the last verdict of a tile
+    def short():
+        builder = TileBuilder(rng)
+        builder.add_data(datagen.texture(rng, 1600))
+        builder.parking_round(2, rng.randrange(8))
+        builder.end_block(DYNAMIC)
+        return failing(builder, size=builder.position + 40)
+
+    tiles = [good("text", 1800, DYNAMIC), early(),
+             good("texture", 1800, DYNAMIC), late(),
+             good("mesh", 1800, FIXED), bad_first_block(),
+             good("text", 1800, DYNAMIC), short(),
+             good("texture", 1000, DYNAMIC)]
+    expected = [0, reference.UNUSED_CODE, 0, reference.DISTANCE_BEFORE_START, 0,
+                reference.BAD_BLOCK_TYPE, 0, reference.OUTPUT_SHORT, 0]
+    about = """\
+Good tiles and failing tiles in turn under the drop policy, so that an error
+is found next to a tile that is still being written. Tile 1 meets an unused
+code in its second round, tile 3 copies from before the tile start in its
+final round, tile 5 has a bad block type in its first header and tile 7 ends
+40 bytes short of its size. Each good tile must come out exactly. Used by the
+neighbours run, which holds l2_ready low near the end of every good tile and
+after the first beat of every failing one."""
+    return Case("error_neighbours", about, [Stream(tiles, expected)])
+
+
 def reset_case():
     rng = random.Random(50)
     addresses = Addresses(0x0600, 0x0000C00000)
@@ -477,6 +540,7 @@ CASE_BUILDERS = {
     "errors_halt": errors_halt_case,
     "reset": reset_case,
     "mixed": mixed_case,
+    "error_neighbours": neighbours_case,
     "crc_workload": crc_workload_case,
     "crc_errors_drop": lambda: errors_drop_case(crc=True),
     "crc_errors_halt": lambda: errors_halt_case(crc=True),
