@@ -50,6 +50,7 @@
       "+test=tiles",
       "+test=errors_drop",
       "+test=errors_halt",
+      "+test=neighbours",
       "+test=reset",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2 +gaps"

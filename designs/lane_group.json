@@ -51,6 +51,7 @@
       "+test=tiles",
       "+test=errors_drop",
       "+test=errors_halt",
+      "+test=neighbours",
       "+test=reset"
     ]
   },

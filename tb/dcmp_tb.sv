@@ -81,6 +81,9 @@ module dcmp_tb;
   ready_mode_t st_mode = READY_HIGH;
   bit          in_gaps = 1'b0;
   bit          tile_holds = 1'b0;
+  int          hold_cycles = TILE_HOLD_CYCLES;
+  int          hold_before_end = 4;
+  bit          hold_failing = 1'b0;
 
   // Case contents, tiles numbered over all streams of the case
   logic [255:0] input_beat[$];
@@ -107,6 +110,7 @@ module dcmp_tb;
   bit          halted = 1'b0;
   bit          quiet = 1'b0;
   bit          offer_checked = 1'b0;
+  int          offered = 0;
   int          last_held_tile = -1;
 
   // Handshake and reset history
@@ -376,6 +380,19 @@ module dcmp_tb;
     beats_seen++;
     bytes_seen += $countones(strb);
 
+    // No tile may write a beat once its status has been offered
+    for (int t = 0; t < offered; t++) begin
+      g = stream_first_tile[active] + t;
+      if (written[t] < tile_beat_count[g]) begin
+        wanted = expect_beat[tile_beat_first[g] + written[t]];
+        if ({wanted.addr, wanted.strb, wanted.data} === {addr, strb, data}) begin
+          fail($sformatf("tile %0d beat %0d accepted after the tile's status was offered", t, written[t]));
+          written[t]++;
+          return;
+        end
+      end
+    end
+
     // Later tiles are tried only where the earlier ones may end early
     while (tile < stream_tile_count[active]) begin
       g = stream_first_tile[active] + tile;
@@ -412,6 +429,7 @@ module dcmp_tb;
       return;
     end
     g = stream_first_tile[active] + st_tile;
+    offered = st_tile + 1;
 
     // Every beat of the tile must already have been accepted
     while (l2_tile <= st_tile) begin
@@ -456,6 +474,7 @@ module dcmp_tb;
     halted = 1'b0;
     quiet = 1'b0;
     offer_checked = 1'b0;
+    offered = 0;
     last_held_tile = -1;
   endfunction
 
@@ -470,6 +489,14 @@ module dcmp_tb;
       READY_RANDOM:  return random_level(channel);
       default:       return 1'b1;
     endcase
+  endfunction
+
+  // A failing tile is held after its first beat, any other near its end
+  function automatic bit hold_due();
+    int g = stream_first_tile[active] + l2_tile;
+    if (hold_failing && tile_error[g] != 0)
+      return l2_beat >= 1;
+    return tile_beat_count[g] - l2_beat <= hold_before_end;
   endfunction
 
   function automatic void drive();
@@ -488,10 +515,9 @@ module dcmp_tb;
         in_data = {8{random_word()}};
     end
 
-    if (tile_holds && l2_tile > last_held_tile && l2_tile + 1 < stream_tile_count[active] &&
-        tile_beat_count[stream_first_tile[active] + l2_tile] - l2_beat <= 4) begin
+    if (tile_holds && l2_tile > last_held_tile && l2_tile + 1 < stream_tile_count[active] && hold_due()) begin
       last_held_tile = l2_tile;
-      l2_hold_left = TILE_HOLD_CYCLES;
+      l2_hold_left = hold_cycles;
     end
 
     if (!rst_n) begin
@@ -739,6 +765,13 @@ module dcmp_tb;
       "tiles":        begin case_name = "tiles"; tile_holds = 1'b1; end
       "errors_drop":  case_name = "errors_drop";
       "errors_halt":  case_name = "errors_halt";
+      "neighbours":   begin
+        case_name = "error_neighbours";
+        tile_holds = 1'b1;
+        hold_cycles = 300;
+        hold_before_end = 24;
+        hold_failing = 1'b1;
+      end
       "reset":        case_name = "reset";
       "backpressure": begin case_name = "mixed"; l2_mode = READY_RANDOM; st_mode = READY_RANDOM; end
       default:        fail($sformatf("unknown test %s", test_name));
