@@ -1,0 +1,405 @@
+// Directed cases of one history unit at its crossbar ports
+`timescale 1ns/1ps
+
+module history_owner_tb;
+
+    localparam int OWNER = 5;
+    localparam int WINDOW_SLOTS = 32;
+    localparam int TAG_BITS = 4;
+    localparam int NONE = -1;
+
+    logic clk = 1'b0;
+    always #1 clk = ~clk;
+
+    logic        rst_n = 1'b0;
+    logic        hist_start = 1'b0;
+    logic [14:0] hist_last = 15'd0;
+    logic        hist_parity = 1'b0;
+    logic        abort = 1'b0;
+    logic [12:0] ht_ptr = 13'd0;
+    logic        ht_parity = 1'b0;
+    logic        hw_in_valid = 1'b0;
+    logic [11:0] hw_in_word = 12'd0;
+    logic [7:0]  hw_in_mask = 8'd0;
+    logic [63:0] hw_in_data = 64'd0;
+    logic        hw_in_parity = 1'b0;
+    logic        hr_req_in_valid = 1'b0;
+    logic [11:0] hr_req_in_word = 12'd0;
+    logic [7:0]  hr_req_in_mask = 8'd0;
+    logic [2:0]  hr_req_in_source = 3'd0;
+    logic [TAG_BITS-1:0] hr_req_in_tag = '0;
+    logic        hr_req_in_parity = 1'b0;
+    logic        hr_rep_out_credit = 1'b0;
+    wire         hr_rep_out_valid;
+    wire  [2:0]  hr_rep_out_dest;
+    wire  [TAG_BITS-1:0] hr_rep_out_tag;
+    wire         hr_rep_out_void;
+    wire         hr_rep_out_parity;
+    wire  [63:0] hr_rep_out_data;
+    wire         ht_out_valid;
+    wire  [63:0] ht_out_data;
+
+    history_unit #(.WINDOW_SLOTS(WINDOW_SLOTS), .TAG_BITS(TAG_BITS), .QUEUE_DEPTH(4)) dut (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (1'b0),
+        .owner             (3'(OWNER)),
+        .hist_start        (hist_start),
+        .hist_last         (hist_last),
+        .hist_parity       (hist_parity),
+        .abort             (abort),
+        .ht_ptr            (ht_ptr),
+        .ht_parity         (ht_parity),
+        .hw_in_valid       (hw_in_valid),
+        .hw_in_word        (hw_in_word),
+        .hw_in_mask        (hw_in_mask),
+        .hw_in_data        (hw_in_data),
+        .hw_in_parity      (hw_in_parity),
+        .hr_req_in_valid   (hr_req_in_valid),
+        .hr_req_in_word    (hr_req_in_word),
+        .hr_req_in_mask    (hr_req_in_mask),
+        .hr_req_in_source  (hr_req_in_source),
+        .hr_req_in_tag     (hr_req_in_tag),
+        .hr_req_in_parity  (hr_req_in_parity),
+        .hr_rep_out_valid  (hr_rep_out_valid),
+        .hr_rep_out_dest   (hr_rep_out_dest),
+        .hr_rep_out_tag    (hr_rep_out_tag),
+        .hr_rep_out_void   (hr_rep_out_void),
+        .hr_rep_out_parity (hr_rep_out_parity),
+        .hr_rep_out_data   (hr_rep_out_data),
+        .hr_rep_out_credit (hr_rep_out_credit),
+        .ht_out_valid      (ht_out_valid),
+        .ht_out_data       (ht_out_data)
+    );
+
+    typedef struct {
+        int          dest;
+        int          tag;
+        bit          void_flag;
+        bit          parity;
+        logic [63:0] data;
+        longint      cycle;
+    } reply_t;
+
+    int          errors = 0;
+    longint      cycle = 0;
+    string       scene = "";
+    reply_t      replies[$];
+    logic [63:0] retired[$];
+
+    function automatic void fail(string text);
+        errors++;
+        $display("ERROR cycle %0d, %s: %s", cycle, scene, text);
+    endfunction
+
+    // the owner's k-th word of the tile
+    function automatic logic [11:0] word(int k);
+        return 12'(8 * k + OWNER);
+    endfunction
+
+    function automatic logic [63:0] masked(logic [63:0] data, logic [7:0] mask);
+        logic [63:0] value;
+        for (int j = 0; j < 8; j++)
+            value[8*j +: 8] = mask[j] ? data[8*j +: 8] : 8'd0;
+        return value;
+    endfunction
+
+    // Replies and retired words are collected at the edge, and every reply
+    // returns its credit a cycle later, as an idle crossbar would.
+    always @(posedge clk) begin
+        reply_t reply;
+        cycle++;
+        hr_rep_out_credit <= hr_rep_out_valid;
+        if (rst_n && hr_rep_out_valid) begin
+            reply.dest = hr_rep_out_dest;
+            reply.tag = hr_rep_out_tag;
+            reply.void_flag = hr_rep_out_void;
+            reply.parity = hr_rep_out_parity;
+            reply.data = hr_rep_out_data;
+            reply.cycle = cycle;
+            replies.push_back(reply);
+        end
+        if (rst_n && ht_out_valid)
+            retired.push_back(ht_out_data);
+    end
+
+    // Stimulus, applied on the falling edge for one cycle
+    task automatic idle(int cycles);
+        repeat (cycles) @(negedge clk);
+    endtask
+
+    task automatic clear_inputs();
+        hist_start = 1'b0;
+        abort = 1'b0;
+        hw_in_valid = 1'b0;
+        hr_req_in_valid = 1'b0;
+    endtask
+
+    task automatic start_tile(bit parity);
+        @(negedge clk);
+        clear_inputs();
+        hist_start = 1'b1;
+        hist_last = 15'd32767;
+        hist_parity = parity;
+        @(negedge clk);
+        clear_inputs();
+    endtask
+
+    function automatic void put_write(logic [11:0] address, logic [7:0] mask, logic [63:0] data, bit parity);
+        hw_in_valid = 1'b1;
+        hw_in_word = address;
+        hw_in_mask = mask;
+        hw_in_data = data;
+        hw_in_parity = parity;
+    endfunction
+
+    function automatic void put_read(int source, int tag, logic [11:0] address, logic [7:0] mask, bit parity);
+        hr_req_in_valid = 1'b1;
+        hr_req_in_source = 3'(source);
+        hr_req_in_tag = TAG_BITS'(tag);
+        hr_req_in_word = address;
+        hr_req_in_mask = mask;
+        hr_req_in_parity = parity;
+    endfunction
+
+    task automatic write(logic [11:0] address, logic [7:0] mask, logic [63:0] data, bit parity);
+        @(negedge clk);
+        clear_inputs();
+        put_write(address, mask, data, parity);
+        @(negedge clk);
+        clear_inputs();
+    endtask
+
+    task automatic read(int source, int tag, logic [11:0] address, logic [7:0] mask, bit parity);
+        @(negedge clk);
+        clear_inputs();
+        put_read(source, tag, address, mask, parity);
+        @(negedge clk);
+        clear_inputs();
+    endtask
+
+    task automatic set_pointer(int words, bit parity);
+        @(negedge clk);
+        ht_ptr = 13'(words);
+        ht_parity = parity;
+    endtask
+
+    // Checks
+
+    function automatic int find_reply(int dest, int tag);
+        foreach (replies[i])
+            if (replies[i].dest == dest && replies[i].tag == tag)
+                return i;
+        return NONE;
+    endfunction
+
+    task automatic expect_reply(int dest, int tag, bit void_flag, bit parity, logic [7:0] mask,
+                                logic [63:0] data, int wait_cycles);
+        int index = NONE;
+        for (int n = 0; n <= wait_cycles && index == NONE; n++) begin
+            index = find_reply(dest, tag);
+            if (index == NONE)
+                @(negedge clk);
+        end
+        if (index == NONE) begin
+            fail($sformatf("no reply to group %0d tag %0d within %0d cycles", dest, tag, wait_cycles));
+            return;
+        end
+        if (replies[index].void_flag != void_flag || replies[index].parity != parity)
+            fail($sformatf("reply to group %0d tag %0d: void %b parity %b, expected void %b parity %b",
+                           dest, tag, replies[index].void_flag, replies[index].parity, void_flag, parity));
+        else if (!void_flag && masked(replies[index].data, mask) !== masked(data, mask))
+            fail($sformatf("reply to group %0d tag %0d: bytes %016x of mask %02x, expected %016x",
+                           dest, tag, masked(replies[index].data, mask), mask, masked(data, mask)));
+        else
+            $display("%s: reply to group %0d tag %0d in cycle %0d%s", scene, dest, tag, replies[index].cycle,
+                     void_flag ? " (void)" : "");
+        replies.delete(index);
+    endtask
+
+    // A reply that is still owed must not have come
+    task automatic expect_no_reply(int dest, int tag);
+        int index = find_reply(dest, tag);
+        if (index != NONE) begin
+            fail($sformatf("group %0d tag %0d answered in cycle %0d (void %b) with %016x",
+                           dest, tag, replies[index].cycle, replies[index].void_flag, replies[index].data));
+            replies.delete(index);
+        end
+    endtask
+
+    task automatic expect_retire(logic [63:0] data, int wait_cycles);
+        for (int n = 0; n <= wait_cycles && retired.size() == 0; n++)
+            @(negedge clk);
+        if (retired.size() == 0) begin
+            fail($sformatf("no word retired within %0d cycles, expected %016x", wait_cycles, data));
+            return;
+        end
+        if (retired[0] !== data)
+            fail($sformatf("word retired as %016x, expected %016x", retired[0], data));
+        void'(retired.pop_front());
+    endtask
+
+    task automatic expect_no_retire();
+        while (retired.size() != 0)
+            fail($sformatf("word %016x retired", retired.pop_front()));
+    endtask
+
+    task automatic begin_scene(string name, bit parity);
+        scene = name;
+        set_pointer(0, parity);
+        start_tile(parity);
+    endtask
+
+    task automatic end_scene();
+        idle(10);
+        expect_no_retire();
+        if (replies.size() != 0)
+            fail($sformatf("%0d replies nobody asked for", replies.size()));
+        replies.delete();
+    endtask
+
+    // A read of a word 256 words past one in the window lands in the same
+    // slot, and must wait for its own word.
+    task automatic far_read();
+        logic [63:0] first = 64'h0706_0504_0302_0100;
+        logic [63:0] second = 64'h1716_1514_1312_1110;
+        logic [63:0] far_first = 64'ha7a6_a5a4_a3a2_a1a0;
+        logic [63:0] far_second = 64'hb7b6_b5b4_b3b2_b1b0;
+        begin_scene("far read", 1'b0);
+
+        // word 0 lacks byte 7, word 1 is complete but may not retire ahead of it
+        write(word(0), 8'h7f, first, 1'b0);
+        write(word(1), 8'hff, second, 1'b0);
+        idle(8);
+        expect_no_retire();
+
+        // reads of words 32 and 33, whose slots hold words 0 and 1
+        read(2, 5, word(33), 8'hff, 1'b0);
+        read(3, 6, word(32), 8'h7f, 1'b0);
+        read(4, 7, word(1), 8'hff, 1'b0);
+        expect_reply(4, 7, 1'b0, 1'b0, 8'hff, second, 8);
+        idle(40);
+        expect_no_reply(2, 5);
+        expect_no_reply(3, 6);
+
+        // word 0 completes and both retire, the far reads still wait
+        write(word(0), 8'h80, first, 1'b0);
+        expect_retire(first, 8);
+        expect_retire(second, 8);
+        idle(20);
+        expect_no_reply(2, 5);
+        expect_no_reply(3, 6);
+
+        // the packer moves on and the far words are written
+        set_pointer(16, 1'b0);
+        write(word(32), 8'hff, far_first, 1'b0);
+        expect_reply(3, 6, 1'b0, 1'b0, 8'h7f, far_first, 8);
+        write(word(33), 8'hff, far_second, 1'b0);
+        expect_reply(2, 5, 1'b0, 1'b0, 8'hff, far_second, 8);
+
+        // a retired word comes from its bank
+        read(1, 3, word(0), 8'hff, 1'b0);
+        expect_reply(1, 3, 1'b0, 1'b0, 8'hff, first, 8);
+        end_scene();
+    endtask
+
+    // Writes and reads that reach the owner after an abort must leave
+    // nothing behind for the next tile.
+    task automatic abort_in_flight();
+        logic [63:0] old_data = 64'h5a5a_5a5a_5a5a_5a5a;
+        logic [63:0] stale_data = 64'hdead_beef_dead_beef;
+        logic [63:0] zero_word = 64'h8786_8584_8382_8180;
+        logic [63:0] one_word = 64'h9796_9594_9392_9190;
+        begin_scene("abort", 1'b1);
+
+        // a partly written word and a read parked on a word nobody wrote
+        write(word(0), 8'h0f, old_data, 1'b1);
+        read(2, 1, word(2), 8'hff, 1'b1);
+        idle(6);
+        expect_no_reply(2, 1);
+
+        // abort, with a write and a read arriving in its own cycle
+        @(negedge clk);
+        clear_inputs();
+        abort = 1'b1;
+        put_write(word(4), 8'hff, old_data, 1'b1);
+        put_read(5, 3, word(3), 8'hff, 1'b1);
+        @(negedge clk);
+        clear_inputs();
+
+        // messages of the old tile still in the crossbar
+        put_write(word(1), 8'hff, stale_data, 1'b1);
+        @(negedge clk);
+        clear_inputs();
+        put_read(6, 2, word(3), 8'h0f, 1'b1);
+        @(negedge clk);
+        clear_inputs();
+        put_write(word(0), 8'hf0, stale_data, 1'b1);
+        @(negedge clk);
+        clear_inputs();
+
+        // the parked read is voided, the late one dropped
+        expect_reply(2, 1, 1'b1, 1'b1, 8'h00, 64'd0, 6);
+        idle(10);
+        if (find_reply(5, 3) != NONE)
+            expect_reply(5, 3, 1'b1, 1'b1, 8'h00, 64'd0, 0);
+        expect_no_reply(6, 2);
+        expect_no_retire();
+
+        // the next tile starts while the packer still shows the old pointer
+        set_pointer(20, 1'b1);
+        start_tile(1'b0);
+        idle(3);
+        set_pointer(0, 1'b0);
+
+        // half words must not retire with bytes left by the old tile
+        write(word(0), 8'h0f, zero_word, 1'b0);
+        write(word(1), 8'h0f, one_word, 1'b0);
+        idle(20);
+        expect_no_retire();
+
+        // the queues of the late read and the voided one answer again
+        read(6, 4, word(0), 8'h0f, 1'b0);
+        expect_reply(6, 4, 1'b0, 1'b0, 8'h0f, zero_word, 8);
+        read(2, 5, word(1), 8'h0f, 1'b0);
+        expect_reply(2, 5, 1'b0, 1'b0, 8'h0f, one_word, 8);
+
+        // old parity after the tile start: write dropped, read void
+        write(word(0), 8'hf0, stale_data, 1'b1);
+        read(6, 7, word(0), 8'h0f, 1'b1);
+        expect_reply(6, 7, 1'b1, 1'b1, 8'h00, 64'd0, 8);
+        read(6, 8, word(0), 8'h0f, 1'b0);
+        expect_reply(6, 8, 1'b0, 1'b0, 8'h0f, zero_word, 8);
+        idle(10);
+        expect_no_retire();
+
+        // the words complete with their own bytes
+        write(word(0), 8'hf0, zero_word, 1'b0);
+        expect_retire(zero_word, 8);
+        write(word(1), 8'hf0, one_word, 1'b0);
+        expect_retire(one_word, 8);
+        end_scene();
+    endtask
+
+    initial begin
+        string run;
+        if (!$value$plusargs("test=%s", run))
+            run = "all";
+        idle(4);
+        rst_n = 1'b1;
+        idle(10);
+        if (run == "all" || run == "far_read")
+            far_read();
+        if (run == "all" || run == "abort")
+            abort_in_flight();
+        idle(5);
+        if (errors == 0) begin
+            $display("history_owner_tb: PASS");
+        end else begin
+            $display("history_owner_tb: FAIL, %0d errors", errors);
+            $error("%0d check(s) failed", errors);
+        end
+        $finish;
+    end
+
+endmodule
