@@ -127,6 +127,11 @@ and ``+seed=N`` seeds the random patterns.
      - ``errors_halt``
      - the same pattern, and 200 cycles of silence checked after each
        halt before the reset at ``R``
+   * - ``neighbours``
+     - ``error_neighbours``
+     - the same pattern, and ``l2_ready`` held low for 300 cycles from 24
+       beats before the end of every good tile and from the second beat
+       of every failing one, the last tile excepted
    * - ``reset``
      - ``reset``
      - five resets in mid-traffic (below), then the whole stream
@@ -145,7 +150,8 @@ Every run checks the following at the ports:
 - Every status matches the next line of ``status.hex``. Where the bytes
   are ``x``, and for every failing tile, they must equal 32 times the
   beats written. A status may only be offered once every required beat of
-  its tile has been accepted.
+  its tile has been accepted, and no beat of a tile may be accepted after
+  its status has been offered.
 - ``l2_`` and ``st_`` hold their valid and fields until accepted.
 - Under the halt policy, nothing is offered on ``l2_`` or ``st_`` and
   ``in_ready`` stays low after the failing tile's status, until the reset.
@@ -193,6 +199,55 @@ is offered from the first cycle after R1.
 
 Each reset must abandon the old stream, so the beats and statuses after
 it are checked against the stream from its start.
+
+Abort and ordering cases
+------------------------
+
+These tests cover aborts next to tiles that are still being written, and
+the order of a tile's status and its data.
+
+An error must drop only its own tile. The ``error_neighbours`` case
+alternates good tiles with failing ones under the drop policy: an unused
+code in the second round of a tile, a copy from before the tile start in
+its final round, a bad block type in its first header, and an output
+that ends 40 bytes short. Because the neighbours run holds ``l2_ready``
+low near the end of each good tile, the lanes find the next tile's error
+while that good tile still has words in the windows and beats in the L2
+stage. Every good tile must come out exactly, and each failing tile must
+report its own error. The bad copy and the short output are found in the
+final round of their tiles, so a verdict that came after the lanes had
+started the next tile would drop that good tile or give it the error.
+
+Messages that reach an owner after an abort must leave nothing for the
+next tile. The unit testbench ``tb/unit/history_owner_tb.sv`` drives one
+history unit at its crossbar ports. Its ``abort`` scene parks a read,
+aborts with a write and a read arriving in the same cycle, and then
+delivers a write, a read and a second write of the old tile after the
+clear and before the next history tile start. The parked read must be
+answered void and the late read must get no reply. In the next tile, half
+words must not retire with bytes from the old tile, and the queues of the
+late read and the voided one must answer again. Messages of the old
+parity that arrive after the tile start must be dropped (writes) or
+answered void (reads).
+
+A read must never be answered with the bytes of another word in its
+slot. The ``far_read`` scene of the same testbench leaves the owner's
+first word one byte short, so that its second word is complete but
+cannot retire, and then reads the two words that lie 256 tile words
+further on and share their slots. Both reads must wait until their own
+words are written, and then return those bytes.
+
+A status must follow its tile's last beat. The port check above is made
+in every run, and the neighbours run exercises it with ``l2_ready`` held
+low while a good tile's last words retire, and while a failing tile's
+formed beats are still in the L2 stage at its abort. The rule that the
+status also waits for every group's tile-done report cannot be seen at
+the ports.
+
+The unit testbench is run in the simulator from the repository root with
+the file list ``tb/unit/history_owner_tb.f`` and top ``history_owner_tb``.
+It runs both scenes, or one of them with ``+test=far_read`` or
+``+test=abort``, and ends with a PASS or FAIL line.
 
 Netlist checks
 --------------
