@@ -454,7 +454,11 @@ goes first.
 
 A read names a word and the bytes that it needs. The owner answers from
 its bank once the word has retired, and from the window once those
-bytes are valid; otherwise the read waits at the head of its queue.
+bytes are valid and the word lies fewer than 32 of the owner's words
+past its next word to retire; otherwise the read waits at the head of
+its queue. Reads are not held to the write window, so a read may name a
+word that shares its slot with an older word still waiting there, and
+it waits until its own word is that slot's.
 Each owner keeps one read queue of four entries per requesting group and
 serves, once a cycle, any queue head that can be answered, in
 round-robin order. A copy engine issues its reads in its own symbol
@@ -545,7 +549,10 @@ An abort leaves the crossbar credits as they are, because messages
 already in the crossbar still return theirs. After an abort an owner
 answers the reads parked in its queues with void replies, as its reply
 credits allow, and drops every new write and read until the next
-history tile start. A copy engine keeps taking ``ro_`` after an abort,
+history tile start. A read that arrives in the abort's own cycle counts
+as parked. The abort carries no tile number, since it always applies to
+the tile of the last history tile start, and the history tile start
+clears the window and the read queues again. A copy engine keeps taking ``ro_`` after an abort,
 since any round that arrives then belongs to the next tile, and holds
 that tile's first round until the history tile start. Bytes outside a
 message's mask carry no meaning, in writes and in read replies.
@@ -578,7 +585,10 @@ still on its way would otherwise land after the lanes have reset theirs
 to four. ``halt`` rises as soon as a tile under the halt policy fails,
 and builder writes wait from the error until the drain ends. A status
 leaves only when the lane side has also finished the tile, because a
-failed lane check (error 11) can come after the tile's last beat.
+failed lane check (error 11) can come after the tile's last beat. A
+failed tile's groups never report it done, so its status leaves once
+the last beat that it formed has been accepted on ``l2_`` and the drain
+has ended.
 
 Sizes and margins
 -----------------
@@ -648,6 +658,13 @@ Sizes and margins
        reads alone, and the items behind an unfinished one wait as well.
        With 16 items the ring was full in 42% of cycles (11.5 items on
        average), and with 32 it is full in 35% (24.5 on average)
+   * - abort drain
+     - 64 cycles
+     - an owner holds at most 8 x 4 = 32 parked reads and sends a void
+       reply every two cycles, as its two reply credits return, so 64
+       cycles answer them all; a read still parked after that is dropped
+       by the next history tile start, which is safe because the copy
+       engines clear their read counts at the abort
    * - crossbar queues and credits
      - 4 writes and 4 requests a source, 2 replies
      - a credit returns 4 cycles after its message leaves the copy
