@@ -52,3 +52,8 @@ bench:
 # Gate-level runs of the netlist checks: four states from an unknown start, the cell models without their
 # timing, and the netlists' missing time unit taken as the kit's. The check adds its file list.
 GATE_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify -f
+
+# every unit testbench in tb/unit, each from its file list
+.PHONY: unit-bench
+unit-bench:
+	python3 tools/run_unit_benches.py
