@@ -1,10 +1,11 @@
-# Placed layout against the floorplan and scan targets of the specification
+# Placed or final layout against the floorplan and scan targets of the specification
 #
 # Run in openroad with LEVEL (lane_group or dcmp), DEF, LEFS (technology
-# first) and SETTINGS (the level's flow settings). Exits with an error on
-# the first target missed.
+# first), SETTINGS (the level's flow settings) and, for a routed layout,
+# STAGE=final. Exits with an error once every target has been looked at.
 
 set level $::env(LEVEL)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
 source $::env(SETTINGS)
@@ -79,7 +80,15 @@ if {$level eq "lane_group"} {
   foreach {west east} $by_x {
     if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} { miss "pair [$west getName] and [$east getName] does not face its pins inward" }
     set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    puts [format "channel %.3f um between %s and %s" $channel [$west getName] [$east getName]]
     if {$channel < 10.0 || $channel > 14.0} { miss [format "pin channel of %.2f um, not about 12" $channel] }
+    if {abs($channel - $macro_channel) > $site_width} { miss [format "pin channel of %.3f um, not the %.3f um of the settings" $channel $macro_channel] }
+  }
+
+  # logic between the pairs, where lanes and the copy engine sit in front of their macros
+  foreach west [lmap index {1 3} {lindex $by_x $index}] east [lmap index {2 4} {lindex $by_x $index}] {
+    if {$east eq ""} continue
+    puts [format "gap %.3f um between %s and %s" [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]] [$west getName] [$east getName]]
   }
 
   # keep-outs: no standard cell inside a macro's halo
@@ -109,7 +118,8 @@ if {$level eq "lane_group"} {
   set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
   set utilization [expr {100.0 * $cell_area / $free_area}]
   puts [format "utilization %.1f%% (cells %.0f um2 over %.0f um2)" $utilization $cell_area $free_area]
-  if {$utilization > 65.0} { miss [format "utilization %.1f%% leaves no room for the clock tree and repair" $utilization] }
+  # The clock tree and repair have taken their room in a final layout, so the bound holds at placement only.
+  if {$utilization > 65.0 && $stage ne "final"} { miss [format "utilization %.1f%% leaves no room for the clock tree and repair" $utilization] }
   set chains_wanted 16
 } else {
   foreach bterm [$block getBTerms] {
@@ -128,11 +138,24 @@ if {$level eq "lane_group"} {
     if {[$inst getOrient] ne $wanted} { miss "[$inst getName] stands [$inst getOrient], not $wanted" }
     set group($number) [$inst getBBox]
   }
+  if {[array size group] != 8} { miss "lane groups numbered [lsort [array names group]], not 0 to 7" }
   foreach row {{0 1 2 3} {4 5 6 7}} {
     foreach west [lrange $row 0 2] east [lrange $row 1 3] {
+      if {![info exists group($west)] || ![info exists group($east)]} continue
       set channel [um [expr {[$group($east) xMin] - [$group($west) xMax]}]]
+      puts [format "channel %.3f um between groups %d and %d" $channel $west $east]
       if {$channel > 12.0} { miss [format "channel of %.2f um between groups %d and %d" $channel $west $east] }
+      if {abs($channel - $group_channel) > $site_width} { miss [format "channel of %.3f um between groups %d and %d, not the %.3f um of the settings" $channel $west $east $group_channel] }
     }
+  }
+
+  # the spine between the rows, at least the settings' height and at most a row more
+  foreach column {0 1 2 3} {
+    set north [expr {$column + 4}]
+    if {![info exists group($column)] || ![info exists group($north)]} continue
+    set spine [um [expr {[$group($north) yMin] - [$group($column) yMax]}]]
+    puts [format "spine %.3f um between groups %d and %d" $spine $column $north]
+    if {$spine < $spine_height || $spine >= $spine_height + $row_height} { miss [format "spine of %.3f um between groups %d and %d, not the %.3f um of the settings" $spine $column $north $spine_height] }
   }
   set chains_wanted 160
 }
