@@ -4,22 +4,26 @@ CHECK_THREADS := 4
 SLVT_LIMIT := 32
 NETLIST_lane_group ?= $(BUILD)/lane_group/7_place.v
 NETLIST_dcmp ?= $(BUILD)/dcmp/7_place.v
+FINAL_NETLIST_lane_group ?= $(BUILD)/lane_group/final.v
+FINAL_NETLIST_dcmp ?= $(BUILD)/dcmp/final.v
 
-# The top is simulated flat, with the lane group's own netlist in every group.
-check_group = $(if $(filter dcmp,$(1)),--group $(NETLIST_lane_group))
-
+# Netlist checks: scan-shift-LEVEL and the others on the placed netlists, scan-shift-final-LEVEL and the others on
+# the final ones. The top is simulated flat, with the lane group's own netlist of the same stage in every group.
 define check_rules
-.PHONY: scan-shift-$(1) reset-xcheck-$(1) vt-share-$(1)
-scan-shift-$(1):
-	@GATE_SIM="$(GATE_SIM)" python3 checks/scan_shift.py $(NETLIST_$(1)) $(call check_group,$(1)) --out $(BUILD)/checks/$(1)
+.PHONY: scan-shift$(2)-$(1) reset-xcheck$(2)-$(1) vt-share$(2)-$(1)
+scan-shift$(2)-$(1):
+	@GATE_SIM="$(GATE_SIM)" python3 checks/scan_shift.py $($(3)$(1)) $(call check_group,$(1),$(3)) --out $(BUILD)/checks$(2)/$(1)
 
-reset-xcheck-$(1):
-	@GATE_SIM="$(GATE_SIM)" python3 checks/reset_xcheck.py $(NETLIST_$(1)) $(call check_group,$(1)) --out $(BUILD)/checks/$(1)
+reset-xcheck$(2)-$(1):
+	@GATE_SIM="$(GATE_SIM)" python3 checks/reset_xcheck.py $($(3)$(1)) $(call check_group,$(1),$(3)) --out $(BUILD)/checks$(2)/$(1)
 
-vt-share-$(1):
-	@python3 checks/vt_share.py $(NETLIST_$(1)) $(call check_group,$(1)) --limit $(SLVT_LIMIT)
+vt-share$(2)-$(1):
+	@python3 checks/vt_share.py $($(3)$(1)) $(call check_group,$(1),$(3)) --limit $(SLVT_LIMIT)
 endef
-$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+check_group = $(if $(filter dcmp,$(1)),--group $($(2)lane_group))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level),,NETLIST_)))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level),-final,FINAL_NETLIST_)))
 
-.PHONY: netlist-checks
+.PHONY: netlist-checks netlist-checks-final
 netlist-checks: $(foreach level,$(LEVELS),scan-shift-$(level) reset-xcheck-$(level) vt-share-$(level))
+netlist-checks-final: $(foreach level,$(LEVELS),scan-shift-final-$(level) reset-xcheck-final-$(level) vt-share-final-$(level))
