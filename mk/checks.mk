@@ -1,4 +1,4 @@
-# Netlist checks that sign-off does not make: scan shift, reset from unknown, SLVT share
+# Checks that sign-off does not make: scan shift, reset from unknown, SLVT share and the static drop of both levels
 
 CHECK_THREADS := 4
 SLVT_LIMIT := 32
@@ -27,3 +27,10 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level),-final,FINAL_NETLIS
 .PHONY: netlist-checks netlist-checks-final
 netlist-checks: $(foreach level,$(LEVELS),scan-shift-$(level) reset-xcheck-$(level) vt-share-$(level))
 netlist-checks-final: $(foreach level,$(LEVELS),scan-shift-final-$(level) reset-xcheck-final-$(level) vt-share-final-$(level))
+
+# The 3% static drop of the specification is shared between the levels, whose drops add.
+SIGNOFF_OUT := $(BUILD)/signoff
+IR_DROP_LIMIT := 3.0
+.PHONY: ir-share
+ir-share:
+	@python3 checks/ir_share.py $(SIGNOFF_OUT)/dcmp/report.json $(SIGNOFF_OUT)/lane_group/report.json --limit $(IR_DROP_LIMIT)
