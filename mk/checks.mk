@@ -1,4 +1,5 @@
-# Checks that sign-off does not make: scan shift, reset from unknown, SLVT share and the static drop of both levels
+# Checks that sign-off does not make: scan shift, reset from unknown, SLVT share, flat timing, clock arrival at
+# the ports of both levels and the static drop of both levels
 
 CHECK_THREADS := 4
 SLVT_LIMIT := 32
@@ -28,9 +29,27 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level),-final,FINAL_NETLIS
 netlist-checks: $(foreach level,$(LEVELS),scan-shift-$(level) reset-xcheck-$(level) vt-share-$(level))
 netlist-checks-final: $(foreach level,$(LEVELS),scan-shift-final-$(level) reset-xcheck-final-$(level) vt-share-final-$(level))
 
-# The 3% static drop of the specification is shared between the levels, whose drops add.
+# Flat timing of the top with every lane group in place, from each level's sign-off run: its final netlist, its
+# parasitics and its own slack to compare with. FLAT_TOP=lane_group times the group alone.
 SIGNOFF_OUT := $(BUILD)/signoff
+FLAT_TOP ?= dcmp
+FLAT_OUT := $(BUILD)/checks/flat/$(FLAT_TOP)
+FLAT_JOBS ?= 2
+FLAT_ARGS = $(SIGNOFF_OUT)/$(FLAT_TOP) $(if $(filter dcmp,$(FLAT_TOP)),--block $(SIGNOFF_OUT)/lane_group) \
+  --libs SS "$(SLOW_LIBS) $(RAM_LIB)" --libs FF "$(fast_LIBS)" --out $(FLAT_OUT) \
+  --jobs $(FLAT_JOBS) --threads $(shell expr $(CHECK_THREADS) / $(FLAT_JOBS))
+
+.PHONY: flat-timing port-clock ir-share
+flat-timing:
+	@python3 checks/flat_timing.py $(FLAT_ARGS)
+
+# The lane group's port budgets count from its mean clock arrival, so the top's registers on its ports must be clocked
+# near that mean, within the 50 ps that the clock tree is built to. The arrivals come from the flat timing run.
+PORT_SKEW_LIMIT := 50
+port-clock:
+	@python3 checks/port_clock.py $(FLAT_OUT)/arrivals_SS.tsv $(FLAT_OUT)/arrivals_FF.tsv --limit $(PORT_SKEW_LIMIT)
+
+# The 3% static drop of the specification is shared between the levels, whose drops add.
 IR_DROP_LIMIT := 3.0
-.PHONY: ir-share
 ir-share:
 	@python3 checks/ir_share.py $(SIGNOFF_OUT)/dcmp/report.json $(SIGNOFF_OUT)/lane_group/report.json --limit $(IR_DROP_LIMIT)

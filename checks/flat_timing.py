@@ -1,0 +1,158 @@
+"""Flat timing across the levels, against the top's own sign-off slack.
+
+The top's sign-off sees each lane group only through its timing model. Here we time the top with every
+level's final netlist and parasitics from its sign-off run, each group instance annotated with the lane
+group's own, in one timer session a mode and corner: setup at the slow corner and hold at the fast one.
+The worst slack of each is printed beside the top's own figure, and a negative slack or a missing figure fails.
+"""
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+MODES = ("func", "shift")
+CORNERS = {"SS": ("setup", "max"), "FF": ("hold", "min")}
+RESULT = re.compile(r"^flat (\w+) (\w+) (setup|hold) slack (\S+) tns (\S+) failing (\d+) from (\S+) to (\S+)$")
+
+
+def level(folder):
+    """The design, final netlist and parasitics of a level's sign-off run, and its report's figures."""
+    report = os.path.join(folder, "report.json")
+    if not os.path.isfile(report):
+        sys.exit("no sign-off report %s" % report)
+    content = json.load(open(report))
+    found = {
+        "design": content.get("top") or content.get("name"),
+        "figures": content.get("figures", {}),
+        "netlist": os.path.join(folder, "layout", "final.v"),
+        "spef": {corner: os.path.join(folder, "parasitics", "%s.spef" % corner) for corner in CORNERS},
+    }
+    for path in [found["netlist"]] + list(found["spef"].values()):
+        if not os.path.isfile(path):
+            sys.exit("%s: no %s; the level's sign-off run has not extracted its layout" % (folder, path))
+    return found
+
+
+def instances(netlist, module):
+    """Names of the instances of a module in a netlist."""
+    pattern = re.compile(r"^\s*%s\s+\\?(\S+)\s*\(" % re.escape(module), re.M)
+    return [name for name in pattern.findall(open(netlist).read())]
+
+
+def liberty(files, folder):
+    """The corner's Liberty, with the sequential libraries copied without the clock gates' arc conditions.
+
+    OpenSTA passes no clock edge through an ICG whose enable or test enable is held at 1, so in shift mode the
+    registers behind every clock gate would go untimed.
+    """
+    os.makedirs(folder, exist_ok=True)
+    result = []
+    for path in files:
+        if "_SEQ_" not in os.path.basename(path):
+            result.append(path)
+            continue
+        copy = os.path.join(folder, os.path.basename(path))
+        with open(path) as source, open(copy, "w") as out:
+            for line in source:
+                out.write("" if re.match(r'\s*when : "\(ENA\) \+ \(!ENA \* SE\)";', line) else line)
+        result.append(copy)
+    return result
+
+
+def session(mode, corner, top, block, blocks, libraries, args):
+    """Runs the timer on one mode and corner; returns the parsed result line and the log's path."""
+    log = os.path.join(args.out, "%s_%s.log" % (mode, corner))
+    env = dict(os.environ)
+    env.update({
+        "DESIGN": top["design"],
+        "MODE": mode,
+        "CORNER": corner,
+        "LIBS": " ".join(libraries[corner]),
+        "NETLISTS": " ".join(([block["netlist"]] if block else []) + [top["netlist"]]),
+        "SPEF": top["spef"][corner],
+        "SDC": os.path.join(args.sdc_dir, "%s_%s.sdc" % (top["design"], mode)),
+    })
+    if block:
+        env.update({"BLOCKS": " ".join(blocks), "BLOCK_SPEF": block["spef"][corner]})
+    if mode == "func":
+        env["ARRIVALS"] = os.path.join(args.out, "arrivals_%s.tsv" % corner)
+        if os.path.exists(env["ARRIVALS"]):
+            os.remove(env["ARRIVALS"])
+    command = ["sta", "-threads", str(args.threads), "-no_splash", "-exit", os.path.join(HERE, "flat_timing.tcl")]
+    with open(log, "w") as out:
+        status = subprocess.run(command, env=env, stdout=out, stderr=subprocess.STDOUT).returncode
+    lines = open(log).read().splitlines()
+    results = [RESULT.match(line) for line in lines]
+    results = [match for match in results if match]
+    if status != 0 or "flat done" not in lines or len(results) != 1:
+        return None, log
+    return results[0], log
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("top", help="the top's sign-off folder")
+    parser.add_argument("--block", help="the sign-off folder of the hardened block placed in the top")
+    parser.add_argument("--libs", nargs=2, action="append", required=True, metavar=("CORNER", "FILES"),
+                        help="Liberty files of the SS and the FF corner")
+    parser.add_argument("--sdc-dir", default="constraints")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=1, help="timer sessions side by side")
+    parser.add_argument("--threads", type=int, default=1, help="threads of each session")
+    args = parser.parse_args()
+
+    top = level(args.top)
+    block = level(args.block) if args.block else None
+    blocks = instances(top["netlist"], block["design"]) if block else []
+    if block and not blocks:
+        sys.exit("%s holds no instance of %s" % (top["netlist"], block["design"]))
+    files = dict(args.libs)
+    if set(files) != set(CORNERS):
+        sys.exit("Liberty is needed for exactly the corners %s" % ", ".join(CORNERS))
+    os.makedirs(args.out, exist_ok=True)
+    libraries = {corner: liberty(files[corner].split(), os.path.join(args.out, "liberty", corner)) for corner in CORNERS}
+    print("%s flat with %d instances of %s" % (top["design"], len(blocks), block["design"]) if block
+          else "%s alone" % top["design"])
+
+    runs = [(mode, corner) for mode in MODES for corner in CORNERS]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {run: pool.submit(session, *run, top, block, blocks, libraries, args) for run in runs}
+        results = {run: future.result() for run, future in futures.items()}
+
+    failed = []
+    print("%-6s %-6s %-3s %10s %10s %8s %12s %10s" % ("mode", "check", "", "flat ps", "tns ps", "failing", "own ps", "flat-own"))
+    for mode, corner in runs:
+        check, side = CORNERS[corner]
+        match, log = results[(mode, corner)]
+        figure = "%s_slack_%s_%s_ns" % (check, mode, corner)
+        own = top["figures"].get(figure)
+        if match is None:
+            failed.append("%s %s did not finish, see %s" % (mode, corner, log))
+            continue
+        slack = float(match.group(4))
+        own_text = difference = "-"
+        if isinstance(own, (int, float)):
+            own_text = "%.1f" % (own * 1000)
+            difference = "%+.1f" % (slack - own * 1000)
+        else:
+            failed.append("%s has no figure %s" % (args.top, figure))
+        print("%-6s %-6s %-3s %10.1f %10.1f %8s %12s %10s" % (mode, check, corner, slack, float(match.group(5)),
+                                                             match.group(6), own_text, difference))
+        print("       worst from %s to %s" % (match.group(7), match.group(8)))
+        if slack < 0:
+            failed.append("%s %s at %s: %.1f ps" % (mode, check, corner, slack))
+
+    for reason in failed:
+        print("fail: %s" % reason)
+    if failed:
+        print("FLAT TIMING FAIL")
+        sys.exit(1)
+    print("FLAT TIMING PASS")
+
+
+if __name__ == "__main__":
+    main()

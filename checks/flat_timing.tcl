@@ -1,0 +1,131 @@
+# Flat timing of one mode at one corner, every level from its own final netlist and parasitics
+#
+# Run in sta with DESIGN, MODE, CORNER (SS or FF), LIBS, NETLISTS, SPEF, SDC and, for a top with
+# hardened blocks, BLOCKS (instance names) and BLOCK_SPEF. ARRIVALS, where set, names the file that
+# takes the clock arrival at every register on a port path of either level.
+
+suppress_msg 1212
+foreach lib $::env(LIBS) { read_liberty $lib }
+foreach netlist $::env(NETLISTS) { read_verilog $netlist }
+link_design $::env(DESIGN)
+
+read_spef $::env(SPEF)
+set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
+foreach block $blocks { read_spef -path $block $::env(BLOCK_SPEF) }
+report_parasitic_annotation -report_unannotated
+
+# The port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach {key pin} [array get ::clock_arrival::chosen] { puts "flat reference [lindex [split $key ,] 1]" }
+
+# setup at the slow corner, hold at the fast one
+set side [expr {$::env(CORNER) eq "SS" ? "max" : "min"}]
+set check [expr {$side eq "max" ? "setup" : "hold"}]
+
+# Path ends live only until the next search, so the worst one is read out at once.
+set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+if {$worst eq ""} { error "no constrained path" }
+set line [format "flat %s %s %s slack %.3f" $::env(MODE) $::env(CORNER) $check [get_property $worst slack]]
+set ends [format "from %s to %s" [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+puts [format "%s tns %.3f failing %d %s" $line $tns [sta::endpoint_violation_count $side] $ends]
+
+if {![info exists ::env(ARRIVALS)]} {
+  puts "flat done"
+  exit
+}
+
+# Registers on port paths are found by walking the timing graph from a port or block pin through wires and
+# gates, backwards to the clock pins of the launching registers or forwards to those of the capturing ones.
+proc edges {vertex direction} {
+  set found {}
+  set iterator [$vertex ${direction}_edge_iterator]
+  while {[$iterator has_next]} {
+    set edge [$iterator next]
+    if {![$edge is_disabled_constraint] && ![$edge is_disabled_constant] && ![$edge is_disabled_loop]} { lappend found $edge }
+  }
+  $iterator finish
+  return $found
+}
+
+proc registers {pins backwards} {
+  set found {}
+  set seen {}
+  while {[llength $pins]} {
+    set pins [lassign $pins pin]
+    if {[dict exists $seen $pin]} continue
+    dict set seen $pin 1
+    foreach vertex [$pin vertices] {
+      foreach edge [edges $vertex in] {
+        set role [$edge role]
+        if {$role eq ($backwards ? "Reg Clk to Q" : "setup")} { dict set found [$edge from_pin] 1 }
+        if {$backwards && $role in {wire combinational}} { lappend pins [$edge from_pin] }
+      }
+      if {$backwards} continue
+      foreach edge [edges $vertex out] {
+        if {[$edge role] in {wire combinational}} { lappend pins [$edge to_pin] }
+      }
+    }
+  }
+  dict keys $found
+}
+
+# nominal arrival of the rising clock edge, midway between the early and the late one, in ps
+proc arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL"} { error "no clock arrival at [get_full_name $pin]" }
+    lappend times [sta::time_sta_ui [$path arrival]]
+  }
+  expr {([lindex $times 0] + [lindex $times 1]) / 2}
+}
+
+proc leaf_pins {pin} {
+  set pins {}
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_leaf] || [$other is_top_level_port]} { lappend pins $other }
+  }
+  $connected finish
+  return $pins
+}
+
+# One line a register: the level it sits in, the port or block it faces, and its arrival. The scan enable
+# is held in this mode and reaches every scan flop, so it is left out with the clock.
+set out [open $::env(ARRIVALS) w]
+proc record {facing pins} {
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set inside [expr {[regexp {^([^/]+)/} $name -> block] && $block in $::blocks ? $block : $::env(DESIGN)}]
+    puts $::out [format "%s\t%s\t%s\t%s\t%.3f" $::env(CORNER) $inside $facing $name [arrival $pin]]
+  }
+}
+
+set skipped {clk scan_en}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[regsub {\[.*} $name {}] in $skipped} continue
+  set pin [sta::get_port_pin $port]
+  record port [registers [list $pin] [expr {[get_property $port direction] ne "input"}]]
+}
+
+foreach block $blocks {
+  foreach pin [get_pins $block/*] {
+    if {[regsub {\[.*} [lindex [split [get_full_name $pin] /] end] {}] in $skipped} continue
+    set leaves [leaf_pins $pin]
+    record $block [registers [lmap leaf $leaves { expr {[$leaf is_driver] ? $leaf : [continue]} }] 1]
+    record $block [registers [lmap leaf $leaves { expr {[$leaf is_load] ? $leaf : [continue]} }] 0]
+  }
+  foreach leaf [leaf_pins [get_pins $block/clk]] {
+    if {[string match $block/* [get_full_name $leaf]]} {
+      puts $out [format "%s\t%s\tclock\t%s\t%.3f" $::env(CORNER) $block [get_full_name $leaf] [arrival $leaf]]
+    }
+  }
+}
+close $out
+puts "flat done"
