@@ -211,3 +211,46 @@ whether that has run.
        group grows from 43,916 to 58,141 cells in synthesis and meets
        1.111 ns with 2 ps to spare. With 64 slots and 64 items the figure
        is only 9.35, so the read path is no longer the main limit.
+   * - DR-19
+     - serious
+     - Chains of copies whose source is still being formed by another
+       group's unfinished copy (second review of the plan). Each link
+       costs about 8 cycles: the owner's answer, the crossbar to the
+       reader, the word stage and the write back to the next owner. On
+       the standard workload 6,080 of 19,537 copies are chained, they
+       write 33% of the output, and in 38% of cycles the next L2 beat
+       waits for such a byte. The owners' two reply credits also cap
+       each owner at one reply every other cycle.
+     - Four reply credits and reply queues of four in the crossbar
+       (10.10 bytes a cycle). Source forwarding, in which an owner
+       answers a read of bytes still missing with the distance of the
+       copy that will write them and the reader asks that copy's own
+       source, gives 12.30 in the cycle model together with the four
+       credits. It is not built yet; its form and costs are in the run
+       record on copy chains.
+     - The figure of bench run ``workload``: 10.10 bytes a cycle with
+       four reply credits, still short of 12. The cycle model
+       (``model/throughput.py``) gives 9.07 for the old RTL, as the
+       bench did, and 10.08 with four credits.
+   * - DR-20
+     - minor
+     - Errors and aborts carry no tile, and messages can still be in
+       flight when an abort clears the windows, so one bad tile could
+       spoil its neighbour; a read far ahead of the retire pointer could
+       find an older word in its slot; a status could precede the
+       tile's last L2 beat (second review of the plan, cases 1 to 4).
+       The plan already prevented all four, but did not say so in every
+       place.
+     - The specification now states that the abort applies to the tile
+       of the last history tile start and is sent only once the history
+       side holds the failing tile, that a read in the abort's cycle
+       counts as parked, that the window answers only within 32 of the
+       owner's words of its next retire, that a failed tile's status
+       waits for its last formed beat and the drain, and derives the
+       64-cycle drain.
+     - Bench run ``neighbours`` (a failing tile after every good one,
+       with ``l2_ready`` held low at tile ends), the check in every run
+       that no beat follows its tile's status, and the ``abort`` and
+       ``far_read`` scenes of the history owner unit testbench; all pass
+       on the RTL, and each failed on a copy of the RTL with the rule
+       taken out.

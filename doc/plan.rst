@@ -533,8 +533,9 @@ runs as follows, counted from the cycle in which the read is issued.
      - copy engine
      - word formed and registered at the write port
 
-A write takes cycles 10 and 11 through the crossbar in the same way, and
-in cycle 11 the owner can retire the word and count it for reads. A word
+A write takes cycles 10 and 11 through the crossbar in the same way and
+is registered at the owner's port at the end of cycle 11, so in cycle 12
+the owner can retire the word and count it for reads. A word
 is held back from the write port only while the next word from the word
 stage lands in the same destination word, and a word that reaches its
 last byte while nothing is held goes to the port at once.
@@ -660,19 +661,22 @@ Sizes and margins
        average), and with 32 it is full in 35% (24.5 on average)
    * - abort drain
      - 64 cycles
-     - an owner holds at most 8 x 4 = 32 parked reads and sends a void
-       reply every two cycles, as its two reply credits return, so 64
-       cycles answer them all; a read still parked after that is dropped
-       by the next history tile start, which is safe because the copy
-       engines clear their read counts at the abort
+     - an owner holds at most 8 x 4 = 32 parked reads and, with four
+       reply credits on a 4-cycle loop, can send a void reply every
+       cycle, so 64 cycles answer them all even while the spine is busy
+       with replies already under way. A read still parked after that is
+       dropped by the next history tile start, which is safe because the
+       copy engines clear their read counts at the abort
    * - crossbar queues and credits
-     - 4 writes and 4 requests a source, 2 replies
+     - 4 writes, 4 requests and 4 replies a source
      - a credit returns 4 cycles after its message leaves the copy
        engine (port register, source queue, grant, credit at the group
        port), so 4 credits let an engine send a word or a read every
-       cycle during a long copy; 2 reply credits let an owner answer
-       every other cycle, and the workload asks for under 0.1 replies a
-       cycle from each owner
+       cycle during a long copy, and an owner answer every cycle. The
+       text tiles of the standard workload ask about 0.32 replies a cycle
+       of each owner on average, in bursts, and with 2 reply credits
+       (one reply every other cycle) the workload gave 9.07 bytes a
+       cycle against 10.10 with 4 (DR-19)
    * - input FIFO
      - 3 beats
      - ``in_ready`` is registered and counts the beat that may arrive in

@@ -117,7 +117,8 @@ module history_crossbar (
     );
 
     crossbar_network #(
-        .WIDTH (REPLY_BITS)
+        .WIDTH (REPLY_BITS),
+        .DEPTH (4)
     ) u_reply (
         .clk         (clk),
         .rst_n       (rst_n),

@@ -331,7 +331,7 @@ module history_unit #(
     end
 
     // round-robin choice
-    reg  [1:0]  reply_credit;
+    reg  [2:0]  reply_credit;
     reg  [2:0]  rr_next;
     wire [15:0] request_twice;
     wire [7:0]  request_rotated;
@@ -357,7 +357,7 @@ module history_unit #(
     end
 
     assign grant = rr_next + first_offset;
-    assign serve = found & (reply_credit != 2'd0);
+    assign serve = found & (reply_credit != 3'd0);
 
     always @(*) begin
         for (i = 0; i < 8; i = i + 1)
@@ -367,7 +367,7 @@ module history_unit #(
     always @(posedge clk) begin
         if (!rst_n) begin
             rr_next <= 3'd0;
-            reply_credit <= 2'd2;
+            reply_credit <= 3'd4;
         end else begin
             if (serve)
                 rr_next <= grant + 3'd1;

@@ -66,6 +66,10 @@ sizing rule asks for a lane group this far above its cell estimate.
      - 16 reply slots (4-bit tag), 4 reads an owner, 32 items
      - about 25,200
      - 9.07
+   * - four reply credits
+     - 4 reply credits an owner, reply queues of 4 in the crossbar
+     - 22,679
+     - 10.10
 
 Probes of that run showed the copy engine's ring full in about 60% of
 cycles and reads held back in about half of all cycles, waiting for one of
@@ -82,3 +86,9 @@ what is left lies in how fast a copy that depends on another group's
 output can be formed. Three reworks (copies in flight, the window, the read
 path) each took a well-founded step and none reached 12; the figure stays
 listed as open in signoff/pending.
+
+The cycle model of the run record on copy chains put a second limit on the
+owners' two reply credits, which let an owner answer only every other
+cycle while the text tiles ask about 0.32 replies a cycle in bursts. Four
+credits gave 10.10 bytes a cycle, as the model had predicted (10.08). The
+rest of the gap lies in chains of copies (DR-19).

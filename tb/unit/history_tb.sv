@@ -417,7 +417,7 @@ module history_tb;
     endfunction
 
     function automatic void enter(int network, message_t message);
-        if (net_in[network * GROUPS + message.source].size() >= ((network == REPLIES) ? 2 : 4))
+        if (net_in[network * GROUPS + message.source].size() >= 4)
             fail($sformatf("network %0d: source %0d sent without a credit", network, message.source));
         net_in[network * GROUPS + message.source].push_back(message);
     endfunction
