@@ -36,8 +36,10 @@ json_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 lane_group_RTL = $(call json_key,designs/lane_group.json,["files"])
 dcmp_RTL = $(call json_key,design.json,["files"])
 
-# The top takes the placed lane group as a hard macro.
+# The top takes the lane group as a hard macro, by the views of the routed group. With VIEWS_FROM=7_place they
+# come from the placed group instead, so that the top can start before the group is routed.
 VIEWS := $(BUILD)/lane_group/views
+VIEWS_FROM ?= 11_final
 lane_group_LEFS := $(RAM_LEF)
 lane_group_LIBS := $(SLOW_LIBS) $(RAM_LIB)
 lane_group_BLACKBOXES :=
@@ -116,15 +118,17 @@ slow_LIBS := $(SLOW_LIBS) $(RAM_LIB)
 typical_LIBS := $(call corner_libs,TT) $(RAM_LIB)
 fast_LIBS := $(call corner_libs,FF) $(RAM_LIB)
 
+VIEW_SOURCES := $(BUILD)/lane_group/$(VIEWS_FROM).odb $(if $(filter 11_final,$(VIEWS_FROM)),$(BUILD)/lane_group/11_final.spef)
+
 define view_rules
-$(VIEWS)/$(1).inputs: STAMP_SETTINGS = $$($(1)_LIBS) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_OPENROAD)
-$(VIEWS)/$(1).inputs: flow/views.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(BUILD)/lane_group/7_place.odb FORCE
+$(VIEWS)/$(1).inputs: STAMP_SETTINGS = $$($(1)_LIBS) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_OPENROAD) $(VIEWS_FROM)
+$(VIEWS)/$(1).inputs: flow/views.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(VIEW_SOURCES) FORCE
 	$$(stamp)
 
 $(VIEWS)/lane_group_$(1).lib: $(VIEWS)/$(1).inputs
-	@echo "$(1) views of lane_group"
-	@CORNER=$(1) DESIGN_NAME=lane_group RESULTS_DIR=$(BUILD)/lane_group ADDITIONAL_LEFS="$(RAM_LEF)" LIB_FILES="$$($(1)_LIBS)" \
-	  $(RUN_OPENROAD) flow/views.tcl > $(VIEWS)/$(1).log 2>&1 || { tail -20 $(VIEWS)/$(1).log; false; }
+	@echo "$(1) views of lane_group from $(VIEWS_FROM)"
+	@CORNER=$(1) VIEWS_FROM=$(VIEWS_FROM) DESIGN_NAME=lane_group RESULTS_DIR=$(BUILD)/lane_group ADDITIONAL_LEFS="$(RAM_LEF)" \
+	  LIB_FILES="$$($(1)_LIBS)" $(RUN_OPENROAD) flow/views.tcl > $(VIEWS)/$(1).log 2>&1 || { tail -20 $(VIEWS)/$(1).log; false; }
 endef
 $(foreach corner,slow typical fast,$(eval $(call view_rules,$(corner))))
 $(VIEWS)/lane_group.lef: $(VIEWS)/lane_group_slow.lib
@@ -146,7 +150,8 @@ early-dcmp: $(if $(wildcard $(BUILD)/dcmp/7_place.def),$(BUILD)/dcmp/7_place.odb
 	signoff run -j $(NUM_CORES) signoff/dcmp.toml --early $(if $(filter %.odb,$<),$(BUILD)/dcmp/7_place.def,$<) --out $(BUILD)/signoff/dcmp.early
 
 # what CI runs on every landing: every part runs, and the target fails if any part did. The two bench
-# checks run beside the lane group's flow, each on a few cores.
+# checks run beside the lane group's flow, each on a few cores. The top's early checks take the views of the
+# placed group, which leaves the group's routing out of CI's time.
 .PHONY: ci
 ci:
 	@failed=""; mkdir -p $(BUILD)/signoff; \
@@ -161,8 +166,8 @@ ci:
 	wait $$top_checks || failed="$$failed top-checks"; tail -4 $(BUILD)/signoff/dcmp.ci.log; \
 	wait $$group_checks || failed="$$failed lane_group-checks"; tail -4 $(BUILD)/signoff/lane_group.ci.log; \
 	$(MAKE) --no-print-directory early-lane_group || failed="$$failed early-lane_group"; \
-	$(MAKE) --no-print-directory synth-dcmp || failed="$$failed synth-dcmp"; \
-	$(MAKE) --no-print-directory early-dcmp || failed="$$failed early-dcmp"; \
+	$(MAKE) --no-print-directory VIEWS_FROM=7_place synth-dcmp || failed="$$failed synth-dcmp"; \
+	$(MAKE) --no-print-directory VIEWS_FROM=7_place early-dcmp || failed="$$failed early-dcmp"; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
 
 # pictures of the placed levels, by OpenROAD's viewer without a display

@@ -1,4 +1,4 @@
-# Filler cells and the final database, DEF and netlist
+# Filler cells and the final database, DEF, netlist and parasitics
 
 source flow/corners.tcl
 source flow/checks.tcl
@@ -17,3 +17,8 @@ write_def $::env(RESULTS_DIR)/11_final.def
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
+
+# One set of extraction rules serves every corner of the kit. The via values come from the platform's wire settings.
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/11_final.spef

@@ -27,7 +27,7 @@ $(foreach stage,$(BACK_END_STAGES),$(eval $(call stage_rules,$(1),$(stage))))
 $(foreach stage,$(BACK_END_STAGES),$(eval $(BUILD)/$(1)/$(stage).inputs: $(RAM_LIB_COPY)))
 $(foreach stage,$(BACK_END_STAGES),$(eval $(BUILD)/$(1)/$(stage).inputs: STAMP_SETTINGS += $(BACK_END_FAST_LIBS) $(CTS_ARGS)))
 $(foreach stage,$(BACK_END_STAGES),$(eval $(BUILD)/$(1)/$(stage).odb: export FAST_LIB_FILES = $(BACK_END_FAST_LIBS)))
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/11_final.odb ;
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/11_final.spef: $(BUILD)/$(1)/11_final.odb ;
 
 # GDS from the final DEF, with the cells' layouts merged in by KLayout
 $(BUILD)/$(1)/gds.inputs: STAMP_SETTINGS = $(TECH_LEF) $(SC_LEF) $$($(1)_LEFS) $(CELL_GDS)
