@@ -786,6 +786,7 @@ module refill_router (
     reg [1:0]  arrival_write [0:31];
     reg [1:0]  arrival_read [0:31];
     reg        late_request;
+    reg        reset_seen = 1'b0;
 
     integer refill_checked = 0;
     integer refill_late = 0;
@@ -856,9 +857,14 @@ module refill_router (
         end
     end
 
-    // The check waits for a known reset, because in four states the unit's
-    // reset is unknown until the reset pipeline has been clocked.
-    refill_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !late_request)
+    // The check waits until the unit's reset has been low once, because a
+    // random or unknown start leaves the stamps and late_request undefined
+    // until the reset pipeline has been clocked.
+    always @(posedge clk)
+        if (rst_n === 1'b0)
+            reset_seen <= 1'b1;
+
+    refill_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !late_request)
         else $error("refill_router: refill bound missed at cycle %0d", now - 1);
 `endif
 
