@@ -8,22 +8,19 @@ read_db $::env(RESULTS_DIR)/6_stitch.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The edge regions have placed their units in global placement. Legalization holds a region as a fence, so it
+# would pull back the unit's cells that repair moved (200 um on the parser's word count) and push every other cell
+# out, port and hold buffers among them (60 um away from the west edge's ports); the regions go here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # Each port gets its own buffer, so that a port path's wire does not load the register behind it.
 buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
-# A repair buffer joins the region group of the cell it was put beside, and
-# legalization then drags it to that region at the die's edge, so its wire
-# runs out and back (557 um on the L2 stage's byte count); release them.
-foreach group [[ord::get_db_block] getGroups] {
-  foreach inst [$group getInsts] {
-    if {[regexp {^(rebuffer|load_slew|max_length|split|wire)} [$inst getName]]} {
-      $group removeInst $inst
-    }
-  }
-}
 detailed_placement
 global_connect
 optimize_mirroring

@@ -18,7 +18,9 @@ initialize_floorplan -site $site \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
-# groups 0 to 3 west to east in the south row, 4 to 7 above them in the north row, mirrored so that their pins face the spine
+# groups 0 to 3 west to east in the south row, 4 to 7 above them in the north row, mirrored so that their pins face the spine.
+# place_macro moves each group by less than a track pitch so that its pins lie on the top's tracks; placed exactly on
+# the site grid, 4,564 group pins had no access point for the router (DRT-0073).
 set north_row [expr {$core_margin + $core_height - $group_height}]
 foreach name $groups {
   regexp {([0-9]+)$} $name -> number
@@ -26,9 +28,9 @@ foreach name $groups {
   set x [expr {$core_margin + $column * ($group_width + $group_channel)}]
   set x [expr {$core_margin + round(($x - $core_margin) / $site_width) * $site_width}]
   if {$number < 4} {
-    place_macro -macro_name $name -location [list $x $core_margin] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $core_margin] -orientation R0
   } else {
-    place_macro -macro_name $name -location [list $x $north_row] -orientation MX -exact
+    place_macro -macro_name $name -location [list $x $north_row] -orientation MX
   }
   [$block findInst $name] setPlacementStatus FIRM
 }
@@ -42,7 +44,7 @@ foreach row [$block getRows] {
 }
 
 # The parser with its input register sits at the west end of the spine and the L2 skid stage at the east end, so that
-# the port paths see short wires. Each goes into an inclusive region there.
+# the port paths see short wires. Each goes into an inclusive region there for global placement.
 foreach {unit side width} $edge_regions {
   set x0 [expr {$side eq "west" ? $core_margin : $core_margin + $core_width - $width}]
   set region [odb::dbRegion_create $block $unit]
