@@ -1,4 +1,4 @@
-# Varkaus-DCMP build: synthesis, layout through placement, the lane group's views and the checks.
+# Varkaus-DCMP build: synthesis, layout, the lane group's views and the checks.
 # The commands of the team's tools are in tools/tools.mk.
 
 SHELL := /bin/bash
@@ -43,9 +43,11 @@ VIEWS_FROM ?= 11_final
 lane_group_LEFS := $(RAM_LEF)
 lane_group_LIBS := $(SLOW_LIBS) $(RAM_LIB)
 lane_group_BLACKBOXES :=
+lane_group_MACRO_VIEWS :=
 dcmp_LEFS := $(RAM_LEF) $(VIEWS)/lane_group.lef
 dcmp_LIBS := $(SLOW_LIBS) $(RAM_LIB) $(VIEWS)/lane_group_slow.lib
 dcmp_BLACKBOXES := lane_group
+dcmp_MACRO_VIEWS := $(VIEWS)/lane_group.lef $(VIEWS)/lane_group_slow.lib
 
 FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/reports.tcl tools/stage.tcl
 
@@ -63,7 +65,7 @@ FORCE:
 # synthesis
 define synth_rules
 $(BUILD)/$(1)/1_synth.inputs: STAMP_SETTINGS = $$($(1)_LIBS) $$($(1)_BLACKBOXES) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_SYNTH)
-$(BUILD)/$(1)/1_synth.inputs: tools/synth.tcl $$($(1)_RTL) $(wildcard constraints/*.sdc) $(if $(filter dcmp,$(1)),$(VIEWS)/lane_group_slow.lib) FORCE
+$(BUILD)/$(1)/1_synth.inputs: tools/synth.tcl $$($(1)_RTL) $(wildcard constraints/*.sdc) $$($(1)_MACRO_VIEWS) FORCE
 	@test -n "$$($(1)_RTL)" || { echo "no RTL files listed for $(1)"; false; }
 	$$(stamp)
 
@@ -96,7 +98,7 @@ STAGES := 2_floorplan 3_pdn 4_scan 5_global 6_stitch 7_place
 
 define stage_rules
 $(BUILD)/$(1)/$(2).inputs: STAMP_SETTINGS = $$($(1)_LEFS) $$($(1)_LIBS) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_STAGE) $$($(2)_CHECKS)
-$(BUILD)/$(1)/$(2).inputs: $(call $(2)_SCRIPT,$(1)) $(BUILD)/$(1)/$($(2)_FROM) $(FLOW_COMMON) $(wildcard constraints/*.sdc) FORCE
+$(BUILD)/$(1)/$(2).inputs: $(call $(2)_SCRIPT,$(1)) $(BUILD)/$(1)/$($(2)_FROM) $(FLOW_COMMON) $(wildcard constraints/*.sdc) $$($(1)_MACRO_VIEWS) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs

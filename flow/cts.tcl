@@ -9,13 +9,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of the registers, so their
-# clock pins are taken off the net while it runs.
+# clock pins are taken off the net while it runs. The top has none, and its lane groups stay on the net as sinks
+# whose insertion delay the builder takes from their timing model.
 set block [ord::get_db_block]
-set sram_clocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst findITerm clk] : [continue]} }]
-set root [[lindex $sram_clocks 0] getNet]
+set sram_clocks [lmap inst [$block getInsts] { expr {[string match fakeram* [[$inst getMaster] getName]] ? [$inst findITerm clk] : [continue]} }]
+set root [expr {[llength $sram_clocks] ? [[lindex $sram_clocks 0] getNet] : "NULL"}]
 foreach pin $sram_clocks { $pin disconnect }
 
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+if {[info exists clock_buffers]} { lappend tree_options -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffers }
 clock_tree_synthesis {*}$tree_options
 
 # A leaf behind a clock gate would stop the SRAM whenever the gate does, so only leaves that reach the root
@@ -34,7 +36,7 @@ proc ungated {net root} {
 # so that it is clocked with those registers. Its clock pin (25 fF) hung on the leaf itself had slowed the leaf's
 # edges to 107 ps at the typical corner, against a limit of 60.
 set leaves {}
-foreach inst [$block getInsts] {
+foreach inst [expr {[llength $sram_clocks] ? [$block getInsts] : {}}] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL" || [dict exists $leaves $net] || $net eq $root} continue
   if {[ungated $net $root]} { dict set leaves $net [[$net getFirstOutput] getInst] }

@@ -24,6 +24,12 @@ set mesh_pitch 12.5
 # placement
 set place_density 0.72
 
+# clock tree
+# The clock enters at the west edge and must reach the far groups' pins a group's insertion delay (about 260 ps at
+# SS) ahead of the spine's registers. SLVT buffers took the registers' mean latency from about 900 to 680 ps, and the
+# 5% derates between launch and capture shrink with it.
+set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
 # paths of the placed timing report: name, start and end patterns
 set key_paths {
   {refill, router to the groups}   u_router*        u_group*/rf_*
