@@ -258,15 +258,14 @@ module copy_engine #(
     reg  [ITEM_BITS:0] item_write;
     reg  [ITEM_BITS:0] item_issue;
     reg  [ITEM_BITS:0] item_read;
-    reg         item_copy [0:ITEMS-1];
-    reg         item_repeat [0:ITEMS-1];
+    // A flag of one bit stands in a 4-bit word with the others, since a memory of 1-bit
+    // words loses its bit index in synthesis and no longer pairs with the RTL's registers.
+    reg  [3:0]  item_flags [0:ITEMS-1];
     reg  [14:0] item_place [0:ITEMS-1];
     reg  [34:0] item_payload [0:ITEMS-1];
     reg  [2:0]  item_end [0:ITEMS-1];
     reg  [2:0]  item_shift [0:ITEMS-1];
     reg  [2:0]  item_back [0:ITEMS-1];
-    reg         item_prime [0:ITEMS-1];
-    reg         item_small [0:ITEMS-1];
     wire [ITEM_BITS-1:0] write_index;
     wire [ITEM_BITS-1:0] read_index;
     wire        head_free;
@@ -288,15 +287,12 @@ module copy_engine #(
             );
 
             always @(posedge item_clk) begin
-                item_copy[g] <= first_pair;
-                item_repeat[g] <= first_pair & pair_repeat;
+                item_flags[g] <= {push_small, push_prime, first_pair & pair_repeat, first_pair};
                 item_place[g] <= item_position[14:0];
                 item_payload[g] <= push_payload;
                 item_end[g] <= push_span[2:0];
                 item_shift[g] <= push_shift;
                 item_back[g] <= pair_distance[5:3];
-                item_prime[g] <= push_prime;
-                item_small[g] <= push_small;
             end
         end
     endgenerate
@@ -328,9 +324,9 @@ module copy_engine #(
     wire        issue_advance;
 
     assign issue_index = item_issue[ITEM_BITS-1:0];
-    assign issue_copy = item_copy[issue_index];
+    assign issue_copy = item_flags[issue_index][0];
     assign issue_position = item_place[issue_index];
-    assign issue_repeat = item_repeat[issue_index];
+    assign issue_repeat = item_flags[issue_index][1];
     assign issue_len_less = item_payload[issue_index][23:15];
     assign issue_dist = item_payload[issue_index][14:0];
     assign issue_source = issue_position + ~issue_dist;
@@ -555,19 +551,19 @@ module copy_engine #(
             assign reads_out = ~in_progress | (item_source[g] < issue_count);
             assign stream_ready = item_started[g] & reads_out
                                 & (~needs_high | slot_filled[high_slot[g]])
-                                & (~(item_first[g] & item_prime[g]) | slot_filled[low_slot[g]]);
-            assign turn = item_repeat[g] & item_started[g] & (item_turn[g] == repeat_turn);
+                                & (~(item_first[g] & item_flags[g][2]) | slot_filled[low_slot[g]]);
+            assign turn = item_flags[g][1] & item_started[g] & (item_turn[g] == repeat_turn);
             assign fill_ready = turn & ~repeat_filled & slot_filled[fill_slot[g]]
                               & (~in_progress | ({2'd0, repeat_fill} < issue_count));
             assign in_window = {2'd0, item_word[g]} < write_limit;
-            assign word_ready = in_window & (~item_copy[g] | (item_repeat[g] ? turn & repeat_filled : stream_ready));
+            assign word_ready = in_window & (~item_flags[g][0] | (item_flags[g][1] ? turn & repeat_filled : stream_ready));
             assign ready[g] = item_live[g] & ~item_done[g] & (fill_ready | word_ready);
             assign fill_step[g] = fill_ready;
 
             // A streamed copy gives up the slot of its low bytes with every word after the
             // first, and at its last word the slot of the high bytes too.
             assign release_mask[g] = fill_ready ? (SLOTS'(1) << fill_slot[g])
-                                   : (item_copy[g] & ~item_repeat[g])
+                                   : (item_flags[g][0] & ~item_flags[g][1])
                                      ? (((item_source[g] != 6'd0) ? (SLOTS'(1) << low_slot[g]) : SLOTS'(0))
                                         | ((item_last[g] & needs_high) ? (SLOTS'(1) << high_slot[g]) : SLOTS'(0)))
                                      : SLOTS'(0);
@@ -636,12 +632,12 @@ module copy_engine #(
             if (pick[i]) begin
                 pick_fill = pick_fill | fill_step[i];
                 pick_fill_last = pick_fill_last | (fill_step[i] & fill_last[i]);
-                pick_repeat_end = pick_repeat_end | (~fill_step[i] & item_repeat[i] & item_last[i]);
-                pick_copy = pick_copy | item_copy[i];
-                pick_repeat = pick_repeat | item_repeat[i];
+                pick_repeat_end = pick_repeat_end | (~fill_step[i] & item_flags[i][1] & item_last[i]);
+                pick_copy = pick_copy | item_flags[i][0];
+                pick_repeat = pick_repeat | item_flags[i][1];
                 pick_first = pick_first | item_first[i];
                 pick_last = pick_last | item_last[i];
-                pick_small = pick_small | item_small[i];
+                pick_small = pick_small | item_flags[i][3];
                 pick_word = pick_word | item_word[i];
                 pick_start = pick_start | item_place[i][2:0];
                 pick_end = pick_end | item_end[i];
