@@ -5,6 +5,9 @@
 // picker takes the oldest one whose next step is ready, so a copy that waits on a parked
 // read no longer holds up the copies behind it. The word stage then shifts the reply slots,
 // the literal bytes or the 64-byte repeat buffer into one destination word for hw_out.
+// Copies of up to 512 bytes' distance also send a forward record of each destination word to
+// its owner, and a read that an owner redirects comes back with its present bytes and is
+// completed by pieces, reads of the copy's own source bytes, reissued ahead of new reads.
 module copy_engine #(
     parameter SYMQ_DEPTH = 8,
     parameter WINDOW_SLOTS = 32,
@@ -38,17 +41,28 @@ module copy_engine #(
     output reg  [63:0] hw_out_data,
     output reg         hw_out_parity,
     input  wire        hw_out_credit,
+    output reg         hw_rec_out_valid,
+    output reg  [11:0] hw_rec_out_word,
+    output reg  [7:0]  hw_rec_out_mask,
+    output reg  [14:0] hw_rec_out_distance,
+    output reg         hw_rec_out_parity,
+    input  wire        hw_rec_out_credit,
     output reg         hr_req_out_valid,
     output reg  [11:0] hr_req_out_word,
     output reg  [7:0]  hr_req_out_mask,
-    output reg  [TAG_BITS-1:0] hr_req_out_tag,
+    output reg  [TAG_BITS:0] hr_req_out_tag,
+    output reg         hr_req_out_piece,
     output reg         hr_req_out_parity,
     input  wire        hr_req_out_credit,
     input  wire        hr_rep_in_valid,
-    input  wire [TAG_BITS-1:0] hr_rep_in_tag,
+    input  wire [TAG_BITS:0] hr_rep_in_tag,
     input  wire        hr_rep_in_void,
     input  wire        hr_rep_in_parity,
-    input  wire [63:0] hr_rep_in_data
+    input  wire [63:0] hr_rep_in_data,
+    input  wire        hr_rep_in_piece,
+    input  wire        hr_rep_in_redirect,
+    input  wire [14:0] hr_rep_in_distance,
+    input  wire [7:0]  hr_rep_in_moved
 );
 
     localparam ROUND_DEPTH = SYMQ_DEPTH + 2;
@@ -252,6 +266,143 @@ module copy_engine #(
     assign push_small = first_pair & pair_repeat & (pair_dist < 15'd7);
     assign push_payload = first_pair ? {11'd0, pair_len_less, pair_dist} : {3'd0, literal_bytes};
 
+    // write window, WINDOW_SLOTS words an owner past the retire pointer
+    wire [12:0] pointer;
+    wire [13:0] write_limit;
+
+    assign pointer = (ht_parity == tile_parity) ? ht_ptr : 13'd0;
+    assign write_limit = {1'b0, pointer} + 14'(8 * WINDOW_SLOTS);
+
+    // Forward records. The front queues every copy of up to 512 bytes' distance (a copy that
+    // finds the queue full gets none), and the generator sends one record a cycle for the
+    // head copy's next destination word once that word lies in the write window.
+    wire        record_push;
+    wire        record_ready;
+    wire        record_load;
+    wire [33:0] record_head;
+    wire        record_full_unused;
+    wire [3:0]  record_count_unused;
+
+    assign record_push = push_item & first_pair & (pair_dist[14:9] == 6'd0);
+
+    dcmp_fifo #(
+        .WIDTH      (34),
+        .DEPTH      (8),
+        .COUNT_BITS (4)
+    ) u_records (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .clear     (abort | open_round),
+        .push      (record_push),
+        .push_data ({pair_repeat, item_position[14:0], pair_len_less, pair_dist[8:0]}),
+        .pop       (record_load),
+        .head_data (record_head),
+        .not_empty (record_ready),
+        .full      (record_full_unused),
+        .count     (record_count_unused)
+    );
+
+    // The record of a repeat copy moves the first byte of its word back into the copy's
+    // source, so it carries the smallest multiple of the distance above that byte's offset
+    // in the copy. The generator keeps the multiple and how far it reaches past the word's
+    // first byte, and on each step adds the fewest distances that reach past the next word's.
+    reg         record_busy;
+    reg  [11:0] record_word;
+    reg  [11:0] record_last_word;
+    reg  [2:0]  record_low;
+    reg  [2:0]  record_high;
+    reg         record_repeat;
+    reg  [9:0]  record_distance;
+    reg  [9:0]  record_multiple;
+    reg  [6:0]  record_reach;
+    reg  [2:0]  record_credit;
+    wire        record_send;
+    wire        record_end;
+    wire [14:0] head_position;
+    wire [8:0]  head_len_less;
+    wire [9:0]  head_distance;
+    wire [14:0] head_last;
+    wire [3:0]  record_step;
+    wire [7:0]  reach_short;
+    wire [2:0]  short_less;
+    wire [2:0]  short_rest;
+    wire [6:0]  record_add;
+    reg  [7:0]  record_mask;
+
+    assign head_position = record_head[32:18];
+    assign head_len_less = record_head[17:9];
+    assign head_distance = {1'b0, record_head[8:0]} + 10'd1;
+    assign head_last = head_position + {6'd0, head_len_less};
+    assign record_load = record_ready & (~record_busy | (record_send & record_end)) & ~abort;
+    assign record_end = (record_word == record_last_word);
+    assign record_send = record_busy & (record_credit != 3'd0) & ({2'd0, record_word} < write_limit) & ~abort;
+
+    assign record_step = 4'd8 - {1'b0, record_low};
+    assign reach_short = {4'd0, record_step} - {1'b0, record_reach} + 8'd1;
+    assign short_less = reach_short[2:0] - 3'd1;
+    assign short_rest = (record_distance[9:3] == 7'd0) ? small_mod(short_less, record_distance[2:0]) : short_less;
+    assign record_add = (~record_repeat | reach_short[7] | (reach_short == 8'd0)) ? 7'd0
+                      : {4'd0, short_less - short_rest} + record_distance[6:0];
+
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1)
+            record_mask[k] = (k >= record_low) && (~record_end || k <= record_high);
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || abort || open_round)
+            record_busy <= 1'b0;
+        else if (record_load)
+            record_busy <= 1'b1;
+        else if (record_send & record_end)
+            record_busy <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (record_load) begin
+            record_word <= head_position[14:3];
+            record_last_word <= head_last[14:3];
+            record_low <= head_position[2:0];
+            record_high <= head_last[2:0];
+            record_repeat <= record_head[33];
+            record_distance <= head_distance;
+            record_multiple <= head_distance;
+            record_reach <= head_distance[6:0];
+        end else if (record_send) begin
+            record_word <= record_word + 12'd1;
+            record_low <= 3'd0;
+            record_multiple <= record_multiple + {3'd0, record_add};
+            record_reach <= record_reach - {3'd0, record_step} + record_add;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            hw_rec_out_valid <= 1'b0;
+            record_credit <= 3'd4;
+        end else begin
+            hw_rec_out_valid <= record_send;
+            record_credit <= record_credit + {2'd0, hw_rec_out_credit} - {2'd0, record_send};
+        end
+    end
+
+    wire record_port_clk;
+
+    dcmp_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (record_send),
+        .test_enable (scan_en),
+        .gated_clk   (record_port_clk)
+    );
+
+    always @(posedge record_port_clk) begin
+        hw_rec_out_word <= record_word;
+        hw_rec_out_mask <= record_mask;
+        hw_rec_out_distance <= {5'd0, record_multiple};
+        hw_rec_out_parity <= tile_parity;
+    end
+
     // Item ring. The front writes at item_write and the issuer walks it at item_issue; an
     // entry is freed at item_read once it is done, so entries finish out of order but
     // leave in order.
@@ -337,6 +488,7 @@ module copy_engine #(
     assign issue_source_last = issue_repeat ? issue_position - 15'd1 : issue_position + ~issue_dist + {6'd0, issue_len_less};
 
     reg        issue_busy;
+    wire       reissue_go;
     reg [ITEM_BITS-1:0] issue_entry;
     reg [5:0]  issue_count;
     reg [11:0] read_word;
@@ -356,7 +508,7 @@ module copy_engine #(
     wire       issue_done;
 
     assign read_go = issue_busy & ~slot_busy[slot_alloc] & (request_credit != 3'd0)
-                   & (owner_count[read_word[2:0]] != OWNER_BITS'(OWNER_READS)) & ~abort;
+                   & (owner_count[read_word[2:0]] != OWNER_BITS'(OWNER_READS)) & ~abort & ~reissue_go;
     assign read_last = (read_word == read_last_word);
     assign read_low = read_at_first ? read_first_byte : 3'd0;
     assign read_high = read_last ? read_last_byte : 3'd7;
@@ -397,20 +549,91 @@ module copy_engine #(
         end
     end
 
-    // read request port
+    // Reply slots are reserved in a ring, one first read each, so a copy's source words sit in
+    // consecutive slots from its base. They are released out of order as their copies use
+    // them, and the issuer waits while the next slot of the ring is still held.
+    wire [63:0] slot_data [0:SLOTS-1];
+    reg  [7:0]  slot_byte [0:8*SLOTS-1];
+    reg  [SLOTS-1:0] slot_ready;
+    wire [SLOTS-1:0] slot_filled;
+    reg  [11:0] slot_word [0:SLOTS-1];
+    reg  [7:0]  slot_mask [0:SLOTS-1];
+    reg  [SLOTS-1:0] slot_last;
+    wire [SLOTS-1:0] slot_release;
+
+    // Reissue entries, two a slot (index 2 x slot + entry): the slot's byte lanes that a
+    // redirect moved and their distance back from the slot's word. The lanes at or above the
+    // distance mod 8 read the word distance / 8 before the slot's, and those below it (low)
+    // the word before that. The owner of that word is kept as well, since the picker checks
+    // its piece credit. A piece that misses waits 8 cycles before it is sent again.
+    localparam ENTRIES = 2 * SLOTS;
+
+    reg  [ENTRIES-1:0] entry_valid;
+    reg  [ENTRIES-1:0] entry_flight;
+    reg  [7:0]  entry_lanes [0:ENTRIES-1];
+    reg  [14:0] entry_distance [0:ENTRIES-1];
+    reg  [ENTRIES-1:0] entry_low;
+    reg  [2:0]  entry_owner [0:ENTRIES-1];
+    reg  [2:0]  entry_retry [0:ENTRIES-1];
+    reg  [7:0]  piece_credit;
+
+    // reissue picker, oldest slot first from slot_alloc
+    reg  [ENTRIES-1:0] entry_ready;
+    wire [2*ENTRIES-1:0] ready_twice;
+    wire [ENTRIES-1:0] ready_rotated;
+    reg  [TAG_BITS:0] ready_offset;
+    reg         ready_found;
+    wire [TAG_BITS:0] reissue_index;
+    wire [2:0]  reissue_turn;
+    wire [11:0] reissue_word;
+    reg  [7:0]  reissue_mask;
+
+    always @(*) begin
+        for (i = 0; i < ENTRIES; i = i + 1)
+            entry_ready[i] = entry_valid[i] & ~entry_flight[i] & (entry_retry[i] == 3'd0)
+                           & piece_credit[entry_owner[i]];
+    end
+
+    assign ready_twice = {entry_ready, entry_ready} >> {slot_alloc, 1'b0};
+    assign ready_rotated = ready_twice[ENTRIES-1:0];
+
+    always @(*) begin
+        ready_offset = '0;
+        ready_found = 1'b0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            if (!ready_found && ready_rotated[i]) begin
+                ready_offset = i[TAG_BITS:0];
+                ready_found = 1'b1;
+            end
+        end
+    end
+
+    assign reissue_index = {slot_alloc, 1'b0} + ready_offset;
+    assign reissue_go = ready_found & (request_credit != 3'd0) & ~abort;
+    assign reissue_turn = entry_distance[reissue_index][2:0];
+    assign reissue_word = slot_word[reissue_index[TAG_BITS:1]] - entry_distance[reissue_index][14:3]
+                        - {11'd0, entry_low[reissue_index]};
+
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1)
+            reissue_mask[k] = entry_lanes[reissue_index][3'(k) + reissue_turn];
+    end
+
+    // read request port, pieces ahead of first reads
     wire request_clk;
 
     dcmp_clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (read_go),
+        .enable      (read_go | reissue_go),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
     );
 
     always @(posedge request_clk) begin
-        hr_req_out_word <= read_word;
-        hr_req_out_mask <= read_mask;
-        hr_req_out_tag <= slot_alloc;
+        hr_req_out_word <= reissue_go ? reissue_word : read_word;
+        hr_req_out_mask <= reissue_go ? reissue_mask : read_mask;
+        hr_req_out_tag <= reissue_go ? {reissue_index[0], reissue_index[TAG_BITS:1]} : {1'b0, slot_alloc};
+        hr_req_out_piece <= reissue_go;
         hr_req_out_parity <= tile_parity;
     end
 
@@ -419,43 +642,114 @@ module copy_engine #(
             hr_req_out_valid <= 1'b0;
             request_credit <= 3'd4;
         end else begin
-            hr_req_out_valid <= read_go;
-            request_credit <= request_credit + {2'd0, hr_req_out_credit} - {2'd0, read_go};
+            hr_req_out_valid <= read_go | reissue_go;
+            request_credit <= request_credit + {2'd0, hr_req_out_credit} - {2'd0, read_go | reissue_go};
         end
     end
 
-    // Reply slots are reserved in a ring, one read each, so a copy's source words sit in
-    // consecutive slots from its base. They are released out of order as their copies use
-    // them, and the issuer waits while the next slot of the ring is still held.
-    reg  [63:0] slot_data [0:SLOTS-1];
-    reg  [SLOTS-1:0] slot_ready;
-    wire [SLOTS-1:0] slot_filled;
-    reg  [2:0]  slot_owner [0:SLOTS-1];
-    reg  [7:0]  slot_mask [0:SLOTS-1];
-    reg  [SLOTS-1:0] slot_last;
-    wire [SLOTS-1:0] slot_release;
+    // Replies. The tag names the slot and, for a piece, its entry. A piece's bytes sit at
+    // the entry's distance from the slot's lanes, so its data and moved bytes are turned
+    // by that distance mod 8 into lanes.
     wire        reply_hit;
-    wire        reply_store;
+    wire [TAG_BITS-1:0] reply_slot;
+    wire [TAG_BITS:0] reply_index;
+    wire [TAG_BITS:0] other_index;
+    wire        data_first;
+    wire        redirect_first;
+    wire        data_piece;
+    wire        redirect_piece;
+    wire        miss_piece;
+    wire [2:0]  reply_turn;
+    wire [14:0] reply_distance;
+    wire [7:0]  reply_lanes;
+    reg  [63:0] reply_data;
+    reg  [7:0]  moved_lanes;
 
     assign reply_hit = hr_rep_in_valid & tile_active & (hr_rep_in_parity == tile_parity);
-    assign reply_store = reply_hit & ~hr_rep_in_void;
+    assign reply_slot = hr_rep_in_tag[TAG_BITS-1:0];
+    assign reply_index = {reply_slot, hr_rep_in_tag[TAG_BITS] & hr_rep_in_piece};
+    assign other_index = {reply_slot, ~(hr_rep_in_tag[TAG_BITS] & hr_rep_in_piece)};
+    assign data_first = reply_hit & ~hr_rep_in_piece & ~hr_rep_in_void & ~hr_rep_in_redirect;
+    assign redirect_first = reply_hit & ~hr_rep_in_piece & ~hr_rep_in_void & hr_rep_in_redirect;
+    assign data_piece = reply_hit & hr_rep_in_piece & ~hr_rep_in_void & ~hr_rep_in_redirect;
+    assign redirect_piece = reply_hit & hr_rep_in_piece & ~hr_rep_in_void & hr_rep_in_redirect;
+    assign miss_piece = reply_hit & hr_rep_in_piece & hr_rep_in_void & hr_rep_in_redirect;
+    assign reply_distance = hr_rep_in_piece ? entry_distance[reply_index] : 15'd0;
+    assign reply_turn = reply_distance[2:0];
+    assign reply_lanes = hr_rep_in_piece ? entry_lanes[reply_index] : slot_mask[reply_slot];
 
-    // A reply at the port counts at once: the word stage reads the slot a cycle later.
-    assign slot_filled = slot_ready | (reply_store ? (SLOTS'(1) << hr_rep_in_tag) : SLOTS'(0));
+    reg  [2:0]  reply_byte;
 
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1) begin
+            reply_byte = 3'(k) - reply_turn;
+            reply_data[8*k +: 8] = hr_rep_in_data[8*reply_byte +: 8];
+            moved_lanes[k] = hr_rep_in_moved[reply_byte] & reply_lanes[k];
+        end
+    end
+
+    // A redirect moves the lanes by its distance again. Lanes at or above the new distance
+    // mod 8 land in one source word and the lanes below it in the word before, so the moved
+    // lanes need one or two entries. A piece that would need a second entry while its
+    // sibling is still held is refused and tried again as it was.
+    wire [14:0] moved_distance;
+    wire [2:0]  high_owner;
+    reg  [7:0]  moved_high;
+    reg  [7:0]  moved_low;
+    wire        split;
+    wire        refuse;
+    wire        retry;
+    wire        redirect_taken;
+    wire [7:0]  primary_lanes;
+    wire [7:0]  reply_enable;
+
+    assign moved_distance = reply_distance + hr_rep_in_distance;
+    assign high_owner = slot_word[reply_slot][2:0] - moved_distance[5:3];
+
+    always @(*) begin
+        for (k = 0; k < 8; k = k + 1) begin
+            moved_high[k] = moved_lanes[k] & (k >= moved_distance[2:0]);
+            moved_low[k] = moved_lanes[k] & (k < moved_distance[2:0]);
+        end
+    end
+
+    assign split = (moved_high != 8'd0) & (moved_low != 8'd0);
+    assign refuse = redirect_piece & split & entry_valid[other_index];
+    assign retry = miss_piece | refuse;
+    assign redirect_taken = redirect_first | (redirect_piece & ~refuse);
+    assign primary_lanes = (moved_high != 8'd0) ? moved_high : moved_low;
+    assign reply_enable = (data_first | redirect_first) ? 8'hff
+                        : data_piece ? reply_lanes
+                        : (redirect_piece & ~refuse) ? (reply_lanes & ~moved_lanes)
+                        : 8'd0;
+
+    genvar b;
     generate
         for (g = 0; g < SLOTS; g = g + 1) begin : g_reply
-            wire reply_clk;
+            for (b = 0; b < 8; b = b + 1) begin : g_byte
+                wire reply_clk;
 
-            dcmp_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (reply_store && hr_rep_in_tag == g),
-                .test_enable (scan_en),
-                .gated_clk   (reply_clk)
-            );
+                dcmp_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (reply_enable[b] && reply_slot == g),
+                    .test_enable (scan_en),
+                    .gated_clk   (reply_clk)
+                );
 
-            always @(posedge reply_clk)
-                slot_data[g] <= hr_rep_in_data;
+                always @(posedge reply_clk)
+                    slot_byte[8*g+b] <= reply_data[8*b +: 8];
+
+                assign slot_data[g][8*b +: 8] = slot_byte[8*g+b];
+            end
+        end
+    endgenerate
+
+    // A slot counts as filled once its first read is back and no entry is left. A first read
+    // answered in full counts at once, since the word stage reads the slot a cycle later.
+    generate
+        for (g = 0; g < SLOTS; g = g + 1) begin : g_filled
+            assign slot_filled[g] = (slot_ready[g] & ~entry_valid[2*g] & ~entry_valid[2*g+1])
+                                  | (data_first & (reply_slot == g));
         end
     endgenerate
 
@@ -474,7 +768,7 @@ module copy_engine #(
                     slot_busy[i] <= 1'b0;
                 if (slot_release[i])
                     slot_ready[i] <= 1'b0;
-                else if (reply_store && hr_rep_in_tag == i)
+                else if ((data_first | redirect_first) && reply_slot == i)
                     slot_ready[i] <= 1'b1;
             end
         end
@@ -482,9 +776,62 @@ module copy_engine #(
 
     always @(posedge clk) begin
         if (read_go) begin
-            slot_owner[slot_alloc] <= read_word[2:0];
+            slot_word[slot_alloc] <= read_word;
             slot_mask[slot_alloc] <= read_mask;
             slot_last[slot_alloc] <= read_last;
+        end
+    end
+
+    // entry state
+    always @(posedge clk) begin
+        if (!rst_n || abort) begin
+            entry_valid <= '0;
+            entry_flight <= '0;
+            piece_credit <= 8'hff;
+        end else begin
+            for (i = 0; i < ENTRIES; i = i + 1) begin
+                if (reissue_go && reissue_index == i)
+                    entry_flight[i] <= 1'b1;
+                else if (data_piece | retry | redirect_taken ? reply_index == i : 1'b0)
+                    entry_flight[i] <= 1'b0;
+                if (data_piece && reply_index == i)
+                    entry_valid[i] <= 1'b0;
+                else if (redirect_taken && (reply_index == i || (split && other_index == i)))
+                    entry_valid[i] <= 1'b1;
+            end
+            for (i = 0; i < 8; i = i + 1) begin
+                if (reissue_go && entry_owner[reissue_index] == i)
+                    piece_credit[i] <= 1'b0;
+                else if (reply_hit && hr_rep_in_piece && entry_owner[reply_index] == i)
+                    piece_credit[i] <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            if (redirect_taken && reply_index == i) begin
+                entry_lanes[i] <= primary_lanes;
+                entry_distance[i] <= moved_distance;
+                entry_low[i] <= (moved_high == 8'd0);
+                entry_owner[i] <= (moved_high != 8'd0) ? high_owner : high_owner - 3'd1;
+            end else if (redirect_taken && split && other_index == i) begin
+                entry_lanes[i] <= moved_low;
+                entry_distance[i] <= moved_distance;
+                entry_low[i] <= 1'b1;
+                entry_owner[i] <= high_owner - 3'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            if (!rst_n || abort)
+                entry_retry[i] <= 3'd0;
+            else if (retry && reply_index == i)
+                entry_retry[i] <= 3'd7;
+            else if (entry_retry[i] != 3'd0)
+                entry_retry[i] <= entry_retry[i] - 3'd1;
         end
     end
 
@@ -495,7 +842,7 @@ module copy_engine #(
             else
                 owner_count[i] <= owner_count[i]
                                 + OWNER_BITS'(read_go && read_word[2:0] == i)
-                                - OWNER_BITS'(reply_hit && slot_owner[hr_rep_in_tag] == i);
+                                - OWNER_BITS'(reply_hit && !hr_rep_in_piece && slot_word[reply_slot][2:0] == i);
         end
     end
 
@@ -516,13 +863,6 @@ module copy_engine #(
     reg  [ITEM_BITS-1:0] repeat_turn;
     reg  [3:0]  repeat_fill;
     reg         repeat_filled;
-
-    // write window, WINDOW_SLOTS words an owner past the retire pointer
-    wire [12:0] pointer;
-    wire [13:0] write_limit;
-
-    assign pointer = (ht_parity == tile_parity) ? ht_ptr : 13'd0;
-    assign write_limit = {1'b0, pointer} + 14'(8 * WINDOW_SLOTS);
 
     // readiness of each entry's next step
     wire [ITEMS-1:0] ready;
@@ -800,7 +1140,7 @@ module copy_engine #(
     assign repeat_low = repeat_high - 3'd1;
     assign repeat_load = step_valid & step_fill;
     assign repeat_put = word_accept & step_repeat;
-    assign repeat_index = repeat_load ? slot_owner[step_fill_slot] : step_word[2:0];
+    assign repeat_index = repeat_load ? slot_word[step_fill_slot][2:0] : step_word[2:0];
     assign repeat_new = repeat_load ? slot_data[step_fill_slot] : word_data;
     assign repeat_mask = repeat_load ? slot_mask[step_fill_slot] : word_mask;
 
@@ -851,7 +1191,6 @@ module copy_engine #(
         end
     end
 
-    genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : g_word_mask
             assign word_mask[b] = (~step_first | (b >= step_start)) & (~step_last | (b <= step_end));

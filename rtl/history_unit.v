@@ -1,12 +1,15 @@
 // The history unit owns the tile words w = 8k + owner. Copy engine writes merge into a
 // combining window of WINDOW_SLOTS words (slot k mod WINDOW_SLOTS), and each word retires in
 // order, once it is complete and near enough to the packer's pointer, into bank k mod 2 and
-// out on ht_out. Reads wait in one queue of QUEUE_DEPTH entries per requesting group, and
-// each cycle one answerable queue head is served round-robin, from the bank once its word
-// has retired or from the window once its bytes are there.
+// out on ht_out. First reads wait in one queue of QUEUE_DEPTH entries per requesting group,
+// and each cycle one answerable head is served round-robin, from the bank once its word has
+// retired or from the window once its bytes are there. Each slot also keeps the last two
+// forward records of the copies that write its word, so a read whose missing bytes one record
+// covers is answered at once with a redirect to the copy's source. Reissued pieces have a
+// one-entry queue per group and are always answered: data, a redirect or a miss.
 module history_unit #(
     parameter WINDOW_SLOTS = 32,
-    parameter TAG_BITS = 4,
+    parameter TAG_BITS = 5,
     parameter QUEUE_DEPTH = 4
 ) (
     input  wire        clk,
@@ -24,11 +27,17 @@ module history_unit #(
     input  wire [7:0]  hw_in_mask,
     input  wire [63:0] hw_in_data,
     input  wire        hw_in_parity,
+    input  wire        hw_rec_in_valid,
+    input  wire [11:0] hw_rec_in_word,
+    input  wire [7:0]  hw_rec_in_mask,
+    input  wire [14:0] hw_rec_in_distance,
+    input  wire        hw_rec_in_parity,
     input  wire        hr_req_in_valid,
     input  wire [11:0] hr_req_in_word,
     input  wire [7:0]  hr_req_in_mask,
     input  wire [2:0]  hr_req_in_source,
     input  wire [TAG_BITS-1:0] hr_req_in_tag,
+    input  wire        hr_req_in_piece,
     input  wire        hr_req_in_parity,
     output reg         hr_rep_out_valid,
     output reg  [2:0]  hr_rep_out_dest,
@@ -36,14 +45,21 @@ module history_unit #(
     output reg         hr_rep_out_void,
     output reg         hr_rep_out_parity,
     output reg  [63:0] hr_rep_out_data,
+    output reg         hr_rep_out_piece,
+    output reg         hr_rep_out_redirect,
+    output reg  [14:0] hr_rep_out_distance,
+    output reg  [7:0]  hr_rep_out_moved,
     input  wire        hr_rep_out_credit,
     output reg         ht_out_valid,
     output reg  [63:0] ht_out_data
 );
 
     localparam SLOT_BITS = $clog2(WINDOW_SLOTS);
-    localparam REQUEST_BITS = 21 + TAG_BITS;
+    localparam REQUEST_BITS = 22 + TAG_BITS;
+    localparam PARITY_BIT = 20 + TAG_BITS;
+    localparam PIECE_BIT = 21 + TAG_BITS;
     localparam QUEUE_BITS = $clog2(QUEUE_DEPTH);
+    localparam RECORD_DISTANCE_BITS = 10;
 
     integer i;
     integer j;
@@ -177,6 +193,91 @@ module history_unit #(
         end
     end
 
+    // Forward records, two a slot. A new record takes the place of the older one, and both
+    // go when the word retires. A record for a word outside the window, or of the other
+    // parity, is dropped. Copy engines send records only for distances up to 512, so a slot
+    // keeps 10 bits of distance and drops a record that would need more.
+    reg  [2*WINDOW_SLOTS-1:0] record_valid;
+    reg  [WINDOW_SLOTS-1:0]   record_newer;
+    reg  [7:0]  record_mask [0:2*WINDOW_SLOTS-1];
+    reg  [RECORD_DISTANCE_BITS-1:0] record_distance [0:2*WINDOW_SLOTS-1];
+    wire [9:0]  record_offset;
+    wire        record_hit;
+    wire [SLOT_BITS-1:0] record_slot;
+    reg  [2*WINDOW_SLOTS-1:0] record_write;
+
+    assign record_offset = {1'b0, hw_rec_in_word[11:3]} - retire_index;
+    assign record_hit = hw_rec_in_valid & tile_active & (hw_rec_in_parity == tile_parity)
+                      & (hw_rec_in_distance[14:RECORD_DISTANCE_BITS] == '0)
+                      & ({1'b0, hw_rec_in_word[11:3]} >= retire_index) & (record_offset < WINDOW_SLOTS);
+    assign record_slot = hw_rec_in_word[3 +: SLOT_BITS];
+
+    always @(*) begin
+        for (i = 0; i < WINDOW_SLOTS; i = i + 1) begin
+            record_write[2*i] = record_hit & (record_slot == i) & record_newer[i];
+            record_write[2*i+1] = record_hit & (record_slot == i) & ~record_newer[i];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || hist_start || abort) begin
+            record_valid <= '0;
+            record_newer <= '0;
+        end else begin
+            for (i = 0; i < WINDOW_SLOTS; i = i + 1) begin
+                if (retire && retire_slot == i) begin
+                    record_valid[2*i +: 2] <= 2'b00;
+                end else if (record_hit && record_slot == i) begin
+                    record_valid[2*i + (record_newer[i] ? 0 : 1)] <= 1'b1;
+                    record_newer[i] <= ~record_newer[i];
+                end
+            end
+        end
+    end
+
+    generate
+        for (g = 0; g < 2 * WINDOW_SLOTS; g = g + 1) begin : g_record
+            wire record_clk;
+
+            dcmp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (record_write[g]),
+                .test_enable (scan_en),
+                .gated_clk   (record_clk)
+            );
+
+            always @(posedge record_clk) begin
+                record_mask[g] <= hw_rec_in_mask;
+                record_distance[g] <= hw_rec_in_distance[RECORD_DISTANCE_BITS-1:0];
+            end
+        end
+    endgenerate
+
+    // Bytes that a slot will know next cycle, written or covered by its newer or its older
+    // record, with the record arriving now.
+    reg  [7:0]  known_newer [0:WINDOW_SLOTS-1];
+    reg  [7:0]  known_older [0:WINDOW_SLOTS-1];
+    reg  [WINDOW_SLOTS-1:0] next_newer;
+    reg  [7:0]  newer_mask;
+    reg  [7:0]  older_mask;
+
+    always @(*) begin
+        for (i = 0; i < WINDOW_SLOTS; i = i + 1) begin
+            newer_mask = record_newer[i] ? (record_valid[2*i+1] ? record_mask[2*i+1] : 8'd0)
+                                         : (record_valid[2*i] ? record_mask[2*i] : 8'd0);
+            older_mask = record_newer[i] ? (record_valid[2*i] ? record_mask[2*i] : 8'd0)
+                                         : (record_valid[2*i+1] ? record_mask[2*i+1] : 8'd0);
+            next_newer[i] = record_newer[i];
+            if (record_hit && record_slot == i) begin
+                older_mask = newer_mask;
+                newer_mask = hw_rec_in_mask;
+                next_newer[i] = ~record_newer[i];
+            end
+            known_newer[i] = next_written[i] | newer_mask;
+            known_older[i] = next_written[i] | older_mask;
+        end
+    end
+
     // The bank write follows the retire by a cycle and takes its data from ht_out_data,
     // so the port flop also drives the macro.
     reg       bank_write_valid;
@@ -201,8 +302,8 @@ module history_unit #(
         end
     end
 
-    // Read queues, one per requesting group. QUEUE_DEPTH must be at least the copy engine's
-    // OWNER_READS, because a push into a full queue is lost.
+    // First-read queues, one per requesting group. QUEUE_DEPTH must be at least the copy
+    // engine's OWNER_READS, because a push into a full queue is lost.
     wire [7:0]  queue_ready;
     wire [REQUEST_BITS-1:0] queue_head [0:7];
     wire [REQUEST_BITS-1:0] queue_second [0:7];
@@ -211,7 +312,7 @@ module history_unit #(
     reg  [7:0]  queue_pop;
     wire [REQUEST_BITS-1:0] request_in;
 
-    assign request_in = {hr_req_in_parity, hr_req_in_tag, hr_req_in_mask, hr_req_in_word};
+    assign request_in = {hr_req_in_piece, hr_req_in_parity, hr_req_in_tag, hr_req_in_mask, hr_req_in_word};
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_queue
@@ -222,7 +323,7 @@ module history_unit #(
             wire        queue_full;
 
             assign queue_full = (count == (QUEUE_BITS+1)'(QUEUE_DEPTH));
-            assign queue_push[g] = hr_req_in_valid & tile_active & (hr_req_in_source == g) & ~queue_full;
+            assign queue_push[g] = hr_req_in_valid & ~hr_req_in_piece & tile_active & (hr_req_in_source == g) & ~queue_full;
             assign queue_ready[g] = (count != '0);
             assign queue_head[g] = entry[read_pointer];
             assign queue_second[g] = entry[read_pointer + 1'b1];
@@ -258,61 +359,159 @@ module history_unit #(
         end
     endgenerate
 
+    // Piece queues, one entry per requesting group, which holds one piece credit at each owner
+    reg  [7:0]  piece_valid;
+    reg  [REQUEST_BITS-1:0] piece_head [0:7];
+    wire [7:0]  piece_push;
+    reg  [7:0]  piece_pop;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_piece
+            wire piece_clk;
+
+            assign piece_push[g] = hr_req_in_valid & hr_req_in_piece & tile_active & (hr_req_in_source == g)
+                                 & (~piece_valid[g] | piece_pop[g]);
+
+            dcmp_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (piece_push[g]),
+                .test_enable (scan_en),
+                .gated_clk   (piece_clk)
+            );
+
+            always @(posedge piece_clk)
+                piece_head[g] <= request_in;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n || hist_start)
+            piece_valid <= 8'd0;
+        else
+            piece_valid <= (piece_valid & ~piece_pop) | piece_push;
+    end
+
     // Which requests can be answered, worked out a cycle ahead for whatever will head each
     // queue next cycle: the head that stays, the entry behind a head served now, or the
     // request arriving now. A request that waits can only gain bytes, and a bank word only
     // leaves the window, so the answer holds a cycle later. The bytes of the write arriving
     // now count as written, and the bank written next cycle is the one that retires now.
-    reg  [7:0]  answerable;
+    reg  [15:0] answerable;
     wire        staged;
-    reg  [7:0]  answer_void;
-    reg  [7:0]  answer_bank;
-    reg  [7:0]  next_answerable;
-    reg  [7:0]  next_void;
-    reg  [7:0]  next_bank;
-    wire [2:0]  head_answer [0:7];
-    wire [2:0]  second_answer [0:7];
-    wire [2:0]  request_answer;
+    reg  [15:0] answer_void;
+    reg  [15:0] answer_bank;
+    reg  [15:0] answer_redirect;
+    reg  [15:0] answer_entry;
+    reg  [15:0] next_answerable;
+    reg  [15:0] next_void;
+    reg  [15:0] next_bank;
+    reg  [15:0] next_redirect;
+    reg  [15:0] next_entry;
+    wire [4:0]  head_answer [0:7];
+    wire [4:0]  second_answer [0:7];
+    wire [4:0]  piece_answer [0:7];
+    wire [4:0]  request_answer;
 
-    // {answerable, void, bank} of one request
-    function [2:0] answer;
+    // {answerable, void, bank, redirect, record entry} of one request. A read whose missing
+    // bytes one record covers gets a redirect, the newer record first. A piece that can be
+    // answered neither way is a miss, sent as void and redirect together.
+    function [4:0] answer;
         input [REQUEST_BITS-1:0] request;
         input [7:0]  written;
+        input [7:0]  by_newer;
+        input [7:0]  by_older;
+        input        newer_entry;
         reg   [8:0]  index;
         reg   [9:0]  offset;
+        reg   [7:0]  mask;
         reg          is_void;
-        reg          in_window;
+        reg          windowed;
+        reg          complete;
+        reg          newer_covers;
+        reg          forward;
+        reg          retired;
         reg          in_bank;
+        reg          miss;
         begin
             index = request[11:3];
+            mask = request[19:12];
             offset = {1'b0, index} - retire_index;
-            is_void = flushing | (request[REQUEST_BITS-1] != tile_parity);
-            in_window = ({1'b0, index} >= retire_index) & (offset < WINDOW_SLOTS)
-                      & ((request[19:12] & ~written) == 8'd0);
-            in_bank = ({1'b0, index} < retire_index) & ~(retire & (index[0] == retire_index[0]));
-            answer = {is_void | in_window | in_bank, is_void, ~is_void & in_bank};
+            is_void = flushing | (request[PARITY_BIT] != tile_parity);
+            windowed = ({1'b0, index} >= retire_index) & (offset < WINDOW_SLOTS);
+            complete = windowed & ((mask & ~written) == 8'd0);
+            newer_covers = (mask & ~by_newer) == 8'd0;
+            forward = windowed & ~complete & (newer_covers | ((mask & ~by_older) == 8'd0));
+            retired = {1'b0, index} < retire_index;
+            in_bank = retired & ~(retire & (index[0] == retire_index[0]));
+            miss = request[PIECE_BIT] & ~retired & ~complete & ~forward;
+            answer = {is_void | complete | in_bank | forward | miss, is_void | miss, ~is_void & in_bank,
+                      ~is_void & (forward | miss), newer_covers ? newer_entry : ~newer_entry};
         end
     endfunction
 
-    assign request_answer = answer(request_in, next_written[request_in[3 +: SLOT_BITS]]);
+    assign request_answer = answer(request_in, next_written[request_in[3 +: SLOT_BITS]],
+                                   known_newer[request_in[3 +: SLOT_BITS]], known_older[request_in[3 +: SLOT_BITS]],
+                                   next_newer[request_in[3 +: SLOT_BITS]]);
 
+    // The entry behind a first-read head is answered only from the window or the bank; it
+    // can take a redirect a cycle later, once it heads its queue.
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_answer
-            assign head_answer[g] = answer(queue_head[g], next_written[queue_head[g][3 +: SLOT_BITS]]);
-            assign second_answer[g] = answer(queue_second[g], next_written[queue_second[g][3 +: SLOT_BITS]]);
+            assign head_answer[g] = answer(queue_head[g], next_written[queue_head[g][3 +: SLOT_BITS]],
+                                           known_newer[queue_head[g][3 +: SLOT_BITS]],
+                                           known_older[queue_head[g][3 +: SLOT_BITS]],
+                                           next_newer[queue_head[g][3 +: SLOT_BITS]]);
+            assign second_answer[g] = answer(queue_second[g], next_written[queue_second[g][3 +: SLOT_BITS]],
+                                             next_written[queue_second[g][3 +: SLOT_BITS]],
+                                             next_written[queue_second[g][3 +: SLOT_BITS]], 1'b0);
+            assign piece_answer[g] = answer(piece_head[g], next_written[piece_head[g][3 +: SLOT_BITS]],
+                                            known_newer[piece_head[g][3 +: SLOT_BITS]],
+                                            known_older[piece_head[g][3 +: SLOT_BITS]],
+                                            next_newer[piece_head[g][3 +: SLOT_BITS]]);
         end
     endgenerate
+
+    // Heads in choice order: group 0's first reads, its pieces, group 1's first reads, ...
+    // The window slot of each head is registered with its answer, so that the reply port
+    // selects the slot's data and record without going through the queues again.
+    reg  [SLOT_BITS-1:0] next_slot [0:15];
+    reg  [SLOT_BITS-1:0] answer_slot [0:15];
 
     always @(*) begin
         for (i = 0; i < 8; i = i + 1) begin
             if (!queue_pop[i] && queue_ready[i])
-                {next_answerable[i], next_void[i], next_bank[i]} = head_answer[i];
+                next_slot[2*i] = queue_head[i][3 +: SLOT_BITS];
             else if (queue_pop[i] && queue_count[i] >= 2)
-                {next_answerable[i], next_void[i], next_bank[i]} = second_answer[i];
-            else if (queue_push[i])
-                {next_answerable[i], next_void[i], next_bank[i]} = request_answer;
+                next_slot[2*i] = queue_second[i][3 +: SLOT_BITS];
             else
-                {next_answerable[i], next_void[i], next_bank[i]} = 3'b000;
+                next_slot[2*i] = request_in[3 +: SLOT_BITS];
+            next_slot[2*i+1] = (!piece_pop[i] && piece_valid[i]) ? piece_head[i][3 +: SLOT_BITS]
+                                                                 : request_in[3 +: SLOT_BITS];
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 16; i = i + 1)
+            answer_slot[i] <= next_slot[i];
+    end
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            if (!queue_pop[i] && queue_ready[i])
+                {next_answerable[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = head_answer[i];
+            else if (queue_pop[i] && queue_count[i] >= 2)
+                {next_answerable[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = second_answer[i];
+            else if (queue_push[i])
+                {next_answerable[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = request_answer;
+            else
+                {next_answerable[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = 5'd0;
+
+            if (!piece_pop[i] && piece_valid[i])
+                {next_answerable[2*i+1], next_void[2*i+1], next_bank[2*i+1], next_redirect[2*i+1], next_entry[2*i+1]} = piece_answer[i];
+            else if (piece_push[i])
+                {next_answerable[2*i+1], next_void[2*i+1], next_bank[2*i+1], next_redirect[2*i+1], next_entry[2*i+1]} = request_answer;
+            else
+                {next_answerable[2*i+1], next_void[2*i+1], next_bank[2*i+1], next_redirect[2*i+1], next_entry[2*i+1]} = 5'd0;
         end
     end
 
@@ -320,35 +519,37 @@ module history_unit #(
     // may be chosen, so the others are masked here already.
     always @(posedge clk) begin
         if (!rst_n || hist_start)
-            answerable <= 8'd0;
+            answerable <= 16'd0;
         else
-            answerable <= next_answerable & (staged ? next_bank : 8'hff);
+            answerable <= next_answerable & (staged ? next_bank : 16'hffff);
     end
 
     always @(posedge clk) begin
         answer_void <= next_void;
         answer_bank <= next_bank;
+        answer_redirect <= next_redirect;
+        answer_entry <= next_entry;
     end
 
     // round-robin choice
     reg  [2:0]  reply_credit;
-    reg  [2:0]  rr_next;
-    wire [15:0] request_twice;
-    wire [7:0]  request_rotated;
-    reg  [2:0]  first_offset;
+    reg  [3:0]  rr_next;
+    wire [31:0] request_twice;
+    wire [15:0] request_rotated;
+    reg  [3:0]  first_offset;
     reg         found;
-    wire [2:0]  grant;
+    wire [3:0]  grant;
     wire        serve;
 
     reg         stage_valid;
 
     assign request_twice = {answerable, answerable} >> rr_next;
-    assign request_rotated = request_twice[7:0];
+    assign request_rotated = request_twice[15:0];
 
     always @(*) begin
-        first_offset = 3'd0;
+        first_offset = 4'd0;
         found = 1'b0;
-        for (i = 0; i < 8; i = i + 1) begin
+        for (i = 0; i < 16; i = i + 1) begin
             if (!found && request_rotated[i]) begin
                 first_offset = i;
                 found = 1'b1;
@@ -360,31 +561,41 @@ module history_unit #(
     assign serve = found & (reply_credit != 3'd0);
 
     always @(*) begin
-        for (i = 0; i < 8; i = i + 1)
-            queue_pop[i] = serve & (grant == i);
+        for (i = 0; i < 8; i = i + 1) begin
+            queue_pop[i] = serve & (grant == 2 * i);
+            piece_pop[i] = serve & (grant == 2 * i + 1);
+        end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            rr_next <= 3'd0;
+            rr_next <= 4'd0;
             reply_credit <= 3'd4;
         end else begin
             if (serve)
-                rr_next <= grant + 3'd1;
+                rr_next <= grant + 4'd1;
             reply_credit <= reply_credit + hr_rep_out_credit - serve;
         end
     end
 
     // served head
     wire [REQUEST_BITS-1:0] grant_head;
+    wire [2:0]  grant_source;
     wire        grant_void;
     wire        grant_bank;
+    wire        grant_redirect;
+    wire        grant_entry;
     wire [8:0]  grant_index;
+    wire [SLOT_BITS-1:0] grant_slot;
 
-    assign grant_head = queue_head[grant];
+    assign grant_source = grant[3:1];
+    assign grant_head = grant[0] ? piece_head[grant_source] : queue_head[grant_source];
     assign grant_void = answer_void[grant];
     assign grant_bank = answer_bank[grant];
+    assign grant_redirect = answer_redirect[grant];
+    assign grant_entry = answer_entry[grant];
     assign grant_index = grant_head[11:3];
+    assign grant_slot = answer_slot[grant];
 
     // banks, retire write first
     wire [63:0] bank_read_data [0:1];
@@ -419,6 +630,7 @@ module history_unit #(
     reg [2:0]  stage_dest;
     reg [TAG_BITS-1:0] stage_tag;
     reg        stage_parity;
+    reg        stage_piece;
     reg        stage_bank_select;
     wire       direct;
 
@@ -434,13 +646,17 @@ module history_unit #(
 
     always @(posedge clk) begin
         if (staged) begin
-            stage_dest <= grant;
+            stage_dest <= grant_source;
             stage_tag <= grant_head[20 +: TAG_BITS];
-            stage_parity <= grant_head[REQUEST_BITS-1];
+            stage_parity <= grant_head[PARITY_BIT];
+            stage_piece <= grant_head[PIECE_BIT];
             stage_bank_select <= grant_index[0];
         end
     end
 
+    // A redirect names the record entry that covered the missing bytes when it was chosen.
+    // The slot's records and written bytes are those it was chosen on, since a record or
+    // write arriving in the choice's cycle lands only at its end.
     // reply port
     always @(posedge clk) begin
         if (!rst_n)
@@ -456,12 +672,18 @@ module history_unit #(
             hr_rep_out_void <= 1'b0;
             hr_rep_out_parity <= stage_parity;
             hr_rep_out_data <= bank_read_data[stage_bank_select];
+            hr_rep_out_piece <= stage_piece;
+            hr_rep_out_redirect <= 1'b0;
         end else if (direct) begin
-            hr_rep_out_dest <= grant;
+            hr_rep_out_dest <= grant_source;
             hr_rep_out_tag <= grant_head[20 +: TAG_BITS];
             hr_rep_out_void <= grant_void;
-            hr_rep_out_parity <= grant_head[REQUEST_BITS-1];
-            hr_rep_out_data <= grant_void ? 64'd0 : slot_data[grant_head[3 +: SLOT_BITS]];
+            hr_rep_out_parity <= grant_head[PARITY_BIT];
+            hr_rep_out_data <= grant_void ? 64'd0 : slot_data[grant_slot];
+            hr_rep_out_piece <= grant_head[PIECE_BIT];
+            hr_rep_out_redirect <= grant_redirect;
+            hr_rep_out_distance <= 15'(record_distance[{grant_slot, grant_entry}]);
+            hr_rep_out_moved <= grant_head[19:12] & ~slot_written[grant_slot];
         end
     end
 

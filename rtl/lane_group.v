@@ -46,10 +46,24 @@ module lane_group #(
     input  wire [63:0]  hw_in_data,
     input  wire         hw_in_parity,
 
+    output wire         hw_rec_out_valid,
+    output wire [11:0]  hw_rec_out_word,
+    output wire [7:0]   hw_rec_out_mask,
+    output wire [14:0]  hw_rec_out_distance,
+    output wire         hw_rec_out_parity,
+    input  wire         hw_rec_out_credit,
+
+    input  wire         hw_rec_in_valid,
+    input  wire [11:0]  hw_rec_in_word,
+    input  wire [7:0]   hw_rec_in_mask,
+    input  wire [14:0]  hw_rec_in_distance,
+    input  wire         hw_rec_in_parity,
+
     output wire         hr_req_out_valid,
     output wire [11:0]  hr_req_out_word,
     output wire [7:0]   hr_req_out_mask,
-    output wire [3:0]   hr_req_out_tag,
+    output wire [4:0]   hr_req_out_tag,
+    output wire         hr_req_out_piece,
     output wire         hr_req_out_parity,
     input  wire         hr_req_out_credit,
 
@@ -57,22 +71,31 @@ module lane_group #(
     input  wire [11:0]  hr_req_in_word,
     input  wire [7:0]   hr_req_in_mask,
     input  wire [2:0]   hr_req_in_source,
-    input  wire [3:0]   hr_req_in_tag,
+    input  wire [4:0]   hr_req_in_tag,
+    input  wire         hr_req_in_piece,
     input  wire         hr_req_in_parity,
 
     output wire         hr_rep_out_valid,
     output wire [2:0]   hr_rep_out_dest,
-    output wire [3:0]   hr_rep_out_tag,
+    output wire [4:0]   hr_rep_out_tag,
     output wire         hr_rep_out_void,
     output wire         hr_rep_out_parity,
     output wire [63:0]  hr_rep_out_data,
+    output wire         hr_rep_out_piece,
+    output wire         hr_rep_out_redirect,
+    output wire [14:0]  hr_rep_out_distance,
+    output wire [7:0]   hr_rep_out_moved,
     input  wire         hr_rep_out_credit,
 
     input  wire         hr_rep_in_valid,
-    input  wire [3:0]   hr_rep_in_tag,
+    input  wire [4:0]   hr_rep_in_tag,
     input  wire         hr_rep_in_void,
     input  wire         hr_rep_in_parity,
     input  wire [63:0]  hr_rep_in_data,
+    input  wire         hr_rep_in_piece,
+    input  wire         hr_rep_in_redirect,
+    input  wire [14:0]  hr_rep_in_distance,
+    input  wire [7:0]   hr_rep_in_moved,
 
     output wire         ht_out_valid,
     output wire [63:0]  ht_out_data,
@@ -113,6 +136,8 @@ module lane_group #(
     reg        tw_valid_q;
     reg        hw_out_credit_q;
     reg        hw_in_valid_q;
+    reg        hw_rec_out_credit_q;
+    reg        hw_rec_in_valid_q;
     reg        hr_req_out_credit_q;
     reg        hr_req_in_valid_q;
     reg        hr_rep_out_credit_q;
@@ -126,6 +151,8 @@ module lane_group #(
             tw_valid_q <= 1'b0;
             hw_out_credit_q <= 1'b0;
             hw_in_valid_q <= 1'b0;
+            hw_rec_out_credit_q <= 1'b0;
+            hw_rec_in_valid_q <= 1'b0;
             hr_req_out_credit_q <= 1'b0;
             hr_req_in_valid_q <= 1'b0;
             hr_rep_out_credit_q <= 1'b0;
@@ -137,6 +164,8 @@ module lane_group #(
             tw_valid_q <= tw_valid;
             hw_out_credit_q <= hw_out_credit;
             hw_in_valid_q <= hw_in_valid;
+            hw_rec_out_credit_q <= hw_rec_out_credit;
+            hw_rec_in_valid_q <= hw_rec_in_valid;
             hr_req_out_credit_q <= hr_req_out_credit;
             hr_req_in_valid_q <= hr_req_in_valid;
             hr_rep_out_credit_q <= hr_rep_out_credit;
@@ -156,15 +185,24 @@ module lane_group #(
     reg [7:0]   hw_in_mask_q;
     reg [63:0]  hw_in_data_q;
     reg         hw_in_parity_q;
+    reg [11:0]  hw_rec_in_word_q;
+    reg [7:0]   hw_rec_in_mask_q;
+    reg [14:0]  hw_rec_in_distance_q;
+    reg         hw_rec_in_parity_q;
     reg [11:0]  hr_req_in_word_q;
     reg [7:0]   hr_req_in_mask_q;
     reg [2:0]   hr_req_in_source_q;
-    reg [3:0]   hr_req_in_tag_q;
+    reg [4:0]   hr_req_in_tag_q;
+    reg         hr_req_in_piece_q;
     reg         hr_req_in_parity_q;
-    reg [3:0]   hr_rep_in_tag_q;
+    reg [4:0]   hr_rep_in_tag_q;
     reg         hr_rep_in_void_q;
     reg         hr_rep_in_parity_q;
     reg [63:0]  hr_rep_in_data_q;
+    reg         hr_rep_in_piece_q;
+    reg         hr_rep_in_redirect_q;
+    reg [14:0]  hr_rep_in_distance_q;
+    reg [7:0]   hr_rep_in_moved_q;
     reg [12:0]  ht_ptr_q;
     reg         ht_parity_q;
     reg [2:0]   ht_owner_q;
@@ -181,15 +219,24 @@ module lane_group #(
         hw_in_mask_q <= hw_in_mask;
         hw_in_data_q <= hw_in_data;
         hw_in_parity_q <= hw_in_parity;
+        hw_rec_in_word_q <= hw_rec_in_word;
+        hw_rec_in_mask_q <= hw_rec_in_mask;
+        hw_rec_in_distance_q <= hw_rec_in_distance;
+        hw_rec_in_parity_q <= hw_rec_in_parity;
         hr_req_in_word_q <= hr_req_in_word;
         hr_req_in_mask_q <= hr_req_in_mask;
         hr_req_in_source_q <= hr_req_in_source;
         hr_req_in_tag_q <= hr_req_in_tag;
+        hr_req_in_piece_q <= hr_req_in_piece;
         hr_req_in_parity_q <= hr_req_in_parity;
         hr_rep_in_tag_q <= hr_rep_in_tag;
         hr_rep_in_void_q <= hr_rep_in_void;
         hr_rep_in_parity_q <= hr_rep_in_parity;
         hr_rep_in_data_q <= hr_rep_in_data;
+        hr_rep_in_piece_q <= hr_rep_in_piece;
+        hr_rep_in_redirect_q <= hr_rep_in_redirect;
+        hr_rep_in_distance_q <= hr_rep_in_distance;
+        hr_rep_in_moved_q <= hr_rep_in_moved;
         ht_ptr_q <= ht_ptr;
         ht_parity_q <= ht_parity;
         ht_owner_q <= ht_owner;
@@ -375,17 +422,28 @@ module lane_group #(
         .hw_out_data       (hw_out_data),
         .hw_out_parity     (hw_out_parity),
         .hw_out_credit     (hw_out_credit_q),
+        .hw_rec_out_valid    (hw_rec_out_valid),
+        .hw_rec_out_word     (hw_rec_out_word),
+        .hw_rec_out_mask     (hw_rec_out_mask),
+        .hw_rec_out_distance (hw_rec_out_distance),
+        .hw_rec_out_parity   (hw_rec_out_parity),
+        .hw_rec_out_credit   (hw_rec_out_credit_q),
         .hr_req_out_valid  (hr_req_out_valid),
         .hr_req_out_word   (hr_req_out_word),
         .hr_req_out_mask   (hr_req_out_mask),
         .hr_req_out_tag    (hr_req_out_tag),
+        .hr_req_out_piece  (hr_req_out_piece),
         .hr_req_out_parity (hr_req_out_parity),
         .hr_req_out_credit (hr_req_out_credit_q),
         .hr_rep_in_valid   (hr_rep_in_valid_q),
         .hr_rep_in_tag     (hr_rep_in_tag_q),
         .hr_rep_in_void    (hr_rep_in_void_q),
         .hr_rep_in_parity  (hr_rep_in_parity_q),
-        .hr_rep_in_data    (hr_rep_in_data_q)
+        .hr_rep_in_data    (hr_rep_in_data_q),
+        .hr_rep_in_piece    (hr_rep_in_piece_q),
+        .hr_rep_in_redirect (hr_rep_in_redirect_q),
+        .hr_rep_in_distance (hr_rep_in_distance_q),
+        .hr_rep_in_moved    (hr_rep_in_moved_q)
     );
 
     // history unit
@@ -405,11 +463,17 @@ module lane_group #(
         .hw_in_mask        (hw_in_mask_q),
         .hw_in_data        (hw_in_data_q),
         .hw_in_parity      (hw_in_parity_q),
+        .hw_rec_in_valid    (hw_rec_in_valid_q),
+        .hw_rec_in_word     (hw_rec_in_word_q),
+        .hw_rec_in_mask     (hw_rec_in_mask_q),
+        .hw_rec_in_distance (hw_rec_in_distance_q),
+        .hw_rec_in_parity   (hw_rec_in_parity_q),
         .hr_req_in_valid   (hr_req_in_valid_q),
         .hr_req_in_word    (hr_req_in_word_q),
         .hr_req_in_mask    (hr_req_in_mask_q),
         .hr_req_in_source  (hr_req_in_source_q),
         .hr_req_in_tag     (hr_req_in_tag_q),
+        .hr_req_in_piece   (hr_req_in_piece_q),
         .hr_req_in_parity  (hr_req_in_parity_q),
         .hr_rep_out_valid  (hr_rep_out_valid),
         .hr_rep_out_dest   (hr_rep_out_dest),
@@ -417,6 +481,10 @@ module lane_group #(
         .hr_rep_out_void   (hr_rep_out_void),
         .hr_rep_out_parity (hr_rep_out_parity),
         .hr_rep_out_data   (hr_rep_out_data),
+        .hr_rep_out_piece    (hr_rep_out_piece),
+        .hr_rep_out_redirect (hr_rep_out_redirect),
+        .hr_rep_out_distance (hr_rep_out_distance),
+        .hr_rep_out_moved    (hr_rep_out_moved),
         .hr_rep_out_credit (hr_rep_out_credit_q),
         .ht_out_valid      (ht_out_valid),
         .ht_out_data       (ht_out_data)

@@ -5,6 +5,7 @@ module crossbar_tb;
 
     localparam CYCLES = 20000;
     localparam WRITE_CREDITS = 4;
+    localparam RECORD_CREDITS = 4;
     localparam REQUEST_CREDITS = 4;
     localparam REPLY_CREDITS = 2;
 
@@ -25,31 +26,53 @@ module crossbar_tb;
     wire [511:0] hw_in_data;
     wire [7:0]   hw_in_parity;
 
+    reg  [7:0]   hw_rec_out_valid;
+    reg  [95:0]  hw_rec_out_word;
+    reg  [63:0]  hw_rec_out_mask;
+    reg  [119:0] hw_rec_out_distance;
+    reg  [7:0]   hw_rec_out_parity;
+    wire [7:0]   hw_rec_out_credit;
+    wire [7:0]   hw_rec_in_valid;
+    wire [95:0]  hw_rec_in_word;
+    wire [63:0]  hw_rec_in_mask;
+    wire [119:0] hw_rec_in_distance;
+    wire [7:0]   hw_rec_in_parity;
+
     reg  [7:0]   hr_req_out_valid;
     reg  [95:0]  hr_req_out_word;
     reg  [63:0]  hr_req_out_mask;
-    reg  [31:0]  hr_req_out_tag;
+    reg  [39:0]  hr_req_out_tag;
+    reg  [7:0]   hr_req_out_piece;
     reg  [7:0]   hr_req_out_parity;
     wire [7:0]   hr_req_out_credit;
     wire [7:0]   hr_req_in_valid;
     wire [95:0]  hr_req_in_word;
     wire [63:0]  hr_req_in_mask;
     wire [23:0]  hr_req_in_source;
-    wire [31:0]  hr_req_in_tag;
+    wire [39:0]  hr_req_in_tag;
+    wire [7:0]   hr_req_in_piece;
     wire [7:0]   hr_req_in_parity;
 
     reg  [7:0]   hr_rep_out_valid;
     reg  [23:0]  hr_rep_out_dest;
-    reg  [31:0]  hr_rep_out_tag;
+    reg  [39:0]  hr_rep_out_tag;
     reg  [7:0]   hr_rep_out_void;
     reg  [7:0]   hr_rep_out_parity;
     reg  [511:0] hr_rep_out_data;
+    reg  [7:0]   hr_rep_out_piece;
+    reg  [7:0]   hr_rep_out_redirect;
+    reg  [119:0] hr_rep_out_distance;
+    reg  [63:0]  hr_rep_out_moved;
     wire [7:0]   hr_rep_out_credit;
     wire [7:0]   hr_rep_in_valid;
-    wire [31:0]  hr_rep_in_tag;
+    wire [39:0]  hr_rep_in_tag;
     wire [7:0]   hr_rep_in_void;
     wire [7:0]   hr_rep_in_parity;
     wire [511:0] hr_rep_in_data;
+    wire [7:0]   hr_rep_in_piece;
+    wire [7:0]   hr_rep_in_redirect;
+    wire [119:0] hr_rep_in_distance;
+    wire [63:0]  hr_rep_in_moved;
 
     history_crossbar dut (
         .clk               (clk),
@@ -66,10 +89,22 @@ module crossbar_tb;
         .hw_in_mask        (hw_in_mask),
         .hw_in_data        (hw_in_data),
         .hw_in_parity      (hw_in_parity),
+        .hw_rec_out_valid    (hw_rec_out_valid),
+        .hw_rec_out_word     (hw_rec_out_word),
+        .hw_rec_out_mask     (hw_rec_out_mask),
+        .hw_rec_out_distance (hw_rec_out_distance),
+        .hw_rec_out_parity   (hw_rec_out_parity),
+        .hw_rec_out_credit   (hw_rec_out_credit),
+        .hw_rec_in_valid     (hw_rec_in_valid),
+        .hw_rec_in_word      (hw_rec_in_word),
+        .hw_rec_in_mask      (hw_rec_in_mask),
+        .hw_rec_in_distance  (hw_rec_in_distance),
+        .hw_rec_in_parity    (hw_rec_in_parity),
         .hr_req_out_valid  (hr_req_out_valid),
         .hr_req_out_word   (hr_req_out_word),
         .hr_req_out_mask   (hr_req_out_mask),
         .hr_req_out_tag    (hr_req_out_tag),
+        .hr_req_out_piece  (hr_req_out_piece),
         .hr_req_out_parity (hr_req_out_parity),
         .hr_req_out_credit (hr_req_out_credit),
         .hr_req_in_valid   (hr_req_in_valid),
@@ -77,6 +112,7 @@ module crossbar_tb;
         .hr_req_in_mask    (hr_req_in_mask),
         .hr_req_in_source  (hr_req_in_source),
         .hr_req_in_tag     (hr_req_in_tag),
+        .hr_req_in_piece   (hr_req_in_piece),
         .hr_req_in_parity  (hr_req_in_parity),
         .hr_rep_out_valid  (hr_rep_out_valid),
         .hr_rep_out_dest   (hr_rep_out_dest),
@@ -84,12 +120,20 @@ module crossbar_tb;
         .hr_rep_out_void   (hr_rep_out_void),
         .hr_rep_out_parity (hr_rep_out_parity),
         .hr_rep_out_data   (hr_rep_out_data),
+        .hr_rep_out_piece    (hr_rep_out_piece),
+        .hr_rep_out_redirect (hr_rep_out_redirect),
+        .hr_rep_out_distance (hr_rep_out_distance),
+        .hr_rep_out_moved    (hr_rep_out_moved),
         .hr_rep_out_credit (hr_rep_out_credit),
         .hr_rep_in_valid   (hr_rep_in_valid),
         .hr_rep_in_tag     (hr_rep_in_tag),
         .hr_rep_in_void    (hr_rep_in_void),
         .hr_rep_in_parity  (hr_rep_in_parity),
-        .hr_rep_in_data    (hr_rep_in_data)
+        .hr_rep_in_data    (hr_rep_in_data),
+        .hr_rep_in_piece     (hr_rep_in_piece),
+        .hr_rep_in_redirect  (hr_rep_in_redirect),
+        .hr_rep_in_distance  (hr_rep_in_distance),
+        .hr_rep_in_moved     (hr_rep_in_moved)
     );
 
     // Messages are kept as the packed fields that the destination must see,
@@ -99,19 +143,26 @@ module crossbar_tb;
         logic [7:0]  mask;
         logic [63:0] data;
         logic        parity;
-        logic [3:0]  tag;
+        logic [4:0]  tag;
         logic        void_flag;
+        logic        piece;
+        logic        redirect;
+        logic [14:0] distance;
+        logic [7:0]  moved;
         logic [31:0] cycle;
     } message_t;
 
     message_t write_sent [8][$];
+    message_t record_sent [8][$];
     message_t request_sent [8][$];
     message_t reply_sent [8][$];
 
     integer write_credit [8];
+    integer record_credit [8];
     integer request_credit [8];
     integer reply_credit [8];
     integer write_sequence [8];
+    integer record_sequence [8];
     integer reply_sequence [8];
 
     integer cycle;
@@ -146,14 +197,17 @@ module crossbar_tb;
 
         if (!rst_n) begin
             hw_out_valid <= 8'd0;
+            hw_rec_out_valid <= 8'd0;
             hr_req_out_valid <= 8'd0;
             hr_rep_out_valid <= 8'd0;
         end else begin
             for (s = 0; s < 8; s = s + 1) begin
                 write_credit[s] = write_credit[s] + hw_out_credit[s];
+                record_credit[s] = record_credit[s] + hw_rec_out_credit[s];
                 request_credit[s] = request_credit[s] + hr_req_out_credit[s];
                 reply_credit[s] = reply_credit[s] + hr_rep_out_credit[s];
-                if (write_credit[s] > WRITE_CREDITS || request_credit[s] > REQUEST_CREDITS
+                if (write_credit[s] > WRITE_CREDITS || record_credit[s] > RECORD_CREDITS
+                    || request_credit[s] > REQUEST_CREDITS
                     || reply_credit[s] > REPLY_CREDITS)
                     fail($sformatf("source %0d holds more credits than its queue has entries", s));
 
@@ -176,6 +230,26 @@ module crossbar_tb;
                     hw_out_parity[s] <= m.parity;
                 end
 
+                // a record's distance carries its source and sequence number
+                hw_rec_out_valid[s] <= 1'b0;
+                if (sending && record_credit[s] > 0 && $urandom_range(0, 99) < rate) begin
+                    dest = pick_dest();
+                    m = '0;
+                    m.word = {$urandom_range(0, 511), dest};
+                    m.mask = $urandom;
+                    m.distance = {s[2:0], record_sequence[s][11:0]};
+                    m.parity = $urandom;
+                    m.cycle = cycle;
+                    record_sent[s].push_back(m);
+                    record_sequence[s] = record_sequence[s] + 1;
+                    record_credit[s] = record_credit[s] - 1;
+                    hw_rec_out_valid[s] <= 1'b1;
+                    hw_rec_out_word[12*s +: 12] <= m.word;
+                    hw_rec_out_mask[8*s +: 8] <= m.mask;
+                    hw_rec_out_distance[15*s +: 15] <= m.distance;
+                    hw_rec_out_parity[s] <= m.parity;
+                end
+
                 hr_req_out_valid[s] <= 1'b0;
                 if (sending && request_credit[s] > 0 && $urandom_range(0, 99) < rate) begin
                     dest = pick_dest();
@@ -183,6 +257,7 @@ module crossbar_tb;
                     m.word = {$urandom_range(0, 511), dest};
                     m.mask = $urandom;
                     m.tag = $urandom;
+                    m.piece = $urandom;
                     m.parity = $urandom;
                     m.cycle = cycle;
                     request_sent[s].push_back(m);
@@ -190,7 +265,8 @@ module crossbar_tb;
                     hr_req_out_valid[s] <= 1'b1;
                     hr_req_out_word[12*s +: 12] <= m.word;
                     hr_req_out_mask[8*s +: 8] <= m.mask;
-                    hr_req_out_tag[4*s +: 4] <= m.tag;
+                    hr_req_out_tag[5*s +: 5] <= m.tag;
+                    hr_req_out_piece[s] <= m.piece;
                     hr_req_out_parity[s] <= m.parity;
                 end
 
@@ -202,6 +278,10 @@ module crossbar_tb;
                     m.data = {s[7:0], reply_sequence[s][23:0], $urandom};
                     m.tag = $urandom;
                     m.void_flag = $urandom;
+                    m.piece = $urandom;
+                    m.redirect = $urandom;
+                    m.distance = $urandom;
+                    m.moved = $urandom;
                     m.parity = $urandom;
                     m.cycle = cycle;
                     reply_sent[s].push_back(m);
@@ -209,7 +289,11 @@ module crossbar_tb;
                     reply_credit[s] = reply_credit[s] - 1;
                     hr_rep_out_valid[s] <= 1'b1;
                     hr_rep_out_dest[3*s +: 3] <= dest;
-                    hr_rep_out_tag[4*s +: 4] <= m.tag;
+                    hr_rep_out_tag[5*s +: 5] <= m.tag;
+                    hr_rep_out_piece[s] <= m.piece;
+                    hr_rep_out_redirect[s] <= m.redirect;
+                    hr_rep_out_distance[15*s +: 15] <= m.distance;
+                    hr_rep_out_moved[8*s +: 8] <= m.moved;
                     hr_rep_out_void[s] <= m.void_flag;
                     hr_rep_out_parity[s] <= m.parity;
                     hr_rep_out_data[64*s +: 64] <= m.data;
@@ -251,6 +335,22 @@ module crossbar_tb;
                     end
                 end
 
+                if (hw_rec_in_valid[d]) begin
+                    s = hw_rec_in_distance[15*d + 12 +: 3];
+                    if (record_sent[s].size() == 0) begin
+                        fail($sformatf("record at %0d from idle source %0d", d, s));
+                    end else begin
+                        m = record_sent[s].pop_front();
+                        note_latency(m);
+                        if (m.word[2:0] != d)
+                            fail($sformatf("record for %0d delivered to %0d", m.word[2:0], d));
+                        if (hw_rec_in_word[12*d +: 12] != m.word || hw_rec_in_mask[8*d +: 8] != m.mask
+                            || hw_rec_in_distance[15*d +: 15] != m.distance || hw_rec_in_parity[d] != m.parity)
+                            fail($sformatf("record from %0d to %0d out of order or changed", s, d));
+                        delivered = delivered + 1;
+                    end
+                end
+
                 if (hr_req_in_valid[d]) begin
                     s = hr_req_in_source[3*d +: 3];
                     if (request_sent[s].size() == 0) begin
@@ -261,7 +361,8 @@ module crossbar_tb;
                         if (m.word[2:0] != d)
                             fail($sformatf("request for %0d delivered to %0d", m.word[2:0], d));
                         if (hr_req_in_word[12*d +: 12] != m.word || hr_req_in_mask[8*d +: 8] != m.mask
-                            || hr_req_in_tag[4*d +: 4] != m.tag || hr_req_in_parity[d] != m.parity)
+                            || hr_req_in_tag[5*d +: 5] != m.tag || hr_req_in_piece[d] != m.piece
+                            || hr_req_in_parity[d] != m.parity)
                             fail($sformatf("request from %0d to %0d out of order or changed", s, d));
                         delivered = delivered + 1;
                     end
@@ -276,8 +377,10 @@ module crossbar_tb;
                         note_latency(m);
                         if (m.word[2:0] != d)
                             fail($sformatf("reply for %0d delivered to %0d", m.word[2:0], d));
-                        if (hr_rep_in_data[64*d +: 64] != m.data || hr_rep_in_tag[4*d +: 4] != m.tag
-                            || hr_rep_in_void[d] != m.void_flag || hr_rep_in_parity[d] != m.parity)
+                        if (hr_rep_in_data[64*d +: 64] != m.data || hr_rep_in_tag[5*d +: 5] != m.tag
+                            || hr_rep_in_void[d] != m.void_flag || hr_rep_in_parity[d] != m.parity
+                            || hr_rep_in_piece[d] != m.piece || hr_rep_in_redirect[d] != m.redirect
+                            || hr_rep_in_distance[15*d +: 15] != m.distance || hr_rep_in_moved[8*d +: 8] != m.moved)
                             fail($sformatf("reply from %0d to %0d out of order or changed", s, d));
                         delivered = delivered + 1;
                     end
@@ -303,9 +406,11 @@ module crossbar_tb;
         sending = 1'b0;
         for (s = 0; s < 8; s = s + 1) begin
             write_credit[s] = WRITE_CREDITS;
+            record_credit[s] = RECORD_CREDITS;
             request_credit[s] = REQUEST_CREDITS;
             reply_credit[s] = REPLY_CREDITS;
             write_sequence[s] = 0;
+            record_sequence[s] = 0;
             reply_sequence[s] = 0;
         end
 
@@ -327,11 +432,12 @@ module crossbar_tb;
         repeat (100) @(posedge clk);
         left = 0;
         for (s = 0; s < 8; s = s + 1) begin
-            left = left + write_sent[s].size() + request_sent[s].size() + reply_sent[s].size();
-            if (write_credit[s] != WRITE_CREDITS || request_credit[s] != REQUEST_CREDITS
-                || reply_credit[s] != REPLY_CREDITS)
-                fail($sformatf("source %0d ends with credits %0d %0d %0d", s,
-                               write_credit[s], request_credit[s], reply_credit[s]));
+            left = left + write_sent[s].size() + record_sent[s].size() + request_sent[s].size()
+                 + reply_sent[s].size();
+            if (write_credit[s] != WRITE_CREDITS || record_credit[s] != RECORD_CREDITS
+                || request_credit[s] != REQUEST_CREDITS || reply_credit[s] != REPLY_CREDITS)
+                fail($sformatf("source %0d ends with credits %0d %0d %0d %0d", s,
+                               write_credit[s], record_credit[s], request_credit[s], reply_credit[s]));
         end
         if (left != 0)
             fail($sformatf("%0d messages never delivered", left));

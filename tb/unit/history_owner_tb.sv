@@ -36,6 +36,10 @@ module history_owner_tb;
     wire         hr_rep_out_void;
     wire         hr_rep_out_parity;
     wire  [63:0] hr_rep_out_data;
+    wire         hr_rep_out_piece;
+    wire         hr_rep_out_redirect;
+    wire  [14:0] hr_rep_out_distance;
+    wire  [7:0]  hr_rep_out_moved;
     wire         ht_out_valid;
     wire  [63:0] ht_out_data;
 
@@ -55,11 +59,17 @@ module history_owner_tb;
         .hw_in_mask        (hw_in_mask),
         .hw_in_data        (hw_in_data),
         .hw_in_parity      (hw_in_parity),
+        .hw_rec_in_valid    (1'b0),
+        .hw_rec_in_word     (12'd0),
+        .hw_rec_in_mask     (8'd0),
+        .hw_rec_in_distance (15'd0),
+        .hw_rec_in_parity   (1'b0),
         .hr_req_in_valid   (hr_req_in_valid),
         .hr_req_in_word    (hr_req_in_word),
         .hr_req_in_mask    (hr_req_in_mask),
         .hr_req_in_source  (hr_req_in_source),
         .hr_req_in_tag     (hr_req_in_tag),
+        .hr_req_in_piece   (1'b0),
         .hr_req_in_parity  (hr_req_in_parity),
         .hr_rep_out_valid  (hr_rep_out_valid),
         .hr_rep_out_dest   (hr_rep_out_dest),
@@ -67,6 +77,10 @@ module history_owner_tb;
         .hr_rep_out_void   (hr_rep_out_void),
         .hr_rep_out_parity (hr_rep_out_parity),
         .hr_rep_out_data   (hr_rep_out_data),
+        .hr_rep_out_piece    (hr_rep_out_piece),
+        .hr_rep_out_redirect (hr_rep_out_redirect),
+        .hr_rep_out_distance (hr_rep_out_distance),
+        .hr_rep_out_moved    (hr_rep_out_moved),
         .hr_rep_out_credit (hr_rep_out_credit),
         .ht_out_valid      (ht_out_valid),
         .ht_out_data       (ht_out_data)

@@ -21,6 +21,7 @@ module history_tb;
     localparam int WRITES = 0;
     localparam int REQUESTS = 1;
     localparam int REPLIES = 2;
+    localparam int RECORDS = 3;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -55,14 +56,30 @@ module history_tb;
     wire         hr_req_out_valid [GROUPS];
     wire  [11:0] hr_req_out_word [GROUPS];
     wire  [7:0]  hr_req_out_mask [GROUPS];
-    wire  [TAG_BITS-1:0] hr_req_out_tag [GROUPS];
+    wire  [TAG_BITS:0] hr_req_out_tag [GROUPS];
+    wire         hr_req_out_piece [GROUPS];
     wire         hr_req_out_parity [GROUPS];
     logic        hr_req_out_credit [GROUPS];
     logic        hr_rep_in_valid [GROUPS];
-    logic [TAG_BITS-1:0] hr_rep_in_tag [GROUPS];
+    logic [TAG_BITS:0] hr_rep_in_tag [GROUPS];
     logic        hr_rep_in_void [GROUPS];
     logic        hr_rep_in_parity [GROUPS];
     logic [63:0] hr_rep_in_data [GROUPS];
+    logic        hr_rep_in_piece [GROUPS];
+    logic        hr_rep_in_redirect [GROUPS];
+    logic [14:0] hr_rep_in_distance [GROUPS];
+    logic [7:0]  hr_rep_in_moved [GROUPS];
+    wire         hw_rec_out_valid [GROUPS];
+    wire  [11:0] hw_rec_out_word [GROUPS];
+    wire  [7:0]  hw_rec_out_mask [GROUPS];
+    wire  [14:0] hw_rec_out_distance [GROUPS];
+    wire         hw_rec_out_parity [GROUPS];
+    logic        hw_rec_out_credit [GROUPS];
+    logic        hw_rec_in_valid [GROUPS];
+    logic [11:0] hw_rec_in_word [GROUPS];
+    logic [7:0]  hw_rec_in_mask [GROUPS];
+    logic [14:0] hw_rec_in_distance [GROUPS];
+    logic        hw_rec_in_parity [GROUPS];
 
     logic        hw_in_valid [GROUPS];
     logic [11:0] hw_in_word [GROUPS];
@@ -73,14 +90,19 @@ module history_tb;
     logic [11:0] hr_req_in_word [GROUPS];
     logic [7:0]  hr_req_in_mask [GROUPS];
     logic [2:0]  hr_req_in_source [GROUPS];
-    logic [TAG_BITS-1:0] hr_req_in_tag [GROUPS];
+    logic [TAG_BITS:0] hr_req_in_tag [GROUPS];
+    logic        hr_req_in_piece [GROUPS];
     logic        hr_req_in_parity [GROUPS];
     wire         hr_rep_out_valid [GROUPS];
     wire  [2:0]  hr_rep_out_dest [GROUPS];
-    wire  [TAG_BITS-1:0] hr_rep_out_tag [GROUPS];
+    wire  [TAG_BITS:0] hr_rep_out_tag [GROUPS];
     wire         hr_rep_out_void [GROUPS];
     wire         hr_rep_out_parity [GROUPS];
     wire  [63:0] hr_rep_out_data [GROUPS];
+    wire         hr_rep_out_piece [GROUPS];
+    wire         hr_rep_out_redirect [GROUPS];
+    wire  [14:0] hr_rep_out_distance [GROUPS];
+    wire  [7:0]  hr_rep_out_moved [GROUPS];
     logic        hr_rep_out_credit [GROUPS];
     wire         ht_out_valid [GROUPS];
     wire  [63:0] ht_out_data [GROUPS];
@@ -125,20 +147,31 @@ module history_tb;
                 .hw_out_data       (hw_out_data[g]),
                 .hw_out_parity     (hw_out_parity[g]),
                 .hw_out_credit     (hw_out_credit[g]),
+                .hw_rec_out_valid    (hw_rec_out_valid[g]),
+                .hw_rec_out_word     (hw_rec_out_word[g]),
+                .hw_rec_out_mask     (hw_rec_out_mask[g]),
+                .hw_rec_out_distance (hw_rec_out_distance[g]),
+                .hw_rec_out_parity   (hw_rec_out_parity[g]),
+                .hw_rec_out_credit   (hw_rec_out_credit[g]),
                 .hr_req_out_valid  (hr_req_out_valid[g]),
                 .hr_req_out_word   (hr_req_out_word[g]),
                 .hr_req_out_mask   (hr_req_out_mask[g]),
                 .hr_req_out_tag    (hr_req_out_tag[g]),
+                .hr_req_out_piece  (hr_req_out_piece[g]),
                 .hr_req_out_parity (hr_req_out_parity[g]),
                 .hr_req_out_credit (hr_req_out_credit[g]),
                 .hr_rep_in_valid   (hr_rep_in_valid[g]),
                 .hr_rep_in_tag     (hr_rep_in_tag[g]),
                 .hr_rep_in_void    (hr_rep_in_void[g]),
                 .hr_rep_in_parity  (hr_rep_in_parity[g]),
-                .hr_rep_in_data    (hr_rep_in_data[g])
+                .hr_rep_in_data    (hr_rep_in_data[g]),
+                .hr_rep_in_piece    (hr_rep_in_piece[g]),
+                .hr_rep_in_redirect (hr_rep_in_redirect[g]),
+                .hr_rep_in_distance (hr_rep_in_distance[g]),
+                .hr_rep_in_moved    (hr_rep_in_moved[g])
             );
 
-            history_unit #(.WINDOW_SLOTS(WINDOW_SLOTS), .TAG_BITS(TAG_BITS), .QUEUE_DEPTH(OWNER_READS)) u_owner (
+            history_unit #(.WINDOW_SLOTS(WINDOW_SLOTS), .TAG_BITS(TAG_BITS + 1), .QUEUE_DEPTH(OWNER_READS)) u_owner (
                 .clk               (clk),
                 .rst_n             (rst_n),
                 .scan_en           (scan_en),
@@ -154,11 +187,17 @@ module history_tb;
                 .hw_in_mask        (hw_in_mask[g]),
                 .hw_in_data        (hw_in_data[g]),
                 .hw_in_parity      (hw_in_parity[g]),
+                .hw_rec_in_valid    (hw_rec_in_valid[g]),
+                .hw_rec_in_word     (hw_rec_in_word[g]),
+                .hw_rec_in_mask     (hw_rec_in_mask[g]),
+                .hw_rec_in_distance (hw_rec_in_distance[g]),
+                .hw_rec_in_parity   (hw_rec_in_parity[g]),
                 .hr_req_in_valid   (hr_req_in_valid[g]),
                 .hr_req_in_word    (hr_req_in_word[g]),
                 .hr_req_in_mask    (hr_req_in_mask[g]),
                 .hr_req_in_source  (hr_req_in_source[g]),
                 .hr_req_in_tag     (hr_req_in_tag[g]),
+                .hr_req_in_piece   (hr_req_in_piece[g]),
                 .hr_req_in_parity  (hr_req_in_parity[g]),
                 .hr_rep_out_valid  (hr_rep_out_valid[g]),
                 .hr_rep_out_dest   (hr_rep_out_dest[g]),
@@ -166,6 +205,10 @@ module history_tb;
                 .hr_rep_out_void   (hr_rep_out_void[g]),
                 .hr_rep_out_parity (hr_rep_out_parity[g]),
                 .hr_rep_out_data   (hr_rep_out_data[g]),
+                .hr_rep_out_piece    (hr_rep_out_piece[g]),
+                .hr_rep_out_redirect (hr_rep_out_redirect[g]),
+                .hr_rep_out_distance (hr_rep_out_distance[g]),
+                .hr_rep_out_moved    (hr_rep_out_moved[g]),
                 .hr_rep_out_credit (hr_rep_out_credit[g]),
                 .ht_out_valid      (ht_out_valid[g]),
                 .ht_out_data       (ht_out_data[g])
@@ -179,8 +222,12 @@ module history_tb;
 
             for (genvar s = 0; s < GROUPS; s++) begin : g_queue_check
                 always @(posedge clk) begin
-                    if (rst_n && hr_req_in_valid[g] && hr_req_in_source[g] == s && u_owner.g_queue[s].queue_full)
+                    if (rst_n && hr_req_in_valid[g] && !hr_req_in_piece[g] && hr_req_in_source[g] == s
+                        && u_owner.g_queue[s].queue_full)
                         fail($sformatf("read queue %0d of owner %0d overflows", s, g));
+                    if (rst_n && hr_req_in_valid[g] && hr_req_in_piece[g] && hr_req_in_source[g] == s
+                        && u_owner.piece_valid[s] && !u_owner.piece_pop[s])
+                        fail($sformatf("piece queue %0d of owner %0d overflows", s, g));
                 end
             end
         end
@@ -352,24 +399,28 @@ module history_tb;
         $display("tile %0d: %0d bytes, %0d symbols, %0d rounds", t, size, gen_count, round);
     endfunction
 
-    // Crossbar: a buffer per source of four entries for writes and requests and two for replies,
-    // one message a cycle per destination.
+    // Crossbar: a buffer per source of four entries for each network, one message a cycle per
+    // destination. A record's distance travels in the data field.
     typedef struct packed {
         logic [2:0]  source;
         logic [2:0]  dest;
         logic [11:0] word;
         logic [7:0]  mask;
-        logic [TAG_BITS-1:0] tag;
+        logic [TAG_BITS:0] tag;
+        logic        piece;
+        logic        redirect;
+        logic [7:0]  moved;
+        logic [14:0] distance;
         logic        parity;
         logic        void_flag;
         logic [63:0] data;
         logic [31:0] due;
     } message_t;
 
-    message_t net_in [3 * GROUPS][$];
-    message_t net_out [3 * GROUPS][$];
-    int       net_next [3 * GROUPS];
-    bit       credit_back [3 * GROUPS];
+    message_t net_in [4 * GROUPS][$];
+    message_t net_out [4 * GROUPS][$];
+    int       net_next [4 * GROUPS];
+    bit       credit_back [4 * GROUPS];
     int       stall_source = NONE;
     int       slow_source = NONE;
     int       slow_period = 1;
@@ -449,6 +500,8 @@ module history_tb;
     bit  tag_busy [GROUPS][SLOTS];
     int  tag_word [GROUPS][SLOTS];
     int  tag_mask [GROUPS][SLOTS];
+    int  piece_word [GROUPS][2 * SLOTS];
+    int  piece_mask [GROUPS][2 * SLOTS];
     int  owner_reads [GROUPS][GROUPS];
 
     function automatic logic [63:0] expected_word(int t, int w);
@@ -605,7 +658,32 @@ module history_tb;
                         end
                     end
                 end
-                if (hr_req_out_valid[s]) begin
+                if (hw_rec_out_valid[s]) begin
+                    message = '0;
+                    message.source = 3'(s);
+                    message.dest = hw_rec_out_word[s][2:0];
+                    message.word = hw_rec_out_word[s];
+                    message.mask = hw_rec_out_mask[s];
+                    message.distance = hw_rec_out_distance[s];
+                    message.parity = hw_rec_out_parity[s];
+                    enter(RECORDS, message);
+                end
+                // Pieces reuse their slot's tag with an entry bit, and only first reads count
+                // against the owner limit.
+                if (hr_req_out_valid[s] && hr_req_out_piece[s]) begin
+                    message = '0;
+                    message.source = 3'(s);
+                    message.dest = hr_req_out_word[s][2:0];
+                    message.word = hr_req_out_word[s];
+                    message.mask = hr_req_out_mask[s];
+                    message.tag = hr_req_out_tag[s];
+                    message.piece = 1'b1;
+                    message.parity = hr_req_out_parity[s];
+                    enter(REQUESTS, message);
+                    piece_word[s][hr_req_out_tag[s]] = int'(hr_req_out_word[s]);
+                    piece_mask[s][hr_req_out_tag[s]] = int'(hr_req_out_mask[s]);
+                end
+                if (hr_req_out_valid[s] && !hr_req_out_piece[s]) begin
                     message = '0;
                     message.source = 3'(s);
                     message.dest = hr_req_out_word[s][2:0];
@@ -614,6 +692,8 @@ module history_tb;
                     message.tag = hr_req_out_tag[s];
                     message.parity = hr_req_out_parity[s];
                     enter(REQUESTS, message);
+                    if (hr_req_out_tag[s][TAG_BITS])
+                        fail($sformatf("group %0d sends a first read with an entry bit", s));
                     if (hist_running && hr_req_out_parity[s] == check_parity) begin
                         owner = int'(hr_req_out_word[s][2:0]);
                         if (tag_busy[s][hr_req_out_tag[s]])
@@ -634,6 +714,10 @@ module history_tb;
                     message.void_flag = hr_rep_out_void[s];
                     message.parity = hr_rep_out_parity[s];
                     message.data = hr_rep_out_data[s];
+                    message.piece = hr_rep_out_piece[s];
+                    message.redirect = hr_rep_out_redirect[s];
+                    message.distance = hr_rep_out_distance[s];
+                    message.moved = hr_rep_out_moved[s];
                     enter(REPLIES, message);
                     replies_out++;
                     if (abort_at != NONE && hr_rep_out_void[s])
@@ -645,10 +729,22 @@ module history_tb;
             step_network(WRITES);
             step_network(REQUESTS);
             step_network(REPLIES);
+            step_network(RECORDS);
             for (int d = 0; d < GROUPS; d++) begin
                 hw_out_credit[d] <= credit_back[WRITES * GROUPS + d];
                 hr_req_out_credit[d] <= credit_back[REQUESTS * GROUPS + d];
                 hr_rep_out_credit[d] <= credit_back[REPLIES * GROUPS + d];
+                hw_rec_out_credit[d] <= credit_back[RECORDS * GROUPS + d];
+
+                if (arriving(RECORDS, d, message)) begin
+                    hw_rec_in_valid[d] <= 1'b1;
+                    hw_rec_in_word[d] <= message.word;
+                    hw_rec_in_mask[d] <= message.mask;
+                    hw_rec_in_distance[d] <= message.distance;
+                    hw_rec_in_parity[d] <= message.parity;
+                end else begin
+                    hw_rec_in_valid[d] <= 1'b0;
+                end
 
                 if (arriving(WRITES, d, message)) begin
                     hw_in_valid[d] <= 1'b1;
@@ -666,6 +762,7 @@ module history_tb;
                     hr_req_in_mask[d] <= message.mask;
                     hr_req_in_source[d] <= message.source;
                     hr_req_in_tag[d] <= message.tag;
+                    hr_req_in_piece[d] <= message.piece;
                     hr_req_in_parity[d] <= message.parity;
                     requests_in++;
                 end else begin
@@ -678,12 +775,31 @@ module history_tb;
                     hr_rep_in_void[d] <= message.void_flag;
                     hr_rep_in_parity[d] <= message.parity;
                     hr_rep_in_data[d] <= message.data;
-                    if (hist_running && message.parity == check_parity && tag_busy[d][message.tag]) begin
+                    hr_rep_in_piece[d] <= message.piece;
+                    hr_rep_in_redirect[d] <= message.redirect;
+                    hr_rep_in_distance[d] <= message.distance;
+                    hr_rep_in_moved[d] <= message.moved;
+                    // A redirect carries only the bytes that are not moved, and a piece's miss
+                    // (void and redirect) carries none.
+                    if (hist_running && message.parity == check_parity && message.piece) begin
+                        word = piece_word[d][message.tag];
+                        if (message.void_flag && !message.redirect)
+                            fail($sformatf("group %0d gets a void piece reply in a running tile", d));
+                        for (int j = 0; j < 8; j++) begin
+                            if (!message.void_flag && piece_mask[d][message.tag][j] && !(message.redirect && message.moved[j])
+                                && message.data[8*j +: 8] != expected[hist_tile][8 * word + j])
+                                fail($sformatf("group %0d reads byte %0d as %02x in a piece, expected %02x", d,
+                                               8 * word + j, message.data[8*j +: 8], expected[hist_tile][8 * word + j]));
+                        end
+                    end
+                    if (hist_running && message.parity == check_parity && !message.piece
+                        && tag_busy[d][message.tag[TAG_BITS-1:0]]) begin
                         word = tag_word[d][message.tag];
                         if (message.void_flag)
                             fail($sformatf("group %0d gets a void reply in a running tile", d));
                         for (int j = 0; j < 8; j++) begin
-                            if (tag_mask[d][message.tag][j] && message.data[8*j +: 8] != expected[hist_tile][8 * word + j])
+                            if (tag_mask[d][message.tag][j] && !(message.redirect && message.moved[j])
+                                && message.data[8*j +: 8] != expected[hist_tile][8 * word + j])
                                 fail($sformatf("group %0d reads byte %0d as %02x, expected %02x", d, 8 * word + j,
                                                message.data[8*j +: 8], expected[hist_tile][8 * word + j]));
                         end
@@ -889,10 +1005,12 @@ module history_tb;
             ro_mask[s] = 4'd0;
             ro_base[s] = 16'd0;
             hw_out_credit[s] = 1'b0;
+            hw_rec_out_credit[s] = 1'b0;
             hr_req_out_credit[s] = 1'b0;
             hr_rep_out_credit[s] = 1'b0;
             hr_rep_in_valid[s] = 1'b0;
             hw_in_valid[s] = 1'b0;
+            hw_rec_in_valid[s] = 1'b0;
             hr_req_in_valid[s] = 1'b0;
         end
         make_tile(0, 32768, 2, 1'b1);
