@@ -296,33 +296,51 @@ field of width w per lane.
      - in
      - 1, 12, 8, 64, 1
      - history write to a word that this group owns
-   * - ``hr_req_out_valid``, ``hr_req_out_word``, ``hr_req_out_mask``,
-       ``hr_req_out_tag``, ``hr_req_out_parity``
+   * - ``hw_rec_out_valid``, ``hw_rec_out_word``, ``hw_rec_out_mask``,
+       ``hw_rec_out_distance``, ``hw_rec_out_parity``
      - out
-     - 1, 12, 8, 4, 1
+     - 1, 12, 8, 15, 1
+     - forward record to the owner of the tile word ``hw_rec_out_word``
+   * - ``hw_rec_out_credit``
+     - in
+     - 1
+     - one record credit returned by the crossbar
+   * - ``hw_rec_in_valid``, ``hw_rec_in_word``, ``hw_rec_in_mask``,
+       ``hw_rec_in_distance``, ``hw_rec_in_parity``
+     - in
+     - 1, 12, 8, 15, 1
+     - forward record for a word that this group owns
+   * - ``hr_req_out_valid``, ``hr_req_out_word``, ``hr_req_out_mask``,
+       ``hr_req_out_tag``, ``hr_req_out_piece``, ``hr_req_out_parity``
+     - out
+     - 1, 12, 8, 5, 1, 1
      - read request for the bytes in the mask of a tile word
    * - ``hr_req_out_credit``
      - in
      - 1
      - one read-request credit returned by the crossbar
    * - ``hr_req_in_valid``, ``hr_req_in_word``, ``hr_req_in_mask``,
-       ``hr_req_in_source``, ``hr_req_in_tag``, ``hr_req_in_parity``
+       ``hr_req_in_source``, ``hr_req_in_tag``, ``hr_req_in_piece``,
+       ``hr_req_in_parity``
      - in
-     - 1, 12, 8, 3, 4, 1
+     - 1, 12, 8, 3, 5, 1, 1
      - read request to this owner from group ``hr_req_in_source``
    * - ``hr_rep_out_valid``, ``hr_rep_out_dest``, ``hr_rep_out_tag``,
-       ``hr_rep_out_void``, ``hr_rep_out_parity``, ``hr_rep_out_data``
+       ``hr_rep_out_void``, ``hr_rep_out_parity``, ``hr_rep_out_data``,
+       ``hr_rep_out_piece``, ``hr_rep_out_redirect``,
+       ``hr_rep_out_distance``, ``hr_rep_out_moved``
      - out
-     - 1, 3, 4, 1, 1, 64
+     - 1, 3, 5, 1, 1, 64, 1, 1, 15, 8
      - read reply to group ``hr_rep_out_dest``
    * - ``hr_rep_out_credit``
      - in
      - 1
      - one reply credit returned by the crossbar
    * - ``hr_rep_in_valid``, ``hr_rep_in_tag``, ``hr_rep_in_void``,
-       ``hr_rep_in_parity``, ``hr_rep_in_data``
+       ``hr_rep_in_parity``, ``hr_rep_in_data``, ``hr_rep_in_piece``,
+       ``hr_rep_in_redirect``, ``hr_rep_in_distance``, ``hr_rep_in_moved``
      - in
-     - 1, 4, 1, 1, 64
+     - 1, 5, 1, 1, 64, 1, 1, 15, 8
      - read reply to this group's copy engine
    * - ``ht_out_valid``, ``ht_out_data``
      - out
@@ -347,6 +365,41 @@ field of width w per lane.
      - 1
      - with ``er_done``: a lane's own tile check failed (CRC revision;
        low in the base)
+
+Forwarding messages
+~~~~~~~~~~~~~~~~~~~
+
+A forward record says that the bytes of ``hw_rec_out_mask`` in the word
+are copies of the bytes ``hw_rec_out_distance`` bytes earlier in the
+tile. The requester's tag is {entry, slot}: a first read (``piece`` low)
+has entry 0 and names its reply slot, and a piece names the slot and
+its reissue entry. The reply returns the request's tag and ``piece``
+bit, and its kind is given by ``void`` and ``redirect``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``void``
+     - ``redirect``
+     - reply
+   * - 0
+     - 0
+     - the bytes of the request's mask are in ``data``
+   * - 0
+     - 1
+     - redirect: the bytes of ``moved`` lie ``distance`` bytes earlier in
+       the tile, and the other bytes of the request's mask are in
+       ``data``
+   * - 1
+     - 0
+     - void: the read belongs to an aborted tile or the other parity
+   * - 1
+     - 1
+     - miss, for a piece only: some bytes are not written and no record
+       covers them all
+
+Bytes outside the mask, or in ``moved``, carry no meaning, and so do
+``distance`` and ``moved`` in a reply that is not a redirect.
 
 Table and control commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,8 +478,9 @@ Inputs arrive 400 ps into the cycle and outputs must leave the group by
 registers on the top's side of each port absorb the wire.
 
 The crossbar inputs are the exception: the messages on ``hw_in_``,
-``hr_req_in_`` and ``hr_rep_in_`` and the credits ``hw_out_credit``,
-``hr_req_out_credit`` and ``hr_rep_out_credit``. The crossbar drives them
+``hw_rec_in_``, ``hr_req_in_`` and ``hr_rep_in_`` and the credits
+``hw_out_credit``, ``hw_rec_out_credit``, ``hr_req_out_credit`` and
+``hr_rep_out_credit``. The crossbar drives them
 without an output register, so
 they reach the group pins late in the cycle, up to about 950 ps after the
 edge at placement, well past the 400 ps budget. The group still meets
@@ -466,14 +520,20 @@ Collisions and ordering
    * - write and read of one slot in one cycle
      - the read sees the bytes as they were before the write
    * - read of bytes not yet written
-     - the read waits at the head of its queue; the owner answers any
-       other queue head meanwhile, round-robin among those it can
-       answer
+     - if one forward record of the word covers every missing byte, the
+       read is answered with a redirect; otherwise a first read waits at
+       the head of its queue, and the owner answers any other head
+       meanwhile, round-robin among those it can answer, while a piece
+       is answered with a miss
+   * - a third forward record for one word
+     - it replaces the older of the two that the owner keeps
+   * - forward record for a word outside the window
+     - the record is dropped
    * - two sources to one crossbar destination
      - one message a cycle per destination and network, round-robin
        among sources; messages from one source arrive in order
-   * - write or read of the other tile parity
-     - the write is dropped and the read answered void
+   * - write, record or read of the other tile parity
+     - the write and the record are dropped and the read answered void
    * - two lanes' requests in one deal cycle
      - served in (round, lane) order; slots are filled from slot 0 up
    * - reset against a transfer

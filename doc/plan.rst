@@ -255,11 +255,13 @@ Lane group
      - the group's symbols of each round in order, a ring of 32 items,
        source reads in symbol order into 16 reply slots, the picker and
        word stage that form destination words out of order, write
-       combining, the 64-byte repeat buffer
+       combining, the 64-byte repeat buffer, the forward record queue and
+       generator, two reissue entries a reply slot
    * - history unit
      - ``history_unit``
-     - two history banks, the write-combining window of 32 words, one
-       read queue per requesting group, retire
+     - two history banks, the write-combining window of 32 words, two
+       forward records a window slot, one read queue and one piece queue
+       per requesting group, retire
 
 Lanes 0 and 1 of a group share table copy A, lanes 2 and 3 table copy B.
 The current macro of a copy is read every cycle, by its first lane on
@@ -331,7 +333,8 @@ Top
      - tile sequence, swaps, tile starts, abort and drain, status
    * - history crossbar
      - ``history_crossbar``
-     - write, read-request and read-reply networks between the groups
+     - write, record, read-request and read-reply networks between the
+       groups
    * - output packer
      - ``output_packer``
      - retired words in tile order, four a cycle, the retire pointer
@@ -558,6 +561,75 @@ since any round that arrives then belongs to the next tile, and holds
 that tile's first round until the history tile start. Bytes outside a
 message's mask carry no meaning, in writes and in read replies.
 
+Source forwarding
+~~~~~~~~~~~~~~~~~
+
+A copy whose source bytes another group's copy is still forming would
+wait for that copy's whole round trip, 8 cycles a link of a chain, and
+on the standard workload a third of the output lies in such chains
+(runs/copy_chains.rst). So the owner of a missing byte tells the reader
+where the byte comes from, and the reader fetches it from there itself.
+
+When the copy engine's front takes a copy of distance at most 512
+bytes, it also puts the copy (position, length, distance) into a queue
+of 8. A copy that finds the queue full gets no records. A generator
+takes the queue's head and sends one forward record a cycle (word, byte
+mask, distance) to the owner of each of the copy's destination words,
+once that word lies below the write limit. A record's distance moves
+the word's bytes of the copy onto their source. For a repeat copy
+(length above distance, distance at most 64) that is the smallest
+multiple of the distance above the offset, within the copy, of the
+word's first byte of the copy. For example, a copy at byte 100 with
+distance 3 sends for word 13 (bytes 104 to 111) the distance 6, which
+moves byte 104 onto byte 98.
+
+Each window slot keeps the last two records of its word, and a third
+replaces the older one. Both are cleared when the word retires, and at
+a history tile start or abort. A record of the other parity, for a word
+outside the window, or with a distance of 1024 or more is dropped.
+
+A read whose missing bytes are all covered by one record of its word is
+answered at once with a redirect, the newer record first. The reply
+carries the bytes that are present, the missing ones as ``moved`` and
+the record's distance. The requester keeps the present bytes in the
+reply slot and reads the moved ones again at that distance, as pieces.
+With the distance D, the slot's lanes at or above D mod 8 lie in the
+word D/8 before the slot's word, and the lanes below it in the word
+before that, so one redirect asks for one or two pieces. Each reply slot
+has two reissue entries (lanes, distance, retry count) for them, and
+counts as filled once its first read has replied and no entry is left.
+
+An owner holds one piece queue entry for each requesting group, and
+answers a piece at once: with data, with a further redirect, whose
+distance the requester adds to the entry's, or with a miss, which is a
+reply with void and redirect both set. After a miss, or a redirect that
+would need a third entry, the same piece is sent again 8 cycles later.
+The copy engine sends its pieces ahead of its next first read, from the
+oldest slot first, and holds one piece credit at each owner, returned by
+the piece's reply. Pieces count neither against the four first reads an
+owner nor in its read queues.
+
+The owner decides on a redirect a cycle ahead, like every other answer,
+from the bytes and records as they will stand after the write and record
+arriving now. It does so for the head of every read queue and piece
+queue and for the request arriving now. The read behind a first read
+that is served now is looked at only for the window and the bank, and
+can take its redirect a cycle later, once it heads its queue. A redirect
+leaves the reply port in the cycle after the choice, as a window reply
+does. After an abort an owner answers the pieces in its piece queues
+void, as it does the parked reads, and the copy engines clear their
+record queues, entries and piece credits.
+
+The history still cannot deadlock. First reads keep their order, their
+limits and their queues, so the argument above holds for them. Pieces
+never occupy a read queue: a piece at the head of its piece queue is
+answered within a cycle or two (a bank read waits while the bank is
+written or a bank reply is staged), and its reply returns its credit.
+Every redirect has a positive distance, so it moves bytes onto older
+bytes of the tile, and a chain of redirects ends. The pieces of the
+oldest unfinished byte target bytes that are older still, which are all
+written, so its next try is answered with data.
+
 Tile sequence
 ~~~~~~~~~~~~~
 
@@ -636,8 +708,8 @@ Sizes and margins
        32 items, the group synthesizes to 58,141 cells at 4 and 60,157
        at 8, and the standard workload gives 9.07 and 9.15 bytes a cycle
    * - read credits
-     - 16 a copy engine (4-bit reply tag), 4 an owner, owner queues of
-       4 entries a requesting group
+     - 16 a copy engine (the low 4 bits of the 5-bit tag), 4 an owner,
+       owner queues of 4 entries a requesting group
      - an unloaded read round trip is 9 cycles, but under load a read
        holds its slot far longer, because most reads park at the owner
        until other groups write the bytes. With 8 slots and 2 an owner
@@ -650,6 +722,21 @@ Sizes and margins
        slots for 52 cycles each, since reads now go out further ahead of
        their bytes. The owner queues must be as deep as the limit an
        owner (History, copies and retire)
+   * - forward records
+     - copies of distance up to 512 bytes, 8 queued a copy engine, 2
+       records a window slot
+     - in the cycle model the standard workload gives 12.30 bytes a cycle
+       with these sizes, 12.14 with records for every distance (they crowd
+       the queue) and 11.59 with one record a slot. Records of a repeat
+       copy are worth 0.7 bytes a cycle. A distance up to 512 needs 10
+       bits in the owner
+   * - reissue entries
+     - 2 a reply slot, 1 piece credit an owner, a miss tried again after
+       8 cycles
+     - the moved bytes of one read are at most 8 lanes, which lie in at
+       most two source words. A piece redirected again needs a second
+       entry only if its lanes split, and on the standard workload 23 of
+       3,833 such redirects found the second entry held
    * - items in flight
      - 32 a copy engine
      - the workload has one copy per 11.7 output bytes and about 0.9
@@ -668,7 +755,7 @@ Sizes and margins
        dropped by the next history tile start, which is safe because the
        copy engines clear their read counts at the abort
    * - crossbar queues and credits
-     - 4 writes, 4 requests and 4 replies a source
+     - 4 writes, 4 records, 4 requests and 4 replies a source
      - a credit returns 4 cycles after its message leaves the copy
        engine (port register, source queue, grant, credit at the group
        port), so 4 credits let an engine send a word or a read every
@@ -690,9 +777,10 @@ Sizes and margins
        a cycle
    * - scan chains
      - 16 a group, 32 at the top (160 in all)
-     - under 1,000 flops a chain at up to 16,000 flops a group; the
-       group holds about 13,400 flops since the wider read path, which
-       12 chains would have put at 1,113 a chain
+     - about 1,000 flops a chain. The group held about 13,400 flops after
+       the wider read path, which 12 chains would have put at 1,113 a
+       chain, and source forwarding brings it to 16,650 in synthesis,
+       1,041 a chain
 
 The read path sizes were chosen from a sweep on the standard workload
 (bench run ``workload``, SYMQ_DEPTH 4, W = 2048 bytes). The cell counts
@@ -795,7 +883,11 @@ band along the north edge. The outline and every pin stay fixed for the
 CRC revision. With the lane group at about 60,000 cells in synthesis
 (runs/first_synthesis.rst), that rule gives a core of 208.4 x 104.2 um
 and a die of 210.6 x 106.4 um (run P6 in runs/README.rst), where the
-first estimate of 24,000 cells gave about 145 x 73 um.
+first estimate of 24,000 cells gave about 145 x 73 um. Source forwarding
+brings the group to 85,247 cells and 16,236 um2 of cells in synthesis,
+against 59,835 cells and 12,855 um2 without it on the same synthesis
+run, and the outline has not been derived again yet. By the same rule
+the core would need about a fifth more area.
 
 The top has two rows of four groups on either side of a horizontal
 spine; the north row is mirrored about the x axis so that its pins face
@@ -804,8 +896,12 @@ router, prefix-sum unit, crossbar and packer sit at the spine's centre,
 the parser and table builder in its west half, and the L2 skid stage
 against the east edge. Over the groups the top routes only on M7, which
 runs north-south, so every east-west top wire is in the spine. The
-spine's busiest cut, just west of the central units, carries about 2,900
-wires; at 40% of the M2, M4 and M6 tracks that needs about 115 um. With
+spine's busiest cut, just west of the central units, carried about 2,900
+wires; at 40% of the M2, M4 and M6 tracks that needs about 115 um.
+Source forwarding adds 131 crossbar pins a group (the record network
+both ways, and the wider requests and replies), so about 520 more wires
+cross that cut from the four western groups and the spine needs about
+135 um; no layout has been made with them yet. With
 the groups of about 210 x 106 um the die comes to about 880 x 330 um,
 where the first estimate was about 650 x 280 um (run P5, on groups of
 190 x 96 um, had a die of 792.5 x 309.4 um).
