@@ -65,6 +65,10 @@ class Params:
         self.present_piece = False
         self.redirect_via = "requester"
         self.retry_delay = 8
+        # the RTL's form: the read behind a served first read can be redirected only once
+        # it heads its queue, and a slot completed by a piece counts a cycle after the reply
+        self.second_redirect = True
+        self.piece_fill_delay = 0
         # words of the group's own output that its copy engine can read without the crossbar
         self.local_words = 0
         for name, value in values.items():
@@ -646,12 +650,14 @@ class Group:
         # serve one answerable head, round-robin; while a bank read is staged, only bank reads
         staged = self.staged
         self.staged = False
+        popped = None
         choices = [key for key, answer in self.answerable.items() if not staged or answer[0] == "bank"]
         if choices and self.reply_credit > 0:
             start = self.round_robin
             key = min(choices, key=lambda key: (key < start, key))
             answer = self.answerable[key]
             request = self.queue_of(key).popleft()
+            popped = key
             self.round_robin = (key + 1) % (3 * GROUPS)
             self.reply_credit -= 1
             if answer[0] == "redirect":
@@ -683,7 +689,7 @@ class Group:
                 if request.mask & ~written[word] == 0 or sim.known_origin(request, cycle):
                     self.answerable[key] = ("window",)
                     continue
-                if word in self.records:
+                if word in self.records and (sim.params.second_redirect or key != popped or key % 3):
                     pieces = self.redirect(request, written[word])
                     if pieces:
                         self.answerable[key] = ("redirect", pieces)
@@ -866,7 +872,7 @@ class Sim:
             engine.reissues.extend(request.answer[1])
         engine.slot_pieces[request.slot] -= 1
         if engine.slot_pieces[request.slot] == 0:
-            engine.slot_filled[request.slot] = cycle
+            engine.slot_filled[request.slot] = cycle + (self.params.piece_fill_delay if request.parent else 0)
 
     def owner_counted(self, group, owner):
         self.groups[group].owner_count[owner] -= 1
@@ -1167,6 +1173,8 @@ CONFIGS = {
     "redirect-request": {"reply_credits": 4, "forward": "redirect", "records": "request"},
     "redirect": {"reply_credits": 4, "forward": "redirect"},
     "redirect-local": {"reply_credits": 4, "forward": "redirect", "local_words": 8},
+    "redirect-rtl": {"reply_credits": 4, "forward": "redirect", "record_queue": 9, "second_redirect": False,
+                     "piece_fill_delay": 1},
     "redirect-one-record": {"reply_credits": 4, "forward": "redirect", "records_a_word": 1},
     "redirect-whole": {"reply_credits": 4, "forward": "redirect", "redirect_whole": True},
     "redirect-present-piece": {"reply_credits": 4, "forward": "redirect", "present_piece": True},

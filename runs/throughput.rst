@@ -70,6 +70,10 @@ sizing rule asks for a lane group this far above its cell estimate.
      - 4 reply credits an owner, reply queues of 4 in the crossbar
      - 22,679
      - 10.10
+   * - source forwarding
+     - forward records, redirects and pieces
+     - 18,641
+     - 12.29
 
 Probes of that run showed the copy engine's ring full in about 60% of
 cycles and reads held back in about half of all cycles, waiting for one of
@@ -92,3 +96,64 @@ owners' two reply credits, which let an owner answer only every other
 cycle while the text tiles ask about 0.32 replies a cycle in bursts. Four
 credits gave 10.10 bytes a cycle, as the model had predicted (10.08). The
 rest of the gap lies in chains of copies (DR-19).
+
+Source forwarding (plan, Source forwarding) then took the workload to
+12.29 bytes a cycle, so the target is met. Every other bench run and
+every unit testbench passes. The cycle model's ``redirect`` form had
+predicted 12.30. The RTL differs from it in three details, which the
+model's ``redirect-rtl`` configuration follows: the record queue holds
+8 copies besides the one being sent, the read behind a first read that
+was just served can be redirected only a cycle later, and a slot that a
+piece completes counts as filled a cycle after the piece's reply. That
+configuration gives 18,692 cycles, 12.21 bytes a cycle, 0.3% short of
+the RTL.
+
+A probe of the bench's workload run (not kept) counted the replies at
+the copy engines. The model's counts for ``redirect-rtl`` are in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event, all groups
+     - RTL
+     - model
+   * - forward records sent
+     - 21,063
+     - 21,059
+   * - first reads answered in full
+     - 26,674
+     -
+   * - first reads redirected
+     - 5,066
+     - 8,995 redirects in all
+   * - pieces answered with data
+     - 5,576
+     -
+   * - pieces redirected again
+     - 3,810
+     -
+   * - pieces that missed
+     - 1,069
+     - 1,194
+   * - redirects refused for want of a second entry
+     - 23
+     - 65
+
+The forwarding adds 3,299 flops to the lane group. Its synthesis
+(``make synth-lane_group``) went from 59,835 cells and 13,351 registers
+at the commit before to 85,247 cells and 16,650 registers, with the
+clock met by 1 ps in the flow's estimate (the worst path is a lane's
+table address, which forwarding does not touch). Sign-off's size check
+(``--only size,design``) now fails: 84,956 cells against its bar of
+72,000, where the group without forwarding passes it. The longest paths
+are the owner's reply port (from the round-robin pointer through the
+granted head to the slot's data and record) and the copy engine's piece
+picker. An earlier run of the same RTL had a single owner path miss by
+134 ps in the netlist timing. Reading each head's window slot from a
+register kept with its answer, rather than through the queues and the
+slot's record pointer, shortened that path.
+
+Not checked: the layout, whose outline and spine were sized for the
+group without forwarding, the scan chains at 16 of about 1,041 flops,
+and every sign-off check but size and design.
