@@ -154,6 +154,16 @@ picker. An earlier run of the same RTL had a single owner path miss by
 register kept with its answer, rather than through the queues and the
 slot's record pointer, shortened that path.
 
+The history crossbar, synthesized alone against the clock with no
+input or output delays, grows from 20,016 cells and 7,080 registers to
+27,106 and 9,568 with the record network and the wider requests and
+replies. The top itself was not synthesized, since that needs the lane
+group's views from a layout. Sign-off's bench check (``--only bench``)
+passes all twelve items on the top, at 12.29 bytes a cycle, but its runs
+now take 66 s of simulation in all, against the 36.2 s recorded at
+commit cc087d3, which it notes will make the gate-level and mutant
+checks slow.
+
 Not checked: the layout, whose outline and spine were sized for the
 group without forwarding, the scan chains at 16 of about 1,041 flops,
 and every sign-off check but size and design.
