@@ -154,6 +154,16 @@ picker. An earlier run of the same RTL had a single owner path miss by
 register kept with its answer, rather than through the queues and the
 slot's record pointer, shortened that path.
 
+Synthesized alone against the clock with no input or output delays,
+the history unit grows from 15,962 to 29,079 cells and the copy engine
+from 23,595 to 35,736. In the history unit about 6,600 cells are the
+record lookups of the 17 requests that may take a redirect: an earlier
+version came to 27,781 with them and 21,131 without.
+
+The lane group as Yosys reads it, flattened and mapped to gates (not
+kept), runs the workload in the same 18,641 cycles with every byte
+exact.
+
 The history crossbar, synthesized alone against the clock with no
 input or output delays, grows from 20,016 cells and 7,080 registers to
 27,106 and 9,568 with the record network and the wider requests and
