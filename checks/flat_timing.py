@@ -77,7 +77,7 @@ def session(mode, corner, top, block, blocks, libraries, args):
         "SDC": os.path.join(args.sdc_dir, "%s_%s.sdc" % (top["design"], mode)),
     })
     if block:
-        env.update({"BLOCKS": " ".join(blocks), "BLOCK_SPEF": block["spef"][corner]})
+        env.update({"BLOCKS": " ".join(blocks), "BLOCK_SPEF": block["spef"][corner], "BLOCK_SDC": " ".join(args.block_sdc)})
     if mode == "func":
         env["ARRIVALS"] = os.path.join(args.out, "arrivals_%s.tsv" % corner)
         if os.path.exists(env["ARRIVALS"]):
@@ -97,6 +97,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("top", help="the top's sign-off folder")
     parser.add_argument("--block", help="the sign-off folder of the hardened block placed in the top")
+    parser.add_argument("--block-sdc", nargs="*", default=[], help="the block's constraints on its own cells, read flat too")
     parser.add_argument("--libs", nargs=2, action="append", required=True, metavar=("CORNER", "FILES"),
                         help="Liberty files of the SS and the FF corner")
     parser.add_argument("--sdc-dir", default="constraints")
@@ -105,6 +106,9 @@ def main():
     parser.add_argument("--threads", type=int, default=1, help="threads of each session")
     args = parser.parse_args()
 
+    missing = [path for path in args.block_sdc if not os.path.isfile(path)]
+    if missing:
+        sys.exit("no constraints %s" % " ".join(missing))
     top = level(args.top)
     block = level(args.block) if args.block else None
     blocks = instances(top["netlist"], block["design"]) if block else []

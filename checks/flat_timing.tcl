@@ -1,8 +1,9 @@
 # Flat timing of one mode at one corner, every level from its own final netlist and parasitics
 #
 # Run in sta with DESIGN, MODE, CORNER (SS or FF), LIBS, NETLISTS, SPEF, SDC and, for a top with
-# hardened blocks, BLOCKS (instance names) and BLOCK_SPEF. ARRIVALS, where set, names the file that
-# takes the clock arrival at every register on a port path of either level.
+# hardened blocks, BLOCKS (instance names), BLOCK_SPEF and BLOCK_SDC, the blocks' own constraints that
+# hold flat as well. ARRIVALS, where set, names the file that takes the clock arrival at every register
+# on a port path of either level.
 
 suppress_msg 1212
 foreach lib $::env(LIBS) { read_liberty $lib }
@@ -17,6 +18,7 @@ report_parasitic_annotation -report_unannotated
 # The port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+foreach sdc [expr {[info exists ::env(BLOCK_SDC)] ? $::env(BLOCK_SDC) : {}}] { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 foreach {key pin} [array get ::clock_arrival::chosen] { puts "flat reference [lindex [split $key ,] 1]" }
 
@@ -95,11 +97,24 @@ proc leaf_pins {pin} {
   return $pins
 }
 
+proc clock_gate {pin} {
+  foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+    if {[sta::is_clock $out]} { return 1 }
+  }
+  return 0
+}
+
 # One line a register: the level it sits in, the port or block it faces, and its arrival. The scan enable
-# is held in this mode and reaches every scan flop, so it is left out with the clock.
+# is held in this mode and reaches every scan flop, so it is left out with the clock. Clock gates sit ahead
+# of their registers in the tree on purpose, so they are counted apart.
 set out [open $::env(ARRIVALS) w]
+set gates {}
 proc record {facing pins} {
   foreach pin $pins {
+    if {[clock_gate $pin]} {
+      dict set ::gates [get_full_name $pin] 1
+      continue
+    }
     set name [get_full_name $pin]
     set inside [expr {[regexp {^([^/]+)/} $name -> block] && $block in $::blocks ? $block : $::env(DESIGN)}]
     puts $::out [format "%s\t%s\t%s\t%s\t%.3f" $::env(CORNER) $inside $facing $name [arrival $pin]]
@@ -128,4 +143,5 @@ foreach block $blocks {
   }
 }
 close $out
+puts "flat clock gates on port paths left out: [dict size $gates]"
 puts "flat done"

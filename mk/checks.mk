@@ -30,12 +30,14 @@ netlist-checks: $(foreach level,$(LEVELS),scan-shift-$(level) reset-xcheck-$(lev
 netlist-checks-final: $(foreach level,$(LEVELS),scan-shift-final-$(level) reset-xcheck-final-$(level) vt-share-final-$(level))
 
 # Flat timing of the top with every lane group in place, from each level's sign-off run: its final netlist, its
-# parasitics and its own slack to compare with. FLAT_TOP=lane_group times the group alone.
+# parasitics and its own slack to compare with. The top's SDC leaves out the SRAMs' derate, which the lane group's
+# constraints set, so that is read too. FLAT_TOP=lane_group times the group alone.
 SIGNOFF_OUT := $(BUILD)/signoff
 FLAT_TOP ?= dcmp
 FLAT_OUT := $(BUILD)/checks/flat/$(FLAT_TOP)
 FLAT_JOBS ?= 2
-FLAT_ARGS = $(SIGNOFF_OUT)/$(FLAT_TOP) $(if $(filter dcmp,$(FLAT_TOP)),--block $(SIGNOFF_OUT)/lane_group) \
+FLAT_BLOCK = --block $(SIGNOFF_OUT)/lane_group --block-sdc constraints/lane_group_sram.sdc
+FLAT_ARGS = $(SIGNOFF_OUT)/$(FLAT_TOP) $(if $(filter dcmp,$(FLAT_TOP)),$(FLAT_BLOCK)) \
   --libs SS "$(SLOW_LIBS) $(RAM_LIB)" --libs FF "$(fast_LIBS)" --out $(FLAT_OUT) \
   --jobs $(FLAT_JOBS) --threads $(shell expr $(CHECK_THREADS) / $(FLAT_JOBS))
 
