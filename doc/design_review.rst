@@ -254,3 +254,44 @@ whether that has run.
        ``far_read`` scenes of the history owner unit testbench; all pass
        on the RTL, and each failed on a copy of the RTL with the rule
        taken out.
+   * - DR-21
+     - serious
+     - The rest of DR-19: with four reply credits the standard workload
+       still runs at 10.10 bytes a cycle, because a chained copy waits a
+       whole round trip for each link.
+     - Source forwarding: copy engines send a forward record of each
+       destination word of a copy within 512 bytes to its owner, owners
+       answer a read of missing bytes that one record covers with a
+       redirect, and the reader fetches those bytes from the earlier
+       address as pieces, which never wait in a read queue. The change
+       was reviewed again on the plan alone; DR-22 and DR-23 are its
+       findings.
+     - The figure of bench run ``workload``: 12.29 bytes a cycle, with
+       every other run passing. The cycle model gives 12.21 for the same
+       rules.
+   * - DR-22
+     - serious
+     - Forwarding grows the lane group from 59,835 to 85,247 cells in
+       synthesis (16,650 registers). The group outline, the die and the
+       total against the estimate of 227,000 cells were not derived
+       again, and the plan's "a fifth more area" mixed macro and cell
+       area.
+     - The outline follows from the utilization rule of DR-14 on the
+       new netlist, and the die from the outline, the channels and a
+       spine of 135 um. The size miss of both levels is listed as open.
+     - Layout of both levels on the forwarding RTL, run F1 (see the run
+       table).
+   * - DR-23
+     - minor
+     - The forwarding text left out state that a tile boundary must
+       clear (piece queues at the history tile start, a record of tile t
+       still queued at the next tile, which would go out with tile t+2 of
+       the same parity), did not say which words a record may land on, gave
+       a piece's wait as a cycle or two where the round-robin over 16
+       heads allows 16, and sized the item ring at 16 in one place. The
+       distance fields are 15 bits where no record distance exceeds 321.
+     - The specification now states every one of these as the RTL
+       already does it. Narrowing the distance fields to 10 bits (20
+       pins a group) is open until before the pins freeze.
+     - Reading of the RTL against each case; the history owner unit
+       testbench and the bench runs pass.

@@ -289,7 +289,7 @@ and the copy engine takes it.
 
 The copy engine turns the symbols into items, one a cycle: a run of up to
 four literals from consecutive lanes, or one copy. Items enter a ring of
-16 entries in symbol order. The issuer walks the ring in the same order
+32 entries in symbol order. The issuer walks the ring in the same order
 and sends each copy's source reads, one word a cycle. Every cycle the
 picker takes the oldest item whose next step is ready and loads it into
 the word stage, which forms one destination word and passes it to the
@@ -556,7 +556,7 @@ credits allow, and drops every new write and read until the next
 history tile start. A read that arrives in the abort's own cycle counts
 as parked. The abort carries no tile number, since it always applies to
 the tile of the last history tile start, and the history tile start
-clears the window and the read queues again. A copy engine keeps taking ``ro_`` after an abort,
+clears the window, the read queues and the piece queues again. A copy engine keeps taking ``ro_`` after an abort,
 since any round that arrives then belongs to the next tile, and holds
 that tile's first round until the history tile start. Bytes outside a
 message's mask carry no meaning, in writes and in read replies.
@@ -585,8 +585,16 @@ moves byte 104 onto byte 98.
 
 Each window slot keeps the last two records of its word, and a third
 replaces the older one. Both are cleared when the word retires, and at
-a history tile start or abort. A record of the other parity, for a word
-outside the window, or with a distance of 1024 or more is dropped.
+a history tile start or abort. A record of the other parity, or for a
+word that does not lie within 32 of the owner's words from its next word
+to retire, is dropped, so a record that arrives in its word's retire
+cycle or later is dropped too. A record that arrives in the cycle of a
+read of its word is seen by that read. The owner keeps 10 bits of the
+distance and drops a record of 1024 or more, which no engine sends, since
+a record's distance is at most 512, or 257 + 64 for a repeat copy. The
+distance fields of the record and reply messages are 15 bits wide all the
+same, which costs 20 pins a group; narrowing them to 10 bits is left for
+before the pins freeze.
 
 A read whose missing bytes are all covered by one record of its word is
 answered at once with a redirect, the newer record first. The reply
@@ -618,13 +626,18 @@ can take its redirect a cycle later, once it heads its queue. A redirect
 leaves the reply port in the cycle after the choice, as a window reply
 does. After an abort an owner answers the pieces in its piece queues
 void, as it does the parked reads, and the copy engines clear their
-record queues, entries and piece credits.
+entries and piece credits. An engine clears its record queue at the
+abort and again at the next tile's first round, since a record of tile t
+left in the queue would otherwise go out with tile t+2, whose parity is
+the same.
 
 The history still cannot deadlock. First reads keep their order, their
 limits and their queues, so the argument above holds for them. Pieces
 never occupy a read queue: a piece at the head of its piece queue is
-answered within a cycle or two (a bank read waits while the bank is
-written or a bank reply is staged), and its reply returns its credit.
+always answerable, so the owner's round-robin over its 16 queue heads
+answers it within 16 cycles once reply credits are there (a bank read
+also waits while the bank is written or a bank reply is staged), and its
+reply returns its credit.
 Every redirect has a positive distance, so it moves bytes onto older
 bytes of the tile, and a chain of redirects ends. The pieces of the
 oldest unfinished byte target bytes that are older still, which are all
@@ -748,9 +761,9 @@ Sizes and margins
        average), and with 32 it is full in 35% (24.5 on average)
    * - abort drain
      - 64 cycles
-     - an owner holds at most 8 x 4 = 32 parked reads and, with four
-       reply credits on a 4-cycle loop, can send a void reply every
-       cycle, so 64 cycles answer them all even while the spine is busy
+     - an owner holds at most 8 x 4 = 32 parked reads and 8 pieces and,
+       with four reply credits on a 4-cycle loop, can send a void reply
+       every cycle, so 64 cycles answer all 40 even while the spine is busy
        with replies already under way. A read still parked after that is
        dropped by the next history tile start, which is safe because the
        copy engines clear their read counts at the abort
