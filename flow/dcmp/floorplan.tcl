@@ -7,7 +7,8 @@ if {[llength $groups] != 8} { error "floorplan: expected eight lane groups, foun
 set group_master [[$block findInst [lindex $groups 0]] getMaster]
 set group_width [expr {double([$group_master getWidth]) / $dbu}]
 set group_height [expr {double([$group_master getHeight]) / $dbu}]
-set core_width [expr {ceil((4 * $group_width + 3 * $group_channel) / $site_width) * $site_width}]
+# place_macro below moves each group up to a track pitch east onto the top's tracks, so the core has a micron to spare.
+set core_width [expr {ceil((4 * $group_width + 3 * $group_channel + 1.0) / $site_width) * $site_width}]
 set core_height [expr {ceil((2 * $group_height + $spine_height) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -5,7 +5,7 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
-set spine_height 115.0
+set spine_height 135.0
 set group_channel 10.0
 set edge_regions {u_parser west 60.0 u_packer.u_l2 east 40.0}
 set west_pins {in_ st_ clk rst_n scan_}
