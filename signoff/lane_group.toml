@@ -48,7 +48,7 @@ reason = "the CRC mismatch flag is driven only in the CRC revision; the pin stay
 
 [[allow]]
 what = "unread_input"
-names = ["hw_in_word", "hr_req_in_word[0]", "hr_req_in_word[1]", "hr_req_in_word[2]"]
+names = ["hw_in_word", "hr_req_in_word[0]", "hr_req_in_word[1]", "hr_req_in_word[2]", "hw_rec_in_word[0]", "hw_rec_in_word[1]", "hw_rec_in_word[2]"]
 reason = "the crossbar delivers only the group's own words, whose index ends in the group number, and the write window is direct-mapped on the bits below its size, since no two live words share a slot"
 
 [[allow]]
