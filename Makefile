@@ -159,6 +159,8 @@ ci:
 	@failed=""; mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory model-test > $(BUILD)/model-test.log 2>&1 || failed="$$failed model"; \
 	tail -3 $(BUILD)/model-test.log; \
+	$(MAKE) --no-print-directory unit-bench > $(BUILD)/unit-bench.log 2>&1 || failed="$$failed unit-bench"; \
+	tail -1 $(BUILD)/unit-bench.log; \
 	signoff run -j 3 signoff/dcmp.toml --only lock,design,bench --out $(BUILD)/signoff/dcmp.ci > $(BUILD)/signoff/dcmp.ci.log 2>&1 & top_checks=$$!; \
 	signoff run -j 3 signoff/lane_group.toml --only lock,design,bench --out $(BUILD)/signoff/lane_group.ci > $(BUILD)/signoff/lane_group.ci.log 2>&1 & group_checks=$$!; \
 	$(MAKE) --no-print-directory NUM_CORES=8 place-lane_group || failed="$$failed lane_group"; \
@@ -183,3 +185,5 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/place.png)
 include mk/back_end.mk
 include mk/checks.mk
 include mk/project.mk
+include mk/model.mk
+include mk/signoff.mk
