@@ -539,8 +539,9 @@ end;
 -- Scenario 0 is a chain with two distances: byte 7 comes from byte 5, which is a copy of
 -- byte 2 at distance 3, which is a copy of byte 0 at distance 2, each link from the other
 -- group. Scenario 1 has a copy of distance 3, so that a redirect of both lanes of word 2
--- splits into two pieces on two owners.
-procedure set_scenario(t: tile_t; n: 0..1);
+-- splits into two pieces on two owners. In scenario 2, byte 7 comes through a repeat copy
+-- of distance 2, whose record for word 3 carries distance 4.
+procedure set_scenario(t: tile_t; n: 0..2);
 var literal: value_t;
 begin
   if n = 0 then
@@ -549,6 +550,12 @@ begin
     set_symbol(t, 2, COPY, 2, 2, 2);
     set_symbol(t, 3, COPY, 4, 3, 3);
     set_symbol(t, 4, COPY, 7, 1, 2);
+  elsif n = 2 then
+    set_symbol(t, 0, LITERAL, 0, 1, 1);
+    set_symbol(t, 1, LITERAL, 1, 1, 1);
+    set_symbol(t, 2, COPY, 2, 2, 2);
+    set_symbol(t, 3, COPY, 4, 3, 2);
+    set_symbol(t, 4, COPY, 7, 1, 3);
   else
     set_symbol(t, 0, LITERAL, 0, 1, 1);
     set_symbol(t, 1, LITERAL, 1, 1, 1);
@@ -578,12 +585,12 @@ begin
   end;
 end;
 
-ruleset first: 0..1 do
+ruleset first: 0..2 do
   startstate "tiles"
     undefine symbol;
     undefine reference;
     set_scenario(0, first);
-    set_scenario(1, 1 - first);
+    set_scenario(1, (first + 1) % 3);
     undefine item;
     undefine bank;
     undefine window;
@@ -788,6 +795,7 @@ ruleset e: group_t do
     m.word := engine[e].record_word;
     m.mask := word_mask(t, s, m.word);
     m.distance := record_distance(t, s, m.word);
+    cover "record of a repeat copy at a multiple of its distance" m.distance > symbol[t][s].distance;
     m.tile := t;
     send(RECORDS, e, m, owner_of(m.word));
     if m.word + 1 < WORDS & word_mask(t, s, m.word + 1) != 0 then
