@@ -544,24 +544,16 @@ end;
 procedure set_scenario(t: tile_t; n: 0..2);
 var literal: value_t;
 begin
-  if n = 0 then
-    set_symbol(t, 0, LITERAL, 0, 1, 1);
-    set_symbol(t, 1, LITERAL, 1, 1, 1);
-    set_symbol(t, 2, COPY, 2, 2, 2);
-    set_symbol(t, 3, COPY, 4, 3, 3);
-    set_symbol(t, 4, COPY, 7, 1, 2);
-  elsif n = 2 then
-    set_symbol(t, 0, LITERAL, 0, 1, 1);
-    set_symbol(t, 1, LITERAL, 1, 1, 1);
-    set_symbol(t, 2, COPY, 2, 2, 2);
-    set_symbol(t, 3, COPY, 4, 3, 2);
-    set_symbol(t, 4, COPY, 7, 1, 3);
-  else
-    set_symbol(t, 0, LITERAL, 0, 1, 1);
-    set_symbol(t, 1, LITERAL, 1, 1, 1);
+  set_symbol(t, 0, LITERAL, 0, 1, 1);
+  set_symbol(t, 1, LITERAL, 1, 1, 1);
+  if n = 1 then
     set_symbol(t, 2, LITERAL, 2, 1, 1);
     set_symbol(t, 3, COPY, 3, 3, 3);
     set_symbol(t, 4, COPY, 6, 2, 2);
+  else
+    set_symbol(t, 2, COPY, 2, 2, 2);
+    set_symbol(t, 3, COPY, 4, 3, 3 - n / 2);
+    set_symbol(t, 4, COPY, 7, 1, 2 + n / 2);
   endif;
   literal := 3 * t;
   for s: symbol_t do
