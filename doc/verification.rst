@@ -264,6 +264,162 @@ pieces never overflow an owner's piece queue. Its random tiles, with
 many short distances, give about 1,900 misses and 900 refused
 redirects, and its abort falls while pieces are on their way.
 
+Model of the history protocol
+-----------------------------
+
+The ordering and replay rules of the history path are model-checked in
+``model/history.m``, a Murphi model that Rumur turns into a verifier.
+It follows the specification (History, copies and retire, Source
+forwarding, Tile sequence) rather than the RTL. ``make model`` builds
+and runs it outside CI in a little over three minutes on two threads,
+with a limit of 270 seconds for the verifier, and fails on any error,
+deadlock, unreachable end or uncovered case. ``make model-mutants``
+runs three broken copies of the model, each of which must fail with the
+message given in ``mk/model.mk``. The verifier's C is compiled with
+``-O2 -mcx16``.
+
+The model has two lane groups, each with a copy engine and an owner,
+joined by the four crossbar networks. Each network has one FIFO a
+source, whose head goes to its destination, so messages from one source
+arrive in order and messages from different sources in any order. Two
+tiles of eight bytes follow each other, and every interleaving of the
+engines, owners, networks, the packer and tile control is explored. An
+abort may fall at any point of the first tile. The second tile always
+runs to its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - design
+     - model
+   * - groups
+     - 8
+     - 2
+   * - word
+     - 8 bytes
+     - 2 bytes
+   * - tile
+     - up to 32,768 bytes
+     - 8 bytes (4 words), two tiles in a row
+   * - window
+     - 32 slots an owner, producers stop 256 words past the pointer
+     - 1 slot an owner, 2 words
+   * - retire lead
+     - 16 words
+     - 2 words
+   * - reply slots, reads an owner, read queue
+     - 16, 4, 4 entries
+     - 2, 1, 1 entry
+   * - reissue entries, piece credit
+     - 2 a slot, 1 an owner
+     - 2 a slot, 1 an owner
+   * - crossbar queue and credits
+     - 4 a source and network
+     - 2
+   * - record queue
+     - 8 copies and the one being sent
+     - the copy being sent only, so a copy taken while another sends
+       gets no records
+   * - record distances
+     - sent up to 512, dropped from 1,024
+     - sent up to 4, dropped from 8
+   * - items
+     - 32
+     - every symbol of the group (2 or 3), taken in order
+
+Each startstate fixes the symbols of both tiles, five symbols a tile,
+dealt to the groups in turn. Scenario 0 is a chain with two distances:
+byte 7 is a copy of byte 5 at distance 2, byte 5 of byte 2 at distance
+3, and byte 2 of byte 0 at distance 2, each link in the other group, so
+a read can be redirected and its piece redirected again. Scenario 1 has
+a copy of distance 3 over both lanes of word 2, so that a redirect of
+that word splits into two pieces for two owners. In scenario 2, byte 7
+comes through a repeat copy of distance 2 and length 3 at byte 4, whose
+record for word 3 carries distance 4. The runs are scenarios 0 then 1,
+1 then 2, and 2 then 0, so that forward records of the first tile that
+are still on their way land in the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - how it is made
+   * - every byte a read or piece returns, outside ``moved``, is the
+       reference byte
+     - assertion in the engine when the reply arrives
+   * - every word retires complete and correct, in tile order
+     - assertion at the packer, which takes the words in order
+   * - a write lands in its own word's window slot, and each byte is
+       written once
+     - assertion in the owner
+   * - no message in a state that does not expect it
+     - assertions: reply to a free slot or idle entry, second reply to a
+       first read, miss for a first read, void reply in the engine's own
+       tile
+   * - queues and credits
+     - assertions: read queue and piece queue overflow, piece credit
+       returned twice; range types on every count
+   * - no deadlock
+     - every state has a successor, and only the finished state idles
+   * - no livelock
+     - liveness: the end of the second tile can be reached from every
+       state, so retries and misses cannot go round for ever
+   * - the model reaches each case
+     - cover statements, each of which must be hit: a first read and a
+       piece redirected, a piece missed, a split redirect, a record of a
+       repeat copy at a multiple of its distance, a read answered from
+       the bank, a parked read voided, an abort with a read parked, a
+       request dropped after an abort, and records dropped for the other
+       tile or outside the window
+
+The model explores 647,071 states in 157 seconds and finds no error. Its three mutants
+fail as they should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what is broken
+     - result
+   * - ``parity``
+     - owners keep forward records of the other tile
+     - a read of the second tile gets a wrong byte, because a record of
+       the first tile that arrived after the history tile start
+       redirects it
+   * - ``distance``
+     - a redirected piece takes the new distance instead of adding it
+       to its entry's
+     - a wrong byte at the end of the two-distance chain
+   * - ``drain``
+     - the next tile starts right after an abort
+     - a read of the aborted tile arrives after the history tile start,
+       takes the read queue entry, and the new tile's read overflows it
+
+Some rules had to be settled to write the model. Time is left out, so
+an owner decides each answer when it sends it (the RTL decides a cycle
+ahead), round-robin choices become any order, and a missed or refused
+piece may be sent again at once instead of 8 cycles later. Pieces are
+not given priority over first reads, which only adds interleavings.
+The 64-cycle abort drain is taken to empty all four networks, because
+the next history tile start waits until they are empty. After a normal
+tile end the next history tile start goes out as soon as the packer has
+taken the last word, while records of the old tile may still be queued
+or on their way. An engine opens the next tile once its items are done
+and the start has arrived, and clears its record queue then, as the RTL
+does. Each item writes its own bytes of a word, without the word
+stage's combining.
+
+The model leaves out the repeat buffer's order among repeat copies
+(each scenario has at most one), bank timing and the bank reply stage,
+the retire and write-limit pointers at their real distances, the halt
+policy, errors and reset. With two-lane words a
+split leaves one lane an entry, so a redirect is never refused for want
+of a third entry. No scenario has two pieces of one engine at one owner
+at the same time, so a model without the piece credit check still
+passes. With two tiles a message two tiles old cannot be told apart by
+its parity, as in the design.
+
 Netlist checks
 --------------
 
