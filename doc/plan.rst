@@ -572,7 +572,7 @@ where the byte comes from, and the reader fetches it from there itself.
 
 When the copy engine's front takes a copy of distance at most 512
 bytes, it also puts the copy (position, length, distance) into a queue
-of 8. A copy that finds the queue full gets no records. A generator
+of 8, besides the copy whose records are being sent. A copy that finds the queue full gets no records. A generator
 takes the queue's head and sends one forward record a cycle (word, byte
 mask, distance) to the owner of each of the copy's destination words,
 once that word lies below the write limit. A record's distance moves
@@ -658,6 +658,12 @@ When the frontier meets an error, it stops, and no further round offset
 or word of the tile is sent. Tile control waits until the history side
 has reached the failing tile, broadcasts abort on ``tw_``, waits 64
 cycles for the crossbar and the spine to drain, and sends the status.
+The drain must outlast every request of the failing tile in the
+crossbar: an owner queues a read or piece of the old parity that arrives
+after the next history tile start and answers it void, but the request
+holds its queue entry meanwhile, so a request of the new tile could find
+the queue full and be lost (the protocol model shows this when the next
+tile starts without the drain).
 Under the drop policy it then starts the next tile; the parser and the
 router drop the failed tile's remaining words and the builder its
 remaining headers. Under the halt policy it stops.
