@@ -28,8 +28,10 @@ proc instance_records {} {
 set block [ord::get_db_block]
 set before [instance_records]
 
+# Setup is repaired with 10 ps in hand, because flat timing across the hierarchy read the routed top 3.4 ps worse
+# than this stage did.
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 
 # Cells that the repair left alone are held while the new and resized ones are legalized.
