@@ -147,8 +147,10 @@ whether that has run.
        80 um that is 58% of the tracks before the central logic routes.
      - Spine height derived from the full port list, about 115 um, and
        a die of about 650 x 280 um.
-     - Global route of the top: overflow and congestion map (not yet
-       run).
+     - Global route of the top, runs T1 at 115 um and F1 at 135 um
+       (runs/top_route.rst): the overflow lies at the central units,
+       no gcell edge is short of tracks, and the router ends with no
+       violation.
    * - DR-14
      - minor
      - Counting macros in utilization, 8% more logic moves 50% only to

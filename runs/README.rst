@@ -100,6 +100,50 @@ of the last global route, DRC the router's count. Area is the die.
      - not run
      - 874.6 x 329.9
      - 103,153
+   * - R2
+     - lane group, ea44a80
+     - GDS
+     - 0 (worst +27.0)
+     - 0
+     - +11.2
+     - 5
+     - 0
+     - 210.1 x 106.1
+     - 71,248
+   * - T1
+     - top, ea44a80
+     - GDS
+     - 0 (worst +11.6)
+     - 0
+     - +11.2
+     - 2,372
+     - 0
+     - 872.4 x 329.4
+     - 117,371
+   * - F1
+     - lane group, 9f62205
+     - GDS
+     - 0 (worst +27.3)
+     - 0
+     - +12.1
+     - 16
+     - 0
+     - 241.4 x 121.8
+     - 101,600
+   * - F1
+     - top, 9f62205 with the routed repair of 240287d
+     - GDS
+     - 0 (worst +10.5)
+     - 0
+     - +10.3
+     - 3,942
+     - 0
+     - 998.7 x 380.7
+     - 143,201
+
+From R2 on, overflow is counted over the adjusted capacity of global
+route, and no gcell edge of these runs is short of tracks. Routed cell
+counts leave out taps, fillers and the groups.
 
 The README's picture is P7, drawn by flow/picture.tcl at 800 pixels.
 
@@ -113,3 +157,7 @@ Records of the runs that decided something:
   paths and the RTL and placement fixes behind them.
 - runs/lane_group_first_route.rst: R1 and the later routes of the lane
   group, with the sign-off report.
+- runs/top_route.rst: R2, T1 and F1, both levels to GDS with the views
+  from the routed group, the top's clock tree, the spine at global route
+  and what the first top route needed from the flow. The picture beside
+  it (dcmp_route.png) is F1's top after fill, with the cells hidden.

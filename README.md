@@ -17,21 +17,22 @@ flow/picture.tcl at 800 pixels.
 ## Targets and results
 
 This is not signed off. Both levels are placed at full size with all 48
-SRAMs, and the lane group has been routed to GDS and through a full
-sign-off run once (run R1), but the throughput target is missed and the
-top is not yet routed. Open items stand in signoff/pending.
+SRAMs, the lane group has been routed to GDS and through a full
+sign-off run once (run R1), and both levels have been routed to GDS on
+the forwarding RTL (run F1), but the throughput target is missed. Open
+items stand in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane group | 1.111 ns at SS | placed: met, worst setup +51.6 ps, hold +25.8 ps; routed: +55.0 ps setup, +10.1 ps hold at sign-off | P6, R1 |
-| clock, top | 1.111 ns at SS | placed: WNS -14.3 ps, TNS -67.9 ps, all on the table builder's entry-select paths; hold +24.4 ps | P7 |
+| clock, top | 1.111 ns at SS | placed: WNS -14.3 ps, TNS -67.9 ps, all on the table builder's entry-select paths; hold +24.4 ps. Routed on the forwarding RTL, by the flow's own timing: setup +10.5 ps (TNS 0), hold +10.3 ps at FF | P7, F1 |
 | lane loop | two cycles | cycle 1 +75.4 ps, cycle 2 +151.1 ps, placed | P6 |
 | refill latency | at most 6 cycles | the router's assertion holds in every bench run | bench at a33ee78 |
 | throughput | at least 12 output bytes a cycle | 9.07 on the standard workload, missed | bench at 56d0057 |
 | SLVT share | at most 32% | lane group 6.8%, top 12.0%, placed | P6, P7 |
 | lane group outline | about 2:1, pins on the long edge | 210.6 x 106.4 um (1.98:1), every pin on the north edge | P6 |
 | lane group utilization | 50% on the base netlist | 50.1% from synthesis, 58.5% placed | P6 |
-| channels between groups | at most 12 um | met (floorplan check); die 874.6 x 329.9 um | P7 |
+| channels between groups | at most 12 um | met (floorplan check); die 874.6 x 329.9 um; routed on the forwarding RTL 998.7 x 380.7 um | P7, F1 |
 | routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | as set in the flow; the routed group uses nothing above M6 | R1 |
 | static IR drop | 3% (1% group, 2% top) | not computed yet: the drop needs the workload to pass | R1 |
 | cells, lane group | 24,000 planned, 72,000 at most | 60,186 in synthesis | P6 |
@@ -44,7 +45,7 @@ Closed: the specification, the reference model and encoder, the full RTL
 of both levels, the self-checking testbench (eight runs, all passing but
 the workload's throughput figure), constraints of both modes and levels,
 synthesis, floorplan, power grid, scan insertion and placement of both
-levels, the lane group's clock tree, routing, fill and GDS, and CI.
+levels, the clock tree, routing, fill and GDS of both levels, and CI.
 
 Open, each with its figure in signoff/pending or the run records:
 
@@ -54,10 +55,9 @@ Open, each with its figure in signoff/pending or the run records:
   (runs/throughput.rst).
 - The top synthesizes to 72,470 cells against the size limit of 57,000
   (runs/first_synthesis.rst).
-- The top's placed setup timing, 14.3 ps short on the table builder's entry select.
-- The top's clock tree, routing and sign-off, the flat timing across the
-  hierarchy, IR drop at both levels, coverage and mutants. The RTL is not
-  frozen.
+- The top's sign-off, the flat timing across the hierarchy on the
+  forwarding layout, IR drop at both levels, coverage and mutants. The
+  RTL is not frozen.
 
 ## Using the repository
 
@@ -72,8 +72,8 @@ Python 3, with the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `make cases` | the test cases in tests/cases, from the model in model/ |
 | `make bench` | every run of the top testbench in the simulator |
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of `lane_group` or `dcmp` into build/LEVEL |
-| `make route-lane_group`, `make gds-lane_group` | the lane group's clock tree, routing, fill and GDS |
-| `make views-lane_group` | the lane group's LEF and Liberty at three corners, for the top |
+| `make route-LEVEL`, `make gds-LEVEL` | clock tree, routing, fill and GDS of a level; the top's GDS holds the routed group's |
+| `make views-lane_group` | the lane group's LEF and Liberty at three corners for the top, from the routed group (from the placed one with `VIEWS_FROM=7_place`) |
 | `make early` | early sign-off of both levels |
 | `make netlist-checks` | scan shift, reset from unknown and SLVT share on both levels' netlists |
 | `make check-floorplan-LEVEL` | the placed level against the floorplan and scan targets |
