@@ -905,8 +905,7 @@ and a die of 210.6 x 106.4 um (run P6 in runs/README.rst), where the
 first estimate of 24,000 cells gave about 145 x 73 um. Source forwarding
 brings the group to 85,247 cells and 16,236 um2 of cells in synthesis,
 against 59,835 cells and 12,855 um2 without it on the same synthesis
-run, and the outline has not been derived again yet. By the same rule
-the core would need about a fifth more area.
+run, and the same rule gives it a die of 241.4 x 121.8 um (run F1).
 
 The top has two rows of four groups on either side of a horizontal
 spine; the north row is mirrored about the x axis so that its pins face
@@ -920,10 +919,11 @@ wires; at 40% of the M2, M4 and M6 tracks that needs about 115 um.
 Source forwarding adds 131 crossbar pins a group (the record network
 both ways, and the wider requests and replies), so about 520 more wires
 cross that cut from the four western groups and the spine needs about
-135 um; no layout has been made with them yet. With
-the groups of about 210 x 106 um the die comes to about 880 x 330 um,
-where the first estimate was about 650 x 280 um (run P5, on groups of
-190 x 96 um, had a die of 792.5 x 309.4 um).
+135 um, at which the top routes without a router violation (run F1).
+With these groups the die comes to 998.7 x 380.7 um, where the first
+estimate was about 650 x 280 um (run T1, on the groups of 210.1 x 106.1
+um before forwarding and a spine of 115 um, had a die of 872.4 x 329.4
+um).
 
 Power
 ~~~~~
