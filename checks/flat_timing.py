@@ -64,7 +64,7 @@ def liberty(files, folder):
 
 
 def session(mode, corner, top, block, blocks, libraries, args):
-    """Runs the timer on one mode and corner; returns the parsed result line and the log's path."""
+    """Runs the timer on one mode and corner; returns what parse() reads from its log, and the log's path."""
     log = os.path.join(args.out, "%s_%s.log" % (mode, corner))
     env = dict(os.environ)
     env.update({
@@ -85,12 +85,17 @@ def session(mode, corner, top, block, blocks, libraries, args):
     command = ["sta", "-threads", str(args.threads), "-no_splash", "-exit", os.path.join(HERE, "flat_timing.tcl")]
     with open(log, "w") as out:
         status = subprocess.run(command, env=env, stdout=out, stderr=subprocess.STDOUT).returncode
+    return parse(log) if status == 0 else (None, None), log
+
+
+def parse(log):
+    """The result line of a session's log and the register that its port budgets count from."""
     lines = open(log).read().splitlines()
-    results = [RESULT.match(line) for line in lines]
-    results = [match for match in results if match]
-    if status != 0 or "flat done" not in lines or len(results) != 1:
-        return None, log
-    return results[0], log
+    results = [match for match in map(RESULT.match, lines) if match]
+    if "flat done" not in lines or len(results) != 1:
+        return None, None
+    references = [line.split()[-1] for line in lines if line.startswith("flat reference ")]
+    return results[0], references[0] if references else "the ideal clock edge"
 
 
 def main():
@@ -102,6 +107,7 @@ def main():
                         help="Liberty files of the SS and the FF corner")
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--jobs", type=int, default=1, help="timer sessions side by side")
     parser.add_argument("--threads", type=int, default=1, help="threads of each session")
     args = parser.parse_args()
@@ -122,7 +128,7 @@ def main():
     print("%s flat with %d instances of %s" % (top["design"], len(blocks), block["design"]) if block
           else "%s alone" % top["design"])
 
-    runs = [(mode, corner) for mode in MODES for corner in CORNERS]
+    runs = [(mode, corner) for mode in args.modes for corner in CORNERS]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {run: pool.submit(session, *run, top, block, blocks, libraries, args) for run in runs}
         results = {run: future.result() for run, future in futures.items()}
@@ -131,7 +137,7 @@ def main():
     print("%-6s %-6s %-3s %10s %10s %8s %12s %10s" % ("mode", "check", "", "flat ps", "tns ps", "failing", "own ps", "flat-own"))
     for mode, corner in runs:
         check, side = CORNERS[corner]
-        match, log = results[(mode, corner)]
+        (match, reference), log = results[(mode, corner)]
         figure = "%s_slack_%s_%s_ns" % (check, mode, corner)
         own = top["figures"].get(figure)
         if match is None:
@@ -147,6 +153,7 @@ def main():
         print("%-6s %-6s %-3s %10.1f %10.1f %8s %12s %10s" % (mode, check, corner, slack, float(match.group(5)),
                                                              match.group(6), own_text, difference))
         print("       worst from %s to %s" % (match.group(7), match.group(8)))
+        print("       port budgets from %s" % reference)
         if slack < 0:
             failed.append("%s %s at %s: %.1f ps" % (mode, check, corner, slack))
 

@@ -35,7 +35,8 @@ netlist-checks-final: $(foreach level,$(LEVELS),scan-shift-final-$(level) reset-
 SIGNOFF_OUT := $(BUILD)/signoff
 FLAT_TOP ?= dcmp
 FLAT_OUT := $(BUILD)/checks/flat/$(FLAT_TOP)
-FLAT_JOBS ?= 2
+# A session of the whole top takes about 17 GB and 36 minutes, so the four run one at a time unless asked.
+FLAT_JOBS ?= 1
 FLAT_BLOCK = --block $(SIGNOFF_OUT)/lane_group --block-sdc constraints/lane_group_sram.sdc
 FLAT_ARGS = $(SIGNOFF_OUT)/$(FLAT_TOP) $(if $(filter dcmp,$(FLAT_TOP)),$(FLAT_BLOCK)) \
   --libs SS "$(SLOW_LIBS) $(RAM_LIB)" --libs FF "$(fast_LIBS)" --out $(FLAT_OUT) \
