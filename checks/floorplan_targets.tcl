@@ -206,7 +206,7 @@ for {set chain 0} {$chain < $chains_wanted} {incr chain} {
   if {$kind ne "end"} { miss "chain $chain does not reach $port (after $length flops)"; continue }
   set chained [expr {$chained + $length}]
   if {$length > $longest} { set longest $length }
-  if {$length >= 1000} { miss "chain $chain holds $length flops" }
+  if {$length > $scan_chain_limit} { miss "chain $chain holds $length flops, above $scan_chain_limit" }
 }
 set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDF*]]
 puts "scan: $chained of $scan_flops own scan flops on $chains_wanted chains, the longest $longest"

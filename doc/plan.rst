@@ -796,10 +796,12 @@ Sizes and margins
        a cycle
    * - scan chains
      - 16 a group, 32 at the top (160 in all)
-     - about 1,000 flops a chain. The group held about 13,400 flops after
-       the wider read path, which 12 chains would have put at 1,113 a
-       chain, and source forwarding brings it to 16,650 in synthesis,
-       1,041 a chain
+     - about 1,000 flops a chain, which the floorplan check holds to at
+       most 1,100. The group held about 13,400 flops after the wider read
+       path, which 12 chains would have put at 1,113 a chain, and source
+       forwarding brings it to 16,650 in synthesis, 1,041 a chain. A 17th
+       chain would need two more group pins and eight more top ports,
+       which is left for before the pins freeze
 
 The read path sizes were chosen from a sweep on the standard workload
 (bench run ``workload``, SYMQ_DEPTH 4, W = 2048 bytes). The cell counts

@@ -40,5 +40,7 @@ set key_paths {
 
 # scan
 set scan_pin_edge west
+# the plan's bound of about 1,000 flops a chain, with 10% allowed
+set scan_chain_limit 1100
 set scan_chains 32
 set scan_first_chain 128
