@@ -1,6 +1,7 @@
 # Lane group partition
 include = "signoff/lane_group.limits.toml"
 design = "designs/lane_group.json"
+patience = 3
 
 [files]
 synth = "build/lane_group/1_synth.v"
