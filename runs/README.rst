@@ -141,6 +141,37 @@ of the last global route, DRC the router's count. Area is the die.
      - 998.7 x 380.7
      - 143,201
 
+   * - S0
+     - lane group sign-off on R2
+     - whole sign-off run
+     - +38.7 (sign-off)
+     - 0
+     - +11.2
+     - 5
+     - 0
+     - 210.1 x 106.1
+     - 71,242
+   * - S1
+     - lane group sign-off on F1
+     - whole sign-off run
+     - +36.5 (sign-off)
+     - 0
+     - +11.7
+     - 16
+     - 0
+     - 241.4 x 121.8
+     - 101,594
+   * - S2
+     - top sign-off on F1 before 240287d
+     - stopped after placement (out of memory)
+     - not reached
+     - not reached
+     - not reached
+     - 3,942
+     - not reached
+     - 998.7 x 380.7
+     - F1's before its last repair
+
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell
 counts leave out taps, fillers and the groups.
@@ -161,3 +192,7 @@ Records of the runs that decided something:
   from the routed group, the top's clock tree, the spine at global route
   and what the first top route needed from the flow. The picture beside
   it (dcmp_route.png) is F1's top after fill, with the cells hidden.
+- runs/first_signoff.rst: S0 to S2, the sign-off runs of the first full
+  pass, what failed in them and what was changed.
+- runs/copy_chains.rst: the cycle model of the copy chains and the
+  remedies behind the four reply credits and source forwarding.

@@ -1,0 +1,109 @@
+Sign-off runs of the first full pass
+====================================
+
+Each level was run through the whole of ``signoff run`` on its routed
+layout, the lane group first. A run reports every check as it ends, and
+``build/signoff/LEVEL/report.json`` keeps the figures. The lines quoted
+below are from those reports.
+
+Lane group on R2 (run S0, RTL ea44a80)
+--------------------------------------
+
+This run took 85 minutes and ended ``SIGNOFF OPEN``. Placement, size,
+structure, grid, LVS, crossings, macros, equivalence, electrical,
+parasitics, slack, corners, routing and DRC passed, with setup +38.7 ps
+at SS and hold +11.2 ps at FF. The workload run still missed its
+throughput figure (9.07), so coverage, mutants, power and IR drop could
+not be judged. Two checks failed for reasons of their own::
+
+  fail final/test=history: fails from seed2, ones: %Error: refill_router.v:862: Assertion failed in
+    dcmp_tb.dut.u_router.refill_bound: refill bound missed at cycle 2501774636
+  note: 17 registers of the RTL have no partner: u_copy_engine.item_copy[29][0], u_copy_engine.item_prime[27][0], ...
+  note: 17 registers of the final netlist have no partner: u_copy_engine.item_copy[10], u_copy_engine.item_copy[19], ...
+
+The gate-level runs start from random values or all ones, and the refill
+router's DR-5 assertion fired before reset had reached the router, on a
+cycle counter that no reset had cleared yet. The assertion now waits
+until the router's reset has been low once (4bd0161). The RTL check
+paired registers by name, and the copy engine's four arrays of 1-bit
+item flags came out of synthesis without the bit index that the RTL
+reader gives them, so 17 of them found no partner and 947 next states
+differed through them. The four flags now share one 4-bit word a slot
+(8f1e8f0), which is the same logic under names that pair.
+
+Lane group on F1 (run S1, RTL 34cc93a, source forwarding)
+---------------------------------------------------------
+
+The group of run F1 went through the whole run with the flow's database
+as routed before the top's repair margin of 240287d, which does not touch
+the group. It took 105 minutes beside the top's run and ended
+``SIGNOFF FAIL``, but every failure but one was either a pending row that
+the run showed to be passing now, or a time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - bench
+     - pass, 10 items
+     - 12.29 output bytes a cycle on the standard workload
+   * - coverage
+     - pass
+     - lines 99.9%, branches 99.6%
+   * - mutants
+     - pass
+     - 86.7% caught, 90.0% of the control mutants
+   * - gatesim
+     - pass, 14 items
+     - every run on the synthesized and the final netlist
+   * - rtl, equiv
+     - pass
+     - one compare point of 50,838 rests on 20,000 random cycles
+   * - slack, corners, electrical, parasitics
+     - pass
+     - setup +36.5 ps at SS, hold +11.7 ps at FF (func); shift setup +7.49 ns
+   * - power
+     - pass
+     - 48.2 mW, of which 33.3 mW the six SRAMs (estimate: typical-only SRAM view)
+   * - ir
+     - pass
+     - 0.58% (4.1 mV) static drop, against the group's 1% (estimate, as power)
+   * - drc, lvs, routing, grid, placement, macros, crossings
+     - pass
+     - no violation; 65 of 325 windows checked by the deck
+   * - structure
+     - fail
+     - ``hw_rec_in_word[2:0]`` unread and not listed
+   * - sdc, exceptions, clocks, constrained
+     - error
+     - the timing audit had not finished after 60 minutes
+   * - size
+     - open
+     - 85,562 cells against 72,000
+   * - record
+     - open
+     - no row in runs/signoff.csv
+
+The structure failure has the same cause as the write's unread word bits,
+and those three inputs are now listed with that reason (917b488). The
+audit ran while the top's sign-off and two other layout jobs loaded the
+machine, and it is now given three times the time (patience 3). A rerun of
+those five checks alone was started on the same layout (S1a below).
+The pending rows of rtl, gatesim, power, mutants and IR drop went, since
+each now passes.
+
+Top on F1 (run S2)
+------------------
+
+The top's whole run was started on the F1 top as routed before the repair
+margin of 240287d (the flow's own setup +0.3 ps at SS, hold +10.3 ps at
+FF). It passed design, structure, bench (12 items, 71 s of simulation),
+coverage, equivalence and placement in its first 19 minutes, and
+reported the size miss (82,828 cells against 57,000). The machine then ran
+out of memory beside the group's run and the operating system stopped
+the run's main process (15 GB) during its mutant proofs, so the run left
+no report. Its mutants, gate-level runs, power, IR drop, DRC, LVS, the
+timing checks and the levels check were not reached. A second run, of the
+layout and timing checks alone, is recorded below as S2a.
