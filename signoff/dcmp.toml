@@ -60,3 +60,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The group ties er_fail low in the base revision, so its timing model has no arc to it and the pin reads as unclocked.
+[[crossing]]
+scheme = "static"
+from = ["u_group*.er_fail"]
+to = ["u_control.group_failed"]
+reason = "er_fail is the CRC mismatch flag, held at 0 in the base revision; in the CRC revision a group register drives it and the model times it"
