@@ -108,6 +108,7 @@ def main():
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--out", required=True)
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
+    parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
     parser.add_argument("--jobs", type=int, default=1, help="timer sessions side by side")
     parser.add_argument("--threads", type=int, default=1, help="threads of each session")
     args = parser.parse_args()
@@ -128,7 +129,7 @@ def main():
     print("%s flat with %d instances of %s" % (top["design"], len(blocks), block["design"]) if block
           else "%s alone" % top["design"])
 
-    runs = [(mode, corner) for mode in args.modes for corner in CORNERS]
+    runs = [(mode, corner) for mode in args.modes for corner in args.corners]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {run: pool.submit(session, *run, top, block, blocks, libraries, args) for run in runs}
         results = {run: future.result() for run, future in futures.items()}
