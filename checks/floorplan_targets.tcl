@@ -161,7 +161,8 @@ if {$level eq "lane_group"} {
 }
 
 # scan chains: from scan_in[c] through scan flops to scan_out[c], across
-# buffers and inverters that repair may have put on the chain
+# buffers and inverters that repair may have put on the chain (at the
+# routed top also clock inverters, CKINVDC)
 proc chain_step {net port} {
   set frontier [list $net]
   for {set depth 0} {$depth < 200 && [llength $frontier]} {incr depth} {
@@ -177,7 +178,7 @@ proc chain_step {net port} {
         if {[[$inst getMaster] isBlock] && [regexp {scan_in\[([0-9]+)\]} $pin -> inner]} {
           return [list block [[$inst findITerm "scan_out\[$inner\]"] getNet]]
         }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
           }
