@@ -107,3 +107,28 @@ the run's main process (15 GB) during its mutant proofs, so the run left
 no report. Its mutants, gate-level runs, power, IR drop, DRC, LVS, the
 timing checks and the levels check were not reached. A second run, of the
 layout and timing checks alone, is recorded below as S2a.
+
+Reruns on F1 (S1a, S2a)
+-----------------------
+
+Two partial runs followed on the same layouts, each alone in its output
+folder. The lane group's structure check passes with the record's word
+bits listed (S1a). Its timing audit (sdc, exceptions, clocks,
+constrained) ran again with patience 3, but after 30 minutes the audit of
+the functional mode at SS was still writing its table, more slowly than
+in S1, and the audit was left running when this was written. Those four
+checks stand in signoff/pending with this reason.
+
+The top's layout and timing checks alone (S2a) passed structure and
+reported the same size miss. Its crossings check found the groups'
+``er_fail`` unclocked, since the group ties that CRC flag low in the base
+revision and its timing model has no arc to it::
+
+  fail unlisted/func: 8 crossings with no [[crossing]] entry: u_group0.er_fail (asynchronous)
+    to u_control.group_failed (clk), ...
+
+The flag is now listed as a static crossing with that reason, and a run
+of the crossings check alone then passed (3 of 3 items). S2a's grid,
+parasitics and timing sessions of the top were still running when this
+was written, so the top has no sign-off slack yet. Its flow figures are
+those of F1 (runs/top_route.rst).

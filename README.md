@@ -57,10 +57,14 @@ Open, each with its figure in signoff/pending or the run records:
   brought the workload from 10.10 to 12.29 bytes a cycle, grew the lane
   group from 59,835 to 85,562 cells and the top to 82,828 (DR-22).
 - The top's whole sign-off run: its first run was stopped for want of
-  memory after bench, coverage, equivalence and placement had passed.
+  memory after bench, coverage, equivalence and placement had passed,
+  and crossings passed alone once the groups' constant CRC flag was
+  listed.
 - The lane group's timing audit (sdc, exceptions, clocks, constrained)
-  timed out beside the top's run and is rerun with more time; its
-  sign-off record row waits for a passing run.
+  did not end in 60 minutes, nor in 30 minutes of a rerun with three
+  times the time; its sign-off record row waits for a passing run.
+- The top's sign-off timing, power, IR drop, DRC and LVS: runs S2 and S2a
+  did not reach them (runs/first_signoff.rst).
 - Before the pins freeze: the record and reply distance fields can lose
   5 bits each (DR-23), and the group's chains hold 1,041 flops, where a
   17th chain would need new pins.
