@@ -139,13 +139,43 @@ if {$level eq "lane_group"} {
     set group($number) [$inst getBBox]
   }
   if {[array size group] != 8} { miss "lane groups numbered [lsort [array names group]], not 0 to 7" }
+
+  # The floorplan puts each group on the site grid and place_macro then moves it east onto the top's tracks. The moves
+  # repeat with the least common multiple of the vertical track pitches of the layers that hold the group's pins (M3
+  # and M5: 0.144 um), so a channel may differ from the settings by up to that much.
+  proc gcd {a b} { while {$b != 0} { lassign [list $b [expr {$a % $b}]] a b }; return $a }
+  set group_pitch 0
+  if {[llength $blocks] > 0} {
+    set pin_layers {}
+    foreach mterm [[[lindex $blocks 0] getMaster] getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {[$layer getDirection] eq "VERTICAL"} { dict set pin_layers [$layer getName] $layer }
+        }
+      }
+    }
+    set period 1
+    dict for {name layer} $pin_layers {
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL" || $grid eq ""} { miss "no track grid on $name, a layer of the group's pins"; continue }
+      set xs [$grid getGridX]
+      if {[llength $xs] < 2} { miss "no vertical tracks on $name, a layer of the group's pins"; continue }
+      set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
+      set period [expr {$period * $step / [gcd $period $step]}]
+    }
+    if {[dict size $pin_layers] == 0} { miss "the group's pins lie on no vertical layer" }
+    set group_pitch [um $period]
+    puts [format "track period %.3f um on the vertical layers of the group's pins (%s)" $group_pitch [join [dict keys $pin_layers] " "]]
+  }
+
   foreach row {{0 1 2 3} {4 5 6 7}} {
     foreach west [lrange $row 0 2] east [lrange $row 1 3] {
       if {![info exists group($west)] || ![info exists group($east)]} continue
       set channel [um [expr {[$group($east) xMin] - [$group($west) xMax]}]]
       puts [format "channel %.3f um between groups %d and %d" $channel $west $east]
       if {$channel > 12.0} { miss [format "channel of %.2f um between groups %d and %d" $channel $west $east] }
-      if {abs($channel - $group_channel) > $site_width} { miss [format "channel of %.3f um between groups %d and %d, not the %.3f um of the settings" $channel $west $east $group_channel] }
+      if {abs($channel - $group_channel) > $group_pitch + 0.0005} { miss [format "channel of %.3f um between groups %d and %d, not the %.3f um of the settings" $channel $west $east $group_channel] }
     }
   }
 

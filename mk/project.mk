@@ -10,7 +10,7 @@ check-floorplan$(2)-$(1): $(5)
 	@LEVEL=$(1) STAGE=$(4) DEF=$(BUILD)/$(1)/$(3) SETTINGS=flow/$(1)/settings.tcl \
 	  LEFS="$(PLATFORM_LEFS) $(if $(filter dcmp,$(1)),$(VIEWS)/lane_group.lef)" \
 	  openroad -exit -no_init -no_splash checks/floorplan_targets.tcl > $(BUILD)/$(1)/floorplan_targets$(2).log 2>&1; \
-	  status=$$$$?; grep -E '^(MISS|outline|utilization|channel|gap|spine|scan:|FLOORPLAN|Error)' $(BUILD)/$(1)/floorplan_targets$(2).log; exit $$$$status
+	  status=$$$$?; grep -E '^(MISS|outline|utilization|channel|gap|spine|track|scan:|FLOORPLAN|Error)' $(BUILD)/$(1)/floorplan_targets$(2).log; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check_rule,$(level),,7_place.def,placed,$(BUILD)/$(level)/7_place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check_rule,$(level),-final,final.def,final,)))
