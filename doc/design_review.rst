@@ -293,7 +293,9 @@ whether that has run.
        heads allows 16, and sized the item ring at 16 in one place. The
        distance fields are 15 bits where no record distance exceeds 321.
      - The specification now states every one of these as the RTL
-       already does it. Narrowing the distance fields to 10 bits (20
-       pins a group) is open until before the pins freeze.
+       already does it. The distance fields stay at 15 bits (20
+       pins a group more than needed), since narrowing them would mean a
+       new layout and sign-off of both levels for a few bits; the pins
+       freeze with them.
      - Reading of the RTL against each case; the history owner unit
        testbench and the bench runs pass.

@@ -593,8 +593,10 @@ read of its word is seen by that read. The owner keeps 10 bits of the
 distance and drops a record of 1024 or more, which no engine sends, since
 a record's distance is at most 512, or 257 + 64 for a repeat copy. The
 distance fields of the record and reply messages are 15 bits wide all the
-same, which costs 20 pins a group; narrowing them to 10 bits is left for
-before the pins freeze.
+same, which costs 20 pins a group. They stay at 15 bits with the pins as
+they are at the RTL freeze: narrowing them would save those pins and a few
+bits of the record and reply paths, against a new layout and sign-off of
+both levels, and the group's north edge has room for them.
 
 A read whose missing bytes are all covered by one record of its word is
 answered at once with a redirect, the newer record first. The reply
@@ -800,8 +802,8 @@ Sizes and margins
        most 1,100. The group held about 13,400 flops after the wider read
        path, which 12 chains would have put at 1,113 a chain, and source
        forwarding brings it to 16,650 in synthesis, 1,041 a chain. A 17th
-       chain would need two more group pins and eight more top ports,
-       which is left for before the pins freeze
+       chain would need two more group pins and eight more top ports; the
+       pins freeze with 16 chains, 4% above the 1,000
 
 The read path sizes were chosen from a sweep on the standard workload
 (bench run ``workload``, SYMQ_DEPTH 4, W = 2048 bytes). The cell counts
