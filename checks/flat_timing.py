@@ -7,6 +7,7 @@ The worst slack of each is printed beside the top's own figure, and a negative s
 """
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import os
 import re
@@ -19,15 +20,17 @@ CORNERS = {"SS": ("setup", "max"), "FF": ("hold", "min")}
 RESULT = re.compile(r"^flat (\w+) (\w+) (setup|hold) slack (\S+) tns (\S+) failing (\d+) from (\S+) to (\S+)$")
 
 
-def level(folder):
-    """The design, final netlist and parasitics of a level's sign-off run, and its report's figures."""
+def level(folder, design):
+    """The final netlist and parasitics of a level's sign-off run, and its report's figures once the run has ended.
+
+    The run writes its netlist and parasitics early and its report last, so the timer sessions can start while
+    the run goes on; without a report there is nothing to compare with, and the check fails.
+    """
     report = os.path.join(folder, "report.json")
-    if not os.path.isfile(report):
-        sys.exit("no sign-off report %s" % report)
-    content = json.load(open(report))
     found = {
-        "design": content.get("top") or content.get("name"),
-        "figures": content.get("figures", {}),
+        "design": design,
+        "report": report,
+        "figures": json.load(open(report)).get("figures", {}) if os.path.isfile(report) else None,
         "netlist": os.path.join(folder, "layout", "final.v"),
         "spef": {corner: os.path.join(folder, "parasitics", "%s.spef" % corner) for corner in CORNERS},
     }
@@ -35,6 +38,16 @@ def level(folder):
         if not os.path.isfile(path):
             sys.exit("%s: no %s; the level's sign-off run has not extracted its layout" % (folder, path))
     return found
+
+
+def digest(paths, settings):
+    """A hash of the files' content and of the session's settings, to know when a session is still valid."""
+    total = hashlib.sha256(json.dumps(settings, sort_keys=True).encode())
+    for path in paths:
+        with open(path, "rb") as source:
+            for chunk in iter(lambda: source.read(1 << 24), b""):
+                total.update(chunk)
+    return total.hexdigest()
 
 
 def instances(netlist, module):
@@ -80,12 +93,34 @@ def session(mode, corner, top, block, blocks, libraries, args):
         env.update({"BLOCKS": " ".join(blocks), "BLOCK_SPEF": block["spef"][corner], "BLOCK_SDC": " ".join(args.block_sdc)})
     if mode == "func":
         env["ARRIVALS"] = os.path.join(args.out, "arrivals_%s.tsv" % corner)
-        if os.path.exists(env["ARRIVALS"]):
-            os.remove(env["ARRIVALS"])
-    command = ["sta", "-threads", str(args.threads), "-no_splash", "-exit", os.path.join(HERE, "flat_timing.tcl")]
+    # A session is run again only when its inputs' content has changed.
+    script = os.path.join(HERE, "flat_timing.tcl")
+    inputs = [script] + env["LIBS"].split() + env["NETLISTS"].split() + [env["SPEF"], env["SDC"]]
+    inputs += [env["BLOCK_SPEF"]] + env["BLOCK_SDC"].split() if block else []
+    settings = {key: env[key] for key in ("DESIGN", "MODE", "CORNER", "BLOCKS") if key in env}
+    stamp = os.path.join(args.out, "%s_%s.inputs" % (mode, corner))
+    wanted = digest(inputs, settings)
+    done = os.path.isfile(stamp) and open(stamp).read() == wanted and parse(log)[0] is not None
+    if done and "ARRIVALS" in env and not os.path.isfile(env["ARRIVALS"] + ".done"):
+        done = False
+    if done:
+        print("%s %s: inputs unchanged, the session's log is kept" % (mode, corner))
+        return parse(log), log
+    for path in (stamp, env.get("ARRIVALS", "") + ".done"):
+        if os.path.isfile(path):
+            os.remove(path)
+    if "ARRIVALS" in env and os.path.exists(env["ARRIVALS"]):
+        os.remove(env["ARRIVALS"])
+    command = ["sta", "-threads", str(args.threads), "-no_splash", "-exit", script]
     with open(log, "w") as out:
         status = subprocess.run(command, env=env, stdout=out, stderr=subprocess.STDOUT).returncode
-    return parse(log) if status == 0 else (None, None), log
+    result = parse(log) if status == 0 else (None, None)
+    if result[0] is not None:
+        if "ARRIVALS" in env:
+            open(env["ARRIVALS"] + ".done", "w").close()
+        with open(stamp, "w") as out:
+            out.write(wanted)
+    return result, log
 
 
 def parse(log):
@@ -101,6 +136,8 @@ def parse(log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("top", help="the top's sign-off folder")
+    parser.add_argument("--design", required=True, help="the top's module")
+    parser.add_argument("--block-design", default="lane_group", help="the hardened block's module")
     parser.add_argument("--block", help="the sign-off folder of the hardened block placed in the top")
     parser.add_argument("--block-sdc", nargs="*", default=[], help="the block's constraints on its own cells, read flat too")
     parser.add_argument("--libs", nargs=2, action="append", required=True, metavar=("CORNER", "FILES"),
@@ -116,8 +153,8 @@ def main():
     missing = [path for path in args.block_sdc if not os.path.isfile(path)]
     if missing:
         sys.exit("no constraints %s" % " ".join(missing))
-    top = level(args.top)
-    block = level(args.block) if args.block else None
+    top = level(args.top, args.design)
+    block = level(args.block, args.block_design) if args.block else None
     blocks = instances(top["netlist"], block["design"]) if block else []
     if block and not blocks:
         sys.exit("%s holds no instance of %s" % (top["netlist"], block["design"]))
@@ -140,7 +177,7 @@ def main():
         check, side = CORNERS[corner]
         (match, reference), log = results[(mode, corner)]
         figure = "%s_slack_%s_%s_ns" % (check, mode, corner)
-        own = top["figures"].get(figure)
+        own = top["figures"].get(figure) if top["figures"] is not None else None
         if match is None:
             failed.append("%s %s did not finish, see %s" % (mode, corner, log))
             continue
@@ -149,6 +186,8 @@ def main():
         if isinstance(own, (int, float)):
             own_text = "%.1f" % (own * 1000)
             difference = "%+.1f" % (slack - own * 1000)
+        elif top["figures"] is None:
+            failed.append("no sign-off report %s to compare %s %s with; the run has not ended" % (top["report"], mode, corner))
         else:
             failed.append("%s has no figure %s" % (args.top, figure))
         print("%-6s %-6s %-3s %10.1f %10.1f %8s %12s %10s" % (mode, check, corner, slack, float(match.group(5)),

@@ -38,7 +38,7 @@ FLAT_OUT := $(BUILD)/checks/flat/$(FLAT_TOP)
 # A session of the whole top took 17 to 27 GB and over half an hour, so the four run one at a time unless asked.
 FLAT_JOBS ?= 1
 FLAT_BLOCK = --block $(SIGNOFF_OUT)/lane_group --block-sdc constraints/lane_group_sram.sdc
-FLAT_ARGS = $(SIGNOFF_OUT)/$(FLAT_TOP) $(if $(filter dcmp,$(FLAT_TOP)),$(FLAT_BLOCK)) \
+FLAT_ARGS = $(SIGNOFF_OUT)/$(FLAT_TOP) --design $(FLAT_TOP) $(if $(filter dcmp,$(FLAT_TOP)),$(FLAT_BLOCK)) \
   --libs SS "$(SLOW_LIBS) $(RAM_LIB)" --libs FF "$(fast_LIBS)" --out $(FLAT_OUT) \
   --jobs $(FLAT_JOBS) --threads $(shell expr $(CHECK_THREADS) / $(FLAT_JOBS))
 
