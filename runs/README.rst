@@ -171,12 +171,53 @@ of the last global route, DRC the router's count. Area is the die.
      - not reached
      - 998.7 x 380.7
      - F1's before its last repair
+   * - C1
+     - lane group, clean checkout of 524ecd9
+     - GDS
+     - 0 (worst +27.3)
+     - 0
+     - +12.1
+     - 16
+     - 0
+     - 241.4 x 121.8
+     - 101,594
+   * - C1
+     - top, clean checkout of 524ecd9
+     - GDS
+     - 0 (worst +10.5)
+     - 0
+     - +10.3
+     - 3,942
+     - 0
+     - 998.7 x 380.7
+     - 143,201
+   * - S3
+     - lane group sign-off on C1
+     - whole sign-off run
+     - +36.5 (sign-off)
+     - 0
+     - +11.7
+     - 16
+     - 0
+     - 241.4 x 121.8
+     - 101,594
+   * - S4a
+     - top sign-off on C1, beside S3
+     - stopped after coverage (out of memory)
+     - not reached
+     - not reached
+     - not reached
+     - 3,942
+     - not reached
+     - 998.7 x 380.7
+     - 143,201
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell
 counts leave out taps, fillers and the groups.
 
-The README's picture is P7, drawn by flow/picture.tcl at 800 pixels.
+The README's picture is F1's top after fill, drawn by flow/picture.tcl at 800 pixels;
+C1 has the same layout figures.
 
 Records of the runs that decided something:
 
@@ -192,7 +233,10 @@ Records of the runs that decided something:
   from the routed group, the top's clock tree, the spine at global route
   and what the first top route needed from the flow. The picture beside
   it (dcmp_route.png) is F1's top after fill, with the cells hidden.
-- runs/first_signoff.rst: S0 to S2, the sign-off runs of the first full
-  pass, what failed in them and what was changed.
+- runs/first_signoff.rst: S0 to S4, the sign-off runs of the first full
+  pass, what failed in them and what was changed, and the clean-checkout
+  build C1.
+- runs/signoff.csv: the figures of the last whole sign-off run of each
+  level, written by ``signoff run --record``.
 - runs/copy_chains.rst: the cycle model of the copy chains and the
   remedies behind the four reply credits and source forwarding.

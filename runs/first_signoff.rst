@@ -132,3 +132,82 @@ of the crossings check alone then passed (3 of 3 items). S2a's grid,
 parasitics and timing sessions of the top were still running when this
 was written, so the top has no sign-off slack yet. Its flow figures are
 those of F1 (runs/top_route.rst).
+
+Clean checkout (C1) and the lane group's run S3
+-----------------------------------------------
+
+Both levels were built again from a clean checkout of 524ecd9 with
+``make gds-lane_group views-lane_group gds-dcmp`` (run C1). Each stage
+gave the same figures as F1: the lane group 85,867 cells from synthesis,
+setup +27.3 ps and hold +12.1 ps after the routed repair, 16 tracks over
+the adjusted capacity at global route and no router violation; the top
+setup +10.5 ps, hold +10.3 ps, 3,942 tracks over and no violation. The
+group took about 6 minutes from synthesis to GDS, and the top 23 minutes
+from the group's views to its GDS beside the group's sign-off run.
+
+The lane group's whole run on C1 (S3, ``signoff run -j 6 --record``)
+took 108 minutes
+and ended ``SIGNOFF FAIL``, where every failure was a pending row that
+the run showed to pass now::
+
+  FAIL  sdc          20 of 21 items passed, 6071 s
+          fail pending/*: nothing fails under the pending row lane_group:sdc: remove the row
+  FAIL  record       0 of 1 items passed, 0 s
+          note: 13 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL lane_group (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions, record; open: size
+
+The timing audit, which S1 and S1a had not seen finish, ran in about 80
+minutes in one session for each mode at SS. It walks the group's 1,135
+ports one at a time, before and after the exceptions, at a few seconds a
+port on this netlist. Its four rows and the record row left
+signoff/pending, and runs/signoff.csv holds the run's figures. The group
+now has one open item, its size (85,562 cells against 72,000).
+
+A whole run of the top (S4a) was started beside S3 once the group's
+timing sessions had ended. After 15 minutes the machine ran out of memory
+in the top's mutant proofs (its main process at 16.5 GB and two proofs at
+10 and 5 GB, beside S3's 17 GB), and the kernel stopped the top's run,
+which left no report. The top's run was started again once S3 had ended
+(S4, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - S3
+   * - bench, coverage
+     - pass: 12.29 output bytes a cycle; lines 99.9%, branches 99.6%
+   * - mutants
+     - pass: 90.0%, control 90.0%; five survivors (below)
+   * - gatesim, rtl, equiv
+     - pass; one compare point of 50,838 rests on 20,000 random cycles
+   * - slack, corners, electrical, parasitics
+     - pass: setup +36.5 ps at SS, hold +11.7 ps at FF (func); shift
+       setup +7.49 ns
+   * - clocks
+     - pass: latency 283 ps at SS, skew 28 ps, port registers within
+       14 ps of their mean
+   * - sdc, exceptions, constrained
+     - pass
+   * - power, ir
+     - pass: 48.2 mW, 0.58% static drop (estimates: typical-only SRAM
+       view)
+   * - drc, lvs, routing, grid, placement, macros, crossings, structure
+     - pass; the deck ran on 65 of 325 windows
+   * - size
+     - open: 85,562 cells against 72,000
+
+The mutant check drew five mutants that the bench does not catch: bit 33
+of the history unit's ``record_valid`` stuck at 0 in its set term, the
+second-answer condition at history_unit.v line 443 stuck at 0, bit 4 of
+an address of the copy engine's ``entry_retry`` writes inverted, the copy
+engine's ``merge`` stuck at 0, and the reset of the history unit's
+``retire_index`` removed. Each needs a better test (doc/verification.rst).
+
+Our own checks on C1's final layouts passed: scan shift through all 16
+and 160 chains (the group's 1,035 to 1,041 flops, the top's 831 to
+1,041 through the groups), every control output known after reset at
+both levels, SLVT 6.7% in the group, 18.9% in the top's own cells and
+8.6% over the whole design, and the floorplan targets of both levels
+once the check allowed the top's channels the track period that
+place_macro moves a group by (9.900 and 10.044 um against 10).
