@@ -29,6 +29,11 @@ module history_owner_tb;
     logic [2:0]  hr_req_in_source = 3'd0;
     logic [TAG_BITS-1:0] hr_req_in_tag = '0;
     logic        hr_req_in_parity = 1'b0;
+    logic        hw_rec_in_valid = 1'b0;
+    logic [11:0] hw_rec_in_word = 12'd0;
+    logic [7:0]  hw_rec_in_mask = 8'd0;
+    logic [14:0] hw_rec_in_distance = 15'd0;
+    logic        hw_rec_in_parity = 1'b0;
     logic        hr_rep_out_credit = 1'b0;
     wire         hr_rep_out_valid;
     wire  [2:0]  hr_rep_out_dest;
@@ -59,11 +64,11 @@ module history_owner_tb;
         .hw_in_mask        (hw_in_mask),
         .hw_in_data        (hw_in_data),
         .hw_in_parity      (hw_in_parity),
-        .hw_rec_in_valid    (1'b0),
-        .hw_rec_in_word     (12'd0),
-        .hw_rec_in_mask     (8'd0),
-        .hw_rec_in_distance (15'd0),
-        .hw_rec_in_parity   (1'b0),
+        .hw_rec_in_valid    (hw_rec_in_valid),
+        .hw_rec_in_word     (hw_rec_in_word),
+        .hw_rec_in_mask     (hw_rec_in_mask),
+        .hw_rec_in_distance (hw_rec_in_distance),
+        .hw_rec_in_parity   (hw_rec_in_parity),
         .hr_req_in_valid   (hr_req_in_valid),
         .hr_req_in_word    (hr_req_in_word),
         .hr_req_in_mask    (hr_req_in_mask),
@@ -92,10 +97,14 @@ module history_owner_tb;
         bit          void_flag;
         bit          parity;
         logic [63:0] data;
+        bit          redirect;
+        int          distance;
+        logic [7:0]  moved;
         longint      cycle;
     } reply_t;
 
     int          errors = 0;
+    int          redirects = 0;
     longint      cycle = 0;
     string       scene = "";
     reply_t      replies[$];
@@ -130,6 +139,9 @@ module history_owner_tb;
             reply.void_flag = hr_rep_out_void;
             reply.parity = hr_rep_out_parity;
             reply.data = hr_rep_out_data;
+            reply.redirect = hr_rep_out_redirect;
+            reply.distance = hr_rep_out_distance;
+            reply.moved = hr_rep_out_moved;
             reply.cycle = cycle;
             replies.push_back(reply);
         end
@@ -147,6 +159,7 @@ module history_owner_tb;
         abort = 1'b0;
         hw_in_valid = 1'b0;
         hr_req_in_valid = 1'b0;
+        hw_rec_in_valid = 1'b0;
     endtask
 
     task automatic start_tile(bit parity);
@@ -175,6 +188,22 @@ module history_owner_tb;
         hr_req_in_mask = mask;
         hr_req_in_parity = parity;
     endfunction
+
+    function automatic void put_record(logic [11:0] address, logic [7:0] mask, int distance, bit parity);
+        hw_rec_in_valid = 1'b1;
+        hw_rec_in_word = address;
+        hw_rec_in_mask = mask;
+        hw_rec_in_distance = 15'(distance);
+        hw_rec_in_parity = parity;
+    endfunction
+
+    task automatic record(logic [11:0] address, logic [7:0] mask, int distance, bit parity);
+        @(negedge clk);
+        clear_inputs();
+        put_record(address, mask, distance, parity);
+        @(negedge clk);
+        clear_inputs();
+    endtask
 
     task automatic write(logic [11:0] address, logic [7:0] mask, logic [63:0] data, bit parity);
         @(negedge clk);
@@ -219,7 +248,10 @@ module history_owner_tb;
             fail($sformatf("no reply to group %0d tag %0d within %0d cycles", dest, tag, wait_cycles));
             return;
         end
-        if (replies[index].void_flag != void_flag || replies[index].parity != parity)
+        if (replies[index].redirect && !replies[index].void_flag)
+            fail($sformatf("reply to group %0d tag %0d is a redirect of distance %0d, moved %02x",
+                           dest, tag, replies[index].distance, replies[index].moved));
+        else if (replies[index].void_flag != void_flag || replies[index].parity != parity)
             fail($sformatf("reply to group %0d tag %0d: void %b parity %b, expected void %b parity %b",
                            dest, tag, replies[index].void_flag, replies[index].parity, void_flag, parity));
         else if (!void_flag && masked(replies[index].data, mask) !== masked(data, mask))
@@ -228,6 +260,33 @@ module history_owner_tb;
         else
             $display("%s: reply to group %0d tag %0d in cycle %0d%s", scene, dest, tag, replies[index].cycle,
                      void_flag ? " (void)" : "");
+        replies.delete(index);
+    endtask
+
+    // A redirect: the bytes of moved lie distance bytes back, the others of the mask are in data
+    task automatic expect_redirect(int dest, int tag, int distance, logic [7:0] moved, logic [7:0] mask,
+                                   logic [63:0] data, int wait_cycles);
+        int index = NONE;
+        for (int n = 0; n <= wait_cycles && index == NONE; n++) begin
+            index = find_reply(dest, tag);
+            if (index == NONE)
+                @(negedge clk);
+        end
+        if (index == NONE) begin
+            fail($sformatf("no redirect to group %0d tag %0d within %0d cycles", dest, tag, wait_cycles));
+            return;
+        end
+        if (replies[index].void_flag || !replies[index].redirect)
+            fail($sformatf("reply to group %0d tag %0d: void %b redirect %b, expected a redirect of distance %0d",
+                           dest, tag, replies[index].void_flag, replies[index].redirect, distance));
+        else if (replies[index].distance != distance || replies[index].moved !== moved)
+            fail($sformatf("redirect to group %0d tag %0d: distance %0d moved %02x, expected distance %0d moved %02x",
+                           dest, tag, replies[index].distance, replies[index].moved, distance, moved));
+        else if (masked(replies[index].data, mask & ~moved) !== masked(data, mask & ~moved))
+            fail($sformatf("redirect to group %0d tag %0d: bytes %016x, expected %016x", dest, tag,
+                           masked(replies[index].data, mask & ~moved), masked(data, mask & ~moved)));
+        else
+            redirects++;
         replies.delete(index);
     endtask
 
@@ -395,6 +454,44 @@ module history_owner_tb;
         end_scene();
     endtask
 
+    // Forward records, two a slot: a read whose missing bytes one record of its word covers
+    // is redirected at once, by the newer record first, and a third record replaces the
+    // older one. Every window slot takes records in both of its entries.
+    task automatic records();
+        logic [63:0] data [WINDOW_SLOTS];
+        begin_scene("records", 1'b0);
+
+        // byte 0 of each word is written, and two records cover bytes 0 to 3 and 4 to 7
+        for (int k = 0; k < WINDOW_SLOTS; k++) begin
+            data[k] = {8{8'(k + 1)}} ^ 64'h0011_2233_4455_6677;
+            write(word(k), 8'h01, data[k], 1'b0);
+            record(word(k), 8'h0f, 64 + k, 1'b0);
+            record(word(k), 8'hf0, 200 + 8 * k + 3, 1'b0);
+        end
+        idle(4);
+        expect_no_retire();
+
+        // bytes 1 to 3 come from the older record, 4 to 7 from the newer
+        for (int k = 0; k < WINDOW_SLOTS; k++) begin
+            read(k % 8, k % 16, word(k), 8'h0f, 1'b0);
+            expect_redirect(k % 8, k % 16, 64 + k, 8'h0e, 8'h0f, data[k], 8);
+            read(k % 8, k % 16, word(k), 8'hf1, 1'b0);
+            expect_redirect(k % 8, k % 16, 200 + 8 * k + 3, 8'hf0, 8'hf1, data[k], 8);
+        end
+
+        // a third record takes the older one's place and leaves the newer
+        for (int k = 0; k < WINDOW_SLOTS; k++)
+            record(word(k), 8'h0e, 600 + k, 1'b0);
+        for (int k = 0; k < WINDOW_SLOTS; k++) begin
+            read((k + 3) % 8, k % 16, word(k), 8'h07, 1'b0);
+            expect_redirect((k + 3) % 8, k % 16, 600 + k, 8'h06, 8'h07, data[k], 8);
+            read((k + 3) % 8, k % 16, word(k), 8'hf0, 1'b0);
+            expect_redirect((k + 3) % 8, k % 16, 200 + 8 * k + 3, 8'hf0, 8'hf0, data[k], 8);
+        end
+        $display("%s: %0d of %0d redirects as expected", scene, redirects, 4 * WINDOW_SLOTS);
+        end_scene();
+    endtask
+
     initial begin
         string run;
         if (!$value$plusargs("test=%s", run))
@@ -406,6 +503,8 @@ module history_owner_tb;
             far_read();
         if (run == "all" || run == "abort")
             abort_in_flight();
+        if (run == "all" || run == "records")
+            records();
         idle(5);
         if (errors == 0) begin
             $display("history_owner_tb: PASS");
