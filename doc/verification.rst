@@ -246,8 +246,9 @@ the ports.
 
 The unit testbench is run in the simulator from the repository root with
 the file list ``tb/unit/history_owner_tb.f`` and top ``history_owner_tb``.
-It runs both scenes, or one of them with ``+test=far_read`` or
-``+test=abort``, and ends with a PASS or FAIL line.
+It runs all three of its scenes (the third, ``records``, is described
+under Source forwarding cases), or one of them with ``+test=far_read``,
+``+test=abort`` or ``+test=records``, and ends with a PASS or FAIL line.
 
 Source forwarding cases
 -----------------------
@@ -263,6 +264,114 @@ every byte written and every replied byte outside ``moved``, and that
 pieces never overflow an owner's piece queue. Its random tiles, with
 many short distances, give about 1,900 misses and 900 refused
 redirects, and its abort falls while pieces are on their way.
+
+The random tiles check bytes, not the owner's and the engine's own rules
+for records, retries and write combining, which a wrong design can break
+and still write every byte right. Two directed scenes check them at the
+ports of one unit:
+
+- The ``records`` scene of ``tb/unit/history_owner_tb.sv`` writes byte 0
+  of each of the owner's first 32 words, one in each window slot, and
+  sends two records a word, for bytes 0 to 3 and 4 to 7. A read of
+  bytes 0 to 3 must be redirected at once with the older record's
+  distance and bytes 1 to 3 as ``moved``, and a read of bytes 0 and 4 to
+  7 with the newer record's. A third record a word, for bytes 1 to 3,
+  then replaces the older one, so a read of bytes 0 to 2 takes the third
+  record and a read of bytes 4 to 7 still the second. Every slot thus
+  keeps a record in each of its two entries.
+- ``tb/unit/copy_engine_tb.sv`` (file list ``tb/unit/copy_engine_tb.f``,
+  top ``copy_engine_tb``) drives one copy engine as its symbol queues,
+  round offsets, crossbar and owners. Its tile is 16 rounds of four
+  literals, taken one round a cycle, and then 16 copies of length 8 and
+  distance 40, one a round and each reading one source word. The tile's
+  bytes repeat every 20, and the bench redirects every first read by 20
+  with lanes 2 and 3 present, so each read's moved lanes split into two
+  pieces, one for each reissue entry of its slot: the 16 copies use all
+  32 entries. Each piece is missed the first time and answered with data
+  the second. A copy's redirect is held until the previous copy's pieces
+  are answered, so nothing but the retry wait holds a missed piece back.
+  The bench checks every byte written, that each word of the literal
+  rounds, whose two halves leave the word stage in consecutive cycles,
+  comes in one write (combining), and that each missed piece goes out
+  again exactly 8 cycles after the cycle in which its miss arrived
+  (retry).
+
+Surviving mutants of the lane group
+-----------------------------------
+
+The mutant check of the lane group's sign-off run S3
+(``runs/first_signoff.rst``) passed, but left five mutants alive. Its
+mutants run against the top bench, which judges bytes at the chip's
+ports, so a mutant that only costs cycles or crossbar messages passes it. We give such a mutant a
+check in a unit testbench and leave the RTL as it is. Each new check was
+seen to fail on a copy of the RTL file with the mutation applied (in
+``build/``, not committed) and to pass on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it breaks
+     - result
+   * - ``u_history_unit.record_valid[33]`` stuck at 0 in the OR that sets
+       it
+     - bit 33 is entry 1 of window slot 16, which takes the first record
+       of each word in that slot (words 16 + 32n of the owner), so that
+       record is lost. Bytes stay right, since the read then waits for
+       the write or the piece misses, but the redirect is lost.
+     - caught by the ``records`` scene of ``history_owner_tb``: the read
+       of word 16 gets no redirect. All 64 bits of ``record_valid``,
+       each stuck at 0 in turn, fail the scene.
+   * - ``history_unit.v:443``: ``(mask & ~by_older) == 8'd0`` stuck at 0
+       in the logic of ``second_answer``
+     - nothing. ``second_answer`` passes ``next_written`` as ``written``,
+       ``by_newer`` and ``by_older`` alike, so the term equals
+       ``newer_covers``, which the same OR already holds, and
+       ``forward = windowed & ~complete & newer_covers`` is 0 with or
+       without it, because ``complete = windowed & newer_covers``. The
+       entry behind a head is answered only from the window or the bank,
+       as the plan says (Source forwarding); it takes its redirect once
+       it heads its queue.
+     - equivalent, not caught. Yosys (``equiv_make``, ``equiv_simple``)
+       proves the mutated copy of ``history_unit`` equal to the RTL at all
+       9,516 points, register by register, while the same script leaves
+       ``record_valid[33]`` unproven on the copy of the first mutant.
+   * - bit 4 of the address of one of the 32 write ports of
+       ``u_copy_engine.entry_retry`` inverted
+     - the port of entry i (2 x slot + entry) writes entry i XOR 16, of
+       slot XOR 8, instead, so entry i's retry count is never written,
+       not even by reset, and entry i XOR 16 takes a second writer.
+       Started at 0, entry i's missed piece goes out again 1 cycle after
+       its miss instead of 8; unknown, as in a four-state run, its pieces
+       never go out at all. Bytes stay right with the count at 0, so the
+       top bench passes.
+     - caught by the retry check of ``copy_engine_tb``, for each of the
+       32 ports, with the count started at 0 (sent again after 1 cycle)
+       and unknown (the slot's pieces never sent, the tile not written
+       within 2,000 cycles).
+   * - ``copy_engine.v:1213``: ``merge`` stuck at 0
+     - write combining: a held word is sent alone although the next
+       word from the word stage lands in it, so the engine sends two
+       writes where one would do. Bytes stay right, the crossbar carries
+       more writes.
+     - caught by the combining check of ``copy_engine_tb``: each of the
+       eight words of the literal rounds comes in two writes.
+   * - ``history_unit.v:176``: ``!rst_n`` stuck at 0 in the logic of
+       ``retire_index``
+     - nothing that leaves the unit. ``retire_index`` is cleared by the
+       history tile start as well, and the unit does nothing between a
+       reset and the next tile start that reads it: ``tile_active`` is
+       low from reset until that start, so ``retire`` and ``record_hit``
+       are 0, and nothing is pushed into the read and piece queues, which
+       reset empties, so no answer is formed. The start that sets
+       ``tile_active`` clears ``retire_index`` in the same cycle.
+     - equivalent, not caught. The unit benches pass on the mutated copy.
+
+Before the new checks, ``history_tb`` passed on the copies of
+``record_valid[33]`` and ``merge``, and on the ``entry_retry`` copy
+(port 5) with the count started at 0, as the sign-off run must have
+started it. With the count unknown it stops making progress, since a
+slot's pieces never go out.
 
 Model of the history protocol
 -----------------------------
