@@ -365,13 +365,24 @@ seen to fail on a copy of the RTL file with the mutation applied (in
        are 0, and nothing is pushed into the read and piece queues, which
        reset empties, so no answer is formed. The start that sets
        ``tile_active`` clears ``retire_index`` in the same cycle.
-     - equivalent, not caught. The unit benches pass on the mutated copy.
+     - not caught, and equivalent by this reading of the RTL only: no
+       proof was run. The unit benches pass on the mutated copy.
 
 Before the new checks, ``history_tb`` passed on the copies of
 ``record_valid[33]`` and ``merge``, and on the ``entry_retry`` copy
 (port 5) with the count started at 0, as the sign-off run must have
 started it. With the count unknown it stops making progress, since a
 slot's pieces never go out.
+
+While reading the history unit for these mutants, one more weakness
+came up. Its ``answer`` function reads ``retire`` and ``retire_index``
+from the module rather than as arguments, and it is called in
+continuous assignments. Synthesis follows those signals, and so does a
+simulator that evaluates the whole expression each cycle, as ours and
+sign-off's do. An event-driven simulator need not evaluate the call
+again when only they change, so its results could then differ from the
+netlist's. The RTL is left as it stands for this pass, and the point is
+open.
 
 Model of the history protocol
 -----------------------------
