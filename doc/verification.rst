@@ -374,6 +374,22 @@ Before the new checks, ``history_tb`` passed on the copies of
 started it. With the count unknown it stops making progress, since a
 slot's pieces never go out.
 
+The top's mutant check (run S4) could not start. With no mutant switched
+on, the bench already fails on the design as the check writes it out
+after reading it with Yosys: the first L2 beat of the workload carries
+``e6000000`` for ``e6fd3c82``. The table builder fills its four stage-2
+entries by a write to a 16-bit part-select whose position is the count
+of earlier symbols (``s2_entries[16*s2_before[j][1:0] +: 16]``). Yosys
+reads it right, but writes it out as a 64-bit select with a negative
+base from a 16-bit wire, and Verilator reads such a partly out-of-range
+select wrong, so every entry lands in slot 0 and slots 1 to 3 read as
+literal 0. Yosys's own evaluation and Icarus read the written netlist
+right. With only the table builder replaced by the same fill at four
+fixed positions, chosen by comparing the count with each, the
+Yosys-written spine passes the workload run, and the RTL gives the same
+12.29 bytes a cycle. The RTL is left as it stands for this pass, and the
+item stands in signoff/pending as a fault of the check's tools.
+
 While reading the history unit for these mutants, one more weakness
 came up. Its ``answer`` function reads ``retire`` and ``retire_index``
 from the module rather than as arguments, and it is called in
