@@ -10,9 +10,10 @@ foreach lib $::env(LIBS) { read_liberty $lib }
 foreach netlist $::env(NETLISTS) { read_verilog $netlist }
 link_design $::env(DESIGN)
 
-read_spef $::env(SPEF)
+# Each net is reduced as it is read, since the top holds nine extractions at once.
+read_spef -reduce $::env(SPEF)
 set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
-foreach block $blocks { read_spef -path $block $::env(BLOCK_SPEF) }
+foreach block $blocks { read_spef -reduce -path $block $::env(BLOCK_SPEF) }
 report_parasitic_annotation -report_unannotated
 
 # The port budgets count from the mean arrival of the built tree.

@@ -35,7 +35,8 @@ netlist-checks-final: $(foreach level,$(LEVELS),scan-shift-final-$(level) reset-
 SIGNOFF_OUT := $(BUILD)/signoff
 FLAT_TOP ?= dcmp
 FLAT_OUT := $(BUILD)/checks/flat/$(FLAT_TOP)
-# A session of the whole top took 17 to 27 GB and over half an hour, so the four run one at a time unless asked.
+# A session of the whole top took 17 to 27 GB and over half an hour (before the nets were reduced as read), so the four
+# run one at a time unless asked.
 FLAT_JOBS ?= 1
 FLAT_BLOCK = --block $(SIGNOFF_OUT)/lane_group --block-sdc constraints/lane_group_sram.sdc
 FLAT_ARGS = $(SIGNOFF_OUT)/$(FLAT_TOP) --design $(FLAT_TOP) $(if $(filter dcmp,$(FLAT_TOP)),$(FLAT_BLOCK)) \
