@@ -211,6 +211,16 @@ of the last global route, DRC the router's count. Area is the die.
      - not reached
      - 998.7 x 380.7
      - 143,201
+   * - S4
+     - top sign-off on C1
+     - whole sign-off run, not ended at this writing
+     - +4.7 (sign-off)
+     - 0
+     - +10.5
+     - 3,942
+     - 0
+     - 998.7 x 380.7
+     - 143,201
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell

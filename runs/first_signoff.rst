@@ -211,3 +211,90 @@ both levels, SLVT 6.7% in the group, 18.9% in the top's own cells and
 8.6% over the whole design, and the floorplan targets of both levels
 once the check allowed the top's channels the track period that
 place_macro moves a group by (9.900 and 10.044 um against 10).
+
+Top on C1 (run S4)
+------------------
+
+The top's whole run on C1 (``signoff run -j 6 --record``) was started
+alone once S3 had ended. It had been running for 195 minutes when this was
+written, with the timing audit, the DRC windows, power and IR drop still
+going, so it has no verdict yet. What it had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - S4
+   * - lock, design, structure, placement, grid, macros, crossings
+     - pass
+   * - bench, coverage
+     - pass: 12 runs, 66 s of simulation in all
+   * - gatesim, rtl, equiv
+     - pass; 67 of 86,263 compare points rest on 20,000 random cycles
+       (the prefix-sum unit's code registers)
+   * - mutants
+     - error: the bench fails with no mutant switched on (below)
+   * - size
+     - open: 82,828 cells against 57,000
+   * - slack, corners, electrical, parasitics
+     - pass: setup +4.7 ps at SS, hold +10.5 ps at FF (func); the groups
+       are timed by their Liberty views
+
+The slack of each timing session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup (ps)
+     - hold (ps)
+   * - func SS
+     - +4.7
+     - +28.0
+   * - func TT
+     - +109.2
+     - +18.6
+   * - func FF
+     - +153.3
+     - +10.5
+   * - shift SS
+     - +7,067.9
+     - +28.0
+   * - shift TT
+     - +7,308.8
+     - +18.6
+   * - shift FF
+     - +7,428.7
+     - +10.5
+
+The worst setup path runs from group 3's ``hw_rec_out_valid`` through
+the record network's priority logic into
+``u_crossbar.u_record.g_dest[1].priority_mask[7]``, against the flow's
++10.5 ps after its routed repair. The worst hold path at FF is a
+report FIFO's entry shift in the refill router. The worst slew is 228 ps
+against a limit of 320.
+
+The mutant check reads the whole RTL with Yosys, writes it out as a
+netlist, and simulates the bench on it with Verilator. With no mutant
+switched on, the workload run already failed::
+
+  ERROR cycle 643: tile 0 beat 0: got addr 00000200000 strb ffffffff data e6000000e6000000...,
+    expected addr 00000200000 strb ffffffff data e6fd3c82e6fd3c82...
+
+Replacing the spine's modules one at a time by their Yosys-written form
+found the table builder. Its stage-2 fill writes each decoded entry into
+a 16-bit part-select at the position given by the count of earlier
+symbols. Yosys writes that out as a 64-bit select with a negative base
+from a 16-bit wire, and Verilator reads a partly out-of-range select
+wrong (the in-range bits land at position 0), so slots 1 to 3 of each
+group of four entries read 0 and decode as literal 0. Yosys's own
+evaluation and Icarus read the same netlist right, and the same fill
+written at four fixed positions passes. The item stands in
+signoff/pending as a fault of the check's tools, and the RTL is left as
+it is for this pass.
+
+Flat timing of C1 across the hierarchy was started beside S4 and
+stopped after 17 minutes: its first session held 21 GB while still
+reading the nine extractions, and the machine's free memory had fallen
+to nothing. On the lane group alone it gives sign-off's slack exactly
+(setup +36.5 ps, hold +11.7 ps).

@@ -11,67 +11,79 @@ SRAMs.
 
 ![Routed top: eight lane groups in two rows around the spine, the north row mirrored](runs/dcmp_route.png)
 
-The picture is the routed top of run F1 after fill, with the cells hidden
+The picture is the routed top of run F1 after fill (C1 is the same), with the cells hidden
 (runs/top_route.rst).
 
 ## Targets and results
 
 This is not signed off. Both levels are routed to GDS at full size with
-all 48 SRAMs on the source-forwarding RTL (run F1), and the lane group
-has been through a whole sign-off run on it (S1). The top's whole run
-did not finish (runs/first_signoff.rst). Open items stand in
+all 48 SRAMs on the source-forwarding RTL, built again from a clean
+checkout with the same figures (runs C1 and F1). The lane group's whole
+sign-off run (S3) passes every check but its size. The top's whole run
+(S4) is recorded in runs/first_signoff.rst. Open items stand in
 signoff/pending. Figures that rest on the SRAM's typical-only timing and
 power views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 12 output bytes a cycle | 12.29 on the standard workload, every other bench run passing | bench at 34cc93a, S1 |
-| clock, lane group | 1.111 ns at SS | sign-off: setup +36.5 ps at SS, hold +11.7 ps at FF (estimate on SRAM paths) | S1 on F1 |
-| clock, top | 1.111 ns at SS | flow after the routed repair: setup +10.5 ps (TNS 0), hold +10.3 ps at FF; sign-off of timing not finished | F1 |
-| refill latency | at most 6 cycles | the router's assertion holds in every bench run | bench at 34cc93a |
-| SLVT share | at most 32% | lane group 13.3%, top 6.8% in synthesis | F1 |
-| lane group outline | about 2:1, pins on the long edge | 241.4 x 121.8 um (1.98:1), every pin on the north edge | F1 |
-| lane group utilization | 50% on the base netlist | 50.1% from synthesis, 58.0% placed | F1 |
-| channels between groups | at most 12 um | 10 um; die 998.7 x 380.7 um with a 135 um spine | F1 |
-| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the group's routing check passes on M1 to M6 | S1 |
-| static IR drop | 3% (1% group, 2% top) | lane group 0.58% (estimate); top not computed | S1 |
-| power | (no limit) | lane group 48.2 mW, 33.3 mW of it SRAMs (estimate) | S1 |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 86.7%, control 90.0%; top: coverage passes | S1 |
-| cells, lane group | 24,000 planned, 72,000 at most | 85,562, over the limit | S1 |
-| cells, top | 19,000 planned, 57,000 at most | 82,828, over the limit | top run on F1 |
-| sign-off | SIGNOFF PASS at every level | lane group: FAIL (a listing fixed since, the timing audit timed out, size, record); top: stopped | S1 |
+| throughput | at least 12 output bytes a cycle | 12.29 on the standard workload, every other bench run passing | S3; S4's bench passes |
+| clock, lane group | 1.111 ns at SS | sign-off: setup +36.5 ps at SS, hold +11.7 ps at FF (estimate on SRAM paths) | S3 on C1 |
+| clock, top | 1.111 ns at SS | sign-off: setup +4.7 ps at SS, hold +10.5 ps at FF, with the groups timed by their views (estimate on SRAM paths) | S4 on C1 |
+| refill latency | at most 6 cycles | the router's assertion holds in every bench run | S3, S4 |
+| SLVT share | at most 32% | lane group 6.7%, top 18.9% of its own cells, 8.6% over the whole design | C1 |
+| lane group outline | about 2:1, pins on the long edge | 241.4 x 121.8 um (1.98:1), every pin on the north edge | C1 |
+| lane group utilization | 50% on the base netlist | 50.1% from synthesis, 61.7% routed | C1 |
+| channels between groups | at most 12 um | 9.9 to 10.0 um; die 998.7 x 380.7 um with a 135 um spine | C1 |
+| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the group's routing check passes on M1 to M6; the top's had not reported | S3, S4 |
+| static IR drop | 3% (1% group, 2% top) | lane group 0.58% (estimate); the top's had not reported | S3, S4 |
+| power | (no limit) | lane group 48.2 mW, 33.3 mW of it SRAMs (estimate); the top's had not reported | S3, S4 |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 90.0%, control 90.0%; top: coverage passes, its mutant check fails on a fault of its tools (signoff/pending) | S3, S4 |
+| cells, lane group | 24,000 planned, 72,000 at most | 85,562, over the limit | S3 |
+| cells, top | 19,000 planned, 57,000 at most | 82,828, over the limit | S4 |
+| sign-off | SIGNOFF PASS at every level | lane group: every check passes but size (S3 ended FAIL only on pending rows that it showed passing, since removed); top: S4 had not ended when this was written (its mutant check fails on a tool fault, its size is open) | S3, S4 |
 
 ## Status
+
+The RTL is frozen at 34cc93a, on which every layout and sign-off run
+since F1 stands. From here an RTL change needs a reason from a report, a
+review or a failing test, recorded in its commit. Two such changes are
+proposed and not made: the table builder's stage-2 entry fill written at
+fixed positions, which the top's mutant check needs (signoff/pending),
+and the history unit's answer function given ``retire`` and
+``retire_index`` as arguments (doc/verification.rst).
 
 Closed: the specification, the reference model and encoder, the model
 of the history protocol, the full RTL of both levels with source
 forwarding, the self-checking testbench (nine runs, all passing), the
 unit testbenches, constraints of both modes and levels, synthesis, scan,
 floorplan, power grid, placement, clock tree, routing, fill and GDS of
-both levels, the lane group's views from its routed layout, the project's
-own checks on the final layouts, and CI.
+both levels from a clean checkout, the lane group's views from its routed
+layout, the lane group's sign-off but for its size, the project's own
+netlist and floorplan checks on the final layouts of both levels, and CI.
 
 Open, each with its figure in signoff/pending or the run records:
 
 - Both levels are over their cell limits: source forwarding, which
   brought the workload from 10.10 to 12.29 bytes a cycle, grew the lane
   group from 59,835 to 85,562 cells and the top to 82,828 (DR-22).
-- The top's whole sign-off run: its first run was stopped for want of
-  memory after bench, coverage, equivalence and placement had passed,
-  and crossings passed alone once the groups' constant CRC flag was
-  listed.
-- The lane group's timing audit (sdc, exceptions, clocks, constrained)
-  did not end in 60 minutes, nor in 30 minutes of a rerun with three
-  times the time; its sign-off record row waits for a passing run.
-- The top's sign-off timing, power, IR drop, DRC and LVS: runs S2 and S2a
-  did not reach them (runs/first_signoff.rst).
-- Before the pins freeze: the record and reply distance fields can lose
-  5 bits each (DR-23), and the group's chains hold 1,041 flops, where a
-  17th chain would need new pins.
-- `make signoff` has not yet run end to end from a clean checkout. Its
-  parts ran one by one on the F1 layouts (the builds, the lane group's
-  sign-off and the own checks).
-- The RTL is not frozen.
+- The top's mutant check cannot run on this RTL: the design as the check
+  writes it out after Yosys is misread by Verilator in the table
+  builder, so the bench fails with no mutant on. It stands in
+  signoff/pending as a fault of the check's tools, with no own mutation
+  run in its place yet.
+- The top's whole run S4 had not ended when this was written: its
+  timing audit, DRC, power and IR drop were still running.
+- The top's levels check passes only on a lane group run that says PASS.
+  S3 ended FAIL on its pending rows alone, and a new whole run of the
+  group would end OPEN on its size, which leaves the check open.
+- Flat timing across the hierarchy was not run on C1: its sessions of the
+  whole top need about 20 GB each and over half an hour, and did not fit
+  beside the top's sign-off run. On the lane group alone it equals
+  sign-off. The port-register clock check and the IR sum read its and the
+  top's results, and wait with it.
+- `make signoff` has not run as one command from a clean checkout, since
+  it takes about six hours here. Its steps ran from a clean checkout one
+  by one (C1, S3, S4 and the own checks).
 
 ## Using the repository
 
