@@ -53,6 +53,10 @@ bench:
 # timing, and the netlists' missing time unit taken as the kit's. The check adds its file list.
 GATE_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify -f
 
+# RTL runs of the top testbench for the checks of checks/ (the spine's mutants): the design's RTL as written, the time
+# unit of design.json's bench and run_bench.py's seed. The check adds its file list and then one run's plusargs.
+BENCH_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1 -f
+
 # every unit testbench in tb/unit, each from its file list
 .PHONY: unit-bench
 unit-bench:
