@@ -1,5 +1,5 @@
 # Checks that sign-off does not make: scan shift, reset from unknown, SLVT share, flat timing, clock arrival at
-# the ports of both levels and the static drop of both levels
+# the ports of both levels, the static drop of both levels and the own mutant run of the spine
 
 CHECK_THREADS := 4
 SLVT_LIMIT := 32
@@ -57,3 +57,17 @@ port-clock:
 IR_DROP_LIMIT := 3.0
 ir-share:
 	@python3 checks/ir_share.py $(SIGNOFF_OUT)/dcmp/report.json $(SIGNOFF_OUT)/lane_group/report.json --limit $(IR_DROP_LIMIT)
+
+# Mutants of the top-only RTL (the spine) against the top bench, on the RTL source itself: the stand-in for the
+# sign-off mutant check of the top, whose Yosys-written copy of the RTL the simulator misreads. 30 mutants over all
+# sites and 20 more over the control sites must be caught at 85% and 70%. SPINE_MUTANT_JOBS mutants run at a time,
+# each simulator on CHECK_THREADS threads, and no simulation starts while less memory than SPINE_MUTANT_MIN_FREE_GB
+# is available. SPINE_MUTANT_ARGS passes more options (--list shows the draw without running it).
+SPINE_MUTANT_SEED ?= 1
+SPINE_MUTANT_JOBS ?= 2
+SPINE_MUTANT_MIN_FREE_GB ?= 10
+SPINE_MUTANT_ARGS ?=
+.PHONY: spine-mutants
+spine-mutants:
+	@BENCH_SIM="$(BENCH_SIM)" python3 checks/spine_mutants.py --out $(BUILD)/checks/spine_mutants \
+	  --seed $(SPINE_MUTANT_SEED) --jobs $(SPINE_MUTANT_JOBS) --min-free-gb $(SPINE_MUTANT_MIN_FREE_GB) $(SPINE_MUTANT_ARGS)
