@@ -23,7 +23,8 @@ CASE_TEXT = """\
 Stream parser and table builder unit case, run by tb/unit/parser_builder_tb.sv.
 
 Nine tiles: fixed sets and dynamic sets whose headers come from zlib, a
-header of every builder error (6 to 10, and 7 for a bad code-length code),
+header of every builder error (6 to 10, 7 also for a bad code-length code,
+10 also for a run of code 16 past the last length),
 a tile whose last words come after the next tile's configuration, words
 past a tile's count, a stale run, packets of unknown type, a truncated
 tile, and three drops (at a raised set, while a header waits in the
@@ -371,6 +372,9 @@ def build(rng):
     dynamic_set(stream, seq, 0, *crafted(lit, dist, hdist=30), expected_error=9)
     overrun = rle(lit + dist)[:-1] + [(18, 127, 7)]
     dynamic_set(stream, seq, 0, *crafted(lit, dist, symbols=overrun), expected_error=10)
+    # a repeat of the last length (code 16, three times) that ends two lengths past the last
+    overrun_16 = rle(lit + dist)[:-1] + [(16, 0, 2)]
+    dynamic_set(stream, seq, 0, *crafted(lit, dist, symbols=overrun_16), expected_error=10)
     repeat_first = [(16, 0, 2)] + rle(lit + dist)
     dynamic_set(stream, seq, 0, *crafted(lit, dist, symbols=repeat_first), expected_error=10)
     cl_over = [1] * 19
