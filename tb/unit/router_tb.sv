@@ -1124,6 +1124,23 @@ module router_tb;
         release st_ready;
         repeat (4) @(posedge clk);
 
+        // statuses held at the port: tile 0's status waits in the output register, which frees its slot, and
+        // the lane side starts tiles 1 to 4 but not tile 5, which would find tile 1's configuration in its slot
+        force st_ready = 1'b0;
+        tile_count = 6;
+        for (t = 0; t < tile_count; t = t + 1)
+            build_tile(t, KIND_GOOD, 1);
+        load_words();
+        reset_design();
+        repeat (3000) @(posedge clk);
+        $display("statuses held: lane tile %0d with %0d statuses taken", lane_tile, status_next);
+        if (lane_tile != 4 || status_next != 0) begin
+            $error("statuses held: lane tile %0d with %0d statuses taken, expected 4 and 0", lane_tile, status_next);
+            errors = errors + 1;
+        end
+        release st_ready;
+        run_until_statuses(tile_count);
+
         // halt policy: the failing tile's status is the last one
         tile_count = 4;
         build_tile(0, KIND_GOOD, 0);
