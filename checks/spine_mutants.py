@@ -587,18 +587,24 @@ class Runner:
                     pass
 
 
-def apply_edit(path, line_number, old, new):
-    if not os.path.exists(path):
-        raise CheckError("missing file %s" % path)
-    lines = open(path).read().split("\n")
+def edited(path, text, line_number, old, new):
+    """The text with old replaced by new on the line; old must stand there exactly once."""
+    lines = text.split("\n")
     if not 1 <= line_number <= len(lines):
         raise CheckError("%s has no line %d" % (path, line_number))
     line = lines[line_number - 1]
     if line.count(old) != 1:
         raise CheckError("%s:%d: %r is found %d times, not once" % (path, line_number, old, line.count(old)))
     lines[line_number - 1] = line.replace(old, new, 1)
+    return "\n".join(lines)
+
+
+def apply_edit(path, line_number, old, new):
+    if not os.path.exists(path):
+        raise CheckError("missing file %s" % path)
+    text = edited(path, open(path).read(), line_number, old, new)
     with open(path, "w") as out:
-        out.write("\n".join(lines))
+        out.write(text)
 
 
 def baseline(runner):
@@ -622,8 +628,10 @@ def baseline(runner):
 def run_mutant(runner, number, site, order, timeouts):
     name = "m%02d" % number
     folder, file_list = runner.scratch(name, site)
+    before = open(site.file).read().split("\n")[site.line - 1]
+    after = open(os.path.join(folder, site.file)).read().split("\n")[site.line - 1]
     with open(os.path.join(folder, "edit.txt"), "w") as out:
-        out.write("%s:%d %s\n- %s\n+ %s\n" % (site.file, site.line, site.op, site.old, site.new))
+        out.write("%s:%d %s\n- %s\n+ %s\n" % (site.file, site.line, site.op, before, after))
     total = 0.0
     for plusargs in order:
         verdict, seconds, log = runner.run(folder, file_list, plusargs, timeouts[plusargs])
@@ -676,15 +684,16 @@ def run_draw(runner, label, candidates, count, order, timeouts, results, used):
 def write_table(runner, results, order, times, bars):
     out = runner.args.out
     with open(os.path.join(out, "mutants.tsv"), "w") as table:
-        table.write("id\tdraw\tsite\toperator\tclass\toriginal\tmutated\tresult\trun\tseconds\n")
+        table.write("id\tdraw\tsite\toperator\tclass\toriginal\tmutated\tresult\trun\tseconds\tsource line\n")
         for r in results:
             site = r["site"]
+            source = open(site.file).read().split("\n")[site.line - 1].strip()
             result = r.get("result", "not run")
             shown = {"caught": "caught by %s" % r.get("run"), "time-out": "time-out in %s" % r.get("run")}.get(
                 result, result)
-            table.write("%s\t%s\t%s:%d\t%s\t%s\t%s\t%s\t%s\t%s\t%.1f\n" % (
+            table.write("%s\t%s\t%s:%d\t%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%s\n" % (
                 r["id"], r["draw"], site.file, site.line, site.op, site.control or "-", site.old.strip(),
-                site.new.strip(), shown, r.get("run", ""), r.get("seconds", 0.0)))
+                site.new.strip(), shown, r.get("run", ""), r.get("seconds", 0.0), source))
     lines = ["spine mutants: seed %d, %d files, runs in order %s" % (
         runner.args.seed, len(spine_files()), ", ".join("%s (%.0f s)" % (p, times[p]) for p in order))]
     verdict = True
@@ -778,6 +787,12 @@ def check(args):
     runner = Runner(args, command)
     runner.say("spine mutants: %d files, %d sites (%d control), seed %d, %d jobs" % (
         len(files), len(sites), len(control), args.seed, args.jobs))
+    if args.mutants:
+        listed = read_list(args.mutants)
+        for _, site in listed:
+            if site.file not in files:
+                raise CheckError("%s: %s is not a file of the spine" % (args.mutants, site.file))
+            edited(site.file, open(site.file).read(), site.line, site.old, site.new)
     times, failed = baseline(runner)
     if failed:
         for plusargs, verdict, log in failed:
@@ -790,7 +805,6 @@ def check(args):
     used = set()
     try:
         if args.mutants:
-            listed = read_list(args.mutants)
             labels = list(dict.fromkeys(label for label, _ in listed))
             for label in labels:
                 mine = [site for lab, site in listed if lab == label]
