@@ -4,8 +4,11 @@ The spine is every file of design.json that designs/lane_group.json does not lis
 each file's text with comments, declarations, parameters, instance connections, loop headers, sensitivity lists,
 bit and part selects and the simulation-only checks (`ifndef SYNTHESIS) left out. A fixed seed draws the mutants:
 COUNT over all sites and CONTROL more over the control sites (conditions, enables, valid and ready, state and count
-updates). Each mutant is one edit of one line in a copy of the RTL. It runs the bench's runs one at a time, fastest
-first, and stops at the first that fails; a mutant that does not compile is replaced by the next draw.
+updates). Each mutant is one edit of one line in a copy of the RTL. It runs the bench's runs one at a time, in
+design.json's order (a fixed order, so that the run named for a catch does not follow the machine's load), and stops
+at the first that fails; a mutant that does not compile is replaced by the next draw. A run that has not ended
+within 3 times its baseline time, and at least 120 s, is stopped and counts as caught by a time-out, since the
+baseline passed it. The floor is there because the baseline may have had a quieter machine than the mutants.
 
 The simulator command comes from BENCH_SIM (tools/tools.mk) and ends in its file-list option: the check adds a file
 list and then one run's plusargs. A run passes when the simulator exits 0 and the bench's last line says BENCH PASS,
@@ -708,10 +711,10 @@ def write_table(runner, results, order, times, bars):
         lines.append("%-8s %d/%d caught (%.1f%%, bar %d%%) %s; %d time-outs among them, %d did not compile" % (
             label, len(caught), len(mine), rate, bar, "pass" if ok else "FAIL", len(timeouts), len(no_compile)))
         for r in mine:
-            if r["result"] == "survived":
+            if r["result"] in ("survived", "time-out"):
                 site = r["site"]
-                lines.append("  survived %s %s:%d %s: %s -> %s" % (r["id"], site.file, site.line, site.op,
-                                                                 site.old.strip(), site.new.strip()))
+                lines.append("  %s %s %s:%d %s: %s -> %s" % (r["result"], r["id"], site.file, site.line, site.op,
+                                                           site.old.strip(), site.new.strip()))
     if bars:
         lines.append("SPINE MUTANTS %s" % ("PASS" if verdict else "FAIL"))
     else:
@@ -750,7 +753,8 @@ def main():
     parser.add_argument("--control-bar", type=float, default=70, help="percent caught of the control draw")
     parser.add_argument("--jobs", type=int, default=2, help="mutants at a time")
     parser.add_argument("--timeout-factor", type=float, default=3.0, help="a run's time-out against its baseline")
-    parser.add_argument("--timeout-floor", type=float, default=30.0, help="seconds, the least time-out of a run")
+    parser.add_argument("--timeout-floor", type=float, default=120.0,
+                        help="seconds, the least time-out of a run (the baseline may have had a quieter machine)")
     parser.add_argument("--baseline-timeout", type=float, default=600.0, help="seconds, time-out of a baseline run")
     parser.add_argument("--min-free-gb", type=float, default=10.0, help="no simulation starts below this MemAvailable")
     parser.add_argument("--mutants", help="run these mutants (TSV: file, line, operator, original, mutated[, draw])")
@@ -799,7 +803,7 @@ def check(args):
             print("baseline: %s gives %s without a mutant (%s)" % (plusargs, verdict, log))
         print("SPINE MUTANTS FAIL: the baseline fails, so no mutant can be judged")
         return 1
-    order = sorted(runner.plusargs, key=lambda p: times[p])
+    order = list(runner.plusargs)
     timeouts = {p: max(args.timeout_factor * times[p], args.timeout_floor) for p in order}
     results = []
     used = set()
