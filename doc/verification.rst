@@ -390,6 +390,29 @@ Yosys-written spine passes the workload run, and the RTL gives the same
 12.29 bytes a cycle. The RTL is left as it stands for this pass, and the
 item stands in signoff/pending as a fault of the check's tools.
 
+Our own mutant run of the spine stands in for the top's check (``make spine-mutants``,
+``checks/spine_mutants.py``, record in ``runs/spine_mutants.rst``). It
+draws mutants from the source of the ten top-only RTL files with seed 1,
+applies each as one edit to a copy of that source, and runs the top bench
+on the copy in our simulator, with the same bars: 30 mutants over all
+sites must be caught at 85% and 20 more over control sites at 70%. No
+Yosys is in its path. On the frozen RTL (34cc93a) the bench catches 23 of
+the 30 (76.7%) and 17 of the 20 (85.0%), so the run fails on the first
+bar. Of the ten survivors, four are reset values that are written again
+before they are ever read (``set_error_q``, ``abort_history``,
+``start_words``, ``run_left``), and two are refill router details after a
+drop (``drop_hold``'s release, ``tile_seq`` after a flush) that no output
+shows by our reading; none of these six was proven equal. Two more
+(``buffer_drop`` taken from ``hb_dropped``, three address bits of the
+builder's register command, which the table copies do not decode) are
+caught by ``parser_builder_tb``. The last two now have unit scenes: in
+the parser and builder unit case a code-16 repeat that runs two lengths
+past the last must give error 10 (the mutant of ``cl_hit >= 16`` gives 7),
+and ``router_tb`` holds the statuses at the port over six tiles, when tile
+control must start tiles 0 to 4 and not tile 5 (the mutant of
+``lane_backlog < 4`` starts it and sends a wrong status). With the unit
+benches the counts are 25 of 30 and 19 of 20.
+
 While reading the history unit for these mutants, one more weakness
 came up. Its ``answer`` function reads ``retire`` and ``retire_index``
 from the module rather than as arguments, and it is called in

@@ -1,0 +1,540 @@
+Own mutant run of the spine
+===========================
+
+The top's sign-off mutant check cannot run (run S4, ``runs/first_signoff.rst``):
+the RTL that it writes out through Yosys already fails the bench with no mutant
+switched on. This own run stands in for it. ``make spine-mutants``
+(``checks/spine_mutants.py``) draws mutants from the source of the top-only RTL,
+the ten files of ``design.json`` that ``designs/lane_group.json`` does not list,
+edits a copy of that source and runs the top bench on the copy with our
+simulator (``BENCH_SIM`` in ``tools/tools.mk``). No Yosys is in the path. The
+bars are the sign-off ones: 30 mutants drawn over all sites caught at 85% at
+least, and 20 more drawn over control sites caught at 70% at least.
+
+Run of record (R3)
+------------------
+
+- Check at 8fffbb4, RTL as frozen at 34cc93a (``rtl/`` has not changed since),
+  top bench ``tb/dcmp_tb.sv`` as of cc087d3, seed 1.
+- ``make spine-mutants BUILD=/var/cache/standin-build``, output in
+  ``/var/cache/standin-build/checks/spine_mutants`` (``mutants.tsv``,
+  ``summary.txt``, ``baseline.tsv``, ``progress.log``, one folder a mutant with
+  its copy of the RTL, ``edit.txt`` and a log for each bench run).
+- Two mutants at a time, 4 simulator threads each (8 cores), beside the
+  top's sign-off run of the lead, whose bench and coverage simulations were
+  running at the same time (load average 11 to 14 on 15 cores). No
+  simulation started while ``MemAvailable`` was under 10 GB. In the first
+  run (R1) the check waited six times, for 15 s to 2 min 15 s each; in R3
+  memory stayed above 10 GB.
+- Started 19:14:26 UTC, ended 19:29:52 UTC (15.4 minutes).
+
+The baseline, every bench run once with no mutant, passed all nine runs in
+81.6 s: workload 17.1 s, history 6.0, tiles 6.4, errors_drop 8.7, errors_halt
+9.9, neighbours 7.5, reset 9.9, backpressure seed 1 8.6, backpressure seed 2
+with gaps 7.5. Building the simulation takes well under a second, so the time
+is the runs'. A surviving mutant costs one whole baseline, so even with all 50
+surviving the run would have taken about 50 x 82 s / 2 = 34 minutes; the full
+50 fit well before 23:15 UTC and nothing was cut. A run's time-out is 3 times
+its baseline time and at least 120 s; none was reached.
+
+The draw has 2,706 sites, 1,600 of them control sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sites
+     - control
+     - drawn (all, control)
+   * - ``stream_parser.v``
+     - 230
+     - 135
+     - 2, 3
+   * - ``table_builder.v``
+     - 965
+     - 608
+     - 9, 7
+   * - ``refill_router.v``
+     - 619
+     - 340
+     - 14, 3
+   * - ``prefix_sum.v``
+     - 227
+     - 83
+     - 1, 1
+   * - ``tile_control.v``
+     - 355
+     - 236
+     - 2, 5
+   * - ``crossbar_network.v``
+     - 88
+     - 55
+     - 1, 0
+   * - ``history_crossbar.v``
+     - 7
+     - 1
+     - 0, 0
+   * - ``output_packer.v``
+     - 119
+     - 81
+     - 1, 1
+   * - ``l2_skid.v``
+     - 81
+     - 61
+     - 0, 0
+   * - ``dcmp.v``
+     - 15
+     - 0
+     - 0, 0
+
+A site is one operator at one place. The operators are: an ``if`` or ``?:``
+condition inverted, ``==``/``!=``, ``<``/``<=``, ``>``/``>=``, ``&&``/``||``,
+binary and reduction ``&``/``|``, ``+``/``-``, ``<<``/``>>``, ``!`` or ``~``
+dropped, a constant's lowest bit flipped, and a right side held at 0 (of a
+nonblocking or blocking assignment, an ``assign`` or a net declaration's
+assignment). Comments, declarations and parameters, instance connections,
+loop headers, sensitivity lists, bit and part selects and the
+simulation-only check in ``ifndef SYNTHESIS`` are left out, which is why
+``dcmp.v``, mostly instances, has only 15 sites. A site is a control site
+when it inverts or lies in an ``if``, ``?:`` or ``case`` condition, when the
+name it assigns has a part such as ``valid``, ``ready``, ``en``, ``load``,
+``state``, ``done``, ``count``, ``ptr`` or ``left``, or when its statement
+updates a register from itself with ``+`` or ``-``. No mutant failed to
+compile. No run ended in a time-out.
+
+.. list-table:: Result of each mutant (``mutants.tsv`` has the edits and source lines)
+   :header-rows: 1
+
+   * - mutant
+     - draw
+     - site
+     - operator
+     - result
+   * - m01
+     - all
+     - ``table_builder.v:448``
+     - ``+`` vs ``-``
+     - caught by workload
+   * - m02
+     - all
+     - ``refill_router.v:549``
+     - ``?:`` condition inverted
+     - caught by workload
+   * - m03
+     - all
+     - ``stream_parser.v:214``
+     - constant changed
+     - caught by workload
+   * - m04
+     - all
+     - ``prefix_sum.v:129``
+     - ``<=`` right side held at 0
+     - caught by workload
+   * - m05
+     - all
+     - ``refill_router.v:439``
+     - ``<=`` right side held at 0
+     - caught by workload
+   * - m06
+     - all
+     - ``refill_router.v:527``
+     - ``if`` condition inverted
+     - caught by workload
+   * - m07
+     - all
+     - ``refill_router.v:593``
+     - ``==`` vs ``!=``
+     - caught by errors_drop
+   * - m08
+     - all
+     - ``refill_router.v:742``
+     - ``==`` vs ``!=``
+     - **survived**
+   * - m09
+     - all
+     - ``refill_router.v:168``
+     - ``!`` dropped
+     - caught by workload
+   * - m10
+     - all
+     - ``table_builder.v:265``
+     - constant changed
+     - caught by workload
+   * - m11
+     - all
+     - ``crossbar_network.v:46``
+     - ``&`` vs ``|``
+     - caught by workload
+   * - m12
+     - all
+     - ``refill_router.v:617``
+     - ``&`` vs ``|``
+     - caught by workload
+   * - m13
+     - all
+     - ``table_builder.v:843``
+     - constant changed
+     - **survived**
+   * - m14
+     - all
+     - ``refill_router.v:257``
+     - ``~`` dropped
+     - caught by workload
+   * - m15
+     - all
+     - ``output_packer.v:103``
+     - reduction ``&`` vs ``|``
+     - caught by workload
+   * - m16
+     - all
+     - ``refill_router.v:242``
+     - ``&`` vs ``|``
+     - caught by workload
+   * - m17
+     - all
+     - ``stream_parser.v:203``
+     - ``~`` dropped
+     - caught by workload
+   * - m18
+     - all
+     - ``table_builder.v:179``
+     - ``<=`` right side held at 0
+     - caught by workload
+   * - m19
+     - all
+     - ``tile_control.v:260``
+     - constant changed
+     - **survived**
+   * - m20
+     - all
+     - ``tile_control.v:361``
+     - ``<=`` right side held at 0
+     - caught by workload
+   * - m21
+     - all
+     - ``refill_router.v:719``
+     - constant changed
+     - **survived**
+   * - m22
+     - all
+     - ``refill_router.v:425``
+     - constant changed
+     - **survived**
+   * - m23
+     - all
+     - ``table_builder.v:181``
+     - ``<=`` right side held at 0
+     - **survived**
+   * - m24
+     - all
+     - ``table_builder.v:796``
+     - constant changed
+     - **survived**
+   * - m25
+     - all
+     - ``table_builder.v:557``
+     - ``<=`` right side held at 0
+     - caught by workload
+   * - m26
+     - all
+     - ``table_builder.v:80``
+     - ``=`` right side held at 0
+     - caught by workload
+   * - m27
+     - all
+     - ``refill_router.v:368``
+     - ``assign`` held at 0
+     - caught by workload
+   * - m28
+     - all
+     - ``refill_router.v:618``
+     - ``~`` dropped
+     - caught by workload
+   * - m29
+     - all
+     - ``refill_router.v:279``
+     - ``assign`` held at 0
+     - caught by workload
+   * - m30
+     - all
+     - ``table_builder.v:103``
+     - constant changed
+     - caught by workload
+   * - m31
+     - control
+     - ``table_builder.v:709``
+     - ``<=`` right side held at 0
+     - caught by workload
+   * - m32
+     - control
+     - ``table_builder.v:457``
+     - ``>`` vs ``>=``
+     - **survived**
+   * - m33
+     - control
+     - ``refill_router.v:606``
+     - ``?:`` condition inverted
+     - caught by workload
+   * - m34
+     - control
+     - ``tile_control.v:304``
+     - constant changed
+     - caught by errors_drop
+   * - m35
+     - control
+     - ``table_builder.v:91``
+     - constant changed
+     - caught by workload
+   * - m36
+     - control
+     - ``table_builder.v:333``
+     - constant changed
+     - caught by workload
+   * - m37
+     - control
+     - ``tile_control.v:296``
+     - ``&&`` vs ``||``
+     - caught by errors_drop
+   * - m38
+     - control
+     - ``output_packer.v:190``
+     - constant changed
+     - caught by tiles
+   * - m39
+     - control
+     - ``tile_control.v:498``
+     - constant changed
+     - caught by workload
+   * - m40
+     - control
+     - ``table_builder.v:506``
+     - ``==`` vs ``!=``
+     - caught by workload
+   * - m41
+     - control
+     - ``refill_router.v:592``
+     - constant changed
+     - caught by workload
+   * - m42
+     - control
+     - ``stream_parser.v:237``
+     - ``<=`` right side held at 0
+     - caught by workload
+   * - m43
+     - control
+     - ``prefix_sum.v:230``
+     - ``?:`` condition inverted
+     - caught by workload
+   * - m44
+     - control
+     - ``tile_control.v:223``
+     - constant changed
+     - **survived**
+   * - m45
+     - control
+     - ``refill_router.v:404``
+     - constant changed
+     - caught by workload
+   * - m46
+     - control
+     - ``stream_parser.v:272``
+     - ``==`` vs ``!=``
+     - caught by errors_drop
+   * - m47
+     - control
+     - ``tile_control.v:286``
+     - ``<=`` right side held at 0
+     - caught by errors_drop
+   * - m48
+     - control
+     - ``table_builder.v:715``
+     - constant changed
+     - caught by workload
+   * - m49
+     - control
+     - ``table_builder.v:891``
+     - constant changed
+     - caught by workload
+   * - m50
+     - control
+     - ``stream_parser.v:230``
+     - constant changed
+     - **survived**
+
+The check ends::
+
+  all      23/30 caught (76.7%, bar 85%) FAIL; 0 time-outs among them, 0 did not compile
+  control  17/20 caught (85.0%, bar 70%) pass; 0 time-outs among them, 0 did not compile
+  SPINE MUTANTS FAIL
+
+So the stand-in fails: the top bench catches 76.7% of the mutants drawn over
+all sites against 85%, and passes the control bar with 85.0% against 70%.
+The runs go in ``design.json``'s order, so the workload run, which comes
+first, caught 34 of the 40; errors_drop caught 5 and tiles 1.
+
+Survivors
+---------
+
+Each survivor was read in the RTL, and each one's mutated copy (from the
+run's folder) was run through the unit benches that read its file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - edit
+     - why the top bench misses it
+     - unit benches
+   * - m08 ``refill_router.v:742``
+     - ``wf_count != 4'd0`` to ``== 4'd0`` in the release of
+       ``drop_hold``
+     - The hold keeps the dealer from popping words of the dropped tile as
+       stale. The RTL releases it when a word of another tile shows at the
+       head, the mutant when the FIFO is empty and shows another tile's seq.
+       The parser flushes the dropped tile's words in the drop cycle and
+       pushes none after it (``word_push`` has ``~tile_dropped``), so no
+       word of that seq reaches the head after the drop either way, and the
+       FIFO empties at the end of the next tile at the latest, before the
+       seq comes round again. No output shows it by this reading.
+     - router_tb passes. Not proven equal; a weakness.
+   * - m13 ``table_builder.v:843``
+     - reset value of ``set_error_q`` 0 to 1
+     - ``set_error`` is read by tile control only with ``set_here``, that is
+       with ``set_pending``, which reset clears and ``set_raise`` sets in the
+       same cycle that loads ``set_error_q``. The reset value is never read.
+     - parser_builder_tb passes. Unobservable by reading; a weakness.
+   * - m19 ``tile_control.v:260``
+     - reset value of ``abort_history`` 0 to 1
+     - It is read only in ``LANE_DRAIN``, which only ``issue_abort`` in
+       ``LANE_ERROR`` enters, in the cycle that writes it; reset sets
+       ``LANE_IDLE``. The reset value is never read.
+     - router_tb passes. Unobservable by reading; a weakness.
+   * - m21 ``refill_router.v:719``
+     - ``tile_seq <= drop_seq + 2'd1`` to ``+ 2'd0`` after a flush with a
+       drop
+     - The next tile's deal start writes ``tile_seq`` from ``start_seq``
+       before the dealer serves any of its requests, and in between the
+       flush has emptied the queues and the router is idle, so no word is
+       served either way. Only a word of the tile before the dropped one at
+       the head would be classed differently (stale in the mutant), and such
+       words are popped as stale while the dropped tile runs. No output shows
+       it by this reading.
+     - router_tb passes. Not proven equal; a weakness.
+   * - m22 ``refill_router.v:425``
+     - reset value of ``start_words`` 0 to 1
+     - It is read only in ``STATE_INIT`` (``init_push``), which only
+       ``tc_deal_start`` enters, in the cycle that loads it. The reset value
+       is never read.
+     - router_tb passes. Unobservable by reading; a weakness.
+   * - m23 ``table_builder.v:181``
+     - ``buffer_drop <= hb_dropped`` to ``<= 0``
+     - A header of a tile that was dropped before the header's first beat
+       reached the builder is built instead of skipped. At the top its writes
+       go to the lanes' shadow tables and its set, of an old seq, is
+       discarded as stale by tile control. We did not establish whether the
+       top's drop runs send such a header at all or only absorb it.
+     - **caught** by parser_builder_tb as it stands (430 errors: tile 3,
+       dropped at its raised set, has its next header built).
+   * - m24 ``table_builder.v:796``
+     - bits 7 to 5 of the register command's address 0 to 1
+     - The table copies decode only ``command_address[4:0]`` of a register
+       write (``table_copy.v:83``), so no port of the top shows it.
+     - **caught** by parser_builder_tb as it stands (240 errors: it compares
+       every builder write with its address).
+   * - m32 ``table_builder.v:457``
+     - ``cl_hit >= 5'd16`` to ``> 5'd16`` in ``lens_error``
+     - A code-16 repeat that runs past the last code length is no longer an
+       error; it then ends in error 7 instead of 10. Neither the top's error
+       cases nor the unit case had a code-16 overrun, only a code-18 one.
+     - **caught** by a new header in the parser and builder unit case
+       (3a9b876): a code-16 repeat ending two lengths past the last must give
+       error 10. The mutant gives error 7 there; the RTL passes.
+   * - m44 ``tile_control.v:223``
+     - ``lane_backlog < 3'd4`` to ``< 3'd5``
+     - The lanes get four tiles ahead of the statuses only when the statuses
+       are held long over short tiles, which no top run does. The mutant then
+       starts a tile on the configuration slot of a tile whose status has not
+       left, aborts it and sends a wrong status.
+     - **caught** by a new router_tb scene (3f30d65): statuses held at the
+       port over six tiles, tile control must start tiles 0 to 4 and not 5.
+       The mutant starts tile 5, aborts it and gives tile 1 a wrong status;
+       the RTL passes.
+   * - m50 ``stream_parser.v:230``
+     - reset value of ``run_left`` 0 to 1
+     - It is read only for run payload beats (``in_packet``), and every
+       packet's header beat loads it; reset clears ``in_packet``. The reset
+       value is never read.
+     - parser_builder_tb passes. Unobservable by reading; a weakness.
+
+With the unit benches as well, 25 of the 30 and 19 of the 20 are caught. The
+six survivors left (m08, m13, m19, m21, m22, m50) stay as weaknesses: four
+are reset values written again before they are ever read, and two are
+refill router details after a drop that no output shows by our reading. None
+of the six was proven equal to the RTL; no equivalence run was made.
+
+How the check was seen to fail
+------------------------------
+
+Each case below is ``make spine-mutants BUILD=/var/cache/standin-build/bad/NAME``
+with the arguments shown, run on 8fffbb4 after R3. The inputs that are files
+are kept in ``tests/cases/spine_mutants_bad/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - arguments
+     - result
+   * - a bench that checks nothing
+     - ``SPINE_MUTANT_ARGS="--bench tests/cases/spine_mutants_bad/stub_tb.sv --plusargs +test=workload"``
+       (the stub resets the top, idles 20 cycles and says ``BENCH PASS``)
+     - the same 50 mutants all survive: 0/30 and 0/20, ``SPINE MUTANTS
+       FAIL``, exit 1
+   * - a mutant no run can catch
+     - ``SPINE_MUTANT_ARGS="--mutants tests/cases/spine_mutants_bad/unkillable.tsv"``
+       (the tie of the top's own ``scan_out`` bits to 1, which the bench
+       does not read)
+     - baseline passes, 0/1 caught, ``SPINE MUTANTS FAIL``, exit 1
+   * - a baseline that fails
+     - ``SPINE_MUTANT_ARGS="--plusargs +test=no_such_test"``
+     - ``baseline: +test=no_such_test gives fail without a mutant``,
+       ``SPINE MUTANTS FAIL: the baseline fails, so no mutant can be
+       judged``, exit 1, no mutant run
+   * - a stale mutant list
+     - ``SPINE_MUTANT_ARGS="--mutants tests/cases/spine_mutants_bad/stale_list.tsv"``
+     - ``rtl/l2_skid.v:149: "16'd1" is found 0 times, not once``,
+       ``SPINE MUTANTS ERROR``, exit 2 before the baseline
+   * - output without the bench's verdict
+     - ``BENCH_SIM=true``
+     - ``no bench verdict in the output, exit 0``, ``SPINE MUTANTS ERROR``,
+       exit 2
+
+The unit tests of the site finder and of the edits
+(``tests/test_spine_mutants.py``, run by ``make model-test``) check that an
+edit whose text is missing or stands twice on its line is refused.
+
+Earlier runs
+------------
+
+- R1, check at 70c9104, 18:46 to 19:04 UTC (17.4 minutes): the same 50 mutants and the same
+  ten survivors, 23/30 and 17/20. The runs then went fastest first by the
+  baseline's times, so neighbours named most catches, and a run's time-out
+  had a floor of 30 s.
+- R2, check at 68c82b6, stopped by hand after 19 mutants had ended: the baseline had
+  met a quiet moment (workload 8.6 s), and beside the sign-off run's bench
+  simulations m08's workload run was stopped at the 30 s floor and counted
+  as caught by a time-out, although m08 survives every run in R1 and R3.
+  The floor is now 120 s, and the runs go in ``design.json``'s fixed order
+  so that the run named for a catch does not follow the load (8fffbb4).
+
+What did not run
+----------------
+
+- The sign-off check itself (``signoff run --only mutants`` of the top): not
+  run here, and still open on its tool fault.
+- No equivalence proof for the six survivors left; their reasons are from
+  reading the RTL.
+- Only seed 1 was drawn. The check is not part of ``make ci``; its own unit
+  tests are.
+- ``signoff/pending``, ``README.md`` and ``runs/signoff.csv`` are left to the
+  lead.
