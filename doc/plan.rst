@@ -880,6 +880,13 @@ the old stream. ``in_ready``, ``st_valid`` and ``l2_valid`` are cleared
 by the first reset stage, and every ready and valid stays low until the
 last stage has released, at most 8 cycles after ``rst_n`` rises.
 
+Both levels build their clock trees with a skew bound of 50 ps. The port
+budgets of each level count from the mean clock arrival at its own
+registers, so the top's registers that launch into a group's inputs or
+capture its outputs must be clocked within 50 ps of the mean arrival at
+that group's port registers. Each level's sign-off sees only its own
+registers, so this bound is read on the flat design at both corners.
+
 The design has full scan with mux-D flops (ASAP7 SDFH, output QN, so
 chains invert), swapped and stitched by the flow after the floorplan and
 the first global placement. Every register bank with an enable is
