@@ -1,23 +1,4 @@
-"""Mutants of the top-only RTL (the spine) against the top testbench, run on the RTL source itself.
-
-The spine is every file of design.json that designs/lane_group.json does not list. Mutation sites are found in
-each file's text with comments, declarations, parameters, instance connections, loop headers, sensitivity lists,
-bit and part selects and the simulation-only checks (`ifndef SYNTHESIS) left out. A fixed seed draws the mutants:
-COUNT over all sites and CONTROL more over the control sites (conditions, enables, valid and ready, state and count
-updates). Each mutant is one edit of one line in a copy of the RTL. It runs the bench's runs one at a time, in
-design.json's order (a fixed order, so that the run named for a catch does not follow the machine's load), and stops
-at the first that fails; a mutant that does not compile is replaced by the next draw. A run that has not ended
-within 3 times its baseline time, and at least 120 s, is stopped and counts as caught by a time-out, since the
-baseline passed it. The floor is there because the baseline may have had a quieter machine than the mutants.
-
-The simulator command comes from BENCH_SIM (tools/tools.mk) and ends in its file-list option: the check adds a file
-list and then one run's plusargs. A run passes when the simulator exits 0 and the bench's last line says BENCH PASS,
-as tools/run_bench.py has it.
-
-Exit 0 when both rates reach their bars, 1 when the baseline fails or a rate is below its bar, 2 when the check
-itself cannot judge (a crash, output without the bench's verdict, a missing file or an edit whose text is not
-found exactly once).
-"""
+"""Mutants of the top-only RTL, run through the top bench on a copy of the source."""
 import argparse
 import concurrent.futures
 import glob
@@ -33,7 +14,7 @@ import sys
 import threading
 import time
 
-# --- finding sites -----------------------------------------------------------------------------------------------
+# sites
 
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -470,7 +451,7 @@ def draw(sites, seed):
     return everything, control
 
 
-# --- running ------------------------------------------------------------------------------------------------------
+# running
 
 def mem_available_gb():
     with open("/proc/meminfo") as meminfo:

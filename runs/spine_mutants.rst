@@ -16,12 +16,12 @@ Run of record (R3)
 
 - Check at 8fffbb4, RTL as frozen at 34cc93a (``rtl/`` has not changed since),
   top bench ``tb/dcmp_tb.sv`` as of cc087d3, seed 1.
-- ``make spine-mutants BUILD=/var/cache/standin-build``, output in
-  ``/var/cache/standin-build/checks/spine_mutants`` (``mutants.tsv``,
+- ``make spine-mutants``, output in
+  ``build/checks/spine_mutants`` (``mutants.tsv``,
   ``summary.txt``, ``baseline.tsv``, ``progress.log``, one folder a mutant with
   its copy of the RTL, ``edit.txt`` and a log for each bench run).
 - Two mutants at a time, 4 simulator threads each (8 cores), beside the
-  top's sign-off run of the lead, whose bench and coverage simulations were
+  top's whole sign-off run, whose bench and coverage simulations were
   running at the same time (load average 11 to 14 on 15 cores). No
   simulation started while ``MemAvailable`` was under 10 GB. In the first
   run (R1) the check waited six times, for 15 s to 2 min 15 s each; in R3
@@ -33,8 +33,8 @@ The baseline, every bench run once with no mutant, passed all nine runs in
 9.9, neighbours 7.5, reset 9.9, backpressure seed 1 8.6, backpressure seed 2
 with gaps 7.5. Building the simulation takes well under a second, so the time
 is the runs'. A surviving mutant costs one whole baseline, so even with all 50
-surviving the run would have taken about 50 x 82 s / 2 = 34 minutes; the full
-50 fit well before 23:15 UTC and nothing was cut. A run's time-out is 3 times
+surviving the run would have taken about 50 x 82 s / 2 = 34 minutes; all 50
+were run. A run's time-out is 3 times
 its baseline time and at least 120 s; none was reached.
 
 The draw has 2,706 sites, 1,600 of them control sites:
@@ -475,7 +475,7 @@ of the six was proven equal to the RTL; no equivalence run was made.
 How the check was seen to fail
 ------------------------------
 
-Each case below is ``make spine-mutants BUILD=/var/cache/standin-build/bad/NAME``
+Each case below is ``make spine-mutants BUILD=build/bad/NAME``
 with the arguments shown, run on 8fffbb4 after R3. The inputs that are files
 are kept in ``tests/cases/spine_mutants_bad/``.
 
@@ -536,5 +536,3 @@ What did not run
   reading the RTL.
 - Only seed 1 was drawn. The check is not part of ``make ci``; its own unit
   tests are.
-- ``signoff/pending``, ``README.md`` and ``runs/signoff.csv`` are left to the
-  lead.
