@@ -417,6 +417,9 @@ module parser_builder_tb;
             fail($sformatf("in_ready rose %0d cycles after reset release", cycles));
         if (wf_count != 0 || cfg_valid || set_valid || bw_valid)
             fail("state left over after reset");
+        // set fields cleared along with set_valid
+        if (set_seq != 2'd0 || set_final || set_error != 4'd0)
+            fail($sformatf("set outputs after reset: seq %0d final %0d error %0d", set_seq, set_final, set_error));
 
         if (errors == 0)
             $display("PASS parser_builder_tb");
