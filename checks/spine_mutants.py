@@ -1,4 +1,4 @@
-"""Mutants of the top-only RTL, run through the top bench on a copy of the source."""
+"""Mutants of the top-only RTL, run through the top bench on a copy of the source, survivors then proven against their module."""
 import argparse
 import concurrent.futures
 import glob
@@ -474,6 +474,8 @@ class Runner:
         self.options = ["+incdir+%s" % d for d in (design.get("inc") or []) + (bench.get("inc") or [])]
         self.options += ["+define+%s" % d for d in (design.get("defines") or []) + (bench.get("defines") or [])]
         self.period = design["clocks"][0]["period_ns"]
+        self.clock = design["clocks"][0]["port"]
+        self.macros = design.get("macros") or []
         self.plusargs = args.plusargs or bench["plusargs"]
         self.children = set()
         self.stopping = False
@@ -665,37 +667,177 @@ def run_draw(runner, label, candidates, count, order, timeouts, results, used):
         raise CheckError("draw %s: only %d mutants that compile, %d asked" % (label, done, count))
 
 
+# equivalence of survivors
+
+PROOF_LINE = re.compile(r"^PROOF (EQUAL|DIFFERENT|UNDECIDED) (\S+) s: (.*)$")
+PROOF_WORDS = {"EQUAL": "equal", "DIFFERENT": "different", "UNDECIDED": "undecided"}
+
+
+def module_at(path, line_number):
+    """The name and the input ports of the module that holds the line."""
+    with open(path) as source:
+        lines = mask(source.read())
+    text = "\n".join(lines[:line_number])
+    starts = list(re.finditer(r"\bmodule\s+(\w+)", text))
+    if not starts:
+        raise CheckError("%s:%d is in no module" % (path, line_number))
+    whole = "\n".join(lines)
+    header = whole[starts[-1].start():whole.index(";", starts[-1].start())]
+    inputs = re.findall(r"\binput\s+(?:wire\s+|logic\s+)?(?:signed\s+)?(?:\[[^\]]*\]\s*)?(\w+)", header)
+    return starts[-1].group(1), inputs
+
+
+def read_proof(output, status):
+    """(verdict, seconds, note) from the proof's last line; anything unparsed is undecided."""
+    lines = [line.strip() for line in output.splitlines() if line.startswith("PROOF ")]
+    match = PROOF_LINE.match(lines[-1]) if lines else None
+    if not match:
+        return "undecided", 0.0, "no proof verdict in the output, exit %s" % status
+    verdict = PROOF_WORDS[match.group(1)]
+    if {"equal": 0, "different": 1, "undecided": 2}[verdict] != status:
+        return "undecided", 0.0, "verdict %s with exit %s" % (match.group(1), status)
+    try:
+        seconds = float(match.group(2))
+    except ValueError:
+        seconds = 0.0
+    return verdict, seconds, match.group(3)
+
+
+class Prover:
+    def __init__(self, runner, command):
+        self.runner = runner
+        self.args = runner.args
+        self.command = command
+        self.folder = os.path.join(runner.args.out, "proofs")
+        self.bases = {}
+        text = "".join(open(path).read() for path in runner.design_files)
+        self.boxes = [name for name in runner.macros if re.search(r"\bmodule\s+%s\b" % re.escape(name), text)]
+
+    def call(self, words, folder):
+        os.makedirs(folder, exist_ok=True)
+        log = os.path.join(folder, "proof.log")
+        # the hook applies the search's own time-out; this one is for a hook that hangs
+        limit = self.args.proof_timeout + 600
+        with open(log, "w") as out:
+            out.write("$ %s\n" % " ".join(shlex.quote(w) for w in words))
+            out.flush()
+            child = subprocess.Popen(words, stdout=subprocess.PIPE, stderr=out, text=True, start_new_session=True)
+            try:
+                output, _ = child.communicate(timeout=limit)
+            except subprocess.TimeoutExpired:
+                os.killpg(child.pid, signal.SIGKILL)
+                child.communicate()
+                return "undecided", float(limit), "no answer after %d s, stopped" % limit
+            out.write(output)
+        if child.returncode < 0:
+            return "undecided", 0.0, "the proof ended on signal %d (%s)" % (-child.returncode, log)
+        return read_proof(output, child.returncode)
+
+    def options(self, top, inputs):
+        words = ["--top", top, "--clock", self.runner.clock, "--reset-cycles", str(self.args.proof_reset_cycles),
+                 "--timeout", "%d" % self.args.proof_timeout, "--bound", "%d" % self.args.proof_bound]
+        for name in inputs:
+            if re.fullmatch(r"(rst|reset)(_\w+)?_n", name):
+                words += ["--reset", name]
+            elif name == "scan_en":
+                words += ["--hold", "scan_en=0"]
+        return words + [word for box in self.boxes for word in ("--blackbox", box)]
+
+    def base(self, top, options):
+        """The module's netlist proven equal to its own RTL, once a module, or no mutant of it can be judged."""
+        if top not in self.bases:
+            self.runner.wait_memory()
+            folder = os.path.join(self.folder, "base_" + top)
+            verdict, seconds, note = self.call(
+                self.command + ["base"] + self.runner.design_files + options + ["--out", folder], folder)
+            self.runner.say("proof base %-16s %-9s %5.0f s %s" % (top, verdict, seconds, note))
+            self.bases[top] = (verdict, folder, note)
+        return self.bases[top]
+
+    def prove(self, record):
+        site = record["site"]
+        if site.file not in self.runner.design_files:
+            return "undecided", 0.0, "%s is not a design file" % site.file
+        top, inputs = module_at(site.file, site.line)
+        if self.runner.clock not in inputs:
+            return "undecided", 0.0, "module %s has no input %s" % (top, self.runner.clock)
+        options = self.options(top, inputs)
+        if "--reset" not in options:
+            return "undecided", 0.0, "module %s has no reset input" % top
+        verdict, base_folder, note = self.base(top, options)
+        if verdict != "equal":
+            return "undecided", 0.0, "the netlist of %s is not proven equal to its RTL: %s" % (top, note)
+        folder = os.path.join(self.folder, record["id"])
+        copies = []
+        for path in self.runner.design_files:
+            copy = os.path.join(folder, "src", path)
+            os.makedirs(os.path.dirname(copy), exist_ok=True)
+            shutil.copyfile(path, copy)
+            copies.append(copy)
+        apply_edit(os.path.join(folder, "src", site.file), site.line, site.old, site.new)
+        self.runner.wait_memory()
+        return self.call(self.command + ["mutant"] + copies + options +
+                         ["--base", base_folder, "--out", os.path.join(folder, "run")], folder)
+
+
+def prove_survivors(runner, results):
+    """Each survivor against its module, sequentially from reset; only a proof of equality takes it off the count."""
+    command = shlex.split(os.environ.get("MUTANT_PROOF", ""))
+    if not command:
+        raise CheckError("MUTANT_PROOF is not set: no equivalence checker to run (make spine-mutants sets it from "
+                         "tools/tools.mk; --no-proof leaves the survivors unproven)")
+    prover = Prover(runner, command)
+    for record in results:
+        if record.get("result") != "survived":
+            continue
+        verdict, seconds, note = prover.prove(record)
+        record.update(proof=verdict, proof_seconds=seconds, proof_note=note)
+        site = record["site"]
+        runner.say("%s proof %s:%d %-9s %5.0f s %s" % (record["id"], site.file, site.line, verdict, seconds, note))
+
+
+COLUMNS = ["id", "draw", "site", "operator", "class", "original", "mutated", "result", "run", "seconds",
+           "source line", "proof", "proof seconds", "proof note"]
+
+
 def write_table(runner, results, order, times, bars):
     out = runner.args.out
     with open(os.path.join(out, "mutants.tsv"), "w") as table:
-        table.write("id\tdraw\tsite\toperator\tclass\toriginal\tmutated\tresult\trun\tseconds\tsource line\n")
+        table.write("\t".join(COLUMNS) + "\n")
         for r in results:
             site = r["site"]
             source = open(site.file).read().split("\n")[site.line - 1].strip()
             result = r.get("result", "not run")
             shown = {"caught": "caught by %s" % r.get("run"), "time-out": "time-out in %s" % r.get("run")}.get(
                 result, result)
-            table.write("%s\t%s\t%s:%d\t%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%s\n" % (
+            table.write("%s\t%s\t%s:%d\t%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%s\t%s\t%.0f\t%s\n" % (
                 r["id"], r["draw"], site.file, site.line, site.op, site.control or "-", site.old.strip(),
-                site.new.strip(), shown, r.get("run", ""), r.get("seconds", 0.0), source))
+                site.new.strip(), shown, r.get("run", ""), r.get("seconds", 0.0), source, r.get("proof", "-"),
+                r.get("proof_seconds", 0.0), r.get("proof_note", "")))
     lines = ["spine mutants: seed %d, %d files, runs in order %s" % (
         runner.args.seed, len(spine_files()), ", ".join("%s (%.0f s)" % (p, times[p]) for p in order))]
     verdict = True
     for label, count, bar in bars:
-        mine = [r for r in results if r["draw"] == label and r.get("result") not in ("no compile", None)]
+        drawn = [r for r in results if r["draw"] == label and r.get("result") not in ("no compile", None)]
+        equal = [r for r in drawn if r.get("proof") == "equal"]
+        mine = [r for r in drawn if r.get("proof") != "equal"]
         caught = [r for r in mine if r["result"] in ("caught", "time-out")]
         timeouts = [r for r in mine if r["result"] == "time-out"]
         no_compile = [r for r in results if r["draw"] == label and r.get("result") == "no compile"]
         rate = 100.0 * len(caught) / len(mine) if mine else 0.0
         ok = bool(mine) and rate >= bar
         verdict &= ok
-        lines.append("%-8s %d/%d caught (%.1f%%, bar %d%%) %s; %d time-outs among them, %d did not compile" % (
-            label, len(caught), len(mine), rate, bar, "pass" if ok else "FAIL", len(timeouts), len(no_compile)))
-        for r in mine:
+        lines.append("%-8s %d/%d caught (%.1f%%, bar %d%%) %s; %d proven equal and left out, %d time-outs among "
+                     "them, %d did not compile" % (label, len(caught), len(mine), rate, bar, "pass" if ok else "FAIL",
+                                                   len(equal), len(timeouts), len(no_compile)))
+        for r in drawn:
             if r["result"] in ("survived", "time-out"):
                 site = r["site"]
-                lines.append("  %s %s %s:%d %s: %s -> %s" % (r["result"], r["id"], site.file, site.line, site.op,
-                                                           site.old.strip(), site.new.strip()))
+                proof = {"equal": "equal, proven", "different": "refuted", "undecided": "undecided"}.get(
+                    r.get("proof"), "not proven")
+                lines.append("  %s %s %s:%d %s: %s -> %s; %s%s" % (
+                    r["result"], r["id"], site.file, site.line, site.op, site.old.strip(), site.new.strip(), proof,
+                    " (%s)" % r["proof_note"] if r.get("proof_note") and proof != "equal, proven" else ""))
     if bars:
         lines.append("SPINE MUTANTS %s" % ("PASS" if verdict else "FAIL"))
     else:
@@ -705,6 +847,32 @@ def write_table(runner, results, order, times, bars):
         summary.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     return verdict
+
+
+def read_table(path, sites):
+    """The results of an earlier run from its mutants.tsv, each site found again in the current source."""
+    if not os.path.exists(path):
+        raise CheckError("%s is missing: no earlier run to reuse" % path)
+    rows = open(path).read().splitlines()
+    if not rows or rows[0].split("\t")[:len(COLUMNS) - 3] != COLUMNS[:-3]:
+        raise CheckError("%s: not a mutant table of this check" % path)
+    known = {}
+    for site in sites:
+        known.setdefault((site.file, site.line, site.op, site.old.strip(), site.new.strip()), site)
+    results = []
+    for number, row in enumerate(rows[1:], 2):
+        cells = row.split("\t")
+        name, line = cells[2].rsplit(":", 1)
+        site = known.get((name, int(line), cells[3], cells[5], cells[6]))
+        if site is None or open(name).read().split("\n")[int(line) - 1].strip() != cells[10]:
+            raise CheckError("%s:%d: %s %s is not a site of the current source" % (path, number, cells[0], cells[2]))
+        words = cells[7].split(" ")
+        result = {"caught": "caught", "time-out": "time-out", "survived": "survived", "no": "no compile"}.get(words[0])
+        if result is None:
+            raise CheckError("%s:%d: %s was not run (%s)" % (path, number, cells[0], cells[7]))
+        results.append({"id": cells[0], "draw": cells[1], "site": site, "result": result, "run": cells[8],
+                        "seconds": float(cells[9]), "log": ""})
+    return results
 
 
 def read_list(path):
@@ -742,6 +910,13 @@ def main():
     parser.add_argument("--bench", nargs="+", help="bench files in place of design.json's")
     parser.add_argument("--plusargs", action="append", help="a run's plusargs in place of design.json's (repeated)")
     parser.add_argument("--list", action="store_true", help="print the draw and the site counts, run nothing")
+    parser.add_argument("--proof-timeout", type=int, default=1200, help="seconds, time-out of a survivor's proof")
+    parser.add_argument("--proof-bound", type=int, default=5 * 10 ** 10, help="search steps of a survivor's proof")
+    parser.add_argument("--proof-reset-cycles", type=int, default=3,
+                        help="cycles of reset ahead of the proof (the top's reset stretch gives each unit three)")
+    parser.add_argument("--no-proof", action="store_true", help="leave the survivors unproven")
+    parser.add_argument("--reuse", action="store_true",
+                        help="take the bench results from the output folder's mutants.tsv and run only the proofs")
     args = parser.parse_args()
     try:
         return check(args)
@@ -765,6 +940,8 @@ def check(args):
                 print("%-7s %s:%d  %-26s %-22s %s  ->  %s" % (label, site.file, site.line, site.op, site.control or "-",
                                                             site.old.strip(), site.new.strip()))
         return 0
+    if args.reuse:
+        return reuse(args, sites)
     command = shlex.split(os.environ.get("BENCH_SIM", ""))
     if not command:
         raise CheckError("BENCH_SIM is not set: no simulator to run (make spine-mutants sets it from tools/tools.mk)")
@@ -799,9 +976,35 @@ def check(args):
             run_draw(runner, "all", everything, args.count, order, timeouts, results, used)
             run_draw(runner, "control", control, args.control, order, timeouts, results, used)
             bars = [("all", args.count, args.bar), ("control", args.control, args.control_bar)]
+        if not args.no_proof:
+            prove_survivors(runner, results)
     except (CheckError, KeyboardInterrupt):
         write_table(runner, results, order, times, [])
         raise
+    return 0 if write_table(runner, results, order, times, bars) else 1
+
+
+def reuse(args, sites):
+    runner = Runner(args, [])
+    results = read_table(os.path.join(args.out, "mutants.tsv"), sites)
+    times = {}
+    path = os.path.join(args.out, "baseline.tsv")
+    if os.path.exists(path):
+        for row in open(path).read().splitlines()[1:]:
+            cells = row.split("\t")
+            times[cells[0]] = float(cells[1])
+    order = list(runner.plusargs)
+    if any(plusargs not in times for plusargs in order):
+        raise CheckError("%s does not time every run of the bench" % path)
+    runner.say("spine mutants: proofs of the survivors in %s" % os.path.join(args.out, "mutants.tsv"))
+    labels = list(dict.fromkeys(r["draw"] for r in results))
+    bars = [(label, 0, args.control_bar if label == "control" else args.bar) for label in labels]
+    if not args.no_proof:
+        try:
+            prove_survivors(runner, results)
+        except (CheckError, KeyboardInterrupt):
+            write_table(runner, results, order, times, [])
+            raise
     return 0 if write_table(runner, results, order, times, bars) else 1
 
 

@@ -62,12 +62,18 @@ ir-share:
 # sign-off mutant check of the top, whose Yosys-written copy of the RTL the simulator misreads. 30 mutants over all
 # sites and 20 more over the control sites must be caught at 85% and 70%. SPINE_MUTANT_JOBS mutants run at a time,
 # each simulator on CHECK_THREADS threads, and no simulation starts while less memory than SPINE_MUTANT_MIN_FREE_GB
-# is available. SPINE_MUTANT_ARGS passes more options (--list shows the draw without running it).
+# is available. Each survivor then goes to a sequential equivalence proof of its module from reset, and one proven
+# equal to the RTL is left out of the count. A proof that reaches SPINE_PROOF_TIMEOUT seconds or SPINE_PROOF_BOUND
+# search steps is undecided, and its mutant stays a survivor. SPINE_MUTANT_ARGS passes more options (--list shows the
+# draw without running it, --reuse proves the survivors of the last run again without the bench).
 SPINE_MUTANT_SEED ?= 1
 SPINE_MUTANT_JOBS ?= 2
 SPINE_MUTANT_MIN_FREE_GB ?= 10
+SPINE_PROOF_TIMEOUT ?= 1200
+SPINE_PROOF_BOUND ?= 50000000000
 SPINE_MUTANT_ARGS ?=
 .PHONY: spine-mutants
 spine-mutants:
-	@BENCH_SIM="$(BENCH_SIM)" python3 checks/spine_mutants.py --out $(BUILD)/checks/spine_mutants \
-	  --seed $(SPINE_MUTANT_SEED) --jobs $(SPINE_MUTANT_JOBS) --min-free-gb $(SPINE_MUTANT_MIN_FREE_GB) $(SPINE_MUTANT_ARGS)
+	@BENCH_SIM="$(BENCH_SIM)" MUTANT_PROOF="$(MUTANT_PROOF)" python3 checks/spine_mutants.py --out $(BUILD)/checks/spine_mutants \
+	  --seed $(SPINE_MUTANT_SEED) --jobs $(SPINE_MUTANT_JOBS) --min-free-gb $(SPINE_MUTANT_MIN_FREE_GB) \
+	  --proof-timeout $(SPINE_PROOF_TIMEOUT) --proof-bound $(SPINE_PROOF_BOUND) $(SPINE_MUTANT_ARGS)

@@ -1,6 +1,7 @@
 """The site finder and the edits of checks/spine_mutants.py, without a simulator."""
 import os
 import sys
+import tempfile
 import unittest
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -120,6 +121,29 @@ class Draw(unittest.TestCase):
         self.assertEqual([s.key() for s in first[:50]], [s.key() for s in again[:50]])
         self.assertNotEqual([s.key() for s in first[:50]], [s.key() for s in other[:50]])
         self.assertTrue(all(site.control for site in control))
+
+
+class Proofs(unittest.TestCase):
+    def test_module_and_resets(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "sample.v")
+            with open(path, "w") as out:
+                out.write(SAMPLE.replace("input  wire       rst_n,", "input  wire       rst_n,\n    input  wire reset_in_n,"))
+            name, inputs = spine_mutants.module_at(path, 20)
+        self.assertEqual(name, "sample")
+        self.assertEqual(inputs, ["clk", "rst_n", "reset_in_n", "level"])
+
+    def test_verdict_line(self):
+        self.assertEqual(spine_mutants.read_proof("ref\nPROOF EQUAL 34 s: EQUIVALENT\n", 0),
+                         ("equal", 34.0, "EQUIVALENT"))
+        self.assertEqual(spine_mutants.read_proof("PROOF DIFFERENT 26 s: at set_error[0]\n", 1)[0], "different")
+
+    def test_anything_else_is_undecided(self):
+        self.assertEqual(spine_mutants.read_proof("", 0)[0], "undecided")
+        self.assertEqual(spine_mutants.read_proof("PROOF EQUAL 3 s: EQUIVALENT\n", 2)[0], "undecided")
+        self.assertEqual(spine_mutants.read_proof("PROOF DIFFERENT 3 s: x\n", 0)[0], "undecided")
+        self.assertEqual(spine_mutants.read_proof("PROOF UNDECIDED 600 s: budget\n", 2)[0], "undecided")
+        self.assertEqual(spine_mutants.read_proof("Proof equal\n", 0)[0], "undecided")
 
 
 if __name__ == "__main__":
