@@ -842,7 +842,7 @@ def write_table(runner, results, order, times, bars):
         lines.append("SPINE MUTANTS %s" % ("PASS" if verdict else "FAIL"))
     else:
         verdict = False
-        lines.append("partial table: the check stopped before its draws were run")
+        lines.append("partial table: the check stopped before its end")
     with open(os.path.join(out, "summary.txt"), "w") as summary:
         summary.write("\n".join(lines) + "\n")
     print("\n".join(lines))
