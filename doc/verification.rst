@@ -391,27 +391,46 @@ Yosys-written spine passes the workload run, and the RTL gives the same
 item stands in signoff/pending as a fault of the check's tools.
 
 Our own mutant run of the spine stands in for the top's check (``make spine-mutants``,
-``checks/spine_mutants.py``, record in ``runs/spine_mutants.rst``). It
+``checks/spine_mutants.py``, run record "Own mutant run of the spine"). It
 draws mutants from the source of the ten top-only RTL files with seed 1,
 applies each as one edit to a copy of that source, and runs the top bench
 on the copy in our simulator, with the same bars: 30 mutants over all
 sites must be caught at 85% and 20 more over control sites at 70%. No
-Yosys is in its path. On the frozen RTL (34cc93a) the bench catches 23 of
-the 30 (76.7%) and 17 of the 20 (85.0%), so the run fails on the first
-bar. Of the ten survivors, four are reset values that are written again
-before they are ever read (``set_error_q``, ``abort_history``,
-``start_words``, ``run_left``), and two are refill router details after a
-drop (``drop_hold``'s release, ``tile_seq`` after a flush) that no output
-shows by our reading; none of these six was proven equal. Two more
-(``buffer_drop`` taken from ``hb_dropped``, three address bits of the
-builder's register command, which the table copies do not decode) are
-caught by ``parser_builder_tb``. The last two now have unit scenes: in
-the parser and builder unit case a code-16 repeat that runs two lengths
-past the last must give error 10 (the mutant of ``cl_hit >= 16`` gives 7),
-and ``router_tb`` holds the statuses at the port over six tiles, when tile
-control must start tiles 0 to 4 and not tile 5 (the mutant of
-``lane_backlog < 4`` starts it and sends a wrong status). With the unit
-benches the counts are 25 of 30 and 19 of 20.
+Yosys is in its path. As in the sign-off check, a mutant that survives the
+bench then goes to an equivalence proof, and one proven equal is no mutant
+and leaves the count. The proof takes only the module that the edit
+touches and compares it with the module as written. Both start from the
+same arbitrary state, every reset input is held low for three cycles, and
+every output must then agree in every cycle. The module's other inputs
+are free, so a survivor that only its neighbours hide is refuted there,
+and a proof that reaches its bound or time-out leaves the mutant a
+survivor.
+
+On the frozen RTL (34cc93a) the bench catches 23 of the 30 and 17 of the
+20, the same as before the proofs. Of the ten survivors, one is proven
+equal, the reset value of ``abort_history`` in tile control, which is
+never read. That leaves 23 of 29 (79.3%) and 17 of 20 (85.0%), so the run
+still fails on the first bar. Six survivors are refuted at their module's
+ports, and unit scenes now catch each of them, as they catch a seventh
+whose proof reached its time-out. ``parser_builder_tb`` catches two
+(``buffer_drop`` taken from ``hb_dropped``, and three address bits of the
+builder's register command, which the table copies do not decode) and,
+since the proofs, checks the set fields after reset, where the mutant of
+``set_error_q``'s reset value shows error 1. The new ``router_drop_tb``
+drives the refill router alone with words at the head after a drop. It
+catches the early release of ``drop_hold`` and ``tile_seq`` left at the
+dropped seq after a flush. The top cannot show these two, since the
+parser never sends such words, but the router's ports can. In the parser
+and builder unit case a code-16 repeat that runs two lengths past the
+last must give error 10 (the mutant of ``cl_hit >= 16`` gives 7, and its
+proof reached the time-out), and ``router_tb`` holds the statuses at the
+port over six tiles, when tile control must start tiles 0 to 4 and not
+tile 5 (the mutant of ``lane_backlog < 4`` starts it and sends a wrong
+status). Two survivors that no bench catches stay undecided, the reset
+value of ``start_words`` in the refill router, whose proof ran out of
+memory, and that of ``run_left`` in the stream parser, whose own netlist
+could not be proven equal to its RTL. With the unit benches the counts
+are 28 of 29 and 19 of 20.
 
 While reading the history unit for these mutants, one more weakness
 came up. Its ``answer`` function reads ``retire`` and ``retire_index``

@@ -472,12 +472,182 @@ are reset values written again before they are ever read, and two are
 refill router details after a drop that no output shows by our reading. None
 of the six was proven equal to the RTL; no equivalence run was made.
 
+Equivalence proofs of the survivors (R4)
+----------------------------------------
+
+Since R4 every mutant that survives the bench goes to a sequential
+equivalence proof, as in the sign-off check, and a survivor proven equal
+to the design is no mutant and leaves the count. The proof takes only the
+module that the edit touches, with its FIFOs and clock gates, and compares
+the mutated module with the module as written. Both sides start from the
+same arbitrary state, every reset input of the module (``rst_n``, and
+``reset_in_n`` where the module has one) is held low for three cycles,
+the least that the top's reset stretch gives a unit, and ``scan_en`` is
+held low. From then on every output must agree in every cycle. The
+module's other inputs are free, so the proof knows nothing of what its
+neighbours send, and a survivor that only the neighbours hide is refuted
+here.
+
+The equivalence checker takes a netlist as its second design. The module
+as written is therefore synthesized once, and that netlist is first
+proven equal to the module's own RTL. Then the mutated RTL is proven
+against it. A proof stops at 5e10 search steps or 1200 s
+(``SPINE_PROOF_BOUND``, ``SPINE_PROOF_TIMEOUT``), with 3 GB of memory and
+four threads. Only a finished proof counts as equal. A difference comes
+with its trace (``proofs/mNN/run/trace.vcd`` in the output folder), and
+anything else is undecided. Both leave the mutant a survivor.
+
+R4 ran on the frozen RTL (34cc93a) with seed 1, in two steps. With the
+check at c4cb428, ``make spine-mutants CHECK_THREADS=2
+SPINE_MUTANT_JOBS=1 SPINE_MUTANT_ARGS=--no-proof`` ran the bench from 20:13
+to 20:44 UTC, one mutant at a time on two simulator threads, while another
+proof used the other two cores. Every mutant came out as in R3, with the
+same ten survivors. Then, with the check at 3a6238e, ``make spine-mutants
+CHECK_THREADS=4 SPINE_MUTANT_ARGS=--reuse`` proved the ten survivors of
+that table one at a time, from 20:45 to 21:25 UTC. Of these 40 minutes,
+29 went to the time-out of m32 and to the parser's own proof.
+
+.. list-table:: Proofs of the ten survivors in R4
+   :header-rows: 1
+
+   * - mutant
+     - module
+     - verdict
+     - time
+     - what the proof shows
+   * - m08
+     - refill router
+     - refuted
+     - 6 s
+     - ``wf_pop`` differs after a drop, in the fifth cycle after reset,
+       the first in which the router may pop. The mutant releases
+       ``drop_hold`` when the FIFO is empty and shows another seq, where
+       the RTL waits for a word of another tile. A word of the dropped
+       tile that shows after that, while it is the tile before the
+       dealer's, is popped as stale by the mutant alone.
+   * - m13
+     - table builder
+     - refuted
+     - 5 s
+     - ``set_error`` is 1 from the first cycle after reset, while
+       ``set_valid`` is low.
+   * - m19
+     - tile control
+     - equal, proven
+     - 102 s
+     - 3.6e9 steps. ``abort_history``'s reset value is never seen.
+   * - m21
+     - refill router
+     - refuted
+     - 7 s
+     - ``wf_pop`` differs in the fifth cycle after reset, after a flush
+       with a drop. The mutant's dealer stays at the dropped seq s instead
+       of s+1, so words of seq s-1, three tiles ahead for the RTL, are
+       stale for the mutant and popped.
+   * - m22
+     - refill router
+     - undecided
+     - 282 s
+     - The memory budget ran out at 5.3e9 steps. The same job run on two
+       threads outside the check reached the 1200 s time-out at 7.2e9
+       steps.
+   * - m23
+     - table builder
+     - refuted
+     - 16 s
+     - ``hb_ready`` differs in the third cycle after reset.
+   * - m24
+     - table builder
+     - refuted
+     - 101 s
+     - ``bw_addr[5]`` differs in the 36th cycle after reset.
+   * - m32
+     - table builder
+     - undecided
+     - 1200 s
+     - The time-out was reached at 2.9e10 steps. The parser and builder
+       unit case catches m32, so it is not equal.
+   * - m44
+     - tile control
+     - refuted
+     - 47 s
+     - ``bw_ready`` differs in the 359th cycle after reset.
+   * - m50
+     - stream parser
+     - undecided
+     - 565 s
+     - The parser's own netlist was not proven equal to its RTL (``no
+       relation between the registers was found`` after 1.3e10 steps), so
+       no mutant of the parser can be judged. Its FIFOs of three entries
+       read past the last entry in a state that the reset never leaves,
+       which the reference keeps as x, and the proof did not rule that
+       state out.
+
+The traces give the cycle and the port of each difference, and the
+mechanisms of m08 and m21 are read from the RTL. The unit scenes below
+confirm them at the router's ports. They do not contradict the reading in
+the survivors' table. Both need a word at the router's port that the
+parser never sends (a word of the dropped tile after the drop, or one of
+the tile before it after a flush), so the top still shows neither.
+
+m23, m24, m32 and m44 were already caught by the unit benches before the
+proofs. The other three refuted survivors are now caught at their
+module's ports too.
+
+- ``parser_builder_tb`` checks after its reset scene that the set fields
+  are cleared along with ``set_valid``. m13 fails it (``set outputs after
+  reset: seq 0 final 0 error 1``).
+- The new ``router_drop_tb`` drives the refill router alone. After a drop
+  of the tile before the dealer's, that tile's words must stay in the FIFO,
+  also after the FIFO has shown empty, until a word of another tile has
+  been at the head. After a flush with a drop of tile 1, the dropped tile's
+  words and those of seq 0 must stay. m08 pops the dropped tile's words
+  (``wf_pop 2``), and m21 pops the words of seq 0 (``wf_pop 3``).
+
+Both benches pass on the RTL, and ``make unit-bench`` passes all nine. The
+proof step ends::
+
+  all      23/29 caught (79.3%, bar 85%) FAIL; 1 proven equal and left out, 0 time-outs among them, 0 did not compile
+    survived m19 rtl/tile_control.v:260 constant changed: 1'b0 -> 1'b1; equal, proven
+    survived m22 rtl/refill_router.v:425 constant changed: 16'd0 -> 16'd1; undecided (INCONCLUSIVE (exit 2): no answer within the budget: the memory budget ran out (5.3e+09 steps, peak 2.2 GB))
+  control  17/20 caught (85.0%, bar 70%) pass; 0 proven equal and left out, 0 time-outs among them, 0 did not compile
+  SPINE MUTANTS FAIL
+
+The figures are now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - R3, top bench
+     - R4, top bench with proofs
+     - R4, with the unit benches
+   * - all sites (bar 85%)
+     - 23/30, 76.7%, fail
+     - 23/29, 79.3%, fail
+     - 28/29, 96.6%
+   * - control sites (bar 70%)
+     - 17/20, 85.0%, pass
+     - 17/20, 85.0%, pass
+     - 19/20, 95.0%
+
+The check still fails on its first bar, since it counts the top bench
+alone. The one proof of equality takes m19 out of the first draw. m22 and
+m50 stay undecided and are the last survivors that no bench catches. m32
+is undecided too, but the unit case catches it. The reset value of
+``start_words`` (m22) is read only in ``STATE_INIT``, which only
+``tc_deal_start`` enters, in the cycle that loads it, and the proof ran
+out of memory without settling that. No mutant of the stream parser can
+be judged yet, since the parser's own netlist was not proven equal to its
+RTL.
+
 How the check was seen to fail
 ------------------------------
 
-Each case below is ``make spine-mutants BUILD=build/bad/NAME``
-with the arguments shown, run on 8fffbb4 after R3. The inputs that are files
-are kept in ``tests/cases/spine_mutants_bad/``.
+Each case below is ``make spine-mutants`` with ``BUILD`` set to a folder
+of its own and the arguments shown, run on 8fffbb4 after R3, and the last
+three, which reach the proofs, on c4cb428. The inputs that are files are kept in
+``tests/cases/spine_mutants_bad/``.
 
 .. list-table::
    :header-rows: 1
@@ -508,10 +678,29 @@ are kept in ``tests/cases/spine_mutants_bad/``.
      - ``BENCH_SIM=true``
      - ``no bench verdict in the output, exit 0``, ``SPINE MUTANTS ERROR``,
        exit 2
+   * - a mutant that the bench catches, left alive and sent to the proof
+     - ``SPINE_MUTANT_ARGS="--bench tests/cases/spine_mutants_bad/stub_tb.sv --plusargs +test=workload --mutants tests/cases/spine_mutants_bad/caught.tsv"``
+       (m01 of the draw, ``+`` for ``-`` at ``table_builder.v:448``,
+       caught by the workload run in R3 and R4)
+     - it survives the stub, and its proof is refuted in 130 s (``the
+       designs differ at hb_ready in frame 120``, with its trace): 0/1
+       caught, ``SPINE MUTANTS FAIL``, exit 1
+   * - a proof that reaches its bound
+     - ``SPINE_PROOF_BOUND=1000 SPINE_MUTANT_ARGS="--reuse --plusargs +test=workload"``
+       on a copy of the previous case's folder
+     - the table builder's own proof stops at the bound (``INCONCLUSIVE
+       (exit 2): no answer within the budget``), so m01 is undecided and
+       stays a survivor: 0/1 caught, ``SPINE MUTANTS FAIL``, exit 1
+   * - no equivalence checker
+     - ``MUTANT_PROOF=`` with the arguments of the refuted case
+     - after the bench, ``MUTANT_PROOF is not set: no equivalence checker
+       to run``, ``SPINE MUTANTS ERROR``, exit 2
 
 The unit tests of the site finder and of the edits
 (``tests/test_spine_mutants.py``, run by ``make model-test``) check that an
-edit whose text is missing or stands twice on its line is refused.
+edit whose text is missing or stands twice on its line is refused, and that
+a proof's answer counts as equal only when its verdict line and its exit
+code both say so.
 
 Earlier runs
 ------------
@@ -532,7 +721,10 @@ What did not run
 
 - The sign-off check itself (``signoff run --only mutants`` of the top): not
   run here, and still open on its tool fault.
-- No equivalence proof for the six survivors left; their reasons are from
-  reading the RTL.
+- No proof settled m22 or m50, and the stream parser's own netlist is not
+  proven equal to its RTL, so none of its mutants can be proven.
+- The proofs take each module alone with free inputs. No proof was made of
+  a module with its neighbours, which would need the parser's rules on the
+  word FIFO to show m08 and m21 equal at the top.
 - Only seed 1 was drawn. The check is not part of ``make ci``; its own unit
   tests are.
