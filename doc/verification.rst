@@ -388,7 +388,9 @@ right. With only the table builder replaced by the same fill at four
 fixed positions, chosen by comparing the count with each, the
 Yosys-written spine passes the workload run, and the RTL gives the same
 12.29 bytes a cycle. The RTL is left as it stands for this pass, and the
-item stands in signoff/pending as a fault of the check's tools.
+item stands in signoff/pending as a fault of the check's tools. The
+command's version 1.6d writes the same netlist line for line, and all nine
+bench runs fail on it with no mutant on (runs M1 and S5).
 
 Our own mutant run of the spine stands in for the top's check (``make spine-mutants``,
 ``checks/spine_mutants.py``, run record "Own mutant run of the spine"). It

@@ -213,7 +213,37 @@ of the last global route, DRC the router's count. Area is the die.
      - 143,201
    * - S4
      - top sign-off on C1
-     - whole sign-off run, not ended at this writing
+     - whole sign-off run, stopped after 195 minutes (audit, DRC, power and IR drop left)
+     - +4.7 (sign-off)
+     - 0
+     - +10.5
+     - 3,942
+     - 0
+     - 998.7 x 380.7
+     - 143,201
+   * - M1
+     - top sign-off on C1, mutants alone
+     - the mutant check's first bench, which fails with no mutant on
+     - not run
+     - not run
+     - not run
+     - 3,942
+     - not run
+     - 998.7 x 380.7
+     - 143,201
+   * - S5a
+     - top sign-off on C1
+     - stopped after coverage (out of memory)
+     - not reached
+     - not reached
+     - not reached
+     - 3,942
+     - not reached
+     - 998.7 x 380.7
+     - 143,201
+   * - S5
+     - top sign-off on C1
+     - whole sign-off run, not ended at this writing (its routing, LVS, DRC verdict, timing audit and levels left)
      - +4.7 (sign-off)
      - 0
      - +10.5
@@ -243,10 +273,12 @@ Records of the runs that decided something:
   from the routed group, the top's clock tree, the spine at global route
   and what the first top route needed from the flow. The picture beside
   it (dcmp_route.png) is F1's top after fill, with the cells hidden.
-- runs/first_signoff.rst: S0 to S4, the sign-off runs of the first full
+- runs/first_signoff.rst: S0 to S5, the sign-off runs of the first full
   pass, what failed in them and what was changed, and the clean-checkout
   build C1.
 - runs/signoff.csv: the figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
 - runs/copy_chains.rst: the cycle model of the copy chains and the
   remedies behind the four reply credits and source forwarding.
+- runs/spine_mutants.rst: the own mutant runs of the spine (R1 to R4),
+  which stand in for the top's mutant check.

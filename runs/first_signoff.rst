@@ -216,9 +216,9 @@ Top on C1 (run S4)
 ------------------
 
 The top's whole run on C1 (``signoff run -j 6 --record``) was started
-alone once S3 had ended. It had been running for 195 minutes when this was
-written, with the timing audit, the DRC windows, power and IR drop still
-going, so it has no verdict yet. What it had reported:
+alone once S3 had ended. It was stopped after 195 minutes, with the
+timing audit, the DRC windows, power and IR drop still going, so it has
+no verdict. What it had reported:
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +298,70 @@ stopped after 17 minutes: its first session held 21 GB while still
 reading the nine extractions, and the machine's free memory had fallen
 to nothing. On the lane group alone it gives sign-off's slack exactly
 (setup +36.5 ps, hold +11.7 ps).
+
+Top on C1 again (runs M1, S5a and S5)
+-------------------------------------
+
+Sign-off 1.6d asks for every ``tool:`` row to be tried again, so the top's
+mutant check ran alone first (M1, ``--only mutants``). It wrote the same
+netlist as in S4, line for line, and with no mutant switched on every one
+of the nine bench runs failed, not only the workload run that the report
+quotes. The row stays, and the own mutant run of the spine now stands in
+for it (``runs/spine_mutants.rst``).
+
+The whole run was then started alone (S5a). After 25 minutes, with bench,
+equivalence and coverage passed, its main process (20.7 GB) was stopped
+by the operating system: two mutant proofs (9.7 and 8.7 GB) and a timing
+session (up to 11 GB) were running beside it, and the machine's 47 GB ran
+out. So the top's whole run at ``-j 6`` needs more than 47 GB at its peak.
+The machine was given 24 GB of swap, and the run was started again with
+the same command (S5).
+
+S5 reported these checks before this was written, 4 hours 38 minutes in.
+Every figure that S4 had reached came out the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - S5
+   * - lock, design, structure, placement, grid, macros, crossings
+     - pass
+   * - bench, coverage
+     - pass: 12 runs, 68 s of simulation in all
+   * - gatesim, rtl, equiv
+     - pass; 67 of 86,263 compare points rest on 20,000 random cycles
+   * - mutants
+     - open (tool row): every bench run fails with no mutant on
+   * - size
+     - open: 82,828 cells against 57,000
+   * - slack, corners, electrical, parasitics
+     - pass: setup +4.7 ps at SS, hold +10.5 ps at FF (func), shift
+       setup +7,067.9 ps at SS; the groups are timed by their views
+   * - power, ir
+     - error: ``power.macro_mw: fakeram_256x64 must be a macro of the
+       layout, with a power above zero``
+   * - drc
+     - all 780 windows run, result not yet reported (below)
+   * - routing, lvs, sdc, exceptions, clocks, constrained, levels
+     - not yet reported
+
+The power step had already computed the top's own cells at 30.6 mW on the
+workload's activity (its instance table, at the typical corner) when the
+check refused the specification's 3 mW entry for the SRAM, since no SRAM
+is a macro of the top's layout. The command's notes on levels ask for the
+memory's macro at both levels and count each group with its own run's
+power, so this is taken as a fault of the command, and both checks stand
+in signoff/pending with a ``tool:`` reason. With no top drop, the two
+levels' drops are not summed against 3%.
+
+The DRC windows held 605,147 markers when they had all run. Most are of
+the classes that the group's own clean run (S3) also has, since the top's
+GDS holds eight groups. Four classes are new at the top: V7.M8.AUX.2
+(163,269) and V6.M7.AUX.2 (71,978), rules of the vias between M6 and M8,
+and GATE.S.1 (528) and LIG.LISD.S.7 (88). Nearly all of the last two lie
+within 3 um of the groups' edges that face the spine (y of 121 and
+256 to 259 um). The
+check's verdict on them, whether they are of a stock block's classes,
+was not out when this was written, and they are not diagnosed yet.
+

@@ -20,27 +20,30 @@ This is not signed off. Both levels are routed to GDS at full size with
 all 48 SRAMs on the source-forwarding RTL, built again from a clean
 checkout with the same figures (runs C1 and F1). The lane group's whole
 sign-off run (S3) passes every check but its size. The top's whole run
-(S4) is recorded in runs/first_signoff.rst. Open items stand in
-signoff/pending. Figures that rest on the SRAM's typical-only timing and
+(S5) passes slack, corners, electrical, the gate-level runs, RTL and
+equivalence. Its size, mutants, power and drop are open, each on a row of
+signoff/pending, and its DRC, routing, LVS, timing audit and levels
+check had not reported when this was written (runs/first_signoff.rst).
+Open items stand in signoff/pending. Figures that rest on the SRAM's typical-only timing and
 power views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 12 output bytes a cycle | 12.29 on the standard workload, every other bench run passing | S3; S4's bench passes |
+| throughput | at least 12 output bytes a cycle | 12.29 on the standard workload, every other bench run passing | S3; S5's bench passes |
 | clock, lane group | 1.111 ns at SS | sign-off: setup +36.5 ps at SS, hold +11.7 ps at FF (estimate on SRAM paths) | S3 on C1 |
-| clock, top | 1.111 ns at SS | sign-off: setup +4.7 ps at SS, hold +10.5 ps at FF, with the groups timed by their views (estimate on SRAM paths) | S4 on C1 |
-| refill latency | at most 6 cycles | the router's assertion holds in every bench run | S3, S4 |
+| clock, top | 1.111 ns at SS | sign-off: setup +4.7 ps at SS, hold +10.5 ps at FF, with the groups timed by their views (estimate on SRAM paths) | S4, S5 on C1 |
+| refill latency | at most 6 cycles | the router's assertion holds in every bench run | S3, S5 |
 | SLVT share | at most 32% | lane group 6.7%, top 18.9% of its own cells, 8.6% over the whole design | C1 |
 | lane group outline | about 2:1, pins on the long edge | 241.4 x 121.8 um (1.98:1), every pin on the north edge | C1 |
 | lane group utilization | 50% on the base netlist | 50.1% from synthesis, 61.7% routed | C1 |
 | channels between groups | at most 12 um | 9.9 to 10.0 um; die 998.7 x 380.7 um with a 135 um spine | C1 |
-| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the group's routing check passes on M1 to M6; the top's had not reported | S3, S4 |
-| static IR drop | 3% (1% group, 2% top) | lane group 0.58% (estimate); the top's had not reported | S3, S4 |
-| power | (no limit) | lane group 48.2 mW, 33.3 mW of it SRAMs (estimate); the top's had not reported | S3, S4 |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 90.0%, control 90.0%; top: coverage passes, its mutant check fails on a fault of its tools (signoff/pending) | S3, S4 |
+| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the group's routing check passes on M1 to M6; the top's had not reported | S3, S5 |
+| static IR drop | 3% (1% group, 2% top) | lane group 0.58% (estimate); the top's check stops on a fault of the command (signoff/pending), so there is no sum | S3, S5 |
+| power | (no limit) | lane group 48.2 mW, 33.3 mW of it SRAMs (estimate); the top's check stops as the drop's does | S3, S5 |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 90.0%, control 90.0%; top: coverage passes; its mutant check fails on a fault of its tools, and the own spine run that stands in catches 23 of 29 (79.3%, below 85%) and 17 of 20 on the top bench, 28 and 19 with the unit benches | S3, S5, spine R4 |
 | cells, lane group | 24,000 planned, 72,000 at most | 85,562, over the limit | S3 |
-| cells, top | 19,000 planned, 57,000 at most | 82,828, over the limit | S4 |
-| sign-off | SIGNOFF PASS at every level | lane group: every check passes but size (S3 ended FAIL only on pending rows that it showed passing, since removed); top: S4 had not ended when this was written (its mutant check fails on a tool fault, its size is open) | S3, S4 |
+| cells, top | 19,000 planned, 57,000 at most | 82,828, over the limit | S5 |
+| sign-off | SIGNOFF PASS at every level | lane group: every check passes but size (S3 ended FAIL only on pending rows that it showed passing, since removed); top: S5 had not ended when this was written; size, mutants, power and drop open, and 605,147 DRC markers, four classes of them new at the top, not yet judged | S3, S5 |
 
 ## Status
 
@@ -68,11 +71,27 @@ Open, each with its figure in signoff/pending or the run records:
   group from 59,835 to 85,562 cells and the top to 82,828 (DR-22).
 - The top's mutant check cannot run on this RTL: the design as the check
   writes it out after Yosys is misread by Verilator in the table
-  builder, so the bench fails with no mutant on. It stands in
-  signoff/pending as a fault of the check's tools, with no own mutation
-  run in its place yet.
-- The top's whole run S4 had not ended when this was written: its
-  timing audit, DRC, power and IR drop were still running.
+  builder, so every bench run fails with no mutant on (S4, and M1 on
+  the command's version 1.6d). It stands in signoff/pending as a fault
+  of the check's tools. The own mutant run of the spine stands in
+  (`make spine-mutants`, runs/spine_mutants.rst) and fails too: the top
+  bench catches 23 of 29 mutants over all sites (79.3%, below the 85%
+  bar, one survivor proven equal) and 17 of 20 control mutants. The unit
+  benches catch 28 and 19 of them, and two survivors are undecided.
+- The top's power and IR drop checks stop on the specification's 3 mW
+  entry for the SRAM, which is no macro of the top's layout, since every
+  SRAM lies inside a lane group (S5). They stand in signoff/pending as a
+  fault of the command, with no own figure in their place, so the drops
+  of the two levels are not summed against 3%.
+- The top's whole run S5 had not ended when this was written. Its DRC
+  windows had all run, with four classes of marker that the group's
+  clean run does not have (two via rules between M6 and M8, and GATE.S.1
+  and LIG.LISD.S.7 along the groups' edges that face the spine), not yet
+  judged or diagnosed. Its routing, LVS, timing audit and levels check
+  had not reported.
+- The top's whole run at `-j 6` needs more than the build machine's 47 GB
+  at its peak: S5a was stopped by the operating system, and S5 ran with
+  24 GB of swap added.
 - The top's levels check passes only on a lane group run that says PASS.
   S3 ended FAIL on its pending rows alone, and a new whole run of the
   group would end OPEN on its size, which leaves the check open.
@@ -83,7 +102,7 @@ Open, each with its figure in signoff/pending or the run records:
   top's results, and wait with it.
 - `make signoff` has not run as one command from a clean checkout, since
   it takes about six hours here. Its steps ran from a clean checkout one
-  by one (C1, S3, S4 and the own checks).
+  by one (C1, S3, S5 and the own checks).
 
 ## Using the repository
 
