@@ -65,3 +65,6 @@ MUTANT_PROOF = python3 tools/mutant_proof.py --threads $(CHECK_THREADS) --mem-gb
 .PHONY: unit-bench
 unit-bench:
 	python3 tools/run_unit_benches.py
+
+# Static drop sessions of checks/ir_drop.py, in the router's power grid analysis. The check adds the script.
+IR_SESSION = laypnr -threads $(CHECK_THREADS) -exit
