@@ -944,7 +944,12 @@ core, which cross the macros' M4 supply stripes, and M6 straps that are
 its supply pins. The top has M7 straps over the groups to reach those
 pins and an M8 and M9 mesh. We feed the mesh from an assumed flip-chip
 bump array of 16 um pads at a 50 um pitch per rail, VDD and VSS
-alternating, and give those points to sign-off as the power sources.
+alternating. The VDD bumps stand on a 50 um grid that starts 25 um in
+from the die's lower left corner, and the VSS grid is shifted by 25 um
+in x and y, so each VSS bump sits between four VDD bumps. Only pads
+that lie wholly on the die count (140 for VDD and 133 for VSS on the
+998.7 x 380.7 um die). Sign-off takes as power sources three points on
+each of the rail's M9 straps that cross a pad (``make bump-sources``).
 The 3% static drop is shared as 1.0% in the group and 2.0% at the top,
 since the drops add. Each SRAM macro is counted at 3 mW.
 

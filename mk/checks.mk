@@ -58,6 +58,30 @@ IR_DROP_LIMIT := 3.0
 ir-share:
 	@python3 checks/ir_share.py $(SIGNOFF_OUT)/dcmp/report.json $(SIGNOFF_OUT)/lane_group/report.json --limit $(IR_DROP_LIMIT)
 
+# Our own static drop of each level, on the instance powers of its sign-off run at the typical corner. The top is fed
+# at the specification's bump array, each lane group drawing its own run's power, and its drop is added to the
+# group's sign-off drop against 3%. This stands in while sign-off gives the top no drop figure. The lane group is fed
+# over its M6 pins, so that its figure can be held against sign-off's own.
+BUMP_PITCH := 50
+BUMP_SIZE := 16
+IR_ARGS = --lefs "$(PLATFORM_LEFS) $(VIEWS)/lane_group.lef" --libs "$(typical_LIBS)" --wires $(PLATFORM_DIR)/setRC.tcl
+.PHONY: ir-lane_group ir-dcmp bump-sources
+ir-lane_group:
+	@IR_SESSION="$(IR_SESSION)" python3 checks/ir_drop.py $(IR_ARGS) --def $(BUILD)/lane_group/final.def \
+	  --powers $(SIGNOFF_OUT)/lane_group/power/instances.tsv --limits signoff/lane_group.limits.toml --feed full \
+	  --out $(BUILD)/checks/ir/lane_group
+
+ir-dcmp:
+	@IR_SESSION="$(IR_SESSION)" python3 checks/ir_drop.py $(IR_ARGS) --def $(BUILD)/dcmp/final.def \
+	  --powers $(SIGNOFF_OUT)/dcmp/power/instances.tsv --block lane_group=$(SIGNOFF_OUT)/lane_group/report.json \
+	  --limits signoff/dcmp.limits.toml --feed bumps --bump-pitch $(BUMP_PITCH) --bump-size $(BUMP_SIZE) \
+	  --below $(SIGNOFF_OUT)/lane_group/report.json --total-limit $(IR_DROP_LIMIT) --out $(BUILD)/checks/ir/dcmp
+
+# the same bumps as sign-off's power sources, points on the M9 straps under each pad
+bump-sources:
+	@python3 checks/bump_sources.py --def $(BUILD)/dcmp/final.def --bump-pitch $(BUMP_PITCH) --bump-size $(BUMP_SIZE) \
+	  --out signoff/dcmp.bumps.toml --work $(BUILD)/checks/ir/bumps
+
 # Mutants of the top-only RTL (the spine) against the top bench, on the RTL source itself: the stand-in for the
 # sign-off mutant check of the top, whose Yosys-written copy of the RTL the simulator misreads. 30 mutants over all
 # sites and 20 more over the control sites must be caught at 85% and 70%. SPINE_MUTANT_JOBS mutants run at a time,

@@ -4,7 +4,7 @@
 SIGNOFF_BUILDS := gds-lane_group views-lane_group gds-dcmp
 SIGNOFF_CHECKS := $(foreach level,$(LEVELS),check-floorplan-final-$(level)) \
   $(foreach level,$(LEVELS),scan-shift-final-$(level) reset-xcheck-final-$(level) vt-share-final-$(level)) \
-  flat-timing port-clock ir-share
+  flat-timing port-clock ir-share ir-lane_group ir-dcmp
 
 # A whole sign-off run takes about 36 GB, so the levels run one at a time.
 .PHONY: signoff

@@ -1,5 +1,6 @@
 # Top level with eight lane groups
-include = "signoff/dcmp.limits.toml"
+# the bump array's feed points are generated from the routed top (make bump-sources)
+include = ["signoff/dcmp.limits.toml", "signoff/dcmp.bumps.toml"]
 design = "design.json"
 patience = 4
 
