@@ -57,6 +57,9 @@ GATE_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 # unit of design.json's bench and run_bench.py's seed. The check adds its file list and then one run's plusargs.
 BENCH_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps --seed 1 -f
 
+# Timer sessions of flat-timing, one mode and corner each. The check adds its Tcl script.
+FLAT_STA = laypnr -threads $(FLAT_THREADS) -no_splash -exit
+
 # Proofs of the spine's surviving mutants for checks/: a mutated module's reference against the netlist of the
 # module as written, from reset. The check adds the step, the design files and the module's top, resets and bounds.
 MUTANT_PROOF = python3 tools/mutant_proof.py --threads $(CHECK_THREADS) --mem-gb 3 $(foreach lib,$(SLOW_LIBS) $(RAM_LIB),--lib $(lib))
