@@ -11,6 +11,7 @@ import hashlib
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -76,7 +77,7 @@ def liberty(files, folder):
     return result
 
 
-def session(mode, corner, top, block, blocks, libraries, args):
+def session(mode, corner, top, block, blocks, libraries, command, args):
     """Runs the timer on one mode and corner; returns what parse() reads from its log, and the log's path."""
     log = os.path.join(args.out, "%s_%s.log" % (mode, corner))
     env = dict(os.environ)
@@ -98,6 +99,7 @@ def session(mode, corner, top, block, blocks, libraries, args):
     inputs = [script] + env["LIBS"].split() + env["NETLISTS"].split() + [env["SPEF"], env["SDC"]]
     inputs += [env["BLOCK_SPEF"]] + env["BLOCK_SDC"].split() if block else []
     settings = {key: env[key] for key in ("DESIGN", "MODE", "CORNER", "BLOCKS") if key in env}
+    settings["COMMAND"] = command
     stamp = os.path.join(args.out, "%s_%s.inputs" % (mode, corner))
     wanted = digest(inputs, settings)
     done = os.path.isfile(stamp) and open(stamp).read() == wanted and parse(log)[0] is not None
@@ -111,9 +113,8 @@ def session(mode, corner, top, block, blocks, libraries, args):
             os.remove(path)
     if "ARRIVALS" in env and os.path.exists(env["ARRIVALS"]):
         os.remove(env["ARRIVALS"])
-    command = ["sta", "-threads", str(args.threads), "-no_splash", "-exit", script]
     with open(log, "w") as out:
-        status = subprocess.run(command, env=env, stdout=out, stderr=subprocess.STDOUT).returncode
+        status = subprocess.run(command + [script], env=env, stdout=out, stderr=subprocess.STDOUT).returncode
     result = parse(log) if status == 0 else (None, None)
     if result[0] is not None:
         if "ARRIVALS" in env:
@@ -147,8 +148,11 @@ def main():
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
     parser.add_argument("--jobs", type=int, default=1, help="timer sessions side by side")
-    parser.add_argument("--threads", type=int, default=1, help="threads of each session")
     args = parser.parse_args()
+
+    command = shlex.split(os.environ.get("FLAT_STA", ""))
+    if not command:
+        sys.exit("FLAT_STA is not set: no timer to run (make flat-timing sets it from tools/tools.mk)")
 
     missing = [path for path in args.block_sdc if not os.path.isfile(path)]
     if missing:
@@ -168,7 +172,7 @@ def main():
 
     runs = [(mode, corner) for mode in args.modes for corner in args.corners]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {run: pool.submit(session, *run, top, block, blocks, libraries, args) for run in runs}
+        futures = {run: pool.submit(session, *run, top, block, blocks, libraries, command, args) for run in runs}
         results = {run: future.result() for run, future in futures.items()}
 
     failed = []

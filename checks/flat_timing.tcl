@@ -1,6 +1,6 @@
 # Flat timing of one mode at one corner, every level from its own final netlist and parasitics
 #
-# Run in sta with DESIGN, MODE, CORNER (SS or FF), LIBS, NETLISTS, SPEF, SDC and, for a top with
+# Run in the timer with DESIGN, MODE, CORNER (SS or FF), LIBS, NETLISTS, SPEF, SDC and, for a top with
 # hardened blocks, BLOCKS (instance names), BLOCK_SPEF and BLOCK_SDC, the blocks' own constraints that
 # hold flat as well. ARRIVALS, where set, names the file that takes the clock arrival at every register
 # on a port path of either level.
@@ -21,7 +21,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 foreach sdc [expr {[info exists ::env(BLOCK_SDC)] ? $::env(BLOCK_SDC) : {}}] { read_sdc $sdc }
 set_propagated_clock [all_clocks]
-foreach {key pin} [array get ::clock_arrival::chosen] { puts "flat reference [lindex [split $key ,] 1]" }
+
+# Not every timer keeps the register that the SDC's budgets counted from, so it is asked for again.
+if {[info commands at_mean_arrival] ne ""} {
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    set words [at_mean_arrival [get_name $clock]]
+    if {[dict exists $words -reference_pin]} { puts "flat reference [get_full_name [dict get $words -reference_pin]]" }
+  }
+}
 
 # setup at the slow corner, hold at the fast one
 set side [expr {$::env(CORNER) eq "SS" ? "max" : "min"}]

@@ -35,17 +35,18 @@ netlist-checks-final: $(foreach level,$(LEVELS),scan-shift-final-$(level) reset-
 SIGNOFF_OUT := $(BUILD)/signoff
 FLAT_TOP ?= dcmp
 FLAT_OUT := $(BUILD)/checks/flat/$(FLAT_TOP)
-# A session of the whole top took 17 to 27 GB and over half an hour (before the nets were reduced as read), so the four
-# run one at a time unless asked.
+# A session of the whole top takes 81 s in 3.8 GB on four threads, and a functional one, which also writes the register
+# arrivals, about 3 minutes; one of the lane group alone takes 10 s in 0.7 GB. The four run one at a time unless asked,
+# so that they fit beside a sign-off run.
 FLAT_JOBS ?= 1
 FLAT_BLOCK = --block $(SIGNOFF_OUT)/lane_group --block-sdc constraints/lane_group_sram.sdc
 FLAT_ARGS = $(SIGNOFF_OUT)/$(FLAT_TOP) --design $(FLAT_TOP) $(if $(filter dcmp,$(FLAT_TOP)),$(FLAT_BLOCK)) \
-  --libs SS "$(SLOW_LIBS) $(RAM_LIB)" --libs FF "$(fast_LIBS)" --out $(FLAT_OUT) \
-  --jobs $(FLAT_JOBS) --threads $(shell expr $(CHECK_THREADS) / $(FLAT_JOBS))
+  --libs SS "$(SLOW_LIBS) $(RAM_LIB)" --libs FF "$(fast_LIBS)" --out $(FLAT_OUT) --jobs $(FLAT_JOBS)
+FLAT_THREADS = $(shell expr $(CHECK_THREADS) / $(FLAT_JOBS))
 
 .PHONY: flat-timing port-clock ir-share
 flat-timing:
-	@python3 checks/flat_timing.py $(FLAT_ARGS)
+	@FLAT_STA="$(FLAT_STA)" python3 checks/flat_timing.py $(FLAT_ARGS)
 
 # The lane group's port budgets count from its mean clock arrival, so the top's registers on its ports must be clocked
 # near that mean, within the 50 ps that the clock tree is built to. The arrivals come from the flat timing run.
