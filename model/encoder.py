@@ -316,6 +316,13 @@ def code_length_tokens(lengths):
     return tokens
 
 
+def code_length_code(tokens):
+    freqs = [0] * 19
+    for symbol, _ in tokens:
+        freqs[symbol] += 1
+    return huffman_lengths(freqs, 7)
+
+
 def make_header(litlen_lengths, dist_lengths):
     hlit = 257
     for symbol in range(285, 256, -1):
@@ -328,11 +335,7 @@ def make_header(litlen_lengths, dist_lengths):
             hdist = symbol + 1
             break
     tokens = code_length_tokens(list(litlen_lengths[:hlit]) + list(dist_lengths[:hdist]))
-    cl_freqs = [0] * 19
-    for symbol, _ in tokens:
-        cl_freqs[symbol] += 1
-    cl_lengths = huffman_lengths(cl_freqs, 7)
-    return DynamicHeader(hlit - 257, hdist - 1, cl_lengths, tokens)
+    return DynamicHeader(hlit - 257, hdist - 1, code_length_code(tokens), tokens)
 
 
 # Tiles and blocks

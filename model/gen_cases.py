@@ -304,7 +304,7 @@ def error_tile(code, policy, rng, addresses, variant=0):
     elif code == reference.TOO_MANY_CODES:
         second["header_edit"] = too_many_dist if variant else too_many_litlen
     elif code == reference.REPEAT_OVERRUN:
-        second["header_edit"] = overrun_at_end if variant else repeat_first
+        second["header_edit"] = (repeat_first, overrun_at_end, repeat_past_end)[variant]
     elif code == reference.CRC_MISMATCH:
         options["corrupt"] = [(encoder.CHECK_WORD, 13)] if variant else [(encoder.TAIL_BITS, 22)]
 
@@ -354,6 +354,26 @@ def overrun_at_end(header):
     header.tokens[-1] = (18, 127)
 
 
+def token_lengths(tokens):
+    lengths = []
+    for symbol, extra in tokens:
+        if symbol < 16:
+            lengths.append(symbol)
+        elif symbol == 16:
+            lengths += lengths[-1:] * (3 + extra)
+        else:
+            lengths += [0] * ((3 if symbol == 17 else 11) + extra)
+    return lengths
+
+
+# The last length becomes a code 16 that repeats the one before it three
+# times, so the repeat ends two lengths past the end.
+def repeat_past_end(header):
+    lengths = token_lengths(header.tokens)
+    header.tokens = encoder.code_length_tokens(lengths[:-1]) + [(16, 0)]
+    header.cl_lengths = encoder.code_length_code(header.tokens)
+
+
 def good_tile(rng, addresses, policy, size=700):
     kind = rng.choice(("text", "texture", "mesh"))
     data = datagen.KINDS[kind](rng, size)
@@ -377,10 +397,14 @@ def errors_drop_case(crc=False):
         tiles.append(error_tile(11, DROP, rng, addresses, variant=1))
         tiles.append(good_tile(rng, addresses, DROP))
         expected += [0, 11, 0]
+    tiles += [error_tile(10, DROP, rng, addresses, variant=2), good_tile(rng, addresses, DROP)]
+    expected += [10, 0]
     about = """\
 Every error code under the drop policy, each in its own tile followed by a
 good tile that must come out exactly. The failing tiles have copies that
-wait on a lagging group in the rounds before the error."""
+wait on a lagging group in the rounds before the error. Code 10 comes once
+from a code 16 before the first length and, in the last failing tile, from a
+code 16 that repeats the last length two lengths past the end."""
     if crc:
         about += """ In the CRC container,
 error 11 is made once by a damaged bit past the last end-of-block code in a
@@ -403,6 +427,7 @@ def errors_halt_case(crc=False):
             (10, 1, False)]
     if crc:
         plan.append((11, 1, False))
+    plan.append((10, 2, True))
     for number, (code, variant, trailing) in enumerate(plan):
         addresses = Addresses(0x0510 + 16 * number, 0x0000A00000 + 0x1000 * number)
         tiles = [good_tile(rng, addresses, HALT),
@@ -415,9 +440,9 @@ Every error code under the halt policy, each in its own stream after a good
 tile, with a reset between the streams. The first stream has two good tiles
 and nothing after the last. The truncated tile has lost the last beat of its
 last word run and is followed by another tile, code 9 comes once from HLIT
-and once from HDIST, code 10 from a repeat that runs past the code lengths,
-and some streams end with the failing tile while others carry a tile after
-it that must not be written."""
+and once from HDIST, code 10 from a code 18 and from a code 16 that run past
+the code lengths, and some streams end with the failing tile while others
+carry a tile after it that must not be written."""
     about += " Used by the errors_halt run." if not crc else " For the CRC revision."
     name = "crc_errors_halt" if crc else "errors_halt"
     return Case(name, about, streams, crc=crc)
