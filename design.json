@@ -53,7 +53,8 @@
       "+test=neighbours",
       "+test=reset",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2 +gaps"
+      "+test=backpressure +seed=2 +gaps",
+      "+test=status_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -141,6 +141,11 @@ and ``+seed=N`` seeds the random patterns.
        that are high, low, or high with a chance of 25, 50 or 85%. With
        ``+gaps`` ``in_valid`` is random too, and ``in_data`` carries other
        data while it is low.
+   * - ``status_hold``
+     - ``short_tiles``
+     - the ``l2_ready`` pattern, and ``st_ready`` held low from the offer
+       of statuses 0, 6 and 12 until no beat has transferred on ``in_`` or
+       ``l2_`` for 1,000 cycles
 
 Every run checks the following at the ports:
 
@@ -243,6 +248,19 @@ low while a good tile's last words retire, and while a failing tile's
 formed beats are still in the L2 stage at its abort. The rule that the
 status also waits for every group's tile-done report cannot be seen at
 the ports.
+
+A held status must not let the lanes run past the four tiles that tile
+control keeps (Varkaus-DCMP specification, Tile sequence). The
+``status_hold`` run holds the statuses of tiles 0, 6 and 12 of the
+``short_tiles`` case until 1,000 cycles have passed in which no beat has
+moved, and then lets them go. Tiles 4, 10 and 16 each end in a block of 40
+literals, which needs no word dealt after the block before it ends, so all
+of their words come ahead of the next tile's configuration and the lanes
+can finish them while the status waits. The configuration after them can
+only be taken once a status has left, so the lanes must then stop until
+the hold ends. A wait of 200 idle cycles ended one hold while the table
+builder was still building a header, before the lanes had reached the
+limit.
 
 The unit testbench is run in the simulator from the repository root with
 the file list ``tb/unit/history_owner_tb.f`` and top ``history_owner_tb``.

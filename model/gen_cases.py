@@ -448,6 +448,29 @@ carry a tile after it that must not be written."""
     return Case(name, about, streams, crc=crc)
 
 
+def placed_tile(builder, addresses, **options):
+    tile_id, base = addresses.place(builder.position)
+    return Tile(builder.blocks, tile_id, base, DROP, data=bytes(builder.data), **options)
+
+
+# unused code in round 1, so the lanes meet it soon after the tile start
+def early_unused_code(rng, text_bytes):
+    builder = TileBuilder(rng)
+    builder.literals(encoder.LANES)
+    builder.round_with(9, encoder.Raw(286))
+    builder.add_data(datagen.text(rng, text_bytes))
+    builder.end_block(FIXED)
+    return builder
+
+
+# bad block type in the tile's first header
+def bad_first_block(rng, mesh_bytes, header_type):
+    builder = TileBuilder(rng)
+    builder.add_data(datagen.mesh(rng, mesh_bytes))
+    builder.end_block(DYNAMIC, header_type=header_type)
+    return builder
+
+
 def neighbours_case():
     rng = random.Random(70)
     addresses = Addresses(0x0800, 0x0001000000)
@@ -456,17 +479,7 @@ def neighbours_case():
         return data_tile(addresses, datagen.KINDS[kind](rng, size), [btype], DROP)
 
     def failing(builder, **options):
-        tile_id, base = addresses.place(builder.position)
-        return Tile(builder.blocks, tile_id, base, DROP, data=bytes(builder.data), **options)
-
-    # unused code in round 1, so the lanes meet it soon after the tile start
-    def early():
-        builder = TileBuilder(rng)
-        builder.literals(encoder.LANES)
-        builder.round_with(9, encoder.Raw(286))
-        builder.add_data(datagen.text(rng, 600))
-        builder.end_block(FIXED)
-        return failing(builder)
+        return placed_tile(builder, addresses, **options)
 
     # distance before the tile start in the final round, with reads parked ahead of it
     def late():
@@ -478,13 +491,6 @@ def neighbours_case():
         builder.end_block(DYNAMIC)
         return failing(builder)
 
-    # bad block type in the tile's first header
-    def bad_first_block():
-        builder = TileBuilder(rng)
-        builder.add_data(datagen.mesh(rng, 900))
-        builder.end_block(DYNAMIC, header_type=3)
-        return failing(builder)
-
     # output short of the size at the final end-of-block, the last verdict of a tile
     def short():
         builder = TileBuilder(rng)
@@ -493,9 +499,9 @@ def neighbours_case():
         builder.end_block(DYNAMIC)
         return failing(builder, size=builder.position + 40)
 
-    tiles = [good("text", 1800, DYNAMIC), early(),
+    tiles = [good("text", 1800, DYNAMIC), failing(early_unused_code(rng, 600)),
              good("texture", 1800, DYNAMIC), late(),
-             good("mesh", 1800, FIXED), bad_first_block(),
+             good("mesh", 1800, FIXED), failing(bad_first_block(rng, 900, 3)),
              good("text", 1800, DYNAMIC), short(),
              good("texture", 1000, DYNAMIC)]
     expected = [0, reference.UNUSED_CODE, 0, reference.DISTANCE_BEFORE_START, 0,
@@ -546,6 +552,77 @@ skipped. Used by the backpressure runs."""
     return Case("mixed", about, [Stream(tiles, [0] * len(tiles), extra)])
 
 
+STATUS_HOLD_EVERY = 6
+
+
+def packet_order(beats):
+    """(packet type, tile id) of each packet of a stream, in order."""
+    order = []
+    index = 0
+    while index < len(beats):
+        header = beats[index]
+        order.append((header & 0xF, (header >> 16) & 0xFFFF))
+        index += 1 + ((header >> 4) & 0xFFF)
+    return order
+
+
+def short_tiles_case():
+    rng = random.Random(80)
+    addresses = Addresses(0x0900, 0x0001200000)
+
+    # A lane's words run 96 to 128 bits ahead of its bit pointer, so a last
+    # block of 40 literals needs no word dealt after the block before it
+    # ends, and the next tile's configuration follows all of this tile's words.
+    def short_last_block():
+        builder = TileBuilder(rng)
+        builder.add_data(datagen.texture(rng, rng.randrange(300, 900)))
+        builder.end_block(DYNAMIC)
+        builder.literals(40)
+        builder.end_block(FIXED)
+        return placed_tile(builder, addresses)
+
+    def short(low, high):
+        kind = rng.choice(("text", "texture", "mesh"))
+        data = datagen.KINDS[kind](rng, rng.randrange(low, high))
+        types = [rng.choice((FIXED, DYNAMIC)) for _ in range(rng.randrange(1, 3))]
+        return data_tile(addresses, data, types)
+
+    tiles = []
+    expected = []
+    for number in range(3 * STATUS_HOLD_EVERY):
+        if number == 2:
+            tiles.append(placed_tile(early_unused_code(rng, 300), addresses))
+            expected.append(reference.UNUSED_CODE)
+        elif number == 8:
+            tiles.append(placed_tile(bad_first_block(rng, 400, 0), addresses))
+            expected.append(reference.BAD_BLOCK_TYPE)
+        elif number % STATUS_HOLD_EVERY == 4:
+            tiles.append(short_last_block())
+            expected.append(0)
+        else:
+            tiles.append(short(1, 40) if rng.random() < 0.4 else short(40, 1000))
+            expected.append(0)
+
+    order = packet_order(encoder.encode_stream(tiles).beats)
+    for number in range(4, len(tiles) - 1, STATUS_HOLD_EVERY):
+        runs = [at for at, packet in enumerate(order) if packet == (3, tiles[number].tile_id)]
+        config = order.index((1, tiles[number + 1].tile_id))
+        if runs[-1] > config:
+            raise SystemExit("short_tiles: words of tile %d follow the next configuration" % number)
+
+    about = """\
+Eighteen short tiles under the drop policy, of random kind with one or two
+fixed or dynamic blocks and 1 to 1,000 bytes. Tile 2 meets an unused code in
+its second round and tile 8 has a bad block type in its first header. Tiles
+4, 10 and 16 end in a block of 40 literals, so that all their words come
+ahead of the next tile's configuration. Used by the status_hold run, which
+holds st_ready low from the offer of statuses 0, 6 and 12 until nothing has
+moved for 1,000 cycles. The lanes can then finish the fourth tile past the
+held status, and must start no fifth while the configuration slots are
+full."""
+    return Case("short_tiles", about, [Stream(tiles, expected)])
+
+
 def crc_workload_case():
     case = workload_case()
     case.name = "crc_workload"
@@ -566,6 +643,7 @@ CASE_BUILDERS = {
     "reset": reset_case,
     "mixed": mixed_case,
     "error_neighbours": neighbours_case,
+    "short_tiles": short_tiles_case,
     "crc_workload": crc_workload_case,
     "crc_errors_drop": lambda: errors_drop_case(crc=True),
     "crc_errors_halt": lambda: errors_halt_case(crc=True),

@@ -10,6 +10,8 @@ module dcmp_tb;
   localparam int QUIET_CYCLES = 200;
   localparam int TILE_HOLD_CYCLES = 500;
   localparam int RESET_ATTEMPTS = 5;
+  localparam int STATUS_HOLD_EVERY = 6;
+  localparam int STATUS_HOLD_IDLE = 1000;
 
   typedef struct packed {
     logic [42:0]  addr;
@@ -84,6 +86,7 @@ module dcmp_tb;
   int          hold_cycles = TILE_HOLD_CYCLES;
   int          hold_before_end = 4;
   bit          hold_failing = 1'b0;
+  bit          status_holds = 1'b0;
 
   // Case contents, tiles numbered over all streams of the case
   logic [255:0] input_beat[$];
@@ -112,6 +115,8 @@ module dcmp_tb;
   bit          offer_checked = 1'b0;
   int          offered = 0;
   int          last_held_tile = -1;
+  int          last_held_status = -1;
+  longint      status_hold_start = 0;
 
   // Handshake and reset history
   bit           edge_rst = 1'b1;
@@ -476,6 +481,7 @@ module dcmp_tb;
     offer_checked = 1'b0;
     offered = 0;
     last_held_tile = -1;
+    last_held_status = -1;
   endfunction
 
   function automatic bit stream_done();
@@ -518,6 +524,20 @@ module dcmp_tb;
     if (tile_holds && l2_tile > last_held_tile && l2_tile + 1 < stream_tile_count[active] && hold_due()) begin
       last_held_tile = l2_tile;
       l2_hold_left = hold_cycles;
+    end
+
+    // Statuses are held until the design has stopped moving beats
+    if (status_holds && rst_n) begin
+      if (!st_hold && st_valid === 1'b1 && st_tile > last_held_status &&
+          st_tile % STATUS_HOLD_EVERY == 0) begin
+        st_hold = 1'b1;
+        last_held_status = st_tile;
+        status_hold_start = cycle;
+      end else if (st_hold && idle_cycles >= STATUS_HOLD_IDLE) begin
+        st_hold = 1'b0;
+        $display("status of tile %0d held for %0d cycles, %0d statuses taken, %0d output beats",
+                 st_tile, cycle - status_hold_start, statuses_seen, beats_seen);
+      end
     end
 
     if (!rst_n) begin
@@ -773,6 +793,7 @@ module dcmp_tb;
         hold_failing = 1'b1;
       end
       "reset":        case_name = "reset";
+      "status_hold":  begin case_name = "short_tiles"; status_holds = 1'b1; end
       "backpressure": begin case_name = "mixed"; l2_mode = READY_RANDOM; st_mode = READY_RANDOM; end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
