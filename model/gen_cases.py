@@ -399,12 +399,18 @@ def errors_drop_case(crc=False):
         expected += [0, 11, 0]
     tiles += [error_tile(10, DROP, rng, addresses, variant=2), good_tile(rng, addresses, DROP)]
     expected += [10, 0]
+    for code, first_block in ((reference.UNUSED_CODE, early_unused_code(rng, 3000)),
+                              (reference.BAD_BLOCK_TYPE, bad_first_block(rng, 3000, 3))):
+        tiles += [headers_after_drop(first_block, rng, addresses), good_tile(rng, addresses, DROP)]
+        expected += [code, 0]
     about = """\
 Every error code under the drop policy, each in its own tile followed by a
 good tile that must come out exactly. The failing tiles have copies that
 wait on a lagging group in the rounds before the error. Code 10 comes once
-from a code 16 before the first length and, in the last failing tile, from a
-code 16 that repeats the last length two lengths past the end."""
+from a code 16 before the first length and once from a code 16 that repeats
+the last length two lengths past the end. The last two failing tiles stop
+in their first block (codes 1 and 6) and have three more, so the headers of
+their last two blocks reach the table builder after the drop."""
     if crc:
         about += """ In the CRC container,
 error 11 is made once by a damaged bit past the last end-of-block code in a
@@ -469,6 +475,15 @@ def bad_first_block(rng, mesh_bytes, header_type):
     builder.add_data(datagen.mesh(rng, mesh_bytes))
     builder.end_block(DYNAMIC, header_type=header_type)
     return builder
+
+
+# The headers of the third and fourth blocks follow words of rounds that the
+# lanes never reach, so they arrive after the drop.
+def headers_after_drop(builder, rng, addresses):
+    for _ in range(3):
+        builder.add_data(datagen.texture(rng, 400))
+        builder.end_block(DYNAMIC)
+    return placed_tile(builder, addresses)
 
 
 def neighbours_case():
