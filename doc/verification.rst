@@ -452,6 +452,21 @@ memory, and that of ``run_left`` in the stream parser, whose own netlist
 could not be proven equal to its RTL. With the unit benches the counts
 are 28 of 29 and 19 of 20.
 
+Two of those survivors change an outcome at the top's ports, and the top
+bench catches them since run R5. ``errors_drop`` and ``errors_halt``
+each end with a header whose last code-length symbol is a code 16 that
+repeats the length before it two lengths past the end, which must give
+error 10 (the mutant of ``cl_hit >= 16`` gives error 8 there), and the
+``status_hold`` run fails on the mutant of ``lane_backlog < 4``. Both were
+in the control draw, which the top bench now catches at 19 of 20 (95.0%).
+The first draw stays at 23 of 29 (79.3%), since its six survivors are
+the ones that the top's ports do not show by our reading, so the run
+still fails on its first bar. ``errors_drop`` also ends with two failing tiles whose third
+and fourth headers reach the table builder after the drop, which no top
+run did before. The mutant that builds such a header instead of skipping
+it (``buffer_drop`` held at 0) still passes, because the specification
+gives the same beats and statuses either way. It only takes longer.
+
 While reading the history unit for these mutants, one more weakness
 came up. Its ``answer`` function reads ``retire`` and ``retire_index``
 from the module rather than as arguments, and it is called in

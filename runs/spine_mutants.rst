@@ -641,6 +641,152 @@ out of memory without settling that. No mutant of the stream parser can
 be judged yet, since the parser's own netlist was not proven equal to its
 RTL.
 
+New top runs (R5)
+-----------------
+
+Two survivors of R4's control draw, m32 and m44, change an outcome at the
+ports that the specification defines, so the top bench now checks them
+directly. Both checks come from the specification and the reference
+model, and both pass on the RTL.
+
+- A code 16 that runs past the last code length must stop the tile with
+  error 10 (Varkaus-DCMP specification, Errors and policies). The error
+  cases had a code 16 before the first length and a code 18 past the end,
+  but no code 16 past the end. The generator now writes a dynamic header
+  whose last code-length symbol is a code 16 repeating the length before
+  it three times, so the repeat ends two lengths past the last. It is the
+  last failing tile of ``errors_drop`` and the last stream of
+  ``errors_halt`` (and of both CRC cases). The other tiles of these cases
+  are unchanged.
+- Tile control keeps four tiles (Varkaus-DCMP specification, Tile
+  sequence), and the lanes reach that limit only while statuses wait at
+  the port, which no top run did. The new run ``status_hold`` on the new case ``short_tiles``
+  holds ``st_ready`` low from the offer of statuses 0, 6 and 12 until no
+  beat has moved for 1,000 cycles. Tiles 4, 10 and 16 end in a block of
+  40 literals, so all their words come ahead of the next tile's
+  configuration and the lanes can finish them during the hold. The
+  generator stops if a later change of the case breaks that order. The
+  verification plan (Abort and ordering cases) describes the run. It is
+  the tenth run of ``design.json``'s bench, so sign-off's bench,
+  coverage and gate-level runs of the top now include it.
+
+R4 left open whether the top can show m23, which builds a header of a
+tile that was dropped before the header reached the table builder
+instead of skipping it. No top run sent such a header. A monitor of the
+builder's input, in a copy of the bench outside the repository, saw none
+in ``errors_drop``, ``neighbours``, ``status_hold`` or the first
+backpressure run.
+``errors_drop`` now ends with two failing tiles that stop in their first
+block (unused code in round 1, bad block type) and have three more
+blocks, each followed by a good tile. The headers of their third and
+fourth blocks follow words of rounds that the lanes never reach, so four
+headers of dropped tiles now reach the builder. The specification gives
+the same outcome with or without building them: the failing tile's
+status, then the next tile exactly. m23 still passes ``errors_drop``,
+only slower (12,490 cycles against 11,541), since the header it builds
+goes to the lanes' next tables and its set is discarded as stale. No run
+was added for it.
+
+Each new run was first seen to catch its mutant on a copy of the RTL
+with the one edit applied by hand, outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - first failing lines
+   * - m32 ``table_builder.v:457``
+     - ``errors_drop``
+     - ``status of tile 20: id 0414 error 8, expected id 0414 error a``
+   * - m32
+     - ``errors_halt``
+     - ``status of tile 1: id 05c1 error 8, expected id 05c1 error a``
+       (in the last stream)
+   * - m44 ``tile_control.v:223``
+     - ``status_hold``
+     - ``status of tile 5 offered before beat 4 of tile 5`` and
+       ``status of tile 5: id 0905 error 2, expected id 0905 error 0`` in
+       the first hold, then error 4 for tile 7 and tile 11's status before
+       its beats in the second, and ``no transfer for 10000 cycles``
+   * - m23 ``table_builder.v:181``
+     - ``errors_drop``
+     - none, ``BENCH PASS``
+
+In the same way the order check of the generator was seen to fail once:
+with 400 literals in the last block in place of 40 it stops with
+``short_tiles: words of tile 10 follow the next configuration``. A first
+version of the case without the short last blocks let m44 pass, since
+the next tile's configuration came ahead of the fourth tile's words and
+the lanes could not finish that tile during a hold. Holds of 200 idle
+cycles were tried next, and the first of them ended while the table
+builder was still building a header, before the lanes had reached the
+limit. With 1,000 cycles the lanes stop at the limit in all three holds,
+and m44 gives wrong statuses after the first two and stops with no
+transfer after the third.
+
+With these changes ``make bench`` passes all ten runs (the workload at
+12.29 bytes a cycle), ``make model-test`` its 34 tests and ``make
+unit-bench`` its nine benches.
+
+R5 ran ``make spine-mutants SPINE_MUTANT_JOBS=1`` with the defaults
+otherwise (seed 1, four simulator threads, 10 GB of free memory before a
+simulation starts), on the frozen RTL (34cc93a) with the bench and cases
+of this change, from 01:49 to 02:50 UTC beside the top's sign-off run.
+The draw is the same as in R3 and R4. The baseline passed all ten runs
+in 93.5 s: workload 12.7 s, history 7.6, tiles 9.3, errors_drop 10.2,
+errors_halt 11.6, neighbours 6.1, reset 14.2, backpressure seed 1 7.8,
+backpressure seed 2 with gaps 7.8, status_hold 6.2. The bench step took
+24 minutes and the proofs of the eight survivors 36, of which 20 went
+to m22's time-out and 10 to the stream parser's own proof. The check
+ends::
+
+  all      23/29 caught (79.3%, bar 85%) FAIL; 1 proven equal and left out, 0 time-outs among them, 0 did not compile
+    survived m08 rtl/refill_router.v:742 == vs !=: t != 4 -> t == 4; refuted (the designs differ at wf_pop[1] in frame 14 (2e+07 steps, peak 0.4 GB); trace build/checks/spine_mutants/proofs/m08/run/trace.vcd)
+    survived m13 rtl/table_builder.v:843 constant changed: 4'd0 -> 4'd1; refuted (the designs differ at set_error[0] in frame 7; suspect cell _13991_ (OAI221xp5_ASAP7_75t_R) (1.1e+07 steps, peak 0.3 GB); trace build/checks/spine_mutants/proofs/m13/run/trace.vcd)
+    survived m19 rtl/tile_control.v:260 constant changed: 1'b0 -> 1'b1; equal, proven
+    survived m21 rtl/refill_router.v:719 constant changed: 2'd1 -> 2'd0; refuted (the designs differ at wf_pop[1] in frame 14 (1.9e+07 steps, peak 0.4 GB); trace build/checks/spine_mutants/proofs/m21/run/trace.vcd)
+    survived m22 rtl/refill_router.v:425 constant changed: 16'd0 -> 16'd1; undecided (INCONCLUSIVE (exit 2): no answer within the budget: the wall budget ran out (1.8e+10 steps, peak 2.5 GB))
+    survived m23 rtl/table_builder.v:181 <= right side held at 0: hb_dropped -> 0; refuted (the designs differ at hb_ready in frame 10; suspect cell _13991_ (OAI221xp5_ASAP7_75t_R) (8.8e+07 steps, peak 0.3 GB); trace build/checks/spine_mutants/proofs/m23/run/trace.vcd)
+    survived m24 rtl/table_builder.v:796 constant changed: 3'd0 -> 3'd1; refuted (the designs differ at bw_addr[5] in frame 76; suspect cell _16313_ (NOR2xp33_ASAP7_75t_R) (9.8e+08 steps, peak 0.5 GB); trace build/checks/spine_mutants/proofs/m24/run/trace.vcd)
+  control  19/20 caught (95.0%, bar 70%) pass; 0 proven equal and left out, 0 time-outs among them, 0 did not compile
+    survived m50 rtl/stream_parser.v:230 constant changed: 16'd0 -> 16'd1; undecided (the netlist of stream_parser is not proven equal to its RTL: INCONCLUSIVE (exit 2): no proof and no difference was found: no relation between the registers was found (1.4e+10 steps, peak 1.7 GB))
+  SPINE MUTANTS FAIL
+
+Every mutant of the first draw came out as in R4, and in the control draw
+m32 is now caught by ``errors_drop`` and m44 by ``status_hold``. The
+proofs give the same verdicts as in R4, except that m22 now reached the
+1200 s wall rather than the memory budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - R4, top bench with proofs
+     - R5, top bench with proofs
+   * - all sites (bar 85%)
+     - 23/29, 79.3%, fail
+     - 23/29, 79.3%, fail
+   * - control sites (bar 70%)
+     - 17/20, 85.0%, pass
+     - 19/20, 95.0%, pass
+
+The check still fails on its first bar, because m32 and m44 were both in
+the control draw. The six survivors of the first draw are those that the
+top's ports do not show by our reading of R3 and R4. m08 and m21 need a
+word at the router's port that the parser never sends, m13 and m22 are
+reset values that are loaded again before the top reads them, m23 only
+costs time, and m24 sets address bits that the table copies do not
+decode. m22 is undecided again, and the other five are refuted at their
+module's ports, where the unit benches catch them. m50, the reset value
+of ``run_left`` in the stream parser, is the one survivor of the control
+draw, undecided as before. The unit benches did not change, so with them
+the counts stay as in R4, 28 of 29 and 19 of 20.
+
+What was not run in R5: a build of the top bench in Verilator, which
+sign-off uses (the bench was only linted there, with no error), the
+gate-level and coverage runs of ``status_hold``, and any seed but 1.
+
 How the check was seen to fail
 ------------------------------
 
