@@ -81,8 +81,12 @@ Open, each with its figure in signoff/pending or the run records:
 - The top's power and IR drop checks stop on the specification's 3 mW
   entry for the SRAM, which is no macro of the top's layout, since every
   SRAM lies inside a lane group (S5). They stand in signoff/pending as a
-  fault of the command, with no own figure in their place, so the drops
-  of the two levels are not summed against 3%.
+  fault of the command. Our own static drop analysis stands in
+  (`make ir-dcmp`, runs/first_signoff.rst): on the instance powers of
+  the top's sign-off run, with each group at its own run's power and the
+  mesh fed at the specification's bump array, it adds the top's drop to
+  the group's sign-off drop against 3%. On the lane group, fed at its
+  pins, it reads 0.66% where sign-off reads 0.58%.
 - The top's whole run S5 had not ended when this was written. Its DRC
   windows had all run, with four classes of marker that the group's
   clean run does not have (two via rules between M6 and M8, and GATE.S.1
@@ -95,11 +99,6 @@ Open, each with its figure in signoff/pending or the run records:
 - The top's levels check passes only on a lane group run that says PASS.
   S3 ended FAIL on its pending rows alone, and a new whole run of the
   group would end OPEN on its size, which leaves the check open.
-- Flat timing across the hierarchy was not run on C1: its sessions of the
-  whole top need about 20 GB each and over half an hour, and did not fit
-  beside the top's sign-off run. On the lane group alone it equals
-  sign-off. The port-register clock check and the IR sum read its and the
-  top's results, and wait with it.
 - `make signoff` has not run as one command from a clean checkout, since
   it takes about six hours here. Its steps ran from a clean checkout one
   by one (C1, S3, S5 and the own checks).
