@@ -57,7 +57,7 @@ and the history unit's answer function given ``retire`` and
 
 Closed: the specification, the reference model and encoder, the model
 of the history protocol, the full RTL of both levels with source
-forwarding, the self-checking testbench (nine runs, all passing), the
+forwarding, the self-checking testbench (ten runs, all passing), the
 unit testbenches, constraints of both modes and levels, synthesis, scan,
 floorplan, power grid, placement, clock tree, routing, fill and GDS of
 both levels from a clean checkout, the lane group's views from its routed
@@ -76,8 +76,10 @@ Open, each with its figure in signoff/pending or the run records:
   of the check's tools. The own mutant run of the spine stands in
   (`make spine-mutants`, runs/spine_mutants.rst) and fails too: the top
   bench catches 23 of 29 mutants over all sites (79.3%, below the 85%
-  bar, one survivor proven equal) and 17 of 20 control mutants. The unit
-  benches catch 28 and 19 of them, and two survivors are undecided.
+  bar, one survivor proven equal) and 19 of 20 control mutants (run R5).
+  The six survivors of the first draw are not shown at the top's ports by
+  our reading. The unit benches catch 28 and 19 of them, and two
+  survivors are undecided.
 - The top's power and IR drop checks stop on the specification's 3 mW
   entry for the SRAM, which is no macro of the top's layout, since every
   SRAM lies inside a lane group (S5). They stand in signoff/pending as a
