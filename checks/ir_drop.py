@@ -85,9 +85,10 @@ def powers(table, blocks, macros, def_path, out):
         if not names:
             print("ir: no instance of %s in this layout, so its %s mW count in the level that holds it" %
                   (master, milliwatts))
+        else:
+            print("ir: %d instances of %s draw %s mW more each" % (len(names), master, milliwatts))
         for name in names:
             rows[name] = rows.get(name, 0.0) + float(milliwatts) / 1000.0
-        print("ir: %d instances of %s draw %s mW more each" % (len(names), master, milliwatts))
 
     path = os.path.join(out, "powers.tsv")
     with open(path, "w") as sink:
