@@ -243,10 +243,40 @@ of the last global route, DRC the router's count. Area is the die.
      - 143,201
    * - S5
      - top sign-off on C1
-     - whole sign-off run, not ended at this writing (its routing, LVS, DRC verdict, timing audit and levels left)
+     - whole sign-off run, stopped with the machine after about five hours, in its timing audit (its routing, LVS, DRC verdict, audit and levels not reported)
      - +4.7 (sign-off)
      - 0
      - +10.5
+     - 3,942
+     - 0
+     - 998.7 x 380.7
+     - 143,201
+   * - S6
+     - top sign-off on C1
+     - whole sign-off run, not ended at this writing (in its functional timing audit after 4 h 55 min; routing, macros, shift audit and levels left); LVS and DRC pass
+     - +4.7 (sign-off)
+     - 0
+     - +10.5
+     - 3,942
+     - 0
+     - 998.7 x 380.7
+     - 143,201
+   * - FT1
+     - flat timing of C1, from S3 and S6
+     - four timer sessions
+     - +4.7 (flat)
+     - 0
+     - +5.7
+     - 3,942
+     - 0
+     - 998.7 x 380.7
+     - 143,201
+   * - I1
+     - own static drop of the top on C1, from S6's instance powers
+     - both rails solved
+     - not timed
+     - not timed
+     - not timed
      - 3,942
      - 0
      - 998.7 x 380.7
@@ -273,9 +303,9 @@ Records of the runs that decided something:
   from the routed group, the top's clock tree, the spine at global route
   and what the first top route needed from the flow. The picture beside
   it (dcmp_route.png) is F1's top after fill, with the cells hidden.
-- runs/first_signoff.rst: S0 to S5, the sign-off runs of the first full
-  pass, what failed in them and what was changed, and the clean-checkout
-  build C1.
+- runs/first_signoff.rst: S0 to S6, the sign-off runs of the first full
+  pass, what failed in them and what was changed, the clean-checkout
+  build C1, and the flat timing (FT1) and own static drop (I1) of C1.
 - runs/signoff.csv: the figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
 - runs/copy_chains.rst: the cycle model of the copy chains and the

@@ -361,7 +361,154 @@ GDS holds eight groups. Four classes are new at the top: V7.M8.AUX.2
 (163,269) and V6.M7.AUX.2 (71,978), rules of the vias between M6 and M8,
 and GATE.S.1 (528) and LIG.LISD.S.7 (88). Nearly all of the last two lie
 within 3 um of the groups' edges that face the spine (y of 121 and
-256 to 259 um). The
-check's verdict on them, whether they are of a stock block's classes,
-was not out when this was written, and they are not diagnosed yet.
+256 to 259 um). The command's notes on ASAP7 say that drc fails only on
+rules that stock blocks do not break, and they point to that list. All
+fifteen classes of S5's markers are on it: the via rules of the
+platform's supply grids (V2.M3.AUX.2 to V7.M8.AUX.2), the wire rules
+that the technology LEF does not give the router (M4.S.3 to M5.S.5), and
+the kit's cells and their abutment (GATE.S.1, LIG.LISD.S.7, LIG.S.4-5,
+GATE.ACTIVE.S.4, V0.S.1, M1.S.2). So none of them is judged, and the top
+needs no change for them. S6 gives the check's verdict (below).
 
+
+Top on C1, third whole run (S6)
+-------------------------------
+
+S5 was stopped about five hours in, during its functional timing audit,
+when the machine's session ended. S6 ran the same command on the same
+layout, alone on the machine with 24 GB of swap, at ``-j 10`` where S5
+had ``-j 6``. The lowest free memory
+was 2 GB, 21 minutes in, while two equivalence proofs of 10 GB each ran
+beside the run's own 17 GB; swap was not touched. The extra jobs took
+placement from 168 minutes to 38 and the DRC windows from about 3.5
+hours to 2.2. The timing audit, which runs one session at a time on one
+thread, began after 3 hours 44 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - S6
+   * - lock, design, structure, placement, grid, crossings, electrical,
+       parasitics, corners
+     - pass
+   * - bench, coverage, gatesim, rtl, equiv
+     - pass (12 bench items, on the bench before the status_hold run)
+   * - slack
+     - pass: func setup +4.7 ps at SS and hold +10.5 ps at FF, shift
+       setup +7,067.9 ps at SS and hold +10.5 ps at FF
+   * - lvs
+     - pass: the GDS's metal and vias traced to every cell's pins; the
+       groups are traced to their pins and not checked inside
+   * - drc
+     - pass: 605,147 markers, all in the 15 rules that stock blocks
+       break too; the deck ran on 780 of the die's 3,900 windows
+   * - size, mutants, power, ir
+     - open, each on its pending row
+   * - sdc, exceptions, clocks, constrained (the timing audit), routing,
+       macros, levels
+     - not reported when this was written (below)
+
+The functional audit at SS had run for over an hour in one session on one
+thread when this was written, 4 hours 55 minutes into the run, and the
+shift audit, routing, macros and levels were still to come. S5 had spent
+about 75 minutes on each mode's audit. So the top has no verdict or
+record row from S6 yet either. A whole run of the top now fits in the
+machine's memory, but at about six hours it is longer than what is left
+of a session, whose end stops every run.
+
+Flat timing and static drop of our own on C1 (runs FT1 and I1)
+--------------------------------------------------------------
+
+Flat timing now runs its sessions in the place-and-route tool's timer
+(tools/README.rst), which reads the whole top with its eight groups in
+81 s and 3.8 GB a session, where the first try in OpenSTA had held 21 GB
+and not finished reading. FT1 took the final netlists and parasitics of
+S3 (lane group) and S6 (top, the same C1 layout as S5). Every session
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - flat slack (ps)
+     - top's sign-off (ps)
+     - worst flat path
+   * - func, setup at SS
+     - +4.7
+     - +4.7
+     - ``u_group3/u_copy_engine.hw_rec_out_valid`` to
+       ``u_crossbar.u_record.g_dest[1].priority_mask[7]``
+   * - func, hold at FF
+     - +5.7
+     - +10.5
+     - ``l2_ready`` to ``u_packer.u_l2.out_valid``
+   * - shift, setup at SS
+     - +7,023.4
+     - +7,067.9
+     - ``u_group6/hr_req_in_source_q[1]`` to ``scan_out[109]``
+   * - shift, hold at FF
+     - +5.7
+     - +10.5
+     - as in func
+
+The setup path is the one that sign-off reports, at the same slack. The
+two lower figures are port paths. Their input and output delays count
+from a reference register's clock arrival, and this timer takes that
+register's early arrival for a setup check, where OpenSTA took the late
+one (39.5 ps apart on the group's worst shift path). Sign-off reads the
+hold path from ``l2_ready`` at +16.2 ps, 10.5 ps above the flat figure,
+and its own worst hold, +10.5 ps, is on a scan input inside the refill
+router in both modes. On the group alone the flat run reads +36.2 ps of
+setup and +11.7 ps of hold, against sign-off's +36.5 and +11.7. The port-register clock check on FT1's
+arrivals passes: the top's registers on every group's ports are clocked
+within 50 ps of their group's mean, the worst 41.6 ps early at SS (group
+4) and 31.6 ps late at FF (group 2). 309 clock gates on port paths are
+left out of it. 425 drivers in the flat top have no parasitics.
+``make flat-timing`` itself still ends in failure, because it compares
+with the top's report, which S6 writes only at its end. The sign-off
+column above is read from S6's timing reports.
+
+The static drop of our own (``make ir-dcmp``, run I1) stands in for the
+top's power and IR checks. It takes every instance's power from the
+instance table that S6's power step wrote on the workload before the
+check stopped (30.5 mW for the top's own cells at the typical corner),
+each group at its own run's 48.2 mW (S3), and the grid's resistances
+from the platform's wire settings, M8 and M9 at M7's figure. The mesh is
+fed at the specification's bump array. On the lane group, fed at its M6
+pins, the same script reads 4.45 mV on VDD and 4.59 mV on VSS (0.66%)
+where sign-off reads 4.07 mV (0.58%), so it reads somewhat high there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - limit
+   * - top (I1, own)
+     - 416.5 (386.0 in the groups)
+     - 8.38 mV, 1.20%
+     - 9.16 mV, 1.31%
+     - 2.0%
+   * - lane group (S3, sign-off)
+     - 48.2
+     - 4.07 mV, 0.58% (worst rail)
+     -
+     - 1.0%
+   * - both levels added
+     -
+     -
+     - 1.89%
+     - 3.0%
+
+The worst VDD point is at the pins of group 5 in the north row. With
+the groups alone and no top cell, the drop was the same to 0.01 mV, so
+the top's own cells hardly load the mesh. Both figures are estimates,
+since the groups' power rests on the SRAM's typical-only view. The
+session took 2 minutes and 2.8 GB. The script was seen to fail on a
+missing session command, on an instance that the layout lacks, on a
+limit that the layout misses, and, in its unit tests, on an unreadable
+power, a voltage line it cannot parse, missing wire settings and a DEF
+without straps.

@@ -20,10 +20,13 @@ This is not signed off. Both levels are routed to GDS at full size with
 all 48 SRAMs on the source-forwarding RTL, built again from a clean
 checkout with the same figures (runs C1 and F1). The lane group's whole
 sign-off run (S3) passes every check but its size. The top's whole run
-(S5) passes slack, corners, electrical, the gate-level runs, RTL and
-equivalence. Its size, mutants, power and drop are open, each on a row of
-signoff/pending, and its DRC, routing, LVS, timing audit and levels
-check had not reported when this was written (runs/first_signoff.rst).
+(S6) passes slack, corners, electrical, the gate-level runs, RTL and
+equivalence, LVS and DRC. Its size, mutants, power and drop are open,
+each on a row of signoff/pending, and its timing audit, routing, macros
+and levels checks had not reported when this was written
+(runs/first_signoff.rst). Flat timing of both levels together and our
+own static drop stand in where sign-off sees the groups only by their
+views or stops (runs FT1 and I1).
 Open items stand in signoff/pending. Figures that rest on the SRAM's typical-only timing and
 power views are estimates.
 
@@ -31,19 +34,19 @@ power views are estimates.
 |---|---|---|---|
 | throughput | at least 12 output bytes a cycle | 12.29 on the standard workload, every other bench run passing | S3; S5's bench passes |
 | clock, lane group | 1.111 ns at SS | sign-off: setup +36.5 ps at SS, hold +11.7 ps at FF (estimate on SRAM paths) | S3 on C1 |
-| clock, top | 1.111 ns at SS | sign-off: setup +4.7 ps at SS, hold +10.5 ps at FF, with the groups timed by their views (estimate on SRAM paths) | S4, S5 on C1 |
+| clock, top | 1.111 ns at SS | sign-off: setup +4.7 ps at SS, hold +10.5 ps at FF, with the groups timed by their views (estimate on SRAM paths); flat across both levels: setup +4.7 ps, hold +5.7 ps on a port path | S4, S5 on C1; FT1 |
 | refill latency | at most 6 cycles | the router's assertion holds in every bench run | S3, S5 |
 | SLVT share | at most 32% | lane group 6.7%, top 18.9% of its own cells, 8.6% over the whole design | C1 |
 | lane group outline | about 2:1, pins on the long edge | 241.4 x 121.8 um (1.98:1), every pin on the north edge | C1 |
 | lane group utilization | 50% on the base netlist | 50.1% from synthesis, 61.7% routed | C1 |
 | channels between groups | at most 12 um | 9.9 to 10.0 um; die 998.7 x 380.7 um with a 135 um spine | C1 |
-| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the group's routing check passes on M1 to M6; the top's had not reported | S3, S5 |
-| static IR drop | 3% (1% group, 2% top) | lane group 0.58% (estimate); the top's check stops on a fault of the command (signoff/pending), so there is no sum | S3, S5 |
-| power | (no limit) | lane group 48.2 mW, 33.3 mW of it SRAMs (estimate); the top's check stops as the drop's does | S3, S5 |
+| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the group's routing check passes on M1 to M6; the top's had not reported | S3, S6 |
+| static IR drop | 3% (1% group, 2% top) | lane group 0.58% (estimate); the top's sign-off check stops on a fault of the command (signoff/pending), and our own analysis at the bump array gives the top 1.31% on its worst rail and both levels 1.89% (estimates) | S3, I1 |
+| power | (no limit) | lane group 48.2 mW, 33.3 mW of it SRAMs (estimate); the top's check stops as the drop's does, and our own sum is 416.5 mW, 30.5 mW of it the top's own cells (estimate) | S3, I1 |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 90.0%, control 90.0%; top: coverage passes; its mutant check fails on a fault of its tools, and the own spine run that stands in catches 23 of 29 (79.3%, below 85%) and 17 of 20 on the top bench, 28 and 19 with the unit benches | S3, S5, spine R4 |
 | cells, lane group | 24,000 planned, 72,000 at most | 85,562, over the limit | S3 |
 | cells, top | 19,000 planned, 57,000 at most | 82,828, over the limit | S5 |
-| sign-off | SIGNOFF PASS at every level | lane group: every check passes but size (S3 ended FAIL only on pending rows that it showed passing, since removed); top: S5 had not ended when this was written; size, mutants, power and drop open, and 605,147 DRC markers, four classes of them new at the top, not yet judged | S3, S5 |
+| sign-off | SIGNOFF PASS at every level | lane group: every check passes but size (S3 ended FAIL only on pending rows that it showed passing, since removed); top: S6 had not ended when this was written; LVS and DRC pass (605,147 markers, all in rules that stock blocks break too); size, mutants, power and drop open | S3, S6 |
 
 ## Status
 
@@ -89,21 +92,22 @@ Open, each with its figure in signoff/pending or the run records:
   mesh fed at the specification's bump array, it adds the top's drop to
   the group's sign-off drop against 3%. On the lane group, fed at its
   pins, it reads 0.66% where sign-off reads 0.58%.
-- The top's whole run S5 had not ended when this was written. Its DRC
-  windows had all run, with four classes of marker that the group's
-  clean run does not have (two via rules between M6 and M8, and GATE.S.1
-  and LIG.LISD.S.7 along the groups' edges that face the spine), not yet
-  judged or diagnosed. Its routing, LVS, timing audit and levels check
-  had not reported.
-- The top's whole run at `-j 6` needs more than the build machine's 47 GB
-  at its peak: S5a was stopped by the operating system, and S5 ran with
-  24 GB of swap added.
+- The top's whole run S6 had not ended when this was written: its
+  timing audit runs one session at a time on one thread, about 75
+  minutes a mode, and routing, macros and levels come after it. A whole
+  top run takes about six hours here.
+- The top's whole run needs nearly all of the build machine's 47 GB at
+  its peak. S5a at `-j 6` was stopped by the operating system. S5 and S6
+  ran with 24 GB of swap added, and S6 at `-j 10` came down to 2 GB free
+  without touching it.
 - The top's levels check passes only on a lane group run that says PASS.
   S3 ended FAIL on its pending rows alone, and a new whole run of the
   group would end OPEN on its size, which leaves the check open.
-- `make signoff` has not run as one command from a clean checkout, since
-  it takes about six hours here. Its steps ran from a clean checkout one
-  by one (C1, S3, S5 and the own checks).
+- `make signoff` has not run as one command from a clean checkout. It
+  takes about nine hours here (both levels to GDS, the group's sign-off
+  and then the top's), more than a working session on the build
+  machine. Its steps ran from a clean checkout one by one (C1, S3, S6,
+  FT1, I1 and the netlist and floorplan checks).
 
 ## Using the repository
 
