@@ -130,6 +130,9 @@ Rumur for `make model`.
 | `make early` | early sign-off of both levels |
 | `make netlist-checks` | scan shift, reset from unknown and SLVT share on both levels' netlists |
 | `make check-floorplan-LEVEL` | the placed level against the floorplan and scan targets |
+| `make flat-timing`, `make port-clock` | flat timing of the top with every group in place, and the clock arrival at the port registers, from both levels' sign-off runs |
+| `make ir-dcmp`, `make ir-lane_group` | our own static drop of each level on its sign-off run's instance powers, the top fed at the bump array and added to the group's drop |
+| `make bump-sources` | sign-off's power sources at the bump array (signoff/dcmp.bumps.toml), from the routed top |
 | `make signoff` | both levels to GDS from a clean checkout, sign-off of the lane group and then the top, and the project's own checks on the final layouts (flat timing, port clocks, IR drop of both levels, floorplan, scan shift, reset and SLVT share) |
 | `make ci` | what CI runs |
 
