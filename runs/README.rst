@@ -253,7 +253,7 @@ of the last global route, DRC the router's count. Area is the die.
      - 143,201
    * - S6
      - top sign-off on C1
-     - whole sign-off run, not ended at this writing (in its functional timing audit after 4 h 55 min; routing, macros, shift audit and levels left); LVS and DRC pass
+     - whole sign-off run, not ended at this writing (in its shift timing audit after 5 h 4 min; routing, macros and levels left); LVS and DRC pass
      - +4.7 (sign-off)
      - 0
      - +10.5

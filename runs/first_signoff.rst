@@ -409,10 +409,10 @@ thread, began after 3 hours 44 minutes.
        macros, levels
      - not reported when this was written (below)
 
-The functional audit at SS had run for over an hour in one session on one
-thread when this was written, 4 hours 55 minutes into the run, and the
-shift audit, routing, macros and levels were still to come. S5 had spent
-about 75 minutes on each mode's audit. So the top has no verdict or
+The functional audit at SS took 80 minutes in one session on one thread,
+and the shift audit began 5 hours 4 minutes into the run, with routing,
+macros and levels still to come. S5 had spent about 75 minutes on its
+shift audit. So the top has no verdict or
 record row from S6 yet either. A whole run of the top now fits in the
 machine's memory, but at about six hours it is longer than what is left
 of a session, whose end stops every run.
