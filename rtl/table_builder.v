@@ -64,6 +64,7 @@ module table_builder (
 
     integer i;
     integer j;
+    integer p;
     genvar g;
 
     // code length code order
@@ -695,7 +696,11 @@ module table_builder (
         for (j = 0; j < 16; j = j + 1) begin
             if (s2_mask[j] && s2_before[j] < 5'd4) begin
                 s2_taken[j] = 1'b1;
-                s2_entries[16*s2_before[j][1:0] +: 16] = s2_entries[16*s2_before[j][1:0] +: 16] | s2_decoded[16*j +: 16];
+                // Each of the four entry positions is written at a fixed place: a store at a
+                // variable position comes out of synthesis as a select that a simulator reads wrongly.
+                for (p = 0; p < 4; p = p + 1)
+                    if (s2_before[j][1:0] == p)
+                        s2_entries[16*p +: 16] = s2_entries[16*p +: 16] | s2_decoded[16*j +: 16];
             end
         end
     end
