@@ -347,6 +347,7 @@ class Block:
     header_type: int = None
     lengths_edit: object = None
     header_edit: object = None
+    code_lengths: tuple = None     # (literal/length, distance) lengths in place of the Huffman ones
 
 
 @dataclass
@@ -487,9 +488,12 @@ def encode_tile(tile, crc=False):
             codes = CodeSet.fixed()
             payload = (0, 0)
         else:
-            litlen_freqs, dist_freqs = symbol_frequencies(block.symbols)
-            litlen_lengths = huffman_lengths(litlen_freqs, 15)
-            dist_lengths = huffman_lengths(dist_freqs, 15)
+            if block.code_lengths:
+                litlen_lengths, dist_lengths = (list(lengths) for lengths in block.code_lengths)
+            else:
+                litlen_freqs, dist_freqs = symbol_frequencies(block.symbols)
+                litlen_lengths = huffman_lengths(litlen_freqs, 15)
+                dist_lengths = huffman_lengths(dist_freqs, 15)
             codes = CodeSet(litlen_lengths, dist_lengths)
             header_lengths = (list(litlen_lengths), list(dist_lengths))
             if block.lengths_edit:

@@ -567,6 +567,100 @@ skipped. Used by the backpressure runs."""
     return Case("mixed", about, [Stream(tiles, [0] * len(tiles), extra)])
 
 
+# Long codes
+
+# Complete code sets: 160 literal/length codes of 10 bits and 56 of 11 to 15,
+# and 26 distance codes of 2 to 15 bits. Their long codes lie at the top of
+# the code space, so a sparse set with one 2-bit code and nothing from 3 to 9
+# bits follows, whose long codes start low.
+LITLEN_LENGTH_COUNTS = {3: 2, 4: 1, 5: 2, 6: 15, 7: 16, 8: 16, 9: 18,
+                        10: 160, 11: 16, 12: 8, 13: 8, 14: 8, 15: 16}
+DIST_LENGTH_COUNTS = {2: 2, 3: 2, 4: 2, 5: 2, 6: 2, 7: 2, 8: 2, 9: 2, 10: 2,
+                      11: 3, 12: 1, 13: 1, 14: 1, 15: 2}
+SPARSE_LENGTH_COUNTS = {2: 1, 10: 64, 11: 64, 12: 64, 13: 32, 14: 16, 15: 16}
+
+
+def shuffled_lengths(rng, counts, symbols, fixed=None, complete=True):
+    fixed = fixed or {}
+    pool = [length for length, count in sorted(counts.items()) for _ in range(count)]
+    for length in fixed.values():
+        pool.remove(length)
+    free = [symbol for symbol in range(symbols) if symbol not in fixed]
+    kraft = sum(2 ** (15 - length) for length in pool + list(fixed.values()))
+    if len(pool) != len(free) or kraft > 2 ** 15 or (complete and kraft != 2 ** 15):
+        raise SystemExit("long_codes: code set of %d codes with Kraft sum %d/32768" % (len(pool), kraft))
+    rng.shuffle(pool)
+    lengths = [0] * symbols
+    for symbol, length in zip(free, pool):
+        lengths[symbol] = length
+    for symbol, length in fixed.items():
+        lengths[symbol] = length
+    return lengths
+
+
+def long_code_sets(rng):
+    litlen = shuffled_lengths(rng, LITLEN_LENGTH_COUNTS, 286, {encoder.END_OF_BLOCK: 10})
+    dist = shuffled_lengths(rng, DIST_LENGTH_COUNTS, 26) + [0] * 4
+    return litlen, dist
+
+
+def pair_with_codes(rng, length_symbol, distance_symbol, position):
+    code = length_symbol - 257
+    while True:
+        length = encoder.LENGTH_BASE[code] + rng.randrange(2 ** encoder.LENGTH_EXTRA[code])
+        if encoder.length_code(length)[0] == length_symbol:
+            break
+    top = min(position, encoder.DIST_BASE[distance_symbol] + 2 ** encoder.DIST_EXTRA[distance_symbol] - 1)
+    return length, rng.randrange(encoder.DIST_BASE[distance_symbol], top + 1)
+
+
+def every_literal_in_every_lane(builder, rng):
+    order = list(range(256))
+    rng.shuffle(order)
+    for round_number in range(256):
+        builder.add(*(order[(round_number + 8 * lane) % 256] for lane in range(encoder.LANES)))
+
+
+def long_codes_case():
+    rng = random.Random(90)
+    addresses = Addresses(0x0A00, 0x0001400000)
+    builder = TileBuilder(rng)
+
+    every_literal_in_every_lane(builder, rng)
+    builder.end_block(DYNAMIC, code_lengths=long_code_sets(rng))
+
+    # pairs of every length symbol and distance symbol, beside literals
+    pairs = 0
+    for round_number in range(12):
+        for lane in range(encoder.LANES):
+            if (round_number + lane) % 2:
+                builder.add(rng.randrange(256))
+            else:
+                builder.add(pair_with_codes(rng, 257 + pairs % 29, pairs % 26, builder.position))
+                pairs += 1
+    builder.end_block(DYNAMIC, code_lengths=long_code_sets(rng))
+
+    every_literal_in_every_lane(builder, rng)
+    sparse = shuffled_lengths(rng, SPARSE_LENGTH_COUNTS, 257, complete=False) + [0] * 29
+    builder.end_block(DYNAMIC, code_lengths=(sparse, [0] * 30))
+
+    builder.add_data(datagen.text(rng, 600))
+    builder.end_block(DYNAMIC)
+    tiles = [placed_tile(builder, addresses)]
+    about = """\
+Long codes. The first two dynamic blocks of the tile have complete code
+sets whose literal/length codes are 3 to 15 bits long, 160 of them 10 bits
+with the end-of-block code among them, and whose distance codes are 2 to 15
+bits long. In the first block every lane decodes each of the 256 literals
+once, so every lane meets every 10-bit literal code. The second block has
+pairs of every length symbol and of distance symbols 0 to 25 in alternate
+lanes. The third block repeats the first with a sparse set, one 2-bit code
+and 256 codes of 10 to 15 bits that start low in the code space, and no
+distance codes. A text block with Huffman codes ends the tile. Used by the
+long_codes run."""
+    return Case("long_codes", about, [Stream(tiles, [0])])
+
+
 STATUS_HOLD_EVERY = 6
 
 
@@ -659,6 +753,7 @@ CASE_BUILDERS = {
     "mixed": mixed_case,
     "error_neighbours": neighbours_case,
     "short_tiles": short_tiles_case,
+    "long_codes": long_codes_case,
     "crc_workload": crc_workload_case,
     "crc_errors_drop": lambda: errors_drop_case(crc=True),
     "crc_errors_halt": lambda: errors_halt_case(crc=True),
