@@ -54,7 +54,8 @@
       "+test=reset",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2 +gaps",
-      "+test=status_hold"
+      "+test=status_hold",
+      "+test=long_codes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -146,6 +146,9 @@ and ``+seed=N`` seeds the random patterns.
      - the ``l2_ready`` pattern, and ``st_ready`` held low from the offer
        of statuses 0, 6 and 12 until no beat has transferred on ``in_`` or
        ``l2_`` for 1,000 cycles
+   * - ``long_codes``
+     - ``long_codes``
+     - the ``l2_ready`` pattern
 
 Every run checks the following at the ports:
 
@@ -204,6 +207,21 @@ is offered from the first cycle after R1.
 
 Each reset must abandon the old stream, so the beats and statuses after
 it are checked against the stream from its start.
+
+Long codes
+----------
+
+Every lane must decode codes of every length from every part of the code
+space. The workload's Huffman codes reach 13 bits at most, and a lane meets
+only a few of its 10-bit codes. The ``long_codes`` case therefore gives its
+blocks chosen code lengths. In two blocks the literal/length codes are 3 to
+15 bits long with 160 of 10 bits, and each lane decodes every literal once.
+Their long codes lie at the top of the code space, so a third block uses a
+sparse set (one 2-bit code and 256 of 10 to 15 bits) whose long codes start
+low, and has no distance codes at all. A block of pairs between them uses
+every length symbol and distance symbols 0 to 25, with distance codes of 2
+to 15 bits. A wrong bit in the table address of one length, in one lane,
+then changes bytes of the output.
 
 Abort and ordering cases
 ------------------------

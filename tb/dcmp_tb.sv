@@ -794,6 +794,7 @@ module dcmp_tb;
       end
       "reset":        case_name = "reset";
       "status_hold":  begin case_name = "short_tiles"; status_holds = 1'b1; end
+      "long_codes":   case_name = "long_codes";
       "backpressure": begin case_name = "mixed"; l2_mode = READY_RANDOM; st_mode = READY_RANDOM; end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
