@@ -495,6 +495,30 @@ again when only they change, so its results could then differ from the
 netlist's. The RTL is left as it stands for this pass, and the point is
 open.
 
+Surviving mutants of the top
+----------------------------
+
+Since the table builder fills its entries at fixed positions, the top's
+sign-off mutant check runs. In its run M3 the top bench catches 26 of the
+30 mutants over all modules (86.7%) and 15 of the 20 in control logic
+(75.0%), so both bars pass (run record "Sign-off mutant check of the
+top"). The ``long_codes`` run made the one catch that was missing, a table
+address bit of 14-bit codes in one lane, which no other case decodes.
+
+Four survivors of the first draw stay, because by our reading the ports
+do not show them. Two change the round-robin order of one crossbar
+arbiter, the request network at owner 4 and the reply network to group 7.
+Both arbiters still grant one message a cycle whenever a source asks, and
+keep each source's messages in order, so only the cycle at which a beat
+appears changes (0.2 to 0.5% on the workload). The specification gives no
+rate or latency that would tell the orders apart. The symbol queue's own
+gate on a pop never acts, because the copy engine pops only a queue whose
+head is valid. A swap copies the current limit and base registers into the
+next ones, where the mutant of one table copy inverts a base bit, but the
+table builder writes all 30 next registers for every code set before it
+offers it, and tile control swaps only a good set. The inverted copy is
+therefore always overwritten before it can become current.
+
 Model of the history protocol
 -----------------------------
 

@@ -281,6 +281,26 @@ of the last global route, DRC the router's count. Area is the die.
      - 0
      - 998.7 x 380.7
      - 143,201
+   * - M2
+     - top sign-off, mutants alone, RTL of 09b62d8
+     - mutant check, 25 of 30 and 15 of 20 caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - M3
+     - top sign-off, mutants alone, d912547
+     - mutant check, 26 of 30 and 15 of 20 caught, both bars pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell
@@ -312,3 +332,6 @@ Records of the runs that decided something:
   remedies behind the four reply credits and source forwarding.
 - runs/spine_mutants.rst: the own mutant runs of the spine (R1 to R4),
   which stand in for the top's mutant check.
+- runs/top_mutants.rst: M2 and M3, the top's sign-off mutant check since
+  it runs, the long_codes run that took the missing catch, and why the
+  other survivors stay.

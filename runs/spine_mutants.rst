@@ -11,6 +11,10 @@ simulator (``BENCH_SIM`` in ``tools/tools.mk``). No Yosys is in the path. The
 bars are the sign-off ones: 30 mutants drawn over all sites caught at 85% at
 least, and 20 more drawn over control sites caught at 70% at least.
 
+Since the table builder's fix (09b62d8) the sign-off check runs itself, and
+with the ``long_codes`` run it passes (run M3, in the record "Sign-off
+mutant check of the top").
+
 Run of record (R3)
 ------------------
 
