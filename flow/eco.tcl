@@ -28,9 +28,42 @@ proc instance_records {} {
 set block [ord::get_db_block]
 set before [instance_records]
 
+# Hold buffers that an earlier stage put on a path that now misses setup, where hold no longer needs them. The tree
+# moved since they went in, and on the top they cost the l2_ready paths 45 ps at SS with 50 ps of hold left.
+proc hold_buffer_delay {buffer} {
+  set path [find_timing_paths -path_delay min -scenes fast -through [get_pins $buffer/Y]]
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {$pin eq "$buffer/A"} { set start [get_property $point arrival] }
+    if {$pin eq "$buffer/Y"} { return [expr {[get_property $point arrival] - $start}] }
+  }
+  error "no min path through $buffer"
+}
+
+proc remove_needless_hold_buffers {setup_margin hold_margin} {
+  set removed 0
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
+  set buffers {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst [get_property [get_property $point pin] instance]
+      if {$inst ne "" && [string match hold* [get_full_name $inst]]} { dict set buffers [get_full_name $inst] 1 }
+    }
+  }
+  foreach buffer [dict keys $buffers] {
+    set hold_slack [get_property [get_pins $buffer/Y] slack_min]
+    if {$hold_slack - [hold_buffer_delay $buffer] > $hold_margin} {
+      remove_buffers $buffer
+      incr removed
+    }
+  }
+  puts "eco: $removed of [dict size $buffers] hold buffers on [llength $paths] paths under $setup_margin ps taken out"
+}
+
 # Setup is repaired with 10 ps in hand, because flat timing across the hierarchy read the routed top 3.4 ps worse
 # than this stage did.
 global_route -start_incremental
+remove_needless_hold_buffers 10 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 
