@@ -67,6 +67,21 @@ remove_needless_hold_buffers 10 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 
+# The repairs leave clock gates alone. An enable within 20 ps of setup gets the gate's SLVT flavour, whose setup time
+# is shorter. The margin is twice the repair's, since the repair's wires read these enables 5 ps better than the
+# routed ones. The top's L2 output gate sits at the far end of the reset from the west edge.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] || [string match *_SL $master]} continue
+  if {[get_property [get_pins [$inst getName]/ENA] slack_max] < 20} {
+    set faster [[ord::get_db] findMaster [regsub {_(R|L)$} $master _SL]]
+    if {$faster ne "NULL"} {
+      puts "eco: [$inst getName] from $master to [$faster getName]"
+      $inst swapMaster $faster
+    }
+  }
+}
+
 # Cells that the repair left alone are held while the new and resized ones are legalized.
 set held {}
 foreach inst [$block getInsts] {
