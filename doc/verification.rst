@@ -404,31 +404,35 @@ seen to fail on a copy of the RTL file with the mutation applied (in
      - not caught, and equivalent by this reading of the RTL only: no
        proof was run. The unit benches pass on the mutated copy.
 
+The lane group's run S7, on the bench with the error cases' code-16
+overrun and the runs status_hold and long_codes, drew the same mutants
+and passed at 26 of 30 and 18 of 20. One more survives there:
+``u_history_unit.record_valid[62]`` held at 0 as the condition that
+passes entry 0 of window slot 31 into the older-entry mask. S3 caught it
+on the earlier bench. Which bench change lost that catch has not been
+looked into, and no unit scene covers it yet.
+
 Before the new checks, ``history_tb`` passed on the copies of
 ``record_valid[33]`` and ``merge``, and on the ``entry_retry`` copy
 (port 5) with the count started at 0, as the sign-off run must have
 started it. With the count unknown it stops making progress, since a
 slot's pieces never go out.
 
-The top's mutant check (run S4) could not start. With no mutant switched
-on, the bench already fails on the design as the check writes it out
-after reading it with Yosys: the first L2 beat of the workload carries
-``e6000000`` for ``e6fd3c82``. The table builder fills its four stage-2
-entries by a write to a 16-bit part-select whose position is the count
-of earlier symbols (``s2_entries[16*s2_before[j][1:0] +: 16]``). Yosys
-reads it right, but writes it out as a 64-bit select with a negative
-base from a 16-bit wire, and Verilator reads such a partly out-of-range
-select wrong, so every entry lands in slot 0 and slots 1 to 3 read as
-literal 0. Yosys's own evaluation and Icarus read the written netlist
-right. With only the table builder replaced by the same fill at four
-fixed positions, chosen by comparing the count with each, the
-Yosys-written spine passes the workload run, and the RTL gives the same
-12.29 bytes a cycle. The RTL is left as it stands for this pass, and the
-item stands in signoff/pending as a fault of the check's tools. The
-command's version 1.6d writes the same netlist line for line, and all nine
-bench runs fail on it with no mutant on (runs M1 and S5).
+The top's mutant check could not start in runs S4, M1 and S5. With no
+mutant switched on, the bench already failed on the design as the check
+writes it out after reading it with Yosys: the first L2 beat of the
+workload carried ``e6000000`` for ``e6fd3c82``. The table builder filled
+its four stage-2 entries by a write to a 16-bit part-select whose
+position is the count of earlier symbols. Yosys writes that out as a
+64-bit select with a negative base from a 16-bit wire, and Verilator
+reads such a partly out-of-range select wrong, so every entry landed in
+slot 0. The fill now writes the four positions at fixed places, each
+chosen by comparing the count with its index (09b62d8), and the check
+runs: the bench catches 25 of 30 and 15 of 20 on that RTL (run M2), and
+26 of 30 and 15 of 20 with the ``long_codes`` run (M3), so both bars
+pass (below, Surviving mutants of the top).
 
-Our own mutant run of the spine stands in for the top's check (``make spine-mutants``,
+Our own mutant run of the spine stood in for the top's check while that could not run (``make spine-mutants``,
 ``checks/spine_mutants.py``, run record "Own mutant run of the spine"). It
 draws mutants from the source of the ten top-only RTL files with seed 1,
 applies each as one edit to a copy of that source, and runs the top bench

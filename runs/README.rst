@@ -301,6 +301,36 @@ of the last global route, DRC the router's count. Area is the die.
      - not run
      - not run
      - not run
+   * - C2
+     - both levels from an empty build folder, RTL 09b62d8
+     - GDS of both levels; the top's routed repair missed setup
+     - -4.6
+     - -6.3
+     - +10.2
+     - 4,758
+     - 0
+     - 998.7 x 380.7
+     - not counted
+   * - C2a
+     - top of C2, routed repair of 8e9abe6
+     - GDS
+     - +5.1
+     - 0
+     - +10.4
+     - 4,758
+     - 0
+     - 998.7 x 380.7
+     - 144,807
+   * - S7
+     - lane group sign-off on C2
+     - whole sign-off run, SIGNOFF OPEN on size alone
+     - +36.5 (sign-off)
+     - 0
+     - +11.7
+     - 25
+     - 0
+     - 241.4 x 121.8
+     - 101,594
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell

@@ -512,3 +512,90 @@ missing session command, on an instance that the layout lacks, on a
 limit that the layout misses, and, in its unit tests, on an unreadable
 power, a voltage line it cannot parse, missing wire settings and a DEF
 without straps.
+
+Clean build C2, its routed repair and the lane group's run S7
+-------------------------------------------------------------
+
+The machine's build folder was empty at the start of this round, so both
+levels were built again with ``make gds-lane_group views-lane_group
+gds-dcmp`` on the table builder's fixed-position fill (09b62d8, the RTL
+change that the top's mutant check called for). The lane group took 7
+minutes from synthesis to its views and came out as in C1: 85,867 cells
+from synthesis, setup +27.3 ps at SS and hold +12.1 ps at FF after the
+routed repair, no router violation. The top took 16 minutes from the
+views to its GDS. Its synthesis gave 83,503 cells, and its routed repair
+ended at -4.6 ps at SS (C2), where C1's had ended at +10.5::
+
+  Startpoint: l2_ready (input port clocked by clk)
+  Endpoint: u_packer.u_l2.tile_sent[1]$_DFFE_PP_
+    l2_ready -> input43472 -> hold72253 -> hold72254 -> hold66393 -> remap51338 ...
+      -> u_packer.u_l2._1850_ -> hold58659 -> hold58660 -> hold58661 -> tile_sent[1]/D
+                                 -4.6   slack (VIOLATED)
+
+Six hold buffers from the earlier stages sat on this path, 45 ps of it
+at SS, while its hold at FF had 50.8 ps and every l2_ready endpoint at
+least 24.9 ps. The tree had moved since those buffers went in. The
+routed repair (flow/eco.tcl) now first takes out each hold buffer on a
+path within 10 ps of setup whose path keeps more than 10 ps of hold
+without it, using the buffer's own delay at FF. On C2's top that took
+39 of the 56 hold buffers on 75 paths, and setup came to +5.1 ps.
+
+The next paths were two clock gates' enables: the L2 output gate, at the
+far end of the reset from the west edge (+6.3 ps), and the prefix unit's
+send gate (+9.1 ps). Flat timing across both levels, from sign-off's
+extraction of that layout, read the first at -13.6 ps, because its port
+budgets count from the mean arrival of all registers, the groups'
+included. The repairs leave clock gates alone, so the routed repair now
+gives a gate whose enable is within 20 ps of setup its SLVT flavour,
+which has a shorter setup time. The margin is twice the repair's because
+the repair's wires read these enables about 5 ps better than the routed
+ones (11.0 against 6.3 ps). The L2 output gate gained 15 ps and the send
+gate 3.6 ps. This layout is C2a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top after the routed repair
+     - C2
+     - C2a
+   * - worst setup at SS (flow)
+     - -4.6 ps, l2_ready to the skid stage
+     - +5.1 ps, group 7's last chain to ``scan_out[127]``
+   * - L2 output gate enable
+     - +6.3 ps
+     - +21.5 ps
+   * - hold at FF
+     - +10.2 ps
+     - +10.4 ps
+   * - hold buffers added by the repair
+     - 5,062
+     - 5,050 (39 taken out first)
+
+The new worst path is a chain output, which carries no data in the
+functional mode and is timed there with a token budget of 100 ps. It
+crosses the die from group 7 in 22 inverters. The lane group has no
+path or gate that either step touches, and its layout is unchanged.
+
+The lane group's whole run on C2 (S7, ``signoff run -j 6 --record``)
+took 100 minutes and ended ``SIGNOFF OPEN``, open only on its size::
+
+  OPEN  size         1 of 2 items passed, 137 s
+          fail cells: 85562 cells (at most 72000), buffers and ties aside; 48000 planned
+  SIGNOFF OPEN lane_group (not signed off): 26 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal S3's, and runs/signoff.csv did not change: setup
++36.5 ps at SS and hold +11.7 ps at FF, port registers within 14 ps of
+their mean, 48.2 mW and 0.58% of static drop (estimates on the SRAM's
+typical-only view), lines 99.9% and branches 99.6%. The mutant check
+passed at 86.7% and 90.0% where S3 had 90.0% and 90.0%: the first draw's
+mutant 25 (``u_history_unit.record_valid[62]`` held at 0 as the
+condition of the older-entry mask) now survives. S3 ran the bench before
+the error cases got their code-16 overrun and the new runs status_hold
+and long_codes. Which change of the bench lost that catch was not
+looked into. It is listed in the verification plan with the others.
+
+Our own checks on C2a's final layouts pass: the floorplan targets of
+both levels, scan shift through all 16 and 160 chains (835 to 1,041
+flops), every control output known after reset, SLVT 6.7% in the group,
+18.4% in the top's own cells and 8.5% over the whole design, and the
+group's own static drop of 0.66% (VSS) against sign-off's 0.58%.
