@@ -12,11 +12,50 @@ link_design $::env(DESIGN)
 
 # Each net is reduced as it is read, since the top holds nine extractions at once.
 read_spef -reduce $::env(SPEF)
-set blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
+set ::blocks [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : {}}]
 foreach block $blocks { read_spef -reduce -path $block $::env(BLOCK_SPEF) }
 report_parasitic_annotation -report_unannotated
 
-# The port budgets count from the mean arrival of the built tree.
+# The port budgets count from the register nearest the mean arrival of the built tree. The top's sign-off sees each
+# hardened block as a macro, so its mean is over the top's own registers; here the blocks' registers are leaf cells,
+# and the helper that the SDC sources would count them too and choose another register. Each time a file is sourced,
+# the helper's list of registers is given a filter that leaves out every register inside a block instance, so that
+# both count from the same register.
+proc own_register {pin} {
+  set name [get_full_name $pin]
+  foreach block $::blocks { if {[string match "$block/*" $name]} { return 0 } }
+  return 1
+}
+
+proc keep_own_registers {args} {
+  if {![llength $::blocks]} return
+  # the helper in the place-and-route tool's timer: {corner {pin latency}}
+  if {[info commands ::clock_arrival::sinks] ne "" && ![string match *own_register* [info body ::clock_arrival::sinks]]} {
+    catch {rename ::clock_arrival::all_sinks {}}
+    rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+    proc ::clock_arrival::sinks {clock} {
+      set found {}
+      dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+        dict for {pin time} $pins { if {[own_register $pin]} { dict set found $corner $pin $time } }
+      }
+      return $found
+    }
+  }
+  # the helper in OpenSTA: {clock {pin {corner latency}}}
+  if {[info commands ::clock_arrival::latencies] ne "" && ![string match *own_register* [info body ::clock_arrival::latencies]]} {
+    catch {rename ::clock_arrival::all_latencies {}}
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+        dict for {pin corners} $pins { if {[own_register $pin]} { dict set found $clock $pin $corners } }
+      }
+      return $found
+    }
+  }
+}
+trace add execution source leave keep_own_registers
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 foreach sdc [expr {[info exists ::env(BLOCK_SDC)] ? $::env(BLOCK_SDC) : {}}] { read_sdc $sdc }
