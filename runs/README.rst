@@ -331,13 +331,83 @@ of the last global route, DRC the router's count. Area is the die.
      - 0
      - 241.4 x 121.8
      - 101,594
+   * - S8
+     - top sign-off on C2a, whole run stopped with the machine
+     - design, bench, equivalence, coverage, placement, gate-level runs, mutants, grid, RTL, LVS and macros pass; size open; the rest not reported
+     - not reported
+     - not reported
+     - not reported
+     - 4,758
+     - not reported
+     - 998.7 x 380.7
+     - 144,807
+   * - FT2
+     - flat timing of C2a, from S8 and S7
+     - all four sessions; fails
+     - -2.4 (flat)
+     - -2.4
+     - -12.0 (flat, 18 endpoints)
+     - not run
+     - not run
+     - 998.7 x 380.7
+     - not counted
+   * - C3
+     - both levels from an empty build folder, 1d6b48d, with 25 ps more hold on the top's inputs in the routed repair
+     - GDS of both levels; the top's routed repair missed setup, and the change was taken back
+     - -18.9
+     - not read
+     - not read
+     - 4,758
+     - 0
+     - 998.7 x 380.7
+     - not counted
+   * - C3a
+     - top of C3 rebuilt without that change, 1d6b48d
+     - GDS; the lane group is C3's, unchanged from C2
+     - +5.1
+     - 0
+     - +10.4
+     - 4,758
+     - 0
+     - 998.7 x 380.7
+     - 144,807
+   * - S9
+     - lane group sign-off on C3
+     - whole sign-off run, SIGNOFF OPEN on size alone (118 minutes)
+     - +36.5 (sign-off)
+     - 0
+     - +11.7
+     - 25
+     - 0
+     - 241.4 x 121.8
+     - 101,594
+   * - S10 to S10e
+     - top sign-off on C3a, six partial runs
+     - every check reported but routing (294 markers in its first parts, unfinished) and DRC (stopped); size, levels, power and drop open
+     - +1.2 (sign-off)
+     - 0
+     - +9.0
+     - 4,758
+     - 0 (router); the DRC deck stopped at 191 of 780 windows
+     - 998.7 x 380.7
+     - 144,807
+   * - FT3
+     - flat timing of C3a, from S10 and S9, port budgets from sign-off's register
+     - all four sessions; fails on one path
+     - -1.8 (flat)
+     - -1.8
+     - +8.3 (flat)
+     - not run
+     - not run
+     - 998.7 x 380.7
+     - not counted
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell
 counts leave out taps, fillers and the groups.
 
-The README's picture is F1's top after fill, drawn by flow/picture.tcl at 800 pixels;
-C1 has the same layout figures.
+The README's picture is C2a's top after fill, drawn by flow/route_picture.tcl;
+C3a has the same layout figures.
 
 Records of the runs that decided something:
 
@@ -353,9 +423,9 @@ Records of the runs that decided something:
   from the routed group, the top's clock tree, the spine at global route
   and what the first top route needed from the flow. The picture beside
   it (dcmp_route.png) is F1's top after fill, with the cells hidden.
-- runs/first_signoff.rst: S0 to S6, the sign-off runs of the first full
-  pass, what failed in them and what was changed, the clean-checkout
-  build C1, and the flat timing (FT1) and own static drop (I1) of C1.
+- runs/first_signoff.rst: S0 to S10d, the sign-off runs of the first full
+  pass, what failed in them and what was changed, the clean builds C1
+  to C3a, and the flat timing (FT1 to FT3) and own static drop (I1).
 - runs/signoff.csv: the figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
 - runs/copy_chains.rst: the cycle model of the copy chains and the

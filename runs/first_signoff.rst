@@ -599,3 +599,182 @@ both levels, scan shift through all 16 and 160 chains (835 to 1,041
 flops), every control output known after reset, SLVT 6.7% in the group,
 18.4% in the top's own cells and 8.5% over the whole design, and the
 group's own static drop of 0.66% (VSS) against sign-off's 0.58%.
+
+The top's partial run S8 and flat timing FT2 on C2a
+---------------------------------------------------
+
+A whole run of the top on C2a (S8, ``signoff run -j 8 --record``) was
+started and then stopped with the machine, about two hours in, so it has
+no verdict. Before that it reported size open at 83,275 cells against
+57,000, and design, structure, bench (14 items), equivalence, coverage,
+placement, the gate-level runs, grid, RTL, and for the first time at the
+top the mutant check (2 of 2 items), LVS (67 minutes) and the macro
+check (72 minutes), each passing. Slack, DRC, power, drop, routing, the
+timing audit and levels had not reported.
+
+Flat timing of C2a (FT2), from S8's netlist and parasitics and S7's,
+failed: setup -2.4 ps at SS in the functional mode (group 7's last chain
+to ``scan_out[127]``) and hold -12.0 ps at FF on 18 endpoints (TNS
+-131 ps), from ``l2_ready`` to ``u_packer.u_l2.out_valid``, where the
+top's own timing read +9.0 ps. The port budgets of the flat run counted
+from the register nearest the mean clock arrival of every register in
+the design, the eight groups' included (a register of group 7), while
+the top's sign-off, which sees the groups as macros, counts from the
+mean of the top's own registers (a crossbar register). C1's flat run
+(FT1) had read +5.7 ps on the same path, with the hold buffers on the
+``l2_ready`` trunk that C2a's repair took out.
+
+Clean top builds C3 and C3a, and flat timing FT3
+------------------------------------------------
+
+Both levels were built again from an empty build folder. The lane group
+came out as in C2, bit for bit from its routed repair on. The top was
+first built with its routed repair asked to keep 25 ps more of hold on
+every input (C3), the gap that FT2 showed. That failed: the hold buffers
+on the ``l2_ready`` trunk then stayed, setup ended at -18.9 ps (from
+``l2_ready`` through four hold buffers of 90 ps to
+``u_packer.u_l2.tile_sent[11]``), and the hold repair still left 17 input
+paths short (-12.5 ps at ``u_prefix.ro_base_n[0]``), so those ports'
+window has no room for both. The change was taken back, and the top was
+built again (C3a), with the same figures as C2a: setup +5.1 ps at SS,
+hold +10.4 ps at FF, 144,807 placed cells.
+
+The gap lay in the flat run's reference, not in the layout. Flat timing
+now counts the top's port budgets from the same register as the top's
+sign-off: each time the constraints source the sign-off command's SDC
+helper, the helper's list of registers is given a filter that leaves out
+every register inside a group instance. On C3a (FT3, from the top's
+partial run S10 and the group's run S9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and check
+     - flat (ps)
+     - top's sign-off (ps)
+     - worst flat path
+   * - func, setup at SS
+     - -1.8
+     - +1.2
+     - ``u_group7/hr_req_in_mask_q[0]`` to ``scan_out[127]``
+   * - func, hold at FF
+     - +8.3
+     - +9.0
+     - ``l2_ready`` to ``u_packer.u_l2.out_valid``
+   * - shift, setup at SS
+     - +6,987.2
+     - +7,041.9
+     - as in func
+   * - shift, hold at FF
+     - +8.3
+     - +9.0
+     - as in func
+
+The hold path now reads as the top alone does, 0.6 ps below sign-off.
+The one miss is group 7's last chain output in the functional mode,
+where that port carries no data and is timed against a token budget of
+100 ps: flat, with the group's own cells and wires, it reads -1.8 ps,
+where the routed repair read it through the group's timing view at
++5.1 ps. Sign-off's worst setup path (+1.2 ps) is another one, below. The chain
+output stays a miss of the flat check. A fix would be a setup margin on the chain outputs in the top's
+routed repair, or a later launch in group 7's last chain; neither was
+tried in this round.
+
+Our own checks on C3a's final layouts pass as on C2a: the floorplan
+targets of both levels (spine 135 um, lane group utilization 61.7%
+routed), scan shift through all 160 chains of the top, the groups' 128 among
+them (835 to 1,041 flops), and through the group's own 16, every control
+output known after reset at both levels, and SLVT 6.7% in the group, 18.4% in the top's own cells and
+8.5% over the whole design.
+
+The lane group's whole run on C3 (S9, ``signoff run -j 5 --record``)
+took 118 minutes, beside the top's build and its first partial runs, and
+ended as S7 did::
+
+  SIGNOFF OPEN lane_group (not signed off): 26 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure equals S7's, and runs/signoff.csv did not change: setup
++36.5 ps at SS, hold +11.7 ps at FF, 48.2 mW and 0.58% of static drop
+(estimates on the SRAM's typical-only view), lines 99.9% and branches
+99.6%, mutants 86.7% and control mutants 90.0% with the same survivors.
+
+The top's checks on C3a (S10 to S10e)
+-------------------------------------
+
+A whole run of the top takes about six and a half hours here, and a
+working session ends before one can finish once both levels are built.
+The top's checks therefore ran on C3a as partial runs side by side, each
+with its own output folder. Together they name every check of the
+top's configuration. That is no sign-off: ``signoff run --only`` ends
+PARTIAL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``--only``
+     - result
+   * - S10, ``-j 4``, 146 minutes
+     - slack, corners, electrical, parasitics
+     - pass: func setup +1.2 ps at SS, hold +9.0 ps at FF; shift setup
+       +7,041.9 ps at SS, hold +9.0 ps at FF; the groups are timed by
+       their views
+   * - S10a, ``-j 2``, 281 minutes
+     - sdc, exceptions, clocks, constrained
+     - pass, the first time at the top: 120,290 timed endpoints, 2
+       exceptions and no excepted endpoint; the functional audit took 69
+       minutes and the shift one about 70, one after the other, after
+       the timing sessions
+   * - S10b, ``-j 5``
+     - lock, design, bench, coverage, mutants, gatesim, size, equiv,
+       structure, crossings, placement, macros, grid (and rtl, routing,
+       lvs, not reported)
+     - pass but size, which is open (83,275 cells against 57,000); the
+       bench's 14 items; mutants 26 of 30 and 15 of 20, the survivors of
+       run M3; 22 gate-level items. The operating system stopped the
+       run's main process (16.4 GB) after 62 minutes, when the five
+       runs together had filled the machine's 47 GB and much of its
+       24 GB of swap, before rtl, routing and LVS had reported
+   * - S10c, ``-j 6``
+     - drc
+     - no verdict: stopped after 104 minutes with 191 of the 780 windows
+       run, to leave the memory to S10e; at its rate of about 3.6
+       windows a minute it would have ended after the working session's
+       landing
+   * - S10d, ``-j 2``, 54 minutes
+     - levels, power, ir
+     - open, each on its pending row: power and ir stop on the
+       specification's SRAM entry as in S5 and S6, on the command's
+       version 1.6d; levels reads the group's S9 report, which says OPEN
+   * - S10e, ``-j 3``
+     - rtl, routing, lvs
+     - rtl passes, with 70 of 86,275 compare points on 20,000 random
+       cycles; LVS passes, the groups traced to their pins; routing had not
+       reported at this writing (below)
+       A first try of the same run was stopped by the operating system
+       after 17 minutes, as S10b was
+
+The worst setup path at sign-off is the enable of the L2 output clock
+gate from ``rst_n`` (+1.2 ps at SS), which the routed repair had read at
++21.5 ps after its SLVT swap: sign-off's clock-gating check of that gate
+is tighter than the repair's. The worst hold path is ``l2_ready`` into
+the skid stage's ``out_valid`` (+9.0 ps at FF). The port registers'
+clock check of our own (``make port-clock`` on FT3's arrivals) passes:
+the top's registers facing each group are within 37.4 ps of the group's
+mean against 50. The own static drop on S10d's instance powers (run I2,
+``make ir-dcmp`` pointed at that run's folder) reads as I1: 417.5 mW,
+31.5 mW of it the top's own cells, 1.20% on VDD and 1.31% on VSS against
+2%, 1.89% with the group's 0.58% against 3% (estimates).
+
+The routing check, which no earlier run of the top had reached, was
+still working through one tile at this writing, 95 minutes in. It cuts
+that tile, a band across the spine, into parts and times each with the
+timer's own DRC, and its reports on the first 13 parts held 294 markers
+that the router's own count (0 after the routed repair) does not have:
+178 end-of-line keep-out, 49 metal spacing, 31 end-of-line spacing, 31
+corner spacing and 5 minimum width, on M2 to M6, spread along the whole
+spine from x = 0 to 950 um. They name nets of the repair's buffers
+(``net33496``, ``net33457``) as well as the spine's own nets
+(``u_builder._05799_``) and a clock leaf net. The lane group's routing
+check passes on the same router (S9). The cause was not looked into in
+this round; the check's verdict is expected to be a failure.
