@@ -112,10 +112,11 @@ Input stream
 ~~~~~~~~~~~~
 
 A beat transfers at every edge at which ``in_valid`` and ``in_ready``
-are both high. ``in_ready`` does not depend on ``in_valid`` in the same
-cycle. The design can hold ``in_ready`` low for any number of cycles,
-for example while the table builder's header buffer is full or the word
-FIFO has no room.
+are both high. ``in_valid`` may fall, and ``in_data`` change, before the
+beat has transferred. ``in_ready`` does not depend on ``in_valid`` in
+the same cycle. The design can hold ``in_ready`` low for any number of
+cycles, for example while the table builder's header buffer is full or
+the word FIFO has no room.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -132,16 +133,19 @@ cycles.
 
 For a tile that stops with an error, the beats written are a prefix,
 possibly empty, of the beats that the correct tile would have. Each of
-those beats is complete (all strobes high) and correct. Which prefix is
-written depends on timing and is free.
+those beats is complete (all strobes high) and correct, except that a
+tile whose error is found after its last beat was formed is written
+whole, its last beat strobed as for a good tile. The beats written hold
+only output of the rounds before the round of the tile's first error.
+Which prefix is written depends on timing and is free.
 
 Status
 ~~~~~~
 
 Every tile gives exactly one status, in tile order. The status of a
 tile is offered after its last beat has transferred on ``l2_``. The
-bytes-written field is the tile size for a good tile, and 32 times the
-number of beats written for a tile that stopped with an error. The error
+bytes-written field is the tile size for a good tile, and the bytes
+written (strobes high) for a tile that stopped with an error. The error
 code is that of the tile's first error in (round, lane) order
 (specification, Errors and policies). ``st_valid`` stays high with the
 same data until ``st_ready`` is high at an edge; while a status waits,
@@ -350,7 +354,8 @@ field of width w per lane.
      - in
      - 13, 1
      - retire pointer (words of the tile taken by the packer) and its
-       tile parity
+       tile parity; the pointer returns to zero with the new tile's
+       parity one cycle after the history tile start on ``tw_``
    * - ``ht_owner``
      - in
      - 3

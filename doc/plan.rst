@@ -117,11 +117,13 @@ encoder lays them out in the word runs in exactly that order.
 
 1. At the tile start every lane is dealt K = 4 words, lane by lane, four
    times round the 32 lanes (word i of the tile goes to lane i mod 32).
+   The initial deal counts against the tile's word count like any
+   request.
 2. After that, a lane asks for one word each time its count of consumed
-   bits crosses a multiple of 32. The bits of a symbol are its code, its
-   extra bits and, for a pair, the distance code and its extra bits. A
-   lane can ask for 0, 1 or 2 words in one round, since a pair takes at
-   most 15+5+15+13 = 48 bits.
+   bits reaches or passes a multiple of 32. The bits of a symbol are its
+   code, its extra bits and, for a pair, the distance code and its extra
+   bits. A lane can ask for 0, 1 or 2 words in one round, since a pair
+   takes at most 15+5+15+13 = 48 bits.
 3. Requests are served in (round, lane) order, and the requests of one
    lane in one round in the order that they were made.
 4. Once the tile's word count has been dealt, every further request of
@@ -134,13 +136,17 @@ whose count has not been reached. Words past that count are dropped, and
 so is a whole run that names the tile whose count was reached last. A
 run that names any other tile ends the oldest tile as truncated and is
 compared with the next tile in turn, and a run that matches no pending
-tile is dropped.
+tile is dropped. A run is compared with the oldest pending tile before
+the tile whose count was reached last.
 
 A lane decodes a symbol as soon as at least 28 bits lie ahead of its bit
 pointer. Once one of its requests has been answered with no-word, it
 decodes with the bits that it has; a symbol whose bits run past them
-stops the tile with "input ended". A word dealt past the end of a lane's
-stream is written by the encoder as zero.
+stops the tile with "input ended". A lane also reports input ended when
+fewer than 15 bits are left and they hold no whole code, and when its
+next code is longer than the bits left, even if that code is of an
+unused symbol. A word dealt past the end of a lane's stream is written
+by the encoder as zero.
 
 Block header placement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -209,6 +215,9 @@ round.
      - unused
      -
 
+A pair whose distance reaches before the start of the tile and whose
+output runs past the tile size reports error 3.
+
 Incomplete code sets are accepted; a code that they leave unused is the
 error "unused code" only if it is met in the stream. A distance code set
 with no codes is accepted for a block without pairs.
@@ -225,8 +234,9 @@ then stops until reset: ``in_ready`` stays low and nothing more is
 written or reported. Under the drop policy the rest of the tile is
 dropped, its status reports the error, and the next tile is decoded
 normally. In both cases the L2 stream holds a prefix (possibly empty) of
-the tile's 32-byte beats, each complete and correct, and the status byte
-count is the number of bytes written.
+the beats that the correct tile would have, and the status byte count is
+the number of bytes written. The prefix is the whole tile when the error
+is found only after the tile's last beat was formed.
 
 Units and pipeline
 ------------------
@@ -553,11 +563,13 @@ An abort leaves the crossbar credits as they are, because messages
 already in the crossbar still return theirs. After an abort an owner
 answers the reads parked in its queues with void replies, as its reply
 credits allow, and drops every new write and read until the next
-history tile start. A read that arrives in the abort's own cycle counts
-as parked. The abort carries no tile number, since it always applies to
-the tile of the last history tile start, and the history tile start
-clears the window, the read queues and the piece queues again. A copy engine keeps taking ``ro_`` after an abort,
-since any round that arrives then belongs to the next tile, and holds
+history tile start. A read chosen in the abort's own cycle or in the
+next is answered as chosen, with the window data, bank data or redirect
+found before the abort. Every read chosen later is answered void. The
+abort carries no tile number, since it always applies to the tile of
+the last history tile start, and the history tile start clears the
+window, the read queues and the piece queues again. A copy engine keeps
+taking ``ro_`` after an abort, since any round that arrives then belongs to the next tile, and holds
 that tile's first round until the history tile start. Bytes outside a
 message's mask carry no meaning, in writes and in read replies.
 
@@ -679,10 +691,10 @@ still on its way would otherwise land after the lanes have reset theirs
 to four. ``halt`` rises as soon as a tile under the halt policy fails,
 and builder writes wait from the error until the drain ends. A status
 leaves only when the lane side has also finished the tile, because a
-failed lane check (error 11) can come after the tile's last beat. A
-failed tile's groups never report it done, so its status leaves once
-the last beat that it formed has been accepted on ``l2_`` and the drain
-has ended.
+failed lane check (error 11) can come after the tile's last beat. Tile
+control does not wait for ``er_done`` of a failed tile, so its status
+leaves once the last beat that it formed has been accepted on ``l2_``
+and the drain has ended.
 
 Sizes and margins
 -----------------
