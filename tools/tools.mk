@@ -1,10 +1,14 @@
 # Team tools: synthesis (gatesyn), place and route (laypnr), simulation (poppy), equivalence (eqcheck)
 
 RUN_SYNTH = gatesyn tools/synth.tcl
-# er_fail is tied low in the base revision, so the lane group's timing model has no arc to it. The top ties some
-# group inputs (ht_owner, and ht_ptr bits that stay zero), and the group registers every input at its port, so no
-# gate inside can switch with them.
-RUN_STAGE = laypnr --no-guess --allow STA-9716:er_fail,STA-3793 -threads $(NUM_CORES) -exit tools/stage.tcl
+# Messages let through at each level's stages. er_fail is tied low in the base revision, so the lane group's timing
+# model has no arc to it. The top ties ht_owner and the ht_ptr bits that stay zero at every group, and the group
+# registers every input at its port, so no gate inside can switch with them. The message lists its first ten pins, and
+# the allow takes it only where that list opens with group 0's ht_owner.
+lane_group_ALLOW :=
+dcmp_ALLOW := STA-9716:er_fail,STA-3793:unseen here: u_group0/ht_owner[0]
+comma := ,
+RUN_STAGE = laypnr --no-guess $(if $($(1)_ALLOW),--allow '$($(1)_ALLOW)') -threads $(NUM_CORES) -exit tools/stage.tcl
 RUN_OPENROAD = laypnr -threads $(NUM_CORES) -exit
 
 # end-of-run checks of each layout stage
@@ -24,7 +28,7 @@ RUN_OPENROAD = laypnr -threads $(NUM_CORES) -exit
 # slow one lacks (STA-1122), and these are passed by. The end-of-run checks name no corner, and take the slow one
 # (STA-1556). The technology LEF's density rules on M5 and Pad are left to metal fill, which the router does not
 # insert (DRT-9890).
-RUN_BACK_END_STAGE = laypnr --no-guess --allow STA-9716:er_fail,STA-3793,STA-1122,STA-1556,DRT-9890 -threads $(NUM_CORES) -exit tools/stage.tcl
+RUN_BACK_END_STAGE = laypnr --no-guess --allow '$($(1)_ALLOW)$(if $($(1)_ALLOW),$(comma))STA-1122,STA-1556,DRT-9890' -threads $(NUM_CORES) -exit tools/stage.tcl
 
 # The tree builder spends skew on timing unless it is bounded, and the port registers must stay near the mean arrival.
 export CTS_ARGS = -max_skew 50
