@@ -83,7 +83,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # layout stages, each from the checkpoint of the one before
 STAGES := 2_floorplan 3_pdn 4_scan 5_global 6_stitch 7_place
-2_floorplan_SCRIPT = flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl
+2_floorplan_SCRIPT = flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/pins.txt)
 3_pdn_SCRIPT = flow/pdn.tcl flow/$(1)/grid.tcl flow/$(1)/settings.tcl
 4_scan_SCRIPT = flow/scan_swap.tcl
 5_global_SCRIPT = flow/global_place.tcl flow/$(1)/settings.tcl
@@ -115,28 +115,68 @@ $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/3_pdn.odb
 $(foreach level,$(LEVELS),$(eval global-$(level): $(BUILD)/$(level)/6_stitch.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/7_place.odb))
 
-# lane group views, one session a corner
+# views of a level, one session a corner: the Liberty timing model, and with the slow session the abstract LEF.
+# The top reads the lane group's views of the same corner.
 slow_LIBS := $(SLOW_LIBS) $(RAM_LIB)
 typical_LIBS := $(call corner_libs,TT) $(RAM_LIB)
 fast_LIBS := $(call corner_libs,FF) $(RAM_LIB)
+view_libs = $($(2)_LIBS) $(if $(filter dcmp,$(1)),$(VIEWS)/lane_group_$(2).lib)
 
-VIEW_SOURCES := $(BUILD)/lane_group/$(VIEWS_FROM).odb $(if $(filter 11_final,$(VIEWS_FROM)),$(BUILD)/lane_group/11_final.spef)
+lane_group_VIEWS_FROM = $(VIEWS_FROM)
+dcmp_VIEWS_FROM = 11_final
+view_sources = $(BUILD)/$(1)/$($(1)_VIEWS_FROM).odb $(if $(filter 11_final,$($(1)_VIEWS_FROM)),$(BUILD)/$(1)/11_final.spef)
 
 define view_rules
-$(VIEWS)/$(1).inputs: STAMP_SETTINGS = $$($(1)_LIBS) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_OPENROAD) $(VIEWS_FROM)
-$(VIEWS)/$(1).inputs: flow/views.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(VIEW_SOURCES) FORCE
+$(BUILD)/$(1)/views/$(2).inputs: STAMP_SETTINGS = $(call view_libs,$(1),$(2)) $(DONT_USE_CELLS) $(NUM_CORES) $(RUN_OPENROAD) $($(1)_VIEWS_FROM)
+$(BUILD)/$(1)/views/$(2).inputs: flow/views.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(call view_sources,$(1)) $(filter $(VIEWS)/%,$(call view_libs,$(1),$(2))) FORCE
 	$$(stamp)
 
-$(VIEWS)/lane_group_$(1).lib: $(VIEWS)/$(1).inputs
-	@echo "$(1) views of lane_group from $(VIEWS_FROM)"
-	@CORNER=$(1) VIEWS_FROM=$(VIEWS_FROM) DESIGN_NAME=lane_group RESULTS_DIR=$(BUILD)/lane_group ADDITIONAL_LEFS="$(RAM_LEF)" \
-	  LIB_FILES="$$($(1)_LIBS)" $(RUN_OPENROAD) flow/views.tcl > $(VIEWS)/$(1).log 2>&1 || { tail -20 $(VIEWS)/$(1).log; false; }
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/views/$(2).inputs
+	@echo "$(2) views of $(1) from $($(1)_VIEWS_FROM)"
+	@CORNER=$(2) VIEWS_FROM=$($(1)_VIEWS_FROM) DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) ADDITIONAL_LEFS="$($(1)_LEFS)" \
+	  LIB_FILES="$(call view_libs,$(1),$(2))" $(RUN_OPENROAD) flow/views.tcl > $(BUILD)/$(1)/views/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/views/$(2).log; false; }
 endef
-$(foreach corner,slow typical fast,$(eval $(call view_rules,$(corner))))
-$(VIEWS)/lane_group.lef: $(VIEWS)/lane_group_slow.lib
+$(foreach level,$(LEVELS),$(foreach corner,slow typical fast,$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/views/$(level).lef: $(BUILD)/$(level)/views/$(level)_slow.lib))
 
-.PHONY: views-lane_group
+.PHONY: views-lane_group views-dcmp
 views-lane_group: $(VIEWS)/lane_group.lef $(foreach corner,slow typical fast,$(VIEWS)/lane_group_$(corner).lib)
+views-dcmp: $(BUILD)/dcmp/views/dcmp.lef $(foreach corner,slow typical fast,$(BUILD)/dcmp/views/dcmp_$(corner).lib)
+
+# SDC views of the routed levels, one for each mode
+MODES := func shift
+define mode_sdc_rules
+$(BUILD)/$(1)/views/$(2)_sdc.inputs: STAMP_SETTINGS = $($(1)_LIBS) $(NUM_CORES) $(RUN_OPENROAD)
+$(BUILD)/$(1)/views/$(2)_sdc.inputs: flow/mode_sdc.tcl flow/load.tcl $(wildcard constraints/*.sdc) $(BUILD)/$(1)/11_final.odb \
+  $(BUILD)/$(1)/11_final.spef $($(1)_MACRO_VIEWS) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/views/$(2)_sdc.inputs
+	@MODE=$(2) DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) ADDITIONAL_LEFS="$($(1)_LEFS)" LIB_FILES="$($(1)_LIBS)" \
+	  $(RUN_OPENROAD) flow/mode_sdc.tcl > $(BUILD)/$(1)/views/$(2)_sdc.log 2>&1 || { tail -20 $(BUILD)/$(1)/views/$(2)_sdc.log; false; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call mode_sdc_rules,$(level),$(mode)))))
+
+# The hand-off set of each level in its views folder: GDS, abstract LEF, Liberty at three corners, netlist, SPEF
+# and the SDC of each mode. The group's views come from its routed layout here.
+define handoff_rules
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+	cp $$< $$@
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.v
+	cp $$< $$@
+$(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/11_final.spef
+	cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+handoff_files = $(foreach kind,gds v spef,$(BUILD)/$(1)/views/$(1).$(kind)) $(BUILD)/$(1)/views/$(1).lef \
+  $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(foreach mode,$(MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+
+.PHONY: views
+views:
+	@test "$(VIEWS_FROM)" = 11_final || { echo "views: the hand-off set is built from the routed group (VIEWS_FROM=11_final)"; false; }
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+	@ls -l $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 
 # test cases and the top testbench
 .PHONY: cases

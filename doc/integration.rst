@@ -58,6 +58,13 @@ lane group. Each of the 48 SRAM macros draws 3 mW.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off set for each level from a clean
-checkout: the GDS, the abstract LEF, Liberty at the slow and fast
-corners, the netlist, SPEF and the SDC of each mode.
+``make views`` builds the hand-off set of each level from a clean
+checkout into build/LEVEL/views: the GDS (LEVEL.gds), the abstract LEF
+(LEVEL.lef), Liberty timing models at the slow, typical and fast
+corners (LEVEL_slow.lib and so on), the routed netlist (LEVEL.v), its
+SPEF (LEVEL.spef) and the SDC of each mode (LEVEL_func.sdc and
+LEVEL_shift.sdc). The SDC views carry the port budgets resolved against
+the level's own clock tree, as input and output delays referred to the
+register nearest the mean clock arrival. The abstract LEF blocks every
+layer that the level uses over its whole area. The timing models rest
+on the SRAM's typical-only view, so their SRAM arcs are estimates.

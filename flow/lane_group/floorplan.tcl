@@ -60,12 +60,19 @@ foreach name $macros { [$block findInst $name] setPlacementStatus FIRM }
 if {[file exists $frozen_pins]} {
   set tech [ord::get_db_tech]
   set file [open $frozen_pins]
-  foreach {name layer x0 y0 x1 y1} [read $file] {
-    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "frozen pins: no port $name in this netlist" }
+    set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
     $bpin setPlacementStatus FIRM
   }
   close $file
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} { error "frozen pins: port [$bterm getName] has no pin in $frozen_pins" }
+  }
 } else {
   set ports [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
   set edge_length [expr {$die_width - 2 * $pin_corner_gap}]
@@ -81,6 +88,7 @@ if {[file exists $frozen_pins]} {
 
 # The pins as placed, one a line with layer and box in database units; a copy at the settings' path freezes them.
 set record [open $::env(RESULTS_DIR)/pins.txt w]
+puts $record "# Lane group pins as placed: port, layer and box in database units. Written by flow/lane_group/floorplan.tcl."
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {

@@ -135,6 +135,7 @@ Rumur for `make model`.
 | `make synth-LEVEL`, `make place-LEVEL` | synthesis and placement of `lane_group` or `dcmp` into build/LEVEL |
 | `make route-LEVEL`, `make gds-LEVEL` | clock tree, routing, fill and GDS of a level; the top's GDS holds the routed group's |
 | `make views-lane_group` | the lane group's LEF and Liberty at three corners for the top, from the routed group (from the placed one with `VIEWS_FROM=7_place`) |
+| `make views` | the hand-off set of both levels in build/LEVEL/views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode (integration notes, Hand-off views) |
 | `make early` | early sign-off of both levels |
 | `make netlist-checks` | scan shift, reset from unknown and SLVT share on both levels' netlists |
 | `make check-floorplan-LEVEL` | the placed level against the floorplan and scan targets |
