@@ -55,7 +55,11 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2 +gaps",
       "+test=status_hold",
-      "+test=long_codes"
+      "+test=long_codes",
+      "+test=final_words",
+      "+test=truncated_headers",
+      "+test=literals",
+      "+test=adjacent_errors +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

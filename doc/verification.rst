@@ -149,15 +149,38 @@ and ``+seed=N`` seeds the random patterns.
    * - ``long_codes``
      - ``long_codes``
      - the ``l2_ready`` pattern
+   * - ``final_words``
+     - ``final_words``
+     - ``l2_ready`` high and a beat offered in one cycle of ten. Lanes ask
+       for words in a tile's final round, answered with zero words, with
+       no-word at the count, and with no-word once the next tile's run
+       arrives. The run fails after 8,000 cycles.
+   * - ``truncated_headers``
+     - ``truncated_headers``
+     - ``l2_ready`` high. A truncated tile is followed by three block
+       headers before the next word run, and must end with error 2. The
+       run fails after 4,000 cycles.
+   * - ``adjacent_errors``
+     - ``adjacent_errors``
+     - ``l2_ready`` high for 1 to 20 cycles and low for 1 to 300 in
+       turns, with ``+seed=2``. A failed tile that writes no beat follows
+       one that fails with beats, and its status must come before the
+       next tile's first beat.
+   * - ``literals``
+     - ``literals``
+     - ``l2_ready`` high. Three literal-only tiles of 32 KB. The run
+       prints the output rate from the first beat of the second tile to
+       the last beat of the third, and fails below 14 bytes a cycle.
 
 Every run checks the following at the ports:
 
 - Every L2 beat matches the next beat of ``l2.hex`` in address, strobes
   and data. A failing tile may stop after any prefix of its listed beats,
-  and each beat it writes must have all strobes high.
+  and each beat it writes must have all strobes high, except its last
+  listed beat where the tile is written whole.
 - Every status matches the next line of ``status.hex``. Where the bytes
-  are ``x``, and for every failing tile, they must equal 32 times the
-  beats written. A status may only be offered once every required beat of
+  are ``x``, and for every failing tile, they must equal the bytes
+  written (strobes high). A status may only be offered once every required beat of
   its tile has been accepted, and no beat of a tile may be accepted after
   its status has been offered.
 - ``l2_`` and ``st_`` hold their valid and fields until accepted.
@@ -259,6 +282,18 @@ first word one byte short, so that its second word is complete but
 cannot retire, and then reads the two words that lie 256 tile words
 further on and share their slots. Both reads must wait until their own
 words are written, and then return those bytes.
+
+A piece at the head of its queue must be answered before the owner has
+served each other queue head once. The ``piece_turns`` scene of the same
+testbench runs two tiles (12,000 and 8,992 bytes) at one owner, with the
+retire pointer kept 24 words behind the writes, so that complete words
+wait in the window. Seven groups each keep four first reads and one
+piece at the owner, for words that are complete, most of them retired.
+Reply credits return one to three cycles after each reply. A piece whose
+word is still in the window when it is answered must see at most 15
+other replies leave the owner after it arrives. Pieces answered from the
+banks are counted but not held to that bound, since a bank read also
+waits while its bank takes a retire write.
 
 A status must follow its tile's last beat. The port check above is made
 in every run, and the neighbours run exercises it with ``l2_ready`` held

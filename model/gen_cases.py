@@ -27,6 +27,7 @@ class Stream:
     tiles: list
     expected: list             # error code of each tile that gets a status
     extra_packets: dict = field(default_factory=dict)
+    edit: object = None        # applied to the encoded stream before it is decoded
 
 
 @dataclass
@@ -532,6 +533,42 @@ after the first beat of every failing one."""
     return Case("error_neighbours", about, [Stream(tiles, expected)])
 
 
+def adjacent_errors_case():
+    rng = random.Random(110)
+    addresses = Addresses(0x0C00, 0x0001800000)
+    first = data_tile(addresses, datagen.text(rng, 2331), [DYNAMIC])
+
+    # The copy that overruns the size starts below byte 1,408, so no round
+    # before the error forms the tile's last beat.
+    builder = TileBuilder(rng)
+    builder.add_data(datagen.text(rng, 1250))
+    builder.round_with(9, (258, 200))
+    builder.add_data(datagen.text(rng, 300))
+    builder.end_block(DYNAMIC)
+    overrun = placed_tile(builder, addresses, size=1426)
+
+    builder = TileBuilder(rng)
+    builder.add_data(datagen.text(rng, 700))
+    builder.end_block(DYNAMIC, header_edit=too_many_litlen)
+    builder.add_data(datagen.text(rng, 300))
+    builder.end_block(FIXED)
+    unwritten = placed_tile(builder, addresses)
+
+    last = data_tile(addresses, datagen.mesh(rng, 890), [DYNAMIC])
+    tiles = [first, overrun, unwritten, last]
+    expected = [0, reference.OUTPUT_PAST_SIZE, reference.TOO_MANY_CODES, 0]
+    about = """\
+Two failing tiles back to back under the drop policy, between good tiles of
+2,331 and 890 bytes. Tile 1 has a size field of 1,426 bytes and a copy of
+258 bytes at byte 1,259 that runs past it (error 4), so it may write up to
+39 beats. Tile 2 has HLIT above 286 in its first header (error 9) and writes
+no beat, so its status must carry 0 bytes and come before the first beat of
+tile 3. Used by the adjacent_errors run, which holds l2_ready high for 1 to
+20 cycles and low for 1 to 300 cycles in turns, so that the end of tile 1
+can wait in the packer while tile 2 is aborted."""
+    return Case("adjacent_errors", about, [Stream(tiles, expected)])
+
+
 def reset_case():
     rng = random.Random(50)
     addresses = Addresses(0x0600, 0x0000C00000)
@@ -661,6 +698,28 @@ long_codes run."""
     return Case("long_codes", about, [Stream(tiles, [0])])
 
 
+# Literal rate
+
+LITERAL_PLAN = [("text", DYNAMIC), ("texture", FIXED), ("mesh", DYNAMIC)]
+
+
+def literals_case():
+    rng = random.Random(100)
+    addresses = Addresses(0x0B00, 0x0001600000)
+    tiles = []
+    for kind, btype in LITERAL_PLAN:
+        data = datagen.KINDS[kind](rng, 32768)
+        tile_id, base = addresses.place(len(data))
+        tiles.append(Tile([encoder.Block(list(data), btype)], tile_id, base, DROP, data=data))
+    about = """\
+Three tiles of 32,768 bytes coded as literals only, one block each: text
+with Huffman codes, texture with the fixed codes and mesh with Huffman
+codes. Every lane decodes one literal in each of the 1,024 rounds of a
+tile. Used by the literals run, which keeps l2_ready high and measures the
+output rate from the first beat of tile 1 to the last beat of tile 2."""
+    return Case("literals", about, [Stream(tiles, [0] * len(tiles))])
+
+
 STATUS_HOLD_EVERY = 6
 
 
@@ -743,6 +802,150 @@ revision; the base testbench does not use it."""
     return case
 
 
+# Words asked for in a tile's final round
+
+# Text in one fixed block that fills whole rounds, so that every lane sends its
+# end-of-block code in the final round, and five to eight lanes ask for a word
+# there. With at most eight the frontier passes the final round with at most two
+# batches queued, and the round's first word starts a beat of the word run, so
+# it reaches the parser a beat after the words before it.
+def asking_tile(rng, addresses, size):
+    end_bits = encoder.CodeSet.fixed().litlen(encoder.END_OF_BLOCK)[1]
+    for _ in range(1000):
+        builder = TileBuilder(rng)
+        builder.add_data(datagen.text(rng, size))
+        builder.align()
+        builder.end_block(FIXED)
+        tile = Tile(builder.blocks, 0, 0, DROP, data=bytes(builder.data))
+        item = encoder.encode_tile(tile)
+        lanes = [lane for lane, bits in enumerate(item.lane_bits)
+                 if (bits - end_bits) // 32 < bits // 32]
+        _, rounds = every_request(encoder.encode_stream([tile]).beats, 0)
+        final = item.rounds - 1
+        asked = rounds.count(final)
+        if asked == len(lanes) and 5 <= asked <= 8 and rounds.index(final) % 8 == 0:
+            tile.tile_id, tile.base = addresses.place(tile.size)
+            return tile, lanes
+    raise SystemExit("final_words: no tile has five to eight lanes that ask in its final round")
+
+
+def packet_starts(beats):
+    """(beat index, packet type, header bits 31:16) of each packet of a stream."""
+    starts = []
+    index = 0
+    while index < len(beats):
+        header = beats[index]
+        starts.append((index, header & 0xF, (header >> 16) & 0xFFFF))
+        index += 1 + ((header >> 4) & 0xFFF)
+    return starts
+
+
+def every_request(beats, number):
+    """Words and rounds of all requests of a tile, with the zero words past the
+    ends of its lanes' streams."""
+    tile = reference.parse(beats)[0][number]
+    tile.words += [0] * (encoder.INITIAL_WORDS * encoder.LANES)
+    tile.word_count = len(tile.words)
+    tile.closed = True
+    rounds = reference.decode_tile(tile).word_rounds
+    return tile.words[:len(rounds)], rounds
+
+
+# How far a tile's word count or word run reaches into its final round
+FINAL_ALL, FINAL_FIRST, FINAL_NONE = range(3)
+
+
+def final_round_words(number, counted, sent):
+    """Stream edit: the tile's word count and its last word run reach past the
+    ends of its lanes' streams with zero words."""
+    def edit(encoded_stream):
+        beats = encoded_stream.beats
+        item = encoded_stream.encoded[number]
+        tile_id = item.tile.tile_id
+        words, rounds = every_request(beats, number)
+        before_final = sum(1 for value in rounds if value < rounds[-1])
+        reach = {FINAL_ALL: len(words), FINAL_FIRST: before_final + 1, FINAL_NONE: before_final}
+        packets = [(index, kind) for index, kind, owner in packet_starts(beats)
+                   if kind in (1, 3) and owner == tile_id]
+        config = [index for index, kind in packets if kind == 1][0]
+        beats[config] = (beats[config] & ~(0xFFFF << 48)) | (reach[counted] << 48)
+
+        # the last run is rewritten with the words after the earlier runs
+        runs = [index for index, kind in packets if kind == 3]
+        earlier = sum((beats[index] >> 32) & 0xFFFF for index in runs[:-1])
+        last = runs[-1]
+        end = last + 1 + ((beats[last] >> 4) & 0xFFF)
+        beats[last:end] = encoder.run_packets(tile_id, words[earlier:reach[sent]])
+        item.words = words[:reach[sent]]
+        item.word_rounds = rounds[:reach[sent]]
+    return edit
+
+
+def final_words_case():
+    rng = random.Random(210)
+    addresses = Addresses(0x1200, 0x0002400000)
+    streams = []
+    lines = []
+    reach = ((FINAL_ALL, FINAL_ALL), (FINAL_FIRST, FINAL_FIRST), (FINAL_ALL, FINAL_NONE))
+    for number, (counted, sent) in enumerate(reach):
+        tile, lanes = asking_tile(rng, addresses, 1000)
+        tiles = [tile, data_tile(addresses, datagen.text(rng, 900), [DYNAMIC]),
+                 data_tile(addresses, datagen.texture(rng, 600), [DYNAMIC])]
+        streams.append(Stream(tiles, [0, 0, 0], edit=final_round_words(0, counted, sent)))
+        lines.append("stream %d, tile 0 of %d bytes: lanes %s" % (
+            number, tile.size, ", ".join("%d" % lane for lane in lanes)))
+    about = """\
+Words asked for in the final round of a tile. Tile 0 of each stream is text
+in one fixed block whose symbols fill whole rounds, so every lane sends its
+end-of-block code in the final round. The lanes below ask for a word there,
+because their end-of-block code reaches or passes a multiple of 32 bits.
+
+%s
+
+The word count and the word run of tile 0 go on past the ends of the lanes'
+streams with zero words, and the final round's first word starts a beat. In
+stream 0 both cover every request. In stream 1 both end with the final
+round's first request, so the later ones are answered with no-word. In
+stream 2 the count covers every request but the run stops short of the
+final round, whose requests are answered with no-word once the run of tile 1
+arrives. Tiles 1 and 2 must come out exactly. Used by the final_words run,
+which offers a beat in one cycle of ten.""" % "\n".join(lines)
+    return Case("final_words", about, streams)
+
+
+# Truncated tile with three headers behind its last word
+
+def truncated_headers_case():
+    rng = random.Random(220)
+    addresses = Addresses(0x1300, 0x0002600000)
+    tiles = [data_tile(addresses, datagen.text(rng, 3000), [DYNAMIC, DYNAMIC, DYNAMIC]),
+             data_tile(addresses, datagen.texture(rng, 800), [DYNAMIC, FIXED]),
+             data_tile(addresses, datagen.mesh(rng, 500), [DYNAMIC])]
+    item = encoder.encode_tile(tiles[0])
+    dealt = sum(1 for value in item.word_rounds if value <= item.block_last_round[0])
+    tiles[0].truncate_words = len(item.words) - dealt // 2
+
+    # Between tile 0's last word and tile 1's first run: the header of block
+    # 2, tile 1's configuration and its two block headers.
+    beats = encoder.encode_stream(tiles).beats
+    order = [(kind, owner) for _, kind, owner in packet_starts(beats)]
+    last_run = max(at for at, packet in enumerate(order) if packet == (3, tiles[0].tile_id))
+    between = order[last_run + 1:order.index((3, tiles[1].tile_id))]
+    if [kind for kind, _ in between] != [2, 1, 2, 2]:
+        raise SystemExit("truncated_headers: packets %s after the last word" % between)
+    about = """\
+A truncated tile with three headers between its last word and the next word
+run. Tile 0 has 3,000 bytes of text in three dynamic blocks, and its word
+runs stop at %d of its %d words, half of the %d dealt up to the end of its
+first block. The stream goes on as it would after those words: the header
+of block 2, tile 1's configuration, both block headers of tile 1 (800
+bytes), then tile 1's runs and tile 2 (500 bytes, one block). Tile 0 must
+end with error 2 and tiles 1 and 2 must come out exactly. Used by the
+truncated_headers run.""" % (
+        dealt // 2, len(item.words), dealt)
+    return Case("truncated_headers", about, [Stream(tiles, [reference.INPUT_ENDED, 0, 0])])
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "tiles": tiles_case,
@@ -752,8 +955,12 @@ CASE_BUILDERS = {
     "reset": reset_case,
     "mixed": mixed_case,
     "error_neighbours": neighbours_case,
+    "adjacent_errors": adjacent_errors_case,
     "short_tiles": short_tiles_case,
     "long_codes": long_codes_case,
+    "literals": literals_case,
+    "final_words": final_words_case,
+    "truncated_headers": truncated_headers_case,
     "crc_workload": crc_workload_case,
     "crc_errors_drop": lambda: errors_drop_case(crc=True),
     "crc_errors_halt": lambda: errors_halt_case(crc=True),
@@ -815,6 +1022,8 @@ def write_case(case, out_dir):
     notes = [GENERATED, "", case.about, ""]
     for number, stream in enumerate(case.streams):
         encoded_stream = encoder.encode_stream(stream.tiles, case.crc, stream.extra_packets)
+        if stream.edit:
+            stream.edit(encoded_stream)
         results = reference.decode_stream(encoded_stream.beats, case.crc)
         check_stream(case, number, stream, encoded_stream, results)
         if number:

@@ -12,6 +12,8 @@ module dcmp_tb;
   localparam int RESET_ATTEMPTS = 5;
   localparam int STATUS_HOLD_EVERY = 6;
   localparam int STATUS_HOLD_IDLE = 1000;
+  localparam int SPAN_CYCLE_LIMIT = 30000;
+  localparam real SPAN_RATE_MIN = 14.0;
 
   typedef struct packed {
     logic [42:0]  addr;
@@ -20,7 +22,7 @@ module dcmp_tb;
     logic         required;
   } beat_t;
 
-  typedef enum int {READY_HIGH, READY_PATTERN, READY_RANDOM} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_PATTERN, READY_RANDOM, READY_TURNS} ready_mode_t;
 
   // Ports
   logic         clk = 1'b0;
@@ -87,6 +89,9 @@ module dcmp_tb;
   int          hold_before_end = 4;
   bit          hold_failing = 1'b0;
   bit          status_holds = 1'b0;
+  int          in_period = 1;
+  longint      run_cycle_limit = 0;
+  bit          failed_status_first = 1'b0;
 
   // Case contents, tiles numbered over all streams of the case
   logic [255:0] input_beat[$];
@@ -110,6 +115,7 @@ module dcmp_tb;
   int          l2_beat = 0;
   int          st_tile = 0;
   int          written[$];
+  int          written_bytes[$];
   bit          halted = 1'b0;
   bit          quiet = 1'b0;
   bit          offer_checked = 1'b0;
@@ -136,6 +142,8 @@ module dcmp_tb;
   int unsigned rng_state = 32'h1;
   int          phase_left[3] = '{0, 0, 0};
   int          phase_percent[3] = '{0, 0, 0};
+  int          turn_left[2] = '{0, 0};
+  bit          turn_high[2] = '{1'b0, 1'b0};
 
   // Counters
   longint      cycle = 0;
@@ -146,6 +154,12 @@ module dcmp_tb;
   int          statuses_seen = 0;
   longint      bytes_seen = 0;
   longint      last_status_cycle = 0;
+
+  // Output rate over tiles 1 and 2
+  bit          measure_span = 1'b0;
+  longint      span_first_cycle = -1;
+  longint      span_last_cycle = -1;
+  longint      span_bytes = 0;
 
   function automatic void fail(string message);
     error_count++;
@@ -178,6 +192,16 @@ module dcmp_tb;
     end
     phase_left[channel]--;
     return int'(random_word() % 100) < phase_percent[channel];
+  endfunction
+
+  // High for 1 to 20 cycles and low for 1 to 300, in turns
+  function automatic bit turn_level(int channel);
+    if (turn_left[channel] == 0) begin
+      turn_high[channel] = !turn_high[channel];
+      turn_left[channel] = 1 + int'(random_word() % (turn_high[channel] ? 20 : 300));
+    end
+    turn_left[channel]--;
+    return turn_high[channel];
   endfunction
 
   // Case files
@@ -420,10 +444,23 @@ module dcmp_tb;
       return;
     end
 
+    // Tile control sends a failed tile's status before it starts the next tile.
+    if (failed_status_first && beat == 0)
+      for (int t = offered; t < tile; t++)
+        if (tile_error[stream_first_tile[active] + t] != 0)
+          fail($sformatf("tile %0d beat 0 accepted before the status of failed tile %0d was offered", tile, t));
+
     l2_tile = tile;
     l2_beat = beat + 1;
     written[tile]++;
-    if (tile_error[g] != 0 && strb != '1)
+    written_bytes[tile] += $countones(strb);
+    if (measure_span && (tile == 1 || tile == 2)) begin
+      if (span_first_cycle < 0)
+        span_first_cycle = cycle;
+      span_last_cycle = cycle;
+      span_bytes += $countones(strb);
+    end
+    if (tile_error[g] != 0 && strb != '1 && beat != tile_beat_count[g] - 1)
       fail($sformatf("tile %0d beat %0d of a failing tile has strobes %h", tile, beat, strb));
   endfunction
 
@@ -451,7 +488,7 @@ module dcmp_tb;
     if (tile_bytes[g] >= 0 && word[35:20] !== 16'(tile_bytes[g]))
       fail($sformatf("status of tile %0d: %0d bytes, expected %0d",
                      st_tile, word[35:20], tile_bytes[g]));
-    if ((tile_bytes[g] < 0 || tile_error[g] != 0) && word[35:20] !== 16'(32 * written[st_tile]))
+    if ((tile_bytes[g] < 0 || tile_error[g] != 0) && word[35:20] !== 16'(written_bytes[st_tile]))
       fail($sformatf("status of tile %0d: %0d bytes after %0d beats",
                      st_tile, word[35:20], written[st_tile]));
   endfunction
@@ -474,8 +511,11 @@ module dcmp_tb;
     l2_beat = 0;
     st_tile = 0;
     written.delete();
-    for (int t = 0; t < stream_tile_count[stream]; t++)
+    written_bytes.delete();
+    for (int t = 0; t < stream_tile_count[stream]; t++) begin
       written.push_back(0);
+      written_bytes.push_back(0);
+    end
     halted = 1'b0;
     quiet = 1'b0;
     offer_checked = 1'b0;
@@ -493,6 +533,7 @@ module dcmp_tb;
     case (mode)
       READY_PATTERN: return since_release == 0 || (phase != 3 && phase != 11);
       READY_RANDOM:  return random_level(channel);
+      READY_TURNS:   return turn_level(channel);
       default:       return 1'b1;
     endcase
   endfunction
@@ -512,7 +553,7 @@ module dcmp_tb;
       in_valid = 1'b1;
       in_data = have_beat ? input_beat[stream_first_beat[active] + in_index] : '0;
       force_offer = 1'b0;
-    end else if (have_beat && (!in_gaps || random_level(2))) begin
+    end else if (have_beat && (!in_gaps || random_level(2)) && cycle % in_period == 0) begin
       in_valid = 1'b1;
       in_data = input_beat[stream_first_beat[active] + in_index];
     end else begin
@@ -619,6 +660,16 @@ module dcmp_tb;
     end
     if (cycle == CYCLE_LIMIT) begin
       fail("cycle limit reached");
+      stop_run = 1'b1;
+    end
+    if (run_cycle_limit != 0 && cycle == run_cycle_limit) begin
+      fail($sformatf("run not finished after %0d cycles: stream %0d, %0d of %0d input beats, tile %0d beat %0d, %0d statuses",
+                     run_cycle_limit, active, in_index, stream_beat_count[active], l2_tile, l2_beat, st_tile));
+      stop_run = 1'b1;
+    end
+    if (measure_span && cycle == SPAN_CYCLE_LIMIT) begin
+      fail($sformatf("rate run still busy after %0d cycles: %0d of %0d input beats, tile %0d beat %0d, %0d statuses",
+                     SPAN_CYCLE_LIMIT, in_index, stream_beat_count[active], l2_tile, l2_beat, st_tile));
       stop_run = 1'b1;
     end
   endfunction
@@ -765,6 +816,18 @@ module dcmp_tb;
       if (rate < 12.0)
         fail($sformatf("%.2f output bytes a cycle, below 12", rate));
     end
+    if (measure_span && error_count == 0) begin
+      if (tile_id.size() < 3 || span_bytes != tile_bytes[1] + tile_bytes[2]) begin
+        fail($sformatf("%0d bytes of tiles 1 and 2 seen, so no rate was measured", span_bytes));
+      end else begin
+        rate = real'(span_bytes) / real'(span_last_cycle - span_first_cycle + 1);
+        $display("tiles 1 and 2: %0d bytes in cycles %0d to %0d", span_bytes, span_first_cycle,
+                 span_last_cycle);
+        $display("FIGURE literal_bytes_per_cycle %.2f", rate);
+        if (rate < SPAN_RATE_MIN)
+          fail($sformatf("%.2f output bytes a cycle over tiles 1 and 2, below %.1f", rate, SPAN_RATE_MIN));
+      end
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -795,12 +858,32 @@ module dcmp_tb;
       "reset":        case_name = "reset";
       "status_hold":  begin case_name = "short_tiles"; status_holds = 1'b1; end
       "long_codes":   case_name = "long_codes";
+      "final_words":  begin
+        case_name = "final_words";
+        l2_mode = READY_HIGH;
+        in_period = 10;
+        run_cycle_limit = 8000;
+      end
+      "truncated_headers": begin
+        case_name = "truncated_headers";
+        l2_mode = READY_HIGH;
+        run_cycle_limit = 4000;
+      end
+      "adjacent_errors": begin
+        case_name = "adjacent_errors";
+        l2_mode = READY_TURNS;
+        failed_status_first = 1'b1;
+      end
+      "literals":     begin case_name = "literals"; l2_mode = READY_HIGH; measure_span = 1'b1; end
       "backpressure": begin case_name = "mixed"; l2_mode = READY_RANDOM; st_mode = READY_RANDOM; end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
     if ($test$plusargs("gaps"))
       in_gaps = 1'b1;
+    void'($value$plusargs("in_period=%d", in_period));
+    if (in_period < 1)
+      fail($sformatf("in_period %0d is below 1", in_period));
     $display("test %s, seed %0d, period %.3f ns", test_name, seed, period_ns);
 
     if (error_count == 0)

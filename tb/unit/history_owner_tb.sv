@@ -29,6 +29,7 @@ module history_owner_tb;
     logic [2:0]  hr_req_in_source = 3'd0;
     logic [TAG_BITS-1:0] hr_req_in_tag = '0;
     logic        hr_req_in_parity = 1'b0;
+    logic        hr_req_in_piece = 1'b0;
     logic        hw_rec_in_valid = 1'b0;
     logic [11:0] hw_rec_in_word = 12'd0;
     logic [7:0]  hw_rec_in_mask = 8'd0;
@@ -74,7 +75,7 @@ module history_owner_tb;
         .hr_req_in_mask    (hr_req_in_mask),
         .hr_req_in_source  (hr_req_in_source),
         .hr_req_in_tag     (hr_req_in_tag),
-        .hr_req_in_piece   (1'b0),
+        .hr_req_in_piece   (hr_req_in_piece),
         .hr_req_in_parity  (hr_req_in_parity),
         .hr_rep_out_valid  (hr_rep_out_valid),
         .hr_rep_out_dest   (hr_rep_out_dest),
@@ -96,6 +97,7 @@ module history_owner_tb;
         int          tag;
         bit          void_flag;
         bit          parity;
+        bit          piece;
         logic [63:0] data;
         bit          redirect;
         int          distance;
@@ -109,6 +111,9 @@ module history_owner_tb;
     string       scene = "";
     reply_t      replies[$];
     logic [63:0] retired[$];
+    bit          credit_spread = 1'b0;
+    longint      credit_due[$];
+    int unsigned credit_rng = 32'h2f6e2b1;
 
     function automatic void fail(string text);
         errors++;
@@ -127,17 +132,37 @@ module history_owner_tb;
         return value;
     endfunction
 
-    // Replies and retired words are collected at the edge, and every reply
-    // returns its credit a cycle later, as an idle crossbar would.
+    // Replies and retired words are collected at the edge. Every reply returns
+    // its credit a cycle later, as an idle crossbar would, or with credit_spread
+    // one to three cycles later, one credit a cycle and in order.
     always @(posedge clk) begin
         reply_t reply;
+        longint due;
         cycle++;
-        hr_rep_out_credit <= hr_rep_out_valid;
+        if (hr_rep_out_valid) begin
+            due = cycle + 1;
+            if (credit_spread) begin
+                credit_rng ^= credit_rng << 13;
+                credit_rng ^= credit_rng >> 17;
+                credit_rng ^= credit_rng << 5;
+                due += credit_rng % 3;
+            end
+            if (credit_due.size() != 0 && due <= credit_due[$])
+                due = credit_due[$] + 1;
+            credit_due.push_back(due);
+        end
+        if (credit_due.size() != 0 && credit_due[0] <= cycle + 1) begin
+            hr_rep_out_credit <= 1'b1;
+            void'(credit_due.pop_front());
+        end else begin
+            hr_rep_out_credit <= 1'b0;
+        end
         if (rst_n && hr_rep_out_valid) begin
             reply.dest = hr_rep_out_dest;
             reply.tag = hr_rep_out_tag;
             reply.void_flag = hr_rep_out_void;
             reply.parity = hr_rep_out_parity;
+            reply.piece = hr_rep_out_piece;
             reply.data = hr_rep_out_data;
             reply.redirect = hr_rep_out_redirect;
             reply.distance = hr_rep_out_distance;
@@ -162,11 +187,11 @@ module history_owner_tb;
         hw_rec_in_valid = 1'b0;
     endtask
 
-    task automatic start_tile(bit parity);
+    task automatic start_tile(bit parity, int last = 32767);
         @(negedge clk);
         clear_inputs();
         hist_start = 1'b1;
-        hist_last = 15'd32767;
+        hist_last = 15'(last);
         hist_parity = parity;
         @(negedge clk);
         clear_inputs();
@@ -187,6 +212,7 @@ module history_owner_tb;
         hr_req_in_word = address;
         hr_req_in_mask = mask;
         hr_req_in_parity = parity;
+        hr_req_in_piece = 1'b0;
     endfunction
 
     function automatic void put_record(logic [11:0] address, logic [7:0] mask, int distance, bit parity);
@@ -492,6 +518,240 @@ module history_owner_tb;
         end_scene();
     endtask
 
+    // Piece turns. The owner's round-robin over its 16 queue heads lets at most 15 other
+    // replies out between a piece's arrival and its own. We check that bound only for pieces
+    // answered from the window, because a bank read also waits while its bank takes a retire
+    // write, and count the bank pieces.
+    localparam int TURN_LIMIT = 15;
+    localparam int READS_EACH = 4;
+    localparam int PIECE = READS_EACH;
+    localparam int LINGER = 24;
+    localparam int NEWEST = 8;
+    localparam int WRITE_EVERY = 3;
+    localparam int ANSWER_LIMIT = 400;
+    localparam int TILE_CYCLE_LIMIT = 4000;
+
+    typedef struct {
+        bit          busy;
+        bit          sent;
+        int          tag;
+        int          word;
+        logic [7:0]  mask;
+        longint      due;
+        longint      arrival;
+        int          passed;
+    } request_t;
+
+    request_t    asked [8][READS_EACH + 1];
+    int unsigned turn_rng = 32'h5eed_0005;
+    int          retired_words = 0;
+    int          reads_answered = 0;
+    int          pieces_answered [2] = '{0, 0};
+    int          most_passed [2] = '{0, 0};
+    string       most_passed_text [2] = '{"none", "none"};
+    int          turn_faults = 0;
+
+    function automatic int draw(int limit);
+        turn_rng ^= turn_rng << 13;
+        turn_rng ^= turn_rng >> 17;
+        turn_rng ^= turn_rng << 5;
+        return int'(turn_rng % limit);
+    endfunction
+
+    function automatic logic [63:0] turn_data(int tile, int k);
+        return (64'h9e37_79b9_7f4a_7c15 * 64'(k + 1)) ^ {32'(tile), 32'(k)};
+    endfunction
+
+    function automatic string asked_text(int source, int entry);
+        return $sformatf("%s of group %0d tag %0d for owner word %0d", (entry == PIECE) ? "piece" : "read",
+                         source, asked[source][entry].tag, asked[source][entry].word);
+    endfunction
+
+    // Every reply is matched to its request and counted against every piece still waiting.
+    // A piece whose word has not retired by its reply was answered from the window.
+    function automatic void take_turn_replies(int tile, bit parity);
+        reply_t reply;
+        int     entry;
+        int     s;
+        bit     window;
+        while (replies.size() != 0) begin
+            reply = replies.pop_front();
+            s = reply.dest;
+            entry = -1;
+            for (int e = 0; e <= PIECE; e++)
+                if (asked[s][e].busy && asked[s][e].sent && asked[s][e].tag == reply.tag && (e == PIECE) == reply.piece)
+                    entry = e;
+            if (entry < 0) begin
+                fail($sformatf("reply to group %0d tag %0d piece %b that nobody waits for", s, reply.tag, reply.piece));
+                continue;
+            end
+            if (reply.void_flag || reply.redirect || reply.parity != parity)
+                fail($sformatf("%s: void %b redirect %b parity %b", asked_text(s, entry), reply.void_flag,
+                               reply.redirect, reply.parity));
+            else if (masked(reply.data, asked[s][entry].mask) !== masked(turn_data(tile, asked[s][entry].word), asked[s][entry].mask))
+                fail($sformatf("%s: bytes %016x of mask %02x, expected %016x", asked_text(s, entry),
+                               masked(reply.data, asked[s][entry].mask), asked[s][entry].mask,
+                               masked(turn_data(tile, asked[s][entry].word), asked[s][entry].mask)));
+
+            for (int g = 0; g < 8; g++)
+                if (asked[g][PIECE].busy && asked[g][PIECE].sent && asked[g][PIECE].arrival < reply.cycle
+                    && !(g == s && entry == PIECE))
+                    asked[g][PIECE].passed++;
+
+            if (entry == PIECE) begin
+                window = asked[s][PIECE].word >= retired_words;
+                pieces_answered[window]++;
+                if (asked[s][PIECE].passed > most_passed[window]) begin
+                    most_passed[window] = asked[s][PIECE].passed;
+                    most_passed_text[window] = $sformatf("%s in tile %0d, answered %0d cycles after it arrived",
+                                                         asked_text(s, PIECE), tile, reply.cycle - asked[s][PIECE].arrival);
+                end
+                if (window && asked[s][PIECE].passed > TURN_LIMIT) begin
+                    turn_faults++;
+                    if (turn_faults <= 10)
+                        fail($sformatf("%s in the window: %0d other replies left the owner before its own, %0d cycles after it arrived",
+                                       asked_text(s, PIECE), asked[s][PIECE].passed,
+                                       reply.cycle - asked[s][PIECE].arrival));
+                end
+            end else begin
+                reads_answered++;
+            end
+            asked[s][entry].busy = 1'b0;
+            asked[s][entry].due = reply.cycle + 3 + draw(4);
+        end
+    endfunction
+
+    // One tile. The owner's words are written in order and the packer's pointer stays LINGER
+    // words behind the writes, so the newest complete words wait in the window. Reads and
+    // pieces name words written at least two cycles before: a first read a window word one
+    // time in four and a piece one time in two, among the NEWEST words, else one of the last
+    // 48 retired.
+    task automatic turns_tile(int tile, int size);
+        bit     parity = 1'(tile);
+        int     beats = (size + 31) / 32;
+        int     words = (4 * beats - 1 - OWNER) / 8 + 1;
+        int     written = 0;
+        int     pointer;
+        int     next_source = 0;
+        int     sender;
+        int     entry;
+        int     newest;
+        bit     waiting;
+        longint start_cycle;
+
+        foreach (asked[s, e]) begin
+            asked[s][e].busy = 1'b0;
+            asked[s][e].due = 0;
+            asked[s][e].tag = (e == PIECE) ? 8 : e;
+        end
+        retired_words = 0;
+        set_pointer(0, parity);
+        start_tile(parity, size - 1);
+        start_cycle = cycle;
+
+        forever begin
+            @(negedge clk);
+            clear_inputs();
+            while (retired.size() != 0) begin
+                logic [63:0] value = retired.pop_front();
+                if (retired_words >= words)
+                    fail($sformatf("tile %0d: word %016x retired past the tile end", tile, value));
+                else if (value !== turn_data(tile, retired_words))
+                    fail($sformatf("tile %0d: owner word %0d retired as %016x, expected %016x", tile, retired_words,
+                                   value, turn_data(tile, retired_words)));
+                retired_words++;
+            end
+            take_turn_replies(tile, parity);
+
+            waiting = 1'b0;
+            foreach (asked[s, e]) begin
+                if (asked[s][e].busy && asked[s][e].sent && cycle - asked[s][e].arrival > ANSWER_LIMIT) begin
+                    fail($sformatf("%s: no reply %0d cycles after it arrived", asked_text(s, e), ANSWER_LIMIT));
+                    return;
+                end
+                waiting |= asked[s][e].busy;
+            end
+            if (written == words && retired_words == words && !waiting)
+                break;
+            if (cycle - start_cycle > TILE_CYCLE_LIMIT) begin
+                fail($sformatf("tile %0d still busy after %0d cycles: %0d of %0d words written, %0d retired",
+                               tile, TILE_CYCLE_LIMIT, written, words, retired_words));
+                return;
+            end
+
+            // writer and packer
+            if (written < words && cycle % WRITE_EVERY == 0) begin
+                put_write(word(written), 8'hff, turn_data(tile, written), parity);
+                written++;
+            end
+            pointer = (written == words) ? 4 * beats : 8 * ((written > LINGER) ? written - LINGER : 0);
+            ht_ptr = 13'(pointer);
+            ht_parity = parity;
+
+            // new requests
+            newest = written - 2 - retired_words;
+            if (newest > NEWEST)
+                newest = NEWEST;
+            if (written < words && retired_words >= 2) begin
+                foreach (asked[s, e]) begin
+                    if (s == OWNER || asked[s][e].busy || asked[s][e].due > cycle)
+                        continue;
+                    if (newest > 0 && draw(4) < ((e == PIECE) ? 2 : 1))
+                        asked[s][e].word = written - 2 - draw(newest);
+                    else
+                        asked[s][e].word = retired_words - 1 - draw((retired_words < 48) ? retired_words : 48);
+                    asked[s][e].mask = 8'(1 + draw(255));
+                    if (e == PIECE)
+                        asked[s][e].tag = 8 + (asked[s][e].tag + 1) % 8;
+                    asked[s][e].busy = 1'b1;
+                    asked[s][e].sent = 1'b0;
+                    asked[s][e].passed = 0;
+                end
+            end
+
+            // one request a cycle, round-robin over the groups, a group's piece ahead of its reads
+            sender = -1;
+            for (int k = 0; k < 8 && sender < 0; k++) begin
+                int s = (next_source + k) % 8;
+                for (int e = PIECE; e >= 0 && sender < 0; e--)
+                    if (asked[s][e].busy && !asked[s][e].sent) begin
+                        sender = s;
+                        entry = e;
+                    end
+            end
+            if (sender >= 0) begin
+                put_read(sender, asked[sender][entry].tag, word(asked[sender][entry].word), asked[sender][entry].mask, parity);
+                hr_req_in_piece = (entry == PIECE);
+                asked[sender][entry].sent = 1'b1;
+                asked[sender][entry].arrival = cycle + 1;
+                next_source = (sender + 1) % 8;
+            end
+        end
+        $display("%s: tile %0d of %0d bytes done in %0d cycles", scene, tile, size, cycle - start_cycle);
+    endtask
+
+    task automatic piece_turns();
+        scene = "piece turns";
+        credit_spread = 1'b1;
+        turns_tile(0, 12000);
+        idle(4);
+        turns_tile(1, 8992);
+        clear_inputs();
+        idle(10);
+        expect_no_retire();
+        if (replies.size() != 0)
+            fail($sformatf("%0d replies nobody asked for", replies.size()));
+        replies.delete();
+        credit_spread = 1'b0;
+        $display("%s: %0d reads and %0d pieces answered, %0d of the pieces from the window", scene,
+                 reads_answered, pieces_answered[0] + pieces_answered[1], pieces_answered[1]);
+        $display("%s: window pieces waited for at most %0d other replies, %s", scene, most_passed[1], most_passed_text[1]);
+        $display("%s: bank pieces waited for at most %0d other replies, %s", scene, most_passed[0], most_passed_text[0]);
+        if (turn_faults != 0)
+            fail($sformatf("%0d of %0d window pieces waited for more than %0d other replies", turn_faults,
+                           pieces_answered[1], TURN_LIMIT));
+    endtask
+
     initial begin
         string run;
         if (!$value$plusargs("test=%s", run))
@@ -505,6 +765,8 @@ module history_owner_tb;
             abort_in_flight();
         if (run == "all" || run == "records")
             records();
+        if (run == "all" || run == "piece_turns")
+            piece_turns();
         idle(5);
         if (errors == 0) begin
             $display("history_owner_tb: PASS");
