@@ -39,6 +39,7 @@ module output_packer (
     wire [7:0]   owner_pop;
     wire         heads_ready;
     wire         form;
+    wire         end_add;
     wire         send_marker;
     wire         send;
     wire         is_last;
@@ -56,6 +57,7 @@ module output_packer (
     reg          active;
     reg          side;
     reg          end_pending;
+    reg  [2:0]   end_count;
     reg  [10:0]  beats_left;
     reg  [1:0]   credits;
     reg  [42:0]  address;
@@ -102,6 +104,7 @@ module output_packer (
     // beat formation
     assign heads_ready = side ? (&head_valid[7:4]) : (&head_valid[3:0]);
     assign form = active & ~end_pending & (credits != 2'd0) & heads_ready;
+    assign end_add = pk_abort & active & ~(form & is_last);
     assign send_marker = end_pending & (credits != 2'd0);
     assign send = form | send_marker;
     assign is_last = (beats_left == 11'd1);
@@ -122,6 +125,7 @@ module output_packer (
             accepting <= 1'b0;
             active <= 1'b0;
             end_pending <= 1'b0;
+            end_count <= 3'd0;
             side <= 1'b0;
             beats_left <= 11'd0;
             pointer <= 11'd0;
@@ -138,11 +142,16 @@ module output_packer (
                 active <= 1'b0;
 
             // An abort after the last beat was formed needs no marker,
-            // since that beat already ends the tile.
-            if (pk_abort && active && !(form && is_last))
-                end_pending <= 1'b1;
-            else if (send_marker)
-                end_pending <= 1'b0;
+            // since that beat already ends the tile. We count the markers,
+            // because one can still wait for a credit while the next tile is
+            // started and aborted (at most four, one per open tile), and keep
+            // end_pending as a flop of its own for the beat formation.
+            if (end_add && !send_marker)
+                end_count <= end_count + 3'd1;
+            else if (send_marker && !end_add)
+                end_count <= end_count - 3'd1;
+
+            end_pending <= end_add | (end_count[2:1] != 2'd0) | (end_pending & ~send_marker);
 
             if (pk_start) begin
                 side <= 1'b0;
