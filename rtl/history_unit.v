@@ -515,13 +515,11 @@ module history_unit #(
         end
     end
 
-    // While the stage holds a bank reply, which takes the reply port next, only bank reads
-    // may be chosen, so the others are masked here already.
     always @(posedge clk) begin
         if (!rst_n || hist_start)
             answerable <= 16'd0;
         else
-            answerable <= next_answerable & (staged ? next_bank : 16'hffff);
+            answerable <= next_answerable;
     end
 
     always @(posedge clk) begin
@@ -539,6 +537,7 @@ module history_unit #(
     reg  [3:0]  first_offset;
     reg         found;
     wire [3:0]  grant;
+    wire        chosen;
     wire        serve;
 
     reg         stage_valid;
@@ -558,12 +557,18 @@ module history_unit #(
     end
 
     assign grant = rr_next + first_offset;
-    assign serve = found & (reply_credit != 3'd0);
+    assign chosen = found & (reply_credit != 3'd0);
+
+    // While the stage holds a bank reply, which takes the reply port next, only a bank read
+    // may be served. A head of another kind that the pointer reaches then waits a cycle with
+    // the whole choice, so the bank reads behind it never pass it. Each pop looks at the bank
+    // flag of its own head, to keep the granted head's flag off the pop paths.
+    assign serve = chosen & (~stage_valid | answer_bank[grant]);
 
     always @(*) begin
         for (i = 0; i < 8; i = i + 1) begin
-            queue_pop[i] = serve & (grant == 2 * i);
-            piece_pop[i] = serve & (grant == 2 * i + 1);
+            queue_pop[i] = chosen & (grant == 2 * i) & (~stage_valid | answer_bank[2 * i]);
+            piece_pop[i] = chosen & (grant == 2 * i + 1) & (~stage_valid | answer_bank[2 * i + 1]);
         end
     end
 
@@ -606,7 +611,7 @@ module history_unit #(
     always @(*) begin
         for (i = 0; i < 2; i = i + 1) begin
             bank_write[i] = bank_write_valid & (bank_write_bank == i);
-            bank_enable[i] = bank_write[i] | (serve & grant_bank & (grant_index[0] == i));
+            bank_enable[i] = bank_write[i] | (staged & (grant_index[0] == i));
             bank_address[i] = bank_write[i] ? bank_write_row : grant_index[8:1];
         end
     end
@@ -634,8 +639,8 @@ module history_unit #(
     reg        stage_bank_select;
     wire       direct;
 
-    assign staged = serve & grant_bank;
-    assign direct = serve & ~grant_bank;
+    assign staged = chosen & grant_bank;
+    assign direct = chosen & ~grant_bank & ~stage_valid;
 
     always @(posedge clk) begin
         if (!rst_n)
