@@ -67,6 +67,7 @@ module dcmp (
     wire [255:0] wf_words;
     wire [1:0]   wf_seq;
     wire [3:0]   wf_pop;
+    wire         wf_closed;
     wire         cfg_valid;
     wire [1:0]   cfg_seq;
     wire [15:0]  cfg_tile_id;
@@ -81,6 +82,7 @@ module dcmp (
     wire         hb_last;
     wire [1:0]   hb_seq;
     wire         hb_ready;
+    wire         hb_held;
     wire         drop_valid;
     wire [1:0]   drop_seq;
     wire         halt;
@@ -223,6 +225,7 @@ module dcmp (
         .wf_words    (wf_words),
         .wf_seq      (wf_seq),
         .wf_pop      (wf_pop),
+        .wf_closed   (wf_closed),
         .cfg_valid   (cfg_valid),
         .cfg_seq     (cfg_seq),
         .cfg_tile_id (cfg_tile_id),
@@ -237,6 +240,7 @@ module dcmp (
         .hb_last     (hb_last),
         .hb_seq      (hb_seq),
         .hb_ready    (hb_ready),
+        .hb_held     (hb_held),
         .drop_valid  (drop_valid),
         .drop_seq    (drop_seq),
         .halt        (halt)
@@ -252,6 +256,7 @@ module dcmp (
         .hb_last    (hb_last),
         .hb_seq     (hb_seq),
         .hb_ready   (hb_ready),
+        .hb_held    (hb_held),
         .set_valid  (set_valid),
         .set_seq    (set_seq),
         .set_final  (set_final),
@@ -281,6 +286,7 @@ module dcmp (
         .wf_words       (wf_words),
         .wf_seq         (wf_seq),
         .wf_pop         (wf_pop),
+        .wf_closed      (wf_closed),
         .rf_word        (rf_word),
         .rf_sel         (rf_sel),
         .rb_valid       (rb_valid),

@@ -23,6 +23,7 @@ module refill_router (
     input  wire [255:0] wf_words,
     input  wire [1:0]   wf_seq,
     output wire [3:0]   wf_pop,
+    input  wire         wf_closed,
 
     // deal to the lane groups
     output reg  [255:0] rf_word,
@@ -564,7 +565,8 @@ module refill_router (
 
     // dealer
     // Requests ranked past the tile's word count, or met once the parser shows
-    // the next tile (a truncated tile), get the no-word code and take no word.
+    // the next tile or closes the word FIFO (a truncated tile), get the no-word
+    // code and take no word.
     // While the head shows too few words, the first ranks are served and the
     // rest wait. Counts are thermometers here to keep wf_pop short.
     reg  [1:0]  tile_seq;
@@ -590,7 +592,7 @@ module refill_router (
 
     assign previous_seq = tile_seq - 2'd1;
     assign head_current = wf_count != 4'd0 && wf_seq == tile_seq;
-    assign head_ahead = wf_count != 4'd0 && wf_seq != tile_seq && wf_seq != previous_seq;
+    assign head_ahead = (wf_count != 4'd0 && wf_seq != tile_seq && wf_seq != previous_seq) || wf_closed;
     assign head_stale = wf_count != 4'd0 && wf_seq == previous_seq && !(drop_hold && wf_seq == dropped_seq);
 
     generate

@@ -18,6 +18,7 @@ module stream_parser (
     output wire [255:0] wf_words,
     output wire [1:0]   wf_seq,
     input  wire [3:0]   wf_pop,
+    output wire         wf_closed,
 
     output wire         cfg_valid,
     output wire [1:0]   cfg_seq,
@@ -34,6 +35,7 @@ module stream_parser (
     output wire         hb_last,
     output wire [1:0]   hb_seq,
     input  wire         hb_ready,
+    input  wire         hb_held,
 
     input  wire         drop_valid,
     input  wire [1:0]   drop_seq,
@@ -327,5 +329,16 @@ module stream_parser (
 
     assign wf_count = (word_total >= 5'd8) ? 4'd8 : word_total[3:0];
     assign wf_seq = word_seq;
+
+    // A header that the full builder holds at the head, with no word left
+    // before it, marks a truncated tile, because in a complete stream every
+    // word that the lanes need before the builder's set is taken comes ahead
+    // of that header. The router then answers waiting requests with no-word.
+    reg wf_closed_q;
+
+    always @(posedge clk)
+        wf_closed_q <= rst_n & hb_valid & hb_held & word_total == 5'd0;
+
+    assign wf_closed = wf_closed_q;
 
 endmodule

@@ -15,6 +15,7 @@ module table_builder (
     input  wire         hb_last,
     input  wire [1:0]   hb_seq,
     output wire         hb_ready,
+    output wire         hb_held,
 
     output wire         set_valid,
     output wire [1:0]   set_seq,
@@ -839,6 +840,10 @@ module table_builder (
     assign set_seq = set_seq_q;
     assign set_final = set_final_q;
     assign set_error = set_error_q;
+
+    // Full with a set, a decoded header and a buffered one, we take no
+    // header until the lanes take the set.
+    assign hb_held = buffer_state == BUF_FULL & state == ST_WAIT & set_pending;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -42,6 +42,7 @@ module router_drop_tb;
         .wf_words       ({8{32'h5a5a0000}}),
         .wf_seq         (wf_seq),
         .wf_pop         (wf_pop),
+        .wf_closed      (1'b0),
         .rf_word        (rf_word),
         .rf_sel         (rf_sel),
         .rb_valid       (rb_valid),

@@ -137,6 +137,7 @@ module router_tb;
         .wf_words       (wf_words),
         .wf_seq         (wf_seq),
         .wf_pop         (wf_pop),
+        .wf_closed      (1'b0),
         .rf_word        (rf_word),
         .rf_sel         (rf_sel),
         .rb_valid       (rb_valid),
