@@ -48,7 +48,8 @@ module refill_router (
     input  wire         drop_valid,
     input  wire [1:0]   drop_seq,
     output reg          rt_block_end,
-    output reg          rt_tile_end
+    output reg          rt_tile_end,
+    output wire         rt_closing
 );
 
     localparam STATE_IDLE = 2'd0;
@@ -694,7 +695,8 @@ module refill_router (
 
     // dealer's tile
     // The tile seq moves on once the finished tile's last batch is dealt, so
-    // that words it left over count as stale.
+    // that words it left over count as stale. Tile control holds the next
+    // lane tile start until then.
     wire [15:0] words_after;
     wire [15:0] words_next;
 
@@ -732,6 +734,8 @@ module refill_router (
             end
         end
     end
+
+    assign rt_closing = tile_closing;
 
     // words of a dropped tile are left to the parser
     always @(posedge clk) begin

@@ -68,6 +68,7 @@ module tile_control (
     output reg  [15:0]  tc_size,
     input  wire         rt_block_end,
     input  wire         rt_tile_end,
+    input  wire         rt_closing,
     input  wire         ps_err_valid,
     input  wire [3:0]   ps_err_code,
     input  wire         ps_busy
@@ -208,6 +209,7 @@ module tile_control (
     reg         abort_history;
     reg  [3:0]  error_code;
     reg         error_now;
+    reg         router_closing;
 
     wire        lane_ready;
     wire        set_here;
@@ -220,7 +222,18 @@ module tile_control (
     wire        issue_abort;
     wire        set_failed;
 
-    assign lane_ready = busy[lane_seq] && lane_backlog < 3'd4 && !halt;
+    // The router can still deal words and no-words of the tile that ended,
+    // and the lanes would take them into the next tile's bit buffers, so the
+    // lane tile start waits until it has dealt them all. The flag is taken
+    // through a flop of our own to keep the router off the command path.
+    always @(posedge clk) begin
+        if (!rst_n)
+            router_closing <= 1'b0;
+        else
+            router_closing <= rt_closing;
+    end
+
+    assign lane_ready = busy[lane_seq] && lane_backlog < 3'd4 && !halt && !router_closing;
     assign set_here = set_valid && set_seq == lane_seq;
     assign set_stale = set_valid && set_seq == lane_seq - 2'd1;
     assign history_on_tile = history_state == HISTORY_RUN && history_tile == lane_tile && !pk_taken;

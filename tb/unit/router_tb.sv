@@ -73,6 +73,7 @@ module router_tb;
     wire [15:0]  tc_size;
     wire         rt_block_end;
     wire         rt_tile_end;
+    wire         rt_closing;
     wire         ps_err_valid;
     wire [3:0]   ps_err_code;
     wire         ps_busy;
@@ -156,7 +157,8 @@ module router_tb;
         .drop_valid     (drop_valid),
         .drop_seq       (drop_seq),
         .rt_block_end   (rt_block_end),
-        .rt_tile_end    (rt_tile_end)
+        .rt_tile_end    (rt_tile_end),
+        .rt_closing     (rt_closing)
     );
 
     prefix_sum u_prefix (
@@ -233,6 +235,7 @@ module router_tb;
         .tc_size        (tc_size),
         .rt_block_end   (rt_block_end),
         .rt_tile_end    (rt_tile_end),
+        .rt_closing     (rt_closing),
         .ps_err_valid   (ps_err_valid),
         .ps_err_code    (ps_err_code),
         .ps_busy        (ps_busy)
