@@ -50,7 +50,8 @@ class Params:
         self.window_words = 256
         self.window_slots = 32
         self.retire_lead = 16
-        self.symbol_queue = 4
+        self.symbol_queue = 7
+        self.report_credits = 5
         self.reply_credits = 2
         # source forwarding: None, "ideal" (every source known at issue, at no cost) or
         # "redirect" (forward records at the owners, redirect replies, reissued reads)
@@ -766,7 +767,7 @@ class Sim:
                            for lane in range(LANES)]
         self.symbol_queues = [collections.deque() for _ in range(LANES)]
         self.next_lookup = [0] * LANES
-        self.credits = [4] * LANES
+        self.credits = [params.report_credits] * LANES
         self.reserved = [0] * LANES
         self.fill = [0] * LANES
         self.left_bits = [0] * LANES

@@ -47,6 +47,11 @@ module lane_decoder #(
 
     localparam RESERVE_BITS = $clog2(SYMQ_DEPTH + 1);
 
+    // A credit is usable again 8 cycles after its lookup, or 9 when the
+    // frontier waits a cycle for the lane below, so five credits keep one
+    // lookup every two cycles. The router's report FIFOs hold as many.
+    localparam REPORT_CREDITS = 3'd5;
+
     localparam STATE_IDLE = 3'd0;
     localparam STATE_WAIT_SWAP = 3'd1;
     localparam STATE_DECODE = 3'd2;
@@ -354,7 +359,7 @@ module lane_decoder #(
 
     always @(posedge clk) begin
         if (!control_rst_n || abort) begin
-            credits <= 3'd4;
+            credits <= REPORT_CREDITS;
         end else if (state != STATE_IDLE) begin
             credits <= credits - {2'd0, start_taken} + {2'd0, report_credit};
         end

@@ -4,7 +4,11 @@
 // Every output leaves straight from a flop of a lane, the copy engine, the
 // history unit or the tile-done register below.
 module lane_group #(
-    parameter SYMQ_DEPTH = 4
+    // A queue entry is reserved at the lookup and can be reserved again 13
+    // cycles later at the earliest, once the round has passed the frontier,
+    // its offset has come back and the copy engine has taken the symbol. So
+    // seven entries keep a lane at one lookup every two cycles.
+    parameter SYMQ_DEPTH = 7
 ) (
     input  wire         clk,
     input  wire         rst_n,

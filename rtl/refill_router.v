@@ -1,4 +1,4 @@
-// Refill router. Each lane's round reports wait in a four-entry FIFO. Every
+// Refill router. Each lane's round reports wait in a five-entry FIFO. Every
 // cycle the frontier passes, in (round, lane) order, the lanes whose reports
 // are in, up to eight requests, and hands them to the dealer as one ranked
 // batch; the dealer serves the batch in the next cycle from the parser's word
@@ -59,6 +59,9 @@ module refill_router (
 
     localparam INIT_WORDS = 8'd128;
 
+    // one entry for each report credit of a lane
+    localparam REPORT_DEPTH = 5;
+
     reg  [1:0]   state;
     reg  [6:0]   init_index;
     reg          init_loaded;
@@ -108,7 +111,7 @@ module refill_router (
 
             dcmp_fifo #(
                 .WIDTH      (26),
-                .DEPTH      (4),
+                .DEPTH      (REPORT_DEPTH),
                 .COUNT_BITS (3)
             ) u_fifo (
                 .clk       (clk),
@@ -131,8 +134,8 @@ module refill_router (
             // frontier fields: refill count, end-of-block and any error
             // The gate opens whenever the lane may pop, as pass comes too late
             // for a clock gate's enable.
-            reg  [3:0] control [0:3];
-            reg  [3:0] filled;
+            reg  [3:0] control [0:REPORT_DEPTH-1];
+            reg  [REPORT_DEPTH-1:0] filled;
             wire [3:0] incoming;
             wire       control_clk;
 
@@ -147,7 +150,7 @@ module refill_router (
 
             // both outcomes are formed ahead of pass, which picks one last
             genvar e;
-            for (e = 0; e < 4; e = e + 1) begin : g_entry
+            for (e = 0; e < REPORT_DEPTH; e = e + 1) begin : g_entry
                 wire [3:0] moved;
                 wire       moved_valid;
                 wire       write_moved;
@@ -155,7 +158,7 @@ module refill_router (
                 wire [3:0] next_moved;
                 wire [3:0] next_kept;
 
-                if (e == 3) begin : g_top
+                if (e == REPORT_DEPTH - 1) begin : g_top
                     assign moved = 4'd0;
                     assign moved_valid = 1'b0;
                 end else begin : g_low
@@ -787,10 +790,10 @@ module refill_router (
     reg [31:0] rounds;
     reg [31:0] held_at;
     reg [95:0] horizon;
-    reg [95:0] stamp [0:127];
+    reg [95:0] stamp [0:255];
     reg [31:0] last_pass [0:31];
-    reg [1:0]  arrival_write [0:31];
-    reg [1:0]  arrival_read [0:31];
+    reg [2:0]  arrival_write [0:31];
+    reg [2:0]  arrival_read [0:31];
     reg        late_request;
     reg        reset_seen = 1'b0;
 
@@ -832,7 +835,7 @@ module refill_router (
         for (order = 0; order < 64; order = order + 1) begin
             lane = order % 32;
             if (pass[lane] && segment[order / 32][lane]) begin
-                awaited = later(awaited, stamp[4*lane+arrival_read[lane]]);
+                awaited = later(awaited, stamp[8*lane+arrival_read[lane]]);
                 due = lane_refill[2*lane+:2] != 2'd0 && now - awaited[95:64] > 1;
                 burst = ranked + request_reach[4*lane+:4] - awaited[63:32] > 8 || held_at >= awaited[95:64];
                 ahead = rounds + order / 32 - awaited[31:0] > 1 || last_pass[lane] > awaited[95:64];
@@ -857,9 +860,9 @@ module refill_router (
             if (!rst_n)
                 last_pass[lane] <= 32'd0;
             if (report_valid[lane])
-                stamp[4*lane+arrival_write[lane]] <= {now, ranked + batch_size, rounds + round_done};
-            arrival_write[lane] <= (!rst_n || tc_flush) ? 2'd0 : arrival_write[lane] + report_valid[lane];
-            arrival_read[lane] <= (!rst_n || tc_flush) ? 2'd0 : arrival_read[lane] + pass[lane];
+                stamp[8*lane+arrival_write[lane]] <= {now, ranked + batch_size, rounds + round_done};
+            arrival_write[lane] <= (!rst_n || tc_flush) ? 3'd0 : arrival_write[lane] + report_valid[lane];
+            arrival_read[lane] <= (!rst_n || tc_flush) ? 3'd0 : arrival_read[lane] + pass[lane];
         end
     end
 
