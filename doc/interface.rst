@@ -143,8 +143,9 @@ Status
 ~~~~~~
 
 Every tile gives exactly one status, in tile order. The status of a
-tile is offered after its last beat has transferred on ``l2_``. The
-bytes-written field is the tile size for a good tile, and the bytes
+tile is offered after its last beat has transferred on ``l2_``, and
+that of a tile that wrote no beat after the last beat of the tile before
+it. The bytes-written field is the tile size for a good tile, and the bytes
 written (strobes high) for a tile that stopped with an error. The error
 code is that of the tile's first error in (round, lane) order
 (specification, Errors and policies). ``st_valid`` stays high with the
@@ -432,7 +433,9 @@ same cycle, and it applies to both table copies of the group.
    * - 3
      - lane tile start
      - lanes clear their bit buffers and wait for the swap and the
-       tile's initial words; symbol queues keep their entries
+       tile's initial words, and symbol queues keep their entries. Every
+       word and no-word dealt for the previous tile reaches the group
+       before this command.
    * - 4
      - history tile start
      - ``tw_data[14:0]`` last byte index (size minus one),
@@ -441,7 +444,7 @@ same cycle, and it applies to both table copies of the group.
      - abort
      - lanes, symbol queues, the copy engine and the window are cleared
        and ignore everything until the next lane or history tile start;
-       report credits return to four
+       report credits return to five
    * - 6, 7
      - none
      -

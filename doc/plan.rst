@@ -128,8 +128,9 @@ encoder lays them out in the word runs in exactly that order.
    lane in one round in the order that they were made.
 4. Once the tile's word count has been dealt, every further request of
    the tile is answered with the no-word code. A request is also
-   answered with no-word when the stream has moved on to a word run of
-   another tile before the count was reached (a truncated tile).
+   answered with no-word when its tile is truncated, that is when the
+   count has not been reached and either the stream has moved on to a
+   word run of another tile or the parser has closed its word FIFO.
 
 The parser counts the words of a run against the oldest configured tile
 whose count has not been reached. Words past that count are dropped, and
@@ -138,6 +139,17 @@ run that names any other tile ends the oldest tile as truncated and is
 compared with the next tile in turn, and a run that matches no pending
 tile is dropped. A run is compared with the oldest pending tile before
 the tile whose count was reached last.
+
+The table builder is full when it holds a code set that tile control
+has not taken, a decoded header waiting for that set to be taken and a
+third header in its buffer. Whenever a block header waits at the
+parser's head while the word FIFO is empty and the builder is full, the
+parser closes the word FIFO for the next cycle, and the router answers
+with no-word every request that finds no word at the head. In a complete
+stream this never happens while a lane waits, because when the builder
+is full with the set of block p, the waiting header is that of block p+3
+or later, and every word that the lanes can ask for before they take that
+set comes ahead of it.
 
 A lane decodes a symbol as soon as at least 28 bits lie ahead of its bit
 pointer. Once one of its requests has been answered with no-word, it
@@ -293,7 +305,7 @@ buffer one stage later, so the loop carries only the pointer advance.
 Each decoded symbol is pushed into the lane's symbol queue, and at the
 same time its round report (output length, distance, refill count,
 end-of-block flag, error) leaves the group through a port register. A
-report needs a credit from the router; the lane holds up to four. The
+report needs a credit from the router, and the lane holds up to five. The
 symbol waits in the queue until its round's offset returns on ``ro_``
 and the copy engine takes it.
 
@@ -439,7 +451,7 @@ again). When the head shows fewer words than the batch needs, the first
 ranks are served and the rest wait in a two-entry batch queue, and the
 frontier stops while that queue is full. Waiting this way also ends a
 truncated tile whose last word is alone at the head, because no-word is
-known only once the next tile shows.
+known only once the next tile shows or the parser closes its word FIFO.
 
 History, copies and retire
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,8 +520,10 @@ until then. Other items go on meanwhile.
 An owner counts the bytes of the write arriving at its port in the same
 cycle, both for the next word to retire and for the reads it can answer
 next cycle. Replies from the window, and void replies, leave in the cycle
-after the choice; a bank read takes one cycle more, and while it does,
-only bank reads are chosen. The crossbar grants each destination a cycle
+after the choice, and a bank read takes one cycle more. While it does,
+only a bank read can be served. If the round-robin then reaches a head
+of another kind, nothing is served in that cycle, so no head is passed.
+The crossbar grants each destination a cycle
 ahead, from the queue heads after that cycle's pushes and pops, so a
 message spends one cycle in its source queue and reaches the lane
 group's port register in the next. Without contention a read round trip
@@ -647,11 +661,11 @@ the same.
 
 The history still cannot deadlock. First reads keep their order, their
 limits and their queues, so the argument above holds for them. Pieces
-never occupy a read queue: a piece at the head of its piece queue is
-always answerable, so the owner's round-robin over its 16 queue heads
-answers it within 16 cycles once reply credits are there (a bank read
-also waits while the bank is written or a bank reply is staged), and its
-reply returns its credit.
+never occupy a read queue. A piece at the head of its piece queue is
+answerable in every cycle except one in which its bank takes a retire
+write, so once reply credits are there the owner's round-robin over its
+16 queue heads answers a piece from the window after at most 15 other
+replies, and every piece in the end. Its reply returns its credit.
 Every redirect has a positive distance, so it moves bytes onto older
 bytes of the tile, and a chain of redirects ends. The pieces of the
 oldest unfinished byte target bytes that are older still, which are all
@@ -663,8 +677,9 @@ Tile sequence
 Tile control runs the lane side and the history side of the tiles
 separately. On the lane side, tile t+1 starts (lane tile start, swap into
 its first code set, then the initial deal) once the frontier has passed
-the final end-of-block of tile t and every group has reported tile done
-on ``er_``. On the history side, the history tile start for t+1 is sent
+the final end-of-block of tile t, every group has reported tile done on
+``er_`` and the router has dealt a word or no-word for every request of
+tile t, those of its final round included. On the history side, the history tile start for t+1 is sent
 once the last beat of tile t has left the packer. A tile's status is
 sent after its last beat has been accepted on ``l2_``.
 
@@ -688,7 +703,7 @@ the lane side has finished the tile before it, so an abort never meets a
 history side that has moved past the failing tile. The abort goes out
 at least four cycles after the frontier stopped, since a report credit
 still on its way would otherwise land after the lanes have reset theirs
-to four. ``halt`` rises as soon as a tile under the halt policy fails,
+to five. ``halt`` rises as soon as a tile under the halt policy fails,
 and builder writes wait from the error until the drain ends. A status
 leaves only when the lane side has also finished the tile, because a
 failed lane check (error 11) can come after the tile's last beat. Tile
@@ -730,16 +745,43 @@ Sizes and margins
      - 16 words past the retire pointer
      - two words an owner; with a 6-cycle loop from retire to the new
        pointer that sustains 16/6 = 2.7 words (21 bytes) a cycle
-   * - report FIFO
-     - 4 entries a lane
-     - the credit loop is about four cycles at one report every two
-       cycles
+   * - report credits and report FIFO
+     - 5 credits and 5 FIFO entries a lane
+     - a lane spends a credit at its lookup in cycle 0. The report leaves
+       the lane at the end of cycle 3 and enters the router's FIFO at the
+       end of cycle 4, the frontier can pass it in cycle 5 and registers
+       the credit, the group's port band takes the credit in cycle 6 and
+       the lane's count in cycle 7, and it can be spent again in cycle 8.
+       Even and odd lanes look up a cycle apart, so a lane whose lower
+       neighbour looks up a cycle later waits one cycle at the frontier,
+       and its loop is 9 cycles. At one lookup every two cycles that loop
+       holds five lookups (cycles 0, 2, 4, 6 and 8). In bench runs of the
+       top testbench on three literal-only tiles at SYMQ_DEPTH 16, four
+       credits give 13.92 bytes a cycle, five 15.84 and six 15.92. The
+       router pushes a report without checking the FIFO's count, so each
+       FIFO has one entry a credit. In synthesis the fifth entry adds 33
+       flops a lane at the top (the 26-bit report, four frontier bits and
+       their flag, and one bit on each FIFO pointer), 1,056 in all and
+       about 2,100 cells
    * - SYMQ_DEPTH
-     - 4 (4 to 16 allowed)
-     - chosen to bring the lane group nearest 24,000 cells, so the
-       smallest allowed depth. With the read path of 16 reply slots and
-       32 items, the group synthesizes to 58,141 cells at 4 and 60,157
-       at 8, and the standard workload gives 9.07 and 9.15 bytes a cycle
+     - 7 (4 to 16 allowed)
+     - a lane reserves a queue entry at its lookup in cycle 0 and pushes
+       the symbol at the end of cycle 3. The last report of a round comes
+       from a lane of the later phase, looked up in cycle 1, so the
+       frontier completes the round in cycle 6, the prefix-sum unit works
+       on it in cycles 7 to 9, the offset reaches the group's pins in
+       cycle 10 and the copy engine's round FIFO at the end of cycle 11,
+       and the engine takes the group's symbols in cycle 12. The entry can
+       be reserved again in cycle 13, so the 13-cycle loop holds seven
+       lookups at one every two cycles (six for a lane of the later
+       phase). In bench runs of the top testbench with five credits, the
+       literal-only tiles give 13.93, 15.59 and 15.84 bytes a cycle at
+       depths 6, 7 and 8, and the standard workload 12.43 at 7. In
+       synthesis the lane group takes 820 more cells
+       at 7 than at 4 (86,687) and 479 more flops, mostly three 34-bit
+       queue entries a lane and three 21-bit entries of the copy engine's
+       round FIFO (SYMQ_DEPTH + 2 entries). Depth 8 costs 2,042 cells,
+       because the queue and reservation counters take a fourth bit
    * - read credits
      - 16 a copy engine (the low 4 bits of the 5-bit tag), 4 an owner,
        owner queues of 4 entries a requesting group
@@ -813,9 +855,10 @@ Sizes and margins
      - about 1,000 flops a chain, which the floorplan check holds to at
        most 1,100. The group held about 13,400 flops after the wider read
        path, which 12 chains would have put at 1,113 a chain, and source
-       forwarding brings it to 16,650 in synthesis, 1,041 a chain. A 17th
-       chain would need two more group pins and eight more top ports; the
-       pins freeze with 16 chains, 4% above the 1,000
+       forwarding with SYMQ_DEPTH 7 brings it to 17,129 in synthesis,
+       1,071 a chain. A 17th chain would need two more group pins and
+       eight more top ports; the pins freeze with 16 chains, 7% above the
+       1,000
 
 The read path sizes were chosen from a sweep on the standard workload
 (bench run ``workload``, SYMQ_DEPTH 4, W = 2048 bytes). The cell counts
@@ -985,6 +1028,16 @@ The top's units meet at these signals. A tile's sequence number
    * - ``wf_pop[3:0]``
      - router, parser
      - words taken from the head in this cycle
+   * - ``wf_closed``
+     - parser, router
+     - in the cycle before, a block header waited at the parser's head
+       with the word FIFO empty and ``hb_held`` high. The router answers
+       with no-word the requests that find no word at the head
+   * - ``hb_held``
+     - builder, parser
+     - the builder holds a code set not yet taken, a decoded header
+       waiting for it and a full header buffer, so it takes no header
+       before ``set_taken``
    * - ``cfg_valid``, ``cfg_seq``, ``cfg_tile_id``, ``cfg_size``,
        ``cfg_words``, ``cfg_base``, ``cfg_policy``
      - parser, tile control
@@ -1024,8 +1077,10 @@ The top's units meet at these signals. A tile's sequence number
    * - ``pk_abort``
      - tile control, packer
      - pulse: the packer drops the tile's waiting words, ignores
-       ``ht_out`` until the next ``pk_start`` and gives the tile's
-       ``pk_done`` once the beats already formed have transferred
+       ``ht_out`` until the next ``pk_start`` and gives the tile's own
+       ``pk_done`` once the beats already formed have transferred, also
+       while the end of an earlier aborted tile is still waiting (up to
+       four ends are kept)
 
 The router, prefix-sum unit and tile control share one module boundary
 each, with the frontier's events passed from router and prefix-sum unit
@@ -1067,6 +1122,11 @@ to tile control through these signals.
      - router, tile control
      - pulse: the frontier has passed the block's last end-of-block, and
        that block was the tile's final one
+   * - ``rt_closing``
+     - router, tile control
+     - high from the tile's final end-of-block until every request of the
+       tile has been dealt. Tile control holds the next lane tile start
+       while it is high
    * - ``ps_err_valid``, ``ps_err_code[3:0]``
      - prefix-sum unit, tile control
      - pulse: the tile's first error in (round, lane) order, with its
