@@ -5,8 +5,8 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set core_aspect 2.0
-# Empty until the base revision is frozen; then {width height} of its core in um, and its pins in pins.txt beside this file.
-set frozen_core {}
+# The base revision's core in um, and its pins in pins.txt beside this file (written by the floorplan), which the CRC revision keeps.
+set frozen_core {241.920 120.960}
 set frozen_pins flow/lane_group/pins.txt
 set core_margin 1.08
 set macro_channel 12.0
