@@ -162,10 +162,13 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call mode_sdc_rules,$
 # and the SDC of each mode. The group's views come from its routed layout here.
 define handoff_rules
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
 	cp $$< $$@
 $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
 	cp $$< $$@
 $(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/11_final.spef
+	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
