@@ -56,10 +56,7 @@
       "+test=backpressure +seed=2 +gaps",
       "+test=status_hold",
       "+test=long_codes",
-      "+test=final_words",
-      "+test=truncated_headers",
-      "+test=literals",
-      "+test=adjacent_errors +seed=2"
+      "+test=repairs"
     ]
   },
   "spec": "doc/plan.rst",

@@ -149,28 +149,28 @@ and ``+seed=N`` seeds the random patterns.
    * - ``long_codes``
      - ``long_codes``
      - the ``l2_ready`` pattern
-   * - ``final_words``
-     - ``final_words``
-     - ``l2_ready`` high and a beat offered in one cycle of ten. Lanes ask
-       for words in a tile's final round, answered with zero words, with
-       no-word at the count, and with no-word once the next tile's run
-       arrives. The run fails after 8,000 cycles.
-   * - ``truncated_headers``
-     - ``truncated_headers``
-     - ``l2_ready`` high. A truncated tile is followed by three block
-       headers before the next word run, and must end with error 2. The
-       run fails after 4,000 cycles.
-   * - ``adjacent_errors``
-     - ``adjacent_errors``
-     - ``l2_ready`` high for 1 to 20 cycles and low for 1 to 300 in
-       turns, with ``+seed=2``. A failed tile that writes no beat follows
-       one that fails with beats, and its status must come before the
-       next tile's first beat.
-   * - ``literals``
-     - ``literals``
-     - ``l2_ready`` high. Three literal-only tiles of 32 KB. The run
-       prints the output rate from the first beat of the second tile to
-       the last beat of the third, and fails below 14 bytes a cycle.
+   * - ``repairs``
+     - ``final_words``, ``truncated_headers``, ``adjacent_errors`` and
+       ``literals``, in that order, each from its own reset
+     - per case, below. Each case can also be run alone with
+       ``+test=CASE``. A case that fails ends the run.
+
+The four cases of the ``repairs`` run:
+
+- ``final_words``: ``l2_ready`` high and a beat offered in one cycle of
+  ten. Lanes ask for words in a tile's final round, answered with zero
+  words, with no-word at the count, and with no-word once the next
+  tile's run arrives. The case fails after 8,000 cycles.
+- ``truncated_headers``: ``l2_ready`` high. A truncated tile is followed
+  by three block headers before the next word run, and must end with
+  error 2. The case fails after 4,000 cycles.
+- ``adjacent_errors``: ``l2_ready`` high for 1 to 20 cycles and low for 1
+  to 300 in turns, from the seed 2. A failed tile that writes no beat
+  follows one that fails with beats, and its status must come before the
+  next tile's first beat.
+- ``literals``: ``l2_ready`` high. Three literal-only tiles of 32 KB. The
+  run prints the output rate from the first beat of the second tile to
+  the last beat of the third, and fails below 14 bytes a cycle.
 
 Every run checks the following at the ports:
 

@@ -12,6 +12,7 @@ module dcmp_tb;
   localparam int RESET_ATTEMPTS = 5;
   localparam int STATUS_HOLD_EVERY = 6;
   localparam int STATUS_HOLD_IDLE = 1000;
+  localparam string REPAIR_PARTS[4] = '{"final_words", "truncated_headers", "adjacent_errors", "literals"};
   localparam int SPAN_CYCLE_LIMIT = 30000;
   localparam real SPAN_RATE_MIN = 14.0;
 
@@ -92,6 +93,8 @@ module dcmp_tb;
   int          in_period = 1;
   longint      run_cycle_limit = 0;
   bit          failed_status_first = 1'b0;
+  longint      part_start = 0;
+  int          case_first_stream = 0;
 
   // Case contents, tiles numbered over all streams of the case
   logic [255:0] input_beat[$];
@@ -157,6 +160,7 @@ module dcmp_tb;
 
   // Output rate over tiles 1 and 2
   bit          measure_span = 1'b0;
+  int          span_first_tile = 0;
   longint      span_first_cycle = -1;
   longint      span_last_cycle = -1;
   longint      span_bytes = 0;
@@ -240,7 +244,7 @@ module dcmp_tb;
     int           fd = open_case_file("stream.hex");
     if (fd == 0)
       return;
-    stream_first_beat.push_back(0);
+    stream_first_beat.push_back(input_beat.size());
     while (next_line(fd, text)) begin
       if (text == "R") begin
         stream_beat_count.push_back(input_beat.size() - stream_first_beat[$]);
@@ -265,7 +269,7 @@ module dcmp_tb;
     int          fd = open_case_file("status.hex");
     if (fd == 0)
       return;
-    stream_first_tile.push_back(0);
+    stream_first_tile.push_back(tile_id.size());
     stream_tile_count.push_back(0);
     stream_tile_number.push_back(0);
     while (next_line(fd, text)) begin
@@ -299,7 +303,7 @@ module dcmp_tb;
 
   function automatic void read_l2();
     string        text;
-    int           stream = 0;
+    int           stream = case_first_stream;
     int           number;
     int           tile;
     int           last_tile = -1;
@@ -371,6 +375,7 @@ module dcmp_tb;
 
   function automatic void load_case();
     case_dir = {"tests/cases/", case_name};
+    case_first_stream = stream_first_beat.size();
     read_stream();
     read_status();
     if (error_count != 0)
@@ -384,6 +389,53 @@ module dcmp_tb;
     $display("case %s: %0d stream(s), %0d input beats, %0d tiles, %0d output beats",
              case_dir, stream_first_beat.size(), input_beat.size(), tile_id.size(),
              expect_beat.size());
+  endfunction
+
+  // Run options of one test, or of one part of the repairs run
+  function automatic void configure(string name);
+    l2_mode = READY_PATTERN;
+    st_mode = READY_HIGH;
+    in_period = 1;
+    run_cycle_limit = 0;
+    failed_status_first = 1'b0;
+    measure_span = 1'b0;
+    case (name)
+      "workload":     case_name = "workload";
+      "history":      case_name = "history";
+      "tiles":        begin case_name = "tiles"; tile_holds = 1'b1; end
+      "errors_drop":  case_name = "errors_drop";
+      "errors_halt":  case_name = "errors_halt";
+      "neighbours":   begin
+        case_name = "error_neighbours";
+        tile_holds = 1'b1;
+        hold_cycles = 300;
+        hold_before_end = 24;
+        hold_failing = 1'b1;
+      end
+      "reset":        case_name = "reset";
+      "status_hold":  begin case_name = "short_tiles"; status_holds = 1'b1; end
+      "long_codes":   case_name = "long_codes";
+      "final_words":  begin
+        case_name = "final_words";
+        l2_mode = READY_HIGH;
+        in_period = 10;
+        run_cycle_limit = 8000;
+      end
+      "truncated_headers": begin
+        case_name = "truncated_headers";
+        l2_mode = READY_HIGH;
+        run_cycle_limit = 4000;
+      end
+      "adjacent_errors": begin
+        case_name = "adjacent_errors";
+        l2_mode = READY_TURNS;
+        failed_status_first = 1'b1;
+      end
+      "literals":     begin case_name = "literals"; l2_mode = READY_HIGH; measure_span = 1'b1; end
+      "backpressure": begin case_name = "mixed"; l2_mode = READY_RANDOM; st_mode = READY_RANDOM; end
+      "repairs":      case_name = "";
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
   endfunction
 
   // Output checks
@@ -662,12 +714,12 @@ module dcmp_tb;
       fail("cycle limit reached");
       stop_run = 1'b1;
     end
-    if (run_cycle_limit != 0 && cycle == run_cycle_limit) begin
+    if (run_cycle_limit != 0 && cycle - part_start == run_cycle_limit) begin
       fail($sformatf("run not finished after %0d cycles: stream %0d, %0d of %0d input beats, tile %0d beat %0d, %0d statuses",
                      run_cycle_limit, active, in_index, stream_beat_count[active], l2_tile, l2_beat, st_tile));
       stop_run = 1'b1;
     end
-    if (measure_span && cycle == SPAN_CYCLE_LIMIT) begin
+    if (measure_span && cycle - part_start == SPAN_CYCLE_LIMIT) begin
       fail($sformatf("rate run still busy after %0d cycles: %0d of %0d input beats, tile %0d beat %0d, %0d statuses",
                      SPAN_CYCLE_LIMIT, in_index, stream_beat_count[active], l2_tile, l2_beat, st_tile));
       stop_run = 1'b1;
@@ -743,12 +795,27 @@ module dcmp_tb;
     end
   endtask
 
-  task automatic run_streams();
-    for (int s = 0; s < stream_first_beat.size() && !stop_run; s++) begin
+  task automatic run_streams(int first = 0);
+    for (int s = first; s < stream_first_beat.size() && !stop_run; s++) begin
       reset_into(s, 3, 1'b0);
       run_stream();
       settle();
     end
+  endtask
+
+  // One part of the repairs run: its case appended to those before, its own options and a seed of its own
+  task automatic run_part(string name);
+    int first = stream_first_beat.size();
+    configure(name);
+    if (name == "adjacent_errors")
+      rng_state = 32'h9e3779b9 ^ 2;
+    phase_left = '{0, 0, 0};
+    span_first_tile = tile_id.size();
+    $display("part %s", name);
+    load_case();
+    part_start = cycle;
+    if (error_count == 0)
+      run_streams(first);
   endtask
 
   // Resets in mid-traffic, then the whole stream once more
@@ -817,7 +884,8 @@ module dcmp_tb;
         fail($sformatf("%.2f output bytes a cycle, below 12", rate));
     end
     if (measure_span && error_count == 0) begin
-      if (tile_id.size() < 3 || span_bytes != tile_bytes[1] + tile_bytes[2]) begin
+      if (tile_id.size() < span_first_tile + 3
+          || span_bytes != tile_bytes[span_first_tile + 1] + tile_bytes[span_first_tile + 2]) begin
         fail($sformatf("%0d bytes of tiles 1 and 2 seen, so no rate was measured", span_bytes));
       end else begin
         rate = real'(span_bytes) / real'(span_last_cycle - span_first_cycle + 1);
@@ -842,42 +910,7 @@ module dcmp_tb;
     if ($value$plusargs("seed=%d", seed))
       rng_state = 32'h9e3779b9 ^ seed;
 
-    case (test_name)
-      "workload":     case_name = "workload";
-      "history":      case_name = "history";
-      "tiles":        begin case_name = "tiles"; tile_holds = 1'b1; end
-      "errors_drop":  case_name = "errors_drop";
-      "errors_halt":  case_name = "errors_halt";
-      "neighbours":   begin
-        case_name = "error_neighbours";
-        tile_holds = 1'b1;
-        hold_cycles = 300;
-        hold_before_end = 24;
-        hold_failing = 1'b1;
-      end
-      "reset":        case_name = "reset";
-      "status_hold":  begin case_name = "short_tiles"; status_holds = 1'b1; end
-      "long_codes":   case_name = "long_codes";
-      "final_words":  begin
-        case_name = "final_words";
-        l2_mode = READY_HIGH;
-        in_period = 10;
-        run_cycle_limit = 8000;
-      end
-      "truncated_headers": begin
-        case_name = "truncated_headers";
-        l2_mode = READY_HIGH;
-        run_cycle_limit = 4000;
-      end
-      "adjacent_errors": begin
-        case_name = "adjacent_errors";
-        l2_mode = READY_TURNS;
-        failed_status_first = 1'b1;
-      end
-      "literals":     begin case_name = "literals"; l2_mode = READY_HIGH; measure_span = 1'b1; end
-      "backpressure": begin case_name = "mixed"; l2_mode = READY_RANDOM; st_mode = READY_RANDOM; end
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    configure(test_name);
     void'($value$plusargs("case=%s", case_name));
     if ($test$plusargs("gaps"))
       in_gaps = 1'b1;
@@ -886,14 +919,20 @@ module dcmp_tb;
       fail($sformatf("in_period %0d is below 1", in_period));
     $display("test %s, seed %0d, period %.3f ns", test_name, seed, period_ns);
 
-    if (error_count == 0)
-      load_case();
-    if (error_count == 0) begin
-      start_stream(0);
-      if (test_name == "reset")
-        run_resets();
-      else
-        run_streams();
+    if (test_name == "repairs") begin
+      foreach (REPAIR_PARTS[p])
+        if (error_count == 0 && !stop_run)
+          run_part(REPAIR_PARTS[p]);
+    end else begin
+      if (error_count == 0)
+        load_case();
+      if (error_count == 0) begin
+        start_stream(0);
+        if (test_name == "reset")
+          run_resets();
+        else
+          run_streams();
+      end
     end
     finish_run();
   end
