@@ -61,10 +61,27 @@ proc remove_needless_hold_buffers {setup_margin hold_margin} {
 }
 
 # Setup is repaired with 10 ps in hand, because flat timing across the hierarchy read the routed top 3.4 ps worse
-# than this stage did.
+# than this stage did. Where the settings ask, registers fed by a hardened block's outputs take more, as clock
+# uncertainty on their clock pins for the repair alone.
 global_route -start_incremental
 remove_needless_hold_buffers 10 10
+set block_fed {}
+if {[info exists eco_block_output_margin]} {
+  set outputs [get_pins -of_objects [get_cells -filter "ref_name == lane_group"] -filter "direction == output"]
+  if {[llength $outputs] == 0} { error "eco: no hardened block outputs for the margin of the settings" }
+  set ends [find_timing_paths -path_delay max -scenes slow -from $outputs -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max [expr {10 + $eco_block_output_margin}]]
+  foreach end $ends {
+    set cell [get_property [get_property $end endpoint] instance]
+    foreach pin [get_pins -quiet -of_objects [get_cells [get_full_name $cell]] -filter "is_register_clock"] {
+      lappend block_fed $pin
+    }
+  }
+  if {[llength $block_fed]} { set_clock_uncertainty -setup [expr {30 + $eco_block_output_margin}] $block_fed }
+  puts "eco: [llength $block_fed] registers fed by hardened blocks within [expr {10 + $eco_block_output_margin}] ps take $eco_block_output_margin ps more setup margin"
+}
 repair_timing -setup -setup_margin 10
+if {[llength $block_fed]} { set_clock_uncertainty -setup 30 $block_fed }
 repair_timing -hold -hold_margin 10
 
 # The repairs leave clock gates alone. An enable within 20 ps of setup gets the gate's SLVT flavour, whose setup time

@@ -38,6 +38,11 @@ set key_paths {
   {skid stage to the L2 outputs}   u_packer.u_l2*   l2_*
 }
 
+# routed repair
+# Registers fed by a lane group's outputs take 30 ps more setup margin. Sign-off's extraction read the routes from
+# group 0's ht_out to the packer 34 ps slower than the flow's did (run C4: +24.8 ps here, -9.1 ps at sign-off).
+set eco_block_output_margin 30
+
 # scan
 set scan_pin_edge west
 # the plan's bound of about 1,000 flops a chain, with 10% allowed
