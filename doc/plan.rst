@@ -972,6 +972,10 @@ first estimate of 24,000 cells gave about 145 x 73 um. Source forwarding
 brings the group to 85,247 cells and 16,236 um2 of cells in synthesis,
 against 59,835 cells and 12,855 um2 without it on the same synthesis
 run, and the same rule gives it a die of 241.4 x 121.8 um (run F1).
+With five report credits and SYMQ_DEPTH 7 the group has 88,999 cells,
+and the rule gives a core of 241.920 x 120.960 um and a die of 244.08 x
+123.12 um (run C4). That core and the pins of that run are the frozen
+outline.
 
 The top has two rows of four groups on either side of a horizontal
 spine; the north row is mirrored about the x axis so that its pins face
@@ -986,7 +990,7 @@ Source forwarding adds 131 crossbar pins a group (the record network
 both ways, and the wider requests and replies), so about 520 more wires
 cross that cut from the four western groups and the spine needs about
 135 um, at which the top routes without a router violation (run F1).
-With these groups the die comes to 998.7 x 380.7 um, where the first
+With these groups the die comes to 1,009.5 x 383.4 um (run C4), where the first
 estimate was about 650 x 280 um (run T1, on the groups of 210.1 x 106.1
 um before forwarding and a spine of 115 um, had a die of 872.4 x 329.4
 um).
@@ -1002,8 +1006,8 @@ bump array of 16 um pads at a 50 um pitch per rail, VDD and VSS
 alternating. The VDD bumps stand on a 50 um grid that starts 25 um in
 from the die's lower left corner, and the VSS grid is shifted by 25 um
 in x and y, so each VSS bump sits between four VDD bumps. Only pads
-that lie wholly on the die count (140 for VDD and 133 for VSS on the
-998.7 x 380.7 um die). Sign-off takes as power sources three points on
+that lie wholly on the die count (160 for VDD and 140 for VSS on the
+1,009.5 x 383.4 um die). Sign-off takes as power sources three points on
 each of the rail's M9 straps that cross a pad (``make bump-sources``).
 The 3% static drop is shared as 1.0% in the group and 2.0% at the top,
 since the drops add. Each SRAM macro is counted at 3 mW.
