@@ -558,6 +558,37 @@ table builder writes all 30 next registers for every code set before it
 offers it, and tile control swaps only a good set. The inverted copy is
 therefore always overwritten before it can become current.
 
+On the mended RTL (run S12a, with the ``repairs`` run in the bench) the
+check catches 27 of 30 (90.0%) and 15 of 20 (75.0%). The survivors of the
+first draw are the request arbiter's winner decrement at owner 4 (5), a
+table copy's current entry bit in the swap (12) and a reply priority
+mask bit (26). Those of the control draw are two copy engine entry
+clears (91 and 107), the history owner's ``direct`` held high in the
+void flag of its reply (95), a lane's finish flag without its control
+reset (101) and a fill-ready term of the copy engine (105). Mutant 95
+sits in logic that the owner's mend changed. None of the eight has a
+better test yet, and none was looked into for this draw.
+
+Limits of the repair cases
+--------------------------
+
+- ``final_words`` is tuned to its timing: tile 0 needs five to eight
+  lanes that ask in its final round, and the final round's first word
+  must start a beat. Its third stream (a truncated tile whose missing
+  words are only final-round words) fails the RTL before the mend only
+  with a beat in ten cycles, not at full input rate, and the variant
+  with the parser slowed by skipped packets and split runs is not in the
+  case.
+- ``adjacent_errors`` runs from one seed, and the order of a failed
+  tile's status against the next tile's first beat is checked in that
+  case alone.
+- ``piece_turns`` holds only pieces answered from the window to the
+  bound of 15 other replies. Pieces answered from the banks are counted;
+  with the mend they saw up to 32 other replies (58 before), because a
+  bank read waits while its bank takes a retire write.
+- The case drives one history unit at its ports, with 13 other queue
+  heads rather than 15, since its own group sends nothing.
+
 Model of the history protocol
 -----------------------------
 

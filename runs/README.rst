@@ -401,13 +401,102 @@ of the last global route, DRC the router's count. Area is the die.
      - not run
      - 998.7 x 380.7
      - not counted
+   * - C4
+     - both levels from the mended RTL, dbad0d0, the group's outline and pins frozen
+     - GDS of both levels
+     - +9.6 (top), +41.8 (group)
+     - 0
+     - +11.9 (top), +4.9 (group)
+     - 4,741 (top), 483 (group)
+     - 0
+     - 1,009.5 x 383.4
+     - 147,077
+   * - S11
+     - lane group sign-off on C4
+     - whole sign-off run (70 minutes), SIGNOFF FAIL on record alone (figures moved by the mends), size open
+     - +52.9 (sign-off)
+     - 0
+     - +9.6
+     - 483
+     - 0
+     - 244.1 x 123.1
+     - 105,889
+   * - S12, S12a
+     - top sign-off on C4, timing and the checks that do not depend on the routed repair
+     - S12 fails setup on 8 paths from group 0's ht_out to the packer; S12a passes all but size
+     - -9.1 (sign-off)
+     - -38.0
+     - +11.3
+     - 4,741
+     - not run
+     - 1,009.5 x 383.4
+     - 147,077
+   * - S11a
+     - lane group, partial run with ``--record`` on C4
+     - size (open), placement, routing, constrained, bench, slack; runs/signoff.csv written anew
+     - +52.9 (sign-off)
+     - 0
+     - +9.6
+     - 483
+     - 0
+     - 244.1 x 123.1
+     - 105,889
+   * - C4a
+     - top of C4 with 30 ps more setup margin on the registers fed by the groups, b76f57d
+     - GDS; the lane group is C4's
+     - +9.9
+     - 0
+     - +11.9
+     - 4,741
+     - 0
+     - 1,009.5 x 383.4
+     - 147,076
+   * - S13, S13a
+     - top sign-off on C4a, timing and the checks on the routed netlist
+     - every check passes
+     - +10.6 (sign-off)
+     - 0
+     - +11.3
+     - 4,741
+     - 0 (router)
+     - 1,009.5 x 383.4
+     - 147,076
+   * - FT4
+     - flat timing of C4a, from S13 and S11
+     - all four sessions pass
+     - +7.8 (flat)
+     - 0
+     - +11.3 (flat)
+     - not run
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
+   * - S13b, I3
+     - top's levels, power and drop on C4a, and our own drop
+     - power and drop stop on the command's fault (tool: rows), levels open; own drop 1.17% at the top, 1.55% with the group
+     - not read
+     - not read
+     - not read
+     - 4,741
+     - not run
+     - 1,009.5 x 383.4
+     - 147,076
+   * - S13c
+     - top's routing check on C4a
+     - passes (55 minutes), the first top routing check that ended
+     - not read
+     - not read
+     - not read
+     - 4,741
+     - 0 (router and check)
+     - 1,009.5 x 383.4
+     - 147,076
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell
 counts leave out taps, fillers and the groups.
 
-The README's picture is C2a's top after fill, drawn by flow/route_picture.tcl;
-C3a has the same layout figures.
+The README's picture is C4a's top after fill, drawn by flow/route_picture.tcl.
 
 Records of the runs that decided something:
 
@@ -421,11 +510,14 @@ Records of the runs that decided something:
   group, with the sign-off report.
 - runs/top_route.rst: R2, T1 and F1, both levels to GDS with the views
   from the routed group, the top's clock tree, the spine at global route
-  and what the first top route needed from the flow. The picture beside
-  it (dcmp_route.png) is F1's top after fill, with the cells hidden.
+  and what the first top route needed from the flow.
 - runs/first_signoff.rst: S0 to S10d, the sign-off runs of the first full
   pass, what failed in them and what was changed, the clean builds C1
   to C3a, and the flat timing (FT1 to FT3) and own static drop (I1).
+- runs/port_defects.rst: the five port-level defects, their regression
+  cases and mends, the layouts C4 and C4a of the mended RTL and their
+  sign-off runs (S11 to S13). The picture dcmp_route.png is C4a's top
+  after fill, with the cells hidden.
 - runs/signoff.csv: the figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
 - runs/copy_chains.rst: the cycle model of the copy chains and the

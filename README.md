@@ -11,111 +11,102 @@ SRAMs.
 
 ![Routed top: eight lane groups in two rows around the spine, the north row mirrored](runs/dcmp_route.png)
 
-The picture is the routed top of run C2a after fill (C3a is the same), with the cells hidden
-(runs/top_route.rst).
+The picture is the routed top of run C4a after fill, with the cells hidden
+(runs/port_defects.rst).
 
 ## Targets and results
 
 This is not signed off. Both levels are routed to GDS at full size with
-all 48 SRAMs on the source-forwarding RTL, built from an empty build
-folder in 27 minutes (the lane group in run C3, the top in C3a). The
-lane group's whole sign-off run on that layout (S9) passes every check
-but its size. The top has no whole run that ended: one takes about six
-and a half hours here, longer than a working session on the build
-machine. Its checks ran on C3a as six partial runs, most of them side
-by side (S10 to S10e, runs/first_signoff.rst). Its size, levels, power
-and drop are open, each on a row of signoff/pending; its routing check
-found markers that the router does not count and had not ended, and its
-DRC run was stopped before its end. Flat timing of both levels
-together and our own static drop stand in where sign-off sees the groups
-only by their views or stops (runs FT3 and I2).
-Open items stand in signoff/pending. Figures that rest on the SRAM's typical-only timing and
-power views are estimates.
+all 48 SRAMs, from the RTL after the mends of five port-level defects
+(runs/port_defects.rst): the lane group in run C4, with its outline and
+pins now frozen, and the top in C4a, whose routed repair gives the
+registers fed by the groups more setup margin. The lane group's whole
+sign-off run on C4 (S11) passes every check but size, which is open, and
+the record of figures, which the mends moved and a partial run (S11a)
+wrote anew. The top has no whole run: one takes about six and a half
+hours here, longer than a working session once both levels are built.
+Its checks ran as partial runs on C4 and C4a (S12 to S13c). Open items
+stand in signoff/pending. Figures that rest on the SRAM's typical-only
+timing and power views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 12 output bytes a cycle | 12.29 on the standard workload, every other bench run passing | S9; S10b's bench passes |
-| clock, lane group | 1.111 ns at SS | sign-off: setup +36.5 ps at SS, hold +11.7 ps at FF (estimate on SRAM paths) | S9 on C3 |
-| clock, top | 1.111 ns at SS | sign-off: setup +1.2 ps at SS (the L2 output gate's enable from rst_n), hold +9.0 ps at FF, with the groups timed by their views (estimate on SRAM paths); flat across both levels: setup -1.8 ps on group 7's last chain output in the functional mode, hold +8.3 ps on a port path | S10 on C3a; FT3 |
-| refill latency | at most 6 cycles | the router's assertion holds in every bench run | S9, S10b |
-| SLVT share | at most 32% | lane group 6.7%, top 18.4% of its own cells, 8.5% over the whole design | C3a |
-| lane group outline | about 2:1, pins on the long edge | 241.4 x 121.8 um (1.98:1), every pin on the north edge | C3 |
-| lane group utilization | 50% on the base netlist | 50.1% from synthesis, 61.7% routed | C3 |
-| channels between groups | at most 12 um | 9.9 to 10.0 um; die 998.7 x 380.7 um with a 135 um spine | C3a |
-| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the group's routing check passes on M1 to M6; the top's found 294 markers in the first parts of a spine tile that the router's count does not have, and had not ended | S9, S10e |
-| static IR drop | 3% (1% group, 2% top) | lane group 0.58% (estimate); the top's sign-off check stops on a fault of the command (signoff/pending), and our own analysis at the bump array gives the top 1.31% on its worst rail and both levels 1.89% (estimates) | S9, S10d, I2 |
-| power | (no limit) | lane group 48.2 mW, 33.3 mW of it SRAMs (estimate); the top's check stops as the drop's does, and our own sum is 417.5 mW, 31.5 mW of it the top's own cells (estimate) | S9, S10d, I2 |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 86.7%, control 90.0%; top: coverage passes, mutants 26 of 30 (86.7%) and 15 of 20 (75.0%) | S9, S10b |
-| cells, lane group | 24,000 planned, 72,000 at most | 85,562, over the limit | S9 |
-| cells, top | 19,000 planned, 57,000 at most | 83,275, over the limit | S10b |
-| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN, every check passing but size; top: no whole run; in the partial runs every check reported passes but size, levels, power and drop (open), routing (markers found, unfinished) and DRC (stopped); the timing audit passes for the first time | S9, S10 to S10e |
+| throughput | at least 12 output bytes a cycle | 12.43 on the standard workload and 15.59 on literal-only tiles, every other bench run passing | S11, S12a |
+| clock, lane group | 1.111 ns at SS | sign-off: setup +52.9 ps at SS, hold +9.6 ps at FF (estimate on SRAM paths) | S11 on C4 |
+| clock, top | 1.111 ns at SS | sign-off: setup +10.6 ps at SS (group 0's ht_out into the packer), hold +11.3 ps at FF, with the groups timed by their views (estimate on SRAM paths); flat across both levels: setup +7.8 ps on an `l2_data` port path, hold +11.3 ps | S13 on C4a; FT4 |
+| refill latency | at most 6 cycles | the router's assertion holds in every bench run | S11, S12a |
+| SLVT share | at most 32% | lane group 8.1%, top 20.6% of its own cells, 10.0% over the whole design | C4a |
+| lane group outline | about 2:1, pins on the long edge | 244.08 x 123.12 um (1.98:1), every pin on the north edge; outline and pins frozen | C4 |
+| lane group utilization | 50% on the base netlist | 50.1% from synthesis, 62.1% routed | C4 |
+| channels between groups | at most 12 um | 9.9 to 10.1 um; die 1,009.5 x 383.4 um with a 135 um spine | C4a |
+| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the group's routing check passes on M1 to M6, and the top's on M1 to M7 (its first pass over the spine found markers again, which moved with the check's grid and did not stand in its verdict) | S11, S13c |
+| static IR drop | 3% (1% group, 2% top) | lane group 0.38% (estimate); the top's sign-off check stops on a fault of the command (signoff/pending), and our own analysis at the bump array gives the top 1.17% on its worst rail and both levels 1.55% (estimates) | S11, S13b, I3 |
+| power | (no limit) | lane group 48.6 mW, 33.3 mW of it SRAMs (estimate); the top's check stops as the drop's does, and our own sum is 420.9 mW, 32.0 mW of it the top's own cells (estimate) | S11, S13b, I3 |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 86.7%, control 90.0%; top: lines 99.6%, branches 99.2%, mutants 27 of 30 (90.0%) and 15 of 20 (75.0%) | S11, S12a |
+| cells, lane group | 24,000 planned, 72,000 at most | 88,291, over the limit | S11 |
+| cells, top | 19,000 planned, 57,000 at most | 85,597, over the limit | S12a |
+| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF FAIL on record alone (renewed in S11a), size open; top: no whole run; in the partial runs every check reported passes but size, levels, power and drop (open), routing included; DRC and the timing audit were not run on C4 or C4a | S11, S12 to S13c |
 
 ## Status
 
 The RTL was frozen at 34cc93a. From there an RTL change needs a reason
-from a report, a review or a failing test, recorded in its commit. One
-change has been made under that rule: the table builder's stage-2 entry
-fill writes its four positions at fixed places (09b62d8), because the
-top's mutant check could not start on the earlier form (the check's
-Yosys-written netlist was misread by Verilator; runs S4, M1 and S5). Every
-layout and run since C2 stands on it. One change is proposed and not
-made: the history unit's answer function given ``retire`` and
-``retire_index`` as arguments (doc/verification.rst).
+from a report, a review or a failing test, recorded in its commit. Two
+sets of changes have been made under that rule: the table builder's
+stage-2 entry fill writes its four positions at fixed places (09b62d8),
+because the top's mutant check could not start on the earlier form
+(runs S4, M1 and S5); and the mends of five port-level defects, each
+with a regression case that fails before it (891e694 to 8f1013f, the
+cases in a99db88 and 64eece3, runs/port_defects.rst). Every layout and run since C4 stands on them.
+One change is proposed and not made: the history unit's answer function
+given ``retire`` and ``retire_index`` as arguments (doc/verification.rst).
 
 Closed: the specification, the reference model and encoder, the model
 of the history protocol, the full RTL of both levels with source
-forwarding, the self-checking testbench (eleven runs, all passing), the
+forwarding, the self-checking testbench (twelve runs, all passing), the
 unit testbenches, constraints of both modes and levels, synthesis, scan,
 floorplan, power grid, placement, clock tree, routing, fill and GDS of
-both levels from an empty build folder, the lane group's views from its
-routed layout, the lane group's sign-off but for its size, coverage at
-the bar at both levels, the top's mutant check (runs M3 and S10b) and timing audit (S10a), the
-project's own netlist and floorplan checks on the final layouts of both
-levels, and CI.
+both levels, the hand-off views of both levels (`make views`), the lane
+group's frozen outline and pins, the lane group's sign-off but for its
+size, coverage at the bar at both levels, the top's mutant check, the
+top's timing at both corners and modes on C4a (S13) and flat across
+both levels (FT4), the project's own netlist and floorplan checks on
+the final layouts of both levels, and CI.
 
 Open, each with its figure in signoff/pending or the run records:
 
 - Both levels are over their cell limits: source forwarding, which
   brought the workload from 10.10 to 12.29 bytes a cycle, grew the lane
-  group from 59,835 to 85,562 cells and the top to 83,275 (DR-22).
-- The top has no whole sign-off run that ended. One takes about six and
-  a half hours here (S6 at `-j 10` reached its shift audit after five),
-  more than is left of a working session once both levels are built, and
-  a session's end stops every run. Its checks ran as six partial runs
-  on C3a instead (S10 to S10e), which is no sign-off.
-- The top's levels check asks for a lane group run that says PASS, and
-  the group's whole runs end OPEN on its size (S9).
+  group from 59,835 to 85,562 cells and the top to 83,275 (DR-22), and
+  the mends' deeper queues and credits bring them to 88,291 and 85,597.
+- The top has no whole sign-off run. One takes about six and a half
+  hours here, more than a working session once both levels are built,
+  and a session's end stops every run. Its checks ran as partial runs on
+  C4 and C4a instead (S12 to S13c), which is no sign-off. The top's DRC
+  and its timing audit (sdc, exceptions, clocks, constrained) were not
+  run on C4 or C4a; S10a and S6 passed them on C3a and C1.
+- The top's levels check asks for a lane group run that says PASS. The
+  group's whole run S11 ended FAIL on its record of figures, which the
+  mends moved and S11a wrote anew, and its size stays open.
 - The top's power and IR drop checks stop on the specification's 3 mW
   entry for the SRAM, which is no macro of the top's layout, since every
-  SRAM lies inside a lane group (S5, S6, and S10d on the command's
-  version 1.6d). They stand in signoff/pending as a fault of the
-  command. Our own static drop analysis stands in (`make ir-dcmp`, runs
-  I1 and I2): on the instance powers of the top's sign-off run, with
-  each group at its own run's power and the mesh fed at the
-  specification's bump array, it adds the top's drop to the group's
-  sign-off drop against 3%. On the lane group, fed at its pins, it reads
-  0.66% where sign-off reads 0.58%.
-- The top's routing check, reached for the first time (S10e), found 294
-  markers in the first 13 parts of a tile across the spine (end-of-line
-  keep-out and spacing, metal and corner spacing, on M2 to M6) where the
-  router counts none, and had not ended at this writing. The cause has
-  not been looked into.
-- The top's DRC has no verdict on C3a: S10c was stopped with 191 of its
-  780 windows run, to leave the machine's memory to the LVS and routing
-  run, and would have ended after this landing. S6 passed it on C1.
-- Flat timing fails on one path: group 7's last chain output to
-  `scan_out[127]` in the functional mode, -1.8 ps at SS (FT3), where that
-  port carries no data and has a token budget of 100 ps. Through the
-  group's timing view the top reads it at +5.1 ps. The hold of the
-  `l2_ready` paths, which read -12.0 ps flat on C2a (FT2), reads +8.3 ps
-  since flat timing counts the port budgets from the same register as
-  sign-off.
+  SRAM lies inside a lane group (S5, S6, S10d and S13b on the
+  command's version 1.6d). They stand in signoff/pending as a fault of
+  the command. Our own static drop analysis stands in (`make ir-dcmp`):
+  on the instance powers of the top's sign-off run, with each group at
+  its own run's power and the mesh fed at the specification's bump
+  array, it adds the top's drop to the group's sign-off drop against 3%.
+- Eight mutants survive the top's check on the mended RTL (S12a), one of
+  them in logic that the history owner's mend changed, and the repair
+  cases have limits of their own; both are listed in the verification
+  plan (Surviving mutants of the top, Limits of the repair cases). The
+  bench's runs take 54 s in the sign-off's simulator, over its 40 s
+  guide, which slows the gate-level and mutant checks.
+- The CRC revision has not been built, so the comparison of its outline
+  and pins with the frozen ones of the base revision is not made.
 - `make signoff` has not run as one command from a clean checkout. It
-  takes about nine hours here (both levels to GDS, the group's sign-off
-  and then the top's), more than a working session on the build
-  machine. Its parts ran from an empty build folder one by one in this
-  round (C3, C3a, S9, S10 to S10e, FT3 and the netlist and floorplan
-  checks).
+  takes about nine hours here, more than a working session on the build
+  machine. Its parts ran one by one in this round (C4, C4a, S11 to S13c,
+  FT4 and the netlist and floorplan checks).
 
 ## Using the repository
 
