@@ -491,6 +491,16 @@ of the last global route, DRC the router's count. Area is the die.
      - 0 (router and check)
      - 1,009.5 x 383.4
      - 147,076
+   * - S14
+     - lane group sign-off on C4, after the record run
+     - whole sign-off run (50 minutes), SIGNOFF OPEN on size alone
+     - +52.9 (sign-off)
+     - 0
+     - +9.6
+     - 483
+     - 0
+     - 244.1 x 123.1
+     - 105,889
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell
@@ -516,7 +526,7 @@ Records of the runs that decided something:
   to C3a, and the flat timing (FT1 to FT3) and own static drop (I1).
 - runs/port_defects.rst: the five port-level defects, their regression
   cases and mends, the layouts C4 and C4a of the mended RTL and their
-  sign-off runs (S11 to S13). The picture dcmp_route.png is C4a's top
+  sign-off runs (S11 to S14). The picture dcmp_route.png is C4a's top
   after fill, with the cells hidden.
 - runs/signoff.csv: the figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.

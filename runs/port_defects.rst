@@ -202,3 +202,16 @@ Not run on C4 or C4a: the top's DRC, which takes about 2.2 hours at
 exceptions, clocks, constrained; S10a passed it on C3a in 281 minutes).
 A whole top run was not made, and ``make signoff`` did not run as one
 command.
+
+The lane group's whole run again (S14)
+--------------------------------------
+
+With the record written anew, the group's whole run on C4 (S14, 50
+minutes at ``-j 8``) ends OPEN with every check passing but size::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF OPEN lane_group (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures are S11's. The top's levels check (S13b) read S11's report,
+which said FAIL; with S14's it would still be open, since it asks for a
+group run that says PASS.

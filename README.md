@@ -21,9 +21,9 @@ all 48 SRAMs, from the RTL after the mends of five port-level defects
 (runs/port_defects.rst): the lane group in run C4, with its outline and
 pins now frozen, and the top in C4a, whose routed repair gives the
 registers fed by the groups more setup margin. The lane group's whole
-sign-off run on C4 (S11) passes every check but size, which is open, and
-the record of figures, which the mends moved and a partial run (S11a)
-wrote anew. The top has no whole run: one takes about six and a half
+sign-off run on C4 ends SIGNOFF OPEN with every check passing but size
+(S14, after S11 had failed only the record of figures that the mends
+moved, which S11a wrote anew). The top has no whole run: one takes about six and a half
 hours here, longer than a working session once both levels are built.
 Its checks ran as partial runs on C4 and C4a (S12 to S13c). Open items
 stand in signoff/pending. Figures that rest on the SRAM's typical-only
@@ -45,7 +45,7 @@ timing and power views are estimates.
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 86.7%, control 90.0%; top: lines 99.6%, branches 99.2%, mutants 27 of 30 (90.0%) and 15 of 20 (75.0%) | S11, S12a |
 | cells, lane group | 24,000 planned, 72,000 at most | 88,291, over the limit | S11 |
 | cells, top | 19,000 planned, 57,000 at most | 85,597, over the limit | S12a |
-| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF FAIL on record alone (renewed in S11a), size open; top: no whole run; in the partial runs every check reported passes but size, levels, power and drop (open), routing included; DRC and the timing audit were not run on C4 or C4a | S11, S12 to S13c |
+| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN, every check passing but size; top: no whole run; in the partial runs every check reported passes but size, levels, power and drop (open), routing included; DRC and the timing audit were not run on C4 or C4a | S14, S12 to S13c |
 
 ## Status
 
@@ -85,8 +85,7 @@ Open, each with its figure in signoff/pending or the run records:
   and its timing audit (sdc, exceptions, clocks, constrained) were not
   run on C4 or C4a; S10a and S6 passed them on C3a and C1.
 - The top's levels check asks for a lane group run that says PASS. The
-  group's whole run S11 ended FAIL on its record of figures, which the
-  mends moved and S11a wrote anew, and its size stays open.
+  group's whole run S14 ends OPEN on its size.
 - The top's power and IR drop checks stop on the specification's 3 mW
   entry for the SRAM, which is no macro of the top's layout, since every
   SRAM lies inside a lane group (S5, S6, S10d and S13b on the
@@ -105,7 +104,7 @@ Open, each with its figure in signoff/pending or the run records:
   and pins with the frozen ones of the base revision is not made.
 - `make signoff` has not run as one command from a clean checkout. It
   takes about nine hours here, more than a working session on the build
-  machine. Its parts ran one by one in this round (C4, C4a, S11 to S13c,
+  machine. Its parts ran one by one in this round (C4, C4a, S11 to S14,
   FT4 and the netlist and floorplan checks).
 
 ## Using the repository
