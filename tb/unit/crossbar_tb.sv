@@ -8,6 +8,7 @@ module crossbar_tb;
     localparam RECORD_CREDITS = 4;
     localparam REQUEST_CREDITS = 4;
     localparam REPLY_CREDITS = 2;
+    localparam BURST = 4;
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
@@ -174,6 +175,12 @@ module crossbar_tb;
     integer hot_dest;
     bit     sending;
 
+    // round-robin scene
+    integer burst_network;
+    integer burst_dest;
+    integer burst_left [8];
+    integer burst_order [$];
+
     task automatic fail(input string what);
         errors = errors + 1;
         if (errors <= 10)
@@ -183,10 +190,25 @@ module crossbar_tb;
     // traffic phases
     // Even thousands of cycles spread the destinations at random, odd ones
     // send most traffic to one destination to load its arbiter.
-    function automatic [2:0] pick_dest();
+    function automatic [2:0] pick_dest(input integer network);
+        if (burst_network == network)
+            return burst_dest[2:0];
         if ((cycle / 1000) % 2 == 1 && $urandom_range(0, 3) != 0)
             return hot_dest[2:0];
         return $urandom_range(0, 7);
+    endfunction
+
+    // During a burst only its network sends, BURST messages a source.
+    function automatic bit send_now(input integer network, input integer s, input integer credit);
+        if (credit == 0)
+            return 1'b0;
+        if (burst_network == network) begin
+            if (burst_left[s] == 0)
+                return 1'b0;
+            burst_left[s] = burst_left[s] - 1;
+            return 1'b1;
+        end
+        return sending && $urandom_range(0, 99) < rate;
     endfunction
 
     // sources
@@ -212,8 +234,8 @@ module crossbar_tb;
                     fail($sformatf("source %0d holds more credits than its queue has entries", s));
 
                 hw_out_valid[s] <= 1'b0;
-                if (sending && write_credit[s] > 0 && $urandom_range(0, 99) < rate) begin
-                    dest = pick_dest();
+                if (send_now(0, s, write_credit[s])) begin
+                    dest = pick_dest(0);
                     m = '0;
                     m.word = {$urandom_range(0, 511), dest};
                     m.mask = $urandom;
@@ -232,8 +254,8 @@ module crossbar_tb;
 
                 // a record's distance carries its source and sequence number
                 hw_rec_out_valid[s] <= 1'b0;
-                if (sending && record_credit[s] > 0 && $urandom_range(0, 99) < rate) begin
-                    dest = pick_dest();
+                if (send_now(1, s, record_credit[s])) begin
+                    dest = pick_dest(1);
                     m = '0;
                     m.word = {$urandom_range(0, 511), dest};
                     m.mask = $urandom;
@@ -251,8 +273,8 @@ module crossbar_tb;
                 end
 
                 hr_req_out_valid[s] <= 1'b0;
-                if (sending && request_credit[s] > 0 && $urandom_range(0, 99) < rate) begin
-                    dest = pick_dest();
+                if (send_now(2, s, request_credit[s])) begin
+                    dest = pick_dest(2);
                     m = '0;
                     m.word = {$urandom_range(0, 511), dest};
                     m.mask = $urandom;
@@ -271,8 +293,8 @@ module crossbar_tb;
                 end
 
                 hr_rep_out_valid[s] <= 1'b0;
-                if (sending && reply_credit[s] > 0 && $urandom_range(0, 99) < rate) begin
-                    dest = pick_dest();
+                if (send_now(3, s, reply_credit[s])) begin
+                    dest = pick_dest(3);
                     m = '0;
                     m.word = dest;
                     m.data = {s[7:0], reply_sequence[s][23:0], $urandom};
@@ -302,6 +324,11 @@ module crossbar_tb;
         end
     end
 
+    task automatic note_turn(input integer network, input integer d, input integer s);
+        if (network == burst_network && d == burst_dest)
+            burst_order.push_back(s);
+    endtask
+
     task automatic note_latency(input message_t m);
         if (cycle - m.cycle > max_latency)
             max_latency = cycle - m.cycle;
@@ -325,6 +352,7 @@ module crossbar_tb;
                         fail($sformatf("write at %0d from no known source", d));
                     end else begin
                         m = write_sent[s].pop_front();
+                        note_turn(0, d, s);
                         note_latency(m);
                         if (m.word[2:0] != d)
                             fail($sformatf("write for %0d delivered to %0d", m.word[2:0], d));
@@ -341,6 +369,7 @@ module crossbar_tb;
                         fail($sformatf("record at %0d from idle source %0d", d, s));
                     end else begin
                         m = record_sent[s].pop_front();
+                        note_turn(1, d, s);
                         note_latency(m);
                         if (m.word[2:0] != d)
                             fail($sformatf("record for %0d delivered to %0d", m.word[2:0], d));
@@ -357,6 +386,7 @@ module crossbar_tb;
                         fail($sformatf("request at %0d from idle source %0d", d, s));
                     end else begin
                         m = request_sent[s].pop_front();
+                        note_turn(2, d, s);
                         note_latency(m);
                         if (m.word[2:0] != d)
                             fail($sformatf("request for %0d delivered to %0d", m.word[2:0], d));
@@ -374,6 +404,7 @@ module crossbar_tb;
                         fail($sformatf("reply at %0d from no known source", d));
                     end else begin
                         m = reply_sent[s].pop_front();
+                        note_turn(3, d, s);
                         note_latency(m);
                         if (m.word[2:0] != d)
                             fail($sformatf("reply for %0d delivered to %0d", m.word[2:0], d));
@@ -392,9 +423,45 @@ module crossbar_tb;
     always @(posedge clk)
         cycle <= cycle + 1;
 
+    task automatic run_burst(input integer network, input integer dest);
+        string names [4] = '{"write", "record", "request", "reply"};
+        integer s;
+        integer i;
+
+        @(negedge clk);
+        burst_order.delete();
+        for (s = 0; s < 8; s = s + 1)
+            burst_left[s] = BURST;
+        burst_dest = dest;
+        burst_network = network;
+
+        i = 0;
+        while (burst_order.size() < 8 * BURST && i < 16 * BURST + 20) begin
+            @(posedge clk);
+            i = i + 1;
+        end
+        @(negedge clk);
+        burst_network = -1;
+
+        if (burst_order.size() != 8 * BURST) begin
+            fail($sformatf("%s network: %0d of %0d burst messages reached destination %0d", names[network],
+                           burst_order.size(), 8 * BURST, dest));
+            return;
+        end
+        for (i = 1; i < 8 * BURST; i = i + 1) begin
+            if (burst_order[i] != (burst_order[i-1] + 1) % 8) begin
+                fail($sformatf("%s network, destination %0d: source %0d served after %0d, not %0d", names[network],
+                               dest, burst_order[i], burst_order[i-1], (burst_order[i-1] + 1) % 8));
+                return;
+            end
+        end
+    endtask
+
     initial begin : run
         integer s;
         integer left;
+        integer network;
+        integer d;
 
         cycle = 0;
         errors = 0;
@@ -404,6 +471,8 @@ module crossbar_tb;
         rate = 100;
         hot_dest = 0;
         sending = 1'b0;
+        burst_network = -1;
+        burst_dest = 0;
         for (s = 0; s < 8; s = s + 1) begin
             write_credit[s] = WRITE_CREDITS;
             record_credit[s] = RECORD_CREDITS;
@@ -449,6 +518,16 @@ module crossbar_tb;
         // one cycle in the source queue, then straight to the destination's port register
         if (min_latency != 2)
             fail($sformatf("the shortest wait is %0d cycles, not 2", min_latency));
+
+        // round-robin turns
+        // Every source sends BURST messages to one destination at once, so all
+        // eight heads ask for it until their last message, and each turn must
+        // serve them in source order from wherever the pointer stood.
+        for (network = 0; network < 4; network = network + 1)
+            for (d = 0; d < 8; d = d + 1)
+                run_burst(network, d);
+        $display("crossbar_tb: round-robin turns checked at all 32 destinations");
+
         if (errors != 0) begin
             $error("crossbar_tb: FAIL, %0d errors", errors);
             $finish;
