@@ -365,7 +365,15 @@ ports of one unit:
   rounds, whose two halves leave the word stage in consecutive cycles,
   comes in one write (combining), and that each missed piece goes out
   again exactly 8 cycles after the cycle in which its miss arrived
-  (retry).
+  (retry). Two more scenes redirect first reads at distances 9 to 61,
+  each piece checked for its word and lanes, and place a repeat copy at
+  each of the 32 ring entries while an owner holds back a read that the
+  copy ahead of it needs. An unknown byte counts as wrong.
+- ``tb/unit/table_copy_tb.sv`` writes code sets into one table copy and
+  swaps them out and back in, checking all 30 registers and the table
+  words that both lanes read. ``tb/unit/crossbar_tb.sv`` checks, besides
+  its random traffic, that each destination of the four networks serves
+  eight waiting sources in round-robin turns.
 
 Surviving mutants of the lane group
 -----------------------------------
@@ -548,9 +556,10 @@ Four survivors of the first draw stay, because by our reading the ports
 do not show them. Two change the round-robin order of one crossbar
 arbiter, the request network at owner 4 and the reply network to group 7.
 Both arbiters still grant one message a cycle whenever a source asks, and
-keep each source's messages in order, so only the cycle at which a beat
-appears changes (0.2 to 0.5% on the workload). The specification gives no
-rate or latency that would tell the orders apart. The symbol queue's own
+keep each source's messages in order. At the top only the cycle at which a
+beat appears changes (0.2 to 0.5% on the workload), and the specification
+gives no rate or latency that would tell the orders apart. The crossbar's
+own bench shows them (below). The symbol queue's own
 gate on a pop never acts, because the copy engine pops only a queue whose
 head is valid. A swap copies the current limit and base registers into the
 next ones, where the mutant of one table copy inverts a base bit, but the
@@ -566,8 +575,59 @@ mask bit (26). Those of the control draw are two copy engine entry
 clears (91 and 107), the history owner's ``direct`` held high in the
 void flag of its reply (95), a lane's finish flag without its control
 reset (101) and a fill-ready term of the copy engine (105). Mutant 95
-sits in logic that the owner's mend changed. None of the eight has a
-better test yet, and none was looked into for this draw.
+sits in logic that the owner's mend changed. Run M4 on the same RTL drew
+the same 50 mutants and left the same eight.
+
+Each of the eight was then applied to a scratch copy of its module and
+run in the unit bench of that module. The sign-off check runs only the
+top bench, so its counts stay as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it does at the unit's ports
+     - unit test
+   * - 5, 26
+     - an arbiter skips or favours one source, which can then wait for a
+       whole phase of hot traffic (up to 1,042 cycles)
+     - ``crossbar_tb`` already failed on both by its wait limit; its
+       round-robin scene now checks the turn order at all 32
+       destinations (interface, Collisions and ordering)
+   * - 12
+     - a code set swapped out and back in without a rewrite comes back
+       with base bit 2 of the 1-bit distance code inverted
+     - ``table_copy_tb``, swap back (interface, Table and control
+       commands)
+   * - 91
+     - a piece after a redirect asks for the wrong word and lanes, and
+       wrong bytes are written
+     - ``copy_engine_tb``, redirect distances (specification, Source
+       forwarding)
+   * - 105
+     - a repeat copy loads a reply slot that still holds an older copy's
+       word while an owner holds a read back
+     - ``copy_engine_tb``, repeat fill at each of the 32 ring entries
+   * - 107
+     - a missed piece is sent again after one cycle instead of eight
+     - ``copy_engine_tb``, retry, which caught it before
+   * - 95
+     - the reply's void flag changes only in cycles without a valid
+       reply, where the interface gives it no meaning
+     - none possible; the two copies differed in 6,017 samples of
+       ``history_tb``, each with valid low
+   * - 101
+     - a lane's finish flag differs only after a reset of one cycle
+     - none possible; the lane's reset comes from the top's reset stage,
+       which holds it for at least three cycles (specification, Clocks,
+       reset, modes and test)
+
+The table copy at the top still cannot show 12, since the table builder
+rewrites all 30 registers of every set that it offers. The top bench
+misses 91, 105 and 107 because no top run redirects a first read in
+that way, holds an owner's read back while a repeat copy waits, or
+misses a piece. The copy engine's earlier bench let 91 pass because its
+write check took an unknown byte as right.
 
 Limits of the repair cases
 --------------------------
