@@ -501,6 +501,76 @@ of the last global route, DRC the router's count. Area is the die.
      - 0
      - 244.1 x 123.1
      - 105,889
+   * - C4a rebuilt
+     - both levels from an empty build folder, 9b4e846
+     - GDS of both levels in 18 minutes; the flow's figures equal C4's and C4a's
+     - +9.9 (top), +41.8 (group)
+     - 0
+     - +11.9 (top), +4.9 (group)
+     - 4,741 (top), 483 (group)
+     - 0
+     - 1,009.5 x 383.4
+     - not counted
+   * - M4
+     - top's mutant check on 9b4e846
+     - 27 of 30 and 15 of 20, the same eight survivors as S12a
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - none
+     - none
+   * - S15
+     - top's timing audit on rebuilt C4a (sdc, exceptions, clocks, constrained)
+     - did not end: the machine stopped during the shift audit
+     - +10.6 (sign-off)
+     - 0
+     - +11.3
+     - 4,741
+     - not run
+     - 1,009.5 x 383.4
+     - 147,076
+   * - S16
+     - top's power and drop on rebuilt C4a
+     - both stop on the command's SRAM entry again (tool: rows)
+     - not read
+     - not read
+     - not read
+     - 4,741
+     - not run
+     - 1,009.5 x 383.4
+     - 147,076
+   * - S17
+     - top's DRC on rebuilt C4a
+     - passes (188 minutes at ``-j 6``), the first top DRC since C1
+     - not read
+     - not read
+     - not read
+     - 4,741
+     - 0 (deck, 788 windows)
+     - 1,009.5 x 383.4
+     - 147,076
+   * - S18
+     - lane group's whole run on rebuilt C4
+     - SIGNOFF OPEN on size alone; record passes on S11a's figures
+     - +52.9 (sign-off)
+     - 0
+     - +9.6
+     - 483
+     - 0
+     - 244.1 x 123.1
+     - 105,889
+   * - S19, S20
+     - top's levels, antenna and goals on rebuilt C4a
+     - levels open on S18's OPEN; antenna not applicable; goals passes with the bench (S20)
+     - not read
+     - not read
+     - not read
+     - 4,741
+     - not run
+     - 1,009.5 x 383.4
+     - 147,076
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell

@@ -108,8 +108,9 @@ parasitics``) failed on one group of paths::
 The flow's routed repair read this path at +24.8 ps. Sign-off's
 extraction put 16 ps more on the launch clock at the group's pin and
 27 ps more on the 15 inverters of the route to the packer. Setting the
-kit's via resistances before the flow's extraction changed nothing, so
-the cause of the difference was not found. The routed repair now gives
+kit's via resistances before the flow's extraction changed nothing, and
+the cause was found only on the rebuilt C4a (below, The extraction
+difference). The routed repair now gives
 registers that a group's output reaches within 40 ps 30 ps more setup
 margin, as clock uncertainty on their clock pins for the repair alone
 (flow/eco.tcl, flow/dcmp/settings.tcl). That is C4a: 30 registers took
@@ -197,11 +198,10 @@ none of them at the same place. They follow the grid and not the
 layout, and the verdict does not count them. The router counts no
 violation.
 
-Not run on C4 or C4a: the top's DRC, which takes about 2.2 hours at
-``-j 10`` here (S6 passed it on C1), and its timing audit (sdc,
-exceptions, clocks, constrained; S10a passed it on C3a in 281 minutes).
-A whole top run was not made, and ``make signoff`` did not run as one
-command.
+Not run in that round: the top's DRC (S6 had passed it on C1) and its
+timing audit (sdc, exceptions, clocks, constrained; S10a had passed it
+on C3a in 281 minutes). Both ran on the rebuilt C4a (below). A whole top
+run was not made, and ``make signoff`` did not run as one command.
 
 The lane group's whole run again (S14)
 --------------------------------------
@@ -215,3 +215,97 @@ minutes at ``-j 8``) ends OPEN with every check passing but size::
 Its figures are S11's. The top's levels check (S13b) read S11's report,
 which said FAIL; with S14's it would still be open, since it asks for a
 group run that says PASS.
+
+The rebuilt C4a and the rest of the top's checks
+------------------------------------------------
+
+The build folder was empty at the start of this round, so both levels
+were built again with ``make gds-lane_group views-lane_group gds-dcmp``
+at 8 threads. From synthesis to the top's GDS this took 18 minutes, and
+the flow's figures are C4's and C4a's: 88,999 and 85,827 cells from
+synthesis, the group at +41.8 ps setup and +4.9 ps hold after its routed
+repair, the top at +9.9 ps and +11.9 ps, and the same die. The group's
+whole run on the rebuilt layout (S18, at ``-j 4`` beside the top's runs)
+ends as S14 did, and its record check passes on the figures that S11a
+wrote::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF OPEN lane_group (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top's DRC (S17, 188 minutes at ``-j 6``) passes, the first time
+since C1::
+
+  PASS  drc          3 of 3 items passed, 11280 s
+          note: the deck ran on 788 of the die's 3939 windows; --seed draws others
+          note: 615558 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The timing audit (S15: sdc, exceptions, clocks and constrained, at
+``-j 2`` beside the other runs) did not end. Its func audit ran from the
+second hour to the third, and the build machine stopped during the shift
+audit, which ended every run and emptied the build folder; its log and
+reports were lost with it. Its timing session at the slow corner had
+written setup +10.6 ps on the same path as S13 before that.
+
+The power and drop checks (S16) were tried again and stop as in S13b,
+on the same entry, after 40 minutes::
+
+  OPEN  ir           0 of 1 items passed, 2401 s
+          error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+
+The levels check (S19) reads S18's report, which says OPEN, so levels
+stays open. Antenna is not applicable, because the kit has no antenna
+rules. The goals check needs the bench's figures from the same run, so it
+failed there on a missing figure (``this run measured no figure
+bench_out_bytes_per_cycle``) and passes with the bench beside it (S20,
+15 of 15 bench items, 12.43 bytes a cycle on the workload against the
+goal of 12).
+
+The top's mutant check alone (M4, 19 minutes at ``-j 3``) drew the same
+50 mutants as S12a and left the same eight survivors. Each was then run
+in its unit's bench, and the verification plan (Surviving mutants of the
+top) gives the outcome: unit scenes now catch six, and two change nothing
+that the documents define at their unit's ports.
+
+The extraction difference
+-------------------------
+
+Sign-off reads group 0's ``ht_out`` path into the packer about 30 ps
+slower than the flow. On the rebuilt C4a the same path was timed in
+scratch timer sessions with sign-off's own constraints, once on the
+flow's parasitics and once on sign-off's. Sign-off's parasitics add
+16.5 ps to the launch clock at the group's pin, 24.2 ps to the data
+path and 12.2 ps to the capture clock, so the slack falls by 28.5 ps.
+Every extra picosecond sits on a stage that drives a long top-level
+wire (the clock trunk's buffers and the route's inverters, 2 to 4 ps
+each).
+
+The two extractions give these nets nearly the same resistance but 3
+to 9% more capacitance at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - flow: C (fF), R (ohm)
+     - sign-off: C (fF), R (ohm)
+   * - ``net52166`` (route to the packer)
+     - 16.01, 976.6
+     - 16.83, 983.1
+   * - ``net56032`` (route to the packer)
+     - 10.97, 793.3
+     - 11.97, 798.3
+   * - ``clknet_3_0_0_clk`` (clock trunk)
+     - 13.67, 1,340.4
+     - 14.04, 1,345.9
+
+The flow's router extracts with the kit's cut resistances already in
+place, and extracting again from the DEF, as sign-off does, or with
+sign-off's corner settings gives the flow's numbers for these nets exactly. The
+difference therefore lies in the extractor itself: sign-off runs
+OpenROAD's, and the flow the router's own (tools/README.rst names it).
+The routed repair's 30 ps margin on the registers fed by the groups
+stands in for it. The hand-off SPEF is the flow's, so an integrator
+should expect a top path on long wires to read a few percent slower in
+sign-off's extraction. Moving the flow's final extraction to OpenROAD
+would change the routed repair and so the layout, and was not done in
+this round.

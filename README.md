@@ -23,9 +23,12 @@ pins now frozen, and the top in C4a, whose routed repair gives the
 registers fed by the groups more setup margin. The lane group's whole
 sign-off run on C4 ends SIGNOFF OPEN with every check passing but size
 (S14, after S11 had failed only the record of figures that the mends
-moved, which S11a wrote anew). The top has no whole run: one takes about six and a half
-hours here, longer than a working session once both levels are built.
-Its checks ran as partial runs on C4 and C4a (S12 to S13c). Open items
+moved, which S11a wrote anew), and again on the same layout built anew
+from an empty build folder (S18). The top has no whole run: one takes
+about six and a half hours here, longer than a working session once both
+levels are built. Its checks ran as partial runs on C4 and C4a (S12 to
+S13c) and on C4a built anew (S15 to S21): every check that ran passes
+but size, levels, power and drop, DRC included. Open items
 stand in signoff/pending. Figures that rest on the SRAM's typical-only
 timing and power views are estimates.
 
@@ -45,7 +48,7 @@ timing and power views are estimates.
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 86.7%, control 90.0%; top: lines 99.6%, branches 99.2%, mutants 27 of 30 (90.0%) and 15 of 20 (75.0%) | S11, S12a |
 | cells, lane group | 24,000 planned, 72,000 at most | 88,291, over the limit | S11 |
 | cells, top | 19,000 planned, 57,000 at most | 85,597, over the limit | S12a |
-| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN, every check passing but size; top: no whole run; in the partial runs every check reported passes but size, levels, power and drop (open), routing included; DRC and the timing audit were not run on C4 or C4a | S14, S12 to S13c |
+| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN, every check passing but size; top: no whole run; in the partial runs every check reported passes but size, levels, power and drop (open), routing and DRC included; the timing audit has not ended on C4 or C4a (S15 stopped with the machine) | S14, S18, S12 to S21 |
 
 ## Status
 
@@ -81,31 +84,44 @@ Open, each with its figure in signoff/pending or the run records:
 - The top has no whole sign-off run. One takes about six and a half
   hours here, more than a working session once both levels are built,
   and a session's end stops every run. Its checks ran as partial runs on
-  C4 and C4a instead (S12 to S13c), which is no sign-off. The top's DRC
-  and its timing audit (sdc, exceptions, clocks, constrained) were not
-  run on C4 or C4a; S10a and S6 passed them on C3a and C1.
+  C4 and C4a instead (S12 to S13c, and S15 to S21 on C4a built anew),
+  which is no sign-off. The top's DRC passes on C4a (S17, 188 minutes).
+  Its timing audit (sdc, exceptions, clocks, constrained) has not ended
+  on C4 or C4a: S15 stopped with the build machine during its second
+  mode, after about four hours at `-j 2`; S10a passed it on C3a.
 - The top's levels check asks for a lane group run that says PASS. The
-  group's whole run S14 ends OPEN on its size.
+  group's whole runs S14 and S18 end OPEN on its size, so the top's
+  levels check stays open (S19).
 - The top's power and IR drop checks stop on the specification's 3 mW
   entry for the SRAM, which is no macro of the top's layout, since every
-  SRAM lies inside a lane group (S5, S6, S10d and S13b on the
+  SRAM lies inside a lane group (S5, S6, S10d, S13b and S16 on the
   command's version 1.6d). They stand in signoff/pending as a fault of
   the command. Our own static drop analysis stands in (`make ir-dcmp`):
   on the instance powers of the top's sign-off run, with each group at
   its own run's power and the mesh fed at the specification's bump
   array, it adds the top's drop to the group's sign-off drop against 3%.
-- Eight mutants survive the top's check on the mended RTL (S12a), one of
-  them in logic that the history owner's mend changed, and the repair
-  cases have limits of their own; both are listed in the verification
-  plan (Surviving mutants of the top, Limits of the repair cases). The
-  bench's runs take 54 s in the sign-off's simulator, over its 40 s
-  guide, which slows the gate-level and mutant checks.
+- Eight mutants survive the top's check on the mended RTL (S12a and M4),
+  one of them in logic that the history owner's mend changed. Unit
+  scenes now catch six of them, and the other two change nothing that
+  the documents define at their unit's ports, but the top bench still
+  lets all eight through. They and the limits of the repair cases are
+  listed in the verification plan (Surviving mutants of the top, Limits
+  of the repair cases). The
+  bench's runs take 81 s in all in the sign-off's simulator (S20), over
+  its 40 s guide, which slows the gate-level and mutant checks.
+- Sign-off reads the top's long wires with 3 to 9% more capacitance than
+  the router's extraction does, which puts group 0's `ht_out` path into
+  the packer about 30 ps slower at sign-off than in the flow. The cause
+  lies in the extractors themselves; the routed repair's 30 ps margin on
+  the registers that the groups feed stands in, and moving the flow's
+  extraction to the one that sign-off uses is not done
+  (runs/port_defects.rst, The extraction difference).
 - The CRC revision has not been built, so the comparison of its outline
   and pins with the frozen ones of the base revision is not made.
 - `make signoff` has not run as one command from a clean checkout. It
   takes about nine hours here, more than a working session on the build
-  machine. Its parts ran one by one in this round (C4, C4a, S11 to S14,
-  FT4 and the netlist and floorplan checks).
+  machine. Its parts ran one by one (C4, C4a, S11 to S21, FT4 and the
+  netlist and floorplan checks).
 
 ## Using the repository
 
