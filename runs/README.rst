@@ -572,6 +572,37 @@ of the last global route, DRC the router's count. Area is the die.
      - 1,009.5 x 383.4
      - 147,076
 
+   * - C4a built again
+     - both levels from an empty build folder, a3dacc2's sources
+     - GDS of both levels in 22 minutes; the flow's figures equal C4's and C4a's
+     - +9.9 (top), +41.8 (group)
+     - 0
+     - +11.9 (top), +4.9 (group)
+     - 4,741 (top), 483 (group)
+     - 0
+     - 1,009.5 x 383.4
+     - not counted
+   * - S21
+     - top's timing audit on C4a built again (sdc, exceptions, clocks, constrained)
+     - passes, 4 of 4 checks (105 minutes at ``-j 12``)
+     - +10.6 (sign-off)
+     - 0
+     - +11.3
+     - 4,741
+     - not run
+     - 1,009.5 x 383.4
+     - 147,076
+   * - S22
+     - lane group's whole run on C4 built again
+     - SIGNOFF OPEN on size alone; record passes on S11a's figures (106 minutes at ``-j 3``)
+     - +52.9 (sign-off)
+     - 0
+     - +9.6
+     - 483
+     - 0
+     - 244.1 x 123.1
+     - 105,889
+
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell
 counts leave out taps, fillers and the groups.

@@ -246,6 +246,24 @@ audit, which ended every run and emptied the build folder; its log and
 reports were lost with it. Its timing session at the slow corner had
 written setup +10.6 ps on the same path as S13 before that.
 
+The build folder was empty again at the start of the next round, and
+both levels were built anew from the same sources in 22 minutes, with
+the same figures. The audit then ran alone at ``-j 12`` (S21, 105
+minutes) and passes at the top for the first time since C3a; its timing
+sessions read setup +10.6 ps at the slow corner and hold +11.3 ps at the
+fast one, as S13 did::
+
+  PASS  exceptions   3 of 3 items passed, 6304 s
+  PASS  constrained  19 of 19 items passed, 6305 s
+  PASS  clocks       10 of 10 items passed, 6305 s
+  PASS  sdc          20 of 20 items passed, 6306 s
+
+Beside it, the lane group's whole run on the layout built again (S22,
+``-j 3``) ends as S14 and S18 did::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF OPEN lane_group (not signed off): 27 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 The power and drop checks (S16) were tried again and stop as in S13b,
 on the same entry, after 40 minutes::
 

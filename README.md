@@ -24,7 +24,7 @@ registers fed by the groups more setup margin. The lane group's whole
 sign-off run on C4 ends SIGNOFF OPEN with every check passing but size
 (S14, after S11 had failed only the record of figures that the mends
 moved, which S11a wrote anew), and again on the same layout built anew
-from an empty build folder (S18). The top has no whole run: one takes
+from an empty build folder (S18, S22). The top has no whole run: one takes
 about six and a half hours here, longer than a working session once both
 levels are built. Its checks ran as partial runs on C4 and C4a (S12 to
 S13c) and on C4a built anew (S15 to S21): every check that ran passes
@@ -48,7 +48,7 @@ timing and power views are estimates.
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 86.7%, control 90.0%; top: lines 99.6%, branches 99.2%, mutants 27 of 30 (90.0%) and 15 of 20 (75.0%) | S11, S12a |
 | cells, lane group | 24,000 planned, 72,000 at most | 88,291, over the limit | S11 |
 | cells, top | 19,000 planned, 57,000 at most | 85,597, over the limit | S12a |
-| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN, every check passing but size; top: no whole run; in the partial runs every check reported passes but size, levels, power and drop (open), routing and DRC included; the timing audit has not ended on C4 or C4a (S15 stopped with the machine) | S14, S18, S12 to S21 |
+| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN, every check passing but size; top: no whole run; in the partial runs every check reported passes but size, levels, power and drop (open), routing and DRC included; the timing audit passes on C4a (S21) | S14, S18, S22, S12 to S21 |
 
 ## Status
 
@@ -86,11 +86,10 @@ Open, each with its figure in signoff/pending or the run records:
   and a session's end stops every run. Its checks ran as partial runs on
   C4 and C4a instead (S12 to S13c, and S15 to S21 on C4a built anew),
   which is no sign-off. The top's DRC passes on C4a (S17, 188 minutes).
-  Its timing audit (sdc, exceptions, clocks, constrained) has not ended
-  on C4 or C4a: S15 stopped with the build machine during its second
-  mode, after about four hours at `-j 2`; S10a passed it on C3a.
+  Its timing audit (sdc, exceptions, clocks, constrained) passes on
+  C4a (S21, 105 minutes at `-j 12`).
 - The top's levels check asks for a lane group run that says PASS. The
-  group's whole runs S14 and S18 end OPEN on its size, so the top's
+  group's whole runs S14, S18 and S22 end OPEN on its size, so the top's
   levels check stays open (S19).
 - The top's power and IR drop checks stop on the specification's 3 mW
   entry for the SRAM, which is no macro of the top's layout, since every
