@@ -577,12 +577,17 @@ An abort leaves the crossbar credits as they are, because messages
 already in the crossbar still return theirs. After an abort an owner
 answers the reads parked in its queues with void replies, as its reply
 credits allow, and drops every new write and read until the next
-history tile start. A read chosen in the abort's own cycle or in the
-next is answered as chosen, with the window data, bank data or redirect
-found before the abort. Every read chosen later is answered void. The
-abort carries no tile number, since it always applies to the tile of
-the last history tile start, and the history tile start clears the
-window, the read queues and the piece queues again. A copy engine keeps
+history tile start. The abort reaches the owner a cycle after it is on
+``tw_``. A read that the owner chooses in that cycle or in the next
+still gets a reply of its kind (window data, bank data or a redirect),
+whose content carries no meaning: the copy engine has cleared the read
+at the abort, and the reply carries the old parity, so nothing uses it.
+Every read chosen later is answered void. The abort carries no tile
+number, since it always applies to the tile of the last history tile
+start. The history tile start also reaches the owner a cycle after
+``tw_``. A read chosen by then is answered as chosen, with data of the
+old parity, and the start drops the others, clearing the window, the
+read queues and the piece queues again. A copy engine keeps
 taking ``ro_`` after an abort, since any round that arrives then belongs to the next tile, and holds
 that tile's first round until the history tile start. Bytes outside a
 message's mask carry no meaning, in writes and in read replies.
