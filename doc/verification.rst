@@ -150,12 +150,13 @@ and ``+seed=N`` seeds the random patterns.
      - ``long_codes``
      - the ``l2_ready`` pattern
    * - ``repairs``
-     - ``final_words``, ``truncated_headers``, ``adjacent_errors`` and
-       ``literals``, in that order, each from its own reset
+     - ``final_words``, ``truncated_headers``, ``adjacent_errors``,
+       ``literals`` and ``random_literals``, in that order, each from its
+       own reset
      - per case, below. Each case can also be run alone with
        ``+test=CASE``. A case that fails ends the run.
 
-The four cases of the ``repairs`` run:
+The five cases of the ``repairs`` run:
 
 - ``final_words``: ``l2_ready`` high and a beat offered in one cycle of
   ten. Lanes ask for words in a tile's final round, answered with zero
@@ -171,6 +172,13 @@ The four cases of the ``repairs`` run:
 - ``literals``: ``l2_ready`` high. Three literal-only tiles of 32 KB. The
   run prints the output rate from the first beat of the second tile to
   the last beat of the third, and fails below 14 bytes a cycle.
+- ``random_literals``: ``l2_ready`` high. Three literal-only tiles of
+  32,768 random bytes, the first with the fixed codes and the others
+  with codes from their own literal counts, in which all literal codes
+  but one have 8 bits. Every lane then asks for a word in every fourth
+  round, so those rounds hold 32 requests each. The run prints the
+  output rate over the second and third tiles, as ``literals`` does,
+  and fails below 14.4 bytes a cycle (90% of 16).
 
 Every run checks the following at the ports:
 
@@ -289,11 +297,12 @@ testbench runs two tiles (12,000 and 8,992 bytes) at one owner, with the
 retire pointer kept 24 words behind the writes, so that complete words
 wait in the window. Seven groups each keep four first reads and one
 piece at the owner, for words that are complete, most of them retired.
-Reply credits return one to three cycles after each reply. A piece whose
-word is still in the window when it is answered must see at most 15
-other replies leave the owner after it arrives. Pieces answered from the
-banks are counted but not held to that bound, since a bank read also
-waits while its bank takes a retire write.
+Reply credits return one to three cycles after each reply. Every piece,
+answered from the window or from a bank, must see at most 15 other
+replies leave the owner after it arrives. The ``bank_turns`` scene runs
+two more tiles with a word written and retired every cycle, so that each
+bank takes a retire write every other cycle, and with every piece naming
+a retired word, under the same bound.
 
 A status must follow its tile's last beat. The port check above is made
 in every run, and the neighbours run exercises it with ``l2_ready`` held
@@ -317,9 +326,10 @@ limit.
 
 The unit testbench is run in the simulator from the repository root with
 the file list ``tb/unit/history_owner_tb.f`` and top ``history_owner_tb``.
-It runs all three of its scenes (the third, ``records``, is described
-under Source forwarding cases), or one of them with ``+test=far_read``,
-``+test=abort`` or ``+test=records``, and ends with a PASS or FAIL line.
+It runs all five of its scenes (``records`` is described under Source
+forwarding cases), or one of them with ``+test=far_read``,
+``+test=abort``, ``+test=records``, ``+test=piece_turns`` or
+``+test=bank_turns``, and ends with a PASS or FAIL line.
 
 Source forwarding cases
 -----------------------
@@ -642,10 +652,6 @@ Limits of the repair cases
 - ``adjacent_errors`` runs from one seed, and the order of a failed
   tile's status against the next tile's first beat is checked in that
   case alone.
-- ``piece_turns`` holds only pieces answered from the window to the
-  bound of 15 other replies. Pieces answered from the banks are counted;
-  with the mend they saw up to 32 other replies (58 before), because a
-  bank read waits while its bank takes a retire write.
 - The case drives one history unit at its ports, with 13 other queue
   heads rather than 15, since its own group sends nothing.
 

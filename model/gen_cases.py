@@ -720,6 +720,47 @@ output rate from the first beat of tile 1 to the last beat of tile 2."""
     return Case("literals", about, [Stream(tiles, [0] * len(tiles))])
 
 
+def random_literals_case():
+    rng = random.Random(120)
+    addresses = Addresses(0x1400, 0x0002800000)
+    tiles = []
+    for btype in (FIXED, DYNAMIC, DYNAMIC):
+        data = rng.randbytes(32768)
+        tile_id, base = addresses.place(len(data))
+        tiles.append(Tile([encoder.Block(list(data), btype)], tile_id, base, DROP, data=data))
+
+    # Code lengths as the encoder picks them. A complete code has no room
+    # for end-of-block beside 256 literals of 8 bits, so the rarest literal
+    # shares the 9-bit level with it.
+    request_rounds = []
+    for number, tile in enumerate(tiles[1:], 1):
+        counts, _ = encoder.symbol_frequencies(tile.blocks[0].symbols)
+        lengths = encoder.huffman_lengths(counts, 15)[:256]
+        if sorted(lengths) != [8] * 255 + [9]:
+            raise SystemExit("random_literals: tile %d has literal codes of %s bits" % (
+                number, sorted(set(lengths))))
+
+        # every lane asks in the same rounds, one in four
+        rounds = [value for value in encoder.encode_tile(tile).word_rounds if value >= 0]
+        per_round = {value: rounds.count(value) for value in set(rounds)}
+        if any(value % 4 != 3 or count != encoder.LANES for value, count in per_round.items()):
+            raise SystemExit("random_literals: tile %d has a round without all lanes asking" % number)
+        request_rounds.append(len(per_round))
+
+    about = """\
+Three tiles of 32,768 uniformly random bytes from seed 120, coded as
+literals only, one block each: tile 0 with the fixed codes, tiles 1 and 2
+with Huffman codes from their own literal counts. In tiles 1 and 2 every
+literal code has 8 bits but that of the rarest literal, which has 9 bits
+like end-of-block, because a complete code cannot give 256 literals 8 bits
+and still code end-of-block. Every lane asks for a word in rounds 3, 7, 11
+and so on of the 1,025, and each of the %d and %d rounds with requests in
+tiles 1 and 2 holds 32 of them. Used by the random_literals run, which
+keeps l2_ready high and measures the output rate from the first beat of
+tile 1 to the last beat of tile 2.""" % tuple(request_rounds)
+    return Case("random_literals", about, [Stream(tiles, [0] * len(tiles))])
+
+
 STATUS_HOLD_EVERY = 6
 
 
@@ -959,6 +1000,7 @@ CASE_BUILDERS = {
     "short_tiles": short_tiles_case,
     "long_codes": long_codes_case,
     "literals": literals_case,
+    "random_literals": random_literals_case,
     "final_words": final_words_case,
     "truncated_headers": truncated_headers_case,
     "crc_workload": crc_workload_case,

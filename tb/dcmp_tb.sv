@@ -12,9 +12,9 @@ module dcmp_tb;
   localparam int RESET_ATTEMPTS = 5;
   localparam int STATUS_HOLD_EVERY = 6;
   localparam int STATUS_HOLD_IDLE = 1000;
-  localparam string REPAIR_PARTS[4] = '{"final_words", "truncated_headers", "adjacent_errors", "literals"};
+  localparam string REPAIR_PARTS[5] = '{"final_words", "truncated_headers", "adjacent_errors", "literals",
+                                         "random_literals"};
   localparam int SPAN_CYCLE_LIMIT = 30000;
-  localparam real SPAN_RATE_MIN = 14.0;
 
   typedef struct packed {
     logic [42:0]  addr;
@@ -160,6 +160,8 @@ module dcmp_tb;
 
   // Output rate over tiles 1 and 2
   bit          measure_span = 1'b0;
+  string       span_figure = "";
+  real         span_rate_min = 0.0;
   int          span_first_tile = 0;
   longint      span_first_cycle = -1;
   longint      span_last_cycle = -1;
@@ -431,7 +433,20 @@ module dcmp_tb;
         l2_mode = READY_TURNS;
         failed_status_first = 1'b1;
       end
-      "literals":     begin case_name = "literals"; l2_mode = READY_HIGH; measure_span = 1'b1; end
+      "literals":     begin
+        case_name = "literals";
+        l2_mode = READY_HIGH;
+        measure_span = 1'b1;
+        span_figure = "literal_bytes_per_cycle";
+        span_rate_min = 14.0;
+      end
+      "random_literals": begin
+        case_name = "random_literals";
+        l2_mode = READY_HIGH;
+        measure_span = 1'b1;
+        span_figure = "random_literal_bytes_per_cycle";
+        span_rate_min = 14.4;
+      end
       "backpressure": begin case_name = "mixed"; l2_mode = READY_RANDOM; st_mode = READY_RANDOM; end
       "repairs":      case_name = "";
       default:        fail($sformatf("unknown test %s", name));
@@ -811,11 +826,16 @@ module dcmp_tb;
       rng_state = 32'h9e3779b9 ^ 2;
     phase_left = '{0, 0, 0};
     span_first_tile = tile_id.size();
+    span_first_cycle = -1;
+    span_last_cycle = -1;
+    span_bytes = 0;
     $display("part %s", name);
     load_case();
     part_start = cycle;
     if (error_count == 0)
       run_streams(first);
+    if (measure_span && error_count == 0)
+      report_span();
   endtask
 
   // Resets in mid-traffic, then the whole stream once more
@@ -873,6 +893,21 @@ module dcmp_tb;
 
   // Results
 
+  function automatic void report_span();
+    real rate;
+    if (tile_id.size() < span_first_tile + 3
+        || span_bytes != tile_bytes[span_first_tile + 1] + tile_bytes[span_first_tile + 2]) begin
+      fail($sformatf("%0d bytes of tiles 1 and 2 seen, so no rate was measured", span_bytes));
+      return;
+    end
+    rate = real'(span_bytes) / real'(span_last_cycle - span_first_cycle + 1);
+    $display("tiles 1 and 2: %0d bytes in cycles %0d to %0d", span_bytes, span_first_cycle,
+             span_last_cycle);
+    $display("FIGURE %s %.2f", span_figure, rate);
+    if (rate < span_rate_min)
+      fail($sformatf("%.2f output bytes a cycle over tiles 1 and 2, below %.1f", rate, span_rate_min));
+  endfunction
+
   task automatic finish_run();
     real rate;
     $display("%0d cycles, %0d output beats, %0d statuses, %0d errors",
@@ -883,19 +918,8 @@ module dcmp_tb;
       if (rate < 12.0)
         fail($sformatf("%.2f output bytes a cycle, below 12", rate));
     end
-    if (measure_span && error_count == 0) begin
-      if (tile_id.size() < span_first_tile + 3
-          || span_bytes != tile_bytes[span_first_tile + 1] + tile_bytes[span_first_tile + 2]) begin
-        fail($sformatf("%0d bytes of tiles 1 and 2 seen, so no rate was measured", span_bytes));
-      end else begin
-        rate = real'(span_bytes) / real'(span_last_cycle - span_first_cycle + 1);
-        $display("tiles 1 and 2: %0d bytes in cycles %0d to %0d", span_bytes, span_first_cycle,
-                 span_last_cycle);
-        $display("FIGURE literal_bytes_per_cycle %.2f", rate);
-        if (rate < SPAN_RATE_MIN)
-          fail($sformatf("%.2f output bytes a cycle over tiles 1 and 2, below %.1f", rate, SPAN_RATE_MIN));
-      end
-    end
+    if (measure_span && test_name != "repairs" && error_count == 0)
+      report_span();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -519,15 +519,14 @@ module history_owner_tb;
     endtask
 
     // Piece turns. The owner's round-robin over its 16 queue heads lets at most 15 other
-    // replies out between a piece's arrival and its own. We check that bound only for pieces
-    // answered from the window, because a bank read also waits while its bank takes a retire
-    // write, and count the bank pieces.
+    // replies out between a piece's arrival and its own, from the window or from a bank.
     localparam int TURN_LIMIT = 15;
     localparam int READS_EACH = 4;
     localparam int PIECE = READS_EACH;
     localparam int LINGER = 24;
     localparam int NEWEST = 8;
-    localparam int WRITE_EVERY = 3;
+    int          write_every;
+    int          window_share;
     localparam int ANSWER_LIMIT = 400;
     localparam int TILE_CYCLE_LIMIT = 4000;
 
@@ -606,12 +605,12 @@ module history_owner_tb;
                     most_passed_text[window] = $sformatf("%s in tile %0d, answered %0d cycles after it arrived",
                                                          asked_text(s, PIECE), tile, reply.cycle - asked[s][PIECE].arrival);
                 end
-                if (window && asked[s][PIECE].passed > TURN_LIMIT) begin
+                if (asked[s][PIECE].passed > TURN_LIMIT) begin
                     turn_faults++;
                     if (turn_faults <= 10)
-                        fail($sformatf("%s in the window: %0d other replies left the owner before its own, %0d cycles after it arrived",
-                                       asked_text(s, PIECE), asked[s][PIECE].passed,
-                                       reply.cycle - asked[s][PIECE].arrival));
+                        fail($sformatf("%s %s: %0d other replies left the owner before its own, %0d cycles after it arrived",
+                                       asked_text(s, PIECE), window ? "in the window" : "in a bank",
+                                       asked[s][PIECE].passed, reply.cycle - asked[s][PIECE].arrival));
                 end
             end else begin
                 reads_answered++;
@@ -680,7 +679,7 @@ module history_owner_tb;
             end
 
             // writer and packer
-            if (written < words && cycle % WRITE_EVERY == 0) begin
+            if (written < words && cycle % write_every == 0) begin
                 put_write(word(written), 8'hff, turn_data(tile, written), parity);
                 written++;
             end
@@ -696,7 +695,7 @@ module history_owner_tb;
                 foreach (asked[s, e]) begin
                     if (s == OWNER || asked[s][e].busy || asked[s][e].due > cycle)
                         continue;
-                    if (newest > 0 && draw(4) < ((e == PIECE) ? 2 : 1))
+                    if (newest > 0 && draw(4) < ((e == PIECE) ? window_share : 1))
                         asked[s][e].word = written - 2 - draw(newest);
                     else
                         asked[s][e].word = retired_words - 1 - draw((retired_words < 48) ? retired_words : 48);
@@ -730,12 +729,20 @@ module history_owner_tb;
         $display("%s: tile %0d of %0d bytes done in %0d cycles", scene, tile, size, cycle - start_cycle);
     endtask
 
-    task automatic piece_turns();
-        scene = "piece turns";
+    // Two tiles at one owner, each piece held to the bound of other replies
+    task automatic turns(string name, int first_tile, int every, int share);
+        scene = name;
+        write_every = every;
+        window_share = share;
+        reads_answered = 0;
+        pieces_answered = '{0, 0};
+        most_passed = '{0, 0};
+        most_passed_text = '{"none", "none"};
+        turn_faults = 0;
         credit_spread = 1'b1;
-        turns_tile(0, 12000);
+        turns_tile(first_tile, 12000);
         idle(4);
-        turns_tile(1, 8992);
+        turns_tile(first_tile + 1, 8992);
         clear_inputs();
         idle(10);
         expect_no_retire();
@@ -748,8 +755,8 @@ module history_owner_tb;
         $display("%s: window pieces waited for at most %0d other replies, %s", scene, most_passed[1], most_passed_text[1]);
         $display("%s: bank pieces waited for at most %0d other replies, %s", scene, most_passed[0], most_passed_text[0]);
         if (turn_faults != 0)
-            fail($sformatf("%0d of %0d window pieces waited for more than %0d other replies", turn_faults,
-                           pieces_answered[1], TURN_LIMIT));
+            fail($sformatf("%0d of %0d pieces waited for more than %0d other replies",
+                           turn_faults, pieces_answered[0] + pieces_answered[1], TURN_LIMIT));
     endtask
 
     initial begin
@@ -766,7 +773,11 @@ module history_owner_tb;
         if (run == "all" || run == "records")
             records();
         if (run == "all" || run == "piece_turns")
-            piece_turns();
+            turns("piece turns", 0, 3, 2);
+        // a word written and retired every cycle, so each bank takes a retire write every
+        // other cycle, and every piece names a retired word
+        if (run == "all" || run == "bank_turns")
+            turns("bank turns", 2, 1, 0);
         idle(5);
         if (errors == 0) begin
             $display("history_owner_tb: PASS");
