@@ -444,7 +444,7 @@ same cycle, and it applies to both table copies of the group.
      - abort
      - lanes, symbol queues, the copy engine and the window are cleared
        and ignore everything until the next lane or history tile start;
-       report credits return to five
+       report credits return to six
    * - 6, 7
      - none
      -

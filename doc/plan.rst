@@ -751,25 +751,29 @@ Sizes and margins
      - two words an owner; with a 6-cycle loop from retire to the new
        pointer that sustains 16/6 = 2.7 words (21 bytes) a cycle
    * - report credits and report FIFO
-     - 5 credits and 5 FIFO entries a lane
+     - 6 credits and 6 FIFO entries a lane
      - a lane spends a credit at its lookup in cycle 0. The report leaves
        the lane at the end of cycle 3 and enters the router's FIFO at the
        end of cycle 4, the frontier can pass it in cycle 5 and registers
        the credit, the group's port band takes the credit in cycle 6 and
        the lane's count in cycle 7, and it can be spent again in cycle 8.
        Even and odd lanes look up a cycle apart, so a lane whose lower
-       neighbour looks up a cycle later waits one cycle at the frontier,
-       and its loop is 9 cycles. At one lookup every two cycles that loop
-       holds five lookups (cycles 0, 2, 4, 6 and 8). In bench runs of the
-       top testbench on three literal-only tiles at SYMQ_DEPTH 16, four
-       credits give 13.92 bytes a cycle, five 15.84 and six 15.92. The
+       neighbour looks up a cycle later waits one cycle at the frontier.
+       The frontier passes at most eight word requests a cycle, so a
+       round in which all 32 lanes ask for a word takes it four cycles
+       instead of one, and the loop of the last lanes grows to 12 cycles.
+       At one lookup every two cycles that loop holds six lookups (cycles
+       0 to 10). Such rounds are common: with random literal bytes all
+       literal codes of a dynamic block but one have 8 bits, and every
+       lane asks for a word in every fourth round. On the top testbench's three tiles of random
+       literals (the fixed codes, then two dynamic blocks), five credits
+       give 14.15 bytes a cycle and six with SYMQ_DEPTH 8 give 15.90. The
        router pushes a report without checking the FIFO's count, so each
-       FIFO has one entry a credit. In synthesis the fifth entry adds 33
+       FIFO has one entry a credit. In synthesis each entry adds about 33
        flops a lane at the top (the 26-bit report, four frontier bits and
-       their flag, and one bit on each FIFO pointer), 1,056 in all and
-       about 2,100 cells
+       their flag, and the FIFO pointers), 1,056 in all
    * - SYMQ_DEPTH
-     - 7 (4 to 16 allowed)
+     - 8 (4 to 16 allowed)
      - a lane reserves a queue entry at its lookup in cycle 0 and pushes
        the symbol at the end of cycle 3. The last report of a round comes
        from a lane of the later phase, looked up in cycle 1, so the
@@ -777,16 +781,16 @@ Sizes and margins
        on it in cycles 7 to 9, the offset reaches the group's pins in
        cycle 10 and the copy engine's round FIFO at the end of cycle 11,
        and the engine takes the group's symbols in cycle 12. The entry can
-       be reserved again in cycle 13, so the 13-cycle loop holds seven
-       lookups at one every two cycles (six for a lane of the later
-       phase). In bench runs of the top testbench with five credits, the
-       literal-only tiles give 13.93, 15.59 and 15.84 bytes a cycle at
-       depths 6, 7 and 8, and the standard workload 12.43 at 7. In
-       synthesis the lane group takes 820 more cells
-       at 7 than at 4 (86,687) and 479 more flops, mostly three 34-bit
-       queue entries a lane and three 21-bit entries of the copy engine's
-       round FIFO (SYMQ_DEPTH + 2 entries). Depth 8 costs 2,042 cells,
-       because the queue and reservation counters take a fourth bit
+       be reserved again in cycle 13. A round of 32 word requests keeps
+       the frontier three cycles longer (see the report credits), which
+       stretches the loop to 16 cycles, so it holds eight lookups at one
+       every two cycles. On the random literal tiles, SYMQ_DEPTH 7 with
+       six credits stays at 14.15 bytes a cycle, 8 gives 15.90 and 9
+       gives 15.92. In synthesis, depth 8 costs about 2,000 cells over
+       depth 7, because the queue and reservation counters take a fourth
+       bit, besides one more 34-bit queue entry a lane and one more
+       21-bit entry of the copy engine's round FIFO (SYMQ_DEPTH + 2
+       entries)
    * - read credits
      - 16 a copy engine (the low 4 bits of the 5-bit tag), 4 an owner,
        owner queues of 4 entries a requesting group

@@ -47,10 +47,11 @@ module lane_decoder #(
 
     localparam RESERVE_BITS = $clog2(SYMQ_DEPTH + 1);
 
-    // A credit is usable again 8 cycles after its lookup, or 9 when the
-    // frontier waits a cycle for the lane below, so five credits keep one
+    // A credit is usable again 8 cycles after its lookup, 9 when the
+    // frontier waits a cycle for the lane below and 12 when it passes a
+    // round of 32 word requests over four cycles. Six credits keep one
     // lookup every two cycles. The router's report FIFOs hold as many.
-    localparam REPORT_CREDITS = 3'd5;
+    localparam REPORT_CREDITS = 3'd6;
 
     localparam STATE_IDLE = 3'd0;
     localparam STATE_WAIT_SWAP = 3'd1;

@@ -4,11 +4,12 @@
 // Every output leaves straight from a flop of a lane, the copy engine, the
 // history unit or the tile-done register below.
 module lane_group #(
-    // A queue entry is reserved at the lookup and can be reserved again 13
-    // cycles later at the earliest, once the round has passed the frontier,
-    // its offset has come back and the copy engine has taken the symbol. So
-    // seven entries keep a lane at one lookup every two cycles.
-    parameter SYMQ_DEPTH = 7
+    // A queue entry is reserved at the lookup and can be reserved again once
+    // the round has passed the frontier, its offset has come back and the
+    // copy engine has taken the symbol: 16 cycles later when the frontier
+    // passes a round of 32 word requests over four cycles. So eight entries
+    // keep a lane at one lookup every two cycles.
+    parameter SYMQ_DEPTH = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -60,7 +60,7 @@ module refill_router (
     localparam INIT_WORDS = 8'd128;
 
     // one entry for each report credit of a lane
-    localparam REPORT_DEPTH = 5;
+    localparam REPORT_DEPTH = 6;
 
     reg  [1:0]   state;
     reg  [6:0]   init_index;

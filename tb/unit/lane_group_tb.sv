@@ -217,6 +217,7 @@ module lane_group_tb;
     integer deal_tile = -1;
     integer next_word [0:LANES-1];
     integer requests [0:LANES-1];
+    localparam REPORT_CREDITS = 6;
     integer credits [0:LANES-1];
     integer credit_delay [0:LANES-1];
     integer credits_owed [0:LANES-1];
@@ -389,7 +390,7 @@ module lane_group_tb;
         end
     endtask
 
-    // After an abort the lanes hold five credits and the queues are empty;
+    // After an abort the lanes hold six credits and the queues are empty;
     // the bench drops what the aborted tile still owed.
     task automatic check_abort(input integer tile);
         integer lane;
@@ -399,14 +400,14 @@ module lane_group_tb;
                 fail($sformatf("lane %0d queue not empty after abort", lane));
             while (popped[lane] < queue_count[lane] && queue_tile[lane][popped[lane]] <= tile)
                 popped[lane] = popped[lane] + 1;
-            credits[lane] = 5;
+            credits[lane] = REPORT_CREDITS;
             credits_owed[lane] = 0;
             requests[lane] = 0;
         end
         deal_tile = -1;
-        if (dut.g_lane[0].u_lane.credits != 3'd5 || dut.g_lane[1].u_lane.credits != 3'd5
-            || dut.g_lane[2].u_lane.credits != 3'd5 || dut.g_lane[3].u_lane.credits != 3'd5)
-            fail("report credits not back to five after abort");
+        if (dut.g_lane[0].u_lane.credits != REPORT_CREDITS || dut.g_lane[1].u_lane.credits != REPORT_CREDITS
+            || dut.g_lane[2].u_lane.credits != REPORT_CREDITS || dut.g_lane[3].u_lane.credits != REPORT_CREDITS)
+            fail("report credits not back to six after abort");
     endtask
 
     // command script
@@ -419,7 +420,7 @@ module lane_group_tb;
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             next_word[lane] = 0;
             requests[lane] = 0;
-            credits[lane] = 5;
+            credits[lane] = REPORT_CREDITS;
             credit_delay[lane] = 0;
             credits_owed[lane] = 0;
             reports_seen[lane] = 0;
