@@ -523,6 +523,11 @@ next cycle. Replies from the window, and void replies, leave in the cycle
 after the choice, and a bank read takes one cycle more. While it does,
 only a bank read can be served. If the round-robin then reaches a head
 of another kind, nothing is served in that cycle, so no head is passed.
+A retired word is not answerable in the cycle in which its bank takes a
+retire write, and it is the next cycle, since retires alternate banks.
+Such a held head keeps its turn: with the round-robin pointer on it,
+nothing is served in that cycle, and a grant further on leaves the
+pointer on the held head rather than past the grant.
 The crossbar grants each destination a cycle
 ahead, from the queue heads after that cycle's pushes and pops, so a
 message spends one cycle in its source queue and reaches the lane
@@ -668,9 +673,10 @@ The history still cannot deadlock. First reads keep their order, their
 limits and their queues, so the argument above holds for them. Pieces
 never occupy a read queue. A piece at the head of its piece queue is
 answerable in every cycle except one in which its bank takes a retire
-write, so once reply credits are there the owner's round-robin over its
-16 queue heads answers a piece from the window after at most 15 other
-replies, and every piece in the end. Its reply returns its credit.
+write, and a head held that way keeps its turn. So once reply credits
+are there, the owner's round-robin over its 16 queue heads answers every
+piece, from the window or from a bank, after at most 15 other replies.
+Its reply returns its credit.
 Every redirect has a positive distance, so it moves bytes onto older
 bytes of the tile, and a chain of redirects ends. The pieces of the
 oldest unfinished byte target bytes that are older still, which are all

@@ -396,26 +396,30 @@ module history_unit #(
     // request arriving now. A request that waits can only gain bytes, and a bank word only
     // leaves the window, so the answer holds a cycle later. The bytes of the write arriving
     // now count as written, and the bank written next cycle is the one that retires now.
+    // A retired word in that bank is held for the cycle of the write and is answerable the
+    // cycle after, because retires alternate banks.
     reg  [15:0] answerable;
+    reg  [15:0] answer_held;
     wire        staged;
     reg  [15:0] answer_void;
     reg  [15:0] answer_bank;
     reg  [15:0] answer_redirect;
     reg  [15:0] answer_entry;
     reg  [15:0] next_answerable;
+    reg  [15:0] next_held;
     reg  [15:0] next_void;
     reg  [15:0] next_bank;
     reg  [15:0] next_redirect;
     reg  [15:0] next_entry;
-    wire [4:0]  head_answer [0:7];
-    wire [4:0]  second_answer [0:7];
-    wire [4:0]  piece_answer [0:7];
-    wire [4:0]  request_answer;
+    wire [5:0]  head_answer [0:7];
+    wire [5:0]  second_answer [0:7];
+    wire [5:0]  piece_answer [0:7];
+    wire [5:0]  request_answer;
 
-    // {answerable, void, bank, redirect, record entry} of one request. A read whose missing
-    // bytes one record covers gets a redirect, the newer record first. A piece that can be
-    // answered neither way is a miss, sent as void and redirect together.
-    function [4:0] answer;
+    // {answerable, held, void, bank, redirect, record entry} of one request. A read whose
+    // missing bytes one record covers gets a redirect, the newer record first. A piece that
+    // can be answered neither way is a miss, sent as void and redirect together.
+    function [5:0] answer;
         input [REQUEST_BITS-1:0] request;
         input [7:0]  written;
         input [7:0]  by_newer;
@@ -430,6 +434,7 @@ module history_unit #(
         reg          newer_covers;
         reg          forward;
         reg          retired;
+        reg          bank_written;
         reg          in_bank;
         reg          miss;
         begin
@@ -442,10 +447,12 @@ module history_unit #(
             newer_covers = (mask & ~by_newer) == 8'd0;
             forward = windowed & ~complete & (newer_covers | ((mask & ~by_older) == 8'd0));
             retired = {1'b0, index} < retire_index;
-            in_bank = retired & ~(retire & (index[0] == retire_index[0]));
+            bank_written = retire & (index[0] == retire_index[0]);
+            in_bank = retired & ~bank_written;
             miss = request[PIECE_BIT] & ~retired & ~complete & ~forward;
-            answer = {is_void | complete | in_bank | forward | miss, is_void | miss, ~is_void & in_bank,
-                      ~is_void & (forward | miss), newer_covers ? newer_entry : ~newer_entry};
+            answer = {is_void | complete | in_bank | forward | miss, ~is_void & retired & bank_written,
+                      is_void | miss, ~is_void & in_bank, ~is_void & (forward | miss),
+                      newer_covers ? newer_entry : ~newer_entry};
         end
     endfunction
 
@@ -498,28 +505,31 @@ module history_unit #(
     always @(*) begin
         for (i = 0; i < 8; i = i + 1) begin
             if (!queue_pop[i] && queue_ready[i])
-                {next_answerable[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = head_answer[i];
+                {next_answerable[2*i], next_held[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = head_answer[i];
             else if (queue_pop[i] && queue_count[i] >= 2)
-                {next_answerable[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = second_answer[i];
+                {next_answerable[2*i], next_held[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = second_answer[i];
             else if (queue_push[i])
-                {next_answerable[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = request_answer;
+                {next_answerable[2*i], next_held[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = request_answer;
             else
-                {next_answerable[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = 5'd0;
+                {next_answerable[2*i], next_held[2*i], next_void[2*i], next_bank[2*i], next_redirect[2*i], next_entry[2*i]} = 6'd0;
 
             if (!piece_pop[i] && piece_valid[i])
-                {next_answerable[2*i+1], next_void[2*i+1], next_bank[2*i+1], next_redirect[2*i+1], next_entry[2*i+1]} = piece_answer[i];
+                {next_answerable[2*i+1], next_held[2*i+1], next_void[2*i+1], next_bank[2*i+1], next_redirect[2*i+1], next_entry[2*i+1]} = piece_answer[i];
             else if (piece_push[i])
-                {next_answerable[2*i+1], next_void[2*i+1], next_bank[2*i+1], next_redirect[2*i+1], next_entry[2*i+1]} = request_answer;
+                {next_answerable[2*i+1], next_held[2*i+1], next_void[2*i+1], next_bank[2*i+1], next_redirect[2*i+1], next_entry[2*i+1]} = request_answer;
             else
-                {next_answerable[2*i+1], next_void[2*i+1], next_bank[2*i+1], next_redirect[2*i+1], next_entry[2*i+1]} = 5'd0;
+                {next_answerable[2*i+1], next_held[2*i+1], next_void[2*i+1], next_bank[2*i+1], next_redirect[2*i+1], next_entry[2*i+1]} = 6'd0;
         end
     end
 
     always @(posedge clk) begin
-        if (!rst_n || hist_start)
+        if (!rst_n || hist_start) begin
             answerable <= 16'd0;
-        else
+            answer_held <= 16'd0;
+        end else begin
             answerable <= next_answerable;
+            answer_held <= next_held;
+        end
     end
 
     always @(posedge clk) begin
@@ -536,6 +546,10 @@ module history_unit #(
     wire [15:0] request_rotated;
     reg  [3:0]  first_offset;
     reg         found;
+    wire [31:0] held_twice;
+    wire [15:0] held_rotated;
+    reg  [3:0]  held_offset;
+    reg         held_found;
     wire [3:0]  grant;
     wire        chosen;
     wire        serve;
@@ -544,20 +558,32 @@ module history_unit #(
 
     assign request_twice = {answerable, answerable} >> rr_next;
     assign request_rotated = request_twice[15:0];
+    assign held_twice = {answer_held, answer_held} >> rr_next;
+    assign held_rotated = held_twice[15:0];
 
     always @(*) begin
         first_offset = 4'd0;
         found = 1'b0;
+        held_offset = 4'd0;
+        held_found = 1'b0;
         for (i = 0; i < 16; i = i + 1) begin
             if (!found && request_rotated[i]) begin
                 first_offset = i;
                 found = 1'b1;
             end
+            if (!held_found && held_rotated[i]) begin
+                held_offset = i;
+                held_found = 1'b1;
+            end
         end
     end
 
+    // A head held by its bank's retire write keeps its turn. With the pointer on it, the
+    // whole choice waits the cycle of the write, and when a grant further on passes it, the
+    // pointer stops on it rather than past the grant. Every serve still moves the pointer
+    // past at least one head, so a head waits for at most 15 other replies, held or not.
     assign grant = rr_next + first_offset;
-    assign chosen = found & (reply_credit != 3'd0);
+    assign chosen = found & (reply_credit != 3'd0) & ~answer_held[rr_next];
 
     // While the stage holds a bank reply, which takes the reply port next, only a bank read
     // may be served. A head of another kind that the pointer reaches then waits a cycle with
@@ -578,7 +604,7 @@ module history_unit #(
             reply_credit <= 3'd4;
         end else begin
             if (serve)
-                rr_next <= grant + 4'd1;
+                rr_next <= (held_found && held_offset < first_offset) ? rr_next + held_offset : grant + 4'd1;
             reply_credit <= reply_credit + hr_rep_out_credit - serve;
         end
     end
