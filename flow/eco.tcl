@@ -28,20 +28,10 @@ proc instance_records {} {
 set block [ord::get_db_block]
 set before [instance_records]
 
-# Hold buffers that an earlier stage put on a path that now misses setup, where hold no longer needs them. The tree
-# moved since they went in, and on the top they cost the l2_ready paths 45 ps at SS with 50 ps of hold left.
-proc hold_buffer_delay {buffer} {
-  set path [find_timing_paths -path_delay min -scenes fast -through [get_pins $buffer/Y]]
-  foreach point [get_property $path points] {
-    set pin [get_full_name [get_property $point pin]]
-    if {$pin eq "$buffer/A"} { set start [get_property $point arrival] }
-    if {$pin eq "$buffer/Y"} { return [expr {[get_property $point arrival] - $start}] }
-  }
-  error "no min path through $buffer"
-}
-
-proc remove_needless_hold_buffers {setup_margin hold_margin} {
-  set removed 0
+# Hold buffers that an earlier stage put on a path within the setup margin come out. The tree moved since they went
+# in, and on the top they cost the l2_ready paths 18 to 45 ps at SS. Hold repair below keeps the same setup margin,
+# so it puts back only the buffers that hold needs, on branches that have room for them.
+proc remove_hold_buffers_within {setup_margin} {
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
   set buffers {}
   foreach path $paths {
@@ -50,39 +40,48 @@ proc remove_needless_hold_buffers {setup_margin hold_margin} {
       if {$inst ne "" && [string match hold* [get_full_name $inst]]} { dict set buffers [get_full_name $inst] 1 }
     }
   }
-  foreach buffer [dict keys $buffers] {
-    set hold_slack [get_property [get_pins $buffer/Y] slack_min]
-    if {$hold_slack - [hold_buffer_delay $buffer] > $hold_margin} {
-      remove_buffers $buffer
-      incr removed
-    }
-  }
-  puts "eco: $removed of [dict size $buffers] hold buffers on [llength $paths] paths under $setup_margin ps taken out"
+  foreach buffer [dict keys $buffers] { remove_buffers $buffer }
+  puts "eco: [dict size $buffers] hold buffers on [llength $paths] paths under $setup_margin ps taken out"
 }
 
 # Setup is repaired with 10 ps in hand, because flat timing across the hierarchy read the routed top 3.4 ps worse
-# than this stage did. Where the settings ask, registers fed by a hardened block's outputs take more, as clock
+# than this stage did, and hold repair keeps the same 10 ps, or its buffers take back what setup repair gained.
+# Where the settings ask, registers fed by a hardened block's outputs or by the input ports take more, as clock
 # uncertainty on their clock pins for the repair alone.
+proc registers_fed_from {sources margin} {
+  set pins {}
+  set ends [find_timing_paths -path_delay max -scenes slow -from $sources -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max [expr {10 + $margin}]]
+  foreach end $ends {
+    set cell [get_property [get_property $end endpoint] instance]
+    if {$cell eq ""} continue
+    foreach pin [get_pins -quiet -of_objects [get_cells [get_full_name $cell]] -filter "is_register_clock"] {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins]} { set_clock_uncertainty -setup [expr {30 + $margin}] $pins }
+  return $pins
+}
+
 global_route -start_incremental
-remove_needless_hold_buffers 10 10
+remove_hold_buffers_within 10
 set block_fed {}
 if {[info exists eco_block_output_margin]} {
   set outputs [get_pins -of_objects [get_cells -filter "ref_name == lane_group"] -filter "direction == output"]
   if {[llength $outputs] == 0} { error "eco: no hardened block outputs for the margin of the settings" }
-  set ends [find_timing_paths -path_delay max -scenes slow -from $outputs -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max [expr {10 + $eco_block_output_margin}]]
-  foreach end $ends {
-    set cell [get_property [get_property $end endpoint] instance]
-    foreach pin [get_pins -quiet -of_objects [get_cells [get_full_name $cell]] -filter "is_register_clock"] {
-      lappend block_fed $pin
-    }
-  }
-  if {[llength $block_fed]} { set_clock_uncertainty -setup [expr {30 + $eco_block_output_margin}] $block_fed }
+  set block_fed [registers_fed_from $outputs $eco_block_output_margin]
   puts "eco: [llength $block_fed] registers fed by hardened blocks within [expr {10 + $eco_block_output_margin}] ps take $eco_block_output_margin ps more setup margin"
 }
+set port_fed {}
+if {[info exists eco_input_port_margin]} {
+  set inputs [all_inputs -no_clocks]
+  if {[llength $inputs] == 0} { error "eco: no input ports for the margin of the settings" }
+  set port_fed [registers_fed_from $inputs $eco_input_port_margin]
+  puts "eco: [llength $port_fed] registers fed by input ports within [expr {10 + $eco_input_port_margin}] ps take $eco_input_port_margin ps more setup margin"
+}
 repair_timing -setup -setup_margin 10
-if {[llength $block_fed]} { set_clock_uncertainty -setup 30 $block_fed }
-repair_timing -hold -hold_margin 10
+if {[llength $block_fed] || [llength $port_fed]} { set_clock_uncertainty -setup 30 [concat $block_fed $port_fed] }
+repair_timing -hold -hold_margin 10 -setup_margin 10
 
 # The repairs leave clock gates alone. An enable within 20 ps of setup gets the gate's SLVT flavour, whose setup time
 # is shorter. The margin is twice the repair's, since the repair's wires read these enables 5 ps better than the

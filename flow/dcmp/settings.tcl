@@ -42,6 +42,9 @@ set key_paths {
 # Registers fed by a lane group's outputs take 30 ps more setup margin. Sign-off's extraction read the routes from
 # group 0's ht_out to the packer 34 ps slower than the flow's did (run C4: +24.8 ps here, -9.1 ps at sign-off).
 set eco_block_output_margin 30
+# Registers fed by the input ports take 10 ps more. Sign-off read rst_n's route from the west edge into the L2 stage
+# at least 14 ps slower than the flow's did (run C5: under +9.2 ps in the flow, -4.6 ps at sign-off).
+set eco_input_port_margin 10
 
 # scan
 set scan_pin_edge west
