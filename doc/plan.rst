@@ -871,7 +871,8 @@ Sizes and margins
        most 1,100. The group held about 13,400 flops after the wider read
        path, which 12 chains would have put at 1,113 a chain, and source
        forwarding with SYMQ_DEPTH 7 brings it to 17,129 in synthesis,
-       1,071 a chain. A 17th chain would need two more group pins and
+       1,071 a chain, and SYMQ_DEPTH 8 to 17,309, 1,082 a chain (run
+       C5). A 17th chain would need two more group pins and
        eight more top ports; the pins freeze with 16 chains, 7% above the
        1,000
 
@@ -990,7 +991,8 @@ run, and the same rule gives it a die of 241.4 x 121.8 um (run F1).
 With five report credits and SYMQ_DEPTH 7 the group has 88,999 cells,
 and the rule gives a core of 241.920 x 120.960 um and a die of 244.08 x
 123.12 um (run C4). That core and the pins of that run are the frozen
-outline.
+outline. With six report credits and SYMQ_DEPTH 8 the group has 87,865
+cells from synthesis and is laid out in the same outline (run C5).
 
 The top has two rows of four groups on either side of a horizontal
 spine; the north row is mirrored about the x axis so that its pins face

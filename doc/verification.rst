@@ -552,6 +552,32 @@ again when only they change, so its results could then differ from the
 netlist's. The RTL is left as it stands for this pass, and the point is
 open.
 
+The lane group's whole run S27, on the RTL with six report credits,
+SYMQ_DEPTH 8 and the history owner's held heads, drew a new set and
+fails the first bar at 25 of 30 (83.3%, against 85%); the control draw
+passes at 17 of 20. Six of its eight survivors are the mutants above, or
+their neighbours in the same logic (``record_valid[33]`` and
+``record_valid[62]``, ``(mask & ~by_older) == 8'd0`` in
+``second_answer``, the ``entry_retry`` address bit, ``merge`` and
+``!rst_n`` of ``retire_index``). Two are new, both in the held heads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it breaks
+     - result
+   * - ``history_unit.v:586``: ``answer_held[rr_next]`` stuck at 0 in
+       ``chosen``
+     - the choice no longer waits while the pointer sits on a held head,
+       so a piece of a retired word can see more than 15 other replies
+     - caught by the ``bank_turns`` scene of ``history_owner_tb`` (23
+       other replies); the top bench does not see reply order
+   * - ``history_unit.v:453``: ``~is_void`` stuck at 0 in the held flag
+     - a void head whose word is retired is held for the cycle of its
+       bank's write, so a void reply can leave a cycle later
+     - not caught; no unit scene holds void replies to a cycle
+
 Surviving mutants of the top
 ----------------------------
 
@@ -638,6 +664,13 @@ misses 91, 105 and 107 because no top run redirects a first read in
 that way, holds an owner's read back while a repeat copy waits, or
 misses a piece. The copy engine's earlier bench let 91 pass because its
 write check took an unknown byte as right.
+
+On the RTL of C5a (S31) the check passes at 26 of 30 and 15 of 20. The
+survivors are 5, 12, 26, 91, 95, 101, 105 and 107 as above, and 29:
+``history_unit.v:512``, a request pushed into an empty read queue gets no
+answer for the cycle after its arrival, so it is answered a cycle later
+from the head. It changes only reply timing, and no unit scene catches
+it yet.
 
 Limits of the repair cases
 --------------------------

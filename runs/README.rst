@@ -602,12 +602,82 @@ of the last global route, DRC the router's count. Area is the die.
      - 0
      - 244.1 x 123.1
      - 105,889
+   * - C5
+     - both levels from the RTL after the mends of runs/short_mends.rst, 4c938cb, in the group's frozen outline
+     - GDS of both levels in 23 minutes
+     - +0.8 (top), +17.8 (group)
+     - 0
+     - +11.0 (top), +12.1 (group)
+     - 5,130 (top), 118 (group)
+     - 0
+     - 1,009.5 x 383.4
+     - not counted
+   * - S23a
+     - lane group, partial run with ``--record`` on C5
+     - size (open), placement, routing, constrained, bench, slack; runs/signoff.csv written anew (77 minutes at ``-j 6``)
+     - +26.1 (sign-off)
+     - 0
+     - +11.1
+     - 118
+     - 0
+     - 244.1 x 123.1
+     - 104,978
+   * - S24
+     - top's timing on C5 (slack, corners, electrical, parasitics)
+     - stopped after its func sessions; setup -4.6 ps at SS on rst_n and -1.0 ps on l2_ready into the L2 stage
+     - -4.6 (sign-off)
+     - not read
+     - +10.7
+     - 5,130
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
+   * - C5a
+     - top of C5 with the routed repair of e3c4a10
+     - GDS; the lane group is C5's
+     - +10.3
+     - 0
+     - +10.7
+     - 5,130
+     - 0
+     - 1,009.5 x 383.4
+     - not counted
+   * - S27
+     - lane group's whole run on C5
+     - SIGNOFF FAIL on mutants alone (25 of 30 against 85%), size open; outline goal and record pass (113 minutes at ``-j 6``)
+     - +26.1 (sign-off)
+     - 0
+     - +11.1
+     - 118
+     - 0
+     - 244.1 x 123.1
+     - 104,978
+   * - S28
+     - top's timing on C5a (slack, corners, electrical, parasitics)
+     - passes, 4 of 4 checks (116 minutes at ``-j 6``)
+     - +3.0 (sign-off)
+     - 0
+     - +10.4
+     - 5,130
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
+   * - S29 to S31
+     - top's function, netlist and layout checks on C5a
+     - lock, design, bench, equiv, rtl, structure, crossings, placement, macros, grid, LVS, goals, coverage, gatesim and mutants pass (26 of 30, 15 of 20); size open (86,147 cells)
+     - not read
+     - not read
+     - not read
+     - 5,130
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell
 counts leave out taps, fillers and the groups.
 
-The README's picture is C4a's top after fill, drawn by flow/route_picture.tcl.
+The README's picture is C5a's top after fill, drawn by flow/route_picture.tcl.
 
 Records of the runs that decided something:
 
@@ -631,6 +701,9 @@ Records of the runs that decided something:
   after fill, with the cells hidden.
 - runs/signoff.csv: the figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
+- runs/short_mends.rst: the two mends that fell short (report credits
+  and symbol queue depth, the history owner's turns), their cases, the
+  layouts C5 and C5a and their sign-off runs (S23a on).
 - runs/copy_chains.rst: the cycle model of the copy chains and the
   remedies behind the four reply credits and source forwarding.
 - runs/spine_mutants.rst: the own mutant runs of the spine (R1 to R4),

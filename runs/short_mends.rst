@@ -1,0 +1,184 @@
+Two mends that fell short, and the layout C5
+=============================================
+
+Two of the mends in runs/port_defects.rst removed only part of their
+cause. Lanes still lost lookups on literal tiles whose codes make every
+lane ask for a word in the same round, and a history owner still let a
+bank head lose its turn while its bank took a retire write. Both were
+mended again (8efdb34 and 4c938cb), each with a case that fails before
+the mend (aa32282), and both levels were laid out again from the
+mended RTL (C5, and C5a with a tighter routed repair at the top), the
+lane group inside its frozen outline.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before the mend
+     - after
+   * - ``random_literals`` part of the ``repairs`` run: three tiles of
+       32,768 random bytes, the fixed codes and then two dynamic blocks
+     - 14.14 output bytes a cycle over tiles 1 and 2, below the bar of
+       14.4
+     - 15.90
+   * - ``piece_turns`` scene of ``history_owner_tb``, every piece held
+       to 15 other replies
+     - 12 of 357 pieces over the bound, bank pieces up to 32 other
+       replies
+     - bank pieces at most 13, window pieces at most 14
+   * - ``bank_turns`` scene of ``history_owner_tb``: a word retired
+       every cycle, every piece naming a retired word
+     - bank pieces up to 47 other replies
+     - at most 14
+
+In the dynamic tiles of ``random_literals`` all literal codes but one
+have 8 bits, so every lane asks for a word in every fourth round, and
+the frontier, which passes at most eight requests a cycle, takes four
+cycles over each of those rounds. Five report credits and a symbol
+queue of seven entries covered the loops with one cycle at the
+frontier. Six credits alone, or SYMQ_DEPTH 8 alone, left the rate at
+14.14 to 14.16; both together give 15.90, and the standard workload
+stays at 12.44 (12.43 before).
+
+The history owner's first form of the mend moved the round-robin
+pointer back to a head that its bank's write held. That still let bank
+pieces see up to 23 other replies in ``bank_turns``, because a reply
+chosen while the pointer sat on the held head moved the pointer past
+nothing. With the choice also waiting for the cycle of the write, every
+serve moves the pointer past at least one head, and no piece waits for
+more than 15 other replies. ``piece_turns`` alone passed both forms,
+which is why ``bank_turns`` was added.
+
+The twelve runs of the top testbench and the ten unit testbenches pass
+on the mended RTL.
+
+Layouts C5 and C5a
+------------------
+
+``make gds-lane_group views-lane_group gds-dcmp`` at 8 threads built
+both levels from an empty build folder in 23 minutes (C5). The group
+keeps the frozen core (241.920 x 120.960 um) and the pins of C4.
+
+The top's timing run on C5 (S24, stopped once its func sessions had
+written their reports) read two input port paths into the L2 stage
+under zero at SS::
+
+  -0.0046   rst_n to u_packer.u_l2.tile_sent[0]$_DFFE_PP_/D
+  -0.0010   l2_ready to u_packer.u_l2.u_fifo.count[1]$_DFF_P_/D
+
+The flow had read the second at +0.8 ps after its routed repair and the
+first above +9.2 ps. An 18 ps hold buffer stood on the ``l2_ready``
+trunk ahead of its input buffer, and another on ``rst_n``, both left by
+the repair's removal of hold buffers because hold still needed them
+somewhere on the net, and the repair's hold step could spend setup down
+to zero. The routed repair now takes out every hold buffer on a path
+within 10 ps of setup, repairs hold with the same 10 ps setup margin, so
+that its buffers go only on branches with room, and gives registers fed
+by the input ports 10 ps more setup margin (e3c4a10). Only the top's
+repair changed (C5a); the group's repaired database is byte for byte
+the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C4 and C4a
+     - C5 and C5a
+   * - group cells from synthesis
+     - 88,999
+     - 87,865
+   * - group setup and hold after the routed repair (flow)
+     - +41.8 ps, +4.9 ps
+     - +17.8 ps, +12.1 ps
+   * - group overflow and DRC after routing
+     - 483, 0
+     - 118, 0
+   * - top cells from synthesis
+     - 85,827
+     - 86,416
+   * - top setup and hold after the routed repair (flow)
+     - C4a: +9.9 ps, +11.9 ps
+     - C5: +0.8 ps, +11.0 ps; C5a: +10.3 ps, +10.7 ps
+   * - top overflow and DRC after routing
+     - 4,741, 0
+     - 5,130, 0
+
+The group's worst setup path in the flow now runs inside the copy
+engine (``item_base`` to ``step_low``).
+
+No ECO script or patch is left outside the build: the routed repair
+stage is part of the flow at both levels, and C5 and C5a use it as C4
+and C4a did.
+
+Sign-off on C5 and C5a
+----------------------
+
+The lane group's record run on C5 (S23a, ``--only size,placement,
+routing,constrained,bench,slack --record``, 77 minutes at ``-j 6``)
+passes those checks but size and writes runs/signoff.csv anew. The
+group's power figure there is still S9's, since power was not among the
+checks::
+
+  OPEN  size         1 of 2 items passed, 80 s
+          fail cells: 87355 cells (at most 72000), buffers and ties aside; 48000 planned
+  PASS  slack        36 of 36 items passed, 849 s
+  PASS  routing      5 of 5 items passed, 1308 s
+  PASS  constrained  19 of 19 items passed, 4629 s
+  figures: bench_out_bytes_per_cycle=12.44 synth_cells=87859 die_area_um2=30051 ... setup_slack_ns=0.02613 hold_slack_ns=0.011054
+
+The group's first whole run on C5 (S25) was stopped by hand during its
+timing sessions, together with S24, and reported an error on one of
+them; it stands for nothing and was run again (S27).
+
+The top's checks that read the RTL and the routed netlist ran on C5a
+(S29, 53 minutes at ``-j 3``) and pass: lock, design, bench (twelve
+runs, 87 s in all in sign-off's simulator, over its 40 s guide), equiv,
+rtl, structure, crossings, placement, macros, grid, LVS and goals. Its
+size (S30) is open at 86,147 cells against 57,000.
+
+The group's whole run on C5 (S27, 113 minutes at ``-j 6``) ends FAIL on
+its mutant check alone. The goal on the die area that holds the frozen
+outline passes, and so does the record check on S23a's figures::
+
+  FAIL  mutants      1 of 2 items passed, 5917 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF FAIL lane_group (not signed off): 27 passed; failed: mutants; open: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant set is drawn from the RTL, so it changed with the mends. Of
+the eight survivors, six are the history unit's and copy engine's known
+ones (verification plan, Surviving mutants of the lane group), and two
+lie in the held heads: without the wait on a held head, which the
+``bank_turns`` scene catches, and a void head flagged as held, which
+no scene catches. The control draw passes at 17 of 20. Power is 48.9 mW
+(estimate) and the drop 0.32% on VDD and 0.31% on VSS.
+
+The top's timing on C5a (S28, 116 minutes at ``-j 6``) passes at every
+corner and mode::
+
+  PASS  slack        36 of 36 items passed, 6956 s
+  figures: period_ns=1.111 setup_slack_ns=0.002975 hold_slack_ns=0.010438
+
+The worst setup path now lies inside the prefix-sum unit
+(``summed_first`` to ``code_q[29]``), which the flow read at +10.3 ps.
+``l2_ready`` into the L2 FIFO's count reads +11.3 ps, and ``rst_n`` is
+not among the five worst paths, the last of which reads +14.2 ps.
+
+The top's checks on C5a's RTL and netlist (S29, and S31 for coverage,
+gatesim and mutants, 43 minutes at ``-j 3``) pass. The mutant check
+passes at 26 of 30 and 15 of 20; its survivors are the eight of S12a
+and M4 and one more in the history owner's read queue, which only
+delays an answer by a cycle (verification plan, Surviving mutants of
+the top). The bench's runs took 87 s in sign-off's simulator. The
+project's own scan shift, reset-X, SLVT share and floorplan checks pass
+on the final layouts of both levels (each group chain 1,079 to 1,082
+flops, the top's longest 902; channels 9.9 to 10.1 um). The top's
+levels check (S33) reads S27's FAIL and stays open.
+
+Not run on C5a: the top's DRC, its timing audit (sdc, exceptions,
+clocks, constrained), flat timing and the port-clock check, for want of
+time in the session.
