@@ -672,6 +672,16 @@ of the last global route, DRC the router's count. Area is the die.
      - not run
      - 1,009.5 x 383.4
      - not counted
+   * - S32, S33
+     - top's power, drop and levels on C5a
+     - power and drop stop on the command's SRAM entry again (tool: rows), levels open on S27's FAIL
+     - not read
+     - not read
+     - not read
+     - 5,130
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell

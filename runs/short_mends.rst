@@ -177,7 +177,14 @@ the top). The bench's runs took 87 s in sign-off's simulator. The
 project's own scan shift, reset-X, SLVT share and floorplan checks pass
 on the final layouts of both levels (each group chain 1,079 to 1,082
 flops, the top's longest 902; channels 9.9 to 10.1 um). The top's
-levels check (S33) reads S27's FAIL and stays open.
+levels check (S33) reads S27's FAIL and stays open. Its power and drop
+checks (S32, 35 minutes at ``-j 3``) stop again on the command's entry
+for the SRAM, as in S16, so the ``tool:`` rows stay::
+
+  OPEN  power        0 of 1 items passed, 2066 s
+          error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+
+Our own static drop was not run on C5a.
 
 Not run on C5a: the top's DRC, its timing audit (sdc, exceptions,
 clocks, constrained), flat timing and the port-clock check, for want of

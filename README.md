@@ -11,44 +11,46 @@ SRAMs.
 
 ![Routed top: eight lane groups in two rows around the spine, the north row mirrored](runs/dcmp_route.png)
 
-The picture is the routed top of run C4a after fill, with the cells hidden
-(runs/port_defects.rst).
+The picture is the routed top of run C5a after fill, with the cells hidden
+(runs/short_mends.rst).
 
 ## Targets and results
 
 This is not signed off. Both levels are routed to GDS at full size with
 all 48 SRAMs, from the RTL after the mends of five port-level defects
-(runs/port_defects.rst): the lane group in run C4, with its outline and
-pins now frozen, and the top in C4a, whose routed repair gives the
-registers fed by the groups more setup margin. The lane group's whole
-sign-off run on C4 ends SIGNOFF OPEN with every check passing but size
-(S14, after S11 had failed only the record of figures that the mends
-moved, which S11a wrote anew), and again on the same layout built anew
-from an empty build folder (S18, S22). The top has no whole run: one takes
-about six and a half hours here, longer than a working session once both
-levels are built. Its checks ran as partial runs on C4 and C4a (S12 to
-S13c) and on C4a built anew (S15 to S21): every check that ran passes
-but size, levels, power and drop, DRC included. Open items
-stand in signoff/pending. Figures that rest on the SRAM's typical-only
-timing and power views are estimates.
+(runs/port_defects.rst) and of two that fell short of their cause
+(runs/short_mends.rst): the lane group in run C5, inside the outline and
+pins frozen at C4, and the top in C5a, whose routed repair gives the
+registers fed by the groups and by the input ports more setup margin.
+The lane group's whole sign-off run on C5 (S27) ends SIGNOFF FAIL on its
+mutant check alone, at 25 of 30 against the bar of 85%, with its size
+open and its outline goal, record and every other check passing. The top
+has no whole run: one takes about six and a half hours here, longer than
+a working session once both levels are built. Its checks ran as partial
+runs on C5a (S28 to S33): timing, electrical, parasitics, the function
+and netlist checks, coverage, mutants, LVS and goals pass, size and
+levels are open, and power and drop stop again on the command's SRAM
+entry (S32). The top's DRC, routing check and timing audit were not run
+on C5a. Open items stand in signoff/pending. Figures that rest on the
+SRAM's typical-only timing and power views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 12 output bytes a cycle | 12.43 on the standard workload and 15.59 on literal-only tiles, every other bench run passing | S11, S12a |
-| clock, lane group | 1.111 ns at SS | sign-off: setup +52.9 ps at SS, hold +9.6 ps at FF (estimate on SRAM paths) | S11 on C4 |
-| clock, top | 1.111 ns at SS | sign-off: setup +10.6 ps at SS (group 0's ht_out into the packer), hold +11.3 ps at FF, with the groups timed by their views (estimate on SRAM paths); flat across both levels: setup +7.8 ps on an `l2_data` port path, hold +11.3 ps | S13 on C4a; FT4 |
-| refill latency | at most 6 cycles | the router's assertion holds in every bench run | S11, S12a |
-| SLVT share | at most 32% | lane group 8.1%, top 20.6% of its own cells, 10.0% over the whole design | C4a |
-| lane group outline | about 2:1, pins on the long edge | 244.08 x 123.12 um (1.98:1), every pin on the north edge; outline and pins frozen | C4 |
-| lane group utilization | 50% on the base netlist | 50.1% from synthesis, 62.1% routed | C4 |
-| channels between groups | at most 12 um | 9.9 to 10.1 um; die 1,009.5 x 383.4 um with a 135 um spine | C4a |
-| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the group's routing check passes on M1 to M6, and the top's on M1 to M7 (its first pass over the spine found markers again, which moved with the check's grid and did not stand in its verdict) | S11, S13c |
-| static IR drop | 3% (1% group, 2% top) | lane group 0.38% (estimate); the top's sign-off check stops on a fault of the command (signoff/pending), and our own analysis at the bump array gives the top 1.17% on its worst rail and both levels 1.55% (estimates) | S11, S13b, I3 |
-| power | (no limit) | lane group 48.6 mW, 33.3 mW of it SRAMs (estimate); the top's check stops as the drop's does, and our own sum is 420.9 mW, 32.0 mW of it the top's own cells (estimate) | S11, S13b, I3 |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 86.7%, control 90.0%; top: lines 99.6%, branches 99.2%, mutants 27 of 30 (90.0%) and 15 of 20 (75.0%) | S11, S12a |
-| cells, lane group | 24,000 planned, 72,000 at most | 88,291, over the limit | S11 |
-| cells, top | 19,000 planned, 57,000 at most | 85,597, over the limit | S12a |
-| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN, every check passing but size; top: no whole run; in the partial runs every check reported passes but size, levels, power and drop (open), routing and DRC included; the timing audit passes on C4a (S21) | S14, S18, S22, S12 to S21 |
+| throughput | at least 12 output bytes a cycle | 12.44 on the standard workload, 15.91 on literal-only tiles and 15.90 on random literal tiles, every other bench run passing | S23a, S29 |
+| clock, lane group | 1.111 ns at SS | sign-off: setup +26.1 ps at SS, hold +11.1 ps at FF (estimate on SRAM paths) | S23a on C5 |
+| clock, top | 1.111 ns at SS | sign-off: setup +3.0 ps at SS (in the prefix-sum unit), hold +10.4 ps at FF, with the groups timed by their views (estimate on SRAM paths); flat timing across both levels not run on C5a | S28 on C5a |
+| refill latency | at most 6 cycles | the router's assertion holds in every bench run | S23a, S29 |
+| SLVT share | at most 32% | both levels pass the project's check on C5 and C5a; lane group 8.1%, top 20.6% of its own cells, 10.0% over the whole design on C4a | C5a, C4a |
+| lane group outline | about 2:1, pins on the long edge | 244.08 x 123.12 um (1.98:1), every pin on the north edge; outline and pins frozen at C4, kept by C5, and the goal on its die area passes | C4, S27 |
+| lane group utilization | 50% on the base netlist | 50.1% from synthesis at C4, 67.5% placed on C5 | C4, S23a |
+| channels between groups | at most 12 um | 9.9 to 10.1 um; die 1,009.5 x 383.4 um with a 135 um spine | C5a |
+| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the group's routing check passes on M1 to M6 on C5; the top's passed on M1 to M7 on C4a and was not run on C5a | S27, S13c |
+| static IR drop | 3% (1% group, 2% top) | lane group 0.32% on C5 (estimate); the top's sign-off check stops on a fault of the command again (S32, signoff/pending); our own analysis at the bump array gave the top 1.17% on its worst rail and both levels 1.55% on C4a (estimates) | S27, S32, I3 |
+| power | (no limit) | lane group 48.9 mW on C5 (estimate); the top's check stops as the drop's does; our own sum on C4a was 420.9 mW, 32.0 mW of it the top's own cells (estimate) | S27, S32, I3 |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 25 of 30 (83.3%, below the bar) and 17 of 20 (85.0%); top: lines 99.6%, branches 99.2%, mutants 26 of 30 (86.7%) and 15 of 20 (75.0%) | S27, S31 |
+| cells, lane group | 24,000 planned, 72,000 at most | 87,355, over the limit | S23a |
+| cells, top | 19,000 planned, 57,000 at most | 86,147, over the limit | S30 |
+| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF FAIL on mutants, size open; top: no whole run; in the partial runs on C5a every check reported passes but size, levels, power and drop (open); DRC, routing and the timing audit not run on C5a (they passed on C4a) | S27, S28 to S33 |
 
 ## Status
 
@@ -59,19 +61,23 @@ stage-2 entry fill writes its four positions at fixed places (09b62d8),
 because the top's mutant check could not start on the earlier form
 (runs S4, M1 and S5); and the mends of five port-level defects, each
 with a regression case that fails before it (891e694 to 8f1013f, the
-cases in a99db88 and 64eece3, runs/port_defects.rst). Every layout and run since C4 stands on them.
+cases in a99db88 and 64eece3, runs/port_defects.rst), two of which were
+mended again because they removed only part of their cause (8efdb34
+and 4c938cb, the cases in aa32282, runs/short_mends.rst). Every layout
+and run since C5 stands on them. No ECO script or patch lies outside
+the build: the routed repair is a stage of the flow at both levels.
 One change is proposed and not made: the history unit's answer function
 given ``retire`` and ``retire_index`` as arguments (doc/verification.rst).
 
 Closed: the specification, the reference model and encoder, the model
 of the history protocol, the full RTL of both levels with source
 forwarding, the self-checking testbench (twelve runs, all passing), the
-unit testbenches, constraints of both modes and levels, synthesis, scan,
+unit testbenches (ten, all passing), constraints of both modes and levels, synthesis, scan,
 floorplan, power grid, placement, clock tree, routing, fill and GDS of
 both levels, the hand-off views of both levels (`make views`), the lane
-group's frozen outline and pins, the lane group's sign-off but for its
-size, coverage at the bar at both levels, the top's mutant check, the
-top's timing at both corners and modes on C4a (S13) and flat across
+group's frozen outline and pins, kept by C5, coverage at the bar at
+both levels, the top's mutant check, the top's timing at both corners
+and modes on C5a (S28), and on C4a (S13) flat across
 both levels (FT4), the project's own netlist and floorplan checks on
 the final layouts of both levels, and CI.
 
@@ -80,34 +86,43 @@ Open, each with its figure in signoff/pending or the run records:
 - Both levels are over their cell limits: source forwarding, which
   brought the workload from 10.10 to 12.29 bytes a cycle, grew the lane
   group from 59,835 to 85,562 cells and the top to 83,275 (DR-22), and
-  the mends' deeper queues and credits bring them to 88,291 and 85,597.
+  the mends' deeper queues and credits bring them to 87,355 and 86,147.
+- The lane group's mutant check on C5 (S27) catches 25 of 30 mutants,
+  below the bar of 85%. Six survivors are the known ones in the history
+  unit and copy engine, with unit scenes for most, and two are new in
+  the history owner's held heads; one of those is caught by a unit
+  scene and the other by none (verification plan, Surviving mutants of
+  the lane group). The top bench, which the check runs, judges bytes at
+  the ports and does not see reply order.
 - The top has no whole sign-off run. One takes about six and a half
   hours here, more than a working session once both levels are built,
   and a session's end stops every run. Its checks ran as partial runs on
-  C4 and C4a instead (S12 to S13c, and S15 to S21 on C4a built anew),
-  which is no sign-off. The top's DRC passes on C4a (S17, 188 minutes).
-  Its timing audit (sdc, exceptions, clocks, constrained) passes on
-  C4a (S21, 105 minutes at `-j 12`).
+  C5a instead (S28 to S33), which is no sign-off. Its DRC, routing check
+  and timing audit (sdc, exceptions, clocks, constrained) were not run
+  on C5a; they passed on C4a (S17, S13c, S21), which differs from C5a
+  in the spine's report FIFOs and the routed repair. Flat timing and the
+  port-clock check were not run on C5a either.
 - The top's levels check asks for a lane group run that says PASS. The
-  group's whole runs S14, S18 and S22 end OPEN on its size, so the top's
-  levels check stays open (S19).
+  group's whole run S27 says FAIL on its mutants, so the top's levels
+  check stays open (S33).
 - The top's power and IR drop checks stop on the specification's 3 mW
   entry for the SRAM, which is no macro of the top's layout, since every
-  SRAM lies inside a lane group (S5, S6, S10d, S13b and S16 on the
+  SRAM lies inside a lane group (S5, S6, S10d, S13b, S16 and S32 on the
   command's version 1.6d). They stand in signoff/pending as a fault of
   the command. Our own static drop analysis stands in (`make ir-dcmp`):
   on the instance powers of the top's sign-off run, with each group at
   its own run's power and the mesh fed at the specification's bump
   array, it adds the top's drop to the group's sign-off drop against 3%.
-- Eight mutants survive the top's check on the mended RTL (S12a and M4),
-  one of them in logic that the history owner's mend changed. Unit
-  scenes now catch six of them, and the other two change nothing that
-  the documents define at their unit's ports, but the top bench still
-  lets all eight through. They and the limits of the repair cases are
-  listed in the verification plan (Surviving mutants of the top, Limits
-  of the repair cases). The
-  bench's runs take 81 s in all in the sign-off's simulator (S20), over
-  its 40 s guide, which slows the gate-level and mutant checks.
+- Nine mutants survive the top's check on C5a's RTL (S31), which passes
+  at 26 of 30 and 15 of 20: the eight of S12a and M4, of which unit
+  scenes catch six and two change nothing that the documents define at
+  their unit's ports, and one that delays the answer to a request
+  pushed into an empty read queue by a cycle, which no scene catches.
+  The top bench lets all nine through. They and the limits of the
+  repair cases are listed in the verification plan (Surviving mutants
+  of the top, Limits of the repair cases). The bench's runs take 87 s in
+  all in the sign-off's simulator (S29), over its 40 s guide, which
+  slows the gate-level and mutant checks.
 - Sign-off reads the top's long wires with 3 to 9% more capacitance than
   the router's extraction does, which puts group 0's `ht_out` path into
   the packer about 30 ps slower at sign-off than in the flow. The cause
@@ -119,8 +134,10 @@ Open, each with its figure in signoff/pending or the run records:
   and pins with the frozen ones of the base revision is not made.
 - `make signoff` has not run as one command from a clean checkout. It
   takes about nine hours here, more than a working session on the build
-  machine. Its parts ran one by one (C4, C4a, S11 to S21, FT4 and the
-  netlist and floorplan checks).
+  machine. Its parts ran one by one on C5 and C5a (S23a, S27 to S33 and
+  the project's netlist and floorplan checks), with the top's DRC,
+  routing check, timing audit, flat timing and port-clock check left
+  out.
 
 ## Using the repository
 
