@@ -188,4 +188,5 @@ Our own static drop was not run on C5a.
 
 Not run on C5a: the top's DRC, its timing audit (sdc, exceptions,
 clocks, constrained), flat timing and the port-clock check, for want of
-time in the session.
+time in the session. Its routing check (S34, ``-j 4``) was stopped
+unfinished after 63 minutes, to end the session between runs.
