@@ -33,6 +33,14 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The top bench judges bytes at the chip's ports and cannot see the history owner's reply order and timing, which
+# this bench holds at the group's own ports.
+[[extra_bench]]
+top = "group_history_tb"
+files = ["tb/unit/group_history_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=records", "+test=bank_turns", "+test=void_timing"]
+
 [[macro]]
 name = "fakeram_256x64"
 
