@@ -520,6 +520,83 @@ module group_history_tb;
         end
         if (failed)
             return;
+
+        // Records of every slot at once. Each round fills all 32 slots before the first probe,
+        // so every record must outlive the records of the other slots.
+        start_tile(1'b0, 32767);
+        for (int k = 0; k < WINDOW_SLOTS; k++) begin
+            next_cycle();
+            put_write(k, 8'h01, word_data(8, k), 1'b0);
+            put_record(k, 8'h1e, 20 + k, 1'b0);
+        end
+
+        // The last record of a round meets no later one, so the second records go in from the
+        // top slot down and end on slot 0, whose second record the next round checks again.
+        for (int k = WINDOW_SLOTS - 2; k >= 0; k -= 2) begin
+            next_cycle();
+            put_record(k, 8'hf0, 200 + 3 * k, 1'b0);
+        end
+        idle(2);
+
+        // one record in the odd slots, two in the even ones
+        for (int k = 0; k < WINDOW_SLOTS && !failed; k++) begin
+            data = word_data(8, k);
+            older = 20 + k;
+            newer = 200 + 3 * k;
+            next_cycle();
+            if (k % 2 == 1) begin
+                probe("lone record among all slots", k, 1'b1, 8'h0f, REDIRECT, data, older, 8'h0e);
+                next_cycle();
+                probe("lone record short among all slots", k, 1'b1, 8'h21, MISS, data);
+            end else begin
+                probe("older of two among all slots", k, 1'b1, 8'h07, REDIRECT, data, older, 8'h06);
+                next_cycle();
+                probe("newer of two among all slots", k, 1'b0, 8'hc1, REDIRECT, data, newer, 8'hc0);
+                next_cycle();
+                probe("both of two among all slots", k, 1'b0, 8'h11, REDIRECT, data, newer, 8'h10);
+            end
+        end
+        if (failed)
+            return;
+
+        // Second round, from the top slot down: a second record in the odd slots and a third,
+        // in place of the first, in the even ones. Slot 0's record comes last, in the entry
+        // the first round checked.
+        for (int k = WINDOW_SLOTS - 1; k >= 0; k--) begin
+            next_cycle();
+            if (k % 2 == 1)
+                put_record(k, 8'h38, 300 + 5 * k, 1'b0);
+            else
+                put_record(k, 8'h1c, 400 + 2 * k, 1'b0);
+        end
+        idle(2);
+
+        // two records in every slot
+        for (int k = 0; k < WINDOW_SLOTS && !failed; k++) begin
+            data = word_data(8, k);
+            next_cycle();
+            if (k % 2 == 1) begin
+                older = 20 + k;
+                newer = 300 + 5 * k;
+                probe("older of two, all slots full", k, 1'b1, 8'h03, REDIRECT, data, older, 8'h02);
+                next_cycle();
+                probe("newer of two, all slots full", k, 1'b0, 8'h21, REDIRECT, data, newer, 8'h20);
+                next_cycle();
+                probe("both of two, all slots full", k, 1'b0, 8'h19, REDIRECT, data, newer, 8'h18);
+            end else begin
+                older = 200 + 3 * k;
+                newer = 400 + 2 * k;
+                probe("older of two, all slots full", k, 1'b1, 8'hc1, REDIRECT, data, older, 8'hc0);
+                next_cycle();
+                probe("newer of two, all slots full", k, 1'b0, 8'h0d, REDIRECT, data, newer, 8'h0c);
+                next_cycle();
+                probe("both of two, all slots full", k, 1'b1, 8'h11, REDIRECT, data, newer, 8'h10);
+                next_cycle();
+                probe("replaced record, all slots full", k, 1'b1, 8'h03, MISS, data);
+            end
+        end
+        if (failed)
+            return;
         $display("%s: %0d reads and pieces at the owner, %0d redirects, all in %0d cycles from the port", scene,
                  probes, redirects_seen, ROUND_TRIP);
         end_scene();
