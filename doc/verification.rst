@@ -331,6 +331,48 @@ forwarding cases), or one of them with ``+test=far_read``,
 ``+test=abort``, ``+test=records``, ``+test=piece_turns`` or
 ``+test=bank_turns``, and ends with a PASS or FAIL line.
 
+The same owner is also driven at the lane group's own ports, in
+``tb/unit/group_history_tb.sv``, with the lanes and the copy engine idle.
+It runs in the unit benches and as an extra bench of the lane group's
+sign-off, whose top bench sees only bytes at the chip's ports and cannot
+see the owner's reply kinds, order or timing. Its three scenes, chosen
+with ``+test=records``, ``+test=bank_turns`` or ``+test=void_timing``
+(all three with no plusarg), check the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - what must hold
+   * - ``records``
+     - in all 32 window slots, with one to four records of a word, a
+       read or piece whose missing bytes one record covers gets a
+       redirect with that record's distance and moved bytes, the newer
+       first, three cycles from pin to pin as a window reply, also once
+       records of all the other slots have arrived; a record
+       arriving with the read is seen by it, a replaced record gives a
+       miss, and records of the other parity, outside the window or of
+       1024 or more are dropped
+   * - ``bank_turns``
+     - two tiles with a word written and retired every cycle and every
+       group asking at the owner, credits back one to three cycles late:
+       every piece sees at most 15 other replies leave from the edge at
+       which it enters its piece queue (14 at most on the RTL)
+   * - ``void_timing``
+     - a void reply leaves three cycles after its request, as a window
+       reply does, also when its word's bank takes a retire write; a
+       bank read takes four cycles, five in a write cycle; 32 reads
+       parked at an abort come back void one a cycle, and reads after
+       the abort get no reply
+
+No scene tests a write and a read of one slot arriving in the same
+cycle. The interface (Collisions and ordering) says that such a read
+sees the bytes as they were before the write, while the specification
+(History, copies and retire) has the owner count the arriving write for
+the reads that it answers next cycle, as the RTL does. The two can be
+read together only if the interface's row means a read that is chosen in
+the write's cycle, and the wording is open.
+
 Source forwarding cases
 -----------------------
 
@@ -571,12 +613,32 @@ their neighbours in the same logic (``record_valid[33]`` and
        ``chosen``
      - the choice no longer waits while the pointer sits on a held head,
        so a piece of a retired word can see more than 15 other replies
-     - caught by the ``bank_turns`` scene of ``history_owner_tb`` (23
-       other replies); the top bench does not see reply order
+     - caught by the ``bank_turns`` scenes of ``history_owner_tb`` (23
+       other replies) and ``group_history_tb`` (27); the top bench does
+       not see reply order
    * - ``history_unit.v:453``: ``~is_void`` stuck at 0 in the held flag
-     - a void head whose word is retired is held for the cycle of its
-       bank's write, so a void reply can leave a cycle later
-     - not caught; no unit scene holds void replies to a cycle
+       ``~is_void & retired & bank_written``
+     - the held flag is never set, so a head whose bank takes a retire
+       write loses its turn, as before the mend of the held heads
+     - caught by the ``bank_turns`` scene of ``group_history_tb`` (81
+       other replies). A neighbour that takes the flag without
+       ``~is_void``, so that void heads are held too, is caught by its
+       ``void_timing`` scene (void replies a cycle late)
+
+With ``group_history_tb`` as an extra bench, the lane group's whole run
+S37 on the same RTL and draw passes its mutant check at 27 of 30 (90%)
+and 18 of 20 (90%). The bench catches both held-head mutants and
+``record_valid[62]``; the top bench alone still catches 25 of 30 and
+17 of 20, and only the top bench counts in a release run. Five survive:
+``record_valid[33]``, ``(mask & ~by_older) == 8'd0`` in
+``second_answer``, the ``entry_retry`` address bit, ``merge`` and
+``!rst_n`` of ``retire_index``. The last four are the ones described
+above. S37's records scene did not catch
+``record_valid[33]`` in the form that the check draws, where the bit is
+not kept when a record for any other slot arrives, because the scene
+wrote and read one slot at a time. The scene now also fills all 32 slots
+before it reads them, and copies of the history unit with any one of
+the 64 bits lost that way fail it.
 
 Surviving mutants of the top
 ----------------------------
