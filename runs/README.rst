@@ -682,6 +682,56 @@ of the last global route, DRC the router's count. Area is the die.
      - not run
      - 1,009.5 x 383.4
      - not counted
+   * - FT5, I4
+     - flat timing of C5a from S28 and S27, port clocks, and our own drop
+     - flat timing passes; port-clock check fails at FF (+58.0 ps against 50); own drop 1.18% at the top, 1.50% with the group
+     - +2.9 (flat)
+     - 0
+     - +10.4 (flat)
+     - 5,130
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
+   * - S35, S36
+     - top's DRC and routing check on C5a
+     - both pass (179 and 64 minutes at ``-j 6`` and ``-j 4``)
+     - not read
+     - not read
+     - not read
+     - 5,130
+     - 0 (sign-off)
+     - 1,009.5 x 383.4
+     - not counted
+   * - S37
+     - lane group's whole run on C5 with the history owner bench
+     - SIGNOFF OPEN on size alone; mutants 27 of 30 and 18 of 20 (129 minutes at ``-j 4``)
+     - +26.1 (sign-off)
+     - 0
+     - +11.1
+     - 118
+     - 0
+     - 244.1 x 123.1
+     - 104,978
+   * - S39, S40
+     - top's levels, power and drop on C5a
+     - levels open on S37's OPEN; power and drop stop on the command's SRAM entry again (tool: rows, 38 minutes at ``-j 3``)
+     - not read
+     - not read
+     - not read
+     - 5,130
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
+   * - S41
+     - lane group's mutant check on the owner bench of 9a22d03
+     - passes, 28 of 30 and 18 of 20 (7 minutes at ``-j 5``)
+     - not read
+     - not read
+     - not read
+     - 118
+     - not run
+     - 244.1 x 123.1
+     - not counted
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell

@@ -190,3 +190,99 @@ Not run on C5a: the top's DRC, its timing audit (sdc, exceptions,
 clocks, constrained), flat timing and the port-clock check, for want of
 time in the session. Its routing check (S34, ``-j 4``) was stopped
 unfinished after 63 minutes, to end the session between runs.
+
+The history owner bench and the rest of C5a's checks
+-----------------------------------------------------
+
+The lane group's mutant check runs the top bench, which judges bytes at
+the chip's ports and cannot see the history owner's reply kinds, order
+or timing. Four of S27's survivors lie there. A bench of the owner at
+the lane group's own ports (``group_history_tb``, 043e423 and 9a22d03)
+now runs as an extra bench of the group's sign-off and among the unit
+benches. Each of its scenes was seen to fail on a copy of the history
+unit with the mutation applied.
+
+The group's whole run with it (S37, 129 minutes at ``-j 4``, same
+layout C5 and RTL as S27) ends OPEN on its size alone, as the runs on C4
+did::
+
+  PASS  mutants      2 of 2 items passed, 7720 s
+          note: all: 83.3% by the design's own bench alone, which is what binds at a release
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF OPEN lane_group (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The check caught 27 of 30 and 18 of 20 there. One of its survivors,
+``record_valid[33]``, was not kept when a record of another slot arrived,
+and the records scene wrote and read one slot at a time. The scene now
+fills every slot before it reads them (9a22d03), and the mutant check
+alone on that bench (S41, 7 minutes at ``-j 5``) catches it too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - all draw
+     - control draw
+   * - S27
+     - top bench
+     - 25 of 30 (83.3%)
+     - 17 of 20 (85.0%)
+   * - S37
+     - top bench and the owner bench of 043e423
+     - 27 of 30 (90.0%)
+     - 18 of 20 (90.0%)
+   * - S41
+     - top bench and the owner bench of 9a22d03
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90.0%)
+
+The four survivors left are the known ones (verification plan,
+Surviving mutants of the lane group). The top bench alone still catches
+25 of 30, so a release run, which counts the design's own bench alone,
+would fail the first bar. Power is 48.9 mW (estimate) and the drop
+0.32% on VDD and 0.31% on VSS, as in S27.
+
+The top's routing check on C5a passes (S36, 64 minutes at ``-j 4``).
+The log of S34 shows the same PASS line at 3,773 s, written just before
+that run was stopped, and no report. The top's DRC on C5a passes too
+(S35, 179 minutes at ``-j 6``)::
+
+  PASS  drc          3 of 3 items passed, 10732 s
+          note: the deck ran on 788 of the die's 3939 windows; --seed draws others
+
+Flat timing of C5a with every group in place (FT5, from S28 and S27)
+passes and agrees with sign-off's own slack::
+
+  mode   check         flat ps     tns ps  failing       own ps   flat-own
+  func   setup  SS         2.9        0.0        0          3.0       -0.1
+  func   hold   FF        10.4        0.0        0         10.4       -0.0
+  FLAT TIMING PASS
+
+The port-clock check on the same arrivals fails at the fast corner. At
+SS the top's registers that face a group sit at most 46.0 ps after the
+mean of the group's port registers, but at FF up to 58.0 ps, in the
+record network's source registers of the crossbar, against the 50 ps to
+which the trees are built. It passed at 38.9 ps on C4a. Groups 0, 2, 4,
+5 and 6 have registers over the limit (9 to 3,220 of about 9,840)::
+
+  fail: FF u_group5: 3220 of 9850 registers facing it over 50 ps, the worst +58.0 ps at u_crossbar.u_record.g_source[0].payload[2][34]$_DFF_P_/CLK
+  PORT CLOCK FAIL
+
+The check is a margin on the group's port budgets and not a timing
+result: flat timing, which times those paths across both levels, passes
+with hold +10.4 ps at FF. The top's tree was not changed for it, which
+would need a new top layout, and the failure stays listed in the README.
+
+Our own static drop on C5a (I4, on S32's instance powers and S37's
+group figure) passes: 423.5 mW in all, 390.9 mW of it the eight groups,
+and at the bump array the top drops 0.48% on VDD and 1.18% on VSS, so
+the levels add up to 1.50% against 3% (estimates).
+
+The top's levels check (S39) reads S37's OPEN and stays open. Its power
+and drop checks, tried again on the same version 1.6d of the command
+(S40, 38 minutes at ``-j 3``), stop on the SRAM entry as before, so the
+``tool:`` rows stay::
+
+  OPEN  power        0 of 1 items passed, 2286 s
+          error run: power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
