@@ -712,6 +712,16 @@ of the last global route, DRC the router's count. Area is the die.
      - 0
      - 244.1 x 123.1
      - 104,978
+   * - S38
+     - top's timing audit on C5a (sdc, exceptions, clocks, constrained)
+     - passes, 4 of 4 checks (239 minutes at ``-j 4``)
+     - not read
+     - not read
+     - not read
+     - 5,130
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
    * - S39, S40
      - top's levels, power and drop on C5a
      - levels open on S37's OPEN; power and drop stop on the command's SRAM entry again (tool: rows, 38 minutes at ``-j 3``)

@@ -279,6 +279,14 @@ group figure) passes: 423.5 mW in all, 390.9 mW of it the eight groups,
 and at the bump array the top drops 0.48% on VDD and 1.18% on VSS, so
 the levels add up to 1.50% against 3% (estimates).
 
+The top's timing audit on C5a (S38, 239 minutes at ``-j 4``, its func
+and shift audits one after the other) passes::
+
+  PASS  exceptions   3 of 3 items passed, 14333 s
+  PASS  constrained  19 of 19 items passed, 14334 s
+  PASS  clocks       10 of 10 items passed, 14335 s
+  PASS  sdc          20 of 20 items passed, 14336 s
+
 The top's levels check (S39) reads S37's OPEN and stays open. Its power
 and drop checks, tried again on the same version 1.6d of the command
 (S40, 38 minutes at ``-j 3``), stop on the SRAM entry as before, so the
