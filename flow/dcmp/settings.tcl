@@ -25,10 +25,14 @@ set mesh_pitch 12.5
 set place_density 0.72
 
 # clock tree
-# The clock enters at the west edge and must reach the far groups' pins a group's insertion delay (about 260 ps at
-# SS) ahead of the spine's registers. SLVT buffers took the registers' mean latency from about 900 to 680 ps, and the
-# 5% derates between launch and capture shrink with it.
-set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+# The clock enters at the west edge and must reach the far groups' pins a group's insertion delay (about 300 ps at
+# SS) ahead of the spine's registers. The tree is balanced at SS alone, and in the spine's branches its own buffers
+# stand for a group's insertion, which the group's RVT tree gives. The nearer their flavour is to RVT, the more alike
+# both shrink from SS to FF, which the port-clock check judges at both corners; but the slower the trunk to the far
+# groups, the longer the tree and the 5% derates on the paths between its branches. SLVT buffers leave the spine's
+# registers up to 58 ps late on a group's port registers at FF, RVT ones cost the spine's paths about 30 ps of setup,
+# and LVT ones sit between.
+set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 
 # paths of the placed timing report: name, start and end patterns
 set key_paths {
