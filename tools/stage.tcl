@@ -11,6 +11,10 @@ if {$::env(DESIGN_NAME) eq "dcmp"} {
   proc read_db {args} {
     read_db_as_given {*}$args
     set_signoff_parts -noise_cures 0
+    # The routed repair keeps 10 ps in hand. laypnr's setup repair weighs each step's area against the period that it
+    # gains, and at the top it stopped short of the margin on price, with the core far from full; there it is told
+    # that area counts for little.
+    if {$::env(STAGE) eq "flow/eco.tcl"} { set_opt_config -area_per_period 20 }
   }
 }
 
