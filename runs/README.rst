@@ -742,12 +742,62 @@ of the last global route, DRC the router's count. Area is the die.
      - not run
      - 244.1 x 123.1
      - not counted
+   * - C6a
+     - top of C5's RTL with a clock tree of LVT buffers, a54a5ff and 8fea440; the lane group is C5's
+     - GDS
+     - +1.0
+     - 0
+     - +9.9
+     - 6,225
+     - 0
+     - 1,009.5 x 383.4
+     - not counted
+   * - S42
+     - top's timing on C6a (slack, corners, electrical, parasitics)
+     - passes, 4 of 4 checks (112 minutes at ``-j 5``)
+     - +2.4 (sign-off)
+     - 0
+     - +1.4
+     - 6,225
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
+   * - FT6
+     - flat timing of C6a from S42 and S37, and port clocks
+     - both pass; port clocks within +33.7 ps at SS and +41.3 ps at FF of the groups' port registers
+     - +2.4 (flat)
+     - 0
+     - +2.2 (flat)
+     - 6,225
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
+   * - S43
+     - top's DRC on C6a
+     - passes (188 minutes at ``-j 6``)
+     - not read
+     - not read
+     - not read
+     - 6,225
+     - 0 (sign-off)
+     - 1,009.5 x 383.4
+     - not counted
+   * - S44 to S46
+     - top's timing audit, routing check and netlist checks on C6a
+     - equiv, structure, crossings, gatesim, placement, grid and macros pass (S46); the audit (S44, sdc, exceptions, clocks, constrained), the routing check (S45) and rtl, LVS and goals (S46) had not ended when this was written
+     - not read
+     - not read
+     - not read
+     - 6,225
+     - not read
+     - 1,009.5 x 383.4
+     - not counted
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell
 counts leave out taps, fillers and the groups.
 
-The README's picture is C5a's top after fill, drawn by flow/route_picture.tcl.
+The README's picture is C6a's top after fill, drawn by flow/route_picture.tcl.
 
 Records of the runs that decided something:
 
@@ -767,13 +817,15 @@ Records of the runs that decided something:
   to C3a, and the flat timing (FT1 to FT3) and own static drop (I1).
 - runs/port_defects.rst: the five port-level defects, their regression
   cases and mends, the layouts C4 and C4a of the mended RTL and their
-  sign-off runs (S11 to S14). The picture dcmp_route.png is C4a's top
-  after fill, with the cells hidden.
+  sign-off runs (S11 to S14).
 - runs/signoff.csv: the figures of the last whole sign-off run of each
   level, written by ``signoff run --record``.
 - runs/short_mends.rst: the two mends that fell short (report credits
   and symbol queue depth, the history owner's turns), their cases, the
   layouts C5 and C5a and their sign-off runs (S23a on).
+- runs/port_clocks.rst: the cause of the port-clock miss at the fast
+  corner, the trials of the top's clock tree, the layout C6a and its
+  sign-off runs (S42 on).
 - runs/copy_chains.rst: the cycle model of the copy chains and the
   remedies behind the four reply credits and source forwarding.
 - runs/spine_mutants.rst: the own mutant runs of the spine (R1 to R4),

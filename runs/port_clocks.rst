@@ -1,0 +1,169 @@
+The top's port clocks at the fast corner, and the layout C6a
+============================================================
+
+The specification (Clocks, reset, modes and test) bounds the clock
+arrival of the top's registers that launch into a lane group's inputs or
+capture its outputs: within 50 ps of the mean arrival at that group's
+port registers, read on the flat design at both corners. Our own
+port-clock check, which ``make signoff`` runs on the flat timing run's
+arrivals, failed at the fast corner on C5a (FT5, runs/short_mends.rst):
+up to +58.0 ps at FF in the crossbar's record network source registers,
++46.0 ps at SS. The top was laid out again with a clock tree of LVT
+buffers (C6a, a54a5ff and 8fea440), and the check passes on it (FT6).
+
+Cause
+-----
+
+C4a's databases and arrivals were not kept, so the change from C4a
+(38.9 ps) to C5a is not measured; the cause below is read on C5a alone.
+
+The top's tree is built at SS and balances each group's clock pin
+against the spine's registers with the insertion delay of the group's
+timing model. From the last buffer that both share, the spine's
+registers are reached through the top's own buffers only, and the
+group's port registers through a short branch to the group's pin and
+then the group's own tree, which is of RVT buffers. A timing report of
+the clock paths on S28's netlist and parasitics (read in the flow's
+timer, not committed), with FT5's arrivals, gives for the worst
+register and group 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the clock path
+     - SS ps
+     - FF ps
+     - FF / SS
+   * - shared buffer to ``u_crossbar.u_record.g_source[0].payload[2][34]``, SLVT buffers
+     - 364.3
+     - 247.0
+     - 0.68
+   * - shared buffer to ``u_group5/clk``, SLVT buffers
+     - 78.3
+     - 49.9
+     - 0.64
+   * - ``u_group5/clk`` to the mean of its port registers, the group's RVT tree
+     - 282.6
+     - 152.0
+     - 0.54
+
+Balanced at SS to within 4 ps, the two paths part by 45 ps at FF: the
+SLVT buffers that stand for a group's insertion in the spine's branches
+shrink less from SS to FF than the group's tree does. The offset grows
+with the group's insertion. The tree was not changed by the repairs
+after it: the clock buffers of C5a's tree stage and of its final
+layout are the same cells in the same places but for one clock gate that
+the routed repair gave its SLVT flavour and 21 small moves.
+
+Trials and the mend
+-------------------
+
+Two trials on the same placement, read on the flow's own extraction of
+the routed top (clock arrivals from the flow's timer against the port
+registers' mean from FT5's arrivals, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree buffers
+     - worst offset SS
+     - worst offset FF
+     - routed repair, setup at SS
+   * - RVT, as the group's tree
+     - +63.9 ps (group 4)
+     - +44.8 ps
+     - -31.6 ps (``l2_ready`` into the L2 stage), -24.1 ps in the
+       prefix-sum unit
+   * - LVT (C6a)
+     - +42.0 ps (group 4)
+     - +47.6 ps (group 4)
+     - +1.0 ps (``l2_ready`` into the L2 stage), +1.6 ps in the
+       prefix-sum unit
+
+The RVT tree scales as the group's does, but its trunk to the far
+groups is slow: the spine's mean latency rose by about 175 ps, and the 5%
+derates on the longer paths between branches cost the spine's paths
+about 30 ps of setup, which the routed repair could not win back. Its
+group pins also came 38 ps apart at SS. LVT buffers keep the trunk
+nearly as fast as SLVT ones and narrow the gap at FF, so the top's tree
+is now of LVT buffers (``clock_buffers`` in ``flow/dcmp/settings.tcl``).
+A skew target on the group pins, which the tree builder can build,
+moved the spine's registers by 27 and 122 ps in two trials at the tree
+stage and left the pins as early as before, so it was dropped.
+
+The routed repair on the LVT tree stopped on price at +1.0 ps against
+the 10 ps that it keeps in hand; told that area counts for little
+(tools/README.rst) it reached the same worst end and +1.6 ps in the
+prefix-sum unit (C6a).
+
+C6a and its runs
+----------------
+
+C6a is the top of C5's RTL with the LVT tree, the lane group C5 as it
+was (its rebuilt final DEF and GDS are the same files that S37 signed
+off). Global route ends at an overflow of 6,225 tracks, the router at no
+violations; the routed repair reads setup +1.0 ps at SS and hold +9.9 ps
+at FF. The picture dcmp_route.png is C6a's routed top after fill.
+
+The top's timing on C6a (S42, ``--only slack,corners,electrical,
+parasitics``, 112 minutes at ``-j 5``) passes::
+
+  PASS  electrical   13 of 13 items passed, 6718 s
+  PASS  parasitics   3 of 3 items passed, 6732 s
+  PASS  slack        36 of 36 items passed, 6738 s
+  PASS  corners      11 of 11 items passed, 6741 s
+  figures: period_ns=1.111 setup_slack_ns=0.002414 hold_slack_ns=0.001444
+
+Setup is +2.4 ps in the prefix-sum unit (+3.0 ps on C5a). Hold is
++1.4 ps at FF from ``l2_ready`` into the L2 stage's ``push_credit``,
+where the flow read +9.9 ps: sign-off reads that input's paths 8.5 ps
+faster than the flow's repair, which keeps 10 ps in hand. It passes,
+with less margin than C5a's +10.4 ps; the cause was not looked into.
+
+Flat timing of C6a with every group in place (FT6, from S42 and S37)
+passes and the port-clock check on its arrivals passes at both
+corners::
+
+  mode   check         flat ps     tns ps  failing       own ps   flat-own
+  func   setup  SS         2.4        0.0        0          2.4       -0.0
+  func   hold   FF         2.2        0.0        0          1.4       +0.8
+  shift  setup  SS      6992.7        0.0        0       7052.6      -59.9
+  shift  hold   FF         2.2        0.0        0          1.4       +0.8
+  FLAT TIMING PASS
+  ...
+  PORT CLOCK PASS: the top's registers on every group's ports within 50 ps of its mean
+
+The worst offsets are +33.7 ps (group 4) and -33.0 ps (group 2) at SS and +41.3 ps at FF
+(group 4, ``u_crossbar.u_reply.g_source[5].read_index[0]``), against
++46.0 and +58.0 ps on C5a. The row port_clock leaves signoff/pending.
+
+The top's DRC on C6a (S43, 188 minutes at ``-j 6``) passes::
+
+  PASS  drc          3 of 3 items passed, 11248 s
+          note: the deck ran on 788 of the die's 3939 windows; --seed draws others
+
+Of the netlist and layout checks (S46, ``-j 3``), these passed when
+this was written::
+
+  PASS  structure    6 of 6 items passed, 233 s
+  PASS  equiv        6 of 6 items passed, 524 s
+  PASS  crossings    3 of 3 items passed, 1601 s
+  PASS  gatesim      24 of 24 items passed, 1908 s
+  PASS  placement    4 of 4 items passed, 1913 s
+  PASS  grid         7 of 7 items passed, 2370 s
+  PASS  macros       7 of 7 items passed, 2968 s
+
+The timing audit (S44: sdc, exceptions, clocks, constrained, ``-j 3``),
+the routing check (S45, ``-j 3``) and S46's rtl, LVS and goals
+had not ended when this was written, all four runs side by side; on C5a
+the audit and routing check passed (S38, S36).
+
+The project's own checks on C6a's final layout pass: floorplan targets
+(160 chains, the longest 902 flops), scan shift, reset X and the SLVT
+share (top 18.1% of its own cells, 7.6% over the whole design). The
+checks that the layout does not change were not run again on C6a: lock,
+design, bench, coverage, mutants and size ran on C5a with the same RTL
+(S29 to S31). Levels, power and drop were not run again: the group's run
+is still S37's OPEN, and power and drop stopped on the command's SRAM
+entry on the same version 1.6d (S40); our own drop (I4) was not run on
+C6a.

@@ -11,8 +11,8 @@ SRAMs.
 
 ![Routed top: eight lane groups in two rows around the spine, the north row mirrored](runs/dcmp_route.png)
 
-The picture is the routed top of run C5a after fill, with the cells hidden
-(runs/short_mends.rst).
+The picture is the routed top of run C6a after fill, with the cells hidden
+(runs/port_clocks.rst).
 
 ## Targets and results
 
@@ -20,38 +20,43 @@ This is not signed off. Both levels are routed to GDS at full size with
 all 48 SRAMs, from the RTL after the mends of five port-level defects
 (runs/port_defects.rst) and of two that fell short of their cause
 (runs/short_mends.rst): the lane group in run C5, inside the outline and
-pins frozen at C4, and the top in C5a, whose routed repair gives the
-registers fed by the groups and by the input ports more setup margin.
+pins frozen at C4, and the top in C6a, whose clock tree is of LVT
+buffers so that the top's registers stay near each group's port
+registers at both corners (runs/port_clocks.rst).
 The lane group's whole sign-off run on C5 (S37) ends SIGNOFF OPEN on its
 size alone, with its mutant check passing on the top bench and the
 history owner bench at the group's ports, and its outline goal, record
 and every other check passing. The top has no whole run: one takes about
 six and a half hours here, longer than a working session once both
-levels are built. Its checks ran as partial runs on C5a (S28 to S40):
-timing, electrical, parasitics, DRC, routing, the function and netlist
-checks, coverage, mutants, LVS and goals pass, size and levels are open,
-and power and drop stop again on the command's SRAM entry. Flat timing
-across both levels passes (FT5), and our own port-clock check fails at
-the fast corner. Open items stand in signoff/pending. Figures that rest on the
-SRAM's typical-only timing and power views are estimates.
+levels are built. Its checks ran as partial runs: on C6a timing, electrical, parasitics, DRC, equivalence,
+structure, crossings, gate-level runs, placement, grid and macros pass (S42, S43,
+S46), and its timing audit, routing, rtl, LVS and goals checks had not
+ended at this writing (S44 to S46);
+on C5a, with the same RTL, the function checks, coverage, mutants, size
+and levels (S29 to S33, S39), and power and drop, which stop again on
+the command's SRAM entry. Flat timing across both levels and our own
+port-clock check pass on C6a (FT6). Open items stand in signoff/pending.
+Figures that rest on the SRAM's typical-only timing and power views are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at least 12 output bytes a cycle | 12.44 on the standard workload, 15.91 on literal-only tiles and 15.90 on random literal tiles, every other bench run passing | S23a, S29 |
 | clock, lane group | 1.111 ns at SS | sign-off: setup +26.1 ps at SS, hold +11.1 ps at FF (estimate on SRAM paths) | S23a on C5 |
-| clock, top | 1.111 ns at SS | sign-off: setup +3.0 ps at SS (in the prefix-sum unit), hold +10.4 ps at FF, with the groups timed by their views (estimate on SRAM paths); flat across both levels setup +2.9 ps, hold +10.4 ps | S28, FT5 on C5a |
+| clock, top | 1.111 ns at SS | sign-off: setup +2.4 ps at SS (in the prefix-sum unit), hold +1.4 ps at FF (`l2_ready` into the L2 stage), with the groups timed by their views (estimate on SRAM paths); flat across both levels setup +2.4 ps, hold +2.2 ps | S42, FT6 on C6a |
+| port clocks | the top's registers on a group's ports within 50 ps of the mean of its port registers, at both corners | our own check: +33.7 ps at SS, +41.3 ps at FF | FT6 on C6a |
 | refill latency | at most 6 cycles | the router's assertion holds in every bench run | S23a, S29 |
-| SLVT share | at most 32% | both levels pass the project's check on C5 and C5a; lane group 8.1%, top 20.6% of its own cells, 10.0% over the whole design on C4a | C5a, C4a |
+| SLVT share | at most 32% | both levels pass the project's check on C5 and C6a; lane group 5.7%, top 18.1% of its own cells, 7.6% over the whole design | C6a |
 | lane group outline | about 2:1, pins on the long edge | 244.08 x 123.12 um (1.98:1), every pin on the north edge; outline and pins frozen at C4, kept by C5, and the goal on its die area passes | C4, S27 |
 | lane group utilization | 50% on the base netlist | 50.1% from synthesis at C4, 67.5% placed on C5 | C4, S23a |
-| channels between groups | at most 12 um | 9.9 to 10.1 um; die 1,009.5 x 383.4 um with a 135 um spine | C5a |
-| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the routing checks pass, the group's on M1 to M6 on C5 and the top's on M1 to M7 on C5a | S37, S36 |
+| channels between groups | at most 12 um | 9.9 to 10.1 um; die 1,009.5 x 383.4 um with a 135 um spine | C6a |
+| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the routing checks pass, the group's on M1 to M6 on C5 and the top's on M1 to M7 on C5a (C6a's had not ended at this writing) | S37, S36 |
 | static IR drop | 3% (1% group, 2% top) | lane group 0.32% on C5 (estimate); the top's sign-off check stops on a fault of the command again (signoff/pending); our own analysis at the bump array gives the top 1.18% on its worst rail and both levels 1.50% on C5a (estimates) | S37, I4 |
 | power | (no limit) | lane group 48.9 mW on C5 (estimate); the top's check stops as the drop's does; our own sum on C5a is 423.5 mW, 32.6 mW of it the top's own cells (estimate) | S37, I4 |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 28 of 30 (93.3%) and 18 of 20 (90.0%) with the history owner bench, 25 of 30 (83.3%, below the bar) by the top bench alone; top: lines 99.6%, branches 99.2%, mutants 26 of 30 (86.7%) and 15 of 20 (75.0%) | S37, S41, S31 |
 | cells, lane group | 24,000 planned, 72,000 at most | 87,355, over the limit | S23a, S37 |
 | cells, top | 19,000 planned, 57,000 at most | 86,147, over the limit | S30 |
-| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN on size alone; top: no whole run; in the partial runs on C5a every check passes but size, levels, power and drop (open) | S37, S28 to S41 |
+| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN on size alone; top: no whole run; in the partial runs on C6a and C5a every check that ended passes but size, levels, power and drop (open) | S37, S28 to S46 |
 
 ## Status
 
@@ -78,10 +83,10 @@ floorplan, power grid, placement, clock tree, routing, fill and GDS of
 both levels, the hand-off views of both levels (`make views`), the lane
 group's frozen outline and pins, kept by C5, coverage at the bar at
 both levels, the mutant checks of both levels (the lane group's with the
-history owner bench), the top's timing at both corners and modes on C5a
-(S28) and flat across both levels (FT5), its DRC, routing and timing
-audit on C5a (S35, S36, S38), the project's own netlist and floorplan checks on the final
-layouts of both levels, and CI.
+history owner bench), the top's timing at both corners and modes on C6a
+(S42) and flat across both levels with the port clocks (FT6), its DRC (S43), the
+project's own netlist and floorplan checks on the final layouts of both
+levels, and CI.
 
 Open, each with its figure in signoff/pending or the run records:
 
@@ -100,13 +105,12 @@ Open, each with its figure in signoff/pending or the run records:
 - The top has no whole sign-off run. One takes about six and a half
   hours here, more than a working session once both levels are built,
   and a session's end stops every run. Its checks ran as partial runs on
-  C5a instead (S28 to S40), which is no sign-off.
-- Our own port-clock check fails on C5a (FT5): at the fast corner the
-  top's registers that face groups 0, 2, 4, 5 and 6 are clocked up to
-  58.0 ps after the mean of the group's port registers, against the
-  50 ps to which the trees are built (46.0 ps at the slow corner, 38.9 ps
-  on C4a). Flat timing across both levels, which times those paths,
-  passes with hold +10.4 ps. The top's tree was not built again for it.
+  C6a and, for those that the layout does not change, on C5a (S28 to
+  S46), which is no sign-off.
+- The top's hold at FF is +1.4 ps at sign-off on C6a (S42), from
+  `l2_ready` into the L2 stage, where the flow's routed repair read
+  +9.9 ps and keeps 10 ps in hand. It passes with little margin, and the
+  cause of the difference was not looked into (runs/port_clocks.rst).
 - The top's levels check asks for a lane group run that says PASS. The
   group's whole run S37 says OPEN on its size, so the top's levels
   check stays open (S39).
@@ -140,8 +144,8 @@ Open, each with its figure in signoff/pending or the run records:
   and pins with the frozen ones of the base revision is not made.
 - `make signoff` has not run as one command from a clean checkout. It
   takes about nine hours here, more than a working session on the build
-  machine. Its parts ran one by one on C5 and C5a (S23a, S28 to S41,
-  FT5, I4 and the project's netlist and floorplan checks).
+  machine. Its parts ran one by one on C5, C5a and C6a (S23a, S28 to
+  S46, FT5, FT6, I4 and the project's netlist and floorplan checks).
 
 ## Using the repository
 
