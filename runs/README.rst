@@ -784,7 +784,7 @@ of the last global route, DRC the router's count. Area is the die.
      - not counted
    * - S44 to S46
      - top's timing audit, routing check and netlist checks on C6a
-     - equiv, structure, crossings, gatesim, placement, grid and macros pass (S46); the audit (S44, sdc, exceptions, clocks, constrained), the routing check (S45) and rtl, LVS and goals (S46) had not ended when this was written
+     - the audit (S44: sdc, exceptions, clocks, constrained, 244 minutes at ``-j 3``), the routing check (S45, 83 minutes) and equiv, structure, crossings, gatesim, placement, grid, macros, rtl and LVS (S46, 62 minutes) pass; goals gives no verdict in S46, which ran without the bench that measures its figure
      - not read
      - not read
      - not read

@@ -142,8 +142,7 @@ The top's DRC on C6a (S43, 188 minutes at ``-j 6``) passes::
   PASS  drc          3 of 3 items passed, 11248 s
           note: the deck ran on 788 of the die's 3939 windows; --seed draws others
 
-Of the netlist and layout checks (S46, ``-j 3``), these passed when
-this was written::
+The netlist and layout checks (S46, 62 minutes at ``-j 3``) pass::
 
   PASS  structure    6 of 6 items passed, 233 s
   PASS  equiv        6 of 6 items passed, 524 s
@@ -152,11 +151,22 @@ this was written::
   PASS  placement    4 of 4 items passed, 1913 s
   PASS  grid         7 of 7 items passed, 2370 s
   PASS  macros       7 of 7 items passed, 2968 s
+  PASS  rtl          7 of 7 items passed, 3168 s
+  PASS  lvs          7 of 7 items passed, 3706 s
 
-The timing audit (S44: sdc, exceptions, clocks, constrained, ``-j 3``),
-the routing check (S45, ``-j 3``) and S46's rtl, LVS and goals
-had not ended when this was written, all four runs side by side; on C5a
-the audit and routing check passed (S38, S36).
+Its goals check gives no verdict (``ERROR goals``: the run measured no
+``bench_out_bytes_per_cycle``), since the run had no bench; the goal
+passed on C5a with the bench (S29).
+
+The timing audit (S44, 244 minutes at ``-j 3``) and the routing check
+(S45, 83 minutes at ``-j 3``) pass::
+
+  PASS  exceptions   3 of 3 items passed, 14631 s
+  PASS  clocks       10 of 10 items passed, 14631 s
+  PASS  constrained  19 of 19 items passed, 14632 s
+  PASS  sdc          20 of 20 items passed, 14632 s
+  PASS  routing      5 of 5 items passed, 4985 s
+
 
 The project's own checks on C6a's final layout pass: floorplan targets
 (160 chains, the longest 902 flops), scan shift, reset X and the SLVT

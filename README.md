@@ -28,10 +28,9 @@ size alone, with its mutant check passing on the top bench and the
 history owner bench at the group's ports, and its outline goal, record
 and every other check passing. The top has no whole run: one takes about
 six and a half hours here, longer than a working session once both
-levels are built. Its checks ran as partial runs: on C6a timing, electrical, parasitics, DRC, equivalence,
-structure, crossings, gate-level runs, placement, grid and macros pass (S42, S43,
-S46), and its timing audit, routing, rtl, LVS and goals checks had not
-ended at this writing (S44 to S46);
+levels are built. Its checks ran as partial runs: on C6a timing, electrical, parasitics, DRC, the timing audit,
+routing, equivalence, rtl, structure, crossings, gate-level runs,
+placement, grid, macros and LVS pass (S42 to S46);
 on C5a, with the same RTL, the function checks, coverage, mutants, size
 and levels (S29 to S33, S39), and power and drop, which stop again on
 the command's SRAM entry. Flat timing across both levels and our own
@@ -50,7 +49,7 @@ estimates.
 | lane group outline | about 2:1, pins on the long edge | 244.08 x 123.12 um (1.98:1), every pin on the north edge; outline and pins frozen at C4, kept by C5, and the goal on its die area passes | C4, S27 |
 | lane group utilization | 50% on the base netlist | 50.1% from synthesis at C4, 67.5% placed on C5 | C4, S23a |
 | channels between groups | at most 12 um | 9.9 to 10.1 um; die 1,009.5 x 383.4 um with a 135 um spine | C6a |
-| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the routing checks pass, the group's on M1 to M6 on C5 and the top's on M1 to M7 on C5a (C6a's had not ended at this writing) | S37, S36 |
+| routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the routing checks pass, the group's on M1 to M6 on C5 and the top's on M1 to M7 on C6a | S37, S45 |
 | static IR drop | 3% (1% group, 2% top) | lane group 0.32% on C5 (estimate); the top's sign-off check stops on a fault of the command again (signoff/pending); our own analysis at the bump array gives the top 1.18% on its worst rail and both levels 1.50% on C5a (estimates) | S37, I4 |
 | power | (no limit) | lane group 48.9 mW on C5 (estimate); the top's check stops as the drop's does; our own sum on C5a is 423.5 mW, 32.6 mW of it the top's own cells (estimate) | S37, I4 |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 28 of 30 (93.3%) and 18 of 20 (90.0%) with the history owner bench, 25 of 30 (83.3%, below the bar) by the top bench alone; top: lines 99.6%, branches 99.2%, mutants 26 of 30 (86.7%) and 15 of 20 (75.0%) | S37, S41, S31 |
@@ -84,7 +83,7 @@ both levels, the hand-off views of both levels (`make views`), the lane
 group's frozen outline and pins, kept by C5, coverage at the bar at
 both levels, the mutant checks of both levels (the lane group's with the
 history owner bench), the top's timing at both corners and modes on C6a
-(S42) and flat across both levels with the port clocks (FT6), its DRC (S43), the
+(S42) and flat across both levels with the port clocks (FT6), its DRC, routing check and timing audit (S43 to S45), the
 project's own netlist and floorplan checks on the final layouts of both
 levels, and CI.
 
