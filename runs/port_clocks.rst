@@ -116,9 +116,52 @@ parasitics``, 112 minutes at ``-j 5``) passes::
 
 Setup is +2.4 ps in the prefix-sum unit (+3.0 ps on C5a). Hold is
 +1.4 ps at FF from ``l2_ready`` into the L2 stage's ``push_credit``,
-where the flow read +9.9 ps: sign-off reads that input's paths 8.5 ps
-faster than the flow's repair, which keeps 10 ps in hand. It passes,
-with less margin than C5a's +10.4 ps; the cause was not looked into.
+where the flow read +9.9 ps (+10.0 ps on this path) with 10 ps kept in
+hand. It passes, with less margin than C5a's +10.4 ps; the cause is read
+below.
+
+The hold margin at ``l2_ready``
+-------------------------------
+
+The path was read in S42's FF hold report and in the flow's report of
+the routed repair (build/dcmp/reports/10_eco_hold.rpt, not committed).
+The input's minimum delay of 0 counts from the clock at a reference
+register of mean arrival (specification, Clocks, reset, modes and
+test), and the launch has no reconvergence credit, since it starts at a
+port. In ps, at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - flow (routed repair)
+     - sign-off (S42)
+   * - reference register's clock, early
+     - 426.5 (``u_crossbar.u_request.g_dest[1].priority_mask[0]``)
+     - 436.1 (``u_router.g_report[18].control[2][0]``)
+   * - data path from the port
+     - 69.0
+     - 68.9
+   * - ``push_credit``'s clock, late
+     - 472.9
+     - 491.1
+   * - uncertainty and library hold
+     - 12.6
+     - 12.5
+   * - slack
+     - +10.0
+     - +1.4
+
+``push_credit`` sits on a late leaf of the tree, 46 ps after the
+reference in the flow and 55 ps after it at sign-off, and that skew is
+what the path loses. Its clock path has 24 buffers, and sign-off reads
+each of them about 1 ps slower (18.2 ps in all), as it does the trunk
+buffers of the path in runs/port_defects.rst (The extraction
+difference), where its extraction gave long wires 3 to 9% more
+capacitance; these nets' capacitances were not compared. The mean moves
+with the tree, so sign-off chooses a reference register 9.6 ps later,
+which wins back about half. The data path is the same in both. No
+change was made.
 
 Flat timing of C6a with every group in place (FT6, from S42 and S37)
 passes and the port-clock check on its arrivals passes at both

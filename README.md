@@ -108,8 +108,11 @@ Open, each with its figure in signoff/pending or the run records:
   S46), which is no sign-off.
 - The top's hold at FF is +1.4 ps at sign-off on C6a (S42), from
   `l2_ready` into the L2 stage, where the flow's routed repair read
-  +9.9 ps and keeps 10 ps in hand. It passes with little margin, and the
-  cause of the difference was not looked into (runs/port_clocks.rst).
+  +9.9 ps and keeps 10 ps in hand. It passes with little margin: the
+  register sits 55 ps after the mean arrival that the input's delay
+  counts from, and sign-off's extraction reads its clock path 18 ps
+  slower than the flow's (runs/port_clocks.rst, The hold margin at
+  `l2_ready`).
 - The top's levels check asks for a lane group run that says PASS. The
   group's whole run S37 says OPEN on its size, so the top's levels
   check stays open (S39).
