@@ -792,6 +792,36 @@ of the last global route, DRC the router's count. Area is the die.
      - not read
      - 1,009.5 x 383.4
      - not counted
+   * - S47
+     - top's whole sign-off run on C6a
+     - stopped 44 minutes in on a full build disk (DRC could not write a window; extraction and every check after it in error)
+     - not read
+     - not read
+     - not read
+     - 6,225
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
+   * - S48
+     - top's whole sign-off run on C6a, again
+     - stopped unfinished after 239 minutes at ``-j 12``; every check that ended passes but size, power and drop (open); the audit, routing, levels, goals, faults and record not ended
+     - +2.4 (sign-off)
+     - 0
+     - +1.4
+     - 6,225
+     - 0 (sign-off)
+     - 1,009.5 x 383.4
+     - not counted
+   * - I5
+     - our own drop of C6a from S48's instance powers and S37
+     - passes: 1.18% at the top, 1.50% with the group (estimates)
+     - not read
+     - not read
+     - not read
+     - 6,225
+     - not run
+     - 1,009.5 x 383.4
+     - not counted
 
 From R2 on, overflow is counted over the adjusted capacity of global
 route, and no gcell edge of these runs is short of tracks. Routed cell

@@ -214,9 +214,67 @@ The timing audit (S44, 244 minutes at ``-j 3``) and the routing check
 The project's own checks on C6a's final layout pass: floorplan targets
 (160 chains, the longest 902 flops), scan shift, reset X and the SLVT
 share (top 18.1% of its own cells, 7.6% over the whole design). The
-checks that the layout does not change were not run again on C6a: lock,
-design, bench, coverage, mutants and size ran on C5a with the same RTL
-(S29 to S31). Levels, power and drop were not run again: the group's run
-is still S37's OPEN, and power and drop stopped on the command's SRAM
-entry on the same version 1.6d (S40); our own drop (I4) was not run on
-C6a.
+checks that the layout does not change ran first on C5a with the same
+RTL (S29 to S31), and again on C6a in S48 below.
+
+The whole sign-off runs on C6a
+------------------------------
+
+S47, the top's whole run (``signoff run -j 12 signoff/dcmp.toml
+--record``), stopped 44 minutes in when the build disk filled: DRC could
+not write a window (errno 28), and the extraction and every check that
+reads it ended in error. The databases of the old partial runs S23a to
+S46 were deleted, and the same command ran again as S48. S48 was
+stopped unfinished after 239 minutes, at the end of a working session.
+The checks that had ended::
+
+  OPEN  size         1 of 2 items passed, 180 s
+  PASS  structure    6 of 6 items passed, 210 s
+  PASS  design       14 of 14 items passed, 215 s
+  PASS  bench        15 of 15 items passed, 318 s
+  PASS  equiv        6 of 6 items passed, 478 s
+  PASS  coverage     3 of 3 items passed, 573 s
+  PASS  crossings    3 of 3 items passed, 782 s
+  PASS  placement    4 of 4 items passed, 1113 s
+  PASS  gatesim      24 of 24 items passed, 1133 s
+  PASS  mutants      2 of 2 items passed, 1463 s
+  PASS  rtl          7 of 7 items passed, 2282 s
+  PASS  lvs          7 of 7 items passed, 6736 s
+  PASS  drc          3 of 3 items passed, 6892 s
+  PASS  grid         7 of 7 items passed, 8895 s
+  OPEN  power        0 of 1 items passed, 10024 s
+  OPEN  ir           0 of 1 items passed, 10024 s
+  PASS  macros       7 of 7 items passed, 10192 s
+  PASS  electrical   13 of 13 items passed, 11773 s
+  PASS  parasitics   3 of 3 items passed, 11790 s
+  PASS  slack        36 of 36 items passed, 11799 s
+  PASS  corners      11 of 11 items passed, 11801 s
+
+Size is 86,147 cells as on C5a. The mutant check draws the same 50
+mutants as S31 and lets the same nine through (26 of 30 and 15 of 20).
+Setup is +2.4 ps at SS and hold +1.4 ps at FF in both modes, as in S42.
+Power and drop stop on the command's SRAM entry again on version 1.6d
+(``power.macro_mw: fakeram_256x64 must be a macro of the layout``), so
+their tool: rows stand. The timing audit (exceptions, clocks,
+constrained, sdc; its shift session was running and its functional one
+had not started), routing (8 of about 22 tiles), levels, goals, faults
+and record had not ended, and the run gives no verdict.
+
+Here the run's large jobs run one at a time beside the small DRC
+windows: its own process holds about 24 GB, and each timing session,
+grid session or routing tile 6 to 12 GB more. The six timing sessions
+took 15 to 29 minutes each, never two at once, and the audit's two
+sessions took 69 and 64 minutes in S44. The whole run therefore takes
+about seven hours here, more than a working session allows.
+
+Our own static drop on C6a (I5, ``make ir-dcmp``, on S48's instance
+powers and S37's group figures; estimates)::
+
+  ir: total power 423.7 mW, of which 390.9 mW in hardened blocks
+  net       drop mV   drop %  limit %
+  VDD          3.32    0.474     2.00
+  VSS          8.24    1.177     2.00
+  levels added up: 1.177% here and 0.321% below, 1.498% of at most 3%
+  IR DROP PASS
+
+The top's own cells draw 32.8 mW (32.6 mW on C5a, I4).

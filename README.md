@@ -26,14 +26,13 @@ registers at both corners (runs/port_clocks.rst).
 The lane group's whole sign-off run on C5 (S37) ends SIGNOFF OPEN on its
 size alone, with its mutant check passing on the top bench and the
 history owner bench at the group's ports, and its outline goal, record
-and every other check passing. The top has no whole run: one takes about
-six and a half hours here, longer than a working session once both
-levels are built. Its checks ran as partial runs: on C6a timing, electrical, parasitics, DRC, the timing audit,
-routing, equivalence, rtl, structure, crossings, gate-level runs,
-placement, grid, macros and LVS pass (S42 to S46);
-on C5a, with the same RTL, the function checks, coverage, mutants, size
-and levels (S29 to S33, S39), and power and drop, which stop again on
-the command's SRAM entry. Flat timing across both levels and our own
+and every other check passing. The top has no whole run that ended:
+one takes about seven hours here, longer than a working session, and
+the whole run S48 on C6a was stopped unfinished (runs/port_clocks.rst,
+The whole sign-off runs on C6a). In S48 every check that ended passes
+but size, and power and drop, which stop again on the command's SRAM
+entry; the timing audit (S44) and routing (S45) passed on C6a in
+partial runs, and levels ran on C5a (S39). Flat timing across both levels and our own
 port-clock check pass on C6a (FT6). Open items stand in signoff/pending.
 Figures that rest on the SRAM's typical-only timing and power views are
 estimates.
@@ -50,12 +49,12 @@ estimates.
 | lane group utilization | 50% on the base netlist | 50.1% from synthesis at C4, 67.5% placed on C5 | C4, S23a |
 | channels between groups | at most 12 um | 9.9 to 10.1 um; die 1,009.5 x 383.4 um with a 135 um spine | C6a |
 | routing layers | group M1 to M6, top M1 to M7, M8 and M9 power | the routing checks pass, the group's on M1 to M6 on C5 and the top's on M1 to M7 on C6a | S37, S45 |
-| static IR drop | 3% (1% group, 2% top) | lane group 0.32% on C5 (estimate); the top's sign-off check stops on a fault of the command again (signoff/pending); our own analysis at the bump array gives the top 1.18% on its worst rail and both levels 1.50% on C5a (estimates) | S37, I4 |
-| power | (no limit) | lane group 48.9 mW on C5 (estimate); the top's check stops as the drop's does; our own sum on C5a is 423.5 mW, 32.6 mW of it the top's own cells (estimate) | S37, I4 |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 28 of 30 (93.3%) and 18 of 20 (90.0%) with the history owner bench, 25 of 30 (83.3%, below the bar) by the top bench alone; top: lines 99.6%, branches 99.2%, mutants 26 of 30 (86.7%) and 15 of 20 (75.0%) | S37, S41, S31 |
+| static IR drop | 3% (1% group, 2% top) | lane group 0.32% on C5 (estimate); the top's sign-off check stops on a fault of the command again (signoff/pending); our own analysis at the bump array gives the top 1.18% on its worst rail and both levels 1.50% on C6a (estimates) | S37, S48, I5 |
+| power | (no limit) | lane group 48.9 mW on C5 (estimate); the top's check stops as the drop's does; our own sum on C6a is 423.7 mW, 32.8 mW of it the top's own cells (estimate) | S37, S48, I5 |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lane group: lines 99.9%, branches 99.6%, mutants 28 of 30 (93.3%) and 18 of 20 (90.0%) with the history owner bench, 25 of 30 (83.3%, below the bar) by the top bench alone; top: lines 99.6%, branches 99.2%, mutants 26 of 30 (86.7%) and 15 of 20 (75.0%), the same on C6a | S37, S41, S31, S48 |
 | cells, lane group | 24,000 planned, 72,000 at most | 87,355, over the limit | S23a, S37 |
-| cells, top | 19,000 planned, 57,000 at most | 86,147, over the limit | S30 |
-| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN on size alone; top: no whole run; in the partial runs on C6a and C5a every check that ended passes but size, levels, power and drop (open) | S37, S28 to S46 |
+| cells, top | 19,000 planned, 57,000 at most | 86,147, over the limit | S30, S48 |
+| sign-off | SIGNOFF PASS at every level | lane group: SIGNOFF OPEN on size alone; top: no whole run that ended (S48 stopped unfinished); in S48 and the partial runs on C6a and C5a every check that ended passes but size, levels, power and drop (open) | S37, S39, S42 to S48 |
 
 ## Status
 
@@ -101,11 +100,12 @@ Open, each with its figure in signoff/pending or the run records:
   mutants survive both benches: two in the copy engine, caught by its
   unit bench, and two that by our reading change no output
   (verification plan, Surviving mutants of the lane group).
-- The top has no whole sign-off run. One takes about six and a half
-  hours here, more than a working session once both levels are built,
-  and a session's end stops every run. Its checks ran as partial runs on
-  C6a and, for those that the layout does not change, on C5a (S28 to
-  S46), which is no sign-off.
+- The top has no whole sign-off run that ended. One takes about seven
+  hours here, since the command runs its large jobs one at a time
+  beside its own 24 GB, and a session's end stops every run: S48 on C6a
+  was stopped after 239 minutes with the audit, routing, levels, goals, faults and record not ended. Its
+  checks ran in that run and in partial runs on C6a (S42 to S46) and
+  C5a (S39 for levels), which is no sign-off.
 - The top's hold at FF is +1.4 ps at sign-off on C6a (S42), from
   `l2_ready` into the L2 stage, where the flow's routed repair read
   +9.9 ps and keeps 10 ps in hand. It passes with little margin: the
@@ -118,14 +118,15 @@ Open, each with its figure in signoff/pending or the run records:
   check stays open (S39).
 - The top's power and IR drop checks stop on the specification's 3 mW
   entry for the SRAM, which is no macro of the top's layout, since every
-  SRAM lies inside a lane group (S5, S6, S10d, S13b, S16, S32 and S40
-  on the command's version 1.6d). They stand in signoff/pending as a
+  SRAM lies inside a lane group (S5, S6, S10d, S13b, S16, S32, S40 and
+  S48 on the command's version 1.6d). They stand in signoff/pending as a
   fault of the command. Our own static drop analysis stands in (`make
   ir-dcmp`): on the instance powers of the top's sign-off run, with each
   group at its own run's power and the mesh fed at the specification's
   bump array, it adds the top's drop to the group's sign-off drop
-  against 3% (I4 on C5a: 1.50%, an estimate).
-- Nine mutants survive the top's check on C5a's RTL (S31), which passes
+  against 3% (I5 on C6a: 1.50%, an estimate).
+- Nine mutants survive the top's check on C5a's RTL (S31, and the same
+  nine on C6a in S48), which passes
   at 26 of 30 and 15 of 20: the eight of S12a and M4, of which unit
   scenes catch six and two change nothing that the documents define at
   their unit's ports, and one that delays the answer to a request
@@ -145,9 +146,9 @@ Open, each with its figure in signoff/pending or the run records:
 - The CRC revision has not been built, so the comparison of its outline
   and pins with the frozen ones of the base revision is not made.
 - `make signoff` has not run as one command from a clean checkout. It
-  takes about nine hours here, more than a working session on the build
+  takes about ten hours here, more than a working session on the build
   machine. Its parts ran one by one on C5, C5a and C6a (S23a, S28 to
-  S46, FT5, FT6, I4 and the project's netlist and floorplan checks).
+  S48, FT5, FT6, I4, I5 and the project's netlist and floorplan checks).
 
 ## Using the repository
 
