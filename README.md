@@ -32,7 +32,8 @@ the whole run S48 on C6a was stopped unfinished (runs/port_clocks.rst,
 The whole sign-off runs on C6a). In S48 every check that ended passes
 but size, and power and drop, which stop again on the command's SRAM
 entry; the timing audit (S44) and routing (S45) passed on C6a in
-partial runs, and levels ran on C5a (S39). Flat timing across both levels and our own
+partial runs, and levels ran on C5a, open on the group's OPEN (S39).
+Flat timing across both levels and our own
 port-clock check pass on C6a (FT6). Open items stand in signoff/pending.
 Figures that rest on the SRAM's typical-only timing and power views are
 estimates.
